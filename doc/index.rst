@@ -20,7 +20,7 @@ Document                                           Contents
 =================================================  ==================================================
 `Interface specification <interface.rst>`_         ports, registers, transfer rules and bit-exact
                                                    arithmetic
-`Specification <specification.rst>`_               architecture, clocks, test, floorplan, budgets
+`Specification <spec.rst>`_                        architecture, clocks, test, floorplan, budgets
                                                    and verification
 `Integration notes <integration.rst>`_             views, levels, clocks, resets and obligations of
                                                    the chip around the block

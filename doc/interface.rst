@@ -13,7 +13,7 @@ Jacana-DVC is a four-branch DAB transmission mode I soft-decision diversity
 combiner. This document gives what is seen at the ports of ``dvc_top`` and
 ``dvc_branch`` and in the AXI4-Lite registers, fully enough to verify the
 block from it. The arithmetic behind the soft bits is in section 6. Section
-numbers of ``doc/specification.rst`` are cited where the data path is
+numbers of ``doc/spec.rst`` are cited where the data path is
 described in more detail.
 
 Every signal is active high unless its name ends in ``_n``. Every port of the

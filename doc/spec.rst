@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. specification.rst: architecture, floorplan and budgets of Jacana-DVC
+.. spec.rst: architecture, floorplan and budgets of Jacana-DVC
 .. ===========================================================================
 
 =====================================
