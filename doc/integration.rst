@@ -88,7 +88,7 @@ Port                    Frequency    Connection
                                      ports and ``irq`` belong to this clock.
 ``tck``                 20 MHz max   asynchronous to ``clk``
 ``scan_clk0`` to 4      25 MHz       in shift, from the tester, staggered by 4 ns in the order
-                                     0, 1, 2, 3, 4. All rise together in capture.
+                                     0, 1, 2, 3, 4. In capture, one group a cycle (below).
 ======================  ===========  ===============================================================
 
 The insertion delay of ``clk`` to the port registers is 2.70 ns at the slow
@@ -103,6 +103,14 @@ release, because the AXI slave is reset with the core.
 The chip paths to and from the ports may take the shares of the period
 given in the specification, section 7.4. The Liberty model gives the paths
 inside the block.
+
+Capture patterns must pulse the scan clock of exactly one group in each
+capture cycle and hold the other four low. A pattern may capture in several
+groups one cycle after another. The constraints of the capture mode leave out
+the same-edge hold checks between groups on this condition, so a pattern that
+pulses two groups on one edge is not covered by the timing sign-off. The
+ports then need no alignment to each other. The flat timing check times
+capture with either side 1 ns late (``checks/flat_timing``).
 
 The modes are selected by ``test_mode``, ``scan_en`` and a BIST run, as given
 in the interface specification, section 4. The memory BIST runs in
@@ -142,8 +150,8 @@ port. The sections are those of the interface specification.
 =========  ===========================================================================
 Section    Obligation
 =========  ===========================================================================
-2.1        Send bins -(768 + R) to 768 + R of each symbol, with R = 3 for the
-           delivered ``NUM_HYPOTHESES`` of 7. Bins outside that range are discarded.
+2.1        Send bins -(768 + R) to 768 + R of each symbol, with R = 2 for the
+           delivered ``NUM_HYPOTHESES`` of 5. Bins outside that range are discarded.
 6.2        Send the bins of a symbol in ascending order.
 2.1        Raise ``car<b>_start`` on the first transfer of each symbol.
 2.1        Hold ``car<b>_null`` high on all carriers of a null symbol, and low on all

@@ -270,7 +270,7 @@ Mode      test_mode    scan_en    Purpose
 ========  ===========  =========  ================================================
 func      0            0          operation
 shift     1            1          scan shift, group clocks staggered by 4 ns
-capture   1            0          stuck-at capture, all groups on one edge
+capture   1            0          stuck-at capture, one group a capture cycle
 mbist     0            0          SRAMs on their BIST ports (BIST running)
 ========  ===========  =========  ================================================
 

@@ -227,7 +227,12 @@ Clock                      Source                                          Perio
 ``scan_clk4``              port, rises at 16 ns in shift                   40           shift, capture   scanned top flip-flops
 =========================  ==============================================  ===========  ===============  ===========================
 
-All scan clocks rise at 0 ns in capture. In test mode a clock multiplexer in
+In capture each group is clocked alone. A capture cycle pulses the scan
+clock of exactly one group and holds the other four low, so the five ports
+need no alignment and the capture current is that of one group. A path
+between groups is launched in one capture cycle and captured in a later one,
+so its setup is timed over the 40 ns cycle and it has no same-edge hold
+check. In test mode a clock multiplexer in
 front of each group selects its scan clock. The multiplexer of a branch sits
 in the top next to the branch clock pin, so the branch has the single clock
 port ``clk``. In the branch constraints for shift and capture that clock is
@@ -251,7 +256,7 @@ Mode         Clocks                          Case analysis and timed paths
 ===========  ==============================  ==============================================
 func         ``clk``, ``aclk``, ``tck``      functional paths, BIST enable 0
 shift        scan clocks, ``tck``            scan paths, ``scan_en`` 1, group stagger
-capture      scan clocks, ``tck``            functional paths on one edge, ``scan_en`` 0
+capture      scan clocks, ``tck``            functional paths, one group a cycle, ``scan_en`` 0
 mbist        ``clk``, ``aclk``, ``tck``      SRAM BIST ports, BIST enable 1
 ===========  ==============================  ==============================================
 
@@ -585,7 +590,8 @@ Check                      Scope
 ``checks/reset_sim``       Four-state simulation from an unknown state, on RTL and netlist. No
                            control output may be unknown after reset.
 ``checks/flat_timing``     Both levels timed together with the extracted parasitics of each branch,
-                           in func and shift at both corners.
+                           in every mode at both corners, and in capture with the branch or top
+                           group ports 1 ns late.
 ``checks/scan_targets``    Chain balance, group skew and edge spacing in shift at both corners over
                            all scanned flip-flops, and the hold-buffer area, on each routed top.
 ``checks/floorplan``       Utilization, channels, pin sides, SRAM orientation, routing layers and
@@ -598,5 +604,5 @@ Results and the runs that made them are kept in ``runs/`` and
 ``checks/README.rst``. Items that do not pass yet are listed in
 ``signoff/pending``. The shift simulation has no cell delays, so it checks
 the connection and order of the chains, and shift timing rests on the
-sign-off's shift mode and on flat timing. Flat timing covers func and shift,
-and the capture and mbist modes are timed level by level by the sign-off.
+sign-off's shift mode and on flat timing. Flat timing covers all four modes,
+which the sign-off also times level by level.

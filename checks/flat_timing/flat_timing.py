@@ -11,8 +11,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 import check_lib as lib
 
 HERE = Path(__file__).resolve().parent
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture", "mbist"]
 CORNERS = ["slow", "fast"]
+
+# Capture again with the branch group ports, then the top group port, 1 ns
+# late, since the capture protocol asks for no alignment between groups
+SKEWS = [("capture", "0 1 2 3", 1.0), ("capture", "4", 1.0)]
 FIGURES = ["setup_wns", "setup_tns", "setup_failing", "hold_wns", "hold_tns", "hold_failing"]
 
 
@@ -27,22 +31,28 @@ def check():
     out = lib.BUILD / "checks" / "flat_timing"
     out.mkdir(parents=True, exist_ok=True)
 
-    rows = []
-    for mode in MODES:
+    runs = [(mode, corner, f"{mode}_{corner}", {}) for mode in MODES for corner in CORNERS]
+    for mode, late, skew in SKEWS:
         for corner in CORNERS:
-            log = out / f"{mode}_{corner}.log"
-            output = lib.run(lib.tool("PNR") + [HERE / "flat_timing.tcl"], log, timeout=3600,
-                             env={"MODE": mode, "CORNER": corner})
-            rows.append((mode, corner, read_results(output, log)))
+            name = f"{mode}_late{late.replace(' ', '')}_{corner}"
+            runs.append((f"{mode}+{late.replace(' ', '')}", corner, name,
+                         {"SKEW_NS": str(skew), "GROUP_LATE": late}))
+
+    rows = []
+    for mode, corner, name, extra in runs:
+        log = out / f"{name}.log"
+        output = lib.run(lib.tool("PNR") + [HERE / "flat_timing.tcl"], log, timeout=3600,
+                         env={"MODE": mode.split("+")[0], "CORNER": corner, **extra})
+        rows.append((mode, corner, read_results(output, log)))
 
     print("flat timing of dvc_top with four dvc_branch copies, final netlists and parasitics")
-    print(f"  {'mode':<7}{'corner':<7}{'setup WNS':>10}{'TNS':>10}{'failing':>9}"
+    print(f"  {'mode':<14}{'corner':<7}{'setup WNS':>10}{'TNS':>10}{'failing':>9}"
           f"{'hold WNS':>10}{'TNS':>10}{'failing':>9}  result")
     failed = 0
     for mode, corner, figures in rows:
         passed = figures["setup_wns"] >= 0 and figures["hold_wns"] >= 0
         failed += not passed
-        print(f"  {mode:<7}{corner:<7}{figures['setup_wns']:>10.3f}{figures['setup_tns']:>10.3f}"
+        print(f"  {mode:<14}{corner:<7}{figures['setup_wns']:>10.3f}{figures['setup_tns']:>10.3f}"
               f"{int(figures['setup_failing']):>9}{figures['hold_wns']:>10.3f}"
               f"{figures['hold_tns']:>10.3f}{int(figures['hold_failing']):>9}  "
               f"{'pass' if passed else 'FAIL'}")

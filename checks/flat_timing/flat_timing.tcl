@@ -8,6 +8,16 @@ set corner [check_env CORNER]
 set mode [check_env MODE]
 check_load_flat $corner $mode
 
+# Capture with the scan clock ports out of line: GROUP_LATE names the
+# groups whose port arrives SKEW_NS after the others.
+if {[info exists ::env(SKEW_NS)]} {
+    set late_groups {}
+    foreach group [check_env GROUP_LATE] {
+        lappend late_groups scan_clk$group
+    }
+    set_clock_latency -source $::env(SKEW_NS) [get_clocks $late_groups]
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
 

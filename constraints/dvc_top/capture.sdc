@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-# Every group captures on one edge.
+# The five ports need not be aligned, because a capture cycle pulses the
+# clock of one group only (see the hold exceptions below).
 create_clock -name scan_clk0 -period 40.0 -waveform {0 20} [get_ports scan_clk0]
 create_clock -name scan_clk1 -period 40.0 -waveform {0 20} [get_ports scan_clk1]
 create_clock -name scan_clk2 -period 40.0 -waveform {0 20} [get_ports scan_clk2]
@@ -46,3 +47,28 @@ set scan_share    0.10
 set reset_bound   20.0
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# ---------------------------------------------------------------------------
+# Paths between groups
+# ---------------------------------------------------------------------------
+
+# A capture cycle pulses one group's clock and holds the other four low, so
+# no two groups ever capture on the same edge. The same-edge hold checks
+# between groups therefore describe no event and are left out. Setup between
+# groups stays timed over the full cycle, for patterns that pulse one group
+# after another.
+
+# group 0 into the other groups
+set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3 scan_clk4}]
+
+# group 1 into the other groups
+set_false_path -hold -from [get_clocks scan_clk1] -to [get_clocks {scan_clk0 scan_clk2 scan_clk3 scan_clk4}]
+
+# group 2 into the other groups
+set_false_path -hold -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 scan_clk1 scan_clk3 scan_clk4}]
+
+# group 3 into the other groups
+set_false_path -hold -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk4}]
+
+# top group into the branch groups
+set_false_path -hold -from [get_clocks scan_clk4] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
