@@ -190,3 +190,16 @@ run or check that covers each.
        (2 kHz in mode I).
      - run acquire_odd, whose branch at an offset of +3 must never lock, and
        run acquire_even at -2, 0 and +2 (run branch_00 for the sizes)
+   * - DR-22
+     - In capture the five scan clock ports were assumed to rise together,
+       and the paths between the top and the branches had same-edge hold
+       checks between groups. With ``scan_clk0`` 0.3 ns later than the top's
+       port, hold from the top's registers into branch 0 failed by 0.202 ns,
+       and all five groups switched at once.
+     - high
+     - A capture cycle pulses one group only. The capture constraints leave
+       out just the same-edge hold checks between groups, carrier ports are
+       timed on their branch's clock, and the integration notes give the
+       rule.
+     - checks/flat_timing, capture with the branch or the top ports 1 ns
+       late at both corners
