@@ -7,6 +7,9 @@ import numpy as np
 from dvc_model import ACTIVE_CARRIERS, OFFSET_RANGE, PHASES
 
 FFT_SIZE = 2048
+GUARD_LENGTH = 504
+SYMBOL_LENGTH = FFT_SIZE + GUARD_LENGTH
+NULL_LENGTH = 2656
 FFT_BINS = list(range(-(ACTIVE_CARRIERS + OFFSET_RANGE), ACTIVE_CARRIERS + OFFSET_RANGE + 1))
 CARRIERS = np.array([k for k in range(-ACTIVE_CARRIERS, ACTIVE_CARRIERS + 1) if k != 0])
 FULL_SCALE = 511
@@ -38,16 +41,31 @@ def random_symbol(rng):
     return np.exp(0.5j * np.pi * rng.integers(0, 4, size=len(CARRIERS)))
 
 
+def time_samples(carriers):
+    """Guard interval and useful part of one symbol, unit power a carrier."""
+    spectrum = np.zeros(FFT_SIZE, dtype=complex)
+    spectrum[CARRIERS % FFT_SIZE] = carriers
+    useful = np.fft.ifft(spectrum) * np.sqrt(FFT_SIZE)
+    return np.concatenate((useful[-GUARD_LENGTH:], useful))
+
+
 # ---------------------------------------------------------------------------
 # Channel
 # ---------------------------------------------------------------------------
 
 
 class Channel:
-    """Static multipath, a whole-bin carrier offset and white noise.
+    """Static multipath, a whole-bin carrier offset and white noise, applied
+    to the time samples of each symbol.
 
-    timing delays every tap by that many samples, as an FFT window placed
-    that much early within the guard interval does.
+    The receiver places its FFT window timing samples before the end of the
+    guard interval. The taps are drawn so that every echo stays within the
+    part of the guard ahead of the window, and a window therefore holds one
+    symbol only.
+
+    The frequency offset turns the samples by 2 pi offset n / 2048 over the
+    absolute sample count n, so consecutive windows see a phase step of
+    2 pi offset 504 / 2048 on every carrier.
 
     gain_db scales the signal against the noise, so a fade of 20 dB is a
     gain 20 dB below that of the other branches at the same noise level.
@@ -57,17 +75,17 @@ class Channel:
     """
 
     def __init__(self, rng, offset=0, snr_db=12.0, gain_db=0.0, taps=3, max_delay=120,
-                 level=120.0, timing=0):
+                 level=120.0, timing=0, start=0):
         self.rng = rng
         self.offset = offset
-        delays = np.concatenate(([0], np.sort(rng.integers(4, max_delay, size=taps - 1)))) + timing
+        self.timing = timing
+        self.clock = start
+        reach = min(max_delay, GUARD_LENGTH - timing + 1)
+        self.delays = np.concatenate(([0], np.sort(rng.integers(min(4, reach - 1), reach, size=taps - 1))))
         powers = np.exp(-np.arange(taps) * 0.7)
         powers /= powers.sum()
         coefficients = np.sqrt(powers / 2) * (rng.normal(size=taps) + 1j * rng.normal(size=taps))
-        coefficients /= np.sqrt(np.sum(np.abs(coefficients) ** 2))
-        self.response = np.array([
-            np.sum(coefficients * np.exp(-2j * np.pi * k * delays / FFT_SIZE)) for k in CARRIERS
-        ])
+        self.coefficients = coefficients / np.sqrt(np.sum(np.abs(coefficients) ** 2))
         signal_power = 10 ** (gain_db / 10)
         noise_power = 10 ** (-snr_db / 10)
         control = level / np.sqrt(signal_power + noise_power)
@@ -75,21 +93,33 @@ class Channel:
         self.noise = control * np.sqrt(noise_power / 2)
         self.control = control
 
-    def receive(self, symbol, snr_db=None):
-        """FFT bins as a dict of bin -> complex value, before rounding.
+    def receive(self, symbol, snr_db=None, start=None):
+        """FFT bins of one symbol as a dict of bin -> complex value, before
+        rounding. symbol None is a null symbol.
 
-        snr_db, where given, replaces the channel's own noise for this symbol.
+        start is the absolute sample count at which the symbol begins, by
+        default where the previous symbol ended. snr_db, where given,
+        replaces the channel's own noise for this symbol.
         """
-        bins = {r: 0j for r in FFT_BINS}
-        if symbol is not None:
-            received = self.amplitude * self.response * symbol
-            for k, value in zip(CARRIERS, received):
-                r = int(k) + self.offset
-                if r in bins:
-                    bins[r] = value
+        if start is not None:
+            self.clock = start
+        first = self.clock + GUARD_LENGTH - self.timing
+        if symbol is None:
+            first += NULL_LENGTH - SYMBOL_LENGTH
+            self.clock += NULL_LENGTH
+            window = np.zeros(FFT_SIZE, dtype=complex)
+        else:
+            self.clock += SYMBOL_LENGTH
+            samples = self.amplitude * time_samples(symbol)
+            echoes = np.zeros(SYMBOL_LENGTH + int(self.delays.max()), dtype=complex)
+            for delay, coefficient in zip(self.delays, self.coefficients):
+                echoes[delay:delay + SYMBOL_LENGTH] += coefficient * samples
+            window = echoes[GUARD_LENGTH - self.timing:GUARD_LENGTH - self.timing + FFT_SIZE]
+        window = window * np.exp(2j * np.pi * self.offset * (first + np.arange(FFT_SIZE)) / FFT_SIZE)
         level = self.noise if snr_db is None else self.control * np.sqrt(10 ** (-snr_db / 10) / 2)
-        noise = level * (self.rng.normal(size=len(FFT_BINS)) + 1j * self.rng.normal(size=len(FFT_BINS)))
-        return {r: bins[r] + n for r, n in zip(FFT_BINS, noise)}
+        window = window + level * (self.rng.normal(size=FFT_SIZE) + 1j * self.rng.normal(size=FFT_SIZE))
+        spectrum = np.fft.fft(window) / np.sqrt(FFT_SIZE)
+        return {r: spectrum[r % FFT_SIZE] for r in FFT_BINS}
 
 
 def quantize(value):

@@ -17,6 +17,9 @@ from dvc_model import (
 # CRC-32 of phi(k) for k = -768 to 768 in ascending order, one byte each.
 PHASE_DIGEST = 0x4CCDE29F
 
+# Hard-decision error rate of a locked branch at 30 dB, at any offset
+DECISION_ERROR_LIMIT = 0.01
+
 # ---------------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------------
@@ -33,6 +36,7 @@ def received_carriers(channel, symbol):
 
 def run_frame(branch, channel, rng, data_symbols, config, reference=True):
     """One frame through one branch; returns the results and the sent bits."""
+    channel.receive(None)
     results = [branch.symbol(null_carriers(), True, config)]
     symbol = phase_reference() if reference else random_symbol(rng)
     results.append(branch.symbol(received_carriers(channel, symbol), False, config))
@@ -133,6 +137,29 @@ def test_recovery():
         for result, symbol_bits in zip(results[2:], bits):
             errors, _ = bit_errors(result.soft, symbol_bits)
             assert result.stored and errors == 0
+
+
+def test_offset_decisions():
+    rng = np.random.default_rng(17)
+    config = BranchConfig()
+    rates = {}
+    for offset in range(-OFFSET_RANGE, OFFSET_RANGE + 1):
+        channel = Channel(rng, offset=offset, snr_db=30.0)
+        branch = Branch()
+        run_frame(branch, channel, rng, 1, config)
+        results, bits = run_frame(branch, channel, rng, 4, config)
+        wrong = 0.0
+        total = 0
+        for result, symbol_bits in zip(results[2:], bits):
+            assert result.stored and result.offset == offset
+            errors, size = bit_errors(result.soft, symbol_bits)
+            wrong += errors
+            total += size
+        rates[offset] = wrong / total
+    print("  30 dB, %d bits an offset: %s" % (total, ", ".join(
+        f"offset {offset:+d} {rate:.4f}" for offset, rate in rates.items())))
+    worst = max(rates, key=rates.get)
+    assert rates[worst] <= DECISION_ERROR_LIMIT, f"error rate {rates[worst]:.4f} at offset {worst:+d}"
 
 
 def test_lock_and_loss():
