@@ -11,10 +11,12 @@ import sys
 
 import numpy as np
 
-from channel import FFT_BINS, Channel, dqpsk_step, phase_reference, quantize, random_symbol
+from channel import (
+    FFT_BINS, NULL_LENGTH, SYMBOL_LENGTH, Channel, dqpsk_step, phase_reference, quantize, random_symbol,
+)
 from dvc_model import (
-    ACTIVE_CARRIERS, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, STEPS, SUBBAND_WIDTH, Branch,
-    BranchConfig, carrier_of, combine_symbol, position_of, rotate, soft_words,
+    ACTIVE_CARRIERS, CARRIERS_PER_WORD, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, STEPS, SUBBAND_WIDTH,
+    WORDS, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate, soft_words,
 )
 
 BRANCHES = 4
@@ -371,20 +373,27 @@ def generate(run, spec):
                                         timing=spec.get("timing", [0] * BRANCHES)[branch]))
         channels.append(by_frame)
 
-    # Transmitted symbols, shared by every branch
+    # Sample count at the start of each symbol, for the frequency offset
+    starts = np.cumsum([0] + [NULL_LENGTH if p.kind == "null" else SYMBOL_LENGTH for p in symbols])
+
+    # Transmitted symbols and their bits, shared by every branch
     transmitted = []
+    sent_bits = []
     reference = phase_reference()
     current = None
     for planned in symbols:
         if planned.kind == "null":
             transmitted.append(None)
+            sent_bits.append(None)
         elif planned.kind == "reference":
             current = reference
             transmitted.append(current)
+            sent_bits.append(None)
         else:
-            step, _ = dqpsk_step(rng)
+            step, bits = dqpsk_step(rng)
             current = current * step
             transmitted.append(current)
+            sent_bits.append(bits)
 
     branches = [Branch() for _ in range(BRANCHES)]
     enabled = [True] * BRANCHES
@@ -427,7 +436,7 @@ def generate(run, spec):
             reference_snr = spec.get("reference_snr_db") if planned.kind == "reference" else None
             if isinstance(reference_snr, list):
                 reference_snr = reference_snr[branch]
-            bins = channel.receive(symbol, reference_snr) if symbol is not None else None
+            bins = channel.receive(symbol, reference_snr, int(starts[number])) if symbol is not None else None
             model = branches[branch]
             left_out = set()
             guard = 0
@@ -541,7 +550,31 @@ def generate(run, spec):
         write_hex(os.path.join(directory, f"soft{branch}.hex"), soft[branch], 15)
     write_hex(os.path.join(directory, "outputs.hex"), outputs, 4)
     write_hex(os.path.join(directory, "beats.hex"), beats if spec.get("strict") else [], 12)
+    write_hex(os.path.join(directory, "bits.hex"), bit_words(symbols, sent_bits, removed), 4)
     return len(symbols), len(outputs)
+
+
+def bit_words(symbols, sent_bits, removed):
+    """Sent bits of every symbol, 256 words of six carriers each, in the
+    order of the soft-bit beats. Bit 2j is the bit of the real part of
+    carrier j and bit 2j + 1 that of the imaginary part. Bit 15 marks a
+    symbol whose combined output must agree with its bits, a data symbol
+    whose previous symbol reached every branch as sent."""
+    words = []
+    for number, planned in enumerate(symbols):
+        bits = sent_bits[number]
+        previous = symbols[number - 1] if number > 0 else None
+        replaced = previous is not None and previous.kind == "reference" and any(
+            (branch, previous.frame) in removed for branch in range(BRANCHES))
+        for word in range(WORDS):
+            value = 0
+            if bits is not None and not replaced:
+                value = 1 << 15
+                for lane in range(CARRIERS_PER_WORD):
+                    real, imag = bits[CARRIERS_PER_WORD * word + lane]
+                    value |= int(real) << (2 * lane) | int(imag) << (2 * lane + 1)
+            words.append(value)
+    return words
 
 
 def write_hex(path, values, digits, comments=None):
