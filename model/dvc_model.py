@@ -91,6 +91,16 @@ def demodulate(i, q, i_prev, q_prev):
     return dr, di
 
 
+def derotate(dr, di, offset):
+    """Removes the phase step of 2 pi offset 504 / 2048 between symbols:
+    offset quarter turns back and a residual of 25 offset / 1024 radians
+    forward, rounded once."""
+    real = 1024 * dr - 25 * offset * di
+    imag = 1024 * di + 25 * offset * dr
+    real, imag = rotate(real, imag, offset % 4)
+    return (real + 512) >> 10, (imag + 512) >> 10
+
+
 def rotate(pr, pi, step):
     if step == 0:
         return pr, pi
@@ -258,7 +268,7 @@ class Branch:
                 continue
             last_position = position
             i_prev, q_prev = self.previous[position]
-            dr, di = demodulate(i, q, i_prev, q_prev)
+            dr, di = derotate(*demodulate(i, q, i_prev, q_prev), offset)
             current[position] = (i, q)
             subband = position // SUBBAND_WIDTH
             gain = self.gains[subband]

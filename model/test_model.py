@@ -11,7 +11,7 @@ import numpy as np
 from channel import FFT_BINS, Channel, dqpsk_step, phase_reference, quantize, random_symbol
 from dvc_model import (
     OFFSET_RANGE, PHASE_ROWS, PHASES, POSITIONS, Branch, BranchConfig, combine_symbol,
-    combine_value, demodulate, gain_of, position_of, soft_bit, soft_words,
+    combine_value, demodulate, derotate, gain_of, position_of, soft_bit, soft_words,
 )
 
 # CRC-32 of phi(k) for k = -768 to 768 in ascending order, one byte each.
@@ -75,6 +75,11 @@ def test_phase_table():
 def test_arithmetic():
     assert demodulate(-300, 200, 100, -50) == (-157, 19)
     assert demodulate(511, 511, 511, 511) == (2040, 0)
+    assert derotate(100, 200, 0) == (100, 200)
+    assert derotate(1000, 0, 1) == (24, -1000)
+    assert derotate(1000, 0, -1) == (24, 1000)
+    assert derotate(300, -700, 2) == (-334, 685)
+    assert derotate(-2048, 2048, 1) == (1998, 2098)
     assert gain_of(0, 500) == 65535
     assert gain_of(100, 50) == 128
     assert gain_of(1, 1000) == 65535

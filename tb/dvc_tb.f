@@ -17,6 +17,7 @@ rtl/branch/dvc_branch.sv
 rtl/branch/dvc_branch_bist.sv
 rtl/branch/dvc_branch_delay.sv
 rtl/branch/dvc_branch_demod.sv
+rtl/branch/dvc_branch_derotate.sv
 rtl/branch/dvc_branch_divider.sv
 rtl/branch/dvc_branch_input.sv
 rtl/branch/dvc_branch_lock.sv

@@ -70,8 +70,8 @@ module dvc_branch #(
 
   // The store decision waits for the hypothesis scan of the phase reference
   // symbol, which ends NUM_HYPOTHESES + 8 cycles after its last carrier left
-  // the input register.
-  localparam int DECISION_DELAY = NUM_HYPOTHESES - 2;
+  // the input register. The two derotation stages count toward the wait.
+  localparam int DECISION_DELAY = (NUM_HYPOTHESES > 5) ? NUM_HYPOTHESES - 4 : 1;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 4'b0000;
@@ -100,6 +100,7 @@ module dvc_branch #(
   logic [8:0]        carrier_word;
   logic [1:0]        carrier_lane;
   logic [3:0]        carrier_subband;
+  logic signed [3:0] carrier_offset;
   logic [9:0]        carrier_i;
   logic [9:0]        carrier_q;
 
@@ -135,6 +136,7 @@ module dvc_branch #(
     .carrier_word     (carrier_word),
     .carrier_lane     (carrier_lane),
     .carrier_subband  (carrier_subband),
+    .carrier_offset   (carrier_offset),
     .carrier_i        (carrier_i),
     .carrier_q        (carrier_q)
   );
@@ -281,17 +283,22 @@ module dvc_branch #(
   // Demodulator
   // -------------------------------------------------------------------------
 
-  logic [SIDE_WIDTH-1:0] side4;
-  logic [SIDE_WIDTH-1:0] side9;
+  // The offset that renumbered a carrier travels with it to the derotation.
+  logic [SIDE_WIDTH+3:0] side4;
+  logic [SIDE_WIDTH+3:0] side9;
   logic [SIDE_WIDTH-1:0] side11;
+  logic [SIDE_WIDTH-1:0] side13;
+  logic signed [12:0]    demod_real;
+  logic signed [12:0]    demod_imag;
   logic signed [12:0]    real_part;
   logic signed [12:0]    imag_part;
 
-  assign side4 = {carrier_begin, carrier_close, carrier_abandon, carrier_data, carrier_last,
+  assign side4 = {carrier_offset,
+                  carrier_begin, carrier_close, carrier_abandon, carrier_data, carrier_last,
                   carrier_symbol, carrier_parity, carrier_subband, carrier_word, carrier_lane};
 
   dvc_branch_demod #(
-    .SIDE_WIDTH (SIDE_WIDTH)
+    .SIDE_WIDTH (SIDE_WIDTH + 4)
   ) u_demod (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -301,8 +308,22 @@ module dvc_branch #(
     .previous_i (previous_i),
     .previous_q (previous_q),
     .side_out   (side9),
-    .real_part  (real_part),
-    .imag_part  (imag_part)
+    .real_part  (demod_real),
+    .imag_part  (demod_imag)
+  );
+
+  dvc_branch_derotate #(
+    .SIDE_WIDTH (SIDE_WIDTH)
+  ) u_derotate (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .side_in    (side9[SIDE_WIDTH-1:0]),
+    .offset     (side9[SIDE_WIDTH +: 4]),
+    .real_part  (demod_real),
+    .imag_part  (demod_imag),
+    .side_out   (side11),
+    .real_out   (real_part),
+    .imag_out   (imag_part)
   );
 
   // -------------------------------------------------------------------------
@@ -321,11 +342,11 @@ module dvc_branch #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .cfg_smooth      (cfg_smooth),
-    .carrier_close   (side9[SIDE_CLOSE]),
-    .carrier_abandon (side9[SIDE_ABANDON]),
-    .carrier_data    (side9[SIDE_DATA]),
-    .carrier_last    (side9[SIDE_LAST]),
-    .carrier_subband (side9[SIDE_SUBBAND +: 4]),
+    .carrier_close   (side11[SIDE_CLOSE]),
+    .carrier_abandon (side11[SIDE_ABANDON]),
+    .carrier_data    (side11[SIDE_DATA]),
+    .carrier_last    (side11[SIDE_LAST]),
+    .carrier_subband (side11[SIDE_SUBBAND +: 4]),
     .real_part       (real_part),
     .imag_part       (imag_part),
     .update_valid    (update_valid),
@@ -344,7 +365,7 @@ module dvc_branch #(
     .read_subband   (read_subband),
     .read_error     (read_error),
     .read_magnitude (read_magnitude),
-    .gain_subband   (side9[SIDE_SUBBAND +: 4]),
+    .gain_subband   (side11[SIDE_SUBBAND +: 4]),
     .gain           (gain)
   );
 
@@ -360,11 +381,11 @@ module dvc_branch #(
   ) u_scale (
     .clk         (clk),
     .rst_n       (rst_n),
-    .side_in     (side9),
+    .side_in     (side11),
     .real_part   (real_part),
     .imag_part   (imag_part),
     .gain        (gain),
-    .side_out    (side11),
+    .side_out    (side13),
     .real_soft   (real_soft),
     .imag_soft   (imag_soft)
   );
@@ -381,7 +402,7 @@ module dvc_branch #(
   logic [4:0]            real_store;
   logic [4:0]            imag_store;
 
-  assign delay_in = {side11, imag_soft, real_soft};
+  assign delay_in = {side13, imag_soft, real_soft};
 
   dvc_branch_delay #(
     .WIDTH (SIDE_WIDTH + 10),

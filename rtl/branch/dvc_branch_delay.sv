@@ -28,7 +28,12 @@ module dvc_branch_delay #(
     end
   end
 
-  assign data_before_last = stage_q[DEPTH-2];
-  assign data_out         = stage_q[DEPTH-1];
+  if (DEPTH > 1) begin : g_before_last
+    assign data_before_last = stage_q[DEPTH-2];
+  end else begin : g_before_last
+    assign data_before_last = data_in;
+  end
+
+  assign data_out = stage_q[DEPTH-1];
 
 endmodule

@@ -40,6 +40,7 @@ module dvc_branch_input (
   output logic [8:0]         carrier_word,
   output logic [1:0]         carrier_lane,
   output logic [3:0]         carrier_subband,
+  output logic signed [3:0]  carrier_offset,
   output logic [9:0]         carrier_i,
   output logic [9:0]         carrier_q
 );
@@ -205,6 +206,7 @@ module dvc_branch_input (
   logic [6:0]  symbol3_q;
   logic        parity3_q;
   logic [10:0] position3_q;
+  logic [3:0]  offset3_q;
   logic [10:0] index3_q;
   logic [9:0]  i3_q;
   logic [9:0]  q3_q;
@@ -238,6 +240,7 @@ module dvc_branch_input (
 
   always_ff @(posedge clk) begin
     position3_q <= position;
+    offset3_q   <= offset;
     index3_q    <= index2_q;
     i3_q        <= i2_q;
     q3_q        <= q2_q;
@@ -292,6 +295,7 @@ module dvc_branch_input (
     carrier_word    <= word;
     carrier_lane    <= 2'(position3_q - word_start);
     carrier_subband <= subband_product[10:7];
+    carrier_offset  <= offset3_q;
     carrier_i       <= i3_q;
     carrier_q       <= q3_q;
   end
