@@ -348,6 +348,8 @@ R = (N - 1) / 2. The branch is built with N = 5, so offsets of -2 to +2 bins
 are found and the FFT sends bins -770 to 770 (1,541 bins a symbol).
 
 The branch subtracts the offset in force, o, from ``car_index``: k = index - o.
+The carrier keeps this o for its derotation (6.4), even if another offset
+comes into force while it is in the pipeline.
 Active carriers are k = -768 to -1 and 1 to 768. Position p is k + 768 for k
 below 0 and k + 767 for k above 0, so p runs from 0 to 1,535. A carrier with
 any other k is accepted and discarded.
@@ -405,6 +407,33 @@ receives no carrier for 16 symbols in a row can read old data::
 
 ``>>>`` is an arithmetic shift (rounding toward minus infinity). dr and di are
 13-bit two's complement values.
+
+The FFT windows of consecutive symbols lie 2,552 samples apart, so an offset
+of o bins turns every carrier by 2 pi o 504 / 2048 (88.59 degrees for each
+bin) from one symbol to the next. The branch turns the product back before
+the noise estimate and the scaling, with the offset o of 6.1 (0 while none is
+in force)::
+
+    xr = (C * dr - S * di + 512) >>> 10
+    xi = (C * di + S * dr + 512) >>> 10
+
+C + jS = (-j)^o (1024 + j 25 o), which is o quarter turns back and a residual
+of 25 o / 1024 radians forward. The coefficients of the built branch are
+listed below with the turn and gain that they give.
+
+======  =======  =======  ===============  ===============  =======
+o       C        S        Turn (degrees)   Step (degrees)   Gain
+======  =======  =======  ===============  ===============  =======
+-2      -1024    50       177.205          -177.188         1.0012
+-1      25       1024     88.601           -88.594          1.0003
+0       1024     0        0                0                1
+1       25       -1024    -88.601          88.594           1.0003
+2       -1024    -50      -177.205         177.188          1.0012
+======  =======  =======  ===============  ===============  =======
+
+Both sums are rounded once, half up. Because |dr| and |di| never exceed
+2,048, |xr| and |xi| stay below 2,150 and fit in 13 bits without saturation.
+In 6.7, dr and di stand for xr and xi.
 
 6.5 Synchronizer
 ----------------
