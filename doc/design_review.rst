@@ -190,6 +190,23 @@ run or check that covers each.
        (2 kHz in mode I).
      - run acquire_odd, whose branch at an offset of +3 must never lock, and
        run acquire_even at -2, 0 and +2 (run branch_00 for the sizes)
+   * - DR-17
+     - A tuner is one carrier spacing off. FFT windows lie 2,552 samples
+       apart, so every carrier turns by 88.6 degrees net from one symbol to
+       the next, and subtracting the offset from the carrier index leaves
+       that turn in the differential product. Offset 1 flips one soft bit of
+       half the carriers, offset 2 both. The synchronizer still locks and the
+       noise estimate stays low. Stimulus made by renumbering bins hid it:
+       with stimulus built in the time domain, 10 of the 12 runs failed the
+       sign check against the sent bits.
+     - high
+     - The branch turns the product back by the offset's step, as one
+       quarter turn per bin and a residual of 25/1024 from a constant
+       table, before the noise estimate. Each carrier carries the offset
+       that renumbered it. The model builds its stimulus in the time domain
+       with guard intervals.
+     - model test test_offset_decisions, and the sign check of the combined
+       output against the sent bits in every streaming run
    * - DR-22
      - In capture the five scan clock ports were assumed to rise together,
        and the paths between the top and the branches had same-edge hold
