@@ -14,7 +14,10 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design itself. Each fault below was
 shown by a failing case, and the architecture was corrected. Later changes to
-the architecture are recorded in the same way from DR-12 on.
+the architecture are recorded in the same way from DR-12 on. DR-17 to
+DR-22 came from a second reading of the plan against the requirements,
+after RTL freeze. Each was shown on the frozen design by the test or check
+in the last column before the design was changed.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
