@@ -144,6 +144,17 @@ module dvc_register_file (
   end
 
   // -------------------------------------------------------------------------
+  // Control outputs
+  // -------------------------------------------------------------------------
+
+  // The core samples the control outputs at rising edges of clk. A change in
+  // the low phase of clk, such as an asynchronous clear, would reach its
+  // flip-flops inside their setup window.
+  control_steady_while_clk_low : assert property (
+    @(edge clk) disable iff (!core_rst_n)
+    !clk |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit, combine_shift}));
+
+  // -------------------------------------------------------------------------
   // Read multiplexer
   // -------------------------------------------------------------------------
 
