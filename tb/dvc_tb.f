@@ -10,6 +10,7 @@
 rtl/common/dvc_clock_buffer.sv
 rtl/common/dvc_clock_gate.sv
 rtl/common/dvc_clock_mux.sv
+rtl/common/dvc_reset_retime.sv
 rtl/common/dvc_reset_sync.sv
 rtl/common/dvc_sram_512x64.sv
 rtl/common/dvc_sync.sv

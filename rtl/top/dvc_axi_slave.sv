@@ -5,6 +5,7 @@
 module dvc_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -30,8 +31,17 @@ module dvc_axi_slave (
   input  logic [31:0] read_data
 );
 
-  assign s_axi_bresp = 2'b00;
-  assign s_axi_rresp = 2'b00;
+  // -------------------------------------------------------------------------
+  // Core reset
+  // -------------------------------------------------------------------------
+
+  // The core reset leaves the handshake state alone, so that a master that
+  // was not reset still gets its responses. It holds the ready outputs low
+  // and marks the accesses under way, which then end with SLVERR and whose
+  // writes are not performed.
+  logic ready_rst_n;
+
+  assign ready_rst_n = rst_n && core_rst_n;
 
   // -------------------------------------------------------------------------
   // Write channels
@@ -39,22 +49,26 @@ module dvc_axi_slave (
 
   logic address_held_q;
   logic data_held_q;
+  logic write_failed_q;
+  logic bresp_slverr_q;
+  logic write_due;
   logic address_held_next;
   logic data_held_next;
   logic bvalid_next;
 
-  assign write_enable      = address_held_q && data_held_q && !s_axi_bvalid;
-  assign address_held_next = !write_enable && (address_held_q || (s_axi_awvalid && s_axi_awready));
-  assign data_held_next    = !write_enable && (data_held_q || (s_axi_wvalid && s_axi_wready));
-  assign bvalid_next       = write_enable || (s_axi_bvalid && !s_axi_bready);
+  assign write_due         = address_held_q && data_held_q && !s_axi_bvalid;
+  assign write_enable      = write_due && !write_failed_q;
+  assign address_held_next = !write_due && (address_held_q || (s_axi_awvalid && s_axi_awready));
+  assign data_held_next    = !write_due && (data_held_q || (s_axi_wvalid && s_axi_wready));
+  assign bvalid_next       = write_due || (s_axi_bvalid && !s_axi_bready);
+  assign s_axi_bresp       = {bresp_slverr_q, 1'b0};
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
       address_held_q <= 1'b0;
       data_held_q    <= 1'b0;
-      s_axi_awready  <= 1'b0;
-      s_axi_wready   <= 1'b0;
       s_axi_bvalid   <= 1'b0;
+      bresp_slverr_q <= 1'b0;
       write_address  <= '0;
       write_data     <= '0;
       write_strobe   <= '0;
@@ -62,8 +76,9 @@ module dvc_axi_slave (
       address_held_q <= address_held_next;
       data_held_q    <= data_held_next;
       s_axi_bvalid   <= bvalid_next;
-      s_axi_awready  <= !address_held_next && !bvalid_next;
-      s_axi_wready   <= !data_held_next && !bvalid_next;
+      if (write_due) begin
+        bresp_slverr_q <= write_failed_q;
+      end
       if (s_axi_awvalid && s_axi_awready) begin
         write_address <= s_axi_awaddr[11:2];
       end
@@ -74,11 +89,32 @@ module dvc_axi_slave (
     end
   end
 
+  always_ff @(posedge aclk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+    end else begin
+      s_axi_awready <= !address_held_next && !bvalid_next;
+      s_axi_wready  <= !data_held_next && !bvalid_next;
+    end
+  end
+
+  // Set by the core reset, cleared once no write is under way
+  always_ff @(posedge aclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_failed_q <= 1'b1;
+    end else begin
+      write_failed_q <= write_failed_q && (address_held_next || data_held_next || bvalid_next);
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Read channels
   // -------------------------------------------------------------------------
 
   logic read_held_q;
+  logic read_failed_q;
+  logic rresp_slverr_q;
   logic read_enable;
   logic read_held_next;
   logic rvalid_next;
@@ -86,24 +122,42 @@ module dvc_axi_slave (
   assign read_enable    = read_held_q && !s_axi_rvalid;
   assign read_held_next = !read_enable && (read_held_q || (s_axi_arvalid && s_axi_arready));
   assign rvalid_next    = read_enable || (s_axi_rvalid && !s_axi_rready);
+  assign s_axi_rresp    = {rresp_slverr_q, 1'b0};
 
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
-      read_held_q   <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
-      s_axi_rdata   <= '0;
-      read_address  <= '0;
+      read_held_q    <= 1'b0;
+      s_axi_rvalid   <= 1'b0;
+      s_axi_rdata    <= '0;
+      rresp_slverr_q <= 1'b0;
+      read_address   <= '0;
     end else begin
       read_held_q   <= read_held_next;
       s_axi_rvalid  <= rvalid_next;
-      s_axi_arready <= !read_held_next && !rvalid_next;
       if (s_axi_arvalid && s_axi_arready) begin
         read_address <= s_axi_araddr[11:2];
       end
       if (read_enable) begin
-        s_axi_rdata <= read_data;
+        s_axi_rdata    <= read_data;
+        rresp_slverr_q <= read_failed_q;
       end
+    end
+  end
+
+  always_ff @(posedge aclk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_arready <= !read_held_next && !rvalid_next;
+    end
+  end
+
+  // Set by the core reset, cleared once no read is under way
+  always_ff @(posedge aclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_failed_q <= 1'b1;
+    end else begin
+      read_failed_q <= read_failed_q && (read_held_next || rvalid_next);
     end
   end
 

@@ -12,7 +12,9 @@ module dvc_clock_reset (
   output logic       top_clk,
   output logic       aclk,
   output logic       core_reset_n,
-  output logic       axi_reset_n
+  output logic       axi_reset_n,
+  output logic       axi_core_reset_n,
+  output logic       axi_sync_reset_n
 );
 
   // -------------------------------------------------------------------------
@@ -104,18 +106,44 @@ module dvc_clock_reset (
   );
 
   // -------------------------------------------------------------------------
+  // Core reset for the AXI side
+  // -------------------------------------------------------------------------
+
+  // The AXI slave and the registers take the core reset two clk edges late.
+  // It then falls only after the divider has stopped aclk, and rises after
+  // the first aclk edge of the restart, so it never changes near an aclk
+  // edge. At most one aclk edge follows rst_n, and an access completed
+  // there still finds the registers intact.
+  dvc_reset_retime u_axi_core_reset_retime (
+    .clk       (top_clk),
+    .rst_in_n  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (axi_core_reset_n)
+  );
+
+  // -------------------------------------------------------------------------
   // AXI reset
   // -------------------------------------------------------------------------
 
-  logic axi_reset_source_n;
-
-  assign axi_reset_source_n = s_axi_aresetn & core_reset_n;
-
+  // Only the AXI reset clears the slave's handshake state, at once.
   dvc_reset_sync u_axi_reset_sync (
     .clk         (aclk),
-    .rst_async_n (axi_reset_source_n),
+    .rst_async_n (s_axi_aresetn),
     .test_mode   (test_mode),
     .rst_sync_n  (axi_reset_n)
+  );
+
+  // The registers take the AXI reset synchronized on both edges, as a
+  // synchronous clear, so that the control values seen by the core change
+  // only at aclk edges. The core reset holds it inactive, because the
+  // registers are then cleared directly.
+  dvc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_axi_sync_reset_sync (
+    .clk   (aclk),
+    .rst_n (axi_core_reset_n),
+    .d     (s_axi_aresetn),
+    .q     (axi_sync_reset_n)
   );
 
 endmodule

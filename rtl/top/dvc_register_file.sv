@@ -5,8 +5,8 @@
 module dvc_register_file (
   input  logic             aclk,
   input  logic             rst_n,
+  input  logic             clear_n,
   input  logic             clk,
-  input  logic             core_rst_n,
   input  logic             write_enable,
   input  logic [9:0]       write_address,
   input  logic [31:0]      write_data,
@@ -48,27 +48,45 @@ module dvc_register_file (
   localparam logic [9:0] ADDRESS_SYMBOLS_OUT    = 10'h00A;
 
   // -------------------------------------------------------------------------
-  // Branch status, clk domain
+  // Core status, clk domain
   // -------------------------------------------------------------------------
 
   // The branch status crosses the die, so it is registered here before the
-  // read multiplexer.
+  // read multiplexer. The rest of the core status is registered too, because
+  // rst_n clears these copies two clk edges after the core. A read at the
+  // aclk edge that can still follow the core reset then returns the values
+  // from before it, not bits that are being cleared.
   logic [3:0]       lock_q;
   logic [3:0][3:0]  offset_q;
   logic [3:0][6:0]  symbol_q;
   logic [3:0][15:0] dropped_q;
+  logic [3:0][15:0] skipped_q;
+  logic [15:0]      symbols_out_q;
+  logic             bist_busy_q;
+  logic             bist_done_q;
+  logic [7:0]       bist_fail_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      lock_q    <= '0;
-      offset_q  <= '0;
-      symbol_q  <= '0;
-      dropped_q <= '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_q        <= '0;
+      offset_q      <= '0;
+      symbol_q      <= '0;
+      dropped_q     <= '0;
+      skipped_q     <= '0;
+      symbols_out_q <= '0;
+      bist_busy_q   <= 1'b0;
+      bist_done_q   <= 1'b0;
+      bist_fail_q   <= '0;
     end else begin
-      lock_q    <= stat_lock;
-      offset_q  <= stat_offset;
-      symbol_q  <= stat_symbol;
-      dropped_q <= stat_dropped;
+      lock_q        <= stat_lock;
+      offset_q      <= stat_offset;
+      symbol_q      <= stat_symbol;
+      dropped_q     <= stat_dropped;
+      skipped_q     <= skipped;
+      symbols_out_q <= symbols_out;
+      bist_busy_q   <= bist_busy;
+      bist_done_q   <= bist_done;
+      bist_fail_q   <= bist_fail;
     end
   end
 
@@ -77,8 +95,8 @@ module dvc_register_file (
   // -------------------------------------------------------------------------
 
   // An event can last one clk cycle, shorter than aclk. It is held in a
-  // pending bit until the aclk side has taken it. The pending bits share the
-  // AXI reset, so events that occur while the slave is in reset are lost.
+  // pending bit until the aclk side has taken it. The pending bits are
+  // cleared with the registers, so events during an AXI reset are lost.
   logic [8:0] event_now;
   logic [8:0] pending_q;
   logic [8:0] taken_q;
@@ -87,6 +105,8 @@ module dvc_register_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending_q <= '0;
+    end else if (!clear_n) begin
       pending_q <= '0;
     end else begin
       pending_q <= event_now | (pending_q & ~taken_q);
@@ -109,8 +129,23 @@ module dvc_register_file (
     end
   end
 
+  // rst_n is the core reset as the AXI side takes it, which clears the
+  // registers while aclk is stopped. The AXI reset arrives synchronized as
+  // clear_n, so that an AXI reset alone changes the control outputs only at
+  // an aclk edge and never inside the setup window of the core.
   always_ff @(posedge aclk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_enable     <= 4'hF;
+      cfg_threshold  <= 8'h40;
+      cfg_smooth     <= 3'd3;
+      cfg_loss_limit <= 4'd2;
+      combine_shift  <= 2'd2;
+      irq_enable_q   <= '0;
+      irq_status_q   <= '0;
+      taken_q        <= '0;
+      bist_start     <= 1'b0;
+      irq            <= 1'b0;
+    end else if (!clear_n) begin
       cfg_enable     <= 4'hF;
       cfg_threshold  <= 8'h40;
       cfg_smooth     <= 3'd3;
@@ -151,7 +186,7 @@ module dvc_register_file (
   // the low phase of clk, such as an asynchronous clear, would reach its
   // flip-flops inside their setup window.
   control_steady_while_clk_low : assert property (
-    @(edge clk) disable iff (!core_rst_n)
+    @(edge clk) disable iff (!rst_n)
     !clk |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit, combine_shift}));
 
   // -------------------------------------------------------------------------
@@ -169,8 +204,8 @@ module dvc_register_file (
       ADDRESS_COMBINE_SHIFT:  read_data = 32'(combine_shift);
       ADDRESS_IRQ_ENABLE:     read_data = 32'(irq_enable_q);
       ADDRESS_IRQ_STATUS:     read_data = 32'(irq_status_q);
-      ADDRESS_BIST_STATUS:    read_data = {16'd0, bist_fail, 6'd0, bist_done, bist_busy};
-      ADDRESS_SYMBOLS_OUT:    read_data = {16'd0, symbols_out};
+      ADDRESS_BIST_STATUS:    read_data = {16'd0, bist_fail_q, 6'd0, bist_done_q, bist_busy_q};
+      ADDRESS_SYMBOLS_OUT:    read_data = {16'd0, symbols_out_q};
       default: begin
         for (int b = 0; b < 4; b++) begin
           if (read_address == 10'h010 + 10'(4 * b)) begin
@@ -180,7 +215,7 @@ module dvc_register_file (
             read_data = {16'd0, dropped_q[b]};
           end
           if (read_address == 10'h012 + 10'(4 * b)) begin
-            read_data = {16'd0, skipped[b]};
+            read_data = {16'd0, skipped_q[b]};
           end
         end
       end

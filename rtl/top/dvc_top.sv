@@ -87,18 +87,22 @@ module dvc_top (
   logic       aclk;
   logic       core_reset_n;
   logic       axi_reset_n;
+  logic       axi_core_reset_n;
+  logic       axi_sync_reset_n;
 
   dvc_clock_reset u_clock_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axi_aresetn (s_axi_aresetn),
-    .test_mode     (test_mode),
-    .scan_clk      ({scan_clk4, scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
-    .branch_clk    (branch_clk),
-    .top_clk       (top_clk),
-    .aclk          (aclk),
-    .core_reset_n  (core_reset_n),
-    .axi_reset_n   (axi_reset_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .s_axi_aresetn    (s_axi_aresetn),
+    .test_mode        (test_mode),
+    .scan_clk         ({scan_clk4, scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
+    .branch_clk       (branch_clk),
+    .top_clk          (top_clk),
+    .aclk             (aclk),
+    .core_reset_n     (core_reset_n),
+    .axi_reset_n      (axi_reset_n),
+    .axi_core_reset_n (axi_core_reset_n),
+    .axi_sync_reset_n (axi_sync_reset_n)
   );
 
   // The forwarded clock gets its own driver, so that the port net is not the
@@ -406,6 +410,7 @@ module dvc_top (
   dvc_axi_slave u_axi_slave (
     .aclk          (aclk),
     .rst_n         (axi_reset_n),
+    .core_rst_n    (axi_core_reset_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -433,9 +438,9 @@ module dvc_top (
 
   dvc_register_file u_register_file (
     .aclk            (aclk),
-    .rst_n           (axi_reset_n),
+    .rst_n           (axi_core_reset_n),
+    .clear_n         (axi_sync_reset_n),
     .clk             (top_clk),
-    .core_rst_n      (core_reset_n),
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),
