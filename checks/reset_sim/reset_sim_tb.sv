@@ -18,9 +18,9 @@ module reset_sim_tb;
 
   logic        clk = 1'b0;
   logic        tck = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        s_axi_aresetn = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        rst_n;
+  logic        s_axi_aresetn;
+  logic        trst_n;
 
   wire  [3:0]  car_ready;
   wire         soft_valid;
@@ -156,10 +156,16 @@ module reset_sim_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // All three resets are asserted together from the start. Checking begins a
-  // few cycles into reset, once the synchronous clear of the AXI clock
-  // divider has had time to act.
+  // All three resets are asserted together from the start. They fall from
+  // unknown 1 ns into the run, because the AXI reset synchronizer is clocked
+  // by aclk, which has no edge in reset, and needs the falling edge for its
+  // clear in the RTL view. Checking begins a few cycles into reset, once the
+  // synchronous clear of the AXI clock divider has had time to act.
   initial begin
+    #1ns;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    trst_n = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge clk);
     checking = 1'b1;
     repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
