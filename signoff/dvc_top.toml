@@ -99,8 +99,8 @@ uncertainty_ns = [0.05, 0.25]
 
 [[allow]]
 what   = "constant_output"
-names  = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every response is OKAY"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR, never EXOKAY or DECERR"
 
 [[allow]]
 what   = "unread_input"
@@ -139,7 +139,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func", "mbist"]
-reason = "asynchronous assertion, release through two-stage synchronizers in clk and aclk"
+reason = "asynchronous assertion and release through two-stage synchronizers in clk and aclk. s_axi_aresetn also enters a two-stage synchronizer in aclk, whose output clears the registers synchronously"
 
 [[crossing]]
 scheme = "other"
