@@ -96,9 +96,10 @@ corner and 1.16 ns at the fast corner (sign-off run of ``dvc_top`` at commit
 3044ba4), and the Liberty model carries it. The chip clock tree must balance the FFT and deinterleaver
 registers against it.
 
-``axi_clk_out`` stops low for the whole of a core reset. The AXI master must
-not expect a response while ``rst_n`` is low, and must start afresh after
-release, because the AXI slave is reset with the core.
+``axi_clk_out`` stops low for the whole of a core reset. The AXI master is
+not reset with the core and keeps its state. Each access that it has under
+way is answered after release, with SLVERR if it had not been answered when
+the reset fell (interface specification, section 4.1).
 
 The chip paths to and from the ports may take the shares of the period
 given in the specification, section 7.4. The Liberty model gives the paths
@@ -130,7 +131,8 @@ Step  Action
 ====  ========================================================================================
 
 An AXI reset alone leaves every branch enabled, so the output continues. A
-core reset alone also resets the registers.
+core reset alone also resets the registers, but not the accesses under way
+on the AXI bus.
 
 6 FFT side
 ==========

@@ -88,7 +88,7 @@ Port                       Dir    Width  Description
 ``s_axi_wstrb``            in     4      byte enables
 ``s_axi_wvalid``           in     1
 ``s_axi_wready``           out    1
-``s_axi_bresp``            out    2      always OKAY (00)
+``s_axi_bresp``            out    2      OKAY (00), or SLVERR (10) after a core reset
 ``s_axi_bvalid``           out    1
 ``s_axi_bready``           in     1
 ``s_axi_araddr``           in     12     read address
@@ -96,7 +96,7 @@ Port                       Dir    Width  Description
 ``s_axi_arvalid``          in     1
 ``s_axi_arready``          out    1
 ``s_axi_rdata``            out    32
-``s_axi_rresp``            out    2      always OKAY (00)
+``s_axi_rresp``            out    2      OKAY (00), or SLVERR (10) after a core reset
 ``s_axi_rvalid``           out    1
 ``s_axi_rready``           in     1
 ``irq``                    out    1      level interrupt, ``aclk`` domain
@@ -238,32 +238,66 @@ valid four cycles after the last checked read was presented.
 with a rising edge of ``clk``, so transfers between the two domains are
 synchronous.
 
+The effect of each reset alone is given in the following table.
+
 ====================  ===========================================================
 Reset                 Effect while asserted and after release
 ====================  ===========================================================
 ``rst_n``             Branches, alignment controller, combiner, output FIFO,
-                      BIST controller and divider are reset. ``car<b>_ready``
-                      and ``soft_valid`` are low. ``aclk`` stops low after a full
-                      high phase. The AXI slave is held in reset (registers go
-                      to their reset values) until the core reset, synchronized
-                      into ``aclk``, is released. The TAP keeps running.
-``s_axi_aresetn``     Only the AXI slave and its registers are reset. The core
-                      goes on with the reset values of the registers (every
-                      branch enabled), so the output continues.
+                      BIST controller and divider are reset at once.
+                      ``car<b>_ready`` and ``soft_valid`` are low. ``aclk`` stops
+                      low after a full high phase. At the second rising edge of
+                      ``clk``, after ``aclk`` has stopped, the registers go to
+                      their reset values and the ready outputs of the AXI slave
+                      fall. The slave keeps the accesses under way and answers
+                      them after release (4.1). The TAP keeps running.
+``s_axi_aresetn``     The AXI slave drops every handshake output at once and
+                      forgets the accesses under way. The registers go to their
+                      reset values at the third rising edge of ``aclk`` and keep
+                      them until release. The core goes on and takes the reset
+                      values from that edge (every branch enabled), so the output
+                      continues.
 ``trst_n``            Only the TAP is reset, to Test-Logic-Reset with IDCODE
                       selected. Release is timed against ``tck`` and the TAP
                       follows ``tms`` from the first rising edge of ``tck``
                       after release.
 ====================  ===========================================================
 
+After either reset alone the core works with the control values below, which
+are the reset values of section 5. Under an AXI reset alone they change at
+one rising edge of ``aclk``, which is a rising edge of ``clk``, and never
+between edges.
+
+===================  ========  ===============================
+Control              Value     Register
+===================  ========  ===============================
+``cfg_enable``       0xF       ENABLE, every branch enabled
+``cfg_threshold``    0x40      LOCK_THRESHOLD
+``cfg_smooth``       3         SMOOTH_SHIFT
+``cfg_loss_limit``   2         LOSS_LIMIT
+``combine_shift``    2         COMBINE_SHIFT
+===================  ========  ===============================
+
 ``rst_n`` must stay low for at least four ``clk`` cycles.
 The core reset is released through a two-stage synchronizer, so
 ``car<b>_ready`` rises at the third rising edge of ``clk`` after ``rst_n``
 rises, and the first carrier is transferred at the fourth.
-The AXI reset is released through a two-stage synchronizer in ``aclk``, so
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at most three
-``aclk`` cycles after the later of the two resets is released. No port
+The ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+rise at the second rising edge of ``aclk`` after ``rst_n`` rises, and at the
+third after ``s_axi_aresetn`` rises. A request is therefore accepted at most
+three ``aclk`` cycles after the later of the two resets is released. No port
 accepts a transfer while the logic behind it is in reset.
+
+4.1 Accesses under a core reset
+-------------------------------
+
+The AXI master is not reset with the core, so the slave answers every access
+that it has accepted. An access that has been accepted but not answered when
+``aclk`` stops is answered after release with SLVERR, and a write among them
+is not performed. A response that is offered when ``aclk`` stops stays OKAY
+and is given after release. ``aclk`` can make one more rising edge within
+half a ``clk`` cycle after ``rst_n`` falls. An access that is completed at
+that edge is performed normally, because the registers are still intact.
 
 ========  ===========  =========  ================================================
 Mode      test_mode    scan_en    Purpose
@@ -280,8 +314,9 @@ mbist     0            0          SRAMs on their BIST ports (BIST running)
 The slave decodes ``addr[11:2]``. A write takes effect when both its address
 and data have been accepted, and its response follows in the next ``aclk``
 cycle. Unmapped addresses read 0 and ignore writes, with an OKAY response.
-``s_axi_wstrb`` enables bytes of RW fields. Reset values apply after either
-``s_axi_aresetn`` or the core reset.
+Every response is OKAY, except that an access interrupted by a core reset
+ends with SLVERR (4.1). ``s_axi_wstrb`` enables bytes of RW fields. Reset
+values apply after either ``s_axi_aresetn`` or the core reset (section 4).
 
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields

@@ -271,9 +271,49 @@ of the flip-flops. The divider is therefore cleared synchronously by a copy of
 the core reset that is synchronized on both edges of ``clk``, and ``aclk``
 stops low after a full high phase.
 
-The AXI slave is held in reset by ``s_axi_aresetn`` or by the core reset
-synchronized into ``aclk``, because ``aclk`` stops during a core reset and an
-asynchronous clear alone would leave the slave stopped but not reset.
+The AXI side takes three resets, which are listed in the following table.
+
+======================  ==========================================  ==========================================
+Reset                   Source                                      Clears
+======================  ==========================================  ==========================================
+``axi_reset_n``         ``s_axi_aresetn``, asserted at once and     the handshake state of the AXI slave
+                        released through two ``aclk`` flip-flops
+``axi_core_reset_n``    the core reset, both edges through two      the registers, the status copies and the
+                        ``clk`` flip-flops                          pending events. In the slave it holds the
+                                                                    ready outputs low and marks the accesses
+                                                                    under way.
+``axi_sync_reset_n``    ``s_axi_aresetn``, both edges through two   the registers and the pending events, as a
+                        ``aclk`` flip-flops                         synchronous clear
+======================  ==========================================  ==========================================
+
+The core reset leaves the handshake state of the slave alone. The AXI master
+is not reset with the core, and it would wait without end for the response
+to an access that a reset slave had forgotten. The slave instead answers such
+an access with SLVERR after release and does not perform it. The copy of the
+core reset for the AXI side falls two ``clk`` edges after the core, when the
+divider has already stopped ``aclk``, and rises after the first ``aclk`` edge
+of the restart. The slave and the registers therefore never see it change
+near an ``aclk`` edge. One ``aclk`` edge can still follow ``rst_n`` within half
+a ``clk`` cycle. The registers hold their values there, and the status of
+the core is read through copies in the register file that the same reset
+clears, so an access completed at that edge returns no bits that are being
+cleared.
+
+An AXI reset alone must not clear the control registers asynchronously,
+because they feed the core. A clear at any time between edges would reach
+the core flip-flops inside their setup window, with no synchronizer on the
+way, and two flip-flops could take one enable differently. The registers
+therefore take the AXI reset synchronized on both edges as a synchronous
+clear. They change at an ``aclk`` edge, which is a ``clk`` edge that static
+timing covers. The slave itself is still cleared at once, because AXI
+requires ``BVALID`` and ``RVALID`` to be low during reset.
+
+A write that is performed at the ``aclk`` edge at which ``s_axi_aresetn``
+falls can lose its enable inside the setup window of that edge, and the
+written register can then go metastable. The core samples it one ``clk``
+period later, so the register acts as the first stage of a synchronizer, and
+the synchronous clear follows two ``aclk`` edges later. This needs a write and
+an AXI reset within one setup window and is accepted.
 
 ``trst_n`` resets the TAP directly on assertion and release. Its release is
 timed against ``tck`` like a JTAG input, so the TAP follows ``tms`` from the
@@ -553,10 +593,15 @@ backpressure        ``soft_ready`` is held low long enough for some branches to 
                     while the other still holds an unread symbol, and the branch
                     must drop the next symbol of that slot.
 disable             One branch is disabled and the AXI slave is reset alone in
-                    mid-traffic. Each ``car<b>_ready`` stays high outside core
-                    reset and the other branches keep correct output.
+                    mid-traffic, 0.5 ns before a rising edge of ``clk``. Each
+                    ``car<b>_ready`` stays high outside core reset and the other
+                    branches keep correct output. An assertion in the register
+                    file holds the control outputs steady in the low phase of
+                    ``clk`` while the core is out of reset.
 core_reset          The core reset alone at several phases of ``aclk`` in
-                    mid-traffic, with a carrier and an AXI access in the first cycle
+                    mid-traffic, each with a write under way, which must end with
+                    SLVERR if it was not answered and with OKAY if its response was
+                    offered. A carrier and an AXI access follow in the first cycle
                     that each port allows after release.
 jtag                IDCODE read from the first rising edge of ``tck`` after
                     ``trst_n`` is released, BYPASS, a TAP reset alone in
@@ -568,7 +613,10 @@ lock_loss           A branch misses the phase reference symbol until it loses lo
                     raised.
 registers           Reset values, read and write of each register, write-1-to-clear,
                     byte enables, unmapped addresses and the meeting requests of
-                    the interface specification, section 5.1.
+                    the interface specification, section 5.1. The AXI reset alone
+                    with every control field changed, before both kinds of ``clk``
+                    edge, and three core resets with a read and a write under way,
+                    one of them at the ``aclk`` edge that can follow ``rst_n``.
 ==================  =================================================================
 
 8.3 Project checks
