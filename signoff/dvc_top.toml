@@ -139,7 +139,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func", "mbist"]
-reason = "asynchronous assertion and release through two-stage synchronizers in clk and aclk. s_axi_aresetn also enters a two-stage synchronizer in aclk, whose output clears the registers synchronously"
+reason = "asynchronous assertion, release through two-stage synchronizers in clk and aclk"
 
 [[crossing]]
 scheme = "other"

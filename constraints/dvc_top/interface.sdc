@@ -67,9 +67,8 @@ foreach branch {0 1 2 3} {
 # ---------------------------------------------------------------------------
 
 # rst_n and s_axi_aresetn are asynchronous. In operation they reach only the
-# first stages of synchronizers, s_axi_aresetn also as data for the
-# registers' synchronous clear. In test mode the reset synchronizers are
-# bypassed and the pins reach every register, within half a scan period.
+# reset synchronizers. In test mode the synchronizers are bypassed and the
+# pins reach every register, within half a scan period.
 set reset_ports [get_ports {rst_n s_axi_aresetn}]
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 

@@ -133,16 +133,16 @@ module dvc_clock_reset (
     .rst_sync_n  (axi_reset_n)
   );
 
-  // The registers take the AXI reset synchronized on both edges, as a
-  // synchronous clear, so that the control values seen by the core change
-  // only at aclk edges. The core reset holds it inactive, because the
-  // registers are then cleared directly.
+  // The registers take the AXI reset through two more flip-flops, which
+  // synchronize its assertion too, as a synchronous clear. The control
+  // values seen by the core then change only at aclk edges. The core reset
+  // holds this copy inactive, because it clears the registers directly.
   dvc_sync #(
     .RESET_VALUE (1'b1)
   ) u_axi_sync_reset_sync (
     .clk   (aclk),
     .rst_n (axi_core_reset_n),
-    .d     (s_axi_aresetn),
+    .d     (axi_reset_n),
     .q     (axi_sync_reset_n)
   );
 
