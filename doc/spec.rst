@@ -282,8 +282,8 @@ Reset                   Source                                      Clears
                         ``clk`` flip-flops                          pending events. In the slave it holds the
                                                                     ready outputs low and marks the accesses
                                                                     under way.
-``axi_sync_reset_n``    ``s_axi_aresetn``, both edges through two   the registers and the pending events, as a
-                        ``aclk`` flip-flops                         synchronous clear
+``axi_sync_reset_n``    ``axi_reset_n`` through two more ``aclk``   the registers and the pending events, as a
+                        flip-flops, so both edges are synchronized  synchronous clear
 ======================  ==========================================  ==========================================
 
 The core reset leaves the handshake state of the slave alone. The AXI master
