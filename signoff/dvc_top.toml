@@ -99,8 +99,8 @@ uncertainty_ns = [0.05, 0.25]
 
 [[allow]]
 what   = "constant_output"
-names  = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every response is OKAY"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR, never EXOKAY or DECERR"
 
 [[allow]]
 what   = "unread_input"
