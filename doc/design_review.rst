@@ -98,8 +98,8 @@ run or check that covers each.
        stopped but not reset.
      - high
      - The divider is cleared synchronously by a reset synchronized on both
-       edges. The AXI slave is reset by ``s_axi_aresetn`` or by the core reset
-       synchronized into ``aclk``.
+       edges. The AXI slave keeps its handshake state through a core reset
+       and answers the accesses under way after release (DR-21).
      - run core_reset and ``checks/reset_sim``
    * - DR-8
      - ``trst_n`` is released through a two-stage synchronizer, so the TAP
@@ -210,6 +210,31 @@ run or check that covers each.
        with guard intervals.
      - model test test_offset_decisions, and the sign check of the combined
        output against the sent bits in every streaming run
+   * - DR-20
+     - ``s_axi_aresetn`` falls just before a ``clk`` edge while the core
+       combines. The enables, thresholds and shifts that the core samples
+       were cleared asynchronously in the AXI slave, so they changed inside
+       the setup window of core flip-flops on paths that no synchronizer or
+       timing check covers.
+     - high
+     - The AXI reset is synchronized on both edges into ``aclk`` and clears
+       the control registers synchronously. Only the core reset clears them
+       asynchronously. The interface specification, section 4, gives the
+       control values after each reset.
+     - RTL assertion that the control outputs stay steady in the low phase
+       of ``clk``, in runs registers and disable, whose AXI reset falls
+       0.5 ns before a ``clk`` edge
+   * - DR-21
+     - A read has been accepted and ``rst_n`` is asserted alone before its
+       response. The core reset also reset the AXI slave, so the master,
+       which is not reset, waited for a response that never came. A write
+       was lost the same way.
+     - high
+     - Only ``s_axi_aresetn`` clears the handshake state. A copy of the core
+       reset holds the ready outputs low, and accesses accepted but not
+       answered are answered with SLVERR after release and not performed.
+     - runs registers and core_reset, with reads and writes under way at
+       each core reset
    * - DR-22
      - In capture the five scan clock ports were assumed to rise together,
        and the paths between the top and the branches had same-edge hold
