@@ -45,6 +45,7 @@ set axi_period    40.0
 set branch_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set scan_share    0.10
 set reset_bound   20.0
+set carriers_by_group 1
 
 source [file join [file dirname [info script]] interface.sdc]
 

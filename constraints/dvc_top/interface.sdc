@@ -38,15 +38,32 @@ proc port_budget {direction clock delay ports} {
     set_${direction}_delay {*}$::port_arrival($clock) -min 0.0    $ports
 }
 
-# carrier ports on the clock of their branch, soft-bit ports on the top's
+# soft-bit ports
 set data_delay [expr {0.40 * $core_period}]
-foreach branch {0 1 2 3} {
-    set clock [lindex $branch_clocks $branch]
-    port_budget input  $clock $data_delay [get_ports car${branch}_* -filter "direction == input"]
-    port_budget output $clock $data_delay [get_ports car${branch}_* -filter "direction == output"]
-}
 port_budget input  $core_clock $data_delay [get_ports soft_* -filter "direction == input"]
 port_budget output $core_clock $data_delay [get_ports soft_* -filter "direction == output"]
+
+# carrier ports
+if {[info exists carriers_by_group]} {
+    # In capture only its own branch's group captures a carrier port, so the
+    # port is timed on that group's clock. The group's registers lie inside
+    # the branch views, out of the budget helper's sight, so the budget
+    # counts from the top group's mean arrival, to which the flow balances
+    # every group in capture.
+    set group_arrival [mean_clock_arrival $core_clock]
+    foreach branch {0 1 2 3} {
+        set clock   [lindex $branch_clocks $branch]
+        set inputs  [get_ports car${branch}_* -filter "direction == input"]
+        set outputs [get_ports car${branch}_* -filter "direction == output"]
+        set_input_delay  -clock $clock -max [expr {$group_arrival + $data_delay}] $inputs
+        set_input_delay  -clock $clock -min $group_arrival $inputs
+        set_output_delay -clock $clock -max [expr {$data_delay - $group_arrival}] $outputs
+        set_output_delay -clock $clock -min [expr {-$group_arrival}] $outputs
+    }
+} else {
+    port_budget input  $core_clock $data_delay [get_ports car* -filter "direction == input"]
+    port_budget output $core_clock $data_delay [get_ports car* -filter "direction == output"]
+}
 
 # AXI4-Lite, against the forwarded clock
 set axi_inputs [get_ports {s_axi_aw* s_axi_w* s_axi_bready s_axi_araddr* s_axi_arprot* s_axi_arvalid
