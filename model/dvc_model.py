@@ -352,3 +352,60 @@ def combine_symbol(branch_soft, mask, shift):
             value |= (imag & 0xF) << (8 * lane + 4)
         beats.append(value)
     return beats
+
+
+# ---------------------------------------------------------------------------
+# Alignment controller
+# ---------------------------------------------------------------------------
+
+
+class Alignment:
+    """Waiting set, time-outs and parity corrections at symbol granularity.
+
+    A run is planned so that every branch of the set that completes a symbol
+    does so well within the time-out, and a branch that does not complete it
+    is late by more than the time-out.
+    """
+
+    def __init__(self, branches):
+        self.in_set = [False] * branches
+        self.timed_out = [False] * branches
+        self.correction = [0] * branches
+
+    def lock_status(self, locks):
+        """Lock bits of BRANCHb_STATUS, cleared while a branch is timed out."""
+        return [lock and not out for lock, out in zip(locks, self.timed_out)]
+
+    def symbol(self, reports, locks, enables, parities):
+        """Apply the reports of one symbol and return the combined mask.
+
+        reports[b] is None, or (index, stored) for a symbol that branch b
+        completed or dropped in time. parities holds each branch's own frame
+        parity during the symbol.
+        """
+        branches = range(len(reports))
+        for b in branches:
+            if not (locks[b] and enables[b]):
+                self.in_set[b] = False
+                self.timed_out[b] = False
+
+        # Joins, against the lowest-numbered member from before this symbol
+        members = [b for b in branches if self.in_set[b]]
+        for b in branches:
+            report = reports[b]
+            if self.in_set[b] or report is None or report[0] != 2 or not (locks[b] and enables[b]):
+                continue
+            if members:
+                reference = members[0]
+                self.correction[b] = parities[b] ^ parities[reference] ^ self.correction[reference]
+            self.in_set[b] = True
+            self.timed_out[b] = False
+
+        # Time-out of members that miss a symbol that another member reported
+        if any(self.in_set[b] and reports[b] is not None for b in branches):
+            for b in branches:
+                if self.in_set[b] and reports[b] is None:
+                    self.in_set[b] = False
+                    self.timed_out[b] = True
+
+        return sum(1 << b for b in branches if self.in_set[b] and reports[b] is not None and reports[b][1])

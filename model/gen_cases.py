@@ -13,8 +13,8 @@ import numpy as np
 
 from channel import FFT_BINS, Channel, dqpsk_step, phase_reference, quantize, random_symbol
 from dvc_model import (
-    ACTIVE_CARRIERS, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, STEPS, SUBBAND_WIDTH, Branch,
-    BranchConfig, carrier_of, combine_symbol, position_of, rotate, soft_words,
+    ACTIVE_CARRIERS, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, STEPS, SUBBAND_WIDTH, Alignment,
+    Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate, soft_words,
 )
 
 BRANCHES = 4
@@ -29,6 +29,10 @@ EVENT_BACKPRESSURE = 5
 EVENT_THRESHOLD = 6
 EVENT_IRQ_CLEAR = 7
 EVENT_IRQ_ENABLE = 8
+EVENT_ALIGN_TIMEOUT = 9
+EVENT_ABSENT = 10
+EVENT_SKIPPED = 11
+EVENT_TIMED_OUT = 12
 
 DEFAULTS = {"threshold": 0x40, "smooth": 3, "loss_limit": 2, "combine_shift": 2, "irq_enable": 0}
 
@@ -61,6 +65,8 @@ def hold_until(symbols, branch, carriers):
 # edges       (branch, frame) -> "hit" or "miss": the phase reference is tuned so that
 #             M * 256 - threshold * E is exactly 0, or the nearest value below 0
 # strict      masks are known, so the exact output beats are written
+# stops       branch -> (symbol, kept, resume): the tuner sends only the first kept
+#             transfers of that symbol and nothing more until symbol resume
 
 RUNS = {
     "workload": dict(
@@ -85,7 +91,7 @@ RUNS = {
     ),
     "frames_apart": dict(
         seed=105, frames=[3, 3, 3], offsets=[2, 2, -1, -1], snr_db=[10, 11, 12, 9],
-        removed=[(2, 0), (3, 0)], skew=[300, 300, 0, 0],
+        removed=[(2, 0)], skew=[300, 300, 0, 0], stops={3: (0, 0, 5)},
         config=dict(combine_shift=1), events=[(12, EVENT_COMBINE_SHIFT, 3)], strict=True,
     ),
     "backpressure": dict(
@@ -109,9 +115,10 @@ RUNS = {
         strict=True,
     ),
     "lock_loss": dict(
-        seed=109, frames=[2, 2, 2, 2, 2], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 12],
-        removed=[(1, 1), (1, 2), (2, 1), (3, 1), (3, 3)],
-        config=dict(combine_shift=0, irq_enable=0x00F), strict=True,
+        seed=109, frames=[2, 2, 2, 2, 2, 2], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 12],
+        removed=[(1, 1), (1, 2), (2, 1), (3, 1)], stops={3: (11, 600, 16)},
+        events=[(0, EVENT_ALIGN_TIMEOUT, 2)],
+        config=dict(combine_shift=0, irq_enable=0x0FF), strict=True,
     ),
 }
 
@@ -390,6 +397,12 @@ def generate(run, spec):
     enabled = [True] * BRANCHES
     branch_config = BranchConfig(config["threshold"], config["smooth"], config["loss_limit"])
     combine_shift = config["combine_shift"]
+    alignment = Alignment(BRANCHES)
+    stops = spec.get("stops", {})
+    late_report = [False] * BRANCHES
+    timed_out_before = 0
+    for branch, (first, kept, resume) in stops.items():
+        events.append((first + (kept > 0), EVENT_ABSENT, branch | resume << 2))
     carriers = [[] for _ in range(BRANCHES)]
     soft = [[] for _ in range(BRANCHES)]
     table = []
@@ -402,6 +415,7 @@ def generate(run, spec):
             enabled = [True] * BRANCHES
             branch_config = BranchConfig(config["threshold"], config["smooth"], config["loss_limit"])
             combine_shift = config["combine_shift"]
+            alignment = Alignment(BRANCHES)
         interrupted = any(s == number and k == EVENT_CORE_RESET for s, k, _ in events)
         here = [(kind, value) for s, kind, value in events if s == number]
 
@@ -462,8 +476,22 @@ def generate(run, spec):
                 symbol_transfers[branch] = tune_reference(run, branches[branch], symbol_transfers[branch],
                                                           threshold, target)
 
+        # Tuners that stop: a symbol cut short, then nothing until the resume
+        present = [True] * BRANCHES
+        cut_short = [False] * BRANCHES
+        for branch, (first, kept, resume) in stops.items():
+            if first <= number < resume:
+                if number == first and kept > 0:
+                    symbol_transfers[branch] = symbol_transfers[branch][:kept]
+                    cut_short[branch] = True
+                else:
+                    present[branch] = False
+
         results = []
         for branch, transfers in enumerate(symbol_transfers):
+            if not present[branch]:
+                results.append(None)
+                continue
             for count, (index, i, q) in enumerate(transfers):
                 word = (count == 0) << 32 | (planned.kind == "null") << 31
                 word |= (index & 0x7FF) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
@@ -482,22 +510,49 @@ def generate(run, spec):
                         branches[branch].disable()
                         results[branch].stored = False
 
+        # A symbol cut short closes at the resume and is reported then, when
+        # the controller has already timed its branch out.
+        for branch, (first, kept, resume) in stops.items():
+            if number == resume and late_report[branch]:
+                if alignment.in_set[branch]:
+                    raise SystemExit(f"{run}: branch {branch} resumes inside the waiting set")
+                events.append((number, EVENT_SKIPPED, branch))
+                late_report[branch] = False
+
+        locks = [r.lock if r is not None else branches[b].lock for b, r in enumerate(results)]
+        timed_out = sum(1 << b for b in range(BRANCHES) if alignment.timed_out[b])
+        if timed_out != timed_out_before:
+            events.append((number, EVENT_TIMED_OUT, timed_out))
+            timed_out_before = timed_out
+        lock_status = alignment.lock_status(locks)
+
         stored = 0
         dropped = 0
         lock = 0
         offsets = 0
         status_mask = 0
+        reports = [None] * BRANCHES
         for branch, result in enumerate(results):
-            if result.lock:
+            model = branches[branch]
+            if lock_status[branch]:
                 lock |= 1 << branch
+            if result is None:
+                offsets |= ((model.offset or 0) & 0xF) << (4 * branch)
+                status_mask |= int(enabled[branch]) << branch
+                continue
             offsets |= (result.offset & 0xF) << (4 * branch)
             if result.enabled:
                 status_mask |= 1 << branch
             if not result.stored or interrupted:
                 continue
+            if cut_short[branch]:
+                late_report[branch] = True
+                continue
             if (branch, number) in drops:
                 dropped |= 1 << branch
+                reports[branch] = (result.index, False)
                 continue
+            reports[branch] = (result.index, True)
             stored |= 1 << branch
             soft[branch].extend(soft_words(result.soft))
         index = results[0].index
@@ -506,9 +561,15 @@ def generate(run, spec):
         entry |= status_mask << 32 | dropped << 36 | int(planned.first_of_segment) << 40
         table.append(entry)
 
+        parities = [model.parity for model in branches]
+        combined = alignment.symbol(reports, locks, enabled, parities)
+        if combined != stored:
+            raise SystemExit(f"{run}: symbol {number} combines mask {combined:04b}, stored {stored:04b}")
+
         if stored:
             outputs.append(number | stored << 8 | combine_shift << 12)
-            beats.extend(combine_symbol([r.soft for r in results], stored, combine_shift))
+            beats.extend(combine_symbol([r.soft if r is not None else None for r in results], stored,
+                                        combine_shift))
 
     events.sort()
     info = [
