@@ -12,7 +12,9 @@ module dvc_align_control #(
   input  logic [3:0][6:0]  sym_index,
   input  logic [3:0]       sym_parity,
   input  logic [3:0]       stat_lock,
+  input  logic [3:0][6:0]  stat_symbol,
   input  logic [3:0]       cfg_enable,
+  input  logic [7:0]       align_timeout,
   input  logic             fifo_pop,
   output logic             rd_req,
   output logic [8:0]       rd_addr,
@@ -23,7 +25,8 @@ module dvc_align_control #(
   output logic [3:0]       rd_release_slot,
   output logic [3:0][15:0] skipped,
   output logic [15:0]      symbols_out,
-  output logic [3:0]       drop_event
+  output logic [3:0]       drop_event,
+  output logic [3:0]       timed_out
 );
 
   typedef enum logic [2:0] {
@@ -76,24 +79,102 @@ module dvc_align_control #(
   logic [3:0]      report_valid_q;
   logic [3:0]      report_drop_q;
   logic [3:0]      report_slot_q;
-  logic [3:0][7:0] report_sequence_q;
+  logic [3:0][6:0] report_index_q;
+  logic [3:0]      report_parity_q;
   logic [3:0]      lock_q;
+  logic [3:0][6:0] symbol_q;
+  logic [3:0]      late_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report_valid_q    <= '0;
-      report_drop_q     <= '0;
-      report_slot_q     <= '0;
-      report_sequence_q <= '0;
-      lock_q            <= '0;
+      report_valid_q  <= '0;
+      report_drop_q   <= '0;
+      report_slot_q   <= '0;
+      report_index_q  <= '0;
+      report_parity_q <= '0;
+      lock_q          <= '0;
+      symbol_q        <= '0;
+      late_q          <= '0;
     end else begin
-      report_valid_q <= sym_valid;
-      report_drop_q  <= sym_drop;
-      lock_q         <= stat_lock;
+      report_valid_q  <= sym_valid;
+      report_drop_q   <= sym_drop;
+      report_index_q  <= sym_index;
+      report_parity_q <= sym_parity;
+      lock_q          <= stat_lock;
+      symbol_q        <= stat_symbol;
       for (int b = 0; b < 4; b++) begin
-        report_slot_q[b]     <= sym_index[b][0];
-        report_sequence_q[b] <= frame_sequence(sym_parity[b], sym_index[b]);
+        report_slot_q[b] <= sym_index[b][0];
+        late_q[b]        <= stat_symbol[b] > 7'd39;
       end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Frame parity of each branch
+  // -------------------------------------------------------------------------
+
+  // The parity of the frame that a branch is in now, rebuilt from its reports
+  // and from the null symbols seen on stat_symbol. A report that arrives
+  // after the next null symbol has started belongs to the frame before.
+  logic [3:0] frame_parity_q;
+  logic [3:0] null_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_parity_q <= '0;
+      null_q         <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        null_q[b] <= symbol_q[b] == 7'd0;
+        if (report_valid_q[b]) begin
+          frame_parity_q[b] <= report_parity_q[b] ^ (symbol_q[b] < report_index_q[b]);
+        end else if (symbol_q[b] == 7'd0 && !null_q[b]) begin
+          frame_parity_q[b] <= !frame_parity_q[b];
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Parity correction
+  // -------------------------------------------------------------------------
+
+  // A branch that joins takes the parity that puts its symbol 2 nearest to
+  // the position of the lowest-numbered member of the set. The two choices
+  // lie 75 tags apart, so there is never a tie.
+  logic [3:0] in_set_q;
+  logic [3:0] correction_q;
+  logic [3:0] correction;
+  logic [3:0] joining;
+  logic [3:0] report_parity;
+  logic [1:0] reference;
+  logic       reference_parity;
+
+  always_comb begin
+    reference = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (in_set_q[b]) begin
+        reference = 2'(b);
+      end
+    end
+    reference_parity = frame_parity_q[reference] ^ correction_q[reference] ^ late_q[reference];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      correction[b] = correction_q[b];
+      if (joining[b] && |in_set_q) begin
+        correction[b] = reference_parity ^ report_parity_q[b];
+      end
+      report_parity[b] = report_parity_q[b] ^ correction[b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_q <= '0;
+    end else begin
+      correction_q <= correction;
     end
   end
 
@@ -102,8 +183,10 @@ module dvc_align_control #(
   // -------------------------------------------------------------------------
 
   state_t               state_q;
-  logic [3:0]           in_set_q;
   logic [3:0]           in_set_next;
+  logic [3:0][7:0]      report_sequence;
+  logic [3:0]           expire_q;
+  logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
   logic [3:0][1:0][7:0] slot_sequence_q;
   logic [3:0][7:0]      last_sequence_q;
@@ -117,9 +200,13 @@ module dvc_align_control #(
   logic                 combined_valid_q;
   logic [3:0][1:0]      stale;
 
+  // A branch joins the set only with its report of symbol 2, the first
+  // symbol of a frame that it has followed from the null symbol on.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      in_set_next[b] = lock_q[b] && cfg_enable[b] && (in_set_q[b] || report_valid_q[b]);
+      joining[b]         = !in_set_q[b] && report_valid_q[b] && report_index_q[b] == 7'd2;
+      in_set_next[b]     = lock_q[b] && cfg_enable[b] && !expire_q[b] && (in_set_q[b] || joining[b]);
+      report_sequence[b] = frame_sequence(report_parity[b], report_index_q[b]);
     end
   end
 
@@ -153,14 +240,20 @@ module dvc_align_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_set_q        <= '0;
+      timed_out_q     <= '0;
       full_q          <= '0;
       slot_sequence_q <= '0;
       last_sequence_q <= '0;
     end else begin
       in_set_q <= in_set_next;
       for (int b = 0; b < 4; b++) begin
+        if (expire_q[b]) begin
+          timed_out_q[b] <= 1'b1;
+        end else if (!lock_q[b] || !cfg_enable[b] || (in_set_next[b] && !in_set_q[b])) begin
+          timed_out_q[b] <= 1'b0;
+        end
         if (report_valid_q[b]) begin
-          last_sequence_q[b] <= report_sequence_q[b];
+          last_sequence_q[b] <= report_sequence[b];
         end
         for (int s = 0; s < 2; s++) begin
           if (release_now[b] && release_slot_now[b] == s[0]) begin
@@ -168,7 +261,7 @@ module dvc_align_control #(
           end
           if (report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0]) begin
             full_q[b][s]          <= 1'b1;
-            slot_sequence_q[b][s] <= report_sequence_q[b];
+            slot_sequence_q[b][s] <= report_sequence[b];
           end
         end
       end
@@ -194,6 +287,10 @@ module dvc_align_control #(
   logic [3:0]  credit_q;
   logic        issue;
   logic        candidate_first;
+  logic        wait_active_q;
+  logic [7:0]  wait_sequence_q;
+  logic [15:0] wait_count_q;
+  logic        timeout_due;
 
   assign state_change       = |report_valid_q || in_set_next != in_set_q;
   assign candidate          = in_set_q[scan_index_q[2:1]]
@@ -206,6 +303,33 @@ module dvc_align_control #(
                                 < distance(combined_sequence_q, t_sequence_q)
                               : is_older(candidate_sequence, t_sequence_q);
   assign issue              = state_q == READ && !rd_req && credit_q != 4'd0;
+  assign timeout_due        = t_found_q
+                              && !dirty_q
+                              && !state_change
+                              && wait_active_q
+                              && wait_sequence_q == t_sequence_q
+                              && wait_count_q[15:8] >= align_timeout;
+  assign timed_out          = timed_out_q;
+
+  // Time-out, counted from the first decision that finds T held and a
+  // member of the set not ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_active_q   <= 1'b0;
+      wait_sequence_q <= '0;
+      wait_count_q    <= '0;
+    end else if (state_q == DECIDE) begin
+      wait_active_q <= t_found_q && !(&ready_q);
+      if (!wait_active_q || wait_sequence_q != t_sequence_q) begin
+        wait_sequence_q <= t_sequence_q;
+        wait_count_q    <= '0;
+      end else if (wait_count_q != 16'hFFFF) begin
+        wait_count_q <= wait_count_q + 16'd1;
+      end
+    end else if (wait_active_q && wait_count_q != 16'hFFFF) begin
+      wait_count_q <= wait_count_q + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,11 +342,19 @@ module dvc_align_control #(
       hold_q       <= '0;
       older_q      <= '0;
       mask_q       <= '0;
+      expire_q     <= '0;
       dirty_q      <= 1'b0;
       word_q       <= '0;
       combined_sequence_q <= '0;
       combined_valid_q    <= 1'b0;
     end else begin
+      expire_q <= '0;
+
+      // With the set empty there is no sequence to continue
+      if (in_set_q == '0 && (state_q == SELECT || state_q == CHECK || state_q == DECIDE)) begin
+        combined_valid_q <= 1'b0;
+      end
+
       case (state_q)
         SELECT: begin
           if (candidate && (!t_found_q || candidate_first)) begin
@@ -255,7 +387,8 @@ module dvc_align_control #(
 
         DECIDE: begin
           for (int b = 0; b < 4; b++) begin
-            mask_q[b] <= in_set_q[b] && |hold_q[b];
+            mask_q[b]   <= in_set_q[b] && |hold_q[b];
+            expire_q[b] <= timeout_due && in_set_q[b] && !ready_q[b];
           end
           scan_index_q <= '0;
           t_found_q    <= 1'b0;

@@ -18,6 +18,8 @@ module dvc_register_file (
   output logic [2:0]       cfg_smooth,
   output logic [3:0]       cfg_loss_limit,
   output logic [1:0]       combine_shift,
+  output logic [7:0]       align_timeout,
+  input  logic [3:0]       timed_out,
   output logic             bist_start,
   input  logic             bist_busy,
   input  logic             bist_done,
@@ -46,6 +48,7 @@ module dvc_register_file (
   localparam logic [9:0] ADDRESS_BIST_CTRL      = 10'h008;
   localparam logic [9:0] ADDRESS_BIST_STATUS    = 10'h009;
   localparam logic [9:0] ADDRESS_SYMBOLS_OUT    = 10'h00A;
+  localparam logic [9:0] ADDRESS_ALIGN_TIMEOUT  = 10'h00B;
 
   // -------------------------------------------------------------------------
   // Branch status, clk domain
@@ -57,6 +60,7 @@ module dvc_register_file (
   logic [3:0][3:0]  offset_q;
   logic [3:0][6:0]  symbol_q;
   logic [3:0][15:0] dropped_q;
+  logic [3:0]       timed_out_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -69,6 +73,14 @@ module dvc_register_file (
       offset_q  <= stat_offset;
       symbol_q  <= stat_symbol;
       dropped_q <= stat_dropped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timed_out_q <= '0;
+    end else begin
+      timed_out_q <= timed_out;
     end
   end
 
@@ -144,6 +156,18 @@ module dvc_register_file (
   end
 
   // -------------------------------------------------------------------------
+  // Alignment time-out, aclk domain
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge aclk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_timeout <= 8'd8;
+    end else if (write_enable && write_strobe[0] && write_address == ADDRESS_ALIGN_TIMEOUT) begin
+      align_timeout <= write_data[7:0];
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Read multiplexer
   // -------------------------------------------------------------------------
 
@@ -160,10 +184,11 @@ module dvc_register_file (
       ADDRESS_IRQ_STATUS:     read_data = 32'(irq_status_q);
       ADDRESS_BIST_STATUS:    read_data = {16'd0, bist_fail, 6'd0, bist_done, bist_busy};
       ADDRESS_SYMBOLS_OUT:    read_data = {16'd0, symbols_out};
+      ADDRESS_ALIGN_TIMEOUT:  read_data = 32'(align_timeout);
       default: begin
         for (int b = 0; b < 4; b++) begin
           if (read_address == 10'h010 + 10'(4 * b)) begin
-            read_data = {17'd0, symbol_q[b], offset_q[b], 3'd0, lock_q[b]};
+            read_data = {17'd0, symbol_q[b], offset_q[b], 2'd0, timed_out_q[b], lock_q[b]};
           end
           if (read_address == 10'h011 + 10'(4 * b)) begin
             read_data = {16'd0, dropped_q[b]};

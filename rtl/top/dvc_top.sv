@@ -323,6 +323,9 @@ module dvc_top (
   logic [3:0][15:0] skipped;
   logic [15:0]      symbols_out;
   logic [3:0]       drop_event;
+  logic [7:0]       align_timeout;
+  logic [3:0]       timed_out;
+  logic [3:0]       status_lock;
   logic             fifo_pop;
   logic [1:0]       combine_shift;
   logic             beat_valid;
@@ -341,7 +344,9 @@ module dvc_top (
     .sym_index       (sym_index),
     .sym_parity      (sym_parity),
     .stat_lock       (stat_lock),
+    .stat_symbol     (stat_symbol),
     .cfg_enable      (cfg_enable),
+    .align_timeout   (align_timeout),
     .fifo_pop        (fifo_pop),
     .rd_req          (rd_req),
     .rd_addr         (rd_addr),
@@ -352,8 +357,12 @@ module dvc_top (
     .rd_release_slot (rd_release_slot),
     .skipped         (skipped),
     .symbols_out     (symbols_out),
-    .drop_event      (drop_event)
+    .drop_event      (drop_event),
+    .timed_out       (timed_out)
   );
+
+  // A branch that the alignment controller has timed out reads as unlocked
+  assign status_lock = stat_lock & ~timed_out;
 
   dvc_combiner u_combiner (
     .clk           (top_clk),
@@ -447,12 +456,14 @@ module dvc_top (
     .cfg_smooth      (cfg_smooth),
     .cfg_loss_limit  (cfg_loss_limit),
     .combine_shift   (combine_shift),
+    .align_timeout   (align_timeout),
+    .timed_out       (timed_out),
     .bist_start      (axi_bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail       (bist_status_fail),
     .bist_done_event (bist_done_event),
-    .stat_lock       (stat_lock),
+    .stat_lock       (status_lock),
     .stat_offset     (stat_offset),
     .stat_symbol     (stat_symbol),
     .stat_dropped    (stat_dropped),
