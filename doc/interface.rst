@@ -301,7 +301,10 @@ Offset  Name                Type  Reset         Fields
                                                 bits, 2b for ``u_prev`` and
                                                 2b + 1 for ``u_soft`` of branch b
 0x028   SYMBOLS_OUT         RO    0x0000_0000   [15:0] symbols combined, wraps
-0x040   BRANCH0_STATUS      RO    0x0000_7F00   [0] lock, [7:4] offset, [14:8] symbol
+0x02C   ALIGN_TIMEOUT       RW    0x0000_0008   [7:0] alignment time-out, units of
+                                                256 cycles (6.9)
+0x040   BRANCH0_STATUS      RO    0x0000_7F00   [0] lock, [1] timed out, [7:4] offset,
+                                                [14:8] symbol
 0x044   BRANCH0_DROPPED     RO    0x0000_0000   [15:0] ``stat_dropped`` of the branch
 0x048   BRANCH0_SKIPPED     RO    0x0000_0000   [15:0] slots released unread
 0x050   BRANCH1_STATUS      ...                 as branch 0, at 0x050 to 0x058
@@ -311,7 +314,9 @@ Offset  Name                Type  Reset         Fields
 
 ``irq`` is registered. It is high while any bit of IRQ_STATUS AND
 IRQ_ENABLE is set, and follows a change of either within two ``aclk``
-cycles. The reset
+cycles. The lock bit of BRANCHb_STATUS reads 0 while bit 1 shows that the
+alignment controller has timed the branch out (6.9), and both of its changes
+raise the lock change event of the branch. The reset
 values of ENABLE keep every branch receiving after an AXI reset, because a
 stalled branch would stop the shared FFT.
 
@@ -335,6 +340,15 @@ Both AXI channels valid in one cycle              Independent. The order between
                                                   waits one cycle.
 A read by the top of a slot that the branch is    Cannot occur: the top reads only
   writing                                         slots that were reported complete.
+A branch reports T in the cycle in which the      A report in the cycle of a decision
+  controller would time it out                    defers the decision by one scan, so
+                                                  the report counts and the branch
+                                                  stays in the set.
+Several branches join in one cycle                All take their correction from the
+                                                  same member. Into an empty set each
+                                                  keeps its own correction.
+A write to ALIGN_TIMEOUT while the controller     The next decision compares the count
+  waits for T                                     with the new value.
 ================================================  ====================================
 
 6 Data path
@@ -509,27 +523,61 @@ tag wraps after 16 stores.
 -----------------------------
 
 The top keeps, for each branch, the tags (index and parity) of its full
-slots and of the last symbol it reported. Tags are ordered by their frame
-sequence, q = 75 * parity + index - 2, modulo 150: tag a is older than tag b
-when (q(b) - q(a)) mod 150 is 1 to 74. A branch joins the waiting set with the
-first symbol that it reports while locked and enabled, and leaves it when it
-loses lock or is disabled. The slots of a branch outside the set are released
-unread.
+slots and of the last symbol it reported. The parity of a tag is the parity
+that the branch reported, inverted when the branch's correction bit is set.
+Tags are ordered by their frame sequence, q = 75 * parity + index - 2,
+modulo 150: tag a is older than tag b when (q(b) - q(a)) mod 150 is 1 to 74.
+A branch joins the waiting set with a report of symbol 2 made while it is
+locked and enabled. It leaves the set when it loses lock, is disabled or is
+timed out. The slots of a branch outside the set are released unread.
 
-The controller keeps L, the tag it combined last (none after reset). A full
-slot whose tag is not newer than L is released unread, so a symbol is never
-combined twice. The controller selects T, the oldest tag held in a full slot
-of a branch of the set: with L known, the tag with the smallest
-(q(T) - q(L)) mod 150, otherwise the tag that is older than every other held
-tag. It combines T once every branch of the set has reported T or a later
-tag. It then releases every slot of every branch that holds a tag older than
-T, unread. Every slot released unread, for any of these reasons or because
-its branch is outside the set, counts in that branch's SKIPPED register. It issues 256
-reads of words 0 to 255 of slot T.index[0] to all four branches, one read in
-every second cycle at most, and only while the output FIFO has room for the
-read and for every read still in flight. A branch takes part (its mask bit
-is set) if it is in the set and its slot holds T. Afterwards every slot that
-held T is released. SYMBOLS_OUT counts T.
+The top follows the frame parity of each branch, F(b), from the branch's
+ports. At each report of index k and parity p, F(b) is set to p, or to the
+inverse of p if ``stat_symbol`` is then below k (a null symbol has started
+since). Between reports, F(b) is inverted when ``stat_symbol`` changes from
+another value to 0. When branch b joins and the set already holds a branch
+that joined in an earlier cycle, the lowest-numbered such branch a is the
+reference. Its position is (i, P), with i its ``stat_symbol`` and P = F(a)
+inverted by a's correction bit. The joining branch takes parity P when
+i <= 39 and the inverse of P otherwise, which puts its symbol 2 nearest to
+the position of a. The two candidate tags lie 75 apart, so there is no tie.
+b's correction bit is set to that parity XOR the parity it reported. A branch
+that joins an empty set keeps its correction bit, which is 0 after reset.
+The rule gives both copies of a symbol the same tag when a is in the joining
+branch's frame at index 39 or below, or in the frame before at index 40 or
+above. In a frame cut short, a must therefore already have started the null
+symbol of the joining branch's frame.
+
+The controller keeps L, the tag it combined last (none after reset, and none
+while the set is empty and no symbol is being read). A full slot whose tag is
+not newer than L is released unread, so a symbol is never combined twice. The
+controller selects T, the oldest tag held in a full slot of a branch of the
+set: with L known, the tag with the smallest (q(T) - q(L)) mod 150,
+otherwise the tag that is older than every other held tag. It combines T
+once every branch of the set has reported T or a later tag.
+
+The controller decides every 10 cycles, after a scan of the eight slots.
+From the first decision that finds T held and a branch of the set that has
+not reported T or a later tag, it counts cycles. At the first decision at
+which no branch reports and the set does not change, and the count is at
+least 256 * ALIGN_TIMEOUT, every such branch is timed out: it leaves the
+set, its full slots are released unread, and BRANCHb_STATUS shows lock 0 and
+bit 1 set. A timed-out branch keeps its own lock. It rejoins with its next
+report of symbol 2 made while locked and enabled, which clears bit 1 and
+restores the lock bit. Bit 1 is also cleared when the branch loses lock or is
+disabled. A symbol in progress when a tuner stops is reported only when the
+next ``car_start`` closes it. Its branch is then timed out, so the slot is
+released unread.
+
+When the controller combines T, it releases every slot of every branch that
+holds a tag older than T, unread. Every slot released unread, for any of
+these reasons or because its branch is outside the set, counts in that
+branch's SKIPPED register. It issues 256 reads of words 0 to 255 of slot
+T.index[0] to all four branches, one read in every second cycle at most, and
+only while the output FIFO has room for the read and for every read still in
+flight. A branch takes part (its mask bit is set) if it is in the set and its
+slot holds T. Afterwards every slot that held T is released. SYMBOLS_OUT
+counts T.
 
 For each carrier of a beat and each of its two soft bits, with the branch
 soft bits x_b masked to zero where the mask bit is clear::

@@ -155,6 +155,33 @@ was already combined. The controller then issues 256 reads of the slot to
 all four branches in lockstep and masks each branch whose slot does not hold
 the symbol.
 
+A branch whose tuner stops sending carriers keeps its lock, because lock is
+judged only on a phase reference symbol after a null symbol, and would hold
+the set without end. The controller therefore times out a branch that has
+not completed the awaited symbol within ALIGN_TIMEOUT units of 256 cycles,
+releases its slots and combines without it. The branch rejoins with its next
+symbol 2, the first symbol of a frame that it has followed from the null
+symbol on, so a tuner that resumes in mid-frame with a wrong symbol count
+cannot join. The reset value of 8 units (2,048 cycles, 17.8 us) is derived
+from the delivery of the FFT. A branch accepts a symbol within 1,600 cycles,
+and the streams of the tuners may start up to one symbol transfer apart, so
+the last branch of the set can complete a symbol 1,600 cycles after the
+first. The other 448 cycles (28%) cover the write of the last words, the
+report and the decision loop of 10 cycles. At the fastest delivery of the
+FFT a wait of that length makes the leading branches drop the symbol after
+next. In operation the mode I symbol period is 1,246 us (143,290 cycles),
+so the wait costs no symbol.
+
+Each branch derives its frame parity from the null symbols it has seen, and
+no frame number is shared between branches. A tuner that starts one frame
+later than the others, or misses a null symbol while it is stopped, therefore
+tags the same symbols with the opposite parity. The controller keeps a
+correction bit for each branch and sets it when the branch joins the set, so
+that the branch's symbol 2 falls nearest to the current position of the
+lowest-numbered member. It follows that position from the member's reports
+and from the null symbols seen on its ``stat_symbol`` port, so the branch
+ports are unchanged.
+
 Reads are issued at most every second cycle, so a branch write waits at most
 one cycle. A read is issued only when
 the output FIFO has room for it and for the reads still in flight. The FIFO
@@ -545,7 +572,9 @@ missing_bins        The FFT leaves out bins within the rule of the interface
                     the model. A sparse symbol closes subbands a few cycles apart
                     so that gain divisions queue, and a symbol that ends early is
                     followed by one that starts in the same word.
-frames_apart        The branches lock in different frames. Output is compared beat
+frames_apart        The branches lock in different frames, and the tuner of branch 3
+                    starts one frame late, so its frame parity is inverted. The
+                    copies of each symbol are summed, and output is compared beat
                     by beat.
 backpressure        ``soft_ready`` is held low long enough for some branches to drop
                     a symbol. Output resumes with the right symbols, and DROPPED and
@@ -565,7 +594,12 @@ mbist               March C- on all eight SRAMs, started from AXI, with done and
                     fail bits read from both AXI and the TAP.
 lock_loss           A branch misses the phase reference symbol until it loses lock.
                     It leaves the waiting set and is masked, and the interrupt is
-                    raised.
+                    raised. With ALIGN_TIMEOUT at 2, the tuner of branch 3 stops
+                    inside a data symbol and resumes at a null symbol after
+                    missing one. Each symbol must leave within the time-out plus
+                    128 cycles after its last carrier (``FIGURE align_wait``).
+                    BRANCH3_STATUS shows the time-out, the cut symbol counts as
+                    skipped, and the branch rejoins at the next symbol 2.
 registers           Reset values, read and write of each register, write-1-to-clear,
                     byte enables, unmapped addresses and the meeting requests of
                     the interface specification, section 5.1.
