@@ -10,7 +10,7 @@ import numpy as np
 
 from channel import FFT_BINS, Channel, dqpsk_step, phase_reference, quantize, random_symbol
 from dvc_model import (
-    OFFSET_RANGE, PHASE_ROWS, PHASES, POSITIONS, Branch, BranchConfig, combine_symbol,
+    OFFSET_RANGE, PHASE_ROWS, PHASES, POSITIONS, Alignment, Branch, BranchConfig, combine_symbol,
     combine_value, demodulate, gain_of, position_of, soft_bit, soft_words,
 )
 
@@ -219,6 +219,27 @@ def test_faded_branch_no_worse():
         if rates["combined"] > rates["best branch"]:
             worse.append(snr_db)
     assert not worse, f"combined worse than the best branch at {worse} dB"
+
+
+def test_alignment():
+    alignment = Alignment(2)
+    locks = [True, True]
+    enables = [True, True]
+
+    # Branch 1 starts a frame late, so its own parity is inverted
+    assert alignment.symbol([(2, True), None], locks, enables, [1, 0]) == 0b01
+    assert alignment.symbol([(3, True), None], locks, enables, [1, 0]) == 0b01
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 1]) == 0b11
+    assert alignment.correction == [0, 1]
+
+    # Branch 1 stops: timed out, shown unlocked, and back only with symbol 2
+    assert alignment.symbol([(3, True), None], locks, enables, [0, 1]) == 0b01
+    assert alignment.timed_out == [False, True]
+    assert alignment.lock_status(locks) == [True, False]
+    assert alignment.symbol([(4, True), (4, True)], locks, enables, [0, 1]) == 0b01
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
+    assert alignment.timed_out == [False, False]
+    assert alignment.correction == [0, 0]
 
 
 # ---------------------------------------------------------------------------
