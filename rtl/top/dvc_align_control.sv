@@ -83,7 +83,6 @@ module dvc_align_control #(
   logic [3:0]      report_parity_q;
   logic [3:0]      lock_q;
   logic [3:0][6:0] symbol_q;
-  logic [3:0]      late_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +93,6 @@ module dvc_align_control #(
       report_parity_q <= '0;
       lock_q          <= '0;
       symbol_q        <= '0;
-      late_q          <= '0;
     end else begin
       report_valid_q  <= sym_valid;
       report_drop_q   <= sym_drop;
@@ -104,7 +102,6 @@ module dvc_align_control #(
       symbol_q        <= stat_symbol;
       for (int b = 0; b < 4; b++) begin
         report_slot_q[b] <= sym_index[b][0];
-        late_q[b]        <= stat_symbol[b] > 7'd39;
       end
     end
   end
@@ -139,9 +136,8 @@ module dvc_align_control #(
   // Parity correction
   // -------------------------------------------------------------------------
 
-  // A branch that joins takes the parity that puts its symbol 2 nearest to
-  // the position of the lowest-numbered member of the set. The two choices
-  // lie 75 tags apart, so there is never a tie.
+  // A branch that joins takes the parity of the frame that the
+  // lowest-numbered member of the set is in now.
   logic [3:0] in_set_q;
   logic [3:0] correction_q;
   logic [3:0] correction;
@@ -157,7 +153,7 @@ module dvc_align_control #(
         reference = 2'(b);
       end
     end
-    reference_parity = frame_parity_q[reference] ^ correction_q[reference] ^ late_q[reference];
+    reference_parity = frame_parity_q[reference] ^ correction_q[reference];
   end
 
   always_comb begin
