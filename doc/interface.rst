@@ -537,16 +537,12 @@ inverse of p if ``stat_symbol`` is then below k (a null symbol has started
 since). Between reports, F(b) is inverted when ``stat_symbol`` changes from
 another value to 0. When branch b joins and the set already holds a branch
 that joined in an earlier cycle, the lowest-numbered such branch a is the
-reference. Its position is (i, P), with i its ``stat_symbol`` and P = F(a)
-inverted by a's correction bit. The joining branch takes parity P when
-i <= 39 and the inverse of P otherwise, which puts its symbol 2 nearest to
-the position of a. The two candidate tags lie 75 apart, so there is no tie.
-b's correction bit is set to that parity XOR the parity it reported. A branch
-that joins an empty set keeps its correction bit, which is 0 after reset.
-The rule gives both copies of a symbol the same tag when a is in the joining
-branch's frame at index 39 or below, or in the frame before at index 40 or
-above. In a frame cut short, a must therefore already have started the null
-symbol of the joining branch's frame.
+reference. b takes the parity of the frame that a is in now, F(a) inverted
+by a's correction bit, and b's correction bit is set to that parity XOR the
+parity it reported. A branch that joins an empty set keeps its correction
+bit, which is 0 after reset. Both copies of a symbol get the same tag when a
+has started the null symbol of b's frame, and not the next one, by the time
+b reports symbol 2.
 
 The controller keeps L, the tag it combined last (none after reset, and none
 while the set is empty and no symbol is being read). A full slot whose tag is

@@ -177,10 +177,12 @@ no frame number is shared between branches. A tuner that starts one frame
 later than the others, or misses a null symbol while it is stopped, therefore
 tags the same symbols with the opposite parity. The controller keeps a
 correction bit for each branch and sets it when the branch joins the set, so
-that the branch's symbol 2 falls nearest to the current position of the
-lowest-numbered member. It follows that position from the member's reports
-and from the null symbols seen on its ``stat_symbol`` port, so the branch
-ports are unchanged.
+that the branch takes the parity of the frame that the lowest-numbered
+member is in now. It follows that parity from the member's reports and from
+the null symbols seen on its ``stat_symbol`` port, so the branch ports are
+unchanged. Because the streams start at most one symbol transfer apart, the
+member is then in the joining branch's frame, unless that frame ends with
+symbol 2 and the joining branch lags.
 
 Reads are issued at most every second cycle, so a branch write waits at most
 one cycle. A read is issued only when
