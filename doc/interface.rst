@@ -314,9 +314,10 @@ Offset  Name                Type  Reset         Fields
 
 ``irq`` is registered. It is high while any bit of IRQ_STATUS AND
 IRQ_ENABLE is set, and follows a change of either within two ``aclk``
-cycles. The lock bit of BRANCHb_STATUS reads 0 while bit 1 shows that the
-alignment controller has timed the branch out (6.9), and both of its changes
-raise the lock change event of the branch. The reset
+cycles. The lock bit of BRANCHb_STATUS reads 0 while bit 1 is set, which
+shows that the alignment controller has timed the branch out (6.9). Every
+change of the lock bit raises the lock change event of the branch, whatever
+its cause. The reset
 values of ENABLE keep every branch receiving after an AXI reset, because a
 stalled branch would stop the shared FFT.
 
@@ -340,10 +341,11 @@ Both AXI channels valid in one cycle              Independent. The order between
                                                   waits one cycle.
 A read by the top of a slot that the branch is    Cannot occur: the top reads only
   writing                                         slots that were reported complete.
-A branch reports T in the cycle in which the      A report in the cycle of a decision
-  controller would time it out                    defers the decision by one scan, so
-                                                  the report counts and the branch
-                                                  stays in the set.
+A branch reports T in the cycle in which the      A report during the scan or in the
+  controller would time it out                    cycle of the decision defers the
+                                                  decision by one scan, so the report
+                                                  counts and the branch stays in the
+                                                  set.
 Several branches join in one cycle                All take their correction from the
                                                   same member. Into an empty set each
                                                   keeps its own correction.
@@ -554,8 +556,8 @@ once every branch of the set has reported T or a later tag.
 
 The controller decides every 10 cycles, after a scan of the eight slots.
 From the first decision that finds T held and a branch of the set that has
-not reported T or a later tag, it counts cycles. At the first decision at
-which no branch reports and the set does not change, and the count is at
+not reported T or a later tag, it counts cycles. At the first decision that
+follows a scan without a report or a change of the set, with the count at
 least 256 * ALIGN_TIMEOUT, every such branch is timed out: it leaves the
 set, its full slots are released unread, and BRANCHb_STATUS shows lock 0 and
 bit 1 set. A timed-out branch keeps its own lock. It rejoins with its next
