@@ -67,6 +67,8 @@ def hold_until(symbols, branch, carriers):
 # strict      masks are known, so the exact output beats are written
 # stops       branch -> (symbol, kept, resume): the tuner sends only the first kept
 #             transfers of that symbol and nothing more until symbol resume
+# tails       (branch, symbol) pairs without the last two words, so that the symbol
+#             closes only at the next car_start
 
 RUNS = {
     "workload": dict(
@@ -91,7 +93,7 @@ RUNS = {
     ),
     "frames_apart": dict(
         seed=105, frames=[3, 3, 3], offsets=[2, 2, -1, -1], snr_db=[10, 11, 12, 9],
-        removed=[(2, 0)], skew=[300, 300, 0, 0], stops={3: (0, 0, 5)},
+        removed=[(2, 0)], skew=[300, 300, 0, 0], stops={3: (0, 0, 5)}, tails=[(0, 9)],
         config=dict(combine_shift=1), events=[(12, EVENT_COMBINE_SHIFT, 3)], strict=True,
     ),
     "backpressure": dict(
@@ -450,6 +452,8 @@ def generate(run, spec):
                 guard = HEAD_GUARD_BINS if shape == "head" else 0
             if number in spec.get("gap", ()):
                 left_out |= set(range(6))
+            if (branch, number) in spec.get("tails", ()):
+                left_out |= set(range(POSITIONS - 6, POSITIONS))
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0
