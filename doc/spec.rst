@@ -576,8 +576,9 @@ missing_bins        The FFT leaves out bins within the rule of the interface
                     followed by one that starts in the same word.
 frames_apart        The branches lock in different frames, and the tuner of branch 3
                     starts one frame late, so its frame parity is inverted. The
-                    copies of each symbol are summed, and output is compared beat
-                    by beat.
+                    last symbol of branch 0 before the others join closes only at
+                    the next null symbol. The copies of each symbol are summed, and
+                    output is compared beat by beat.
 backpressure        ``soft_ready`` is held low long enough for some branches to drop
                     a symbol. Output resumes with the right symbols, and DROPPED and
                     SKIPPED read the model's counts. A second hold releases one slot
