@@ -18,6 +18,8 @@ module dvc_register_file (
   output logic [2:0]       cfg_smooth,
   output logic [3:0]       cfg_loss_limit,
   output logic [1:0]       combine_shift,
+  output logic [7:0]       align_timeout,
+  input  logic [3:0]       timed_out,
   output logic             bist_start,
   input  logic             bist_busy,
   input  logic             bist_done,
@@ -46,6 +48,7 @@ module dvc_register_file (
   localparam logic [9:0] ADDRESS_BIST_CTRL      = 10'h008;
   localparam logic [9:0] ADDRESS_BIST_STATUS    = 10'h009;
   localparam logic [9:0] ADDRESS_SYMBOLS_OUT    = 10'h00A;
+  localparam logic [9:0] ADDRESS_ALIGN_TIMEOUT  = 10'h00B;
 
   // -------------------------------------------------------------------------
   // Core status, clk domain
@@ -60,6 +63,7 @@ module dvc_register_file (
   logic [3:0][3:0]  offset_q;
   logic [3:0][6:0]  symbol_q;
   logic [3:0][15:0] dropped_q;
+  logic [3:0]       timed_out_q;
   logic [3:0][15:0] skipped_q;
   logic [15:0]      symbols_out_q;
   logic             bist_busy_q;
@@ -72,6 +76,7 @@ module dvc_register_file (
       offset_q      <= '0;
       symbol_q      <= '0;
       dropped_q     <= '0;
+      timed_out_q   <= '0;
       skipped_q     <= '0;
       symbols_out_q <= '0;
       bist_busy_q   <= 1'b0;
@@ -82,6 +87,7 @@ module dvc_register_file (
       offset_q      <= stat_offset;
       symbol_q      <= stat_symbol;
       dropped_q     <= stat_dropped;
+      timed_out_q   <= timed_out;
       skipped_q     <= skipped;
       symbols_out_q <= symbols_out;
       bist_busy_q   <= bist_busy;
@@ -140,6 +146,7 @@ module dvc_register_file (
       cfg_smooth     <= 3'd3;
       cfg_loss_limit <= 4'd2;
       combine_shift  <= 2'd2;
+      align_timeout  <= 8'd8;
       irq_enable_q   <= '0;
       irq_status_q   <= '0;
       taken_q        <= '0;
@@ -151,6 +158,7 @@ module dvc_register_file (
       cfg_smooth     <= 3'd3;
       cfg_loss_limit <= 4'd2;
       combine_shift  <= 2'd2;
+      align_timeout  <= 8'd8;
       irq_enable_q   <= '0;
       irq_status_q   <= '0;
       taken_q        <= '0;
@@ -164,6 +172,7 @@ module dvc_register_file (
           ADDRESS_SMOOTH_SHIFT:   cfg_smooth        <= write_data[2:0];
           ADDRESS_LOSS_LIMIT:     cfg_loss_limit    <= write_data[3:0];
           ADDRESS_COMBINE_SHIFT:  combine_shift     <= write_data[1:0];
+          ADDRESS_ALIGN_TIMEOUT:  align_timeout     <= write_data[7:0];
           ADDRESS_IRQ_ENABLE:     irq_enable_q[7:0] <= write_data[7:0];
           default:                ;
         endcase
@@ -187,7 +196,8 @@ module dvc_register_file (
   // flip-flops inside their setup window.
   control_steady_while_clk_low : assert property (
     @(edge clk) disable iff (!rst_n)
-    !clk |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit, combine_shift}));
+    !clk |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit, combine_shift,
+              align_timeout}));
 
   // -------------------------------------------------------------------------
   // Read multiplexer
@@ -206,10 +216,11 @@ module dvc_register_file (
       ADDRESS_IRQ_STATUS:     read_data = 32'(irq_status_q);
       ADDRESS_BIST_STATUS:    read_data = {16'd0, bist_fail_q, 6'd0, bist_done_q, bist_busy_q};
       ADDRESS_SYMBOLS_OUT:    read_data = {16'd0, symbols_out_q};
+      ADDRESS_ALIGN_TIMEOUT:  read_data = 32'(align_timeout);
       default: begin
         for (int b = 0; b < 4; b++) begin
           if (read_address == 10'h010 + 10'(4 * b)) begin
-            read_data = {17'd0, symbol_q[b], offset_q[b], 3'd0, lock_q[b]};
+            read_data = {17'd0, symbol_q[b], offset_q[b], 2'd0, timed_out_q[b], lock_q[b]};
           end
           if (read_address == 10'h011 + 10'(4 * b)) begin
             read_data = {16'd0, dropped_q[b]};
