@@ -276,6 +276,7 @@ Control              Value     Register
 ``cfg_smooth``       3         SMOOTH_SHIFT
 ``cfg_loss_limit``   2         LOSS_LIMIT
 ``combine_shift``    2         COMBINE_SHIFT
+``align_timeout``    8         ALIGN_TIMEOUT
 ===================  ========  ===============================
 
 ``rst_n`` must stay low for at least four ``clk`` cycles.
