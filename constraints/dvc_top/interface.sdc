@@ -44,21 +44,20 @@ port_budget input  $core_clock $data_delay [get_ports soft_* -filter "direction 
 port_budget output $core_clock $data_delay [get_ports soft_* -filter "direction == output"]
 
 # carrier ports
-if {[info exists carriers_by_group]} {
+if {[info exists carrier_hold]} {
     # In capture only its own branch's group captures a carrier port, so the
     # port is timed on that group's clock. The group's registers lie inside
-    # the branch views, out of the budget helper's sight, so the budget
-    # counts from the top group's mean arrival, to which the flow balances
-    # every group in capture.
-    set group_arrival [mean_clock_arrival $core_clock]
+    # the branch views, where the budget helper cannot find their arrival,
+    # so the inputs count from the port's edge and the tester holds them for
+    # carrier_hold ns after it.
     foreach branch {0 1 2 3} {
         set clock   [lindex $branch_clocks $branch]
         set inputs  [get_ports car${branch}_* -filter "direction == input"]
         set outputs [get_ports car${branch}_* -filter "direction == output"]
-        set_input_delay  -clock $clock -max [expr {$group_arrival + $data_delay}] $inputs
-        set_input_delay  -clock $clock -min $group_arrival $inputs
-        set_output_delay -clock $clock -max [expr {$data_delay - $group_arrival}] $outputs
-        set_output_delay -clock $clock -min [expr {-$group_arrival}] $outputs
+        set_input_delay  -clock $clock -max $data_delay   $inputs
+        set_input_delay  -clock $clock -min $carrier_hold $inputs
+        set_output_delay -clock $clock -max $data_delay   $outputs
+        set_output_delay -clock $clock -min 0.0           $outputs
     }
 } else {
     port_budget input  $core_clock $data_delay [get_ports car* -filter "direction == input"]

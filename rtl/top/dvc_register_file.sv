@@ -193,11 +193,12 @@ module dvc_register_file (
 
   // The core samples the control outputs at rising edges of clk. A change in
   // the low phase of clk, such as an asynchronous clear, would reach its
-  // flip-flops inside their setup window.
+  // flip-flops inside their setup window. The check starts at the second
+  // rising edge, because the first has no low phase before it to compare.
   control_steady_while_clk_low : assert property (
     @(edge clk) disable iff (!rst_n)
-    !clk |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit, combine_shift,
-              align_timeout}));
+    !clk && $past(clk) |-> $stable({cfg_enable, cfg_threshold, cfg_smooth, cfg_loss_limit,
+                                    combine_shift, align_timeout}));
 
   // -------------------------------------------------------------------------
   // Read multiplexer
