@@ -210,6 +210,33 @@ run or check that covers each.
        with guard intervals.
      - model test test_offset_decisions, and the sign check of the combined
        output against the sent bits in every streaming run
+   * - DR-18
+     - All four branches are locked and tuner 3 stops sending carriers in
+       mid-frame. Lock is judged only at a phase reference symbol, so branch
+       3 stays locked, and the controller waits for it to complete the
+       awaited symbol. The others fill both slots and drop every later
+       symbol, so the combined output stops until software disables the
+       branch. In run lock_loss seven symbols were never combined.
+     - high
+     - ALIGN_TIMEOUT (units of 256 cycles, 2,048 cycles after reset) bounds
+       the wait. A branch that has not reported the awaited symbol by then
+       leaves the set, its slots are released unread, and its status reads
+       unlocked and timed out. It rejoins at its next symbol 2.
+     - run lock_loss, in which the tuner of branch 3 stops inside a symbol
+       and resumes a frame later, with FIGURE align_wait
+   * - DR-19
+     - Tuner 3 starts one frame after the others. Each branch derives frame
+       parity from the null symbols it has seen, so branch 3 tags the same
+       transmitted symbols with the other parity, and the controller treats
+       the copies as different frames. In run frames_apart the output
+       stopped after three symbols.
+     - high
+     - The controller keeps a parity correction bit per branch, set when the
+       branch joins the set from the frame parity that a member of the set
+       is in at that time, and applied to every tag of the branch.
+     - run frames_apart, with branch 3 one frame late and branch 0 closing a
+       symbol after the next null symbol has started, and the model test
+       test_alignment
    * - DR-20
      - ``s_axi_aresetn`` falls just before a ``clk`` edge while the core
        combines. The enables, thresholds and shifts that the core samples
