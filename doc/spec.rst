@@ -68,6 +68,10 @@ Previous-symbol buffer    ``u_prev`` holds the last symbol, three 20-bit carrier
 Demodulator               One pipelined complex multiplier forms the product of the
                           carrier and the conjugate of the same carrier one symbol
                           earlier.
+Derotation                Turns the product back by the phase step that the offset
+                          adds between symbols, 88.59 degrees a bin, as whole quarter
+                          turns and a residual from a constant table (interface
+                          specification, section 6.4).
 Synchronizer              Runs on the phase reference symbol. Forms the product of
                           adjacent carriers and correlates it with the reference phase
                           steps of ETSI EN 300 401, clause 14.3.2, for each hypothesis.
