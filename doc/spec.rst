@@ -468,9 +468,9 @@ branches:
 
 The following table works these through for a branch of 1,150 x 900 um, a
 west column of 150 um, an east margin of 30 um and a north margin of 50 um.
-The real branch of 21,500 synthesized cells is 1,429.92 x 805.14 um
-(run branch_05 and later), and the die is 6,020.16 x 1,508.22 um (run
-top_08 and later).
+The real branch of 22,692 synthesized cells, with the derotation stage, is
+1,474.08 x 805.14 um, and the die is 6,196.32 x 1,549.80 um, or 9.60 mm2
+(die_area_um2 = 9,603,057, runs branch_07 and top_12).
 
 ============================  ===============================================  ==============
 Quantity                      Derivation                                       Example
