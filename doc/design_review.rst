@@ -88,8 +88,9 @@ run or check that covers each.
      - The estimate is the smoothed spread over the smoothed magnitude, and
        the soft bits are scaled by its inverse.
      - ``model/test_model.py`` (fading case) and run workload. The fading
-       case misses at 9 dB (bit error rate 0.1790 combined against 0.1735 for
-       the best branch alone) and passes at 12 and 15 dB, so the 14 dB loss
+       case misses at 9 dB (bit error rate 0.1816 combined against 0.1771 for
+       the best branch alone, commit 1e8e658) and passes at 12 and 15 dB, so
+       the 14 dB loss
        is gone but a small one stays. It is listed in ``signoff/pending``.
    * - DR-7
      - ``rst_n`` falls 0.1 ns after the edge that set the divider high. An
