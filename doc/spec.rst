@@ -220,7 +220,10 @@ Edge  Register                                         Location and path into it
 
 The latency is 5 cycles against the specification's limit of 8. The request
 reaches the SRAM address pins without a register in the branch, and the read
-data leaves the branch from the register at the SRAM pins.
+data leaves the branch from the register at the SRAM pins. The assertion
+``read_latency`` in ``dvc_top`` requires the combiner output register to
+follow every request five edges later, in every bench run. It fired in run
+workload on a copy of the RTL with one more stage in the combiner.
 
 The 2.4 mm is the distance from the die centre to the read port of
 ``u_branch3``. With the worked example of section 6.3, the port lies near the

@@ -18,3 +18,7 @@ top_10_scan_balance,dvc_top,synth.v 8989 cells,5_final,0.738,0.000,0.076,2,0,224
 signoff_branch_3,dvc_branch,synth.v 21517 cells,sign-off,0.917,0.000,0.083,0,0,440874,0.530,signoff_dvc_branch.rst
 signoff_top_2,dvc_top,synth.v 8985 cells,sign-off,0.746,0.000,0.084,,0,224026,0.056,signoff_dvc_top.rst
 signoff_clean,both,synth.v 21517 + 8985 cells,sign-off,0.746,0.000,0.083,,0,,,signoff_clean_checkout.rst
+branch_07_derotation,dvc_branch,synth.v 22692 cells,5_final,0.982,0.000,0.064,0,0,456997,0.527,review2.rst
+top_11_carrier_clocks,dvc_top,synth.v 9132 cells,5_final,0.195,0.000,0.085,,0,239047,0.054,review2.rst
+top_12_review2,dvc_top,synth.v 9526 cells,5_final,1.145,0.000,0.073,,0,239657,0.055,review2.rst
+signoff_branch_4,dvc_branch,synth.v 22692 cells,sign-off,0.980,0.000,0.085,0,0,456997,0.527,review2.rst

@@ -383,6 +383,13 @@ module dvc_top (
     .beat_symbol   (beat_symbol)
   );
 
+  // A read request registered at edge 0 leaves the combiner output register
+  // at edge 5, within the limit of 8. A core reset in between flushes it.
+  read_latency : assert property (
+    @(posedge top_clk) disable iff (!core_reset_n)
+    $past(rd_req, 5) && $past(core_reset_n, 4) && $past(core_reset_n, 3) &&
+    $past(core_reset_n, 2) && $past(core_reset_n, 1) |-> beat_valid);
+
   dvc_output_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_output_fifo (

@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. review2.rst: DR-17 to DR-22, their tests, fixes and sign-off
+.. ===========================================================================
+
+=============================================
+Design review DR-17 to DR-22
+=============================================
+
+1 Tests on the frozen design
+============================
+
+Each finding of doc/design_review.rst from DR-17 on was first shown by a
+directed test or check on the frozen design (commit 9ba67d8), with the new
+stimulus where one was needed. The failures are listed in the following
+table.
+
+======  ===========================================  ================================================
+Case    Test                                         Result on the frozen design
+======  ===========================================  ================================================
+DR-17   model test test_offset_decisions, 30 dB      error rate 1.0000, 0.5000, 0.0031, 0.4992 and
+                                                     0.9937 at offsets -2 to +2 (limit 0.01)
+DR-17   sign check of the bench, time-domain cases   10 of 12 runs failed, for example 1,534 soft
+                                                     bits of a workload symbol against the limit
+                                                     of 384
+DR-18   run lock_loss with a tuner that stops        seven symbols never combined, 3 output symbols
+                                                     against 10, 33 errors
+DR-19   run frames_apart with a tuner a frame late   output stopped, 3 output symbols against 6
+DR-20   assertion control_steady_while_clk_low       failed in runs disable and registers
+DR-21   runs registers and core_reset, accesses      no response to the read or write under way at
+        under way at a core reset                    each core reset (6 and 3 errors)
+DR-22   checks/flat_timing, capture with the group   hold -0.920 ns (353 endpoints) with the branch
+        ports 1 ns apart                             ports late, -0.627 ns with the top port late
+======  ===========================================  ================================================
+
+After the fixes all twelve bench runs pass, the model tests pass except the
+listed DR-6 miss, and the six checks above pass. test_offset_decisions reads
+0.0000, 0.0000, 0.0031, 0.0060 and 0.0063, and the worst symbol of any run
+has 12 sign disagreements. Run lock_loss gives ``FIGURE align_wait 576``
+against a time-out of 512 cycles and its bound of 640.
+
+2 Layouts
+=========
+
+The derotation adds 1,175 cells to the branch (22,692 synthesized cells
+against 21,517), and the floorplan widens the branch from 1,429.92 to
+1,474.08 um to keep 53%. The top grows from 8,985 to 9,526 cells with the
+time-out, the parity correction and the reset rework. Both levels were
+built with ``make`` at four to six threads, each in about two minutes. The
+runs are listed in the following table.
+
+============  ==========  =======================================  ==========  =========  ============
+Run           Commit      Change                                   Setup WNS   Hold WNS   Hold buffers
+============  ==========  =======================================  ==========  =========  ============
+branch_07     2429efc     derotation                               +0.982 ns   +0.064 ns  1.06%
+top_11        4fb602b     reset rework, carrier ports of each      +0.195 ns   +0.085 ns  5.78%
+                          branch on its own clock in every mode
+top_12        c65cc71     time-out and parity correction,          +1.145 ns   +0.073 ns  0.78%
+                          carrier ports on their branch's clock
+                          in capture only
+============  ==========  =======================================  ==========  =========  ============
+
+Run top_11 needed 838 hold buffers. With the carrier ports on the branch
+clocks in shift as well, their inputs counted from the clock edge without
+its insertion delay, because the budget helper finds no register of a branch
+clock in the top. At global route hold was -2.437 ns, the worst at
+``u_branch3/car_null``, whose clock rises 12 ns into the shift cycle. A
+second try (commit 129335b) counted the capture budget from the top group's
+mean arrival, and the route stage stopped, because that figure needs a
+single corner and the flow times two. Shift keeps the carrier ports on the
+top group now, and capture times them on their branch's clock with a tester
+hold of 10 ns.
+
+3 Sign-off
+==========
+
+``signoff run signoff/dvc_branch.toml --record`` on the layout of branch_07
+(commit 1d70974) passed::
+
+    PASS  slack        84 of 84 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 1589 s
+    SIGNOFF PASS dvc_branch: 28 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults, record
+
+An earlier run of the same layout, from commit 4fb602b in a separate
+worktree, failed gatesim in every run: the new register file assertion
+compared the first rising edge of ``clk`` with a start state that the gate
+simulation draws at random. The assertion now starts at the second edge.
+
+``make checks`` and both floorplan checks passed on the layouts of
+branch_07 and top_12.
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+scan_shift                  branch 4 chains of 937, top 16 chains of 1,047
+                            and 1,048
+reset_sim                   13 passed on RTL and on the final netlists
+scan_targets                19 passed, balance 0.10%, group skew at most
+                            0.157 ns, edge spacing 3.075 ns (slow)
+flat_timing                 12 passed, func +0.982 / +0.016 ns, shift and
+                            capture +6.089 / +0.090 ns
+latency                     5 cycles
+ir_shift                    branch 0.29% and 0.48%, top 0.23% and 0.34%
+                            (VDD, VSS)
+ir_shift --toggle 1.0       branch 0.57% and 0.96%, failed, top 0.39% and
+                            0.58%
+floorplan                   branch 12 and top 13 passed, 52.7% utilization,
+                            channels 39.84 um
+==========================  ==================================================
