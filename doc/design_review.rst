@@ -276,3 +276,44 @@ run or check that covers each.
        integration notes give the rule.
      - checks/flat_timing, capture with the branch or the top ports 1 ns
        late at both corners
+
+2 Known limits of the fixes
+===========================
+
+The fixes of DR-17 to DR-22 leave the following limits. They were found by
+reasoning about the rules and by reading coverage, and none is shown by a
+failing run.
+
+* Parity correction (DR-19) takes the frame of the reference member when the
+  joiner reports symbol 2. It is wrong if the joiner then leads the
+  reference by two symbols or more, or if the reference has already started
+  the next frame. Branches that join an empty set in the same cycle with
+  different parities stay apart until one of them times out and rejoins. Two
+  null symbols in a row do not show on ``stat_symbol``, so the parity record
+  of that branch is corrected only at its next report.
+* The time-out (DR-18) also removes a branch that is late for a legitimate
+  reason, which then loses the rest of its frame. At the reset value and the
+  fastest delivery of the FFT, the leading branches drop one symbol while
+  they wait. If the set empties during a read that back pressure holds up and
+  a branch joins before the read ends, the joiner's tags can be judged stale
+  for up to 74 symbols. The model follows the alignment symbol by symbol and
+  does not model the time-out's cycle count, so the bench allows 128 cycles
+  beyond it. No run reaches the saturation of the wait counter or an
+  ALIGN_TIMEOUT of 0.
+* The steadiness assertion of the control outputs (DR-20) samples only the
+  low phase of ``clk``. A write that completes at the ``aclk`` edge at which
+  ``s_axi_aresetn`` falls can leave that register briefly metastable
+  (specification, section 4.3). A request can still be accepted at the one
+  ``aclk`` edge that may follow the fall of ``rst_n`` and is then answered
+  with SLVERR (DR-21). A write of which only the address or the data was
+  accepted before a core reset has no directed test, and the test-mode bypass
+  of the reset retiming register is not covered by the bench.
+* The derotation (DR-17) rounds half up. The ties occur only where dr or di
+  is exactly +/-256 or +/-512, and the bench does not show how often its
+  cases reach them. The model's echoes end within the guard interval. The
+  bench's sign check counts only non-zero outputs and skips the symbols right
+  after a replaced phase reference symbol. test_offset_decisions reads 0.0063
+  at offset +2 against its limit of 0.01.
+* The capture protocol of DR-22 is a rule for the pattern generator. The
+  project generates no patterns, so the fault coverage of capture with one
+  group a cycle was not measured.
