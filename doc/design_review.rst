@@ -271,9 +271,8 @@ run or check that covers each.
        and all five groups switched at once.
      - high
      - A capture cycle pulses one group only. The capture constraints leave
-       out just the same-edge hold checks between groups, carrier ports are
-       timed on their branch's clock with a 10 ns tester hold, and the
-       integration notes give the rule.
+       out just the same-edge hold checks between the registers of different
+       groups, and the integration notes give the rule.
      - checks/flat_timing, capture with the branch or the top ports 1 ns
        late at both corners
 

@@ -110,9 +110,9 @@ capture cycle and hold the other four low. A pattern may capture in several
 groups one cycle after another. The constraints of the capture mode leave out
 the same-edge hold checks between groups on this condition, so a pattern that
 pulses two groups on one edge is not covered by the timing sign-off. The
-ports then need no alignment to each other. The carrier inputs of branch b
-are timed against ``scan_clk<b>`` in capture, and the tester must hold them
-for 10 ns after its rising edge. The flat timing check times
+group ports then need no alignment to each other. The functional inputs are
+timed against ``scan_clk4`` in capture, and the tester must hold them until
+the scan clock edge of the cycle has passed at every group. The flat timing check times
 capture with either side 1 ns late (``checks/flat_timing``).
 
 The modes are selected by ``test_mode``, ``scan_en`` and a BIST run, as given

@@ -16,6 +16,10 @@ if {[info exists ::env(SKEW_NS)]} {
         lappend late_groups scan_clk$group
     }
     set_clock_latency -source $::env(SKEW_NS) [get_clocks $late_groups]
+
+    # Functional inputs count from the top group's port, as the plain capture
+    # run times them. Here only paths launched by registers are judged.
+    set_false_path -hold -from [all_inputs]
 }
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3

@@ -37,17 +37,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_mbist_control.bist_en*/Q]
 
 # Functional ports are timed against the top group, whose registers give
-# the reference, and carrier ports against their branch's group, with the
-# tester holding them 10 ns after its edge. Scan ports carry data only in
-# shift. Here they are given a tenth of the cycle, which keeps them timed
-# without binding the layout.
+# the reference. Scan ports carry data only in shift. Here they are given a
+# tenth of the cycle, which keeps them timed without binding the layout.
 set core_clock    scan_clk4
 set core_period   40.0
 set axi_period    40.0
 set branch_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set scan_share    0.10
 set reset_bound   20.0
-set carrier_hold  10.0
 
 source [file join [file dirname [info script]] interface.sdc]
 
@@ -73,5 +70,7 @@ set_false_path -hold -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 sca
 # group 3 into the other groups
 set_false_path -hold -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk4}]
 
-# top group into the branch groups
-set_false_path -hold -from [get_clocks scan_clk4] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+# top group's registers into the branch groups. The functional inputs, which
+# are timed against the top group's clock, keep their hold checks.
+set_false_path -hold -from [all_registers -clock scan_clk4 -clock_pins] \
+    -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]

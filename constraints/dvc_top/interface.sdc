@@ -38,31 +38,10 @@ proc port_budget {direction clock delay ports} {
     set_${direction}_delay {*}$::port_arrival($clock) -min 0.0    $ports
 }
 
-# soft-bit ports
+# carrier and soft-bit ports
 set data_delay [expr {0.40 * $core_period}]
-port_budget input  $core_clock $data_delay [get_ports soft_* -filter "direction == input"]
-port_budget output $core_clock $data_delay [get_ports soft_* -filter "direction == output"]
-
-# carrier ports
-if {[info exists carrier_hold]} {
-    # In capture only its own branch's group captures a carrier port, so the
-    # port is timed on that group's clock. The group's registers lie inside
-    # the branch views, where the budget helper cannot find their arrival,
-    # so the inputs count from the port's edge and the tester holds them for
-    # carrier_hold ns after it.
-    foreach branch {0 1 2 3} {
-        set clock   [lindex $branch_clocks $branch]
-        set inputs  [get_ports car${branch}_* -filter "direction == input"]
-        set outputs [get_ports car${branch}_* -filter "direction == output"]
-        set_input_delay  -clock $clock -max $data_delay   $inputs
-        set_input_delay  -clock $clock -min $carrier_hold $inputs
-        set_output_delay -clock $clock -max $data_delay   $outputs
-        set_output_delay -clock $clock -min 0.0           $outputs
-    }
-} else {
-    port_budget input  $core_clock $data_delay [get_ports car* -filter "direction == input"]
-    port_budget output $core_clock $data_delay [get_ports car* -filter "direction == output"]
-}
+port_budget input  $core_clock $data_delay [get_ports {car* soft_*} -filter "direction == input"]
+port_budget output $core_clock $data_delay [get_ports {car* soft_*} -filter "direction == output"]
 
 # AXI4-Lite, against the forwarded clock
 set axi_inputs [get_ports {s_axi_aw* s_axi_w* s_axi_bready s_axi_araddr* s_axi_arprot* s_axi_arvalid
