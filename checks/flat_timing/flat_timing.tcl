@@ -17,9 +17,10 @@ if {[info exists ::env(SKEW_NS)]} {
     }
     set_clock_latency -source $::env(SKEW_NS) [get_clocks $late_groups]
 
-    # Functional inputs count from the top group's port, as the plain capture
-    # run times them. Here only paths launched by registers are judged.
+    # Ports count from the top group's port, as the plain capture run times
+    # them. Here only paths between registers are judged.
     set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
 }
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3

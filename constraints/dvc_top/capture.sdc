@@ -54,23 +54,22 @@ source [file join [file dirname [info script]] interface.sdc]
 
 # A capture cycle pulses one group's clock and holds the other four low, so
 # no two groups ever capture on the same edge. The same-edge hold checks
-# between groups therefore describe no event and are left out. Setup between
-# groups stays timed over the full cycle, for patterns that pulse one group
-# after another.
+# between registers of different groups therefore describe no event and are
+# left out. Ports keep theirs. Setup between groups stays timed over the full
+# cycle, for patterns that pulse one group after another.
 
-# group 0 into the other groups
-set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3 scan_clk4}]
+# branch group 0 into the top group's registers
+set_false_path -hold -from [get_clocks scan_clk0] -to [all_registers -clock scan_clk4 -data_pins]
 
-# group 1 into the other groups
-set_false_path -hold -from [get_clocks scan_clk1] -to [get_clocks {scan_clk0 scan_clk2 scan_clk3 scan_clk4}]
+# branch group 1 into the top group's registers
+set_false_path -hold -from [get_clocks scan_clk1] -to [all_registers -clock scan_clk4 -data_pins]
 
-# group 2 into the other groups
-set_false_path -hold -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 scan_clk1 scan_clk3 scan_clk4}]
+# branch group 2 into the top group's registers
+set_false_path -hold -from [get_clocks scan_clk2] -to [all_registers -clock scan_clk4 -data_pins]
 
-# group 3 into the other groups
-set_false_path -hold -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk4}]
+# branch group 3 into the top group's registers
+set_false_path -hold -from [get_clocks scan_clk3] -to [all_registers -clock scan_clk4 -data_pins]
 
-# top group's registers into the branch groups. The functional inputs, which
-# are timed against the top group's clock, keep their hold checks.
+# top group's registers into the branch groups
 set_false_path -hold -from [all_registers -clock scan_clk4 -clock_pins] \
     -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
