@@ -57,6 +57,9 @@ top_11        4fb602b     reset rework, carrier ports of each      +0.195 ns   +
 top_12        c65cc71     time-out and parity correction,          +1.145 ns   +0.073 ns  0.78%
                           carrier ports on their branch's clock
                           in capture only
+top_13        e2b6d49     carrier ports on the top group in        +1.164 ns   +0.085 ns  1.29%
+                          every mode, register paths between
+                          groups free of hold in capture
 ============  ==========  =======================================  ==========  =========  ============
 
 Run top_11 needed 838 hold buffers. With the carrier ports on the branch
@@ -67,8 +70,16 @@ clock in the top. At global route hold was -2.437 ns, the worst at
 second try (commit 129335b) counted the capture budget from the top group's
 mean arrival, and the route stage stopped, because that figure needs a
 single corner and the flow times two. Shift keeps the carrier ports on the
-top group now, and capture times them on their branch's clock with a tester
-hold of 10 ns.
+top group now. Run top_12 timed them in capture on their branch's clock with
+a tester hold of 10 ns, which its sign-off rejected (``fail
+input_delay/capture: ... [10, 16] ns against the mean clock arrival``, the
+minimum must be at most 0). Run top_13 keeps them on the top group in every
+mode, as the frozen design did, and leaves out only the hold checks between
+registers of different groups. A first form of it (commit 56cfe96) also cut
+the hold of the ``car<b>_ready`` outputs, which the branch groups launch
+toward the top group's clock, and its sign-off failed on them (``fail
+port_hold: 4 ports are timed against a clock for setup, with hold cut``).
+The exceptions now end at the top group's registers.
 
 3 Sign-off
 ==========
