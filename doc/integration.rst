@@ -91,9 +91,9 @@ Port                    Frequency    Connection
                                      0, 1, 2, 3, 4. In capture, one group a cycle (below).
 ======================  ===========  ===============================================================
 
-The insertion delay of ``clk`` to the port registers is 2.70 ns at the slow
-corner and 1.16 ns at the fast corner (sign-off run of ``dvc_top`` at commit
-3044ba4), and the Liberty model carries it. The chip clock tree must balance the FFT and deinterleaver
+The insertion delay of ``clk`` to the port registers is 3.05 ns at the slow
+corner and 1.30 ns at the fast corner (sign-off run of ``dvc_top`` at commit
+e2b6d49), and the Liberty model carries it. The chip clock tree must balance the FFT and deinterleaver
 registers against it.
 
 ``axi_clk_out`` stops low for the whole of a core reset. The AXI master is
@@ -194,15 +194,16 @@ comes on top of it. The loads to plan for are given in the following table.
 ====================================  =============================================
 Load                                  Current per rail
 ====================================  =============================================
-Functional, all branches receiving    83 mA (100.0 mW at 1.20 V, sign-off power)
-Random-pattern shift at 25 MHz        84 mA (100.3 mW at 1.20 V, checks/ir_shift)
+Functional, all branches receiving    88 mA (105.7 mW at 1.20 V, sign-off power)
+Random-pattern shift at 25 MHz        89 mA (106.7 mW at 1.20 V, checks/ir_shift)
 ====================================  =============================================
 
 9 Status
 ========
 
-Both levels pass the sign-off, and the project's own checks pass, in a
-rebuild from a clean checkout of commit 64b0df5 (``make signoff``). One item
+Both levels pass the sign-off, and the project's own checks pass, on the
+layouts of runs branch_07 and top_13 (commits 1418a28 and e2b6d49, see the
+README). One item
 of the project's own stays in ``signoff/pending``: the design-review model
 test of a faded branch misses at 9 dB (section 2 of the README gives its
 figures and the other limits of what was run).

@@ -84,15 +84,49 @@ The exceptions now end at the top group's registers.
 3 Sign-off
 ==========
 
-``signoff run signoff/dvc_branch.toml --record`` on the layout of branch_07
-(commit 1d70974) passed::
+``signoff run signoff/dvc_branch.toml --record`` passed on the layout of
+branch_07 at commit 1d70974 and again at commit 1418a28, after the read
+latency assertion was added to the top's RTL, which the branch's bench runs
+include. ``signoff run signoff/dvc_top.toml --record`` passed on the layout
+of top_13 at commit e2b6d49. Lines of the two passing runs::
 
     PASS  slack        84 of 84 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
-    PASS  drc          3 of 3 items passed, 1589 s
+    PASS  drc          3 of 3 items passed, 1365 s
     SIGNOFF PASS dvc_branch: 28 passed; not applicable: frozen, rebuilt,
     levels, goals, faults, record
+
+    PASS  slack        96 of 96 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 1155 s
+    SIGNOFF PASS dvc_top: 31 passed; not applicable: frozen, faults, record
+
+Their main figures are listed below.
+
+============================  ====================  ====================
+Figure                        dvc_branch            dvc_top
+============================  ====================  ====================
+Setup slack, slow, func       0.980 ns              1.403 ns
+Setup slack, slow, shift      16.73 ns              5.593 ns
+Hold slack, fast              0.085 ns              0.087 ns
+Synthesized cells             22,692                9,522
+Placed cells                  27,386                15,872 own
+Die                           1,474.08 x 805.14 um  6,196.32 x 1,549.80 um
+Power, workload               23.2 mW               105.7 mW in all
+Static IR drop                0.064%                0.533%
+Line and branch coverage      100%, 99.4%           99.4%, 95.8%
+Mutants caught                27 of 30, 18 of 20    29 of 30, 17 of 20
+DRC and LVS markers           0                     0
+============================  ====================  ====================
+
+Four top runs before it were stopped. The first failed ``rebuilt``, because
+the committed power sources still held the taps of the narrower die. The
+second (commit 30574c4) was stopped to add the read latency assertion. The
+third (commit 4920752) failed ``sdc`` on the tester hold of top_12, and the
+fourth (commit 56cfe96) failed ``constrained`` on the ready outputs
+(section 2).
 
 An earlier run of the same layout, from commit 4fb602b in a separate
 worktree, failed gatesim in every run: the new register file assertion
@@ -100,7 +134,7 @@ compared the first rising edge of ``clk`` with a start state that the gate
 simulation draws at random. The assertion now starts at the second edge.
 
 ``make checks`` and both floorplan checks passed on the layouts of
-branch_07 and top_12.
+branch_07 and top_13.
 
 ==========================  ==================================================
 Check                       Result
@@ -109,9 +143,12 @@ scan_shift                  branch 4 chains of 937, top 16 chains of 1,047
                             and 1,048
 reset_sim                   13 passed on RTL and on the final netlists
 scan_targets                19 passed, balance 0.10%, group skew at most
-                            0.157 ns, edge spacing 3.075 ns (slow)
-flat_timing                 12 passed, func +0.982 / +0.016 ns, shift and
-                            capture +6.089 / +0.090 ns
+                            0.157 ns, edge spacing 3.069 ns (slow), hold
+                            buffers 1.06% and 1.32%
+flat_timing                 12 passed, func +0.982 / +0.022 ns, shift
+                            +5.688 / +0.085 ns, capture +6.093 / +0.085 ns,
+                            capture with either side 1 ns late +6.093 /
+                            +0.097 ns
 latency                     5 cycles
 ir_shift                    branch 0.29% and 0.48%, top 0.23% and 0.34%
                             (VDD, VSS)

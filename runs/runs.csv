@@ -22,3 +22,5 @@ branch_07_derotation,dvc_branch,synth.v 22692 cells,5_final,0.982,0.000,0.064,0,
 top_11_carrier_clocks,dvc_top,synth.v 9132 cells,5_final,0.195,0.000,0.085,,0,239047,0.054,review2.rst
 top_12_review2,dvc_top,synth.v 9526 cells,5_final,1.145,0.000,0.073,,0,239657,0.055,review2.rst
 signoff_branch_4,dvc_branch,synth.v 22692 cells,sign-off,0.980,0.000,0.085,0,0,456997,0.527,review2.rst
+top_13_capture_groups,dvc_top,synth.v 9526 cells,5_final,1.164,0.000,0.085,,0,240905,0.054,review2.rst
+signoff_top_3,dvc_top,synth.v 9522 cells,sign-off,1.403,0.000,0.087,,0,240905,0.054,review2.rst
