@@ -483,8 +483,9 @@ o       C        S        Turn (degrees)   Step (degrees)   Gain
 2       -1024    -50      -177.205         177.188          1.0012
 ======  =======  =======  ===============  ===============  =======
 
-Both sums are rounded once, half up. Because |dr| and |di| never exceed
-2,048, |xr| and |xi| stay below 2,150 and fit in 13 bits without saturation.
+Both sums are rounded once, half up. Because ``|dr|`` and ``|di|`` never
+exceed 2,048, ``|xr|`` and ``|xi|`` stay below 2,150 and fit in 13 bits
+without saturation.
 In 6.7, dr and di stand for xr and xi.
 
 6.5 Synchronizer
