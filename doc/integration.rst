@@ -202,8 +202,9 @@ Random-pattern shift at 25 MHz        89 mA (106.7 mW at 1.20 V, checks/ir_shift
 ========
 
 Both levels pass the sign-off, and the project's own checks pass, on the
-layouts of runs branch_07 and top_13 (commits 1418a28 and e2b6d49, see the
-README). One item
+layouts of runs branch_07 and top_13 (commits 1418a28 and e2b6d49), and
+again in a rebuild from a clean checkout of commit f3d4e0d (``make
+signoff``). One item
 of the project's own stays in ``signoff/pending``: the design-review model
 test of a faded branch misses at 9 dB (section 2 of the README gives its
 figures and the other limits of what was run).

@@ -157,3 +157,29 @@ ir_shift --toggle 1.0       branch 0.57% and 0.96%, failed, top 0.39% and
 floorplan                   branch 12 and top 13 passed, 52.7% utilization,
                             channels 39.84 um
 ==========================  ==================================================
+
+4 Clean checkout
+================
+
+``make signoff SIGNOFF_JOBS=12`` in a fresh clone of commit f3d4e0d with an
+empty build folder rebuilt both levels at the pinned four threads and ran
+both sign-off configurations and every project check in 57 minutes. Both
+final DEF files were byte for byte those of branch_07 and top_13, and the
+recorded figures compared within their bounds::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS dvc_branch: 29 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults
+    SIGNOFF PASS dvc_top: 32 passed; not applicable: frozen, faults
+    scan_shift dvc_branch: 4 passed, 0 failed
+    scan_shift dvc_top: 16 passed, 0 failed
+    reset_sim rtl: 13 passed, 0 failed
+    reset_sim netlist: 13 passed, 0 failed
+    scan_targets: 19 passed, 0 failed
+    flat_timing: 12 passed, 0 failed
+    latency: 1 passed, 0 failed
+    ir_shift: 4 passed, 0 failed
+
+``.ci/run`` passed in 7.7 minutes from a clone of commit 3d880f5 with an
+empty HOME.
+

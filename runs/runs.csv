@@ -24,3 +24,4 @@ top_12_review2,dvc_top,synth.v 9526 cells,5_final,1.145,0.000,0.073,,0,239657,0.
 signoff_branch_4,dvc_branch,synth.v 22692 cells,sign-off,0.980,0.000,0.085,0,0,456997,0.527,review2.rst
 top_13_capture_groups,dvc_top,synth.v 9526 cells,5_final,1.164,0.000,0.085,,0,240905,0.054,review2.rst
 signoff_top_3,dvc_top,synth.v 9522 cells,sign-off,1.403,0.000,0.087,,0,240905,0.054,review2.rst
+signoff_clean_2,both,synth.v 22692 + 9522 cells,sign-off,1.403,0.000,0.085,,0,,,review2.rst
