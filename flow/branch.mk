@@ -9,7 +9,7 @@ BRANCH_NETLIST ?= build/dvc_branch/synth/synth.v
 BRANCH_SDC     ?= constraints/dvc_branch/flow.sdc
 TOOL_HOOKS     ?= tools/hooks
 
-BRANCH_SETTINGS = $(BRANCH_LEVEL)/setup.tcl flow/lib/common.tcl \
+BRANCH_SETTINGS = $(BRANCH_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl \
                   $(wildcard constraints/dvc_branch/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 branch_env = LEVEL_SETUP=$(BRANCH_LEVEL)/setup.tcl FLOW_LIB=flow/lib \

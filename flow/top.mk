@@ -12,7 +12,7 @@ TOOL_HOOKS       ?= tools/hooks
 TOP_CORNERS      := slow typ fast
 
 TOP_BRANCH_FILES = $(addprefix $(TOP_BRANCH_VIEWS)/dvc_branch,.lef _slow.lib _typ.lib _fast.lib)
-TOP_SETTINGS     = $(TOP_LEVEL)/setup.tcl flow/lib/common.tcl $(TOP_BRANCH_FILES) \
+TOP_SETTINGS     = $(TOP_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl $(TOP_BRANCH_FILES) \
                    $(wildcard constraints/dvc_top/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 top_env = LEVEL_SETUP=$(TOP_LEVEL)/setup.tcl FLOW_LIB=flow/lib \

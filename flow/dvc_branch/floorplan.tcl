@@ -32,15 +32,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The SRAMs stand on their side, so the height is one SRAM length plus
-# its end halos, rounded up to whole rows.
-set rows        [expr {int(ceil(($sram_long + 2 * $sram_halo_end) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-
-# The width gives the target utilization to the grown cell area.
+# The branch takes the shape that gives the top die its minimum south
+# strip: with the top's margins, die height = k x die width - c.
 set free_area   [expr {$cell_area * $area_growth / $target_util}]
-set sites       [expr {int(ceil(($free_area + $sram_area) / $core_height / $site_width))}]
+set core_goal   [expr {$free_area + $sram_area}]
+set slope       [expr {4.0 / $die_aspect}]
+set offset      [expr {$north_margin + $south_strip_min \
+                       - ($west_column + 3 * $branch_channel + $east_margin) / $die_aspect}]
+
+# Core width w from w x (k (w + 2 mx) - c - 2 my) = core area, then the
+# height is rounded down to whole rows and the width up to whole sites.
+set linear_term [expr {2 * $core_margin_x * $slope - $offset - 2 * $core_margin_y}]
+set width_guess [expr {(-$linear_term + sqrt($linear_term * $linear_term + 4 * $slope * $core_goal)) / (2 * $slope)}]
+set rows        [expr {int(floor(($slope * ($width_guess + 2 * $core_margin_x) - $offset \
+                                  - 2 * $core_margin_y) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites       [expr {int(ceil($core_goal / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
+if {$core_height < $sram_long + $sram_halo_end} {
+  error [format "core height %.2f um holds no SRAM on its side" $core_height]
+}
 
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
@@ -71,8 +82,10 @@ make_tracks TopMetal2
 # SRAMs
 # ---------------------------------------------------------------------------
 
-# R90 turns the pin edge east and R270 west, so both face the logic.
-set sram_y [expr {$core_ly + round(($core_height - $sram_long) / 2 * 100) / 100.0}]
+# R90 turns the pin edge east and R270 west, so both face the logic. The
+# SRAMs stand on the south core edge, and the full width above them holds
+# the input stages next to the carrier pins.
+set sram_y $core_ly
 foreach inst $srams {
   set name [$inst getName]
   if {[string match *u_prev* $name]} {

@@ -59,6 +59,9 @@ set core_margin_y 3.78
 # Standard-cell area at final placement over core area less SRAM area.
 set target_util   0.53
 
+# The top's outline settings fix the ratio of branch height to width.
+source [file join [file dirname [info script]] .. lib outline.tcl]
+
 # Scan flops, the clock tree, port buffers and repair grow the cell area from
 # the synthesized netlist to the final placement. The factor was measured on
 # the first full-size netlist, and it sets the core width.

@@ -162,40 +162,18 @@ source_if_present scan/insert.tcl
 # Fences
 # ---------------------------------------------------------------------------
 
-proc fence {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [matches_any [$inst getName] $patterns]} {
-      $region addInst $inst
-      incr count
-    }
-  }
-  puts [format "Fence %s: %d cells in %.0f %.0f %.0f %.0f" $name $count $x0 $y0 $x1 $y1]
-  if {$count == 0} {
-    error "fence $name matches no cell"
-  }
-}
-
-set core_top [expr {$die_height - $core_margin}]
-fence west_column \
-  [list $core_margin $core_margin [expr {$branch_x - $fence_gap}] $core_top] $west_units
-fence centre_strip \
-  [list [expr {$centre_x - $centre_width / 2}] $core_margin \
-        [expr {$centre_x + $centre_width / 2}] [expr {$branch_y - $fence_gap}]] $centre_units
-
 # Synthesis keeps unit names on registers only. A gate joins a fence when
 # every load of its output already belongs to that fence. Otherwise the
 # placer keeps a unit's gates outside its fence, and they crowd its edges.
 set member [dict create]
-foreach region [$block getRegions] {
-  foreach inst [$region getRegionInsts] {
-    dict set member [$inst getName] $region
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[matches_any [$inst getName] $west_units]} {
+    dict set member [$inst getName] west_column
+  } elseif {[matches_any [$inst getName] $centre_units]} {
+    dict set member [$inst getName] centre_strip
   }
 }
 set joined 1
@@ -230,15 +208,50 @@ while {$joined > 0} {
       }
     }
     if {$target ne "" && $target ne "NONE"} {
-      $target addInst $inst
       dict set member $name $target
       incr joined
     }
   }
 }
-foreach region [$block getRegions] {
-  puts [format "Fence %s: %d cells with their gates" [$region getName] \
-    [llength [$region getRegionInsts]]]
+
+set fence_area [dict create west_column 0.0 centre_strip 0.0]
+dict for {name fence} $member {
+  set master [[$block findInst $name] getMaster]
+  dict set fence_area $fence [expr {[dict get $fence_area $fence] \
+    + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The centre fence spans the strip below the branches, and its width gives
+# its cells the fence utilization.
+set core_top      [expr {$die_height - $core_margin}]
+set centre_top    [expr {$branch_y - $fence_gap}]
+set centre_width  [expr {[dict get $fence_area centre_strip] / $fence_util / ($centre_top - $core_margin)}]
+set centre_width  [expr {ceil($centre_width / $site_width) * $site_width}]
+set fence_boxes [dict create \
+  west_column  [list $core_margin $core_margin [expr {$branch_x - $fence_gap}] $core_top] \
+  centre_strip [list [expr {$centre_x - $centre_width / 2}] $core_margin \
+                     [expr {$centre_x + $centre_width / 2}] $centre_top]]
+
+foreach name {west_column centre_strip} {
+  lassign [dict get $fence_boxes $name] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set count 0
+  dict for {inst_name fence} $member {
+    if {$fence eq $name} {
+      $region addInst [$block findInst $inst_name]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "fence $name matches no cell"
+  }
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "Fence %s: %d cells, %.0f um2 of %.0f um2 (%.0f%%) in %.0f %.0f %.0f %.0f" \
+    $name $count [dict get $fence_area $name] $area \
+    [expr {100 * [dict get $fence_area $name] / $area}] $x0 $y0 $x1 $y1]
 }
 
 # ---------------------------------------------------------------------------

@@ -57,13 +57,8 @@ set site_width    0.48
 # Die width = west column + 4 branches + 3 channels + east margin, and the
 # height is a quarter of it. The margins include the core margin, which
 # holds the supply ring.
-set die_aspect      4.0
-set west_column     150.0
-set branch_channel  40.0
-set east_margin     30.0
-set north_margin    50.0
+source [file join [file dirname [info script]] .. lib outline.tcl]
 set core_margin     30.0
-set south_strip_min 200.0
 
 set branch_halo_y     5.0
 set branch_clock_pin  clk
@@ -82,7 +77,7 @@ set pin_corner_gap  40.0
 # Fences keep a gap to the branches because clock and repair buffers join
 # no fence, and legalization pushes cells out of a full one.
 set fence_gap       20.0
-set centre_width    900.0
+set fence_util      0.40
 set west_units      {u_axi_slave.* u_register_file.* u_jtag_tap.* u_mbist_control.*
                      u_clock_reset.divider* u_clock_reset.u_aclk_buffer.*
                      u_clock_reset.u_clock_mux_aclk.* u_clock_reset.u_axi_reset_sync.*}
