@@ -152,7 +152,10 @@ set max_layer       Metal5
 set track_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x   0.48
 set track_pitch_y   0.42
-set layer_adjust    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# The strip and the foot of the west column carry the vertical ends of
+# every branch bus, and the top has few cells to route, so Metal2 keeps
+# more of its tracks than in the branch.
+set layer_adjust    {Metal2 0.45 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode   sg13g2_antennanp
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iter  64
