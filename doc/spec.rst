@@ -210,9 +210,9 @@ combiner output.
 Edge  Register                                         Location and path into it
 ====  ===============================================  ========================================
 0     read request in the alignment controller         die centre
-1     ``u_soft`` address capture                       branch, after up to 2.4 mm of top wiring
+1     ``u_soft`` address capture                       branch, after up to 2.8 mm of top wiring
 2     read-data register at the ``u_soft`` pins        branch, after the SRAM access
-3     combiner input register                          die centre, after up to 2.4 mm of top
+3     combiner input register                          die centre, after up to 2.8 mm of top
                                                        wiring
 4     combiner sum register                            die centre
 5     combiner output register                         die centre
@@ -225,10 +225,12 @@ data leaves the branch from the register at the SRAM pins. The assertion
 follow every request five edges later, in every bench run. It fired in run
 workload on a copy of the RTL with one more stage in the combiner.
 
-The 2.4 mm is the distance from the die centre to the read port of
-``u_branch3``. With the worked example of section 6.3, the port lies near the
-east end of the branch logic column at x = 4,679 um, 2,229 um east of the die
-centre at x = 2,450 um, and about 140 um above the middle of the south strip.
+The 2.8 mm is the longest path between a register of the alignment
+controller or the combiner and the read port of ``u_branch3``. The centre
+fence of section 6.3 spans x = 1,354 to 3,700 um, and the read port lies
+between x = 4,700 and 4,790 um on the south edge of ``u_branch3`` at y = 207
+um, so a register at the west end of the fence is up to 2,760 um of
+Manhattan wire from the port (run top_15).
 
 3.3 Other top units
 -------------------
@@ -374,15 +376,24 @@ the AXI slave included. The TAP flip-flops are not scanned. Clock gates use
 Chain c starts on ``scan_in[c]`` with one sixteenth of the group 4 flip-flops
 and ends with segment c mod 4 of branch c div 4 on ``scan_out[c]``. Each
 branch holds four equal segments between its ``scan_in[3:0]`` and
-``scan_out[3:0]``. In the layouts of the hand-off views (``make handoff``)
-the branch segments hold 913, 913, 912 and 912 flip-flops and the top's
-chains 1,010 to 1,012, which balances the chains within 0.2%.
+``scan_out[3:0]``. In the layouts of runs branch_09 and top_15 the branch
+segments hold 937 flip-flops each and the chains 1,047 to 1,048, which
+balances them within 0.1%.
 
 The shift edges of the groups are staggered by 4 ns to keep the shift current
 within what the package supply carries. The specification's limits are an
 edge spacing of at least 2 ns at the flip-flops and a skew of at most 0.6 ns
 within a group. The stagger leaves 2 ns for the difference in insertion delay
 between two groups.
+
+Each scan clock runs from its port on the west edge to the clock multiplexer
+of its group on a line of fixed ``sg13g2_buf_8`` repeaters, one every 700 um
+or less, on a row of its own in the strip. A branch multiplexer stands below
+the branch clock pin, so the lines are 0.8 to 4.4 mm long (3 to 8
+repeaters), and the line of group 4 reaches the top's clock root at x =
+1,865 um. In the layouts of runs branch_09 and top_15 the closest edges of
+two groups at the flip-flops are 3.31 ns apart at the slow corner and 3.70
+ns at the fast corner, and the skew within a group is at most 0.16 ns.
 
 Each crossing between groups runs from group 4, which rises at 16 ns, into a
 branch group that rose 4 to 16 ns earlier. The capturing flip-flop has
@@ -440,11 +451,13 @@ east        0
 ----------
 
 ``u_prev`` stands against the west edge of the branch and ``u_soft`` against
-the east edge. Both are turned by 90 degrees so that their pin edges face the
-logic column between them. The carrier pins lie on the north edge of the
-logic column and the other pins on its south edge. Data flows from the north
-pins past ``u_prev`` to the demodulator and the correlators, down to the
-scaling, and to ``u_soft`` and the read port at the south-east corner.
+the east edge, both on the south core edge. They are turned by 90 degrees so
+that their pin edges face the logic column between them. The full width of
+the branch above the SRAMs holds the input stages. The carrier pins lie on
+the north edge of the logic column and the other pins on its south edge.
+Data flows from the north pins to the demodulator and the correlators, down
+past ``u_prev`` to the scaling, and to ``u_soft`` and the read port at the
+south-east corner of the logic column.
 
 Branch utilization is the standard-cell area over the core area less the
 SRAM area. It must be 53% at final placement, as the floorplan check reports
@@ -454,43 +467,65 @@ reads about 67% for the same branch.
 A turned SRAM has its Metal4 supply bars running east-west within 38.8 um of
 its pin edge, parallel to the Metal5 straps, so Metal5 cannot cross them. Each
 SRAM is therefore joined to the grid by TopMetal1 straps over that band with
-stacked vias.
+stacked vias. These straps run the full height of the branch, so they also
+feed the rows above the SRAM.
 
 6.3 Sizes
 ---------
 
-The branch height must hold an SRAM on its side and its halos. With end
-halos of 5 um, 784.48 + 2 x 5 um rounds up to 211 rows of 3.78 um (797.58 um),
-and a core margin of one row at each end gives at least 805.14 um. The branch
-width follows from its area at 53% utilization, and the die follows from the
-branches:
+The top die is the row of four branches with a west column, three channels
+and an east margin, and its height is a quarter of its width. The branch row
+stands a north margin below the north edge, and the south strip takes the
+rest. For a branch of width w and height h:
 
-- W = west column + 4 x branch width + 3 x channel + east margin
+- W = west column + 4w + 3 x channel + east margin
 - H = W / 4
-- south strip = H - branch height - north margin
+- south strip = H - h - north margin
 
-The following table works these through for a branch of 1,150 x 900 um, a
-west column of 150 um, an east margin of 30 um and a north margin of 50 um.
-The real branch of 22,692 synthesized cells, with the derotation stage, is
-1,474.08 x 805.14 um, and the die is 6,196.32 x 1,549.80 um, or 9.60 mm2
-(die_area_um2 = 9,603,057, runs branch_07 and top_12).
+The south strip must be at least 200 um high. With a west column of 200 um,
+channels of 40 um, an east margin of 30 um and a north margin of 50 um, W =
+4w + 350 um, and the strip is 200 um when h = w - 162.5 um. The branch is
+given this shape. Its area is fixed by its cells, since the core less the
+SRAMs must be 53% full, so the two conditions together set w and h.
 
-============================  ===============================================  ==============
-Quantity                      Derivation                                       Example
-============================  ===============================================  ==============
+The west column was first 150 um wide. Its foot, where the buses of all
+four branches turn into the strip, then overflowed on Metal2 at global
+route (run top_14). Because the branch takes the column into its shape, the
+wider column moves the die area by only 0.6%.
+
+The following table works the sizes through for the synthesized branch of
+22,692 cells (run branch_09). A_cell is the synthesized cell area, g = 1.28
+its growth to final placement and U = 53% the utilization target. The floor
+plan rounds the core height down to whole rows of 3.78 um and the width up
+to whole sites of 0.48 um, and adds a core margin of 4.80 um at the sides
+and 3.78 um at the ends.
+
+============================  ===============================================  ================
+Quantity                      Derivation                                       Value
+============================  ===============================================  ================
 SRAM on its side              191.34 x 784.48 um, 150,102 um2                  --
-Branch height                 at least 805.14 um, rounded up                   900 um
-Width between the SRAMs       1,150 - 2 x 191.34 um                            767 um
-Standard-cell area            53% x (1,035,000 - 2 x 150,102 um2)              389,441 um2
-Area per cell                 at 18,000 cells                                  21.6 um2
-Sign-off utilization          (389,441 + 300,205) / 1,035,000                  66.6%
-Die width W                   150 + 4 x 1,150 + 3 x 40 + 30 um                 4,900 um
-Die height H                  W / 4                                            1,225 um
-South strip                   1,225 - 900 - 50 um                              275 um
-============================  ===============================================  ==============
+Standard-cell area A_cell     synthesized netlist                              359,291 um2
+Core area                     A_cell x g / U + 2 x 150,102 um2                 1,167,929 um2
+Branch core                   rows and sites of h = w - 162.5 um at that area  1,166.40 x 1,001.70 um
+Branch die w x h              core and margins                                 1,176.00 x 1,009.26 um
+Branch die area               at most 1,230,000 um2                            1,186,874 um2
+Die width W                   200 + 4 x 1,176.00 + 3 x 40 + 30 um              5,054.40 um
+Die height H                  W / 4, rounded up to whole rows                  1,266.30 um
+South strip                   1,266.30 - 1,009.26 - 50 um                      207.04 um
+Die area                      at most 6,500,000 um2                            6,400,387 um2
+============================  ===============================================  ================
 
-At the same area per cell the 12,000 cells of the top take about 0.26 mm2,
-against about 1.3 mm2 of strip and 0.18 mm2 of west column.
+An SRAM on its side needs 784.48 + 5 um of the 1,001.70 um core height, so
+212 um of full-width rows lie above the SRAMs. The limits of both die areas
+leave about 3% over these figures for row and site rounding and for a
+netlist that grows.
+
+The top's own cells take 228,144 um2 at final placement (run top_15). The
+alignment controller, the combiner and the output FIFO, with the gates that
+feed only them, lie in a centre fence across the strip, whose width is set
+from their cell area at 40% (147,000 um2 in 1,354 to 3,700 um by 30 to 187
+um). The AXI slave, register file, TAP, BIST controller and clock
+generation lie in a west fence of 150 x 1,206 um, which they fill to 21%.
 
 6.4 Layers and power
 --------------------
@@ -506,9 +541,11 @@ Level           Signals                               Power
                                                       the whole die
 ==============  ====================================  ================================================
 
-Each rail has six taps on TopMetal2, three on each long edge near W/6, W/2
-and 5W/6 (817, 2,450 and 4,083 um in the example). Sign-off takes them as the
-power sources.
+Each rail has six taps on TopMetal2, three on each long edge at W/6, W/2
+and 5W/6 (x = 842.40, 2,527.20 and 4,212.00 um), so taps on one edge stand
+1,685 um apart. Sign-off takes them as the power sources. The point of a
+rail farthest from its taps lies midway between two of them, about 840 um
+along the edge and 633 um in from it.
 
 6.5 IR drop
 -----------
@@ -522,6 +559,11 @@ The functional load is the workload run with all four branches receiving.
 The shift load is random-pattern shift at 25 MHz with all flip-flops
 toggling. Sign-off evaluates the functional load, and ``checks/ir_shift``
 evaluates the shift load against the same split.
+
+A branch is fed on its TopMetal1 pins, which the top joins from TopMetal2,
+so its own drop is counted from those pins. In shift the branch
+drops 0.40% on VDD and 0.35% on VSS, and the top 0.21% and 0.20%
+(``checks/ir_shift`` on the layouts of runs branch_09 and top_15).
 
 7 Timing budgets
 ================
@@ -546,15 +588,17 @@ Left for the wire from the pins to the register    1.3
 7.2 Cross-die paths
 -------------------
 
-The read request and the read data each cross up to 2.4 mm of the top in
+The read request and the read data each cross up to 2.8 mm of the top in
 one cycle, from register to register, with no logic on the way. The branch
 port budgets on ``rd_`` follow from the top: the request arrives late in the
 cycle and goes straight to the SRAM address pins, and the read data leaves a
 register at the SRAM pins. The budgets of the other branch ports are derived
 from those of the top in the same way.
 
-Branch controls and status run between the AXI slave in the west column and
-the branches, up to 4.7 mm for ``u_branch3``. They are timed as single-cycle
+Branch controls and status run between the register file in the west column
+and the branches, up to 5.1 mm of Manhattan wire for ``u_branch3`` (a
+threshold register at x = 120 um, y = 750 um, to its port at x = 4,673 um on
+the south edge of the branch, run top_15). They are timed as single-cycle
 paths of ``clk`` without exception.
 
 7.3 Hold

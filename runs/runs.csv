@@ -25,3 +25,7 @@ signoff_branch_4,dvc_branch,synth.v 22692 cells,sign-off,0.980,0.000,0.085,0,0,4
 top_13_capture_groups,dvc_top,synth.v 9526 cells,5_final,1.164,0.000,0.085,,0,240905,0.054,review2.rst
 signoff_top_3,dvc_top,synth.v 9522 cells,sign-off,1.403,0.000,0.087,,0,240905,0.054,review2.rst
 signoff_clean_2,both,synth.v 22692 + 9522 cells,sign-off,1.403,0.000,0.085,,0,,,review2.rst
+branch_08_outline,dvc_branch,synth.v 22692 cells,5_final,0.795,0.000,0.077,7,0,455576,0.525,outline_01_reshape.rst
+top_14_outline,dvc_top,synth.v 9522 cells,5_final,0.627,0.000,0.069,1660,0,228551,0.179,outline_01_reshape.rst
+branch_09_west_column,dvc_branch,synth.v 22692 cells,5_final,0.977,0.000,0.081,4,0,459001,0.529,outline_01_reshape.rst
+top_15_west_column,dvc_top,synth.v 9522 cells,5_final,0.674,0.000,0.056,280,0,228264,0.179,outline_01_reshape.rst
