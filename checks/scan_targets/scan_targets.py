@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# scan_targets.py: chain balance, shift group skew and hold buffer area
+# scan_targets.py: chain balance and order, shift group skew, hold area
 # ===========================================================================
 
 import re
@@ -17,6 +17,7 @@ BALANCE = 0.05
 GROUP_SKEW_NS = 0.6
 EDGE_SPACING_NS = 2.0
 SHIFT_PERIOD_NS = 40.0
+SHIFT_EDGE_NS = {f"scan_clk{group}": 4.0 * group for group in range(5)}
 HOLD_AREA_SHARE = 0.08
 CORNERS = ["slow", "fast"]
 
@@ -76,6 +77,29 @@ def check_chains(branch, top, chain_file):
         described = [chain["length"] for chain in lib.read_chains(chain_file)]
         item("chain file matches netlists", described == lengths,
              "same" if described == lengths else "differs", str(chain_file))
+
+
+def check_group_order(chain_file):
+    # A flip-flop may only feed one whose group shifts at the same edge or
+    # earlier. From an earlier group into a later one, a value would pass
+    # two flip-flops in one shift cycle.
+    faults = []
+    crossings = 0
+    for chain in lib.read_chains(chain_file):
+        flops = chain["flops"]
+        for source, target in zip(flops, flops[1:]):
+            if source["group"] not in SHIFT_EDGE_NS or target["group"] not in SHIFT_EDGE_NS:
+                faults.append(f"chain {chain['index']}: {source['name']} ({source['group']}) "
+                              f"into {target['name']} ({target['group']}), group unknown")
+            elif source["group"] != target["group"]:
+                crossings += 1
+                if SHIFT_EDGE_NS[source["group"]] < SHIFT_EDGE_NS[target["group"]]:
+                    faults.append(f"chain {chain['index']}: {source['name']} ({source['group']}) "
+                                  f"into {target['name']} ({target['group']})")
+    for fault in faults[:10]:
+        print(f"  scan order: {fault}")
+    item("chain order by shift edge", not faults,
+         f"{crossings} crossings, {len(faults)} wrong", "later group into earlier only")
 
 
 def check_hold(level, figures):
@@ -149,6 +173,7 @@ def check():
     branch_chains, branch_figures = layout_facts("dvc_branch", out)
     top_chains, top_figures = layout_facts("dvc_top", out)
     check_chains(branch_chains, top_chains, chain_file)
+    check_group_order(chain_file)
     check_hold("dvc_branch", branch_figures)
     check_hold("dvc_top", top_figures)
 
