@@ -41,7 +41,9 @@ TOP_RTL    := $(call design_files,designs/dvc_top.json)
 # ---------------------------------------------------------------------------
 
 BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpressure \
-              disable core_reset jtag mbist lock_loss registers
+              disable core_reset jtag mbist lock_loss registers \
+              mbist_fault,sram_fault=0:prev:37:5 mbist_fault,sram_fault=1:soft:200:63 \
+              mbist_fault,sram_fault=2:prev:511:0 mbist_fault,sram_fault=3:soft:0:33
 
 .PHONY: cases test test-model test-bench
 
@@ -59,13 +61,14 @@ test: test-model test-bench
 test-model:
 	$(PYTHON) model/test_model.py
 
-# Every run is made, and the target fails afterwards if any run failed.
+# Every run is made, and the target fails afterwards if any run failed. A
+# comma in a run separates further plusargs.
 test-bench: cases
 	@mkdir -p $(BUILD)/bench
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-	    log=$(BUILD)/bench/$$run.log; \
-	    if $(call simulate,tb/dvc_tb.f,dvc_tb,+test=$$run) > $$log 2>&1 \
+	    log=$(BUILD)/bench/$${run//[$(comma):=]/_}.log; \
+	    if $(call simulate,tb/dvc_tb.f,dvc_tb,+test=$${run//$(comma)/ +}) > $$log 2>&1 \
 	       && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "PASS  $$run"; \
 	    else \

@@ -19,7 +19,8 @@ def   = "build/dvc_top/layout/final.def"
 gds   = "build/dvc_top/layout/final.gds"
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/dvc_sram_model.sv"]
 
 [[macro]]
 name = "dvc_branch"
@@ -46,6 +47,19 @@ sdc  = ["constraints/dvc_top/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/dvc_top/mbist.sdc"]
+
+# ---------------------------------------------------------------------------
+# Bench runs with a faulty SRAM
+# ---------------------------------------------------------------------------
+
+# The design's twelve runs are the most that one bench may list, so the BIST
+# runs with a stuck bit in each branch, which the bench's own SRAM model
+# plants, stand here.
+[[extra_bench]]
+top      = "dvc_tb"
+files    = ["tb/dvc_tb.sv"]
+plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
+            "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33"]
 
 # ---------------------------------------------------------------------------
 # Timing

@@ -2,10 +2,6 @@
 // dvc_tb.f: simulator file list of the top-level testbench
 // ===========================================================================
 
-// The SRAM model needs its functional view, because the timing view moves
-// data through delayed pin copies that only a timing simulation creates.
-+define+FUNCTIONAL
-
 // RTL
 rtl/common/dvc_clock_buffer.sv
 rtl/common/dvc_clock_gate.sv
@@ -39,9 +35,9 @@ rtl/top/dvc_output_fifo.sv
 rtl/top/dvc_register_file.sv
 rtl/top/dvc_top.sv
 
-// PDK models of the SRAM and of the cells that the RTL instantiates
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+// The bench's own SRAM model, which can hold a stuck bit, and the PDK models
+// of the cells that the RTL instantiates
+tb/dvc_sram_model.sv
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
