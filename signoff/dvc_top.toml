@@ -52,14 +52,16 @@ sdc  = ["constraints/dvc_top/mbist.sdc"]
 # Bench runs with a faulty SRAM
 # ---------------------------------------------------------------------------
 
-# The design's twelve runs are the most that one bench may list, so the BIST
-# runs with a stuck bit in each branch, which the bench's own SRAM model
-# plants, stand here.
+# The design's twelve runs are the most that one bench may list, so further
+# runs stand here: BIST with a stuck bit in each branch, which the bench's
+# own SRAM model plants, and frames_apart with the joining branch 2 so late
+# that it reports its first symbol while the others' copy is being read.
 [[extra_bench]]
 top      = "dvc_tb"
 files    = ["tb/dvc_tb.sv"]
 plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
-            "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33"]
+            "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
+            "+test=frames_apart +start_delay2=420"]
 
 # ---------------------------------------------------------------------------
 # Timing
