@@ -22,10 +22,24 @@ REPORT = re.compile(r"^Net\s*:\s*(\S+).*?^Worstcase IR drop\s*:\s*(\S+) V.*?^Per
 TOTAL = re.compile(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%", re.M)
 
 
-def run_level(level, out, toggle, branch_power=None):
+def branch_feeds(out):
+    log = out / "branch_feeds.log"
+    output = lib.run(lib.tool("PNR") + [HERE / "branch_feeds.tcl"], log, timeout=1800,
+                     env={"LAYOUT_DIR": str(lib.LAYOUT["dvc_top"])})
+    feeds = [line for line in output.splitlines() if line.startswith("FEED ")]
+    if "RESULT done" not in output or not feeds:
+        lib.fail(f"{log} is incomplete")
+    path = out / "branch_feeds.txt"
+    path.write_text("\n".join(feeds) + "\n")
+    return path
+
+
+def run_level(level, out, toggle, branch_power=None, feeds=None):
     env = {"LEVEL": level, "TOGGLE": str(toggle), "OUT": str(out), "LAYOUT_DIR": str(lib.LAYOUT[level])}
     if branch_power is not None:
         env["BRANCH_POWER"] = f"{branch_power:.6e}"
+    if feeds is not None:
+        env["FEEDS"] = str(feeds)
     log = out / f"{level}.log"
     output = lib.run(lib.tool("PNR") + [HERE / "ir_shift.tcl"], log, timeout=3600, env=env)
     if "RESULT done" not in output:
@@ -47,7 +61,8 @@ def check():
     out.mkdir(parents=True, exist_ok=True)
 
     results = []
-    branch_power, branch_drops = run_level("dvc_branch", out, args.toggle)
+    feeds = branch_feeds(out)
+    branch_power, branch_drops = run_level("dvc_branch", out, args.toggle, feeds=feeds)
     results.append(("dvc_branch", branch_power, branch_drops))
     if not args.branch_only:
         top_power, top_drops = run_level("dvc_top", out, args.toggle, branch_power)

@@ -53,9 +53,10 @@ if {$level eq "dvc_top"} {
 # Sources
 # ---------------------------------------------------------------------------
 
-# A branch is fed at its supply pins. The top is fed by six taps a rail on
-# TopMetal2, three on each long edge near W/6, W/2 and 5W/6, each placed on
-# the rail's strap nearest to that point.
+# A branch is fed on its supply pins where the top's TopMetal2 straps of
+# the same net cross them (FEEDS, from branch_feeds.tcl). The top is fed by
+# six taps a rail on TopMetal2, three on each long edge near W/6, W/2 and
+# 5W/6, each placed on the rail's strap nearest to that point.
 proc source_file {block net_name path} {
     set dbu [$block getDbUnitsPerMicron]
     set net [$block findNet $net_name]
@@ -64,11 +65,33 @@ proc source_file {block net_name path} {
     }
     set points {}
     if {[[ord::get_db_block] getName] eq "dvc_branch"} {
+        set rows {}
+        set stream [open [check_file [check_env FEEDS]]]
+        foreach line [split [read $stream] "\n"] {
+            if {[lindex $line 0] eq "FEED" && [lindex $line 1] eq $net_name} {
+                lappend rows [lrange $line 2 3]
+            }
+        }
+        close $stream
+        if {[llength $rows] == 0} {
+            error "no feed of $net_name in [check_env FEEDS]"
+        }
         foreach bterm [$net getBTerms] {
             foreach pin [$bterm getBPins] {
                 foreach box [$pin getBoxes] {
-                    lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    set pin_y0 [expr {double([$box yMin]) / $dbu}]
+                    set pin_y1 [expr {double([$box yMax]) / $dbu}]
+                    # A crossing is joined by a via array over its whole
+                    # length, so it gets a source every 2 um along it.
+                    foreach row $rows {
+                        lassign $row y0 y1
+                        set low [expr {max($y0, $pin_y0)}]
+                        set high [expr {min($y1, $pin_y1)}]
+                        for {set y [expr {$low + 1.0}]} {$y < $high} {set y [expr {$y + 2.0}]} {
+                            lappend points $x $y
+                        }
+                    }
                 }
             }
         }
