@@ -17,7 +17,14 @@ shown by a failing case, and the architecture was corrected. Later changes to
 the architecture are recorded in the same way from DR-12 on. DR-17 to
 DR-22 came from a second reading of the plan against the requirements,
 after RTL freeze. Each was shown on the frozen design by the test or check
-in the last column before the design was changed.
+in the last column before the design was changed. DR-23 to DR-34 came from a
+review of the reshaped floorplan of runs branch_09 and top_15, which had only
+the statement of work and the changed sections of the specification (3.2,
+5.1, 6 and 7.2). It worked area and pins, the read bus across the die, IR
+between taps in shift and scan clock spacing through with its own estimates.
+The one-cycle read and the 5.1 mm status path held with wide margins (they
+fail only beyond about 20 mm and 10 mm of repeated wire), and so did the
+scan edge spacing.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -275,6 +282,107 @@ run or check that covers each.
        groups, and the integration notes give the rule.
      - checks/flat_timing, capture with the branch or the top ports 1 ns
        late at both corners
+   * - DR-23
+     - Outline review, area. The branch die of the sizes table is 1,176.00 x
+       1,009.26 um, which is 1,186,890 um2, not the 1,186,874 um2 given, and
+       the rounding of W to whole sites was not stated.
+     - note
+     - Specification, section 6.3: the area corrected, and the rounding of W
+       to sites, H to rows and the core height to rows stated.
+     - runs branch_09 and top_15, checks/floorplan
+   * - DR-24
+     - Outline review, area. The top die of 6,400,387 um2 is 1.6% under its
+       limit, not about 3%. A branch whose cell area grows by about 2.7%
+       moves the top die past 6,500,000 um2, and the number of offset
+       hypotheses behind the figures was not given.
+     - medium
+     - Section 6.3 gives both margins, says that the top binds and names
+       ``NUM_HYPOTHESES`` = 5. Every sign-off run of the top checks the
+       limit (``die_area_um2``).
+     - sign-off of dvc_top, goal die_area_um2
+   * - DR-25
+     - Outline review, area. Recomputed without rounding, the 50 um wider
+       west column costs 0.9% of die area, not 0.6%.
+     - note
+     - Section 6.3 gives 0.9% before rounding and 0.6% between the layouts.
+     - runs top_14 and top_15
+   * - DR-26
+     - Outline review, area. Sign-off utilization was given as about 67%. The
+       cell and SRAM area over the core of run branch_09 is 65%.
+     - note
+     - Section 6.2 gives the figures that sign-off reports in place of an
+       estimate.
+     - sign-off of dvc_branch, figures cell_area_um2 and core_area_um2
+   * - DR-27
+     - Outline review, pins. The 60 south pins do not follow from the ports
+       named in the changed sections, and the read port of a branch must fit
+       about 74 pins into a short span of the south edge.
+     - note
+     - None needed. The ports are listed in the interface specification, and
+       the branch read port holds 70 pins on 0.96 um or wider pitches over 76
+       um (x = 883.68 to 959.52 um in the branch).
+     - checks/floorplan (pin sides), hand-off pin order description
+   * - DR-28
+     - Outline review, read bus. The longest read path was given as 2.8 mm,
+       but a register at the west end of the centre fence is 3.6 mm from the
+       read port of ``u_branch3``, and the address runs 0.9 mm further inside
+       the branch.
+     - medium
+     - Sections 3.2 and 7.2 give the measured 2.76 mm, the 3.6 mm bound of
+       the fence and the 0.9 mm inside the branch. At 0.25 to 0.35 ns/mm of
+       repeated wire the one-cycle path fails only beyond 20 mm, and flat
+       timing covers the layout.
+     - checks/flat_timing, func at both corners
+   * - DR-29
+     - Outline review, IR. The changed sections stated no load currents, no
+       strap sizes and no source model of a branch, so the drop between taps
+       could not be checked. The weakest point lies over ``u_branch2``, which
+       has no tap over its logic column, and the functional load might be
+       heavier than the shift load.
+     - medium
+     - Section 6.5 gives the current of each load at each level, the straps,
+       the branch's pin sources and the drops in both loads. In the branch
+       the shift load is the heavier.
+     - sign-off IR of both levels, checks/ir_shift
+   * - DR-30
+     - Outline review, scan clocks. Edge spacing and group skew hold (3.31
+       ns, 0.16 ns), but the section did not say which edges and which derate
+       the figures cover, nor how capture is clocked.
+     - note
+     - Section 5.1 states that the figures are the rising, active edges with
+       the 5% derate, and points to the rule of one group a capture cycle in
+       section 4.1.
+     - checks/scan_targets
+   * - DR-31
+     - Outline review, scan order. A chain that runs from an earlier group
+       into a later one was left to the shift simulation, though the chain
+       description shows it directly.
+     - note
+     - checks/scan_targets reads the group order along every chain from the
+       chain description. It failed on a copy with the groups of chain 5
+       swapped.
+     - checks/scan_targets, chain order by shift edge
+   * - DR-32
+     - Outline review, other. A top read of ``u_soft`` and a branch write can
+       meet in one cycle at a fixed read latency.
+     - note
+     - None needed. Section 3.1 gives the rule: reads take every second
+       cycle at most, and writes wait in the queue for a free cycle.
+     - runs workload and backpressure
+   * - DR-33
+     - Outline review, other. A parallel BIST port for each of the eight SRAMs
+       would need about 1,200 signals through the strip.
+     - note
+     - None needed. Section 5.2 gives the BIST ports of the four branches in
+       common, with the read data compared inside each branch.
+     - runs mbist and mbist_fault
+   * - DR-34
+     - Outline review, other. 53% is given without a tolerance, and whether
+       the SRAM halos count as free area is not said.
+     - note
+     - Section 6.2 states the check's band of 50 to 56% and that halos count
+       as free area.
+     - checks/floorplan, utilization
 
 2 Known limits of the fixes
 ===========================

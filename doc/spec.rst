@@ -226,11 +226,15 @@ follow every request five edges later, in every bench run. It fired in run
 workload on a copy of the RTL with one more stage in the combiner.
 
 The 2.8 mm is the longest path between a register of the alignment
-controller or the combiner and the read port of ``u_branch3``. The centre
-fence of section 6.3 spans x = 1,354 to 3,700 um, and the read port lies
-between x = 4,700 and 4,790 um on the south edge of ``u_branch3`` at y = 207
-um, so a register at the west end of the fence is up to 2,760 um of
-Manhattan wire from the port (run top_15).
+controller or the combiner and the read port of ``u_branch3`` in the layout
+of run top_15 (2,757 um of Manhattan wire, from x = 2,007 um to the port at
+x = 4,740 um). The read port lies between x = 4,731 and 4,807 um on the south
+edge of ``u_branch3`` at y = 207 um. The centre fence of section 6.3 spans x
+= 1,354 to 3,700 um, so a register at its west end would be up to 3.6 mm
+from the port. Inside the branch the address runs up to 0.9 mm further to
+the ``u_soft`` pins, within the branch's half of the cycle. The repeaters on
+these paths stand in the strip. Flat timing of run top_15 gives the func
+mode +0.603 ns of setup at the slow corner.
 
 3.3 Other top units
 -------------------
@@ -393,7 +397,10 @@ the branch clock pin, so the lines are 0.8 to 4.4 mm long (3 to 8
 repeaters), and the line of group 4 reaches the top's clock root at x =
 1,865 um. In the layouts of runs branch_09 and top_15 the closest edges of
 two groups at the flip-flops are 3.31 ns apart at the slow corner and 3.70
-ns at the fast corner, and the skew within a group is at most 0.16 ns.
+ns at the fast corner, and the skew within a group is at most 0.16 ns. The
+figures compare the rising edges, on which every scan flip-flop shifts,
+with the 5% derate of section 4.1 on the clock arrivals. Capture clocks one
+group a cycle, as section 4.1 gives.
 
 Each crossing between groups runs from group 4, which rises at 16 ns, into a
 branch group that rose 4 to 16 ns earlier. The capturing flip-flop has
@@ -460,9 +467,10 @@ past ``u_prev`` to the scaling, and to ``u_soft`` and the read port at the
 south-east corner of the logic column.
 
 Branch utilization is the standard-cell area over the core area less the
-SRAM area. It must be 53% at final placement, as the floorplan check reports
-it. The utilization figure of sign-off counts the SRAMs as cell area and
-reads about 67% for the same branch.
+SRAM area, so the halos count as free area. It must be 53% at final
+placement, and the floorplan check accepts 50 to 56%. Sign-off reports the
+cell area and the core area less the SRAMs and their halos (figures
+cell_area_um2 and core_area_um2), whose ratio is higher, about 55%.
 
 A turned SRAM has its Metal4 supply bars running east-west within 38.8 um of
 its pin edge, parallel to the Metal5 straps, so Metal5 cannot cross them. Each
@@ -478,20 +486,24 @@ and an east margin, and its height is a quarter of its width. The branch row
 stands a north margin below the north edge, and the south strip takes the
 rest. For a branch of width w and height h:
 
-- W = west column + 4w + 3 x channel + east margin
-- H = W / 4
+- W = west column + 4w + 3 x channel + east margin, rounded up to whole
+  sites
+- H = W / 4, rounded up to whole rows
 - south strip = H - h - north margin
 
 The south strip must be at least 200 um high. With a west column of 200 um,
 channels of 40 um, an east margin of 30 um and a north margin of 50 um, W =
 4w + 350 um, and the strip is 200 um when h = w - 162.5 um. The branch is
 given this shape. Its area is fixed by its cells, since the core less the
-SRAMs must be 53% full, so the two conditions together set w and h.
+SRAMs must be 53% full, so the two conditions together set w and h. The
+floorplan rounds the core height down to whole rows, so h stays at most w -
+162.5 um (4.24 um less in the table below) and the strip at least 200 um.
 
 The west column was first 150 um wide. Its foot, where the buses of all
 four branches turn into the strip, then overflowed on Metal2 at global
 route (run top_14). Because the branch takes the column into its shape, the
-wider column moves the die area by only 0.6%.
+wider column adds only 0.9% of die area before rounding, and 0.6% between
+the layouts of runs top_14 and top_15.
 
 The following table works the sizes through for the synthesized branch of
 22,692 cells (run branch_09). A_cell is the synthesized cell area, g = 1.28
@@ -508,7 +520,7 @@ Standard-cell area A_cell     synthesized netlist                              3
 Core area                     A_cell x g / U + 2 x 150,102 um2                 1,167,929 um2
 Branch core                   rows and sites of h = w - 162.5 um at that area  1,166.40 x 1,001.70 um
 Branch die w x h              core and margins                                 1,176.00 x 1,009.26 um
-Branch die area               at most 1,230,000 um2                            1,186,874 um2
+Branch die area               at most 1,230,000 um2                            1,186,890 um2
 Die width W                   200 + 4 x 1,176.00 + 3 x 40 + 30 um              5,054.40 um
 Die height H                  W / 4, rounded up to whole rows                  1,266.30 um
 South strip                   1,266.30 - 1,009.26 - 50 um                      207.04 um
@@ -516,9 +528,10 @@ Die area                      at most 6,500,000 um2                            6
 ============================  ===============================================  ================
 
 An SRAM on its side needs 784.48 + 5 um of the 1,001.70 um core height, so
-212 um of full-width rows lie above the SRAMs. The limits of both die areas
-leave about 3% over these figures for row and site rounding and for a
-netlist that grows.
+212 um of full-width rows lie above the SRAMs. The branch die is 3.6% under
+its limit and the top die 1.6% under its own. The top binds, since a branch
+whose cell area grows by about 2.7% moves the top die past 6,500,000 um2.
+The figures are those of the delivered ``NUM_HYPOTHESES`` of 5.
 
 The top's own cells take 228,144 um2 at final placement (run top_15). The
 alignment controller, the combiner and the output FIFO, with the gates that
