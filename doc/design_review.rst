@@ -310,8 +310,8 @@ run or check that covers each.
      - Outline review, area. Sign-off utilization was given as about 67%. The
        cell and SRAM area over the core of run branch_09 is 65%.
      - note
-     - Section 6.2 gives the figures that sign-off reports in place of an
-       estimate.
+     - Section 6.2 drops the estimate. Sign-off reports cell and core area
+       as separate figures and judges no utilization.
      - sign-off of dvc_branch, figures cell_area_um2 and core_area_um2
    * - DR-27
      - Outline review, pins. The 60 south pins do not follow from the ports

@@ -469,8 +469,8 @@ south-east corner of the logic column.
 Branch utilization is the standard-cell area over the core area less the
 SRAM area, so the halos count as free area. It must be 53% at final
 placement, and the floorplan check accepts 50 to 56%. Sign-off reports the
-cell area and the core area less the SRAMs and their halos (figures
-cell_area_um2 and core_area_um2), whose ratio is higher, about 55%.
+cell area and the core area as separate figures (cell_area_um2 and
+core_area_um2) and judges no utilization.
 
 A turned SRAM has its Metal4 supply bars running east-west within 38.8 um of
 its pin edge, parallel to the Metal5 straps, so Metal5 cannot cross them. Each
