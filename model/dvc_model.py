@@ -13,6 +13,10 @@ CARRIERS_PER_WORD = 6
 INDEX_SATURATED = 127
 GAIN_MAX = 65535
 
+# SM^2 / (96 * 256 * SE) is near 2.75 for a subband of noise alone, and the
+# gain falls to zero there (specification, section 2.1)
+NOISE_FLOOR = 264 << 16
+
 # ---------------------------------------------------------------------------
 # Mode I phase reference (ETSI EN 300 401, clause 14.3.2, tables 23 and 24)
 # ---------------------------------------------------------------------------
@@ -112,9 +116,9 @@ def rotate(pr, pi, step):
 
 
 def gain_of(se, sm):
-    if se <= 0:
-        return GAIN_MAX
-    return min(GAIN_MAX, (sm * 256) // se)
+    ratio = GAIN_MAX if se <= 0 else min(GAIN_MAX, (sm * 256) // se)
+    floor = GAIN_MAX if sm <= NOISE_FLOOR >> 16 else NOISE_FLOOR // sm
+    return max(0, min(ratio, 4 * (ratio - floor)))
 
 
 def soft_bit(d, gain):
@@ -289,8 +293,11 @@ class Branch:
                 continue
             se = self.smoothed_error[subband]
             sm = self.smoothed_magnitude[subband]
-            se += (error_sum[subband] - se) >> config.smooth
-            sm += (magnitude_sum[subband] - sm) >> config.smooth
+
+            # An empty estimate takes the sums as they are
+            smooth = config.smooth if sm != 0 else 0
+            se += (error_sum[subband] - se) >> smooth
+            sm += (magnitude_sum[subband] - sm) >> smooth
             self.smoothed_error[subband] = se
             self.smoothed_magnitude[subband] = sm
             self.gains[subband] = gain_of(se, sm)

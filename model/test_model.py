@@ -81,7 +81,10 @@ def test_arithmetic():
     assert derotate(300, -700, 2) == (-334, 685)
     assert derotate(-2048, 2048, 1) == (1998, 2098)
     assert gain_of(0, 500) == 65535
-    assert gain_of(100, 50) == 128
+    assert gain_of(100, 50) == 0
+    assert gain_of(1000, 20000) == 5120
+    assert gain_of(5000, 20000) == 636
+    assert gain_of(10000, 20000) == 0
     assert gain_of(1, 1000) == 65535
     assert soft_bit(100, 65535) == 15
     assert soft_bit(-3, 30000) == -1
@@ -192,11 +195,15 @@ def test_missing_positions():
     run_frame(branch, channel, rng, 1, config)
     run_frame(branch, channel, rng, 0, config)
     left_out = {-700, -5, 400, 768}
-    carriers = [c for c in received_carriers(channel, phase_reference()) if c[0] not in left_out]
+
+    # Data steps, because a subband of repeated symbols reads as noise alone
+    symbol = phase_reference() * dqpsk_step(rng)[0]
+    carriers = [c for c in received_carriers(channel, symbol) if c[0] not in left_out]
     result = branch.symbol(carriers, False, config)
     for k in left_out:
         assert result.soft[position_of(k)] == (0, 0)
-    following = branch.symbol(received_carriers(channel, phase_reference()), False, config)
+    symbol = symbol * dqpsk_step(rng)[0]
+    following = branch.symbol(received_carriers(channel, symbol), False, config)
     for k in left_out:
         assert following.soft[position_of(k)] == (0, 0)
     assert following.soft[position_of(-6)] != (0, 0)
@@ -280,9 +287,7 @@ def test_alignment():
 
 
 # A listed miss still runs and prints its figures, but does not fail the run.
-KNOWN_MISSES = {
-    "test_faded_branch_no_worse": "a branch 20 dB down adds its noise at the same weight",
-}
+KNOWN_MISSES = {}
 
 
 def main():
