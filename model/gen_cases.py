@@ -165,19 +165,20 @@ def plan_symbols(frames, segments):
 
 # Positions kept in the thinned subbands of a sparse symbol, from the first
 # of the subband. Subbands 4 to 11 close a few cycles apart, faster than a
-# gain division, so full subband 12 waits for the divider, which comes free
-# in the cycle in which thinned subband 13 closes.
+# gain division, and the divider comes free in the cycle in which subband 11
+# closes. Full subband 12 then waits for the divider, which in branch 0 comes
+# free again in the cycle in which thinned subband 13 closes.
 SPARSE_KEPT = {
     4: (0, 1), 5: (0, 1, 2), 6: (0, 1, 2, 3, 4), 7: (0, 1),
-    8: (0, 1, 2, 3, 4, 5), 9: (0, 1, 3, 4), 10: (0, 1, 2), 11: (0, 1),
-    13: tuple(range(41)) + (42, 43),
+    8: (0, 1, 2, 3, 4, 5), 9: (0, 1, 3, 4), 10: (0, 1, 2), 11: tuple(range(9)),
+    13: tuple(range(48)),
 }
 
 # A tail symbol ends with this word and the head symbol after it starts with
 # it, the last word of subband 13.
 SHARED_WORD = 447
 
-# The design applies the new gain of a subband some 25 cycles after the
+# The design applies the new gain of a subband some 42 cycles after the
 # subband closes, and a symbol that reaches the subband sooner is scaled with
 # the old gain. A head symbol therefore sends this many out-of-range bins
 # before the subband that the tail symbol closed.

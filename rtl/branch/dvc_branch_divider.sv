@@ -58,31 +58,46 @@ module dvc_branch_divider (
   // Restoring division
   // -------------------------------------------------------------------------
 
-  // The quotient is found 16 bits at a time against a divisor shifted left
-  // by 15. Quotients of 65,536 and more are caught before the first step and
+  // Two quotients are found 16 bits at a time against a divisor shifted left
+  // by 15: the ratio SM * 256 / SE, then the noise floor NOISE_FLOOR / SM.
+  // Quotients of 65,536 and more are caught before the first step and
   // saturate, as does a zero or negative error estimate.
+  localparam logic [28:0] NOISE_FLOOR = 29'(264) << 16;
+
   logic [28:0] dividend;
   logic        saturate;
+  logic        floor_saturate;
   logic [4:0]  step_q;
+  logic        second_q;
   logic [3:0]  subband_q;
+  logic [20:0] magnitude_q;
+  logic [15:0] ratio_q;
   logic [28:0] remainder_q;
   logic [40:0] divisor_q;
   logic [15:0] quotient_q;
+  logic        turn;
   logic        finish;
   logic        fits;
 
-  assign dividend = {read_magnitude[20:0], 8'd0};
-  assign saturate = read_error[25] || (read_error == 26'd0) || ({16'd0, read_magnitude[20:8]} >= {3'b000, read_error[25:0]});
-  assign fits     = ({12'd0, remainder_q} >= divisor_q);
-  assign finish   = busy_q & (step_q == 5'd0);
+  assign dividend       = {read_magnitude[20:0], 8'd0};
+  assign saturate       = read_error[25] || (read_error == 26'd0) || ({16'd0, read_magnitude[20:8]} >= {3'b000, read_error[25:0]});
+  assign floor_saturate = magnitude_q[20] || (magnitude_q <= 21'(NOISE_FLOOR >> 16));
+  assign fits           = ({12'd0, remainder_q} >= divisor_q);
+  assign turn           = busy_q & (step_q == 5'd0) & ~second_q;
+  assign finish         = busy_q & (step_q == 5'd0) & second_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
-      step_q <= 5'd0;
+      busy_q   <= 1'b0;
+      step_q   <= 5'd0;
+      second_q <= 1'b0;
     end else if (start) begin
-      busy_q <= 1'b1;
-      step_q <= saturate ? 5'd0 : 5'd16;
+      busy_q   <= 1'b1;
+      step_q   <= saturate ? 5'd0 : 5'd16;
+      second_q <= 1'b0;
+    end else if (turn) begin
+      step_q   <= floor_saturate ? 5'd0 : 5'd16;
+      second_q <= 1'b1;
     end else if (busy_q) begin
       if (step_q == 5'd0) begin
         busy_q <= 1'b0;
@@ -95,15 +110,44 @@ module dvc_branch_divider (
   always_ff @(posedge clk) begin
     if (start) begin
       subband_q   <= selected;
+      magnitude_q <= read_magnitude;
       remainder_q <= dividend;
       divisor_q   <= {read_error[25:0], 15'd0};
       quotient_q  <= saturate ? GAIN_LIMIT : 16'd0;
+    end else if (turn) begin
+      ratio_q     <= quotient_q;
+      remainder_q <= NOISE_FLOOR;
+      divisor_q   <= {5'd0, magnitude_q, 15'd0};
+      quotient_q  <= floor_saturate ? GAIN_LIMIT : 16'd0;
     end else if (busy_q && (step_q != 5'd0)) begin
       if (fits) begin
         remainder_q <= remainder_q - divisor_q[28:0];
       end
       divisor_q  <= divisor_q >> 1;
       quotient_q <= {quotient_q[14:0], fits};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Gain
+  // -------------------------------------------------------------------------
+
+  // The gain is the ratio, cut to four times its excess over the noise
+  // floor and to zero below the floor.
+  logic [16:0] excess;
+  logic [17:0] excess_scaled;
+  logic [15:0] result;
+
+  assign excess        = {1'b0, ratio_q} - {1'b0, quotient_q};
+  assign excess_scaled = {excess[15:0], 2'b00};
+
+  always_comb begin
+    if (excess[16] || (excess == 17'd0)) begin
+      result = 16'd0;
+    end else if (excess_scaled >= {2'b00, ratio_q}) begin
+      result = ratio_q;
+    end else begin
+      result = excess_scaled[15:0];
     end
   end
 
@@ -130,7 +174,7 @@ module dvc_branch_divider (
       if (!rst_n) begin
         gain_value_q <= GAIN_LIMIT;
       end else begin
-        gain_value_q <= quotient_q;
+        gain_value_q <= result;
       end
     end
 

@@ -186,9 +186,14 @@ module dvc_branch_noise (
   logic signed [21:0] magnitude_step;
   logic signed [25:0] error_new;
   logic signed [20:0] magnitude_new;
+  logic [15:0]        empty;
+  logic [2:0]         shift;
 
   // The update and the divider share one read mux, so the divider does not
-  // start in a cycle with an update.
+  // start in a cycle with an update. An empty estimate takes the sums
+  // unsmoothed, which spares the gains a start from zero. Its flag is
+  // selected by the request alone, to keep it off the path from the
+  // divider's read.
   logic [3:0] access_subband;
 
   assign access_subband       = request_q ? request_subband_q : read_subband;
@@ -196,8 +201,9 @@ module dvc_branch_noise (
   assign magnitude_old        = magnitude_q[access_subband];
   assign error_difference     = {2'b00, request_error_q} - {error_old[25], error_old};
   assign magnitude_difference = {2'b00, request_magnitude_q} - {magnitude_old[20], magnitude_old};
-  assign error_step           = error_difference >>> smooth_q;
-  assign magnitude_step       = magnitude_difference >>> smooth_q;
+  assign shift                = empty[request_subband_q] ? 3'd0 : smooth_q;
+  assign error_step           = error_difference >>> shift;
+  assign magnitude_step       = magnitude_difference >>> shift;
   assign error_new            = error_old + error_step[25:0];
   assign magnitude_new        = magnitude_old + magnitude_step[20:0];
 
@@ -228,6 +234,7 @@ module dvc_branch_noise (
 
     assign error_q[s]     = error_value_q;
     assign magnitude_q[s] = magnitude_value_q;
+    assign empty[s]       = (magnitude_value_q == 21'sd0);
   end
 
   assign update_valid   = request_q;
