@@ -555,20 +555,25 @@ branch forms::
 
 and sums ae and am over the subband in the symbol (AE, 25 bits and AM, 20
 bits). At the close of the subband (a carrier of a later subband arrives, or
-the symbol closes) both smoothed values are updated, with k = ``cfg_smooth``::
+the symbol closes) both smoothed values are updated, with k = ``cfg_smooth``,
+or k = 0 while SM is zero::
 
     SE = SE + ((AE - SE) >>> k),  SM = SM + ((AM - SM) >>> k)
 
 SE and SM are 26-bit and 21-bit two's complement registers, zero after reset.
 A subband that receives no carrier in a symbol is not updated. Once updated,
-the subband's gain is computed::
+the subband's gain g is computed from the ratio r and the noise floor f
+(specification, section 2.1), with integer division::
 
-    g = 65535                         if SE <= 0
-    g = min(65535, (SM * 256) / SE)   otherwise (integer division)
+    r = 65535                         if SE <= 0
+    r = min(65535, (SM * 256) / SE)   otherwise
+    f = 65535                         if SM <= 264
+    f = (264 * 65536) / SM            otherwise
+    g = max(0, min(r, 4 * (r - f)))
 
 The gain of subband s computed during symbol t is used for the same subband
 of symbol t + 1 and later, until it is computed again. A gain is ready within
-32 cycles after its subband closes, and carriers of the subband that arrive
+48 cycles after its subband closes, and carriers of the subband that arrive
 before then are scaled with the gain before it. Gains are 65,535 after
 reset. Each soft bit is::
 

@@ -82,10 +82,11 @@ Synchronizer              Runs on the phase reference symbol. Forms the product 
 Noise estimator           Accumulates, for each of 16 subbands of 96 carriers, the
                           squared distance of the product from the nearest DQPSK axis
                           and its magnitude, and smooths both over symbols with a
-                          first-order filter.
-Divider                   Shared and sequential. Computes the gain of a subband, the
-                          smoothed magnitude over the smoothed spread, when the
-                          subband closes.
+                          first-order filter. An empty estimate takes its first sums
+                          unsmoothed.
+Divider                   Shared and sequential. Computes the gain of a subband when
+                          the subband closes, the smoothed magnitude over the smoothed
+                          spread, lowered to zero toward a subband of noise alone.
 Soft scaling              Multiplies both parts of the product by the gain of its
                           subband, rounds and saturates to 5 bits.
 Soft-bit buffer           Packs six carriers into a 60-bit word with a store tag and
@@ -94,13 +95,58 @@ Soft-bit buffer           Packs six carriers into a 60-bit word with a store tag
                           the top.
 ========================  ==============================================================
 
-The estimate is a ratio of the spread to the magnitude, not the spread alone.
-The spread grows with the square of the channel gain, so dividing by it would
-give a faded branch the full weight of a strong one.
+The top adds the soft bits of the branches with equal weight, so each branch
+scales its products by the weight that a maximum-ratio combination would give
+them. A carrier of symbol k is r_k = h s_k + n_k, with channel gain h, a
+transmitted symbol of unit magnitude and complex noise of variance N. With
+the DQPSK step d, the differential product is::
+
+    z = r_k r_(k-1)* = |h|^2 d + h s_k n_(k-1)* + h* s_(k-1)* n_k + n_k n_(k-1)*
+
+The three noise terms are uncorrelated, so z has the mean |h|^2 d and the
+variance::
+
+    var(z) = 2 |h|^2 N + N^2
+
+The weight that maximizes the signal-to-noise ratio of the sum, and that
+makes a soft bit proportional to its log-likelihood ratio for Gaussian noise,
+is w = |h|^2 / var(z). It is 1 / 2N for a strong branch and |h|^2 / N^2 for a
+branch whose noise dominates, so it falls with the branch's signal-to-noise
+ratio G = |h|^2 / N once G is well below 1.
+
+The branch measures, over the carriers of a subband, the mean magnitude
+m = E(|dr| + |di|) and the spread s = E(e^2) of interface specification,
+section 6.7. For a strong branch m = 1.41 |h|^2 and s = var(z), so the ratio
+m / s is 1.41 w. For a branch whose noise dominates, m is the mean magnitude
+of the noise term, N, and s is 0.36 N^2, so m / s is 2.75 / N whatever the
+channel gain. The ratio alone therefore gives a faded branch soft bits of
+unit spread, which was DR-6 of the design review.
+
+The quotient q = m^2 / s depends on G alone. For noise alone z has a uniform
+phase, E|z| = pi N / 4 and E|z|^2 = N^2, so q has its lowest value
+q0 = pi / (pi - 2), or 2.75. For a strong branch q is about G. Taking q0 s
+as the share of the noise in m^2, |h|^2 is in proportion to
+sqrt(m^2 - q0 s), and the weight w to (m / s) sqrt(1 - q0 / q).
+The divider approximates the root by a straight line. With the ratio
+g = m / s and the floor g0 = g q0 / q, which is a constant over m, the gain
+is::
+
+    gain = max(0, min(g, 4 (g - g0)))
+
+The gain is zero for noise alone and equals the ratio where q is at least
+4 q0 / 3, or 3.7. Between them it lies above the root for q above 2.9,
+because a lower gain there leaves more soft bits at zero after the
+combiner's shift. The floor assumes 96 carriers a subband, so a subband with
+left-out bins reads as noisier than it is.
+
+The floor is in proportion to 1 / m, so it does not cancel in a filter that
+starts from zero as the ratio does. A subband whose smoothed magnitude is
+zero, as after reset, therefore takes the sums of its next update unsmoothed.
 
 A subband closes at most every 96 cycles, and its gain is needed only from
 the next symbol on. One sequential divider that delivers a quotient bit a
-cycle therefore serves all 16 subbands.
+cycle therefore serves all 16 subbands. It finds the ratio and the floor one
+after the other, in 35 cycles.
 
 2.2 Buffers and tags
 --------------------
