@@ -81,7 +81,7 @@ module dvc_branch_divider (
 
   assign dividend       = {read_magnitude[20:0], 8'd0};
   assign saturate       = read_error[25] || (read_error == 26'd0) || ({16'd0, read_magnitude[20:8]} >= {3'b000, read_error[25:0]});
-  assign floor_saturate = magnitude_q[20] || (magnitude_q <= 21'(NOISE_FLOOR >> 16));
+  assign floor_saturate = (magnitude_q <= 21'(NOISE_FLOOR >> 16));
   assign fits           = ({12'd0, remainder_q} >= divisor_q);
   assign turn           = busy_q & (step_q == 5'd0) & ~second_q;
   assign finish         = busy_q & (step_q == 5'd0) & second_q;
@@ -133,7 +133,8 @@ module dvc_branch_divider (
   // -------------------------------------------------------------------------
 
   // The gain is the ratio, cut to four times its excess over the noise
-  // floor and to zero below the floor.
+  // floor and to zero below the floor. The smoothed magnitude is never
+  // negative, so the floor saturates on its size alone.
   logic [16:0] excess;
   logic [17:0] excess_scaled;
   logic [15:0] result;
@@ -142,7 +143,7 @@ module dvc_branch_divider (
   assign excess_scaled = {excess[15:0], 2'b00};
 
   always_comb begin
-    if (excess[16] || (excess == 17'd0)) begin
+    if (excess[16]) begin
       result = 16'd0;
     end else if (excess_scaled >= {2'b00, ratio_q}) begin
       result = ratio_q;
