@@ -86,12 +86,16 @@ run or check that covers each.
        loses 14 dB.
      - high
      - The estimate is the smoothed spread over the smoothed magnitude, and
-       the soft bits are scaled by its inverse.
-     - ``model/test_model.py`` (fading case) and run workload. The fading
-       case misses at 9 dB (bit error rate 0.1816 combined against 0.1771 for
-       the best branch alone, commit 1e8e658) and passes at 12 and 15 dB, so
-       the 14 dB loss
-       is gone but a small one stays. It is listed in ``signoff/pending``.
+       the soft bits are scaled by its inverse. The ratio alone still gave a
+       faded branch soft bits of unit spread, so the gain now falls to zero
+       where magnitude squared over spread nears its value for noise alone,
+       and an empty estimate takes its first sums unsmoothed (specification,
+       section 2.1).
+     - ``model/test_model.py`` (fading case) and run workload. With a branch
+       20 dB down the combined bit error rate is 0.1726, 0.0995 and 0.0442
+       at 9, 12 and 15 dB, against 0.1754, 0.1013 and 0.0462 for the best
+       branch alone (commit 6b5c6dd). It was 0.1816 against 0.1771 at 9 dB
+       before (commit 1e8e658).
    * - DR-7
      - ``rst_n`` falls 0.1 ns after the edge that set the divider high. An
        asynchronous clear leaves a pulse of about 0.3 ns on ``aclk`` and
