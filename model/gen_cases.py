@@ -77,9 +77,10 @@ RUNS = {
         seed=101, frames=[2, 4, 4], offsets=[1, 1, 1, 1], snr_db=[14, 10, 8, 3],
         config=dict(irq_enable=0x1FF), ready_low_percent=25, strict=True,
     ),
+    # A smoothing shift of 4 or more, which sets the top bit of cfg_smooth
     "acquire_odd": dict(
         seed=102, frames=[2, 3, 2], offsets=[-1, 1, -1, 3], snr_db=[12, 11, 10, 9],
-        events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
+        config=dict(smooth=5), events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
     ),
     "acquire_even": dict(
         seed=103, frames=[2, 2, 2, 2, 0], snr_db=[11, 12, 10, 12],
@@ -88,9 +89,11 @@ RUNS = {
         edges={(0, 0): "hit", (0, 1): "miss", (0, 2): "hit", (0, 3): "miss", (0, 4): "hit",
                (2, 0): "hit", (2, 1): "hit", (2, 2): "miss", (2, 3): "hit", (2, 4): "miss"},
     ),
+    # A small smoothing shift, so that a head symbol's gain shows whether
+    # its subband sums started afresh after the tail symbol
     "missing_bins": dict(
         seed=104, frames=[2, 3, 3, 3], offsets=[1, -1, 0, -2], snr_db=[10, 12, 11, 9],
-        missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=5),
+        missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=2),
         shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles"},
     ),
     "frames_apart": dict(
