@@ -77,9 +77,10 @@ RUNS = {
         seed=101, frames=[2, 4, 4], offsets=[1, 1, 1, 1], snr_db=[14, 10, 8, 3],
         config=dict(irq_enable=0x1FF), ready_low_percent=25, strict=True,
     ),
+    # A smoothing shift of 4 or more, which sets the top bit of cfg_smooth
     "acquire_odd": dict(
         seed=102, frames=[2, 3, 2], offsets=[-1, 1, -1, 3], snr_db=[12, 11, 10, 9],
-        events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
+        config=dict(smooth=5), events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
     ),
     "acquire_even": dict(
         seed=103, frames=[2, 2, 2, 2, 0], snr_db=[11, 12, 10, 12],
@@ -88,9 +89,11 @@ RUNS = {
         edges={(0, 0): "hit", (0, 1): "miss", (0, 2): "hit", (0, 3): "miss", (0, 4): "hit",
                (2, 0): "hit", (2, 1): "hit", (2, 2): "miss", (2, 3): "hit", (2, 4): "miss"},
     ),
+    # A small smoothing shift, so that a head symbol's gain shows whether
+    # its subband sums started afresh after the tail symbol
     "missing_bins": dict(
         seed=104, frames=[2, 3, 3, 3], offsets=[1, -1, 0, -2], snr_db=[10, 12, 11, 9],
-        missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=5),
+        missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=2),
         shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles"},
     ),
     "frames_apart": dict(
@@ -165,19 +168,20 @@ def plan_symbols(frames, segments):
 
 # Positions kept in the thinned subbands of a sparse symbol, from the first
 # of the subband. Subbands 4 to 11 close a few cycles apart, faster than a
-# gain division, so full subband 12 waits for the divider, which comes free
-# in the cycle in which thinned subband 13 closes.
+# gain division, and the divider comes free in the cycle in which subband 11
+# closes. Full subband 12 then waits for the divider, which in branch 0 comes
+# free again in the cycle in which thinned subband 13 closes.
 SPARSE_KEPT = {
     4: (0, 1), 5: (0, 1, 2), 6: (0, 1, 2, 3, 4), 7: (0, 1),
-    8: (0, 1, 2, 3, 4, 5), 9: (0, 1, 3, 4), 10: (0, 1, 2), 11: (0, 1),
-    13: tuple(range(41)) + (42, 43),
+    8: (0, 1, 2, 3, 4, 5), 9: (0, 1, 3, 4), 10: (0, 1, 2), 11: tuple(range(9)),
+    13: tuple(range(48)),
 }
 
 # A tail symbol ends with this word and the head symbol after it starts with
 # it, the last word of subband 13.
 SHARED_WORD = 447
 
-# The design applies the new gain of a subband some 25 cycles after the
+# The design applies the new gain of a subband some 42 cycles after the
 # subband closes, and a symbol that reaches the subband sooner is scaled with
 # the old gain. A head symbol therefore sends this many out-of-range bins
 # before the subband that the tail symbol closed.
