@@ -7,10 +7,10 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
 
 .PHONY: checks checks-ci check-scan-shift-place check-scan-shift-branch \
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
-        check-flat-timing check-latency check-ir-shift
+        check-flat-timing check-latency check-ir-shift check-antenna-strict
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
-        check-scan-targets check-flat-timing check-latency check-ir-shift
+        check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict
 
 # The ones that take seconds and need no routed layout
 checks-ci: check-scan-shift-place check-reset-rtl check-latency
@@ -50,3 +50,7 @@ check-flat-timing: layout-branch layout-top
 
 check-ir-shift: layout-branch views-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/ir_shift/ir_shift.py
+
+# Takes over half an hour on the top's merged GDS
+check-antenna-strict: layout-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/antenna_strict/antenna_strict.py
