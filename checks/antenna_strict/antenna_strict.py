@@ -188,21 +188,31 @@ def check():
         import layout_names
         names = layout_names.name_gates(def_file, args.top, gates, out)
 
+    # The n and p gates of one cell pin are merged once they are named.
+    rows = {}
+    for gate in gates:
+        name = names.get(id(gate), "")
+        row = rows.setdefault(name or id(gate), dict(gate, name=name, gates=0))
+        row["gates"] += gate["count"]
+        row["metal"] = max(row["metal"], gate["metal"])
+        row["via"] = max(row["via"], gate["via"])
+        row["failed"] = row["failed"] or gate["failed"]
+
     source = f"deck run {seconds / 60:.1f} min" if seconds is not None else f"report {report}"
     print(f"strict antenna check of {args.top} ({source}), metal ratio limit {METAL_LIMIT:.0f}, "
           f"margin {METAL_MARGIN:.0f}")
-    if gates:
-        print(f"  {'x um':>10}{'y um':>10}  {'cell':<12}{'copies':>6}  {'first rule':<16}"
+    if rows:
+        print(f"  {'x um':>10}{'y um':>10}  {'cell':<14}{'gates':>5}  {'first rule':<16}"
               f"{'metal':>8}{'via':>7}  result  net")
-    for gate in gates:
-        x, y = gate["at"]
-        name = names.get(id(gate), "")
-        print(f"  {x:>10.2f}{y:>10.2f}  {gate['cell']:<12}{gate['count']:>6}  {gate['first']:<16}"
-              f"{gate['metal']:>8.1f}{gate['via']:>7.1f}  {'FAIL' if gate['failed'] else 'margin'}  {name}")
+    for row in rows.values():
+        x, y = row["at"]
+        print(f"  {x:>10.2f}{y:>10.2f}  {row['cell']:<14}{row['gates']:>5}  {row['first']:<16}"
+              f"{row['metal']:>8.1f}{row['via']:>7.1f}  {'FAIL  ' if row['failed'] else 'margin'}  "
+              f"{row['name']}")
 
     failed_rules = set().union(*(gate["failed_rules"] for gate in gates))
     failed = len(failed_rules)
-    print(f"  {len(gates)} gates flagged, {sum(gate['failed'] for gate in gates)} over the margin; "
+    print(f"  {len(gates)} gates flagged, {sum(gate['failed'] for gate in gates)} of them failed; "
           f"rules failed: {', '.join(sorted(failed_rules, key=CATEGORIES.index)) or 'none'}")
     print(f"antenna_strict: {len(CATEGORIES) - failed} passed, {failed} failed")
     return failed == 0
