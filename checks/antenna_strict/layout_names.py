@@ -178,7 +178,7 @@ def name_gates(def_file, top, gates, out):
 
         ports = [port for instance, port in layout.nets[net] if instance == "PIN"]
         if layout is branch_layout:
-            prefix = f"{branch}." if branch else ""
+            prefix = f"{branch}/" if branch else ""
             if ports and branch:
                 outer = top_layout.pin_net.get((branch, ports[0]), "?")
                 names[id(gate)] = f"branch input {prefix}{ports[0]} from top net {outer}, gate {prefix}{where}"
