@@ -186,7 +186,7 @@ def check():
     names = {}
     if gates and def_file.is_file():
         import layout_names
-        names = layout_names.name_gates(def_file, args.top, gates, out)
+        names = layout_names.name_gates(def_file, args.top, gates)
 
     # The n and p gates of one cell pin are merged once they are named.
     rows = {}

@@ -133,7 +133,7 @@ class CellPins:
         return sorted(names)[0] if len(names) == 1 else None
 
 
-def name_gates(def_file, top, gates, out):
+def name_gates(def_file, top, gates):
     """Returns a text for each gate: boundary side, net and cell pin."""
     import klayout.db as db
 
