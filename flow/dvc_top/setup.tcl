@@ -43,8 +43,11 @@ set liberty(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 set rc_script     $platform_dir/setRC.tcl
 set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
 
-# Probe, hold and clock-gate cells stay out of repairs.
-set dont_use      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Probe, hold and clock-gate cells stay out of repairs. The router fills
+# beside its antenna diodes, and a decap there put supply-tied gates that
+# the kit's antenna deck flags.
+set dont_use      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+                   sg13g2_decap_4 sg13g2_decap_8}
 
 # ---------------------------------------------------------------------------
 # Floorplan
