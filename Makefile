@@ -173,13 +173,16 @@ check-floorplan-top: layout-top
 # so that its results repeat.
 SIGNOFF_JOBS ?= $(THREADS)
 
+# --release applies the release bars, --record writes the figures
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorplan-top
 
 signoff-branch: synth-branch layout-branch views-branch
-	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
-	signoff run signoff/dvc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The set that runs at every landing
 ci:
