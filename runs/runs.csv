@@ -29,3 +29,7 @@ branch_08_outline,dvc_branch,synth.v 22692 cells,5_final,0.795,0.000,0.077,7,0,4
 top_14_outline,dvc_top,synth.v 9522 cells,5_final,0.627,0.000,0.069,1660,0,228551,0.179,outline_01_reshape.rst
 branch_09_west_column,dvc_branch,synth.v 22692 cells,5_final,0.977,0.000,0.081,4,0,459001,0.529,outline_01_reshape.rst
 top_15_west_column,dvc_top,synth.v 9522 cells,5_final,0.674,0.000,0.056,280,0,228264,0.179,outline_01_reshape.rst
+branch_10_noise_floor,dvc_branch,synth.v 22758 cells,5_final,0.905,0.000,0.077,2,0,462641,0.529,outline_02_signoff.rst
+top_16_noise_floor,dvc_top,synth.v 9522 cells,5_final,0.548,0.000,0.093,378,0,230171,0.183,outline_02_signoff.rst
+signoff_branch_5,dvc_branch,synth.v 22756 cells,sign-off,0.955,0.000,0.082,2,0,462641,0.529,outline_02_signoff.rst
+signoff_top_4,dvc_top,synth.v 9522 cells,sign-off,0.469,0.000,0.104,378,0,230171,0.183,outline_02_signoff.rst

@@ -2,32 +2,32 @@ name,figure,value
 dvc_branch,bench_align_wait,576
 dvc_branch,bench_bist_cycles,5160
 dvc_branch,bench_symbol_cycles,1541
-dvc_branch,cell_area_um2,456997
-dvc_branch,core_area_um2,830376
-dvc_branch,die_area_um2,1.18684e+06
+dvc_branch,cell_area_um2,462641
+dvc_branch,core_area_um2,1.17424e+06
+dvc_branch,die_area_um2,1.19279e+06
 dvc_branch,excepted_endpoints,0
 dvc_branch,exceptions,8
-dvc_branch,hold_slack_ns,0.084944
+dvc_branch,hold_slack_ns,0.082405
 dvc_branch,period_ns,8.695
-dvc_branch,power_mw,23.1576
-dvc_branch,setup_slack_ns,0.979818
-dvc_branch,synth_cells,22692
-dvc_branch,timed_endpoints,38032
-dvc_branch,wire_length_um,1.09713e+06
+dvc_branch,power_mw,23.3756
+dvc_branch,setup_slack_ns,0.954557
+dvc_branch,synth_cells,22756
+dvc_branch,timed_endpoints,38340
+dvc_branch,wire_length_um,1.14027e+06
 dvc_top,bench_align_wait,576
 dvc_top,bench_bist_cycles,5160
 dvc_top,bench_symbol_cycles,1541
-dvc_top,cell_area_um2,240905
-dvc_top,core_area_um2,9.13823e+06
-dvc_top,die_area_um2,9.60306e+06
+dvc_top,cell_area_um2,230171
+dvc_top,core_area_um2,6.02871e+06
+dvc_top,die_area_um2,6.40768e+06
 dvc_top,excepted_endpoints,5436
 dvc_top,exceptions,20
-dvc_top,hold_slack_ns,0.086974
+dvc_top,hold_slack_ns,0.104252
 dvc_top,max_delays_ns,28.695
 dvc_top,multicycles,3
 dvc_top,period_ns,8.695
-dvc_top,power_mw,105.661
-dvc_top,setup_slack_ns,1.40346
+dvc_top,power_mw,106.033
+dvc_top,setup_slack_ns,0.468948
 dvc_top,synth_cells,9522
 dvc_top,timed_endpoints,20182
-dvc_top,wire_length_um,2.33901e+06
+dvc_top,wire_length_um,1.95795e+06
