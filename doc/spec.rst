@@ -273,14 +273,14 @@ workload on a copy of the RTL with one more stage in the combiner.
 
 The 2.8 mm is the longest path between a register of the alignment
 controller or the combiner and the read port of ``u_branch3`` in the layout
-of run top_15 (2,757 um of Manhattan wire, from x = 2,007 um to the port at
-x = 4,740 um). The read port lies between x = 4,731 and 4,807 um on the south
-edge of ``u_branch3`` at y = 207 um. The centre fence of section 6.3 spans x
-= 1,354 to 3,700 um, so a register at its west end would be up to 3.6 mm
+of run top_16 (2,796 um of Manhattan wire, from x = 2,037 um to the port at
+x = 4,734 um). The read port lies between x = 4,675 and 4,812 um on the south
+edge of ``u_branch3`` at y = 203 um. The centre fence of section 6.3 spans x
+= 1,328 to 3,732 um, so a register at its west end would be up to 3.7 mm
 from the port. Inside the branch the address runs up to 0.9 mm further to
 the ``u_soft`` pins, within the branch's half of the cycle. The repeaters on
-these paths stand in the strip. Flat timing of run top_15 gives the func
-mode +0.603 ns of setup at the slow corner.
+these paths stand in the strip. Flat timing of run top_16 gives the func
+mode +0.548 ns of setup at the slow corner.
 
 3.3 Other top units
 -------------------
@@ -426,9 +426,9 @@ the AXI slave included. The TAP flip-flops are not scanned. Clock gates use
 Chain c starts on ``scan_in[c]`` with one sixteenth of the group 4 flip-flops
 and ends with segment c mod 4 of branch c div 4 on ``scan_out[c]``. Each
 branch holds four equal segments between its ``scan_in[3:0]`` and
-``scan_out[3:0]``. In the layouts of runs branch_09 and top_15 the branch
-segments hold 937 flip-flops each and the chains 1,047 to 1,048, which
-balances them within 0.1%.
+``scan_out[3:0]``. In the layouts of runs branch_10 and top_16 the branch
+segments hold 946 and 947 flip-flops and the chains 1,056 to 1,058, which
+balances them within 0.2%.
 
 The shift edges of the groups are staggered by 4 ns to keep the shift current
 within what the package supply carries. The specification's limits are an
@@ -441,9 +441,9 @@ of its group on a line of fixed ``sg13g2_buf_8`` repeaters, one every 700 um
 or less, on a row of its own in the strip. A branch multiplexer stands below
 the branch clock pin, so the lines are 0.8 to 4.4 mm long (3 to 8
 repeaters), and the line of group 4 reaches the top's clock root at x =
-1,865 um. In the layouts of runs branch_09 and top_15 the closest edges of
-two groups at the flip-flops are 3.31 ns apart at the slow corner and 3.70
-ns at the fast corner, and the skew within a group is at most 0.16 ns. The
+1,881 um. In the layouts of runs branch_10 and top_16 the closest edges of
+two groups at the flip-flops are 3.24 ns apart at the slow corner and 3.66
+ns at the fast corner, and the skew within a group is at most 0.24 ns. The
 figures compare the rising edges, on which every scan flip-flop shifts,
 with the 5% derate of section 4.1 on the clock arrivals. Capture clocks one
 group a cycle, as section 4.1 gives.
@@ -543,7 +543,7 @@ channels of 40 um, an east margin of 30 um and a north margin of 50 um, W =
 given this shape. Its area is fixed by its cells, since the core less the
 SRAMs must be 53% full, so the two conditions together set w and h. The
 floorplan rounds the core height down to whole rows, so h stays at most w -
-162.5 um (4.24 um less in the table below) and the strip at least 200 um.
+162.5 um (1.90 um less in the table below) and the strip at least 200 um.
 
 The west column was first 150 um wide. Its foot, where the buses of all
 four branches turn into the strip, then overflowed on Metal2 at global
@@ -552,7 +552,7 @@ wider column adds only 0.9% of die area before rounding, and 0.6% between
 the layouts of runs top_14 and top_15.
 
 The following table works the sizes through for the synthesized branch of
-22,692 cells (run branch_09). A_cell is the synthesized cell area, g = 1.28
+22,758 cells (run branch_10). A_cell is the synthesized cell area, g = 1.28
 its growth to final placement and U = 53% the utilization target. The floor
 plan rounds the core height down to whole rows of 3.78 um and the width up
 to whole sites of 0.48 um, and adds a core margin of 4.80 um at the sides
@@ -562,27 +562,28 @@ and 3.78 um at the ends.
 Quantity                      Derivation                                       Value
 ============================  ===============================================  ================
 SRAM on its side              191.34 x 784.48 um, 150,102 um2                  --
-Standard-cell area A_cell     synthesized netlist                              359,291 um2
-Core area                     A_cell x g / U + 2 x 150,102 um2                 1,167,929 um2
-Branch core                   rows and sites of h = w - 162.5 um at that area  1,166.40 x 1,001.70 um
-Branch die w x h              core and margins                                 1,176.00 x 1,009.26 um
-Branch die area               at most 1,230,000 um2                            1,186,890 um2
-Die width W                   200 + 4 x 1,176.00 + 3 x 40 + 30 um              5,054.40 um
+Standard-cell area A_cell     synthesized netlist                              361,804 um2
+Core area                     A_cell x g / U + 2 x 150,102 um2                 1,173,996 um2
+Branch core                   rows and sites of h = w - 162.5 um at that area  1,167.84 x 1,005.48 um
+Branch die w x h              core and margins                                 1,177.44 x 1,013.04 um
+Branch die area               at most 1,230,000 um2                            1,192,789 um2
+Die width W                   200 + 4 x 1,177.44 + 3 x 40 + 30 um              5,060.16 um
 Die height H                  W / 4, rounded up to whole rows                  1,266.30 um
-South strip                   1,266.30 - 1,009.26 - 50 um                      207.04 um
-Die area                      at most 6,500,000 um2                            6,400,387 um2
+South strip                   1,266.30 - 1,013.04 - 50 um                      203.26 um
+Die area                      at most 6,500,000 um2                            6,407,681 um2
 ============================  ===============================================  ================
 
-An SRAM on its side needs 784.48 + 5 um of the 1,001.70 um core height, so
-212 um of full-width rows lie above the SRAMs. The branch die is 3.6% under
-its limit and the top die 1.6% under its own. The top binds, since a branch
-whose cell area grows by about 2.7% moves the top die past 6,500,000 um2.
+An SRAM on its side needs 784.48 + 5 um of the 1,005.48 um core height, so
+216 um of full-width rows lie above the SRAMs. The branch die is 3.1% under
+its limit and the top die 1.4% under its own. The top binds, since a branch
+whose cell area grows by about 2.3% more moves the top die past 6,500,000
+um2.
 The figures are those of the delivered ``NUM_HYPOTHESES`` of 5.
 
-The top's own cells take 228,144 um2 at final placement (run top_15). The
+The top's own cells take 230,171 um2 at final placement (run top_16). The
 alignment controller, the combiner and the output FIFO, with the gates that
 feed only them, lie in a centre fence across the strip, whose width is set
-from their cell area at 40% (147,000 um2 in 1,354 to 3,700 um by 30 to 187
+from their cell area at 40% (147,000 um2 in 1,328 to 3,732 um by 30 to 183
 um). The AXI slave, register file, TAP, BIST controller and clock
 generation lie in a west fence of 150 x 1,206 um, which they fill to 21%.
 
@@ -601,10 +602,12 @@ Level           Signals                               Power
 ==============  ====================================  ================================================
 
 Each rail has six taps on TopMetal2, three on each long edge at W/6, W/2
-and 5W/6 (x = 842.40, 2,527.20 and 4,212.00 um), so taps on one edge stand
-1,685 um apart. Sign-off takes them as the power sources. The point of a
-rail farthest from its taps lies midway between two of them, about 840 um
-along the edge and 633 um in from it.
+and 5W/6 (x = 843.36, 2,530.08 and 4,216.80 um), so taps on one edge stand
+1,687 um apart. Sign-off takes them as the power sources. The top's grid has
+TopMetal2 straps of 30 um at an 80 um pitch over the whole die and TopMetal1
+straps outside the branches. A branch has TopMetal1 straps of 2.2 um at a
+75.6 um pitch over its logic column and of 3 um at a 14 um pitch over its
+SRAMs, with Metal5 straps of 2 um at a 90.72 um pitch below them.
 
 6.5 IR drop
 -----------
@@ -615,14 +618,26 @@ the heavier of two loads. Because the drop scales with the current, that is
 split into 1.1% for the top and 0.5% for a branch.
 
 The functional load is the workload run with all four branches receiving.
-The shift load is random-pattern shift at 25 MHz with all flip-flops
-toggling. Sign-off evaluates the functional load, and ``checks/ir_shift``
-evaluates the shift load against the same split.
+The shift load is random-pattern shift at 25 MHz, in which each scan
+flip-flop toggles in half of the cycles. Sign-off evaluates the functional
+load, and ``checks/ir_shift`` evaluates the shift load against the same
+split. The following table gives both for the layouts of runs branch_10 and
+top_16, with the worse rail of each level.
 
-A branch is fed on its TopMetal1 pins, which the top joins from TopMetal2,
-so its own drop is counted from those pins. In shift the branch
-drops 0.40% on VDD and 0.35% on VSS, and the top 0.21% and 0.20%
-(``checks/ir_shift`` on the layouts of runs branch_09 and top_15).
+==========  ==================  ============  ============  ==========================
+Load        Power, all levels   Top drop      Branch drop   Source
+==========  ==================  ============  ============  ==========================
+Function    106.0 mW (88 mA)    0.38%         0.06%         sign-off, ir
+Shift       106.1 mW (88 mA)    0.38%         0.31%         ``checks/ir_shift``
+==========  ==================  ============  ============  ==========================
+
+The two loads draw the same current, and the branch drops more in shift.
+Sign-off feeds a branch over the whole of its TopMetal1 pins.
+``checks/ir_shift`` feeds it only where the top's TopMetal2 straps of the
+same net cross those pins, as in the chip. The top's worst point lies in
+``u_branch3`` at (4,446, 731) um, about 600 um from the nearest tap. The
+figures are at the load, so together they leave 0.91% of the 1.6% to the
+chip's grid up to the taps.
 
 7 Timing budgets
 ================
@@ -654,10 +669,10 @@ cycle and goes straight to the SRAM address pins, and the read data leaves a
 register at the SRAM pins. The budgets of the other branch ports are derived
 from those of the top in the same way.
 
-Branch controls and status run between the register file in the west column
-and the branches, up to 5.1 mm of Manhattan wire for ``u_branch3`` (a
-threshold register at x = 120 um, y = 750 um, to its port at x = 4,673 um on
-the south edge of the branch, run top_15). They are timed as single-cycle
+Branch controls, status and BIST ports run between the west column and the
+branches, up to 5.3 mm of Manhattan wire for ``u_branch3`` (the BIST
+controller's register at x = 146 um, y = 951 um, to its port at x = 4,715 um
+on the south edge of the branch, run top_16). They are timed as single-cycle
 paths of ``clk`` without exception.
 
 7.3 Hold

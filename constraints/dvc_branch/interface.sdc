@@ -33,7 +33,7 @@ if {![info exists sdc_without_drivers]} {
 # Every functional port is given half of the cycle outside the branch. The
 # binding cases are the read port, whose request leaves the register at the
 # die centre and whose data returns to the combiner there over up to 2.8 mm of
-# top wiring, and the status ports of u_branch3, up to 5.1 mm from the west
+# top wiring, and the status ports of u_branch3, up to 5.3 mm from the west
 # column. The carrier pins stand just above the branch, so the top adds a port
 # buffer and under 0.1 mm of wire to the 40% that the top port is given.
 # Minimum delays are zero, so that the branch alone holds the SRAM hold times.
