@@ -212,6 +212,12 @@ clean:
 
 .PHONY: doc-picture
 
+# doc/generated/dvc_top_ports.rst is committed; this rule generates it
+doc-ports: $(HANDOFF)/dvc_top/dvc_top_pin_order.txt flow/lib/port_table.py
+	$(PYTHON) flow/lib/port_table.py $< doc/generated/dvc_top_ports.rst --source $<
+
+.PHONY: doc-ports
+
 # doc/images/dvc_top.png is committed; this rule generates it
 doc-picture: $(TOP_LAYOUT)/final.gds flow/lib/picture_gds.py
 	klayout -zz -r flow/lib/picture_gds.py -rd gds=$(TOP_LAYOUT)/final.gds \

@@ -13,47 +13,66 @@ Jacana-DVC is a four-branch DAB transmission mode I soft-decision diversity
 combiner, delivered as the hard macro ``dvc_top`` in IHP SG13G2. It takes
 carriers from the FFT of the tuner DSP on its north edge and gives 4-bit soft
 bits to the deinterleaver of the channel decoder on its south edge. The
-AXI4-Lite, JTAG and scan pins are on the west edge. The
-ports, registers and transfer rules are given in the interface specification,
-and the floorplan, clocks and budgets in the specification.
+AXI4-Lite, JTAG and scan pins are on the west edge. The ports, registers and
+transfer rules are given in the interface specification, and the floorplan,
+clocks and budgets in the specification.
+
+The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
+hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
+north edge. Figures in these notes come from the layouts of runs branch_10
+and top_16 and their sign-off runs, unless a row names another source.
 
 2 Views
 =======
 
-The views delivered with the block are listed in the following table. They
-are built from a clean checkout.
+``make handoff`` builds the views of both levels from the final layouts into
+``build/handoff/<level>/`` and checks each against the layout that it
+describes (``checks/handoff``). The views are listed in the following table.
 
 =======================  ==========================  =====================================================
-View                     File in build/handoff/L/    Contents
+View                     File                        Contents
 =======================  ==========================  =====================================================
 GDS                      ``L.gds``                   final layout of level L (``dvc_branch`` or
                                                      ``dvc_top``), at the top with the four branch
                                                      layouts merged
-LEF                      ``L.lef``                   abstract with signal pins, supply taps and
+LEF                      ``L.lef``                   abstract with signal pins, supply pins and
                                                      obstructions over the whole die on every metal up
                                                      to TopMetal1 (``dvc_branch``) or TopMetal2
                                                      (``dvc_top``)
 Liberty                  ``L_slow.lib``,             timing model at the slow (1.08 V, 125 C), typical
-                         ``L_typ.lib``,              (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-                         ``L_fast.lib``
+                         ``L_typ.lib``,              (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+                         ``L_fast.lib``              each written in a session of its own
 Verilog netlist          ``L.v``                     final netlist with scan, clock tree, hold buffers
                                                      and fill cells
 SPEF                     ``L_slow.spef``,            parasitics of the final layout, one file a corner.
                          ``L_typ.spef``,             The kit has one set of nominal extraction rules, so
-                         ``L_fast.spef``             the three files hold the same values. The top's
-                                                     files cover its own nets, and the branch files are
-                                                     read for each of the four instances.
+                         ``L_fast.spef``             the slow and fast files are the nominal extraction
+                                                     scaled by 1.12 and 0.88, as their headers state
 SDC                      ``L_func.sdc``,             one file for each mode, with the port budgets
                          ``L_shift.sdc``,            resolved against reference pins of the final layout
                          ``L_capture.sdc``,
                          ``L_mbist.sdc``
-Scan chain description   ``L_scan_chains.txt``       order and length of the chains (16 at the top, 4 in
-                                                     the branch), checked against the netlist
+Scan chain description   ``L_scan_chains.txt``       each chain with its scan-in and scan-out ports,
+                                                     clock group, length and flip-flop order
 Pin order description    ``L_pin_order.txt``         edge, layer and position of each signal pin
 Checksums                ``SHA256SUMS``              SHA-256 sums of the files above
 =======================  ==========================  =====================================================
 
-3 Supplies and static levels
+The SRAM has a typical-corner Liberty model and an abstract without antenna
+areas in the kit. Timing figures through an SRAM at the slow and fast
+corners are therefore the kit's derated typical model, and are estimates.
+
+3 Ports
+=======
+
+The ports of ``dvc_top`` are placed as in the following table. Positions are
+the pin centres in um, counted from the west end of the north and south edges
+and from the south end of the west edge. The pin order description gives
+each bit.
+
+.. include:: generated/dvc_top_ports.rst
+
+4 Supplies and static levels
 ============================
 
 The block runs from one core supply of 1.2 V nominal and is timed at 1.08 V
@@ -73,79 +92,170 @@ Port                        Level         Note
 ``tck``, ``tms``, ``tdi``   0, 1, 1       when JTAG is not used
 ==========================  ============  =====================================================
 
-4 Clocks and modes
-==================
+5 Clocks
+========
 
-The clocks at the boundary are listed in the following table.
+The clocks at the boundary are listed in the following table with their
+insertion delay from the port to the registers, the median over the
+registers of the top and the spread over each scan group. The branch
+registers are balanced to the top's own within 0.1 ns. The figures come
+from static timing of run top_16 with one corner loaded at a time.
 
-======================  ===========  ===============================================================
-Port                    Frequency    Connection
-======================  ===========  ===============================================================
-``clk``                 115 MHz      core clock, shared with the FFT outputs and the deinterleaver
-                                     inputs that face the block
-``axi_clk_out``         57.5 MHz     output, ``clk`` divided by two inside the block. The AXI
-                                     master must be clocked from it, because all ``s_axi_*``
-                                     ports and ``irq`` belong to this clock.
-``tck``                 20 MHz max   asynchronous to ``clk``
-``scan_clk0`` to 4      25 MHz       in shift, from the tester, staggered by 4 ns in the order
-                                     0, 1, 2, 3, 4. In capture, one group a cycle (below).
-======================  ===========  ===============================================================
+=================  ===========  ==========================================  ===================
+Port               Frequency    Connection                                  Insertion, slow /
+                                                                            fast (ns)
+=================  ===========  ==========================================  ===================
+``clk``            115 MHz      core clock, shared with the FFT outputs     2.65 / 1.14
+                                and the deinterleaver inputs that face the
+                                block
+``axi_clk_out``    57.5 MHz     output, ``clk`` divided by two inside the   2.73 / 1.19
+                                block (``aclk``). The AXI master must be    from ``clk``
+                                clocked from it, because all ``s_axi_*``
+                                ports and ``irq`` belong to this clock.
+``tck``            20 MHz max   asynchronous to ``clk``                     0.78 / 0.34
+``scan_clk0`` to   25 MHz       shift and capture clocks of the five scan   3.0 to 3.4 /
+``scan_clk4``                   groups, from the tester                     1.3 to 1.5
+=================  ===========  ==========================================  ===================
 
-The insertion delay of ``clk`` to the port registers is 3.05 ns at the slow
-corner and 1.30 ns at the fast corner (sign-off run of ``dvc_top`` at commit
-e2b6d49), and the Liberty model carries it. The chip clock tree must balance the FFT and deinterleaver
-registers against it.
+The chip clock tree must balance the FFT and deinterleaver registers
+against the insertion of ``clk``, since the port budgets count from the
+clock arrival at the block's own registers (section 10). ``axi_clk_out``
+stops low for the whole of a core reset.
 
-``axi_clk_out`` stops low for the whole of a core reset. The AXI master is
-not reset with the core and keeps its state. Each access that it has under
-way is answered after release, with SLVERR if it had not been answered when
-the reset fell (interface specification, section 4.1).
+In shift the scan clocks rise at 0, 4, 8, 12 and 16 ns of the 40 ns cycle,
+in the order ``scan_clk0`` to ``scan_clk4``, so that the groups do not
+switch together. In capture each cycle pulses the scan clock of exactly one
+group and holds the other four low. A pattern may capture in several groups
+one cycle after another. The capture constraints leave out the same-edge
+hold checks between groups on this condition, so a pattern that pulses two
+groups on one edge is not covered by the timing sign-off. The functional
+inputs are timed against ``scan_clk4`` in capture, and the tester must hold
+them until the scan clock edge of the cycle has passed at every group.
 
-The chip paths to and from the ports may take the shares of the period
-given in the specification, section 7.4. The Liberty model gives the paths
-inside the block.
+6 Resets
+========
 
-Capture patterns must pulse the scan clock of exactly one group in each
-capture cycle and hold the other four low. A pattern may capture in several
-groups one cycle after another. The constraints of the capture mode leave out
-the same-edge hold checks between groups on this condition, so a pattern that
-pulses two groups on one edge is not covered by the timing sign-off. The
-group ports then need no alignment to each other. The functional inputs are
-timed against ``scan_clk4`` in capture, and the tester must hold them until
-the scan clock edge of the cycle has passed at every group. The flat timing check times
-capture with either side 1 ns late (``checks/flat_timing``).
+The three resets are independent. The following table gives what each does
+alone. The interface specification, section 4, gives the cycle counts.
 
-The modes are selected by ``test_mode``, ``scan_en`` and a BIST run, as given
-in the interface specification, section 4. The memory BIST runs in
-functional mode and is started over AXI or through the TAP. The scan chain
-description gives the chain that each ``scan_in`` and ``scan_out`` bit
-belongs to.
+====================  ===================================================================
+Reset                 Effect
+====================  ===================================================================
+``rst_n``             Resets the branches, alignment controller, combiner, output FIFO,
+                      BIST controller and clock divider. ``car<b>_ready`` and
+                      ``soft_valid`` are low and ``axi_clk_out`` stops low. The AXI
+                      slave keeps the accesses under way and answers them after release,
+                      with SLVERR for those not answered when the reset fell. The TAP
+                      runs on.
+``s_axi_aresetn``     Resets the AXI slave and the registers. The core goes on with the
+                      reset values (every branch enabled), so the output continues.
+``trst_n``            Resets the TAP only, to Test-Logic-Reset with IDCODE selected.
+====================  ===================================================================
 
-5 Reset sequence
-================
-
-The three resets are independent. Their effects are given in the interface
-specification, section 4. At power-up the sequence of the following table
-applies.
+At power-up the sequence of the following table applies.
 
 ====  ========================================================================================
 Step  Action
 ====  ========================================================================================
 1     Hold ``rst_n``, ``s_axi_aresetn`` and ``trst_n`` low while ``clk`` runs for at least 8
-      cycles, so that the divider is cleared and ``aclk`` stops low.
-2     Release ``rst_n``. The first carrier transfer can take place three cycles later.
+      cycles, so that the divider is cleared and ``axi_clk_out`` stops low.
+2     Release ``rst_n``. The first carrier transfer can take place four cycles later.
 3     Release ``s_axi_aresetn`` with ``rst_n`` or later. The AXI slave accepts transfers at
-      most three ``aclk`` cycles after the later of the two releases.
+      most three ``axi_clk_out`` cycles after the later of the two releases.
 4     Release ``trst_n`` against ``tck``. The TAP follows ``tms`` from the next rising edge
       of ``tck``.
 ====  ========================================================================================
 
-An AXI reset alone leaves every branch enabled, so the output continues. A
-core reset alone also resets the registers, but not the accesses under way
-on the AXI bus.
+7 Scan and memory test
+======================
 
-6 FFT side
-==========
+Scan runs with ``test_mode`` at 1. ``scan_en`` at 1 shifts the 16 chains
+from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the staggered scan clocks of
+section 5, and ``scan_en`` at 0 captures, one group a cycle. Each chain
+starts with flip-flops of the top (group 4) and ends in one of the four
+segments of a branch (group 0 to 3), 1,056 to 1,058 flip-flops in all. The
+chain description ``dvc_top_scan_chains.txt`` of the hand-off gives every
+chain's ports, groups, length and flip-flop order, and ``checks/scan_shift``
+shifts patterns through all 16 chains of the final netlist. Patterns are
+not delivered. The memory BIST runs March C- on all eight SRAMs in
+functional mode. It is started over AXI or through the TAP, and it reports
+a fail bit per SRAM.
+
+8 Power connection
+==================
+
+Each rail has six taps on TopMetal2, three on each long edge, at W/6, W/2
+and 5W/6 of the die width W. The chip grid must join all twelve. Their
+centres are given in the following table.
+
+======  ======  ==========================================
+Rail    Edge    Tap centres x, y (um)
+======  ======  ==========================================
+VDD     south   (843.36, 23.74), (2,530.08, 23.74), (4,216.80, 23.74)
+VDD     north   (843.36, 1,242.56), (2,530.08, 1,242.56), (4,216.80, 1,242.56)
+VSS     south   (843.36, 6.74), (2,530.08, 6.74), (4,216.80, 6.74)
+VSS     north   (843.36, 1,259.56), (2,530.08, 1,259.56), (4,216.80, 1,259.56)
+======  ======  ==========================================
+
+The specification limits the static drop to 2% of the 1.20 V supply at 1.25
+times the heavier load, or 1.6% at the load. The following table gives the
+current of each load and the share of that 1.6% that the block uses inside
+its taps. The rest is left to the chip grid up to the taps.
+
+=======================================  =============  ============  ============  ============
+Load                                     Current per    Drop, top     Drop, branch  Left to the
+                                         rail           (limit 1.1%)  (limit 0.5%)  chip
+=======================================  =============  ============  ============  ============
+Functional, all branches receiving       88 mA          0.38%         0.06%         1.16%
+Random-pattern shift at 25 MHz           88 mA          0.38%         0.31%         0.91%
+=======================================  =============  ============  ============  ============
+
+The functional figures are sign-off's, and the shift figures those of
+``checks/ir_shift``, which feeds each branch where the top's TopMetal2
+straps cross its supply pins. With every flip-flop toggling in every shift
+cycle, which a random pattern does in half of them, the branch reads 0.62%
+on VDD.
+
+9 Boundary rules
+================
+
+The block uses every layer up to TopMetal2 over its whole area, and its LEF
+obstructs them all, so no chip wire may cross it. Its signal pins lie on
+Metal2, Metal3 and Metal4 at the die edge. A chip wire that reaches a pin
+should leave it on the pin's layer or the one above.
+
+Sign-off reads each level alone, and the branch through its abstract, which
+states no antenna areas. The top's layout puts an ``sg13g2_antennanp`` diode
+beside each branch input and beside each top gate that a branch drives.
+``checks/antenna_strict`` runs the kit's antenna deck, made strict for
+drivers that only a higher metal joins, on the merged GDS of the top. The
+block's input pins carry no diode of their own, so a chip net longer than
+the kit's ratios allow into a block input needs a diode outside the block.
+
+10 Port budgets
+===============
+
+The budgets at the ports are the share of the clock period that the chip
+may take outside the block. They count from the clock arrival at the
+block's registers, so the chip clock tree must match the insertion of
+section 5. The following table gives them, with what the chip must meet.
+
+==========================================  ===============  ============  ==========================================
+Ports                                       Reference        Outside       Chip must meet
+==========================================  ===============  ============  ==========================================
+``car*`` inputs, ``soft_ready``             ``clk``          40%           3.48 ns from its register to the pin
+``car*_ready``, ``soft_*`` outputs          ``clk``          40%           3.48 ns from the pin to its register
+``s_axi_*``, ``irq``                        ``axi_clk_out``  50%           8.70 ns each way
+``scan_in*``, ``scan_out*``, ``scan_en``    scan clocks      45%           18 ns each way, tester
+``tdi``, ``tms``, ``tdo``                   ``tck``          18 ns         18 ns each way
+==========================================  ===============  ============  ==========================================
+
+Drivers of ``sg13g2_buf_4`` strength and loads of 10 fF are assumed at every
+port. Every minimum delay is zero, so the chip must hold each input for the
+hold time that the Liberty view gives.
+
+11 FFT side
+===========
 
 The FFT serves all tuners, and the block does not stall it outside core reset.
 In return the FFT must keep the rules of the following table on each carrier
@@ -169,8 +279,8 @@ section 2.2). The branch accepts one carrier a cycle on each port, and the
 FFT may send at full rate. A disabled branch also accepts and discards its
 carriers.
 
-7 Channel decoder side
-======================
+12 Channel decoder side
+=======================
 
 The soft-bit port gives 256 beats for each combined symbol. ``soft_ready``
 may be held low at any time. The output FIFO and the two slots of each branch
@@ -179,32 +289,22 @@ branches drop symbols and count them, and output resumes with the oldest
 symbol that a locked branch still holds. The deinterleaver must
 therefore accept 256 beats within each symbol period on average.
 
-8 Power connection
-==================
+13 Not checked
+==============
 
-Each rail has six taps on TopMetal2, three on each long edge near W/6, W/2
-and 5W/6 of the die width W. Their exact positions are in the LEF. The chip
-grid must join all taps. The block uses all layers up to TopMetal2 over its
-whole area, so no chip wire may cross it.
+The following was not run or not checked for this release.
 
-The static drop inside the block is measured from the taps and limited as in
-the specification, section 6.5. The drop of the chip grid up to the taps
-comes on top of it. The loads to plan for are given in the following table.
-
-====================================  =============================================
-Load                                  Current per rail
-====================================  =============================================
-Functional, all branches receiving    88 mA (105.7 mW at 1.20 V, sign-off power)
-Random-pattern shift at 25 MHz        89 mA (106.7 mW at 1.20 V, checks/ir_shift)
-====================================  =============================================
-
-9 Status
-========
-
-Both levels pass the sign-off, and the project's own checks pass, on the
-layouts of runs branch_07 and top_13 (commits 1418a28 and e2b6d49), and
-again in a rebuild from a clean checkout of commit f3d4e0d (``make
-signoff``). One item
-of the project's own stays in ``signoff/pending``: the design-review model
-test of a faded branch misses at 9 dB (section 2 of the README gives its
-figures and the other limits of what was run).
+* No scan patterns were generated, so the fault coverage of the block, and
+  of capture with one group a cycle, is not known.
+* The kit gives one set of nominal extraction rules. The slow and fast
+  parasitics are that set scaled, so corner spreads of the wiring are
+  estimates.
+* The SRAMs are timed at the slow and fast corners through their derated
+  typical model.
+* The top's DRC leaves out the kit's extra rules (sign-off's ``[decks]
+  extra_rules = false``).
+* Static IR drop only. No dynamic drop or electromigration beyond
+  sign-off's checks of the block's own grid was analysed, and the chip grid
+  up to the taps is not modelled.
+* Glitch power is left out of the power figures, since the activity comes
+  from a simulation without cell delays.
