@@ -3,9 +3,16 @@
 # ===========================================================================
 
 HANDOFF         := build/handoff
+HANDOFF_CHECKS  := build/checks/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture mbist
 TOP_VIEWS_SDC   := constraints/dvc_top/views.sdc
+
+# The kit has one set of extraction rules. The slow and fast SPEF are the
+# nominal extraction with the capacitance scaled as the sign-off scales it.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1
+SPEF_SCALE_fast := 0.88
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
@@ -14,9 +21,14 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
 
 .PHONY: handoff handoff-branch handoff-top
 
+# $(call handoff_checks,LEVEL)
+handoff_checks = build/$(1)/views/handoff_check.log \
+                 $(addprefix $(HANDOFF_CHECKS)/$(1)_,lef_gds.log spef.log port_timing.log \
+                   mode_timing.log equiv.log)
+
 handoff:        handoff-branch handoff-top
-handoff-branch: $(HANDOFF)/dvc_branch/SHA256SUMS build/dvc_branch/views/handoff_check.log
-handoff-top:    $(HANDOFF)/dvc_top/SHA256SUMS build/dvc_top/views/handoff_check.log
+handoff-branch: $(HANDOFF)/dvc_branch/SHA256SUMS $(call handoff_checks,dvc_branch)
+handoff-top:    $(HANDOFF)/dvc_top/SHA256SUMS $(call handoff_checks,dvc_top)
 
 # ---------------------------------------------------------------------------
 # Top views
@@ -49,7 +61,8 @@ $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/2_place.odb ;
 # Views of each level
 # ---------------------------------------------------------------------------
 
-# $(call handoff_level,LEVEL,RULES,SCAN_BLOCKS), RULES being branch or top
+# $(call handoff_level,LEVEL,RULES,SCAN_BLOCKS,BLOCK_VIEWS,CLOCKS,BLACKBOX), RULES
+# being branch or top
 define handoff_level
 
 # SDC of each mode, with the port budgets resolved on the final layout
@@ -73,9 +86,9 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(cor
 	cp $$< $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): \
-    $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/layout/final_%.spef
+    $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/layout/final_%.spef flow/lib/scale_spef.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$$(PYTHON) flow/lib/scale_spef.py $$< $$@ --corner $$* --scale $$(SPEF_SCALE_$$*)
 
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: build/$(1)/layout/scan_chains.txt build/$(1)/layout/final.v \
     $(foreach block,$(3),$(lastword $(subst =, ,$(block)))) flow/lib/scan_view.py
@@ -98,7 +111,47 @@ build/$(1)/views/handoff_check.log: $(call handoff_files,$(1)) flow/lib/check_vi
 	grep -v '^\[INFO' $$@.new
 	mv $$@.new $$@
 
+# Abstract against the layout
+$(HANDOFF_CHECKS)/$(1)_lef_gds.log: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
+    checks/handoff/lef_gds.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) checks/handoff/lef_gds.py $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
+	  --gds $(HANDOFF)/$(1)/$(1).gds | tee $$@.new
+	mv $$@.new $$@
+
+# Corner statements and scaling of the parasitics
+$(HANDOFF_CHECKS)/$(1)_spef.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+    checks/handoff/spef_corners.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) checks/handoff/spef_corners.py $(1) --handoff $(HANDOFF)/$(1) \
+	  --nominal build/$(1)/layout/final_typ.spef \
+	  --corner $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(SPEF_SCALE_$(corner))) | tee $$@.new
+	mv $$@.new $$@
+
+# Liberty port arcs against flat timing of the delivered netlists and SPEF
+$(HANDOFF_CHECKS)/$(1)_port_timing.log: $(call handoff_files,$(1)) $(4) constraints/$(1)/views.sdc \
+    $(wildcard constraints/$(1)/*.sdc) checks/handoff/port_timing.py checks/handoff/port_timing.tcl \
+    checks/handoff/liberty.py checks/check_lib.tcl
+	@mkdir -p $$(@D)
+	$$(CHECK_TOOLS) $$(PYTHON) checks/handoff/port_timing.py $(1) --handoff $(HANDOFF) | tee $$@.new
+	mv $$@.new $$@
+
+# Each delivered SDC on the delivered netlist and SPEF, against sign-off
+$(HANDOFF_CHECKS)/$(1)_mode_timing.log: $(call handoff_files,$(1)) $(4) build/signoff/$(1)/report.json \
+    checks/handoff/mode_timing.py checks/handoff/mode_timing.tcl checks/check_lib.tcl
+	@mkdir -p $$(@D)
+	$$(CHECK_TOOLS) $$(PYTHON) checks/handoff/mode_timing.py $(1) --handoff $(HANDOFF) | tee $$@.new
+	mv $$@.new $$@
+
+# The delivered netlist in operation against the RTL
+$(HANDOFF_CHECKS)/$(1)_equiv.log: $(HANDOFF)/$(1)/$(1).v build/$(1)/synth/synth.v
+	@mkdir -p $$(@D)
+	$$(call prove,$(1),build/$(1)/synth,$$<,$(HANDOFF_CHECKS)/$(1)_equiv,$(5),scan_en: 0$$(comma) test_mode: 0,scan_out,$(6)) \
+	  2>&1 | tee $$@.new
+	mv $$@.new $$@
+
 endef
 
-$(eval $(call handoff_level,dvc_branch,branch))
-$(eval $(call handoff_level,dvc_top,top,dvc_branch=$(BRANCH_LAYOUT)/final.v))
+$(eval $(call handoff_level,dvc_branch,branch,,,clk))
+$(eval $(call handoff_level,dvc_top,top,dvc_branch=$(BRANCH_LAYOUT)/final.v,$(call \
+  handoff_files,dvc_branch),clk$$(comma) tck,dvc_branch))
