@@ -13,6 +13,7 @@ clocks=$6
 constants=${7:-}
 scan_ports=${8:-}
 blackbox=${9:-}
+box_inputs=${10:-}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -40,11 +41,11 @@ if [ -n "$scan_ports" ]; then
     fi
     gatesyn ref $options -o "$work/in/ref.v" $(cat "$synth_dir/files.f")
 
-    ${PYTHON:-python3} - "$work/in/netlist.v" $scan_ports <<'PYTHON'
+    ${PYTHON:-python3} - "$work/in/netlist.v" "$blackbox" "$box_inputs" $scan_ports <<'PYTHON'
 import re
 import sys
 
-netlist, *ports = sys.argv[1:]
+netlist, box, box_inputs, *ports = sys.argv[1:]
 text = open(netlist).read()
 for port in ports:
     header = re.search(r'module\s+\S+\s*\((.*?)\);', text, re.S)
@@ -53,6 +54,20 @@ for port in ports:
     text = text[:header.start(1)] + kept + text[header.end(1):]
     text = re.sub(r'\boutput(\s+(?:\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;',
                   r'wire\1' + port + ';', text, count=1)
+
+# Scan inputs of a black box take the chain in the netlist and a constant 0
+# in the RTL. They are tied to 0 in the copy, which holds only where the
+# block's own proof shows them unread with scan_en at 0.
+for pin in box_inputs.split():
+    def tie(instance):
+        def zeros(connection):
+            width = connection.group(1).count(',') + 1 if '{' in connection.group(1) else 1
+            return '.%s({%s})' % (pin, ', '.join(["1'b0"] * width))
+        return re.sub(r'\.' + re.escape(pin) + r'\s*\(([^()]*)\)', zeros, instance.group(0))
+    text, count = re.subn(r'^\s*' + re.escape(box) + r'\s+\S+\s*\(.*?\);', tie, text,
+                          flags=re.S | re.M)
+    if count == 0:
+        sys.exit('equiv.sh: no instance of %s to tie %s on' % (box, pin))
 open(netlist, 'w').write(text)
 PYTHON
 fi

@@ -24,5 +24,5 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5)
 # $(call simulate,FILE_LIST,TOP,PLUSARGS)
 simulate = $(SIM) sim -f $(1) --top $(2) --threads $(THREADS) --seed 1 $(3)
 
-# $(call prove,TOP,SYNTH_DIR,NETLIST,WORK_DIR,CLOCKS[,CONSTANTS[,SCAN_PORTS[,BLACKBOX]]])
-prove = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS) "$(5)" "$(6)" "$(7)" "$(8)"
+# $(call prove,TOP,SYNTH_DIR,NETLIST,WORK_DIR,CLOCKS[,CONSTANTS[,SCAN_PORTS[,BLACKBOX[,BOX_INPUTS]]]])
+prove = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)"
