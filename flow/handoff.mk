@@ -61,8 +61,8 @@ $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/2_place.odb ;
 # Views of each level
 # ---------------------------------------------------------------------------
 
-# $(call handoff_level,LEVEL,RULES,SCAN_BLOCKS,BLOCK_VIEWS,CLOCKS,BLACKBOX), RULES
-# being branch or top
+# $(call handoff_level,LEVEL,RULES,SCAN_BLOCKS,BLOCK_VIEWS,CLOCKS,BLACKBOX,BOX_SCAN_INPUTS),
+# RULES being branch or top
 define handoff_level
 
 # SDC of each mode, with the port budgets resolved on the final layout
@@ -146,7 +146,7 @@ $(HANDOFF_CHECKS)/$(1)_mode_timing.log: $(call handoff_files,$(1)) $(4) build/si
 # The delivered netlist in operation against the RTL
 $(HANDOFF_CHECKS)/$(1)_equiv.log: $(HANDOFF)/$(1)/$(1).v build/$(1)/synth/synth.v
 	@mkdir -p $$(@D)
-	$$(call prove,$(1),build/$(1)/synth,$$<,$(HANDOFF_CHECKS)/$(1)_equiv,$(5),scan_en: 0$$(comma) test_mode: 0,scan_out,$(6)) \
+	$$(call prove,$(1),build/$(1)/synth,$$<,$(HANDOFF_CHECKS)/$(1)_equiv,$(5),scan_en: 0$$(comma) test_mode: 0,scan_out,$(6),$(7)) \
 	  2>&1 | tee $$@.new
 	mv $$@.new $$@
 
@@ -154,4 +154,4 @@ endef
 
 $(eval $(call handoff_level,dvc_branch,branch,,,clk))
 $(eval $(call handoff_level,dvc_top,top,dvc_branch=$(BRANCH_LAYOUT)/final.v,$(call \
-  handoff_files,dvc_branch),clk$$(comma) tck,dvc_branch))
+  handoff_files,dvc_branch),clk$$(comma) tck,dvc_branch,scan_in))
