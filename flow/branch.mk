@@ -91,7 +91,8 @@ $(BRANCH_VIEWS)/dvc_branch.lef: $(BRANCH_LAYOUT)/final.def flow/lib/abstract.tcl
 
 # One session a corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
-$(BRANCH_VIEWS)/dvc_branch_%.lib: $(BRANCH_LAYOUT)/final.def flow/lib/timing_view.tcl
+$(BRANCH_VIEWS)/dvc_branch_%.lib: $(BRANCH_LAYOUT)/final.def flow/lib/timing_view.tcl \
+    flow/lib/common.tcl flow/lib/scale_spef.py
 	@mkdir -p $(@D)
 	CORNER=$* $(call branch_run,flow/lib/timing_view.tcl,7_timing_$*)
 

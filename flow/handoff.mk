@@ -86,9 +86,9 @@ $(addprefix $(HANDOFF)/$(1)/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(cor
 	cp $$< $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): \
-    $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/layout/final_%.spef flow/lib/scale_spef.py
+    $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/layout/final_%.spef
 	@mkdir -p $$(@D)
-	$$(PYTHON) flow/lib/scale_spef.py $$< $$@ --corner $$* --scale $$(SPEF_SCALE_$$*)
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: build/$(1)/layout/scan_chains.txt build/$(1)/layout/final.v \
     $(foreach block,$(3),$(lastword $(subst =, ,$(block)))) flow/lib/scan_view.py
@@ -124,7 +124,7 @@ $(HANDOFF_CHECKS)/$(1)_spef.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/
     checks/handoff/spef_corners.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) checks/handoff/spef_corners.py $(1) --handoff $(HANDOFF)/$(1) \
-	  --nominal build/$(1)/layout/final_typ.spef \
+	  --nominal build/$(1)/layout/final.spef \
 	  --corner $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(SPEF_SCALE_$(corner))) | tee $$@.new
 	mv $$@.new $$@
 

@@ -78,7 +78,8 @@ $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v: $(TOP_LAYOUT)/2_place.odb ;
 # ---------------------------------------------------------------------------
 
 $(TOP_LAYOUT)/final.sha: $(TOP_LAYOUT)/5_final.odb FORCE
-	$(call stamp,$< flow/lib/finish.tcl flow/lib/corner_spef.tcl $(TOP_SETTINGS),finish)
+	$(call stamp,$< flow/lib/finish.tcl flow/lib/corner_spef.tcl flow/lib/scale_spef.py \
+	  $(TOP_SETTINGS),finish)
 
 # One SPEF a corner beside the final DEF, extracted in a session of its own
 # as the branch writes them with its timing views.

@@ -82,9 +82,21 @@ proc load_stage {stage tree_built {corners {slow fast}}} {
 }
 
 # Extracted parasitics reach the timer through a SPEF file.
-proc extract_for_timing {name} {
+# The kit has one set of extraction rules. Sign-off takes the slow and fast
+# corners as that extraction with its capacitance scaled, so the parasitics
+# and timing views of a corner are scaled alike.
+array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc extract_for_timing {name {corner ""}} {
   extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $::layout_dir/$name.spef
+  if {$corner eq ""} {
+    write_spef $::layout_dir/$name.spef
+  } else {
+    write_spef $::layout_dir/$name.nominal.spef
+    exec python3 [file join $::env(FLOW_LIB) scale_spef.py] $::layout_dir/$name.nominal.spef \
+      $::layout_dir/$name.spef --corner $corner --scale $::corner_cap_scale($corner)
+    file delete $::layout_dir/$name.nominal.spef
+  }
   read_spef $::layout_dir/$name.spef
 }
 
