@@ -391,7 +391,7 @@ run or check that covers each.
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-17 to DR-22 leave the following limits. They were found by
+The fixes of DR-6 and DR-17 to DR-22 leave the following limits. They were found by
 reasoning about the rules and by reading coverage, and none is shown by a
 failing run.
 
@@ -425,6 +425,10 @@ failing run.
   bench's sign check counts only non-zero outputs and skips the symbols right
   after a replaced phase reference symbol. test_offset_decisions reads 0.0063
   at offset +2 against its limit of 0.01.
+* The noise floor of the gain (DR-6) assumes 96 carriers a subband, so a
+  subband with left-out bins gets a lower gain than its noise calls for. It
+  also lowers the gain where the squared magnitude over the spread lies
+  between 2.75 and 3.7, at moderate signal-to-noise ratios.
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.
