@@ -13,6 +13,24 @@ CARRIERS_PER_WORD = 6
 INDEX_SATURATED = 127
 GAIN_MAX = 65535
 
+# Cycles of the branch's pipeline, counted from the transfer of a carrier at
+# the port: the decision after the phase reference closes, a null symbol's
+# start, the estimate request of a subband that a later carrier or the
+# symbol's end closes, and the stage that reads the gain.
+DECISION_CYCLES = 13
+NULL_CYCLES = 1
+REQUEST_CYCLES = 12
+LAST_REQUEST_CYCLES = 13
+GAIN_READ_CYCLES = 10
+
+# Divider cycles from a request to the first possible start, and of each
+# division with its quotient bits
+PENDING_CYCLES = 2
+DIVISION_CYCLES = 17
+
+# Symbols far apart: every division has finished before the next one starts
+FAR_APART = 1 << 20
+
 # SM^2 / (96 * 256 * SE) is near 2.75 for a subband of noise alone, and the
 # gain falls to zero there (specification, section 2.1)
 NOISE_FLOOR = 264 << 16
@@ -205,8 +223,69 @@ class SymbolResult:
         self.runner_up = None
 
 
+class Divider:
+    """The shared gain divider, cycle by cycle, and the gains in force.
+
+    A request of subband s at cycle R writes the estimate at R + 1 and marks
+    s pending from R + 2. The divider starts the lowest pending subband when
+    it is idle and no estimate is written in that cycle, and the new gain is
+    read by carriers from the cycle after the division finishes.
+    """
+
+    def __init__(self):
+        self.gains = [GAIN_MAX] * SUBBANDS
+        self.requests = []
+        self.estimates = [[] for _ in range(SUBBANDS)]
+        self.changes = []
+        self.free = 0
+
+    def request(self, cycle, subband, se, sm):
+        self.requests.append((cycle, subband))
+        self.estimates[subband].append((cycle, se, sm))
+
+    def estimate_at(self, subband, start):
+        se, sm = 0, 0
+        for cycle, error, magnitude in self.estimates[subband]:
+            if cycle + 1 < start:
+                se, sm = error, magnitude
+        return se, sm
+
+    def advance(self, until):
+        """Start every division that begins by cycle until."""
+        while self.requests:
+            writes = {cycle + 1 for cycle, _ in self.requests}
+            start = max(self.free, min(cycle + PENDING_CYCLES for cycle, _ in self.requests))
+            while start in writes:
+                start += 1
+            if start > until:
+                break
+            ready = [(subband, n) for n, (cycle, subband) in enumerate(self.requests)
+                     if cycle + PENDING_CYCLES <= start]
+            subband = min(ready)[0]
+            self.requests = [r for r in self.requests if not (r[1] == subband and r[0] + PENDING_CYCLES <= start)]
+            se, sm = self.estimate_at(subband, start)
+            turn = start + (1 if se <= 0 or (sm >> 8) >= se else DIVISION_CYCLES)
+            finish = turn + (1 if sm <= NOISE_FLOOR >> 16 else DIVISION_CYCLES)
+            self.changes.append((finish + 1, subband, gain_of(se, sm)))
+            self.free = finish + 1
+
+    def gain(self, subband, cycle):
+        """Gain of a subband as the scaling stage reads it in a cycle."""
+        self.advance(cycle)
+        self.changes.sort()
+        while self.changes and self.changes[0][0] <= cycle:
+            _, changed, value = self.changes.pop(0)
+            self.gains[changed] = value
+        return self.gains[subband]
+
+
 class Branch:
-    """One branch at symbol granularity, from the state after reset."""
+    """One branch at symbol granularity, from the state after reset.
+
+    Each transfer takes one cycle. gap is the number of idle cycles between
+    the previous symbol's last transfer and this symbol's first, or None for
+    symbols far apart.
+    """
 
     def __init__(self, steps=STEPS):
         self.steps = steps
@@ -220,7 +299,10 @@ class Branch:
         self.previous = [(0, 0)] * POSITIONS
         self.smoothed_error = [0] * SUBBANDS
         self.smoothed_magnitude = [0] * SUBBANDS
-        self.gains = [GAIN_MAX] * SUBBANDS
+        self.divider = Divider()
+        self.clock = 0
+        self.open_subband = None
+        self.decision_cycle = None
 
     def disable(self):
         self.enabled = False
@@ -230,15 +312,39 @@ class Branch:
         self.misses = 0
         self.previous = [(0, 0)] * POSITIONS
 
-    def symbol(self, carriers, null, config):
+    @property
+    def gains(self):
+        return self.divider.gains
+
+    def start_of(self, gap):
+        return self.clock + (FAR_APART if gap is None else gap)
+
+    def pending_applies(self, gap=None):
+        """Whether a null symbol after this gap takes the pending offset,
+        which it does when it starts no earlier than the decision."""
+        return self.pending is not None and self.decided_by(self.start_of(gap))
+
+    def decided_by(self, start):
+        return not isinstance(self.decision_cycle, int) or start + NULL_CYCLES >= self.decision_cycle
+
+    def symbol(self, carriers, null, config, gap=None):
         """Process one symbol. carriers is the list of (index, i, q) transfers."""
         result = SymbolResult()
+        start = self.start_of(gap)
+        self.clock = start + len(carriers)
+
+        # A symbol still open closes at this start
+        if self.open_subband is not None:
+            self.divider.request(start + LAST_REQUEST_CYCLES, *self.open_subband)
+            self.open_subband = None
+        if self.decision_cycle == "open":
+            self.decision_cycle = start + DECISION_CYCLES
 
         # Frame counting
         if null:
             self.index = 0
             self.parity ^= 1
-            if self.enabled and self.pending is not None:
+            if self.enabled and self.pending is not None and self.decided_by(start):
                 self.offset = self.pending
                 self.pending = None
         else:
@@ -263,19 +369,23 @@ class Branch:
         magnitude_sum = [0] * SUBBANDS
         reached = [False] * SUBBANDS
         correlation = Correlation(self.steps) if self.index == 1 else None
+        close_cycle = None
+        closes = {}
         last_position = -1
-        for raw_index, i, q in carriers:
+        for count, (raw_index, i, q) in enumerate(carriers):
             if correlation is not None:
                 correlation.add(raw_index, i, q)
             position = position_of(raw_index - offset)
             if position is None or position <= last_position:
                 continue
+            subband = position // SUBBAND_WIDTH
+            if last_position >= 0 and subband != last_position // SUBBAND_WIDTH:
+                closes[last_position // SUBBAND_WIDTH] = start + count + REQUEST_CYCLES
             last_position = position
             i_prev, q_prev = self.previous[position]
             dr, di = derotate(*demodulate(i, q, i_prev, q_prev), offset)
             current[position] = (i, q)
-            subband = position // SUBBAND_WIDTH
-            gain = self.gains[subband]
+            gain = self.divider.gain(subband, start + count + GAIN_READ_CYCLES)
             soft[position] = (soft_bit(dr, gain), soft_bit(di, gain))
             error = abs(dr) - abs(di)
             error_sum[subband] += (error * error) >> 8
@@ -284,10 +394,13 @@ class Branch:
 
             # Carriers after the close are discarded, by the synchronizer too
             if position == POSITIONS - 1:
+                close_cycle = start + count
+                closes[subband] = close_cycle + LAST_REQUEST_CYCLES
                 break
         self.previous = current
 
-        # Smoothing and gains, used from the next symbol on
+        # Smoothing, and the gains that the divider computes from it. A
+        # subband left open is requested when the next symbol starts.
         for subband in range(SUBBANDS):
             if not reached[subband]:
                 continue
@@ -300,13 +413,17 @@ class Branch:
             sm += (magnitude_sum[subband] - sm) >> smooth
             self.smoothed_error[subband] = se
             self.smoothed_magnitude[subband] = sm
-            self.gains[subband] = gain_of(se, sm)
+            if subband in closes:
+                self.divider.request(closes[subband], subband, se, sm)
+            else:
+                self.open_subband = (subband, se, sm)
 
         result.stored = 2 <= self.index <= 76 and self.lock
         result.soft = soft
 
         # Lock decision at the close of the phase reference symbol
         if correlation is not None:
+            self.decision_cycle = "open" if close_cycle is None else close_cycle + DECISION_CYCLES
             winner, detected = correlation.decide(config.threshold)
             magnitudes = sorted(correlation.magnitudes())
             result.decision = (winner, detected)

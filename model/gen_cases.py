@@ -36,6 +36,9 @@ EVENT_ABSENT = 10
 EVENT_SKIPPED = 11
 EVENT_TIMED_OUT = 12
 
+# Idle cycles between the symbols of one stream
+GAP_CYCLES = 8
+
 DEFAULTS = {"threshold": 0x40, "smooth": 3, "loss_limit": 2, "combine_shift": 2, "irq_enable": 0}
 
 
@@ -82,9 +85,16 @@ RUNS = {
         seed=102, frames=[2, 3, 2], offsets=[-1, 1, -1, 3], snr_db=[12, 11, 10, 9],
         config=dict(smooth=5), events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
     ),
+    # Frame 4 has no data symbol, so its null symbol starts before the
+    # decision and defers branch 0's pending offset by a frame. The phase
+    # reference of frame 5 then misses in branch 0 with another winner,
+    # which must leave the pending offset as it was. Every branch loses lock
+    # in frame 4, so that the combiner forgets its last tag and combines
+    # frame 6, whose tags follow those of frame 3 by three frames.
     "acquire_even": dict(
-        seed=103, frames=[2, 2, 2, 2, 0], snr_db=[11, 12, 10, 12],
-        offsets=[-2, 0, 2, [2, 2, 0, 0, 0]], config=dict(smooth=1, threshold=0xF0, loss_limit=1),
+        seed=103, frames=[2, 2, 2, 2, 0, 1, 2], snr_db=[11, 12, 10, 12], removed=[(1, 4), (3, 4), (0, 5)],
+        offsets=[-2, 0, 2, [2, 2, 0, 0, 0, 0, 0]], config=dict(smooth=1, threshold=0xF0, loss_limit=1),
+        events=[(18, EVENT_THRESHOLD, 0x80)],
         reference_snr_db=[13, 35, 15, 35], timing=[0, 0, 0, 455], margin=1.02,
         edges={(0, 0): "hit", (0, 1): "miss", (0, 2): "hit", (0, 3): "miss", (0, 4): "hit",
                (2, 0): "hit", (2, 1): "hit", (2, 2): "miss", (2, 3): "hit", (2, 4): "miss"},
@@ -94,7 +104,7 @@ RUNS = {
     "missing_bins": dict(
         seed=104, frames=[2, 3, 3, 3], offsets=[1, -1, 0, -2], snr_db=[10, 12, 11, 9],
         missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=2),
-        shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles"},
+        shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles", 17: "early_tail", 18: "early_head"},
     ),
     "frames_apart": dict(
         seed=105, frames=[3, 3, 3], offsets=[2, 2, -1, -1], snr_db=[10, 11, 12, 9],
@@ -187,6 +197,13 @@ SHARED_WORD = 447
 # before the subband that the tail symbol closed.
 HEAD_GUARD_BINS = 64
 
+# A second pair shares word 418, near the start of subband 13, and its head
+# symbol reaches the subband 15 cycles after the start that closed it. The
+# first carriers of the subband then arrive while the divider is still at
+# work and must be scaled with the old gain, the later ones with the new.
+EARLY_SHARED_WORD = 418
+EARLY_GUARD_BINS = 15
+
 
 def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
     """Positions that the FFT leaves out of one symbol.
@@ -211,6 +228,10 @@ def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
         positions |= set(range(3 * SHARED_WORD + 3, POSITIONS))
     elif shape == "head":
         positions |= set(range(0, 3 * SHARED_WORD))
+    elif shape == "early_tail":
+        positions |= set(range(3 * EARLY_SHARED_WORD + 3, POSITIONS))
+    elif shape == "early_head":
+        positions |= set(range(0, 3 * EARLY_SHARED_WORD))
     elif kind == "data" and whole_words and shape != "singles":
         pattern = (symbol_number + 1) % 3
         if pattern == 0:
@@ -446,6 +467,13 @@ def generate(run, spec):
             elif kind == EVENT_COMBINE_SHIFT:
                 combine_shift = value
 
+        # Idle cycles since each stream's previous symbol, None after a stop
+        gaps = []
+        for branch in range(BRANCHES):
+            first, kept, resume = stops.get(branch, (None, 0, None))
+            resumed = first is not None and number == resume
+            gaps.append(None if planned.first_of_segment or resumed else GAP_CYCLES)
+
         symbol_transfers = []
         shape = spec.get("shapes", {}).get(number)
         for branch in range(BRANCHES):
@@ -462,7 +490,7 @@ def generate(run, spec):
             guard = 0
             if branch in missing and planned.kind != "null":
                 left_out = left_out_positions(rng, planned.kind, number, planned.frame >= 2, shape)
-                guard = HEAD_GUARD_BINS if shape == "head" else 0
+                guard = {"head": HEAD_GUARD_BINS, "early_head": EARLY_GUARD_BINS}.get(shape, 0)
             if number in spec.get("gap", ()):
                 left_out |= set(range(6))
             if (branch, number) in spec.get("tails", ()):
@@ -470,7 +498,7 @@ def generate(run, spec):
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0
-            if planned.kind == "null" and model.pending is not None:
+            if planned.kind == "null" and model.pending_applies(gaps[branch]):
                 offset_in_force = model.pending
             symbol_transfers.append(carriers_of(bins, planned.kind == "null", offset_in_force, left_out,
                                                 branch in missing and planned.kind == "data", guard))
@@ -513,7 +541,7 @@ def generate(run, spec):
                 word = (count == 0) << 32 | (planned.kind == "null") << 31
                 word |= (index & 0x7FF) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
                 carriers[branch].append(word)
-            result = branches[branch].symbol(transfers, planned.kind == "null", branch_config)
+            result = branches[branch].symbol(transfers, planned.kind == "null", branch_config, gaps[branch])
             if result.decision is not None and (branch, planned.frame) not in edges:
                 check_decision(run, branch, number, result, spec.get("margin", 1.2))
             results.append(result)
@@ -591,7 +619,7 @@ def generate(run, spec):
     events.sort()
     info = [
         (len(symbols), "symbols"),
-        (8, "gap cycles between symbols"),
+        (GAP_CYCLES, "gap cycles between symbols"),
     ]
     skew = spec.get("skew", [0] * BRANCHES)
     info += [(skew[b], f"start delay of branch {b}") for b in range(BRANCHES)]
