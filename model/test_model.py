@@ -187,6 +187,65 @@ def test_lock_and_loss():
     assert not results[2].lock and results[2].offset == 0
 
 
+def test_deferred_offset():
+    rng = np.random.default_rng(15)
+    config = BranchConfig(loss_limit=1)
+    channel = Channel(rng, offset=-1, snr_db=20.0)
+    for gap, applied in ((8, False), (9, True)):
+        branch = Branch()
+        channel.receive(None)
+        branch.symbol(null_carriers(), True, config)
+        branch.symbol(received_carriers(channel, phase_reference()), False, config, 8)
+        assert branch.pending == -1
+        channel.receive(None)
+        result = branch.symbol(null_carriers(), True, config, gap)
+        assert (branch.offset == -1) == applied and (branch.pending is None) == applied, f"gap {gap}"
+
+        # A miss with another winner leaves a deferred offset as it was
+        if not applied:
+            channel.receive(None)
+            branch.symbol(received_carriers(channel, random_symbol(rng)), False, config, 8)
+            assert branch.pending == -1
+            for _ in range(2):
+                channel.receive(None)
+                branch.symbol(received_carriers(channel, random_symbol(rng)), False, config, 8)
+            channel.receive(None)
+            result = branch.symbol(null_carriers(), True, config, 8)
+            assert branch.offset == -1 and result.offset == -1
+
+
+def test_gain_ready():
+    rng = np.random.default_rng(16)
+    config = BranchConfig(smooth=0)
+    channel = Channel(rng, offset=0, snr_db=14.0)
+    branch = Branch()
+    symbol = phase_reference()
+    branch.symbol(received_carriers(channel, symbol), False, config)
+    symbol = symbol * dqpsk_step(rng)[0]
+    branch.symbol(received_carriers(channel, symbol), False, config)
+    old = branch.divider.gain(0, branch.clock + 8)
+
+    # A symbol that ends early closes subband 0 at the next start. The head
+    # symbol after it reaches the subband while the divider is still at
+    # work, and the new gain applies from the 40th transfer on.
+    symbol = symbol * dqpsk_step(rng)[0]
+    bins = channel.receive(symbol, 6.0)
+    short = [(r,) + quantize(bins[r]) for r in FFT_BINS][:90]
+    branch.symbol(short, False, config, 8)
+    symbol = symbol * dqpsk_step(rng)[0]
+    head = [(-1000, 0, 0)] * 30 + received_carriers(channel, symbol)[2:32]
+    result = branch.symbol(head, False, config, 8)
+    new = branch.gains[0]
+    previous = {raw: (i, q) for raw, i, q in short}
+    differ = [False, False]
+    for n, (raw, i, q) in enumerate(head[30:], start=30):
+        dr, di = derotate(*demodulate(i, q, *previous[raw]), 0)
+        expected = [(soft_bit(dr, gain), soft_bit(di, gain)) for gain in (old, new)]
+        assert result.soft[position_of(raw)] == expected[n >= 40], f"transfer {n}"
+        differ[n >= 40] |= expected[0] != expected[1]
+    assert all(differ), f"gains {old} and {new} give the same soft bits"
+
+
 def test_missing_positions():
     rng = np.random.default_rng(14)
     channel = Channel(rng, offset=0, snr_db=30.0)
