@@ -44,7 +44,7 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               disable core_reset jtag mbist lock_loss registers \
               mbist_fault,sram_fault=0:prev:37:5 mbist_fault,sram_fault=1:soft:200:63 \
               mbist_fault,sram_fault=2:prev:511:0 mbist_fault,sram_fault=3:soft:0:33 \
-              frames_apart,start_delay2=420
+              frames_apart,start_delay2=420 core_reset,test_reset=2
 
 .PHONY: cases test test-model test-bench
 

@@ -56,12 +56,14 @@ sdc  = ["constraints/dvc_top/mbist.sdc"]
 # runs stand here: BIST with a stuck bit in each branch, which the bench's
 # own SRAM model plants, and frames_apart with the joining branch 2 so late
 # that it reports its first symbol while the others' copy is being read.
+# core_reset with test_reset=2 makes its third core reset in test mode, a
+# pulse between two clock edges that bypasses the synchronizer.
 [[extra_bench]]
 top      = "dvc_tb"
 files    = ["tb/dvc_tb.sv"]
 plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
             "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
-            "+test=frames_apart +start_delay2=420"]
+            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2"]
 
 # ---------------------------------------------------------------------------
 # Timing
