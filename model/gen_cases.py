@@ -104,7 +104,7 @@ RUNS = {
     "missing_bins": dict(
         seed=104, frames=[2, 3, 3, 3], offsets=[1, -1, 0, -2], snr_db=[10, 12, 11, 9],
         missing=[0, 1, 2, 3], gap=range(8, 16), config=dict(smooth=2),
-        shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles", 17: "early_tail", 18: "early_head"},
+        shapes={11: "sparse", 12: "tail", 13: "head", 16: "singles", 17: "tail", 18: "early_head"},
     ),
     "frames_apart": dict(
         seed=105, frames=[3, 3, 3], offsets=[2, 2, -1, -1], snr_db=[10, 11, 12, 9],
@@ -197,11 +197,13 @@ SHARED_WORD = 447
 # before the subband that the tail symbol closed.
 HEAD_GUARD_BINS = 64
 
-# A second pair shares word 418, near the start of subband 13, and its head
-# symbol reaches the subband 15 cycles after the start that closed it. The
-# first carriers of the subband then arrive while the divider is still at
-# work and must be scaled with the old gain, the later ones with the new.
-EARLY_SHARED_WORD = 418
+# A second tail symbol is followed by a head symbol that starts at word 418,
+# near the start of subband 13, and reaches the subband 15 cycles after the
+# start that closed it. Its first carriers of the subband arrive while the
+# divider is still at work and must be scaled with the old gain, the later
+# ones with the new. The tail symbol holds every one of them, so that none
+# is demodulated against zero.
+EARLY_HEAD_WORD = 418
 EARLY_GUARD_BINS = 15
 
 
@@ -228,10 +230,8 @@ def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
         positions |= set(range(3 * SHARED_WORD + 3, POSITIONS))
     elif shape == "head":
         positions |= set(range(0, 3 * SHARED_WORD))
-    elif shape == "early_tail":
-        positions |= set(range(3 * EARLY_SHARED_WORD + 3, POSITIONS))
     elif shape == "early_head":
-        positions |= set(range(0, 3 * EARLY_SHARED_WORD))
+        positions |= set(range(0, 3 * EARLY_HEAD_WORD))
     elif kind == "data" and whole_words and shape != "singles":
         pattern = (symbol_number + 1) % 3
         if pattern == 0:
