@@ -302,6 +302,7 @@ class Branch:
         self.divider = Divider()
         self.clock = 0
         self.open_subband = None
+        self.reference_open = False
         self.decision_cycle = None
 
     def disable(self):
@@ -321,11 +322,14 @@ class Branch:
 
     def pending_applies(self, gap=None):
         """Whether a null symbol after this gap takes the pending offset,
-        which it does when it starts no earlier than the decision."""
+        which it does when its start reaches the lock control no earlier
+        than the decision."""
         return self.pending is not None and self.decided_by(self.start_of(gap))
 
     def decided_by(self, start):
-        return not isinstance(self.decision_cycle, int) or start + NULL_CYCLES >= self.decision_cycle
+        if self.reference_open:
+            return False
+        return self.decision_cycle is None or start + NULL_CYCLES >= self.decision_cycle
 
     def symbol(self, carriers, null, config, gap=None):
         """Process one symbol. carriers is the list of (index, i, q) transfers."""
@@ -337,8 +341,9 @@ class Branch:
         if self.open_subband is not None:
             self.divider.request(start + LAST_REQUEST_CYCLES, *self.open_subband)
             self.open_subband = None
-        if self.decision_cycle == "open":
+        if self.reference_open:
             self.decision_cycle = start + DECISION_CYCLES
+            self.reference_open = False
 
         # Frame counting
         if null:
@@ -423,7 +428,8 @@ class Branch:
 
         # Lock decision at the close of the phase reference symbol
         if correlation is not None:
-            self.decision_cycle = "open" if close_cycle is None else close_cycle + DECISION_CYCLES
+            self.reference_open = close_cycle is None
+            self.decision_cycle = None if close_cycle is None else close_cycle + DECISION_CYCLES
             winner, detected = correlation.decide(config.threshold)
             magnitudes = sorted(correlation.magnitudes())
             result.decision = (winner, detected)
