@@ -37,7 +37,8 @@ top-picture:   $(TOP_LAYOUT)/dvc_top.png
 # Stages
 # ---------------------------------------------------------------------------
 
-$(TOP_LAYOUT)/1_floorplan.sha: $(TOP_NETLIST) FORCE
+# The branch views are hashed into every stamp, so they are built first.
+$(TOP_LAYOUT)/1_floorplan.sha: $(TOP_NETLIST) $(TOP_BRANCH_FILES) FORCE
 	$(call stamp,$< $(TOP_LEVEL)/floorplan.tcl $(TOP_LEVEL)/pdn.tcl \
 	  $(TOP_SETTINGS) $(wildcard scan/insert.tcl scan/scan_lib.tcl),$(TOP_SDC))
 
