@@ -429,6 +429,30 @@ failing run.
   subband with left-out bins gets a lower gain than its noise calls for. It
   also lowers the gain where the squared magnitude over the spread lies
   between 2.75 and 3.7, at moderate signal-to-noise ratios.
+* The model times a branch's transfers, one a cycle with 8 idle cycles
+  between symbols, to follow the interface rules on a deferred pending
+  offset and on the cycle from which a new gain applies (interface
+  specification, sections 6.6 and 6.7). The alignment model does not keep
+  the last combined tag, so a frame without data symbols can make the top
+  release the symbols of the frame two later unread, which the case
+  generator does not flag. The test-mode reset of the bench pulses
+  ``rst_n`` in the high phase of ``clk``, since a pulse in the low phase
+  changes the control outputs where their assertion forbids it.
+* Three mutants survive in the sign-off runs of both levels. In the branch,
+  the input enable register without reset (``dvc_branch_input.sv``, line
+  65) changes nothing that is read, since every reader is at its reset
+  value until a carrier is accepted, and the noise sum updated in every
+  cycle (``dvc_branch_noise.sv``, line 142) adds only zeros, since the
+  previous carrier reads as zero outside a data carrier. In the top, the
+  BIST read flag of branch 3 stuck at 1 (``dvc_branch_bist.sv``, line 89)
+  changes the read register only while the SRAM output holds. Proofs of
+  each mutated level against the original (``tools/prove_mutant.sh``) ended
+  without an answer, so none of the three is shown equivalent. The BIST
+  enables, the late lock decision, the divider's finish condition, the
+  slot-hold register of the alignment controller and the demodulator's
+  register without reset are caught (runs mbist_fault, acquire_even,
+  missing_bins, frames_apart with branch 2 started 420 cycles late, and
+  core_reset with a test-mode reset).
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.
