@@ -13,7 +13,27 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Routed database: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
-if {$setup_slack >= $setup_margin && $hold_slack >= 0} {
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Sign-off reads the slow corner with 12% more capacitance than this
+# extraction, so slews are held to the same margin as at global route.
+repair_design -slew_margin $slew_margin
+set resized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] && (![dict exists $before [$inst getName]] ||
+      [dict get $before [$inst getName]] ne [[$inst getMaster] getName])} {
+    incr resized
+  }
+}
+puts "Slew repair on the routed database: $resized cells new or resized"
+
+if {$resized == 0 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
   puts "Nothing to repair"
   save_stage 5_final
   report_stage 5_final
@@ -23,14 +43,6 @@ if {$setup_slack >= $setup_margin && $hold_slack >= 0} {
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-}
 
 remove_fillers
 global_route -start_incremental
