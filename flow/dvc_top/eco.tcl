@@ -24,6 +24,40 @@ foreach inst [$block getInsts] {
 # Sign-off reads the slow corner with 12% more capacitance than this
 # extraction, so slews are held to the same margin as at global route.
 repair_design -slew_margin $slew_margin
+
+# A weak driver that spans a long way is sized up. Sign-off read 1.15 ns on
+# a 1.3 mm net behind an inverter of strength 2, which neither this
+# extraction nor the resizer's estimate showed.
+set dbu [$block getDbUnitsPerMicron]
+set stronger {sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8
+              sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set span 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![dict exists $stronger [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$span > $long_net_span * $dbu} {
+    set inst [$driver getInst]
+    set master [dict get $stronger [[$inst getMaster] getName]]
+    puts [format "Long net %s: %s from %s to %s over %.0f um" [$net getName] [$inst getName] \
+      [[$inst getMaster] getName] $master [expr {double($span) / $dbu}]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
 set resized 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller] && (![dict exists $before [$inst getName]] ||

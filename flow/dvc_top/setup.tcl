@@ -115,6 +115,9 @@ set read_bus_nets   {*rd_req* *rd_addr* *rd_data*}
 # slews about a tenth above the flow's, so repairs keep 15% of the limit.
 set slew_margin     15
 
+# The ECO sizes up a weak driver whose loads lie farther than this (um).
+set long_net_span   1000.0
+
 # Nets with more loads than this, other than clocks, get a buffer tree
 # before the timing-driven placement.
 set fanout_tree_min_loads   100
