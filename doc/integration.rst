@@ -20,7 +20,7 @@ clocks and budgets in the specification.
 The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
 north edge. Figures in these notes come from the layouts of runs branch_10
-and top_16 and their sign-off runs, unless a row names another source.
+and top_17 and their sign-off runs, unless a row names another source.
 
 2 Views
 =======
@@ -206,7 +206,7 @@ its taps. The rest is left to the chip grid up to the taps.
 Load                                     Current per    Drop, top     Drop, branch  Left to the
                                          rail           (limit 1.1%)  (limit 0.5%)  chip
 =======================================  =============  ============  ============  ============
-Functional, all branches receiving       88 mA          0.38%         0.06%         1.16%
+Functional, all branches receiving       89 mA          0.39%         0.06%         1.15%
 Random-pattern shift at 25 MHz           88 mA          0.38%         0.31%         0.91%
 =======================================  =============  ============  ============  ============
 

@@ -622,12 +622,12 @@ The shift load is random-pattern shift at 25 MHz, in which each scan
 flip-flop toggles in half of the cycles. Sign-off evaluates the functional
 load, and ``checks/ir_shift`` evaluates the shift load against the same
 split. The following table gives both for the layouts of runs branch_10 and
-top_16, with the worse rail of each level.
+top_17, with the worse rail of each level.
 
 ==========  ==================  ============  ============  ==========================
 Load        Power, all levels   Top drop      Branch drop   Source
 ==========  ==================  ============  ============  ==========================
-Function    106.0 mW (88 mA)    0.38%         0.06%         sign-off, ir
+Function    106.3 mW (89 mA)    0.39%         0.06%         sign-off, ir
 Shift       106.1 mW (88 mA)    0.38%         0.31%         ``checks/ir_shift``
 ==========  ==================  ============  ============  ==========================
 
