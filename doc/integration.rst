@@ -58,6 +58,11 @@ Pin order description    ``L_pin_order.txt``         edge, layer and position of
 Checksums                ``SHA256SUMS``              SHA-256 sums of the files above
 =======================  ==========================  =====================================================
 
+The top's Liberty views give the outputs of the ``aclk`` domain a
+clock-to-output up to 0.25 ns (slow) and 0.14 ns (typical) faster than flat
+timing of the same layout, so those arcs are estimates. Chip timing of the
+AXI outputs should add that much or use the netlist and SPEF.
+
 The SRAM has a typical-corner Liberty model and an abstract without antenna
 areas in the kit. Timing figures through an SRAM at the slow and fast
 corners are therefore the kit's derated typical model, and are estimates.

@@ -103,29 +103,29 @@ the DQPSK step d, the differential product is::
 
     z = r_k r_(k-1)* = |h|^2 d + h s_k n_(k-1)* + h* s_(k-1)* n_k + n_k n_(k-1)*
 
-The three noise terms are uncorrelated, so z has the mean |h|^2 d and the
+The three noise terms are uncorrelated, so z has the mean ``|h|^2 d`` and the
 variance::
 
     var(z) = 2 |h|^2 N + N^2
 
 The weight that maximizes the signal-to-noise ratio of the sum, and that
 makes a soft bit proportional to its log-likelihood ratio for Gaussian noise,
-is w = |h|^2 / var(z). It is 1 / 2N for a strong branch and |h|^2 / N^2 for a
+is w = ``|h|^2`` / var(z). It is 1 / 2N for a strong branch and ``|h|^2`` / N^2 for a
 branch whose noise dominates, so it falls with the branch's signal-to-noise
-ratio G = |h|^2 / N once G is well below 1.
+ratio G = ``|h|^2`` / N once G is well below 1.
 
 The branch measures, over the carriers of a subband, the mean magnitude
-m = E(|dr| + |di|) and the spread s = E(e^2) of interface specification,
-section 6.7. For a strong branch m = 1.41 |h|^2 and s = var(z), so the ratio
+m = E(``|dr|`` + ``|di|``) and the spread s = E(e^2) of interface specification,
+section 6.7. For a strong branch m = 1.41 ``|h|^2`` and s = var(z), so the ratio
 m / s is 1.41 w. For a branch whose noise dominates, m is the mean magnitude
 of the noise term, N, and s is 0.36 N^2, so m / s is 2.75 / N whatever the
 channel gain. The ratio alone therefore gives a faded branch soft bits of
 unit spread, which was DR-6 of the design review.
 
 The quotient q = m^2 / s depends on G alone. For noise alone z has a uniform
-phase, E|z| = pi N / 4 and E|z|^2 = N^2, so q has its lowest value
+phase, E(``|z|``) = pi N / 4 and E(``|z|^2``) = N^2, so q has its lowest value
 q0 = pi / (pi - 2), or 2.75. For a strong branch q is about G. Taking q0 s
-as the share of the noise in m^2, |h|^2 is in proportion to
+as the share of the noise in m^2, ``|h|^2`` is in proportion to
 sqrt(m^2 - q0 s), and the weight w to (m / s) sqrt(1 - q0 / q).
 The divider approximates the root by a straight line. With the ratio
 g = m / s and the floor g0 = g q0 / q, which is a constant over m, the gain

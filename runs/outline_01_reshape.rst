@@ -44,23 +44,23 @@ The table compares the signed-off layouts with the reshaped ones. Setup and
 hold are the flow's figures on the routed, extracted database; shift IR is
 ``checks/ir_shift`` (random pattern, worse rail).
 
-==========================  ====================  ====================  ====================
-Figure                      branch_07 / top_13    branch_08 / top_14    branch_09 / top_15
-==========================  ====================  ====================  ====================
-Branch die (um)             1,474.08 x 805.14     1,184.64 x 1,001.70   1,176.00 x 1,009.26
-Branch die area (um2)       1,186,840             1,186,650             1,186,874
-Branch utilization          52.7%                 52.5%                 52.9%
-Branch setup / hold (ns)    +0.982 / +0.064       +0.795 / +0.077       +0.977 / +0.081
-Branch overflow, wire       2 tracks, 1.097 m     7 tracks, 1.090 m     4 tracks, 1.086 m
-Branch shift IR             0.48%                 0.38%                 0.40%
-Top die (um)                6,196.32 x 1,549.80   5,039.04 x 1,262.52   5,054.40 x 1,266.30
-Top die area (um2)          9,603,057             6,361,888             6,400,387
-South strip (um)            694.66                210.82                207.04
-Top setup / hold (ns)       +1.164 / +0.085       +0.627 / +0.069       +0.674 / +0.056
-Top overflow, wire          9 tracks, 2.339 m     1,660 tracks, 1.921 m 280 tracks, 1.971 m
-Top cell area (um2)         240,905               228,551               228,264
-Top shift IR                0.34%                 0.20%                 0.21%
-==========================  ====================  ====================  ====================
+==========================  ======================  ======================  ======================
+Figure                      branch_07 / top_13      branch_08 / top_14      branch_09 / top_15
+==========================  ======================  ======================  ======================
+Branch die (um)             1,474.08 x 805.14       1,184.64 x 1,001.70     1,176.00 x 1,009.26
+Branch die area (um2)       1,186,840               1,186,654               1,186,890
+Branch utilization          52.7%                   52.5%                   52.9%
+Branch setup / hold (ns)    +0.982 / +0.064         +0.795 / +0.077         +0.977 / +0.081
+Branch overflow, wire       2 tracks, 1.097 m       7 tracks, 1.090 m       4 tracks, 1.086 m
+Branch shift IR             0.48%                   0.38%                   0.40%
+Top die (um)                6,196.32 x 1,549.80     5,039.04 x 1,262.52     5,054.40 x 1,266.30
+Top die area (um2)          9,603,057               6,361,888               6,400,387
+South strip (um)            694.66                  210.82                  207.04
+Top setup / hold (ns)       +1.164 / +0.085         +0.627 / +0.069         +0.674 / +0.056
+Top overflow, wire          9 tracks, 2.339 m       1,660 tracks, 1.921 m   280 tracks, 1.971 m
+Top cell area (um2)         240,905                 228,551                 228,264
+Top shift IR                0.34%                   0.20%                   0.21%
+==========================  ======================  ======================  ======================
 
 Flat timing of top_15 with the branch_09 copies passes in every mode at both
 corners (func +0.603 / +0.073 ns, shift +5.793 / +0.087 ns at the worse

@@ -58,13 +58,13 @@ GDS and sign-off report of the clean checkout, gave:
 the strict antenna check among them (31 rules, no gate flagged). The top's
 figures before and after the ECO are given below.
 
-=========================  ==============  ==============
-Figure                     top_16          top_17
-=========================  ==============  ==============
-Sign-off setup / hold      +0.838 / +0.112 +0.838 / +0.112
-Worst slew, slow           1.154 ns        under 1 ns
-Cell area                  233,929 um2     234,096 um2
-Flat func setup / hold     +0.633 / +0.065 +0.634 / +0.065
-=========================  ==============  ==============
+=========================  ================  ================
+Figure                     top_16            top_17
+=========================  ================  ================
+Sign-off setup / hold      +0.838 / +0.112   +0.838 / +0.112
+Worst slew, slow           1.154 ns          under 1 ns
+Cell area                  233,929 um2       234,096 um2
+Flat func setup / hold     +0.633 / +0.065   +0.634 / +0.065
+=========================  ================  ================
 
 A second clean run of the whole design after the fix was not made.
