@@ -66,5 +66,9 @@ if missing:
     print("no layout for cells: " + " ".join(missing))
     sys.exit(1)
 
-layout.write(out)
+# The library and structure headers get no date, so that the GDS of a
+# rebuild equals the last one byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("wrote %s with %d cell layouts" % (out, len(replaced)))
