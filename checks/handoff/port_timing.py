@@ -59,11 +59,22 @@ def liberty_figures(path, design):
                 for data in ("rise", "fall"):
                     tables = timing.find(f"cell_{data}")
                     if tables:
+                        # The table counts the total capacitance of the net,
+                        # the pin's own (the wire inside the block) included,
+                        # as timing that reads the model does.
                         value = liberty.lookup(library, tables[0], {
                             "input_net_transition": 0.0,
-                            "total_output_net_capacitance": LOAD_PF})
+                            "total_output_net_capacitance": LOAD_PF + pin_capacitance(pin, data)})
                         figures[("output", name, min_max, data, related, edge)] = value
     return figures
+
+
+def pin_capacitance(pin, data):
+    """The capacitance of a pin for a rising or falling transition (pF)."""
+    for name in (f"{data}_capacitance", "capacitance"):
+        if name in pin.attributes:
+            return float(pin.attributes[name])
+    return 0.0
 
 
 def timing_figures(design, corner, handoff, out):
