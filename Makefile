@@ -155,13 +155,19 @@ equiv-place: $(BRANCH_LAYOUT)/2_place.v $(BRANCH_SYNTH)/synth.v
 
 include checks/checks.mk
 
-.PHONY: check-floorplan-branch check-floorplan-top
+.PHONY: check-floorplan-branch check-floorplan-branch-final check-floorplan-top
 
+# At placement the branch's utilization is only shown; it is judged on the
+# final layout. Each target names its database, since the newest one
+# depends on the order in which a parallel make ran the stages.
 check-floorplan-branch: place-branch
-	LEVEL=dvc_branch $(PNR) checks/floorplan/floorplan.tcl
+	CHECK_DB=$(BRANCH_LAYOUT)/2_place.odb LEVEL=dvc_branch $(PNR) checks/floorplan/floorplan.tcl
+
+check-floorplan-branch-final: layout-branch
+	CHECK_DB=$(BRANCH_LAYOUT)/5_final.odb LEVEL=dvc_branch $(PNR) checks/floorplan/floorplan.tcl
 
 check-floorplan-top: layout-top
-	LEVEL=dvc_top $(PNR) checks/floorplan/floorplan.tcl
+	CHECK_DB=$(TOP_LAYOUT)/5_final.odb LEVEL=dvc_top $(PNR) checks/floorplan/floorplan.tcl
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -176,7 +182,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 # --release applies the release bars, --record writes the figures
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorplan-top
+signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorplan-branch-final \
+         check-floorplan-top
 
 signoff-branch: synth-branch layout-branch views-branch
 	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

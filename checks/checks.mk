@@ -7,10 +7,11 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
 
 .PHONY: checks checks-ci check-scan-shift-place check-scan-shift-branch \
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
-        check-flat-timing check-latency check-ir-shift check-antenna-strict
+        check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
-        check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict
+        check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict \
+        check-bench-netlist
 
 # The ones that take seconds and need no routed layout
 checks-ci: check-scan-shift-place check-reset-rtl check-latency
@@ -37,6 +38,9 @@ check-reset-netlist: layout-branch layout-top
 
 check-latency:
 	$(CHECK_TOOLS) $(PYTHON) checks/latency/latency.py
+
+check-bench-netlist: layout-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/bench_netlist/bench_netlist.py
 
 # ---------------------------------------------------------------------------
 # Layouts
