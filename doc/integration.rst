@@ -20,7 +20,10 @@ clocks and budgets in the specification.
 The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
 north edge. Figures in these notes come from the layouts of runs branch_10
-and top_17 and their sign-off runs, unless a row names another source.
+and top_17 and their sign-off runs, unless a row names another source. The
+release run, ``make signoff`` on a clean checkout of commit 3fed9f8,
+rebuilt both layouts with the same die, cell area and slack figures, and
+the hand-off views were written and checked from that build.
 
 2 Views
 =======
@@ -58,10 +61,11 @@ Pin order description    ``L_pin_order.txt``         edge, layer and position of
 Checksums                ``SHA256SUMS``              SHA-256 sums of the files above
 =======================  ==========================  =====================================================
 
-The top's Liberty views give the outputs of the ``aclk`` domain a
-clock-to-output up to 0.25 ns (slow) and 0.14 ns (typical) faster than flat
-timing of the same layout, so those arcs are estimates. Chip timing of the
-AXI outputs should add that much or use the netlist and SPEF.
+The Liberty port arcs of both levels agree with flat timing of the same
+layout within 12.1 ps at every corner (checks/handoff, port_timing, on the
+clean checkout of commit 3fed9f8). The output tables count the pin's own
+capacitance, the wire inside the block, in the load, so chip timing adds
+only the load outside the block.
 
 The SRAM has a typical-corner Liberty model and an abstract without antenna
 areas in the kit. Timing figures through an SRAM at the slow and fast
