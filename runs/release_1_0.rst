@@ -68,3 +68,70 @@ Flat func setup / hold     +0.633 / +0.065   +0.634 / +0.065
 =========================  ================  ================
 
 A second clean run of the whole design after the fix was not made.
+
+3 Clean checkout of the release commit
+======================================
+
+``make -j3 signoff SIGNOFF_JOBS=10 THREADS=6 SIGNOFF_FLAGS=--release``
+followed by ``make handoff THREADS=6`` ran on a clean clone of commit
+3fed9f8 with an empty build folder (build/ under /var/cache), from 00:39 to
+01:48 UTC. The commit holds the long-net ECO of 84597f0, a GDS merge that
+writes no date into the file headers, and the corrected load of the port
+arc check (checks/handoff/README.rst, section 4.4). Both levels passed, and
+every project check and every hand-off check passed:
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dvc_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dvc_top: 31 passed; not applicable: lock, frozen, faults
+  reset_sim rtl: 13 passed, 0 failed          reset_sim netlist: 13 passed, 0 failed
+  latency: 1 passed, 0 failed                 scan_shift dvc_branch: 4 passed, 0 failed
+  scan_shift dvc_top: 16 passed, 0 failed     scan_targets: 20 passed, 0 failed
+  ir_shift: 4 passed, 0 failed                flat_timing: 12 passed, 0 failed
+  antenna_strict: 31 passed, 0 failed         floorplan: 11 (branch) and 13 (top) passed
+  lef_gds: 11 + 11 passed                     spef_corners: 3 + 3 passed
+  port_timing: 3 + 3 passed                   mode_timing: 8 + 8 passed
+  equivalence of both delivered netlists: EQUIVALENT (exit 0)
+
+The lock check reads N/A because a clean clone has no copy of the locked
+limits beside it; signoff/ holds the same limits files. The top counts 31
+checks here against 32 in the run of section 2, which was made in the
+working tree, where the lock check ran and passed.
+
+The figures of the clean run are compared with those of the README, which
+came from runs branch_10 and top_17, in the following table.
+
+==============================  ======================  ======================
+Figure                          README (branch_10,      Clean run of 3fed9f8
+                                top_17)
+==============================  ======================  ======================
+Branch die (um)                 1,177.44 x 1,013.04     1,177.44 x 1,013.04
+Top die (um)                    5,060.16 x 1,266.30     5,060.16 x 1,266.30
+Branch setup / hold (ns)        +0.955 / +0.082         +0.955 / +0.082
+Top setup / hold (ns)           +0.838 / +0.112         +0.838 / +0.112
+Shift setup, branch / top (ns)  +16.76 / +5.70          +16.76 / +5.70
+Flat func setup / hold (ns)     +0.634 / +0.065         +0.634 / +0.065
+Flat shift setup (ns)           +5.724                  +5.724
+Flat capture setup (ns)         +6.003                  +6.003
+Chains, branch / top            946 to 947 / 1,056      946 to 947 / 1,056
+                                to 1,058                to 1,058
+Group skew / edge spacing (ns)  0.218 / 3.221           0.218 / 3.221
+IR, function, branch / top      0.059% / 0.385%         0.059% / 0.385%
+IR, shift, branch / top         0.31% / 0.38%           0.31% / 0.38%
+Hold buffers, branch / top      1.08% / 1.74%           1.08% / 1.74%
+Cell area, top (um2)            234,096 (runs.csv)      234,096
+Power, workload                 106.3 mW                106.3 mW
+Cells (synthesis)               22,756 / 9,522          22,756 / 9,522
+Mutants, branch                 27/30, 19/20            27/30, 19/20
+Mutants, top                    29/30, 18/20            29/30, 18/20
+Coverage, branch / top (lines,  100%, 99.4% / 99.4%,    100%, 99.4% / 99.4%,
+branches)                       95.9%                   95.9%
+Channels between branches       39.84 um                39.84 um
+DRC and LVS markers             0                       0
+==============================  ======================  ======================
+
+Every figure agrees. The layout picture in doc/images was drawn again from
+the GDS of this run, since the committed one showed the layout before the
+long-net ECO.
