@@ -438,7 +438,10 @@ failing run.
   generator does not flag. The test-mode reset of the bench pulses
   ``rst_n`` in the high phase of ``clk``, since a pulse in the low phase
   changes the control outputs where their assertion forbids it.
-* Three mutants survive in the sign-off runs of both levels. In the branch,
+* Three mutants survive every bench run of the project, those of
+  ``[[extra_bench]]`` included (``signoff run --only mutants`` on the clean
+  checkout of commit 9b69efd: branch 29 of 30 and 19 of 20, top 30 of 30
+  and 19 of 20). In the branch,
   the input enable register without reset (``dvc_branch_input.sv``, line
   65) changes nothing that is read, since every reader is at its reset
   value until a carrier is accepted, and the noise sum updated in every
@@ -452,7 +455,14 @@ failing run.
   slot-hold register of the alignment controller and the demodulator's
   register without reset are caught (runs mbist_fault, acquire_even,
   missing_bins, frames_apart with branch 2 started 420 cycles late, and
-  core_reset with a test-mode reset).
+  core_reset with a test-mode reset). The mbist_fault runs and the two late
+  or test-mode runs stand in ``[[extra_bench]]``, which does not count at a
+  release, so the release runs by the design's twelve runs also leave the
+  branch's BIST write enable stuck at 1 (mutant 8) and the demodulator's
+  ``side7_q`` without reset (mutant 10), and the top's BIST read enable of
+  branch 2 inverted (mutant 9) and slot-hold condition (mutant 90): branch
+  27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, within the bars of 85%
+  and 70%.
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.

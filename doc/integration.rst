@@ -21,7 +21,7 @@ The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
 north edge. Figures in these notes come from the layouts of runs branch_10
 and top_17 and their sign-off runs, unless a row names another source. The
-release run, ``make signoff`` on a clean checkout of commit 3fed9f8,
+release run, ``make signoff`` on a clean checkout of commit 9b69efd,
 rebuilt both layouts with the same die, cell area and slack figures, and
 the hand-off views were written and checked from that build.
 
@@ -63,7 +63,7 @@ Checksums                ``SHA256SUMS``              SHA-256 sums of the files a
 
 The Liberty port arcs of both levels agree with flat timing of the same
 layout within 12.1 ps at every corner (checks/handoff, port_timing, on the
-clean checkout of commit 3fed9f8). The output tables count the pin's own
+clean checkout of commit 9b69efd). The output tables count the pin's own
 capacitance, the wire inside the block, in the load, so chip timing adds
 only the load outside the block.
 

@@ -100,6 +100,15 @@ limits beside it; signoff/ holds the same limits files. The top counts 31
 checks here against 32 in the run of section 2, which was made in the
 working tree, where the lock check ran and passed.
 
+Two gaps showed in this run. The branch's floorplan check ran on the
+placement, the newest database when make started it, so it showed the
+utilization (50.4% at placement) without judging it; on the final layout
+it read 52.9% and passed 12 items, run by hand. And the sign-off's gate
+simulation runs the design's twelve bench runs only, not those of
+``[[extra_bench]]``, so the BIST runs with a stuck SRAM bit had not run on
+the final netlists. Commit 9b69efd adds checks/bench_netlist to ``make
+checks`` and names the database of each floorplan target (section 4).
+
 The figures of the clean run are compared with those of the README, which
 came from runs branch_10 and top_17, in the following table.
 
@@ -135,3 +144,36 @@ DRC and LVS markers             0                       0
 Every figure agrees. The layout picture in doc/images was drawn again from
 the GDS of this run, since the committed one showed the layout before the
 long-net ECO.
+
+4 Clean checkout of commit 9b69efd
+==================================
+
+The same two commands ran on a clean clone of commit 9b69efd, which adds
+checks/bench_netlist and the named databases of the floorplan targets to
+3fed9f8, from 02:04 to 03:13 UTC. Both levels passed again with the figures
+of section 3, and every project check and every hand-off check passed:
+
+::
+
+  SIGNOFF PASS dvc_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS dvc_top: 31 passed; not applicable: lock, frozen, faults
+  floorplan dvc_branch, placement: 11 passed   (utilization 50.4%, shown)
+  floorplan dvc_branch, final:     12 passed   (utilization 52.9%, 53 +/- 3%)
+  floorplan dvc_top, final:        13 passed   (channels 39.84 um)
+  bench_netlist: 5 passed, 0 failed   (mbist, and mbist_fault in each branch)
+  scan_shift 4 + 16, reset_sim 13 + 13, latency 1, scan_targets 20,
+  ir_shift 4, flat_timing 12, antenna_strict 31: all passed, 0 failed
+  lef_gds 11 + 11, spef_corners 3 + 3, port_timing 3 + 3, mode_timing 8 + 8,
+  equivalence of both delivered netlists: all passed, EQUIVALENT (exit 0)
+
+The final DEF, the final netlist and the merged GDS of each level are byte
+for byte those of the clean run of section 3, and so are the fifteen
+hand-off files of each level (SHA256SUMS identical). The flow therefore
+repeats exactly from a clean checkout, and the GDS files too since the merge
+writes no date.
+
+``signoff run --only mutants`` without ``--release`` on this checkout, so
+with the runs of ``[[extra_bench]]``, caught 29 of 30 and 19 of 20 mutants
+in the branch and 30 of 30 and 19 of 20 at the top. The survivors are
+mutants 6 and 91 of the branch and 109 of the top (doc/design_review.rst,
+section 2).

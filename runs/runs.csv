@@ -36,3 +36,5 @@ signoff_top_4,dvc_top,synth.v 9522 cells,sign-off,0.469,0.000,0.104,378,0,230171
 top_17_long_nets,dvc_top,synth.v 9522 cells,5_final,0.866,0.000,0.112,378,0,234096,0.186,release_1_0.rst
 signoff_clean_3,both,synth.v 22758 + 9522 cells,sign-off,0.955,0.000,0.082,,0,,,release_1_0.rst
 signoff_top_5,dvc_top,synth.v 9522 cells,sign-off,0.838,0.000,0.112,378,0,234100,0.186,release_1_0.rst
+signoff_clean_4,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,release_1_0.rst
+signoff_clean_5,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,release_1_0.rst
