@@ -448,9 +448,24 @@ failing run.
   cycle (``dvc_branch_noise.sv``, line 142) adds only zeros, since the
   previous carrier reads as zero outside a data carrier. In the top, the
   BIST read flag of branch 3 stuck at 1 (``dvc_branch_bist.sv``, line 89)
-  changes the read register only while the SRAM output holds. Proofs of
-  each mutated level against the original (``tools/prove_mutant.sh``) ended
-  without an answer, so none of the three is shown equivalent. The BIST
+  changes the read register only while the SRAM output holds. Three
+  attempts to settle them failed. Bench runs aimed at each (the runs of
+  ``[[extra_bench]]``) catch the other survivors of the release draw but
+  not these, as the causes above predict. Proofs of each mutated level
+  against the original with the equivalence checker
+  (``tools/prove_mutant.sh``) ended without an answer: mutants 6 and 109
+  inconclusive after 1,200 s, 91 without an answer after 720 s. A
+  sequential miter of the branch and its mutated copy
+  (``tests/prove_mutant_miter.sh``: SRAM arrays cut out with a free read
+  word shared by both designs and their write pins compared, clocks and
+  asynchronous resets modelled by Yosys's ``clk2fflogic``, all registers
+  starting at 0) was undecided by ABC: ``pdr`` after 1,500 s for 6, 91 and
+  109, and for 6 also ``dprove`` after 1,800 s and ``scorr -F 4`` after
+  2,400 s. The miter found a mutant with ``car_ready`` inverted in frame
+  0, but it was also undecided after 1,500 s of ``pdr`` and 1,800 s of
+  ``dprove`` on mutant 10, which a test-mode reset run catches, so it has
+  not been seen to find a difference that deep. None of the three is shown
+  equivalent, and each stays listed with its cause. The BIST
   enables, the late lock decision, the divider's finish condition, the
   slot-hold register of the alignment controller and the demodulator's
   register without reset are caught (runs mbist_fault, acquire_even,
