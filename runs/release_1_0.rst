@@ -187,19 +187,19 @@ section 2, gives the model). It ran on this machine after the clean runs,
 each engine on one core; the miter of the branch has 13,126 latches and
 134,220 AND nodes. The results are listed in the following table.
 
-=========================================  ===========  ==========================
-Mutant                                     Engine       Result
-=========================================  ===========  ==========================
-6, ``u_input.enable_q`` without reset      pdr          undecided after 1,500 s
-6                                          dprove       no answer after 1,800 s
-6                                          scorr -F 4   no answer after 2,400 s
-91, ``magnitude_sum_q`` summed every cycle pdr          undecided after 1,500 s
-109, BIST read flag stuck at 1             pdr          undecided after 1,500 s
-10, ``u_demod.side7_q`` without reset,     pdr          undecided after 1,500 s
-caught by the test-mode reset run          dprove       no answer after 1,800 s
-``car_ready`` inverted (made for the       pdr          difference in frame 0,
-check, not kept)                                        exit 1
-=========================================  ===========  ==========================
+=============================================  ===========  ==========================
+Mutant                                         Engine       Result
+=============================================  ===========  ==========================
+6, ``u_input.enable_q`` without reset          pdr          undecided after 1,500 s
+6                                              dprove       no answer after 1,800 s
+6                                              scorr -F 4   no answer after 2,400 s
+91, ``magnitude_sum_q`` summed every cycle     pdr          undecided after 1,500 s
+109, BIST read flag stuck at 1                 pdr          undecided after 1,500 s
+10, ``u_demod.side7_q`` without reset,         pdr          undecided after 1,500 s
+caught by the test-mode reset run              dprove       no answer after 1,800 s
+``car_ready`` inverted (made for the           pdr          difference in frame 0,
+check, not kept)                                            exit 1
+=============================================  ===========  ==========================
 
 No survivor was shown equivalent, and the method found only the shallow
 difference, so the three survivors stay listed.
