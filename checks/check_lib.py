@@ -20,6 +20,11 @@ LAYOUT = {
     "dvc_top": Path(os.environ.get("TOP_LAYOUT", BUILD / "dvc_top" / "layout")),
 }
 
+# Hardened views of the branch, which BRANCH_VIEWS can point elsewhere
+VIEWS = {
+    "dvc_branch": Path(os.environ.get("BRANCH_VIEWS", BUILD / "dvc_branch" / "views")),
+}
+
 
 class CheckError(Exception):
     pass

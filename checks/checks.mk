@@ -7,11 +7,12 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
 
 .PHONY: checks checks-ci check-scan-shift-place check-scan-shift-branch \
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
-        check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist
+        check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist \
+        check-shift-mcp check-shift-mcp-selftest
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
         check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict \
-        check-bench-netlist
+        check-bench-netlist check-shift-mcp
 
 # The ones that take seconds and need no routed layout
 checks-ci: check-scan-shift-place check-reset-rtl check-latency
@@ -54,6 +55,14 @@ check-flat-timing: layout-branch layout-top
 
 check-ir-shift: layout-branch views-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/ir_shift/ir_shift.py
+
+check-shift-mcp: views-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/shift_mcp/shift_mcp.py
+
+# Runs the check again on a copy of the top netlist with one endpoint
+# flip-flop made a plain one, and passes only when that copy fails on it
+check-shift-mcp-selftest: views-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/shift_mcp/shift_mcp.py --selftest
 
 # Takes over half an hour on the top's merged GDS
 check-antenna-strict: layout-branch layout-top
