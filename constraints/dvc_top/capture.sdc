@@ -37,7 +37,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_mbist_control.bist_en*/Q]
 
 # Functional ports are timed against the top group, whose registers give
-# the reference. Scan ports carry data only in shift. Here they are given a
+# the reference, and car_ready against the group of its branch.
+# Scan ports carry data only in shift. Here they are given a
 # tenth of the cycle, which keeps them timed without binding the layout.
 set core_clock    scan_clk4
 set core_period   40.0

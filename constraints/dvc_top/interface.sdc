@@ -38,10 +38,14 @@ proc port_budget {direction clock delay ports} {
     set_${direction}_delay {*}$::port_arrival($clock) -min 0.0    $ports
 }
 
-# carrier and soft-bit ports
+# carrier and soft-bit ports, each car_ready on the clock of the branch that
+# drives it
 set data_delay [expr {0.40 * $core_period}]
 port_budget input  $core_clock $data_delay [get_ports {car* soft_*} -filter "direction == input"]
-port_budget output $core_clock $data_delay [get_ports {car* soft_*} -filter "direction == output"]
+port_budget output $core_clock $data_delay [get_ports soft_* -filter "direction == output"]
+foreach branch {0 1 2 3} {
+    port_budget output [lindex $branch_clocks $branch] $data_delay [get_ports car${branch}_ready]
+}
 
 # AXI4-Lite, against the forwarded clock
 set axi_inputs [get_ports {s_axi_aw* s_axi_w* s_axi_bready s_axi_araddr* s_axi_arprot* s_axi_arvalid

@@ -36,7 +36,9 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_pins u_mbist_control.bist_en*/Q]
 
 # Functional ports are timed against the top group, whose registers give
-# the reference.
+# the reference, and car_ready against the group of its branch. Timed
+# against the top group, car_ready would fall under the multicycle below,
+# which only the scan enable justifies.
 set core_clock    scan_clk4
 set core_period   40.0
 set axi_period    40.0
