@@ -124,13 +124,27 @@ layout-top:    $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
 # The supply taps of the top floorplan are the sign-off's power sources. The
 # committed copy is checked against this one in every sign-off run.
-$(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/1_floorplan.odb
-	awk -f signoff/power_sources.awk $(TOP_LAYOUT)/reports/supply_taps.txt > $@
+$(TOP_LAYOUT)/power_sources.toml: $(RELEASE_DIR)/checked
+	awk -f signoff/power_sources.awk $(RELEASE_BUILD)/dvc_top/layout/reports/supply_taps.txt > $@
 
 power-sources: $(TOP_LAYOUT)/power_sources.toml
 	cp $< signoff/dvc_top.sources.toml
 
-.PHONY: power-sources
+# The frozen table of the top's sign-off lists what the logic patch removed.
+# signoff/dvc_top.frozen.toml is committed; this rule generates it.
+$(TOP_LAYOUT)/frozen.toml: $(TOP_LAYOUT)/5_final.odb flow/lib/frozen_except.py
+	$(PYTHON) flow/lib/frozen_except.py --patch-report $(TOP_ECO)/patch.rpt \
+	  --removed $(TOP_LAYOUT)/reports/5_eco.removed \
+	  --start $(RELEASE_BUILD)/dvc_top/layout/final.def --out $@
+
+frozen-except: $(TOP_LAYOUT)/frozen.toml
+	cp $< signoff/dvc_top.frozen.toml
+
+check-frozen-except: $(TOP_LAYOUT)/frozen.toml
+	@cmp $< signoff/dvc_top.frozen.toml || \
+	  { echo "signoff/dvc_top.frozen.toml differs from the patch: make frozen-except"; exit 1; }
+
+.PHONY: power-sources frozen-except check-frozen-except
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -188,7 +202,8 @@ signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorpla
 signoff-branch: synth-branch layout-branch views-branch
 	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
+signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml check-frozen-except \
+             check-branch-release
 	signoff run signoff/dvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The set that runs at every landing

@@ -26,7 +26,7 @@ handoff_checks = build/$(1)/views/handoff_check.log \
                  $(addprefix $(HANDOFF_CHECKS)/$(1)_,lef_gds.log spef.log port_timing.log \
                    mode_timing.log equiv.log)
 
-handoff:        handoff-branch handoff-top
+handoff:        handoff-branch handoff-top check-branch-handoff-release
 handoff-branch: $(HANDOFF)/dvc_branch/SHA256SUMS $(call handoff_checks,dvc_branch)
 handoff-top:    $(HANDOFF)/dvc_top/SHA256SUMS $(call handoff_checks,dvc_top)
 
@@ -55,7 +55,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(BRANCH_LAYOUT)/final_$(corner).spef): \
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 
 $(BRANCH_LAYOUT)/scan_chains.txt: $(BRANCH_LAYOUT)/2_place.odb ;
-$(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/2_place.odb ;
+$(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/5_final.odb ;
 
 # ---------------------------------------------------------------------------
 # Views of each level

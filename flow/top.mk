@@ -53,8 +53,61 @@ $(TOP_LAYOUT)/4_route.sha: $(TOP_LAYOUT)/3_cts.odb FORCE
 	$(call stamp,$< flow/lib/route.tcl $(TOP_LEVEL)/antenna.tcl $(TOP_LEVEL)/scan_balance.tcl \
 	  $(TOP_SETTINGS),route)
 
-$(TOP_LAYOUT)/5_final.sha: $(TOP_LAYOUT)/4_route.odb FORCE
-	$(call stamp,$< $(TOP_LEVEL)/eco.tcl $(TOP_SETTINGS),eco)
+# ---------------------------------------------------------------------------
+# Release 1.0 start database and the logic patch
+# ---------------------------------------------------------------------------
+
+# Release 1.1 is the routed top of release 1.0 with a patch of its logic.
+# The start database is rebuilt from the release commit with the thread
+# count of its clean build, and its DEF and the branch files must hash as
+# recorded from that build.
+RELEASE_COMMIT  := 9b69efdfb8727bda25d74a78815000f18bccbf03
+RELEASE_THREADS := 6
+RELEASE_DIR     := build/release_1_0
+RELEASE_BUILD   := $(RELEASE_DIR)/src/build
+RELEASE_HASHES  := runs/release_1_0.sha256
+TOP_ECO         := build/dvc_top/eco
+
+.PHONY: release-1.0 check-branch-release check-branch-handoff-release
+
+release-1.0: $(RELEASE_DIR)/checked
+
+$(RELEASE_DIR)/checked: $(RELEASE_HASHES)
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "Release 1.0 ($(RELEASE_COMMIT)) is not in this checkout's history, so its"; \
+	  echo "routed top cannot be rebuilt. Clone the repository with its full history."; exit 1; }
+	rm -rf $(RELEASE_DIR)/src $@
+	mkdir -p $(RELEASE_DIR)/src
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src
+	$(MAKE) -C $(RELEASE_DIR)/src layout-top THREADS=$(RELEASE_THREADS) > $(RELEASE_DIR)/make.log 2>&1
+	cd $(RELEASE_DIR)/src && sha256sum --check --strict $(CURDIR)/$(RELEASE_HASHES)
+	touch $@
+
+$(RELEASE_BUILD)/dvc_top/layout/5_final.odb $(RELEASE_BUILD)/dvc_top/synth/synth.v \
+    $(RELEASE_BUILD)/dvc_top/layout/scan_chains.txt: $(RELEASE_DIR)/checked ;
+
+# The branch of release 1.1 is that of release 1.0, file for file.
+check-branch-release: layout-branch views-branch
+	grep ' build/dvc_branch/' $(RELEASE_HASHES) | sha256sum --check --strict
+
+check-branch-handoff-release: handoff-branch
+	grep ' build/handoff/dvc_branch/' runs/release_1_0_handoff_branch.sha256 | sha256sum --check --strict
+
+# Registers whose inputs change, and the new netlist's cones of them
+$(TOP_ECO)/inputs.sha: $(TOP_NETLIST) $(RELEASE_DIR)/checked $(TOP_BRANCH_FILES) FORCE
+	$(call stamp,$< $(RELEASE_BUILD)/dvc_top/synth/synth.v flow/lib/eco_cones.py \
+	  $(TOP_BRANCH_VIEWS)/dvc_branch.lef,cones)
+
+$(TOP_ECO)/patch.tcl: $(TOP_ECO)/inputs.sha
+	$(PYTHON) flow/lib/eco_cones.py --top dvc_top --old $(RELEASE_BUILD)/dvc_top/synth/synth.v \
+	  --new $(TOP_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef $(ECO_SRAM_LEF) --out $@ --report $(TOP_ECO)/patch.rpt
+
+ECO_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(TOP_LAYOUT)/5_final.sha: $(TOP_ECO)/patch.tcl FORCE
+	$(call stamp,$< $(RELEASE_HASHES) $(TOP_LEVEL)/functional_eco.tcl $(TOP_SETTINGS),eco)
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.sha
 	$(call top_run,$(TOP_LEVEL)/floorplan.tcl,1_floorplan)
@@ -69,7 +122,9 @@ $(TOP_LAYOUT)/4_route.odb: $(TOP_LAYOUT)/4_route.sha
 	$(call top_run,flow/lib/route.tcl,4_route)
 
 $(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_final.sha
-	$(call top_run,$(TOP_LEVEL)/eco.tcl,5_eco)
+	ECO_START=$(RELEASE_BUILD)/dvc_top/layout/5_final.odb ECO_PATCH=$(TOP_ECO)/patch.tcl \
+	ECO_START_CHAINS=$(RELEASE_BUILD)/dvc_top/layout/scan_chains.txt \
+	  $(call top_run,$(TOP_LEVEL)/functional_eco.tcl,5_eco)
 
 $(TOP_LAYOUT)/1_floorplan.def: $(TOP_LAYOUT)/1_floorplan.odb ;
 $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v: $(TOP_LAYOUT)/2_place.odb ;
