@@ -232,7 +232,13 @@ clean:
 # README picture
 # ---------------------------------------------------------------------------
 
-.PHONY: doc-picture
+.PHONY: doc-picture doc-eco-picture
+
+# doc/images/dvc_top_eco.png is committed; this rule generates it
+doc-eco-picture: $(TOP_LAYOUT)/final.def flow/lib/eco_picture.py
+	klayout -zz -r flow/lib/eco_picture.py -rd start=$(RELEASE_BUILD)/dvc_top/layout/final.def \
+	    -rd final=$< -rd png=doc/images/dvc_top_eco.png \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef"
 
 # doc/generated/dvc_top_ports.rst is committed; this rule generates it
 doc-ports: $(HANDOFF)/dvc_top/dvc_top_pin_order.txt flow/lib/port_table.py

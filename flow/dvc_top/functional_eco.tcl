@@ -14,9 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set figures [dict create]
 
-if {[llength $eco_added] > 0} {
-  error "the patch adds registers, which this stage does not place or stitch: $eco_added"
-}
+source scan/scan_lib.tcl
 
 # ---------------------------------------------------------------------------
 # Start database
@@ -81,6 +79,16 @@ proc remove_inst {inst} {
   odb::dbInst_destroy $inst
 }
 
+# Bus bits are escaped in the database's names, and not in the netlists'.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -114,7 +122,7 @@ proc leads_to_scan_input {iterm depth} {
 
 set removed_names {}
 foreach name $eco_removed {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "removed register $name is not in the start database"
   }
@@ -154,7 +162,7 @@ proc patch_net {reference} {
       return [dict get $::cone_nets $name]
     }
     pin {
-      set inst [$block findInst $name]
+      set inst [find_inst $name]
       if {$inst eq "NULL"} {
         error "cone input $name is not in the start database"
       }
@@ -177,7 +185,31 @@ proc patch_net {reference} {
   }
 }
 
+# Added registers are scan flip-flops from the start, under their RTL names.
+# Their clock, reset and scan enable are joined once they are placed.
 set new_cells {}
+set added_regs {}
+set like_pins [dict create]
+foreach entry $eco_added {
+  lassign $entry name master connections
+  if {![dict exists $::scan_replacement $master]} {
+    error "added register $name is a $master, which has no scan twin"
+  }
+  set scan_master [[ord::get_db] findMaster [dict get $::scan_replacement $master]]
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
+  foreach {pin reference} $connections {
+    if {[lindex $reference 0] eq "like"} {
+      dict set like_pins [$inst getName] $pin [lindex $reference 1]
+      continue
+    }
+    set net [patch_net $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend added_regs $inst
+  lappend new_cells $inst
+}
+
 set cell_index 0
 foreach cell $eco_cells {
   lassign $cell source master connections
@@ -196,7 +228,7 @@ foreach cell $eco_cells {
 
 foreach change $eco_changed {
   lassign $change name pin reference
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "changed register $name is not in the start database"
   }
@@ -256,7 +288,8 @@ foreach net [$block getNets] {
     error "net [$net getName] has $drivers drivers and $loads loads after the patch: $pins"
   }
 }
-puts "Patch: [llength $new_cells] cells added, $swept swept, [llength $removed_names] registers removed"
+puts "Patch: [llength $new_cells] cells added, $swept swept, [llength $removed_names] registers removed,\
+  [llength $added_regs] added"
 
 # ---------------------------------------------------------------------------
 # Placement of the new cells
@@ -316,6 +349,81 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Clock, reset and scan of the added registers
+# ---------------------------------------------------------------------------
+
+proc dict_get_default {dictionary key} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return {}
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# The nearest register that shares the pin's net in the new netlist
+proc nearest_like {inst names} {
+  set best ""
+  foreach name $names {
+    set other [find_inst $name]
+    if {$other eq "NULL" || ![$other isPlaced]} {
+      continue
+    }
+    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+      set best $other
+    }
+  }
+  if {$best eq ""} {
+    error "no placed register beside [$inst getName]"
+  }
+  return $best
+}
+
+# Each added flip-flop joins the chain behind the nearest scan flip-flop on
+# its own clock leaf, and takes over that flip-flop's successor.
+set inserted_after [dict create]
+foreach inst $added_regs {
+  set name [$inst getName]
+  set clock_sibling ""
+  dict for {pin names} [dict get $like_pins $name] {
+    set sibling [nearest_like $inst $names]
+    reconnect [$inst findITerm $pin] [[$sibling findITerm $pin] getNet]
+    if {$pin eq "CLK"} {
+      set clock_sibling $sibling
+    }
+  }
+  if {$clock_sibling eq "" || [lsearch -exact $::scan_masters [[$clock_sibling getMaster] getName]] < 0} {
+    error "added register $name has no scan flip-flop beside it on its clock"
+  }
+  reconnect [$inst findITerm SCE] [[$clock_sibling findITerm SCE] getNet]
+  set chain_net [[$clock_sibling findITerm Q] getNet]
+  set successor ""
+  foreach load [$chain_net getITerms] {
+    if {[$load getInst] ne $clock_sibling && [$load isInputSignal] && [leads_to_scan_input $load 0]} {
+      set successor $load
+    }
+  }
+  if {$successor eq ""} {
+    error "[$clock_sibling getName] ends its chain, so $name cannot follow it"
+  }
+  reconnect [$inst findITerm SCD] $chain_net
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "eco_net_[incr ::new_nets]"]
+    [$inst findITerm Q] connect $output
+  }
+  reconnect $successor $output
+  # A later flip-flop behind the same one comes first in the chain.
+  set key [string map {\\ {}} [$clock_sibling getName]]
+  dict set inserted_after $key [linsert [dict_get_default $inserted_after $key] 0 [$inst getName]]
+  puts "Added register $name follows [$clock_sibling getName] on its clock leaf and chain"
+}
 
 # ---------------------------------------------------------------------------
 # Timing of the touched paths
@@ -404,6 +512,9 @@ foreach line [split [read $stream] \n] {
     if {![dict exists $removed_set [string map {\\ {}} $name]]} {
       lset chains end 3 [concat [lindex $chains end 3] [list [list $group $edge $name]]]
     }
+    foreach added [dict_get_default $inserted_after [string map {\\ {}} $name]] {
+      lset chains end 3 [concat [lindex $chains end 3] [list [list $group $edge $added]]]
+    }
   } elseif {$line ne "" && ![string match "#*" $line]} {
     error "unread line in $::env(ECO_START_CHAINS): $line"
   }
@@ -470,6 +581,7 @@ dict set figures cells_removed $removed
 dict set figures cells_resized $resized
 dict set figures cells_moved $moved
 dict set figures registers_removed [llength $removed_names]
+dict set figures registers_added [llength $added_regs]
 dict set figures cone_cells [llength $new_cells]
 
 extract_for_timing 5_final

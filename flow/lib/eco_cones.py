@@ -323,7 +323,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="LEF views of the macros")
     parser.add_argument("--out", required=True, help="patch, a Tcl file")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--vectors", type=int, default=4096)
+    parser.add_argument("--vectors", type=int, default=262144)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -403,13 +403,8 @@ def main():
         else:
             boundary[new_design.resolve(net)] = source
 
-    for name in changed:
+    for name in changed + added:
         walk(new.instances[name][1]["D"])
-    for name in added:
-        master, pins = new.instances[name]
-        for pin in cells[master].inputs:
-            if pin in pins:
-                walk(pins[pin])
 
     def reference(net):
         net = new_design.resolve(net)
@@ -426,11 +421,37 @@ def main():
     lines.append("set eco_removed {")
     lines.extend(f"  {tcl_word(name)}" for name in removed)
     lines.append("}")
+    # An added register takes D from its cone. Its clock and reset come from
+    # the nets of a register beside it on the same net in the new netlist,
+    # so that it hangs on a leaf of the built clock and reset trees.
+    added_set = set(added)
+    on_net = {}
+    for name in new_registers - added_set:
+        for pin, net in new.instances[name][1].items():
+            on_net.setdefault((pin, new_design.resolve(net)), []).append(name)
+
+    def prefix_length(first, second):
+        length = 0
+        while length < min(len(first), len(second)) and first[length] == second[length]:
+            length += 1
+        return length
+
     lines.append("set eco_added {")
     for name in added:
         master, pins = new.instances[name]
-        connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items()))
-        lines.append(f"  {{{tcl_word(name)} {master} {{{connections}}}}}")
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if pin not in cells[master].inputs:
+                continue
+            if pin == "D":
+                connections.append(f"{pin} {{{reference(net)}}}")
+                continue
+            siblings = on_net.get((pin, new_design.resolve(net)), [])
+            if not siblings:
+                raise SystemExit(f"eco_cones: no register beside {name} shares its {pin} net")
+            siblings = sorted(siblings, key=lambda other: (-prefix_length(other, name), other))[:40]
+            connections.append(f"{pin} {{like {{{' '.join(tcl_word(other) for other in siblings)}}}}}")
+        lines.append(f"  {{{tcl_word(name)} {master} {{{' '.join(connections)}}}}}")
     lines.append("}")
     lines.append("set eco_changed {")
     for name in changed:

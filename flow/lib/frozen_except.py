@@ -14,8 +14,9 @@ REASON = (
     "release 1.0 (runs/release_1_1.rst). The registers that the changed RTL no longer has are "
     "removed with their clock pins, and the scan chains close over them. The gates of the old "
     "cones, and the leaf clock buffer that drove only removed registers, are left without loads "
-    "and removed. New cells are placed in free rows with every other cell held, so no start "
-    "cell moves or changes its master."
+    "and removed. Added registers hang on leaves of the built clock tree and join the scan chain "
+    "of their clock group. New cells are placed in free rows with every other cell held, so no "
+    "start cell moves or changes its master."
 )
 
 
@@ -32,10 +33,13 @@ def main():
     args = parser.parse_args()
 
     registers = []
+    added = []
     for line in Path(args.patch_report).read_text().splitlines():
         words = line.split()
         if len(words) == 2 and words[0] == "removed" and not words[1].isdigit():
             registers.append(words[1])
+        if len(words) == 2 and words[0] == "added" and not words[1].isdigit():
+            added.append(words[1])
     removed = [name.replace("\\", "") for name in Path(args.removed).read_text().split()]
 
     # Removed registers by their RTL name, other cells by their own
@@ -60,6 +64,9 @@ def main():
         f"  # registers that the changed RTL no longer has ({len(registers)})",
     ]
     lines += [f"  {quoted(pattern)}," for pattern in patterns]
+    if added:
+        lines.append(f"  # registers that the changed RTL adds, new sinks of the clock tree ({len(added)})")
+        lines += [f"  {quoted(pattern)}," for pattern in sorted({name.split('[')[0] + '*' for name in added})]
     lines.append(f"  # leaf clock buffers that drove only those registers ({len(clock_cells)})")
     lines += [f"  {quoted(name)}," for name in clock_cells]
     lines.append(f"  # gates of the old cones left without loads ({len(gates)})")
