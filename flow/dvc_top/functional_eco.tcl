@@ -367,12 +367,18 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# The nearest register that shares the pin's net in the new netlist
-proc nearest_like {inst names} {
+# The nearest register that shares the pin's net in the new netlist. A
+# clock leaf takes a new sink only below the cluster size of the tree, which
+# Liberty's fanout limit sets.
+proc nearest_like {inst pin names} {
   set best ""
   foreach name $names {
     set other [find_inst $name]
     if {$other eq "NULL" || ![$other isPlaced]} {
+      continue
+    }
+    set net [[$other findITerm $pin] getNet]
+    if {$pin eq "CLK" && [llength [$net getITerms]] > $::cluster_size} {
       continue
     }
     if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
@@ -392,7 +398,7 @@ foreach inst $added_regs {
   set name [$inst getName]
   set clock_sibling ""
   dict for {pin names} [dict get $like_pins $name] {
-    set sibling [nearest_like $inst $names]
+    set sibling [nearest_like $inst $pin $names]
     reconnect [$inst findITerm $pin] [[$sibling findITerm $pin] getNet]
     if {$pin eq "CLK"} {
       set clock_sibling $sibling

@@ -449,7 +449,7 @@ def main():
             siblings = on_net.get((pin, new_design.resolve(net)), [])
             if not siblings:
                 raise SystemExit(f"eco_cones: no register beside {name} shares its {pin} net")
-            siblings = sorted(siblings, key=lambda other: (-prefix_length(other, name), other))[:40]
+            siblings = sorted(siblings, key=lambda other: (-prefix_length(other, name), other))[:400]
             connections.append(f"{pin} {{like {{{' '.join(tcl_word(other) for other in siblings)}}}}}")
         lines.append(f"  {{{tcl_word(name)} {master} {{{' '.join(connections)}}}}}")
     lines.append("}")
