@@ -499,53 +499,153 @@ def combine_symbol(branch_soft, mask, shift):
 # ---------------------------------------------------------------------------
 
 
+# Cycles from a branch's last transfer of a symbol to its report in the
+# controller, from the first transfer of a symbol to the controller's frame
+# parity of that branch, and from the last report that a decision waits for
+# to the decision, beyond which a later report finds the symbol combined
+REPORT_CYCLES = 18
+FRAME_CYCLES = 4
+DECIDE_CYCLES = 24
+
+
 class Alignment:
-    """Waiting set, time-outs and parity corrections at symbol granularity.
+    """Waiting set, time-outs and parity corrections, symbol by symbol, with
+    the cycle of each report.
 
     A run is planned so that every branch of the set that completes a symbol
     does so well within the time-out, and a branch that does not complete it
-    is late by more than the time-out.
+    is late by more than the time-out. Reports within DECIDE_CYCLES of a
+    decision are avoided except for a joining branch's first symbol, which
+    may leave with or without it.
     """
 
-    def __init__(self, branches):
+    def __init__(self, branches, timeout_cycles=8 * 256):
         self.in_set = [False] * branches
         self.timed_out = [False] * branches
         self.correction = [0] * branches
+        self.joined = [None] * branches
+        self.timeout_cycles = timeout_cycles
+
+        # Frame sequence of the tag combined last, none while the set is empty
+        self.last = None
+
+        # Start cycle and own frame parity of each symbol, by plan symbol
+        self.starts = [dict() for _ in range(branches)]
+
+        # (symbol, branch, reference) of each join that the join rule tags
+        # with another parity than the reference's copies carry
+        self.mistagged = []
 
     def lock_status(self, locks):
         """Lock bits of BRANCHb_STATUS, cleared while a branch is timed out."""
         return [lock and not out for lock, out in zip(locks, self.timed_out)]
 
-    def symbol(self, reports, locks, enables, parities):
+    def started(self, branch, number, cycle, parity):
+        """Symbol number of a branch starts at this cycle, in this own parity."""
+        self.starts[branch][number] = (cycle, parity)
+
+    def absent(self, branch, number):
+        self.starts[branch].pop(number, None)
+
+    def frame_parity(self, branch, cycle, fallback):
+        """Own parity of the frame that a branch is in at a cycle, as the
+        controller follows it from stat_symbol."""
+        latest = None
+        for start, own in self.starts[branch].values():
+            if start + FRAME_CYCLES <= cycle and (latest is None or start > latest[0]):
+                latest = (start, own)
+        return fallback if latest is None else latest[1]
+
+    def rule_parity(self, branch, cycle, reference, parities):
+        """Frame parity that the join rule gives a branch that joins at a
+        cycle, against the reference member: the frame that the member is
+        in at that cycle."""
+        own = self.frame_parity(reference, cycle, parities[reference])
+        return own ^ self.correction[reference]
+
+    def symbol(self, reports, locks, enables, parities, number=None):
         """Apply the reports of one symbol and return the combined mask.
 
-        reports[b] is None, or (index, stored) for a symbol that branch b
-        completed or dropped in time. parities holds each branch's own frame
-        parity during the symbol.
+        reports[b] is None, or (index, stored) or (index, stored, cycle) for
+        a symbol that branch b completed or dropped in time. parities holds
+        each branch's own frame parity during the symbol. Without a cycle,
+        members report first and joiners after them.
         """
         branches = range(len(reports))
+        timed = any(r is not None and len(r) > 2 for r in reports)
+        times = [None if r is None else (r[2] if len(r) > 2 else 0) for r in reports]
         for b in branches:
             if not (locks[b] and enables[b]):
                 self.in_set[b] = False
                 self.timed_out[b] = False
+                self.joined[b] = None
 
-        # Joins, against the lowest-numbered member from before this symbol
-        members = [b for b in branches if self.in_set[b]]
-        for b in branches:
-            report = reports[b]
-            if self.in_set[b] or report is None or report[0] != 2 or not (locks[b] and enables[b]):
+        # Members from before this symbol, in the order in which they joined.
+        # One that joined after the others' copies were combined finds its
+        # own copy stale.
+        members = sorted((b for b in branches if self.in_set[b]),
+                         key=lambda b: (self.joined[b] if self.joined[b] is not None else -1, b))
+        decide = None
+        included = []
+        for b in members:
+            if reports[b] is None:
                 continue
-            if members:
-                reference = members[0]
-                self.correction[b] = parities[b] ^ parities[reference] ^ self.correction[reference]
-            self.in_set[b] = True
-            self.timed_out[b] = False
+            if decide is not None and self.joined[b] is not None and self.joined[b] > decide + DECIDE_CYCLES:
+                continue
+            included.append(b)
+            decide = times[b] if decide is None else max(decide, times[b])
 
         # Time-out of members that miss a symbol that another member reported
-        if any(self.in_set[b] and reports[b] is not None for b in branches):
-            for b in branches:
-                if self.in_set[b] and reports[b] is None:
-                    self.in_set[b] = False
-                    self.timed_out[b] = True
+        missing = [b for b in members if reports[b] is None] if included else []
+        if missing:
+            decide += self.timeout_cycles
 
-        return sum(1 << b for b in branches if self.in_set[b] and reports[b] is not None and reports[b][1])
+        # Joins in the order of their reports, against the lowest-numbered
+        # member that joined in an earlier cycle
+        joiners = sorted((b for b in branches
+                          if not self.in_set[b] and reports[b] is not None and reports[b][0] == 2
+                          and locks[b] and enables[b]), key=lambda b: (times[b], b))
+        for b in joiners:
+            cycle = times[b]
+            earlier = [m for m in branches if self.in_set[m] and (self.joined[m] is None or self.joined[m] < cycle)]
+            together = [m for m in joiners if times[m] == cycle]
+            if earlier:
+                reference = earlier[0]
+                wanted = parities[reference] ^ self.correction[reference]
+                given = self.rule_parity(b, cycle, reference, parities)
+            else:
+                reference = together[0]
+                wanted = parities[reference] ^ self.correction[reference]
+                given = parities[b] ^ self.correction[b]
+            if given != wanted:
+                self.mistagged.append((number, b, reference))
+            self.correction[b] = wanted ^ parities[b]
+            self.in_set[b] = True
+            self.joined[b] = cycle if timed else None
+            self.timed_out[b] = False
+            included.append(b)
+            decide = cycle if decide is None else max(decide, cycle)
+
+        for b in missing:
+            self.in_set[b] = False
+            self.timed_out[b] = True
+            self.joined[b] = None
+
+        # Copies whose tag is not newer than the last combined one are
+        # released unread
+        combined = [b for b in included if reports[b][1]]
+        if self.last is not None:
+            combined = [b for b in combined if is_older(self.last, self.sequence(b, reports[b][0], parities))]
+        if combined:
+            self.last = self.sequence(combined[0], reports[combined[0]][0], parities)
+        if not any(self.in_set):
+            self.last = None
+        return sum(1 << b for b in combined)
+
+    def sequence(self, branch, index, parities):
+        return (75 * (parities[branch] ^ self.correction[branch]) + index - 2) % 150
+
+
+def is_older(first, second):
+    """Tag first is older than tag second, (second - first) mod 150 in 1 to 74."""
+    return 1 <= (second - first) % 150 <= 74

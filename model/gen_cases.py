@@ -15,8 +15,9 @@ from channel import (
     FFT_BINS, NULL_LENGTH, SYMBOL_LENGTH, Channel, dqpsk_step, phase_reference, quantize, random_symbol,
 )
 from dvc_model import (
-    ACTIVE_CARRIERS, CARRIERS_PER_WORD, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, STEPS, SUBBAND_WIDTH,
-    WORDS, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate, soft_words,
+    ACTIVE_CARRIERS, CARRIERS_PER_WORD, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, REPORT_CYCLES, STEPS,
+    SUBBAND_WIDTH, WORDS, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate,
+    soft_words,
 )
 
 BRANCHES = 4
@@ -35,9 +36,18 @@ EVENT_ALIGN_TIMEOUT = 9
 EVENT_ABSENT = 10
 EVENT_SKIPPED = 11
 EVENT_TIMED_OUT = 12
+EVENT_LAG = 13
 
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
+
+# Cycles of one symbol of a stream, all bins and the idle cycles after them.
+# A stream that starts this many cycles later than another is a symbol behind.
+SYMBOL_CYCLES = len(FFT_BINS) + GAP_CYCLES
+
+# Cycles from the release of a core reset to the first transfer of every
+# stream, in the model's own count; only differences between streams matter
+RESTART_CYCLES = 4096
 
 DEFAULTS = {"threshold": 0x40, "smooth": 3, "loss_limit": 2, "combine_shift": 2, "irq_enable": 0}
 
@@ -74,6 +84,8 @@ def hold_until(symbols, branch, carriers):
 #             transfers of that symbol and nothing more until symbol resume
 # tails       (branch, symbol) pairs without the last two words, so that the symbol
 #             closes only at the next car_start
+# lags        branch -> whole symbols by which its stream starts after the earliest one,
+#             added to its skew; the testbench checks it that many symbols behind
 
 RUNS = {
     "workload": dict(
@@ -136,6 +148,84 @@ RUNS = {
         removed=[(1, 1), (1, 2), (2, 1), (3, 1)], stops={3: (11, 600, 16)},
         events=[(0, EVENT_ALIGN_TIMEOUT, 2)],
         config=dict(combine_shift=0, irq_enable=0x0FF), strict=True,
+    ),
+
+    # Joins into the waiting set. Branches lock in the frame after the one
+    # whose phase reference they detect, so a replaced phase reference sets
+    # the frame in which a branch joins, and a stop before frame 1 inverts
+    # the branch's own frame parity.
+    #
+    # Branches 2 and 3 join the empty set in one cycle with opposite own
+    # parities: both resume at the null symbol of frame 1, after branch 3
+    # missed frame 0 and branch 2 only its last symbol. Branches 0 and 1 join
+    # them in frame 3.
+    "join_same_cycle": dict(
+        seed=110, frames=[2, 2, 2, 2], offsets=[1, -1, 2, 2], snr_db=[11, 10, 12, 11],
+        removed=[(0, 0), (0, 1), (1, 0), (1, 1), (2, 0)], stops={2: (3, 0, 4), 3: (0, 0, 4)},
+        strict=True,
+    ),
+    # Frame 2 ends with symbol 2. Branch 2 joins with it 300 cycles after
+    # branch 0, which has started the null symbol of frame 3 by then.
+    "join_next_frame": dict(
+        seed=111, frames=[2, 2, 1, 2], offsets=[-1, 0, 1, 2], snr_db=[12, 11, 10, 11],
+        removed=[(2, 0)], skew=[0, 0, 300, 300], strict=True,
+    ),
+    # Branch 2 joins 1,400 cycles ahead of branches 0 and 1, almost a whole
+    # symbol transfer, whose last report is then symbol 3 of the frame before
+    "join_lead": dict(
+        seed=112, frames=[2, 2, 2], offsets=[0, 1, -1, -2], snr_db=[11, 12, 10, 11],
+        removed=[(2, 0)], skew=[1400 - SYMBOL_CYCLES, 1400 - SYMBOL_CYCLES, 0, 0], lags={0: 1, 1: 1},
+        strict=True,
+    ),
+    # Branch 2 joins in the cycle in which branch 0 reports the same symbol
+    "join_lag0": dict(
+        seed=113, frames=[2, 2, 2], offsets=[2, -2, 1, 0], snr_db=[10, 12, 11, 12],
+        removed=[(2, 0)], strict=True,
+    ),
+    # Branch 2 joins 1,349 cycles behind the others, a symbol less 200 cycles,
+    # and finds its first symbol combined without it.
+    "join_lag1": dict(
+        seed=114, frames=[2, 2, 2], offsets=[1, 0, -1, 2], snr_db=[11, 10, 12, 11],
+        removed=[(2, 0)], skew=[0, 0, -200, 0], lags={2: 1}, strict=True,
+    ),
+    # Branch 2 joins 2,898 cycles behind, two symbols less 200 cycles, beyond
+    # the one symbol transfer that the streams may be apart. Its first two
+    # symbols were combined before it joined. ALIGN_TIMEOUT covers the wait
+    # for its last symbol.
+    "join_lag2": dict(
+        seed=115, frames=[2, 2, 3], offsets=[-1, 2, 0, 1], snr_db=[12, 11, 11, 10],
+        removed=[(2, 0)], skew=[0, 0, -200, 0], lags={2: 2}, events=[(0, EVENT_ALIGN_TIMEOUT, 16)],
+        strict=True,
+    ),
+    # Branch 2 joins 600 cycles ahead of branch 0, whose last report is then
+    # symbol 5 of the frame before
+    "join_frame_end": dict(
+        seed=116, frames=[2, 4, 2], offsets=[0, -1, 2, 1], snr_db=[11, 12, 11, 10],
+        removed=[(2, 0)], skew=[600, 600, 0, 0], strict=True,
+    ),
+    # Frame 2 ends with symbol 2, which branch 2 reports while it receives
+    # the next null symbol, 300 cycles ahead of branch 0
+    "join_at_null": dict(
+        seed=117, frames=[2, 2, 1, 2], offsets=[1, 2, -2, 0], snr_db=[10, 11, 12, 11],
+        removed=[(2, 0)], skew=[300, 300, 0, 0], strict=True,
+    ),
+    # The tuner of branch 0, the lowest-numbered member, stops before symbol
+    # 2 of frame 2. Branch 2 joins 300 cycles after branch 1 reports that
+    # symbol, while the controller waits for branch 0 and before it times it
+    # out. Branch 0 resumes at the next null symbol and rejoins.
+    "join_timeout": dict(
+        seed=118, frames=[2, 2, 2, 2], offsets=[2, 1, 0, -1], snr_db=[11, 11, 10, 12],
+        removed=[(2, 0)], skew=[0, 0, 300, 0], stops={0: (10, 0, 12)},
+        events=[(0, EVENT_ALIGN_TIMEOUT, 2)], config=dict(irq_enable=0x0FF), strict=True,
+    ),
+    # Branch 3 starts a frame late and joins with a correction. A core reset
+    # in symbol 3 of frame 2 clears the set, and the first report after it is
+    # symbol 2 of frame 4, with which all four join the empty set in one
+    # cycle with equal own parities.
+    "join_after_reset": dict(
+        seed=119, frames=[2, 2, 2, 2, 2, 2], segments=[3, 3], offsets=[-2, 0, 1, -1],
+        snr_db=[12, 10, 11, 11], stops={3: (0, 0, 4)}, events=[(11, EVENT_CORE_RESET, 0)],
+        strict=True,
     ),
 }
 
@@ -435,6 +525,13 @@ def generate(run, spec):
     combine_shift = config["combine_shift"]
     alignment = Alignment(BRANCHES)
     stops = spec.get("stops", {})
+    skew = list(spec.get("skew", [0] * BRANCHES))
+    for branch, lag in spec.get("lags", {}).items():
+        skew[branch] += lag * SYMBOL_CYCLES
+        events.append((0, EVENT_LAG, branch | lag << 2))
+    next_start = list(skew)
+    stream_starts = [dict() for _ in range(BRANCHES)]
+    mistagged = []
     late_report = [False] * BRANCHES
     timed_out_before = 0
     for branch, (first, kept, resume) in stops.items():
@@ -451,7 +548,10 @@ def generate(run, spec):
             enabled = [True] * BRANCHES
             branch_config = BranchConfig(config["threshold"], config["smooth"], config["loss_limit"])
             combine_shift = config["combine_shift"]
+            mistagged += alignment.mistagged
             alignment = Alignment(BRANCHES)
+            restart = max(next_start) + RESTART_CYCLES
+            next_start = [restart] * BRANCHES
         interrupted = any(s == number and k == EVENT_CORE_RESET for s, k, _ in events)
         here = [(kind, value) for s, kind, value in events if s == number]
 
@@ -466,6 +566,8 @@ def generate(run, spec):
                 branch_config.threshold = value
             elif kind == EVENT_COMBINE_SHIFT:
                 combine_shift = value
+            elif kind == EVENT_ALIGN_TIMEOUT:
+                alignment.timeout_cycles = 256 * value
 
         # Idle cycles since each stream's previous symbol, None after a stop
         gaps = []
@@ -546,6 +648,25 @@ def generate(run, spec):
                 check_decision(run, branch, number, result, spec.get("margin", 1.2))
             results.append(result)
 
+        # Cycle of each stream's first transfer. A tuner that resumes starts
+        # a cycle after the lowest-numbered branch still receiving.
+        resuming = [gaps[b] is None and not planned.first_of_segment for b in range(BRANCHES)]
+        for branch in sorted(range(BRANCHES), key=lambda b: resuming[b]):
+            if not present[branch]:
+                stream_starts[branch].pop(number, None)
+                alignment.absent(branch, number)
+                continue
+            start = next_start[branch]
+            if resuming[branch]:
+                leader = next(b for b in range(BRANCHES) if b != branch and present[b])
+                start = stream_starts[leader][number] + 1
+            stream_starts[branch][number] = start
+            next_start[branch] = start + len(symbol_transfers[branch]) + GAP_CYCLES
+            alignment.started(branch, number, start, results[branch].parity)
+            if number + 1 < len(symbols) and not symbols[number + 1].first_of_segment:
+                following = results[branch].parity ^ (symbols[number + 1].kind == "null")
+                alignment.started(branch, number + 1, next_start[branch], following)
+
         # A disable in the window abandons the symbol in progress
         for kind, value in here:
             if kind == EVENT_ENABLE:
@@ -595,33 +716,38 @@ def generate(run, spec):
                 continue
             if (branch, number) in drops:
                 dropped |= 1 << branch
-                reports[branch] = (result.index, False)
+                reports[branch] = (result.index, False, report_cycle(stream_starts, branch, number, symbol_transfers, result.offset))
                 continue
-            reports[branch] = (result.index, True)
+            reports[branch] = (result.index, True, report_cycle(stream_starts, branch, number, symbol_transfers, result.offset))
             stored |= 1 << branch
             soft[branch].extend(soft_words(result.soft))
-        index = results[0].index
-        parity = results[0].parity
+        shown = next(r for r in results if r is not None)
+        index = shown.index
+        parity = shown.parity
         entry = stored | lock << 4 | index << 8 | parity << 15 | offsets << 16
         entry |= status_mask << 32 | dropped << 36 | int(planned.first_of_segment) << 40
         table.append(entry)
 
         parities = [model.parity for model in branches]
-        combined = alignment.symbol(reports, locks, enabled, parities)
-        if combined != stored:
+        combined = alignment.symbol(reports, locks, enabled, parities, number)
+        if combined & ~stored:
             raise SystemExit(f"{run}: symbol {number} combines mask {combined:04b}, stored {stored:04b}")
 
-        if stored:
-            outputs.append(number | stored << 8 | combine_shift << 12)
-            beats.extend(combine_symbol([r.soft if r is not None else None for r in results], stored,
+        if combined:
+            outputs.append(number | combined << 8 | combine_shift << 12)
+            beats.extend(combine_symbol([r.soft if r is not None else None for r in results], combined,
                                         combine_shift))
+
+    mistagged += alignment.mistagged
+    for number, branch, reference in mistagged:
+        print(f"{run}: note: the join rule gives branch {branch} at symbol {number} another frame parity "
+              f"than member {reference}")
 
     events.sort()
     info = [
         (len(symbols), "symbols"),
         (GAP_CYCLES, "gap cycles between symbols"),
     ]
-    skew = spec.get("skew", [0] * BRANCHES)
     info += [(skew[b], f"start delay of branch {b}") for b in range(BRANCHES)]
     info += [(len(carriers[b]), f"transfers of branch {b}") for b in range(BRANCHES)]
     info += [
@@ -649,6 +775,15 @@ def generate(run, spec):
     write_hex(os.path.join(directory, "beats.hex"), beats if spec.get("strict") else [], 12)
     write_hex(os.path.join(directory, "bits.hex"), bit_words(symbols, sent_bits, removed), 4)
     return len(symbols), len(outputs)
+
+
+def report_cycle(stream_starts, branch, number, symbol_transfers, offset):
+    """Cycle in which the controller sees a branch's report of a symbol, from
+    the transfer that closes it, the one at position 1,535."""
+    transfers = symbol_transfers[branch]
+    close = next((n for n, (raw_index, _, _) in enumerate(transfers)
+                  if position_of(raw_index - offset) == POSITIONS - 1), len(transfers) - 1)
+    return stream_starts[branch][number] + close + REPORT_CYCLES
 
 
 def bit_words(symbols, sent_bits, removed):

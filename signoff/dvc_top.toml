@@ -63,7 +63,10 @@ top      = "dvc_tb"
 files    = ["tb/dvc_tb.sv"]
 plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
             "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
-            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2"]
+            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2",
+            "+test=join_same_cycle", "+test=join_next_frame", "+test=join_lead", "+test=join_lag0",
+            "+test=join_lag1", "+test=join_lag2", "+test=join_frame_end", "+test=join_at_null",
+            "+test=join_timeout", "+test=join_after_reset"]
 
 # ---------------------------------------------------------------------------
 # Timing

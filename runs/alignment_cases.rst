@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. alignment_cases.rst: join runs of the parity correction
+.. ===========================================================================
+
+===========================================
+Alignment: joins into the waiting set
+===========================================
+
+1 Cause
+=======
+
+The design review listed three limits of the parity correction of DR-19
+that no run showed: a joiner that leads the reference member by two
+symbols or more, a reference member that has already started the next
+frame, and two branches that join an empty set in one cycle with opposite
+parities. Ten bench runs now cover them and the joins that a new rule could
+break. They were run on the RTL of release 1.0 (commit 9b69efd) before any
+change to ``dvc_align_control``, so two of them fail at this commit.
+
+The model needed three additions to follow these runs. It times every
+stream (start delay, 1,541 transfers and 8 idle cycles a symbol, a resumed
+tuner one cycle after the lowest-numbered branch still receiving) and
+places each report 18 cycles after the transfer at position 1,535. It
+keeps the last combined tag, so a copy that is not newer is released
+unread, and a member that joined after the others' copies were combined
+loses its own. It notes each join that the join rule tags with another
+frame parity than the reference's copies carry. A stream that starts
+whole symbols late is given to the testbench as a lag, and the bench
+checks that branch that many symbols behind. With the masks known, the
+bench takes the expected mask and the symbols that must leave from the
+model's output list.
+
+2 Runs
+======
+
+Each run is selected by ``+test=NAME`` alone and stands in ``BENCH_RUNS``
+and under ``[[extra_bench]]``. The following table gives the join that
+each run makes and its result on the release RTL.
+
+====================  ==========================================================  ============
+Run                   Join                                                        Release 1.0
+====================  ==========================================================  ============
+join_same_cycle       Limit (c). Branches 2 and 3 join the empty set in one       fail
+                      cycle, own parities opposite (branch 3 missed frame 0)
+join_next_frame       Limit (b). Frame 2 ends with symbol 2. Branch 2 joins       fail
+                      300 cycles after branch 0, which has started frame 3
+join_lead             Limit (a) at the largest lead the interface allows: branch  pass
+                      2 leads the reference by 1,400 cycles
+join_lag0             Branch 2 reports symbol 2 in the reference's cycle           pass
+join_lag1             Branch 2 lags by a symbol less 200 cycles (1,349)            pass
+join_lag2             Branch 2 lags by two symbols less 200 cycles (2,898),        pass
+                      beyond the interface rule
+join_frame_end        Branch 2 leads by 600 cycles, the reference's last report   pass
+                      being symbol 5 of the frame before
+join_at_null          Branch 2 reports the one data symbol of its frame during    pass
+                      the next null symbol, 300 cycles ahead of the reference
+join_timeout          Branch 2 joins while the set waits for branch 0, the        pass
+                      reference, whose tuner stopped; branch 0 then times out
+join_after_reset      Core reset in symbol 3 of frame 2; the first reports after  pass
+                      it are symbol 2 of frame 4, with which all four join the
+                      empty set in one cycle
+====================  ==========================================================  ============
+
+All ten give the same result in Verilator (the sign-off build of the bench,
+run with each plusarg) as in the simulator. The design's twelve runs and the
+six earlier extra runs still pass.
+
+3 Failures on the release RTL
+=============================
+
+In join_same_cycle branches 2 and 3 join at symbol 10 (frame 2, symbol 2)
+in one cycle. Each keeps its correction of 0, so their copies carry tags 75
+apart, and neither is older than the other. The controller waits on the
+copy of branch 2 and times branch 3 out, and symbol 11 leaves from one
+branch only (cycle 21,291):
+
+.. code-block:: text
+
+   182624.7 ns: ERROR symbol 13: BRANCH2_STATUS 0x0122, expected 0x0121
+   185129.1 ns: ERROR symbol 11 (index 3) beat 0: soft_data 434d2334444c, model 777967777769 (mask 1100, shift 2)
+   189564.1 ns: ERROR output 1 combined mask 0000, expected 1100
+   run join_same_cycle: 4 output symbols, dropped 0 0 0 0, skipped 0 0 2 1
+
+In join_next_frame branch 2 reports symbol 2 of frame 2 (symbol 10) 300
+cycles after branch 0, which started the null symbol of frame 3 nine cycles
+after its own report. Branch 2 takes the parity of frame 3, its copies of
+frame 3 look newer than the last combined tag while the others' do not, and
+the controller waits on them and times branch 2 out (cycle 19,753):
+
+.. code-block:: text
+
+   171754.7 ns: ERROR symbol 12: BRANCH2_STATUS 0x0112, expected 0x0111
+   185233.5 ns: ERROR symbol 13: BRANCH2_STATUS 0x0212, expected 0x0211
+   run join_next_frame: 3 output symbols, dropped 0 0 0 0, skipped 2 2 3 3
+
+4 Limit (a) cannot occur
+========================
+
+The specification (section 3.1) lets the streams of the tuners start at
+most one symbol transfer apart, 1,600 cycles or less. A joiner reports
+symbol 2 three symbol periods and 9 cycles after the start of its null
+symbol, and the controller inverts its record of a branch's frame parity 4
+cycles after that branch starts a null symbol. The rule therefore goes
+wrong only if the reference starts that null symbol more than three symbol
+periods and 5 cycles after the joiner, 4,652 cycles at the fastest delivery
+of the FFT and far more in operation. The streams cannot be that far apart,
+and join_lead passes at 1,400 cycles. The one way to that offset is a
+reference whose tuner has stopped without being timed out, which section 2
+of the design review lists on its own.
+
+5 Other findings
+================
+
+A frame that ends with symbol 2 puts symbol 2 of the next frame exactly 75
+frame sequences after it, which is neither older nor newer, so the whole
+next frame is released unread. join_next_frame and join_at_null show it
+with correct parities, and the model now predicts it. Limit (b) needs such
+a frame at any stream offset, or a frame of two data symbols and a joiner
+that lags by 1,544 cycles or more, within 60 cycles of the largest offset.
+
+A first version of join_timeout stopped the tuner of branch 0 inside symbol
+2. Its late report of that symbol at the resume is a report of symbol 2
+made while locked, so the branch rejoins with it, against a reference that
+is a frame further on, and takes the wrong parity. The run now stops the
+tuner before symbol 2.
+
+6 Not checked
+=============
+
+No run applies a stream offset between 1,400 and 1,600 cycles, where a
+leading branch drops the symbol after next while it waits, or a tuner
+that stops inside symbol 2 and resumes.
