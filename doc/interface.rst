@@ -383,8 +383,9 @@ A branch reports T in the cycle in which the      A report during the scan or in
                                                   counts and the branch stays in the
                                                   set.
 Several branches join in one cycle                All take their correction from the
-                                                  same member. Into an empty set each
-                                                  keeps its own correction.
+                                                  same member. Into an empty set all
+                                                  take the parity of the lowest-numbered
+                                                  of them.
 A write to ALIGN_TIMEOUT while the controller     The next decision compares the count
   waits for T                                     with the new value.
 ================================================  ====================================
@@ -608,14 +609,18 @@ The top follows the frame parity of each branch, F(b), from the branch's
 ports. At each report of index k and parity p, F(b) is set to p, or to the
 inverse of p if ``stat_symbol`` is then below k (a null symbol has started
 since). Between reports, F(b) is inverted when ``stat_symbol`` changes from
-another value to 0. When branch b joins and the set already holds a branch
-that joined in an earlier cycle, the lowest-numbered such branch a is the
-reference. b takes the parity of the frame that a is in now, F(a) inverted
-by a's correction bit, and b's correction bit is set to that parity XOR the
-parity it reported. A branch that joins an empty set keeps its correction
-bit, which is 0 after reset. Both copies of a symbol get the same tag when a
-has started the null symbol of b's frame, and not the next one, by the time
-b reports symbol 2.
+another value to 0. In every cycle in which ``stat_symbol`` of branch b is 1,
+the top records R(b), F(a) inverted by a's correction bit for the
+lowest-numbered member a of the set, and whether the set held a member.
+When b joins and the set already holds a branch that joined in an earlier
+cycle, b takes R(b), or, if the set was empty when R(b) was last recorded,
+the parity of the last tag that the lowest-numbered member reported. b's
+correction bit is set to that parity XOR the parity it reported. Branches
+that join an empty set in one cycle take the parity that the lowest-numbered
+of them reported, inverted by its correction bit, and that branch keeps its
+correction bit (0 after reset). Both copies of a symbol get the same tag when
+a has started the null symbol of b's frame, and not the next one, by the
+time b starts symbol 2.
 
 The controller keeps L, the tag it combined last (none after reset, and none
 while the set is empty and no symbol is being read). A full slot whose tag is

@@ -226,13 +226,26 @@ Each branch derives its frame parity from the null symbols it has seen, and
 no frame number is shared between branches. A tuner that starts one frame
 later than the others, or misses a null symbol while it is stopped, therefore
 tags the same symbols with the opposite parity. The controller keeps a
-correction bit for each branch and sets it when the branch joins the set, so
-that the branch takes the parity of the frame that the lowest-numbered
-member is in now. It follows that parity from the member's reports and from
-the null symbols seen on its ``stat_symbol`` port, so the branch ports are
-unchanged. Because the streams start at most one symbol transfer apart, the
-member is then in the joining branch's frame, unless that frame ends with
-symbol 2 and the joining branch lags.
+correction bit for each branch and sets it when the branch joins the set. It
+follows the frame parity of every branch from its reports and from the null
+symbols seen on its ``stat_symbol`` port, so the branch ports are unchanged.
+While a branch is in its phase reference symbol, the controller records the
+corrected frame parity of the lowest-numbered member of the set, and the
+branch takes that parity when it joins with its report of symbol 2. The
+streams start at most one symbol transfer apart, so when the joining branch
+starts symbol 2 the member has started the null symbol of that frame and,
+since a frame holds at least the null symbol, the phase reference and symbol
+2, has not yet started the next one. The choice is not made at the report
+because at the fastest delivery of the FFT the report comes after a leading
+member has started the next frame if the frame ends with symbol 2, and after
+a lagging member has reported only the frame before. Frames shorter than 75
+data symbols also rule out a choice by the distance between tags.
+
+If the set was empty while the branch was in its phase reference symbol, a
+member has joined during its symbol 2, less than a symbol ahead, and the
+branch takes the parity of that member's last report. Branches that join an
+empty set in one cycle take the corrected parity of the lowest-numbered of
+them, whose own correction bit stays as it was.
 
 Reads are issued at most every second cycle, so a branch write waits at most
 one cycle. A read is issued only when

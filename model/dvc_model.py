@@ -507,6 +507,10 @@ REPORT_CYCLES = 18
 FRAME_CYCLES = 4
 DECIDE_CYCLES = 24
 
+# Cycles from the first transfer of a symbol to the last cycle in which the
+# controller still sees the index before it
+INDEX_HOLD_CYCLES = 2
+
 
 class Alignment:
     """Waiting set, time-outs and parity corrections, symbol by symbol, with
@@ -528,6 +532,11 @@ class Alignment:
 
         # Frame sequence of the tag combined last, none while the set is empty
         self.last = None
+
+        # Cycle and own parity of every report, and the cycle in which each
+        # branch became a member
+        self.reported = [[] for _ in range(branches)]
+        self.member_since = [None] * branches
 
         # Start cycle and own frame parity of each symbol, by plan symbol
         self.starts = [dict() for _ in range(branches)]
@@ -556,12 +565,22 @@ class Alignment:
                 latest = (start, own)
         return fallback if latest is None else latest[1]
 
-    def rule_parity(self, branch, cycle, reference, parities):
+    def rule_parity(self, branch, number, cycle, members, parities):
         """Frame parity that the join rule gives a branch that joins at a
-        cycle, against the reference member: the frame that the member is
-        in at that cycle."""
-        own = self.frame_parity(reference, cycle, parities[reference])
-        return own ^ self.correction[reference]
+        cycle: that of the frame which the lowest-numbered member was in when
+        the branch started symbol 2, or, with the set empty then, that of the
+        last report of the lowest-numbered member now."""
+        start = self.starts[branch].get(number, (None, None))[0]
+        if start is None:
+            return parities[members[0]] ^ self.correction[members[0]]
+        sample = start + INDEX_HOLD_CYCLES
+        earlier = [m for m in members if self.member_since[m] is None or self.member_since[m] < sample]
+        if earlier:
+            own = self.frame_parity(earlier[0], sample, parities[earlier[0]])
+            return own ^ self.correction[earlier[0]]
+        reports = [r for r in self.reported[members[0]] if r[0] < cycle]
+        own = reports[-1][1] if reports else parities[members[0]]
+        return own ^ self.correction[members[0]]
 
     def symbol(self, reports, locks, enables, parities, number=None):
         """Apply the reports of one symbol and return the combined mask.
@@ -612,16 +631,17 @@ class Alignment:
             if earlier:
                 reference = earlier[0]
                 wanted = parities[reference] ^ self.correction[reference]
-                given = self.rule_parity(b, cycle, reference, parities)
+                given = self.rule_parity(b, number, cycle, earlier, parities)
             else:
                 reference = together[0]
                 wanted = parities[reference] ^ self.correction[reference]
-                given = parities[b] ^ self.correction[b]
+                given = wanted
             if given != wanted:
                 self.mistagged.append((number, b, reference))
             self.correction[b] = wanted ^ parities[b]
             self.in_set[b] = True
             self.joined[b] = cycle if timed else None
+            self.member_since[b] = cycle if timed else None
             self.timed_out[b] = False
             included.append(b)
             decide = cycle if decide is None else max(decide, cycle)
@@ -630,6 +650,9 @@ class Alignment:
             self.in_set[b] = False
             self.timed_out[b] = True
             self.joined[b] = None
+        for b in branches:
+            if reports[b] is not None and timed:
+                self.reported[b].append((times[b], parities[b]))
 
         # Copies whose tag is not newer than the last combined one are
         # released unread

@@ -740,8 +740,8 @@ def generate(run, spec):
 
     mistagged += alignment.mistagged
     for number, branch, reference in mistagged:
-        print(f"{run}: note: the join rule gives branch {branch} at symbol {number} another frame parity "
-              f"than member {reference}")
+        raise SystemExit(f"{run}: the join rule gives branch {branch} at symbol {number} another frame parity "
+                         f"than member {reference}")
 
     events.sort()
     info = [

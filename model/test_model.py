@@ -340,6 +340,33 @@ def test_alignment():
     assert alignment.correction == [0, 0]
 
 
+def test_join_rule():
+    locks = [True, True]
+    enables = [True, True]
+
+    # Two branches join an empty set in one cycle with opposite own parities
+    # and take the parity of branch 0
+    alignment = Alignment(2)
+    for branch, parity in ((0, 1), (1, 0)):
+        alignment.started(branch, 2, 1000, parity)
+    assert alignment.symbol([(2, True, 2558), (2, True, 2558)], locks, enables, [1, 0], 2) == 0b11
+    assert alignment.correction == [0, 1]
+    assert alignment.mistagged == []
+
+    # Branch 1 joins 300 cycles after branch 0, a member whose frame ends
+    # with symbol 2 and whose next null symbol has started by then: the
+    # frame recorded when branch 1 started symbol 2 holds
+    alignment = Alignment(2)
+    alignment.in_set[0] = True
+    alignment.joined[0] = alignment.member_since[0] = -5000
+    alignment.started(0, 2, 0, 1)
+    alignment.started(0, 3, 1549, 0)
+    alignment.started(1, 2, 300, 0)
+    assert alignment.symbol([(2, True, 1558), (2, True, 1858)], locks, enables, [1, 0], 2) == 0b11
+    assert alignment.mistagged == []
+    assert alignment.correction == [0, 1]
+
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
