@@ -137,30 +137,62 @@ module dvc_align_control #(
   // -------------------------------------------------------------------------
 
   // A branch that joins takes the parity of the frame that the
-  // lowest-numbered member of the set is in now.
+  // lowest-numbered member was in when the branch started symbol 2, recorded
+  // while the branch shows its phase reference symbol. At the report a
+  // leading member may have started the next frame and a lagging one may
+  // not yet have reported this frame.
   logic [3:0] in_set_q;
   logic [3:0] correction_q;
   logic [3:0] correction;
   logic [3:0] joining;
   logic [3:0] report_parity;
+  logic [3:0] sample_q;
+  logic [3:0] sample_valid_q;
+  logic [3:0] reference_set;
   logic [1:0] reference;
   logic       reference_parity;
+  logic       member_parity;
+  logic       last_parity;
+  logic [3:0][7:0] last_sequence_q;
 
   always_comb begin
-    reference = 2'd0;
+    reference_set = |in_set_q ? in_set_q : joining;
+    reference     = 2'd0;
     for (int b = 3; b >= 0; b--) begin
-      if (in_set_q[b]) begin
+      if (reference_set[b]) begin
         reference = 2'(b);
       end
     end
     reference_parity = frame_parity_q[reference] ^ correction_q[reference];
+    member_parity    = report_parity_q[reference] ^ correction_q[reference];
+    last_parity      = last_sequence_q[reference] >= 8'd75;
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q       <= '0;
+      sample_valid_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (symbol_q[b] == 7'd1) begin
+          sample_q[b]       <= reference_parity;
+          sample_valid_q[b] <= |in_set_q;
+        end
+      end
+    end
+  end
+
+  // With the set empty when the branch started symbol 2, a member joined
+  // since, less than a symbol ahead, and its last report gives the frame.
+  // Branches that join an empty set together take the parity of the
+  // lowest-numbered of them.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       correction[b] = correction_q[b];
       if (joining[b] && |in_set_q) begin
-        correction[b] = reference_parity ^ report_parity_q[b];
+        correction[b] = (sample_valid_q[b] ? sample_q[b] : last_parity) ^ report_parity_q[b];
+      end else if (joining[b]) begin
+        correction[b] = member_parity ^ report_parity_q[b];
       end
       report_parity[b] = report_parity_q[b] ^ correction[b];
     end
@@ -185,7 +217,6 @@ module dvc_align_control #(
   logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
   logic [3:0][1:0][7:0] slot_sequence_q;
-  logic [3:0][7:0]      last_sequence_q;
   logic [3:0][1:0]      hold_q;
   logic [3:0][1:0]      older_q;
   logic [3:0][1:0]      release_request;
