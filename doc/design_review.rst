@@ -24,7 +24,9 @@ the statement of work and the changed sections of the specification (3.2,
 between taps in shift and scan clock spacing through with its own estimates.
 The one-cycle read and the 5.1 mm status path held with wide margins (they
 fail only beyond about 20 mm and 10 mm of repeated wire), and so did the
-scan edge spacing.
+scan edge spacing. DR-35 came from bench runs written for three limits of
+DR-19 that section 2 listed, which failed on release 1.0 before the
+alignment controller was changed.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -387,21 +389,52 @@ run or check that covers each.
      - Section 6.2 states the check's band of 50 to 56% and that halos count
        as free area.
      - checks/floorplan, utilization
+   * - DR-35
+     - Branches 2 and 3 join the empty set in one cycle, branch 3 a frame
+       late. Each keeps its correction, their copies carry tags 75 apart,
+       and branch 3 is timed out. In a frame that ends with symbol 2, branch
+       2 joins 300 cycles after branch 0, which has started the next frame,
+       and takes that frame's parity. A proposed fix, the parity that puts
+       the joiner's symbol 2 nearest the member's last reported tag, failed
+       seven runs, because a last report from a frame shorter than 75 data
+       symbols lies nearer the wrong tag.
+     - high
+     - The joiner takes the corrected frame parity that the lowest-numbered
+       member had when the joiner started symbol 2, recorded while it shows
+       its phase reference symbol. With the set empty then, it takes the
+       parity of the member's last report. Branches that join an empty set
+       together take the lowest one's parity (specification, section 3.1).
+     - runs join_same_cycle and join_next_frame, which failed on release
+       1.0, join_lead, join_lag0, join_lag1, join_lag2, join_frame_end,
+       join_at_null, join_timeout, join_after_reset and frames_apart, and
+       the model test test_join_rule (``runs/alignment_cases.rst``)
 
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-6 and DR-17 to DR-22 leave the following limits. They were found by
-reasoning about the rules and by reading coverage, and none is shown by a
-failing run.
+The fixes of DR-6, DR-17 to DR-22 and DR-35 leave the following limits. They
+were found by reasoning about the rules and by reading coverage, and none is
+shown by a failing run.
 
-* Parity correction (DR-19) takes the frame of the reference member when the
-  joiner reports symbol 2. It is wrong if the joiner then leads the
-  reference by two symbols or more, or if the reference has already started
-  the next frame. Branches that join an empty set in the same cycle with
-  different parities stay apart until one of them times out and rejoins. Two
-  null symbols in a row do not show on ``stat_symbol``, so the parity record
-  of that branch is corrected only at its next report.
+* Parity correction (DR-19, DR-35). A joiner that leads the reference by
+  two symbols or more cannot occur. The rule of release 1.0 went wrong only
+  beyond three symbol periods and 5 cycles (4,652 cycles at the fastest
+  delivery of the FFT), and the streams start at most one symbol transfer
+  apart (run join_lead passes at 1,400 cycles). A reference that has
+  started the next frame and two branches that join an empty set in one
+  cycle were fixed by DR-35 (runs join_next_frame and join_same_cycle). The
+  rule of DR-35 still goes wrong when a member leads by more than a symbol
+  period into a frame that ends with symbol 2 (1,549 to 1,600 cycles at the
+  fastest delivery), and when a member's tuner has stopped across the
+  joiner's null symbol without being timed out, as the sole member of the
+  set can be, since nothing waits for it. No run covers a tuner that stops
+  inside symbol 2 and rejoins with that symbol's late report at the resume,
+  for which the rule takes the frame recorded before the stop. A frame that
+  ends with symbol 2 puts symbol 2 of the next frame exactly 75 frame
+  sequences on, so the whole next frame is released unread (runs
+  join_next_frame and join_at_null, in which the model predicts it). Two
+  null symbols in a row do not show on ``stat_symbol``, so the parity
+  record of that branch is corrected only at its next report.
 * The time-out (DR-18) also removes a branch that is late for a legitimate
   reason, which then loses the rest of its frame. At the reset value and the
   fastest delivery of the FFT, the leading branches drop one symbol while
@@ -432,10 +465,11 @@ failing run.
 * The model times a branch's transfers, one a cycle with 8 idle cycles
   between symbols, to follow the interface rules on a deferred pending
   offset and on the cycle from which a new gain applies (interface
-  specification, sections 6.6 and 6.7). The alignment model does not keep
-  the last combined tag, so a frame without data symbols can make the top
-  release the symbols of the frame two later unread, which the case
-  generator does not flag. The test-mode reset of the bench pulses
+  specification, sections 6.6 and 6.7). The alignment model times each
+  report from its stream and keeps the last combined tag, so it predicts
+  the symbols released unread after a frame without data symbols or with
+  one, but it decides at symbol level and avoids reports within 24 cycles
+  of a decision except a joiner's first symbol. The test-mode reset of the bench pulses
   ``rst_n`` in the high phase of ``clk``, since a pulse in the low phase
   changes the control outputs where their assertion forbids it.
 * Three mutants survive every bench run of the project, those of
@@ -477,7 +511,14 @@ failing run.
   ``side7_q`` without reset (mutant 10), and the top's BIST read enable of
   branch 2 inverted (mutant 9) and slot-hold condition (mutant 90): branch
   27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, within the bars of 85%
-  and 70%.
+  and 70%. After DR-35 the draw of the top is the same. Its mutant 3, the
+  divider's ``busy_q && (step_q != 5'd0)`` stuck at 1 in ``u_branch2``
+  (``dvc_branch_divider.sv``, line 122), now survives every run, and its
+  equivalence proof ends undecided at the tool's 20 s limit. It shifts the
+  divisor and quotient only after a division has finished. The top reads
+  29 of 30 and 19 of 20 with every run, and 28 of 30 and 18 of 20 by the
+  design's twelve runs, still within the bars. No mutant was drawn in the
+  changed join logic.
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.

@@ -124,9 +124,96 @@ made while locked, so the branch rejoins with it, against a reference that
 is a frame further on, and takes the wrong parity. The run now stops the
 tuner before symbol 2.
 
-6 Not checked
+6 Fix
+=====
+
+The proposed rule took the parity that puts the joiner's symbol 2 nearest
+(in frame sequence, modulo 150) to the last tag that the lowest-numbered
+member reported. It assumes frames of 75 data symbols. In the bench's
+frames of two to four, a member that lags, even by no cycle at all, last
+reported a symbol of the frame before, whose tag lies nearer the wrong
+symbol 2. The rule failed seven runs that pass on the release RTL:
+
+.. code-block:: text
+
+   frames_apart    198712.3 ns: ERROR symbol 14: BRANCH2_STATUS 0x04f2, expected 0x04f1
+   join_lag0       188346.7 ns: ERROR symbol 11 (index 3) was never combined
+   join_lead       179181.1 ns: ERROR output 3 combined mask 0000, expected 1111
+
+The rule that went in records, while a branch shows its phase reference
+symbol on ``stat_symbol``, the corrected frame parity of the lowest-numbered
+member and whether the set held one, and the branch takes it when it joins.
+When the joiner starts symbol 2, a member within one symbol transfer has
+started the null symbol of that frame and not yet the next one, whatever
+the frame's length. With the set empty at that time, the member joined
+during the joiner's symbol 2 and its last report gives the frame. Branches
+that join an empty set together take the lowest one's parity, as proposed.
+The frame parity record of release 1.0 stays. The table gives each run on
+the three versions of ``dvc_align_control``.
+
+====================  ============  =============  ===========
+Run                   Release 1.0   Proposed rule  Fixed RTL
+====================  ============  =============  ===========
+join_same_cycle       fail          fail           pass
+join_next_frame       fail          pass           pass
+join_lead             pass          fail           pass
+join_lag0             pass          fail           pass
+join_lag1             pass          pass           pass
+join_lag2             pass          pass           pass
+join_frame_end        pass          fail           pass
+join_at_null          pass          fail           pass
+join_timeout          pass          fail           pass
+join_after_reset      pass          pass           pass
+frames_apart          pass          fail           pass
+====================  ============  =============  ===========
+
+The other 17 runs of ``make test-bench`` pass on the fixed RTL as well. The
+fix adds eight registers. Synthesis of ``dvc_top`` (four branch instances
+as black boxes) gives the following figures.
+
+==============  ========  ==========  ===========
+RTL             Cells     Registers   Area (um2)
+==============  ========  ==========  ===========
+Release 1.0     9,526     1,829       159,365.0
+Fixed           9,586     1,837       159,990.6
+==============  ========  ==========  ===========
+
+The top's mutants and coverage were run with ``signoff run
+signoff/dvc_top.toml --only bench,mutants,coverage -j 4``. The sign-off
+command refuses ``--release`` together with ``--only``, so the run counted
+the runs of ``[[extra_bench]]`` and printed the figures of the design's
+twelve runs alone beside them, which are what a release judges. The draw is
+that of release 1.0. The following table gives the figures.
+
+========================  ==============  ===============  =========
+Figure                    Release 1.0     Fixed, design's  Fixed,
+                          (design's       twelve runs      all runs
+                          twelve runs)
+========================  ==============  ===============  =========
+Mutants, all              29 of 30        28 of 30         29 of 30
+Mutants, control          18 of 20        18 of 20         19 of 20
+Line coverage             99.4%           99.4%            99.4%
+Branch coverage           95.9%           95.9%            96.3%
+========================  ==============  ===============  =========
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1097 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 3 (all): rtl/branch/dvc_branch_divider.sv:122: 'busy_q && (step_q != 5'd0)' stuck at 1, in the logic of u_branch2.u_divider.divisor_q
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 109 (control): rtl/branch/dvc_branch_bist.sv:89: u_branch3.u_bist.read2_q stuck at 1
+
+No mutant fell in the changed join logic, and coverage reaches both arms of
+the new choice. Mutant 3 lies in the branch divider, which did not change.
+Its equivalence proof ended without an answer at the 20 s limit, and it
+alters the divisor and quotient only after a division has finished. Mutant
+90, the slot-hold condition, is now also caught by join_next_frame.
+
+7 Not checked
 =============
 
 No run applies a stream offset between 1,400 and 1,600 cycles, where a
-leading branch drops the symbol after next while it waits, or a tuner
-that stops inside symbol 2 and resumes.
+leading branch drops the symbol after next while it waits and the fixed
+rule goes wrong in a frame that ends with symbol 2, or a tuner that stops
+inside symbol 2 and resumes.
