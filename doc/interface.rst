@@ -382,10 +382,15 @@ A branch reports T in the cycle in which the      A report during the scan or in
                                                   decision by one scan, so the report
                                                   counts and the branch stays in the
                                                   set.
-Several branches join in one cycle                All take their correction from the
-                                                  same member. Into an empty set all
-                                                  take the parity of the lowest-numbered
-                                                  of them.
+Several branches join in one cycle                Each takes its own record R(b) of
+                                                  the member (6.9). Into an empty set
+                                                  all take the choice of the
+                                                  lowest-numbered of them.
+A branch joins in a cycle in which R is recorded  R is recorded from the registered set,
+  for another                                     without the joining branch.
+The only member leaves in the cycle in which a    The set counts as holding that member,
+  branch joins                                    which is the member whose last report
+                                                  counts if R(b) has no member.
 A write to ALIGN_TIMEOUT while the controller     The next decision compares the count
   waits for T                                     with the new value.
 ================================================  ====================================
@@ -609,25 +614,45 @@ The top follows the frame parity of each branch, F(b), from the branch's
 ports. At each report of index k and parity p, F(b) is set to p, or to the
 inverse of p if ``stat_symbol`` is then below k (a null symbol has started
 since). Between reports, F(b) is inverted when ``stat_symbol`` changes from
-another value to 0. In every cycle in which ``stat_symbol`` of branch b is 1,
-the top records R(b), F(a) inverted by a's correction bit for the
-lowest-numbered member a of the set, and whether the set held a member.
-When b joins and the set already holds a branch that joined in an earlier
-cycle, b takes R(b), or, if the set was empty when R(b) was last recorded,
-the parity of the last tag that the lowest-numbered member reported. b's
-correction bit is set to that parity XOR the parity it reported. Branches
-that join an empty set in one cycle take the parity that the lowest-numbered
-of them reported, inverted by its correction bit, and that branch keeps its
-correction bit (0 after reset). Both copies of a symbol get the same tag when
-a has started the null symbol of b's frame, and not the next one, by the
-time b starts symbol 2.
+another value to 0. ``stat_symbol`` counts from every null symbol whatever
+the lock and enable of the branch (6.2). The branch inverts its parity at
+every null symbol, but two null symbols in a row show on ``stat_symbol`` as
+one change to 0, so F(b) is then wrong until the branch's next report. A
+frame holds one null symbol followed by the phase reference symbol, so this
+occurs only outside that rule. F(b) is undefined after reset until the
+first report of b, and only the F of a member, which has reported, is used.
+
+In every cycle in which ``stat_symbol`` of branch b is 1, whatever b's lock
+and enable, the top records R(b), F(a) inverted by a's correction bit for
+the lowest-numbered member a of the set whose ``stat_symbol`` is 2 or less,
+and a flag that such a member existed. R(b), its flag and every correction
+bit are 0 after a core reset. The alignment state, the time-out bits
+included, is reset only by ``rst_n``. An AXI reset alone changes only the
+control values of section 4. Every choice below uses the membership and
+correction bits as registered at the start of the cycle, so a branch that
+joins in a cycle is not yet a member in it, and a member that leaves in a
+cycle still is.
+
+When b joins and the set holds a member, b takes R(b) if its flag is set,
+otherwise the parity of the last tag that the lowest-numbered member
+reported. When b joins an empty set, b takes R(b) if its flag is set,
+otherwise the parity that it reported, inverted by its correction bit,
+which then stays as it was. Branches that join an empty set in one cycle
+all take the choice of the lowest-numbered of them. b's correction bit is
+set to the parity taken XOR the parity it reported. Both copies of a symbol
+get the same tag when a has started the null symbol of b's frame at least
+two cycles before b starts symbol 2, and starts the next one no earlier than
+one cycle before. The streams start less than 1,541 cycles apart
+(specification, section 3.1), which meets both.
 
 The controller keeps L, the tag it combined last (none after reset, and none
 while the set is empty and no symbol is being read). A full slot whose tag is
 not newer than L is released unread, so a symbol is never combined twice. The
 controller selects T, the oldest tag held in a full slot of a branch of the
 set: with L known, the tag with the smallest (q(T) - q(L)) mod 150,
-otherwise the tag that is older than every other held tag. It combines T
+otherwise the tag that is older than every other held tag. If held tags
+are exactly 75 apart, so that neither is older, T is the one found first in
+the scan, which takes branch 0 to 3 and slot 0 before slot 1. It combines T
 once every branch of the set has reported T or a later tag.
 
 The controller decides every 10 cycles, after a scan of the eight slots.

@@ -214,7 +214,7 @@ symbol 2, the first symbol of a frame that it has followed from the null
 symbol on, so a tuner that resumes in mid-frame with a wrong symbol count
 cannot join. The reset value of 8 units (2,048 cycles, 17.8 us) is derived
 from the delivery of the FFT. A branch accepts a symbol within 1,600 cycles,
-and the streams of the tuners may start up to one symbol transfer apart, so
+and the streams of the tuners start less than one symbol transfer apart, so
 the last branch of the set can complete a symbol 1,600 cycles after the
 first. The other 448 cycles (28%) cover the write of the last words, the
 report and the decision loop of 10 cycles. At the fastest delivery of the
@@ -229,23 +229,38 @@ tags the same symbols with the opposite parity. The controller keeps a
 correction bit for each branch and sets it when the branch joins the set. It
 follows the frame parity of every branch from its reports and from the null
 symbols seen on its ``stat_symbol`` port, so the branch ports are unchanged.
-While a branch is in its phase reference symbol, the controller records the
-corrected frame parity of the lowest-numbered member of the set, and the
-branch takes that parity when it joins with its report of symbol 2. The
-streams start at most one symbol transfer apart, so when the joining branch
-starts symbol 2 the member has started the null symbol of that frame and,
-since a frame holds at least the null symbol, the phase reference and symbol
-2, has not yet started the next one. The choice is not made at the report
-because at the fastest delivery of the FFT the report comes after a leading
-member has started the next frame if the frame ends with symbol 2, and after
-a lagging member has reported only the frame before. Frames shorter than 75
-data symbols also rule out a choice by the distance between tags.
+While a branch shows its phase reference symbol, the controller records the
+corrected frame parity of the lowest-numbered member of the set that shows
+index 2 or less, and the branch takes that parity when it joins with its
+report of symbol 2. The choice is not made at the report because at the
+fastest delivery of the FFT the report comes after a leading member has
+started the next frame if the frame ends with symbol 2, and after a lagging
+member has reported only the frame before. Frames shorter than 75 data
+symbols also rule out a choice by the distance between tags.
 
-If the set was empty while the branch was in its phase reference symbol, a
-member has joined during its symbol 2, less than a symbol ahead, and the
-branch takes the parity of that member's last report. Branches that join an
-empty set in one cycle take the corrected parity of the lowest-numbered of
-them, whose own correction bit stays as it was.
+The streams of the tuners must start less than 1,541 cycles apart, the
+shortest transfer of a symbol (1,541 bins at one a cycle). A member of the
+joiner's frame then shows its null symbol, its phase reference or symbol 2
+when the joiner starts symbol 2, and has started the null symbol of that
+frame but not the next one. A member whose tuner stopped in the frame before
+shows a higher index and is ignored, unless that frame ended with symbol 2
+(design review, section 2). The record stays right while the
+member starts its next null symbol no earlier than one cycle before the
+joiner starts symbol 2. With a frame that ends with symbol 2 at the fastest
+delivery, that holds up to a lead of 1,542 cycles, so the bound leaves two
+cycles. A member that leads by more takes the joiner into the next frame
+undetected.
+
+If no member showed index 2 or less while the branch was in its phase
+reference symbol, and the set holds a member when the branch joins, that
+member joined during the branch's symbol 2, less than a symbol ahead, and
+the branch takes the parity of the last report of the lowest-numbered
+member. A branch that joins an empty set takes its own record if it was
+made from a member, because the last combined tag can still be kept while a
+read ends. Branches that join an empty set in one cycle all take the choice
+of the lowest-numbered of them, which is its record or, if it recorded no
+member, its own corrected parity with its correction bit unchanged.
+Interface specification, section 6.9, gives the rule cycle by cycle.
 
 Reads are issued at most every second cycle, so a branch write waits at most
 one cycle. A read is issued only when
@@ -797,7 +812,35 @@ registers           Reset values, read and write of each register, write-1-to-cl
                     with every control field changed, before both kinds of ``clk``
                     edge, and three core resets with a read and a write under way,
                     one of them at the ``aclk`` edge that can follow ``rst_n``.
+join_same_cycle     Two branches with opposite own parities join the empty set in
+                    one cycle, and the others join them two frames later.
+join_next_frame     A frame ends with symbol 2, and a branch joins with it 300
+                    cycles after the reference member has started the next frame.
+join_lead           A branch joins 1,400 cycles ahead of the members.
+join_lag0           A branch joins in the cycle of the reference member's report.
+join_lag1           A branch joins 1,349 cycles behind the members.
+join_lag2           A branch joins 2,898 cycles behind, beyond the stream offset of
+                    section 3.1, with ALIGN_TIMEOUT at 16.
+join_frame_end      A branch joins 600 cycles ahead of a member whose last report is
+                    symbol 5 of the frame before.
+join_at_null        A branch reports the one data symbol of its frame during the next
+                    null symbol, 300 cycles ahead of the members.
+join_timeout        The tuner of the lowest-numbered member stops before symbol 2,
+                    and a branch joins while the controller waits for it.
+join_after_reset    A core reset in mid-frame, after which all four branches join the
+                    empty set in one cycle.
+join_stalled        The tuner of the lowest-numbered member stops after the last data
+                    symbol of a frame, and a branch joins in the next frame before
+                    the member is timed out.
+join_empty_read     The only member is disabled while its symbol 2 is read under
+                    back pressure, and a branch with the opposite own parity joins
+                    the empty set before the read ends.
 ==================  =================================================================
+
+Each join run checks every output beat and mask against the model, the
+status and counters of every branch, and the joins that the model's rule
+predicts. The join runs stand under ``[[extra_bench]]`` of the sign-off
+file, so they do not count at a release.
 
 8.3 Project checks
 ------------------

@@ -511,6 +511,9 @@ DECIDE_CYCLES = 24
 # controller still sees the index before it
 INDEX_HOLD_CYCLES = 2
 
+# Cycles from the first transfer of a data symbol to its report, at most
+SYMBOL_REPORT_CYCLES = POSITIONS + 2 * OFFSET_RANGE + REPORT_CYCLES
+
 
 class Alignment:
     """Waiting set, time-outs and parity corrections, symbol by symbol, with
@@ -549,9 +552,10 @@ class Alignment:
         """Lock bits of BRANCHb_STATUS, cleared while a branch is timed out."""
         return [lock and not out for lock, out in zip(locks, self.timed_out)]
 
-    def started(self, branch, number, cycle, parity):
-        """Symbol number of a branch starts at this cycle, in this own parity."""
-        self.starts[branch][number] = (cycle, parity)
+    def started(self, branch, number, cycle, parity, index=None):
+        """Symbol number of a branch starts at this cycle, in this own parity
+        and with this index (None where the index does not matter)."""
+        self.starts[branch][number] = (cycle, parity, index)
 
     def absent(self, branch, number):
         self.starts[branch].pop(number, None)
@@ -560,27 +564,55 @@ class Alignment:
         """Own parity of the frame that a branch is in at a cycle, as the
         controller follows it from stat_symbol."""
         latest = None
-        for start, own in self.starts[branch].values():
+        for start, own, _ in self.starts[branch].values():
             if start + FRAME_CYCLES <= cycle and (latest is None or start > latest[0]):
                 latest = (start, own)
         return fallback if latest is None else latest[1]
+
+    def shown_index(self, branch, cycle):
+        """Index that stat_symbol of a branch shows the controller at a cycle,
+        None if not known."""
+        latest = None
+        for start, _, index in self.starts[branch].values():
+            if start + INDEX_HOLD_CYCLES < cycle and (latest is None or start > latest[0]):
+                latest = (start, index)
+        return None if latest is None else latest[1]
+
+    def live(self, branch, cycle):
+        """A member counts for the join record only while it shows index 2 or
+        less, so a member whose tuner stopped in the frame before is passed by."""
+        index = self.shown_index(branch, cycle)
+        return index is None or index <= 2
 
     def rule_parity(self, branch, number, cycle, members, parities):
         """Frame parity that the join rule gives a branch that joins at a
         cycle: that of the frame which the lowest-numbered member was in when
         the branch started symbol 2, or, with the set empty then, that of the
-        last report of the lowest-numbered member now."""
-        start = self.starts[branch].get(number, (None, None))[0]
+        last report of the lowest-numbered member now. Only members that show
+        index 2 or less then count."""
+        start = self.starts[branch].get(number, (None, None, None))[0]
         if start is None:
             return parities[members[0]] ^ self.correction[members[0]]
         sample = start + INDEX_HOLD_CYCLES
-        earlier = [m for m in members if self.member_since[m] is None or self.member_since[m] < sample]
+        earlier = [m for m in members
+                   if (self.member_since[m] is None or self.member_since[m] < sample) and self.live(m, sample)]
         if earlier:
             own = self.frame_parity(earlier[0], sample, parities[earlier[0]])
             return own ^ self.correction[earlier[0]]
-        reports = [r for r in self.reported[members[0]] if r[0] < cycle]
-        own = reports[-1][1] if reports else parities[members[0]]
-        return own ^ self.correction[members[0]]
+        return self.last_report_parity(members[0], number, cycle, parities) ^ self.correction[members[0]]
+
+    def last_report_parity(self, branch, number, cycle, parities):
+        """Own parity of the last report of a branch before a cycle. A report
+        of a later plan symbol than the one applied now is placed from the
+        start of that symbol."""
+        reports = [r for r in self.reported[branch] if r[0] < cycle]
+        latest, own = (reports[-1][0], reports[-1][1]) if reports else (None, parities[branch])
+        for later, (start, parity, index) in self.starts[branch].items():
+            if number is None or later <= number or index is None or index < 2:
+                continue
+            if start + SYMBOL_REPORT_CYCLES < cycle and (latest is None or start > latest):
+                latest, own = start, parity
+        return own
 
     def symbol(self, reports, locks, enables, parities, number=None):
         """Apply the reports of one symbol and return the combined mask.
@@ -619,6 +651,10 @@ class Alignment:
         if missing:
             decide += self.timeout_cycles
 
+        for b in branches:
+            if reports[b] is not None and timed:
+                self.reported[b].append((times[b], parities[b]))
+
         # Joins in the order of their reports, against the lowest-numbered
         # member that joined in an earlier cycle
         joiners = sorted((b for b in branches
@@ -629,7 +665,8 @@ class Alignment:
             earlier = [m for m in branches if self.in_set[m] and (self.joined[m] is None or self.joined[m] < cycle)]
             together = [m for m in joiners if times[m] == cycle]
             if earlier:
-                reference = earlier[0]
+                present = [m for m in earlier if reports[m] is not None]
+                reference = (present or earlier)[0]
                 wanted = parities[reference] ^ self.correction[reference]
                 given = self.rule_parity(b, number, cycle, earlier, parities)
             else:
@@ -650,9 +687,6 @@ class Alignment:
             self.in_set[b] = False
             self.timed_out[b] = True
             self.joined[b] = None
-        for b in branches:
-            if reports[b] is not None and timed:
-                self.reported[b].append((times[b], parities[b]))
 
         # Copies whose tag is not newer than the last combined one are
         # released unread

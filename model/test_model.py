@@ -366,6 +366,25 @@ def test_join_rule():
     assert alignment.mistagged == []
     assert alignment.correction == [0, 1]
 
+    # The tuner of branch 0, the lowest-numbered member, stopped at index 3
+    # of the frame before. Branch 2 takes the frame of branch 1, and branch 0
+    # is timed out.
+    alignment = Alignment(3)
+    for member in (0, 1):
+        alignment.in_set[member] = True
+        alignment.joined[member] = alignment.member_since[member] = -9000
+    alignment.correction[1] = 1
+    alignment.started(0, 3, -3000, 0, 3)
+    alignment.started(1, 0, 0, 0, 0)
+    alignment.started(1, 1, 1549, 0, 1)
+    alignment.started(1, 2, 3098, 0, 2)
+    alignment.started(2, 2, 3398, 1, 2)
+    reports = [None, (2, True, 4656), (2, True, 4956)]
+    assert alignment.symbol(reports, [True] * 3, [True] * 3, [1, 0, 1], 2) == 0b110
+    assert alignment.mistagged == []
+    assert alignment.correction == [0, 1, 0]
+    assert alignment.timed_out == [True, False, False]
+
 
 # ---------------------------------------------------------------------------
 # Runner
