@@ -46,7 +46,7 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               mbist_fault,sram_fault=2:prev:511:0 mbist_fault,sram_fault=3:soft:0:33 \
               frames_apart,start_delay2=420 core_reset,test_reset=2 \
               join_same_cycle join_next_frame join_lead join_lag0 join_lag1 join_lag2 \
-              join_frame_end join_at_null join_timeout join_after_reset
+              join_frame_end join_at_null join_timeout join_after_reset join_stalled join_empty_read
 
 .PHONY: cases test test-model test-bench
 

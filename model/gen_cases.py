@@ -218,6 +218,27 @@ RUNS = {
         removed=[(2, 0)], skew=[0, 0, 300, 0], stops={0: (10, 0, 12)},
         events=[(0, EVENT_ALIGN_TIMEOUT, 2)], config=dict(irq_enable=0x0FF), strict=True,
     ),
+    # The tuner of branch 0, the lowest-numbered member, stops after the last
+    # data symbol of frame 1, so its parity record stays in frame 1. Branch 2
+    # starts symbol 2 of frame 2 300 cycles after branch 1 and joins before
+    # branch 0 is timed out.
+    "join_stalled": dict(
+        seed=120, frames=[2, 2, 2, 2], offsets=[1, 2, -1, 0], snr_db=[11, 12, 10, 11],
+        removed=[(2, 0)], skew=[0, 0, 300, 0], stops={0: (8, 0, 12)},
+        events=[(0, EVENT_ALIGN_TIMEOUT, 2)], config=dict(irq_enable=0x0FF), strict=True,
+    ),
+    # Branch 1 missed frame 0 and is the only member from frame 2 on, with
+    # its own parity. Branch 2 lags by 1,000 cycles and locks a frame later.
+    # soft_ready is held low while symbol 2 of frame 3 leaves, and branch 1
+    # is disabled during that read, so branch 2 joins an empty set while the
+    # last combined tag is still kept. Branches 0 and 3 never lock.
+    "join_empty_read": dict(
+        seed=121, frames=[2, 2, 2, 2, 2], offsets=[0, -1, 1, 2], snr_db=[11, 12, 11, 10],
+        removed=[(0, f) for f in range(5)] + [(3, f) for f in range(5)] + [(2, 0), (2, 1)],
+        skew=[0, 0, 1000 - SYMBOL_CYCLES, 0], lags={2: 1}, stops={1: (0, 0, 4)},
+        events=[(14, EVENT_BACKPRESSURE, hold_until(1, 2, 200)), (15, EVENT_ENABLE, 0xD)],
+        strict=True,
+    ),
     # Branch 3 starts a frame late and joins with a correction. A core reset
     # in symbol 3 of frame 2 clears the set, and the first report after it is
     # symbol 2 of frame 4, with which all four join the empty set in one
@@ -662,10 +683,12 @@ def generate(run, spec):
                 start = stream_starts[leader][number] + 1
             stream_starts[branch][number] = start
             next_start[branch] = start + len(symbol_transfers[branch]) + GAP_CYCLES
-            alignment.started(branch, number, start, results[branch].parity)
+            alignment.started(branch, number, start, results[branch].parity, results[branch].index)
             if number + 1 < len(symbols) and not symbols[number + 1].first_of_segment:
-                following = results[branch].parity ^ (symbols[number + 1].kind == "null")
-                alignment.started(branch, number + 1, next_start[branch], following)
+                null_next = symbols[number + 1].kind == "null"
+                following = results[branch].parity ^ null_next
+                following_index = 0 if null_next else min(results[branch].index + 1, 127)
+                alignment.started(branch, number + 1, next_start[branch], following, following_index)
 
         # A disable in the window abandons the symbol in progress
         for kind, value in here:
