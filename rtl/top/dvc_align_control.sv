@@ -140,7 +140,8 @@ module dvc_align_control #(
   // lowest-numbered member was in when the branch started symbol 2, recorded
   // while the branch shows its phase reference symbol. At the report a
   // leading member may have started the next frame and a lagging one may
-  // not yet have reported this frame.
+  // not yet have reported this frame. Only a member at index 2 or below
+  // counts, so one whose tuner stopped in the frame before is passed by.
   logic [3:0] in_set_q;
   logic [3:0] correction_q;
   logic [3:0] correction;
@@ -150,6 +151,8 @@ module dvc_align_control #(
   logic [3:0] sample_valid_q;
   logic [3:0] reference_set;
   logic [1:0] reference;
+  logic [3:0] sample_set;
+  logic [1:0] sample_reference;
   logic       reference_parity;
   logic       member_parity;
   logic       last_parity;
@@ -163,9 +166,17 @@ module dvc_align_control #(
         reference = 2'(b);
       end
     end
-    reference_parity = frame_parity_q[reference] ^ correction_q[reference];
     member_parity    = report_parity_q[reference] ^ correction_q[reference];
     last_parity      = last_sequence_q[reference] >= 8'd75;
+
+    sample_reference = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      sample_set[b] = in_set_q[b] && symbol_q[b] <= 7'd2;
+      if (sample_set[b]) begin
+        sample_reference = 2'(b);
+      end
+    end
+    reference_parity = frame_parity_q[sample_reference] ^ correction_q[sample_reference];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +187,7 @@ module dvc_align_control #(
       for (int b = 0; b < 4; b++) begin
         if (symbol_q[b] == 7'd1) begin
           sample_q[b]       <= reference_parity;
-          sample_valid_q[b] <= |in_set_q;
+          sample_valid_q[b] <= |sample_set;
         end
       end
     end
@@ -184,15 +195,15 @@ module dvc_align_control #(
 
   // With the set empty when the branch started symbol 2, a member joined
   // since, less than a symbol ahead, and its last report gives the frame.
-  // Branches that join an empty set together take the parity of the
-  // lowest-numbered of them.
+  // Branches that join an empty set together take the record of the
+  // lowest-numbered of them, or its own parity if it recorded no member.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       correction[b] = correction_q[b];
       if (joining[b] && |in_set_q) begin
         correction[b] = (sample_valid_q[b] ? sample_q[b] : last_parity) ^ report_parity_q[b];
       end else if (joining[b]) begin
-        correction[b] = member_parity ^ report_parity_q[b];
+        correction[b] = (sample_valid_q[reference] ? sample_q[reference] : member_parity) ^ report_parity_q[b];
       end
       report_parity[b] = report_parity_q[b] ^ correction[b];
     end
