@@ -26,7 +26,8 @@ The one-cycle read and the 5.1 mm status path held with wide margins (they
 fail only beyond about 20 mm and 10 mm of repeated wire), and so did the
 scan edge spacing. DR-35 came from bench runs written for three limits of
 DR-19 that section 2 listed, which failed on release 1.0 before the
-alignment controller was changed.
+alignment controller was changed. Section 3 records a review of the
+changed sections of the specification for the join rule of DR-35.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -416,25 +417,56 @@ The fixes of DR-6, DR-17 to DR-22 and DR-35 leave the following limits. They
 were found by reasoning about the rules and by reading coverage, and none is
 shown by a failing run.
 
-* Parity correction (DR-19, DR-35). A joiner that leads the reference by
-  two symbols or more cannot occur. The rule of release 1.0 went wrong only
-  beyond three symbol periods and 5 cycles (4,652 cycles at the fastest
-  delivery of the FFT), and the streams start at most one symbol transfer
-  apart (run join_lead passes at 1,400 cycles). A reference that has
-  started the next frame and two branches that join an empty set in one
-  cycle were fixed by DR-35 (runs join_next_frame and join_same_cycle). The
-  rule of DR-35 still goes wrong when a member leads by more than a symbol
-  period into a frame that ends with symbol 2 (1,549 to 1,600 cycles at the
-  fastest delivery), and when a member's tuner has stopped across the
-  joiner's null symbol without being timed out, as the sole member of the
-  set can be, since nothing waits for it. No run covers a tuner that stops
-  inside symbol 2 and rejoins with that symbol's late report at the resume,
-  for which the rule takes the frame recorded before the stop. A frame that
-  ends with symbol 2 puts symbol 2 of the next frame exactly 75 frame
-  sequences on, so the whole next frame is released unread (runs
-  join_next_frame and join_at_null, in which the model predicts it). Two
-  null symbols in a row do not show on ``stat_symbol``, so the parity
-  record of that branch is corrected only at its next report.
+* Parity correction (DR-19, DR-35, JR-1 to JR-13). A joiner that leads the
+  reference by two symbols or more cannot occur. The rule of release 1.0
+  went wrong only beyond three symbol periods and 5 cycles (4,652 cycles at
+  the fastest delivery of the FFT), and the streams start less than 1,541
+  cycles apart (run join_lead passes at 1,400 cycles). A member that leads
+  by more than 1,542 cycles into a frame that ends with symbol 2 puts the
+  joiner in the next frame (JR-3). A member whose tuner stopped is ignored
+  by the record only if it shows index 3 or more (JR-1). One that stopped
+  after symbol 2 of a frame that ended there still shows 2 and gives the
+  joiner the frame before. The last combined tag is then that symbol 2, so
+  the live members' copies of the new frame lie 75 to 149 frame sequences on
+  and are released unread, as after any frame that ends with symbol 2, while
+  the joiner's copies are combined alone. The live members are not ready for
+  the joiner's tag and are timed out, then rejoin with the joiner's parity.
+  If the set holds only stopped members when a branch joins, the branch takes
+  the last report of the lowest-numbered of them and loses its first symbols
+  as not newer than the last combined tag. A frame that ends with symbol 2
+  puts symbol 2 of the next frame exactly 75 frame sequences on, so the
+  whole next frame is released unread (runs join_next_frame and
+  join_at_null, in which the model predicts it). Two null symbols in a row
+  show on ``stat_symbol`` as one change to 0, so F(b) is wrong until that
+  branch's next report (JR-7).
+* A member whose parity is wrong is not detected (JR-2). If it lags, its
+  last tag is 74 frame sequences after T, which counts as T or later, so it
+  is never awaited or timed out, and every slot it fills is released unread.
+  It contributes nothing until it loses lock or is disabled, SKIPPED being
+  its only sign, and as the lowest-numbered member it passes its parity on.
+  It is reached only through the cases above, which lie outside the stream
+  offset and frame rules of the specification, or through the stopped member
+  at symbol 2. The readiness test is that of release 1.0 and outside the
+  join rule, and a change would alter the time-out of DR-18 for every
+  member, so it stays.
+* The last combined tag L is kept across frames without data symbols
+  (JR-4). With frames that alternate between data and none, symbols 2 to 5
+  of every data frame after the first are not newer than L and are released
+  unread. L is unchanged since release 1.0. Every frame of mode I carries
+  data symbols, so this occurs only with bench frames.
+* A branch joins on a late report of symbol 2 (JR-5). A tuner that stops
+  inside symbol 2 and resumes in a later frame without a null symbol closes
+  that symbol at the resume, and the report makes the branch join with the
+  record of the earlier frame and an index that runs on from 2. Its copies
+  are then combined with wrong indices or with another frame. Joining on any
+  report of symbol 2 is the rule of release 1.0, and a tuner that resumes
+  without a null symbol lies outside the stream rules of the interface
+  specification, section 6.2, so the rule stays. No run covers it.
+* A sole member is never timed out (JR-6). The time-out counts only while
+  another member holds T, so the only member of the set whose tuner stops
+  stays in the set, and its partial symbol and the symbols after the resume
+  are combined with the index it counts. This is the time-out of DR-18, which
+  this change does not touch.
 * The time-out (DR-18) also removes a branch that is late for a legitimate
   reason, which then loses the rest of its frame. At the reset value and the
   fastest delivery of the FFT, the leading branches drop one symbol while
@@ -518,7 +550,144 @@ shown by a failing run.
   divisor and quotient only after a division has finished. The top reads
   29 of 30 and 19 of 20 with every run, and 28 of 30 and 18 of 20 by the
   design's twelve runs, still within the bars. No mutant was drawn in the
-  changed join logic.
+  changed join logic. After JR-1 and JR-8 (commit b6e89d8) the draw changed
+  with the RTL. The top reads 30 of 30 and 19 of 20 with every run, and 29
+  of 30 and 18 of 20 by the design's twelve runs, and the one mutant drawn
+  in the changed join logic is caught (``runs/alignment_cases.rst``).
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.
+
+3 Review of the join rule
+=========================
+
+The join rule of DR-35 was checked by a review of the changed sections of
+the specification (section 3.1 and interface specification, sections 5.1
+and 6.9), given only those sections and the statement of work, which worked
+cases through the rule. Joins with leads and lags within one symbol, at
+either delivery rate, joins at and after null symbols, with simultaneous
+joiners, during a time-out, after each reset alone, and across a disable
+came out right. The faults and ambiguities it found are listed in the
+following table. In the table, P(N) is the corrected parity of frame N and
+L the last combined tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 14 26 20
+
+   * - ID
+     - Failing case
+     - Decision
+     - Fix
+     - Covered by
+   * - JR-1
+     - Members 0 and 1. Tuner 0 stops after the last data symbol of frame
+       N - 1. Branch 2 starts symbol 2 of N and records P(N - 1) from
+       branch 0, whose parity record never flipped, joins before branch 0
+       is timed out, and is timed out with it, losing frame N.
+     - fault, fixed
+     - R(b) is recorded only from the lowest-numbered member whose
+       ``stat_symbol`` is 2 or less, and none counts as an empty set. A
+       stopped member whose last frame ended with symbol 2 still counts
+       (section 2).
+     - run join_stalled, which failed before the change (branch 2 timed
+       out at symbol 11), and test_join_rule
+   * - JR-2
+     - A member with a wrong parity that lags has its last tag 74 after T,
+       which counts as T or later. It is never timed out and its slots are
+       released unread.
+     - known limit
+     - None. Reached only outside the rules of the specification or
+       through the case left by JR-1 (section 2).
+     - reasoning, section 2
+   * - JR-3
+     - A lag of 1,600 cycles, still one symbol transfer, behind a member
+       whose symbol 2 takes 1,536 cycles puts the member in the next frame
+       64 cycles before the joiner starts symbol 2, so the joiner takes
+       P(N + 1).
+     - bound stated
+     - The streams start less than 1,541 cycles apart, the shortest symbol
+       transfer. The record holds up to a lead of 1,542 cycles, two cycles
+       of margin, and beyond it the joiner takes the next frame
+       (specification, section 3.1).
+     - reasoning from the record cycle, one cycle before the joiner shows
+       symbol 2, and run join_lead at 1,400 cycles
+   * - JR-4
+     - A frame without data symbols between frames of equal parity leaves
+       L in place, and the next data frame is released unread.
+     - known limit
+     - None. L is that of release 1.0, and frames of mode I carry data
+       (section 2).
+     - reasoning, section 2
+   * - JR-5
+     - A tuner stops inside symbol 2 and resumes in a later frame without a
+       null symbol. The report at the resume makes the branch join with the
+       old frame's record and run-on indices.
+     - known limit
+     - None. The join on a report of symbol 2 is that of release 1.0, and
+       the resume lies outside the stream rules (section 2).
+     - not covered by a run
+   * - JR-6
+     - The only member's tuner stops. No slot holds T, so it is never timed
+       out, and its symbols after the resume are combined with wrong
+       indices.
+     - known limit
+     - None. The time-out is that of DR-18 (section 2).
+     - reasoning, section 2
+   * - JR-7
+     - Two null symbols in a row. The branch inverts its parity twice,
+       ``stat_symbol`` shows one change to 0, and F(b) inverts once.
+     - text fixed
+     - Interface 6.9 states that F(b) is then wrong until the next report,
+       and that this occurs only outside the frame rule of 6.2. The RTL of
+       the branch inverts at every null symbol, so the proposed sentence
+       (one inversion for a run of nulls) would not hold.
+     - reading of ``dvc_branch_input.sv`` and ``dvc_align_control.sv``
+   * - JR-8
+     - Member 1 is disabled while its symbol 2 is read. Branch 0, with a
+       correction that does not match, joins the empty set during the read,
+       keeps its correction, and its copies of the frame are 75 or more
+       from L, so the rest of the frame and symbol 2 of the next are lost.
+     - fault, fixed
+     - A branch that joins an empty set takes R(b) when it was recorded
+       from a member. Simultaneous joiners take the choice of the
+       lowest-numbered of them.
+     - run join_empty_read, which failed before the change (symbols 15, 18
+       and 19 lost)
+   * - JR-9
+     - Whether ``stat_symbol`` counts before lock, and the reset values of
+       R(b), its flag and F(b), were not given.
+     - text fixed
+     - Interface 6.9: ``stat_symbol`` counts from every null symbol, R(b)
+       is recorded whatever the lock and enable, R(b), its flag and the
+       correction bits are 0 after a core reset, and F(b) is set by the
+       first report. The RTL matches.
+     - reading of the RTL, and run join_after_reset
+   * - JR-10
+     - The order within a cycle of a join and a record, and a join in the
+       cycle in which the only member leaves, were not given.
+     - text fixed
+     - Membership and correction bits are those registered at the start of
+       the cycle. Interface 5.1 gains both rows.
+     - reading of the RTL
+   * - JR-11
+     - Sections 3.1, 5.1 and 6.9 disagreed on the empty set, the member
+       whose report counts, and whether simultaneous joiners use one
+       member. Section 3.1 assumed every frame holds symbol 2.
+     - text fixed
+     - The three sections were reworded to one rule, and the assumption was
+       removed.
+     - reading
+   * - JR-12
+     - Held tags exactly 75 apart, with L unknown, had no oldest tag.
+     - text fixed
+     - Interface 6.9: T is then the tag found first in the scan, branch 0
+       to 3 and slot 0 before slot 1, which is what the RTL does. The other
+       branch is timed out if it is a member.
+     - reading of the RTL
+   * - JR-13
+     - What the AXI reset clears of the alignment state was not given.
+     - text fixed
+     - Interface 6.9 points to section 4. The alignment state and the
+       time-out bits are reset only by ``rst_n``.
+     - run disable (AXI reset alone in mid-traffic)

@@ -210,10 +210,107 @@ Its equivalence proof ended without an answer at the 20 s limit, and it
 alters the divisor and quotient only after a division has finished. Mutant
 90, the slot-hold condition, is now also caught by join_next_frame.
 
-7 Not checked
+7 Stopped member and empty set
+==============================
+
+A review of the changed sections of the specification found two faults of
+the rule above (design review, JR-1 and JR-8). The record took the parity
+of a member whose tuner had stopped before the null symbol of the joiner's
+frame, and a branch that joined an empty set kept its correction although
+its record held a member and the last combined tag was still kept for a
+read. Two runs show them:
+
+* join_stalled. The tuner of branch 0, the lowest-numbered member, stops
+  after symbol 7 (frame 1, index 3) and resumes at the null symbol of frame
+  3. Branch 2 starts symbol 2 of frame 2 300 cycles after branch 1 and joins
+  before branch 0 is timed out (ALIGN_TIMEOUT 2).
+* join_empty_read. Branch 1 missed frame 0 and is the only member from
+  frame 2 on. ``soft_ready`` is held low while its symbol 14 (frame 3,
+  index 2) leaves, and the branch is disabled in mid-read. Branch 2, 1,000
+  cycles behind and of opposite own parity, joins the empty set with that
+  symbol before the read ends. Branches 0 and 3 never lock.
+
+The testbench used to refuse a write of ENABLE while a symbol leaves. A
+disable is now allowed there, because the mask is fixed at the decision and
+the branch's slot is read to the end. Both runs failed on the alignment
+controller of commit 6f79fe4, with the new cases and testbench:
+
+.. code-block:: text
+
+   158293.3 ns: ERROR symbol 11: BRANCH2_STATUS 0x03f2, expected 0x03f1
+   167093.6 ns: ERROR output 3 combined mask 0000, expected 1110
+   279037.2 ns: ERROR symbol 15 (index 3) beat 0: soft_data c3dc4cc4cc4c, model 43c444cd4de4 (mask 0100, shift 2)
+   304803.5 ns: ERROR symbol 18 (index 2) was never combined
+   304803.5 ns: ERROR symbol 19 (index 3) was never combined
+
+In join_stalled branch 2 recorded frame 1 from branch 0, was not ready for
+the others' tag and was timed out with branch 0. In join_empty_read branch
+2 kept its correction, so its copies of frame 3 lay 75 or more frame
+sequences after the last combined tag and were released unread, and so was
+symbol 2 of frame 4.
+
+The record is now taken only from a member whose ``stat_symbol`` is 2 or
+less, and a branch that joins an empty set takes its record when it holds a
+member. No register was added. The model follows the same rule, and
+without the index test it refuses join_stalled. The following table gives
+both runs on the two versions of ``dvc_align_control``.
+
+====================  ================  ===========
+Run                   Commit 6f79fe4    Commit b6e89d8
+====================  ================  ===========
+join_stalled          fail              pass
+join_empty_read       fail              pass
+====================  ================  ===========
+
+All 30 runs of ``make test-bench THREADS=4`` pass on commit b6e89d8, and
+``make test-model`` passes its 15 tests. No listed miss was added.
+Synthesis of ``dvc_top`` (``make synth-top THREADS=4``, branches as black
+boxes) gives the following figures.
+
+==============  ========  ==========  ===========
+RTL             Cells     Registers   Area (um2)
+==============  ========  ==========  ===========
+Commit 6f79fe4  9,586     1,837       159,990.6
+Commit b6e89d8  9,614     1,837       160,665.8
+==============  ========  ==========  ===========
+
+The top's mutants and coverage were run again with ``signoff run
+signoff/dvc_top.toml --only bench,mutants,coverage -j 4`` on commit
+b6e89d8. The draw changed with the RTL, four mutants being set aside by the
+tool's rule and redrawn. The following table gives the figures.
+
+========================  ===============  =========
+Figure                    Design's twelve  All runs
+                          runs
+========================  ===============  =========
+Mutants, all              29 of 30         30 of 30
+Mutants, control          18 of 20         19 of 20
+Line coverage             99.5%            99.5%
+Branch coverage           95.9%            96.3%
+========================  ===============  =========
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1144 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 109 (control): rtl/branch/dvc_branch_bist.sv:89: u_branch3.u_bist.read2_q stuck at 1
+
+One mutant fell in the changed logic, ``sample_valid_q[reference]`` stuck
+at 1 in the correction of a branch that joins an empty set, and it is
+caught. No line of the changed logic is left uncovered. Mutant 109 is the
+survivor that section 2 of the design review explains.
+
+8 Not checked
 =============
 
-No run applies a stream offset between 1,400 and 1,600 cycles, where a
-leading branch drops the symbol after next while it waits and the fixed
-rule goes wrong in a frame that ends with symbol 2, or a tuner that stops
-inside symbol 2 and resumes.
+No run applies a stream offset between 1,400 and 1,541 cycles, where a
+leading branch drops the symbol after next while it waits, nor one beyond
+the bound, where the record goes wrong in a frame that ends with symbol 2.
+No run covers a tuner that stops inside symbol 2 and resumes, a member
+that stops after a frame that ends with symbol 2, two null symbols in a
+row, or a frame without data symbols between frames of equal parity. These
+are reasoned in section 2 of the design review. The model keeps the parity
+of the lowest joiner for branches that join an empty set, because at symbol
+level a set emptied by a disable empties only in the next symbol, so
+join_empty_read is predicted through a join into the member's set.
