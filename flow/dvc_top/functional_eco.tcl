@@ -96,28 +96,31 @@ global_route -start_incremental
 # Removed registers
 # ---------------------------------------------------------------------------
 
-# The scan chain closes over each removed flip-flop: every load that leads
-# from its Q to a scan input, directly or through buffers, moves to the net
-# on its own scan input.
-proc leads_to_scan_input {iterm depth} {
-  set inst [$iterm getInst]
-  if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
-    return 1
-  }
-  set master [[$inst getMaster] getName]
-  if {$depth > 8 || ![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_dlygate*} $master]} {
-    return 0
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
+# The scan chain closes over each removed flip-flop: the scan input of its
+# successor, which its Q reaches directly or through buffers, moves to the
+# net on its own scan input. The pin itself moves, because a buffer on the
+# way may also serve functional loads.
+proc scan_successor {net exclude depth} {
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [leads_to_scan_input $load [expr {$depth + 1}]]} {
-      return 1
+    set inst [$load getInst]
+    if {$inst eq $exclude || ![$load isInputSignal]} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return $load
+    }
+    set master [[$inst getMaster] getName]
+    if {$depth < 8 && ([string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master])} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        set found [scan_successor $next $exclude [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
     }
   }
-  return 0
+  return ""
 }
 
 set removed_names {}
@@ -131,16 +134,11 @@ foreach name $eco_removed {
   if {$scan_input eq "NULL" || $output eq "NULL"} {
     error "removed register $name is not on a scan chain"
   }
-  set bypassed 0
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $inst && [$load isInputSignal] && [leads_to_scan_input $load 0]} {
-      reconnect $load $scan_input
-      incr bypassed
-    }
+  set successor [scan_successor $output $inst 0]
+  if {$successor eq ""} {
+    error "removed register $name leads to no scan input"
   }
-  if {$bypassed != 1} {
-    error "removed register $name leads to $bypassed scan inputs"
-  }
+  reconnect $successor $scan_input
   lappend removed_names $name
   remove_inst $inst
 }
@@ -241,22 +239,27 @@ foreach change $eco_changed {
 
 # Old cone gates, and buffers and clock buffers behind them, that drive
 # nothing now are removed until none is left.
-set swept 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock] || [dict exists $unloaded_before [$inst getName]]} {
-      continue
-    }
-    if {[drives_nothing $inst]} {
-      remove_inst $inst
-      incr swept
-      set again 1
+proc sweep {} {
+  set block [ord::get_db_block]
+  set count 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isFiller] || [$master isBlock] || [dict exists $::unloaded_before [$inst getName]]} {
+        continue
+      }
+      if {[drives_nothing $inst]} {
+        remove_inst $inst
+        incr count
+        set again 1
+      }
     }
   }
+  return $count
 }
+set swept [sweep]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -409,12 +412,7 @@ foreach inst $added_regs {
   }
   reconnect [$inst findITerm SCE] [[$clock_sibling findITerm SCE] getNet]
   set chain_net [[$clock_sibling findITerm Q] getNet]
-  set successor ""
-  foreach load [$chain_net getITerms] {
-    if {[$load getInst] ne $clock_sibling && [$load isInputSignal] && [leads_to_scan_input $load 0]} {
-      set successor $load
-    }
-  }
+  set successor [scan_successor $chain_net $clock_sibling 0]
   if {$successor eq ""} {
     error "[$clock_sibling getName] ends its chain, so $name cannot follow it"
   }
@@ -429,6 +427,13 @@ foreach inst $added_regs {
   set key [string map {\\ {}} [$clock_sibling getName]]
   dict set inserted_after $key [linsert [dict_get_default $inserted_after $key] 0 [$inst getName]]
   puts "Added register $name follows [$clock_sibling getName] on its clock leaf and chain"
+}
+incr swept [sweep]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -239,8 +239,8 @@ class Design:
                         self.driver[self.resolve(net)] = (name, pin)
             elif master in macros:
                 for pin, net in pins.items():
-                    base = pin.split("[")[0]
-                    if macros[master].get(base) == "output":
+                    direction = macros[master].get(pin, macros[master].get(pin.split("[")[0]))
+                    if direction == "output":
                         self.driver[self.resolve(net)] = (name, pin)
             else:
                 raise SystemExit(f"eco_cones: no Liberty or LEF view of {master}")
