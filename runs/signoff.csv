@@ -17,17 +17,17 @@ dvc_branch,wire_length_um,1.14027e+06
 dvc_top,bench_align_wait,576
 dvc_top,bench_bist_cycles,5160
 dvc_top,bench_symbol_cycles,1541
-dvc_top,cell_area_um2,230171
+dvc_top,cell_area_um2,237236
 dvc_top,core_area_um2,6.02871e+06
 dvc_top,die_area_um2,6.40768e+06
-dvc_top,excepted_endpoints,5436
+dvc_top,excepted_endpoints,5460
 dvc_top,exceptions,20
 dvc_top,hold_slack_ns,0.112028
 dvc_top,max_delays_ns,28.695
 dvc_top,multicycles,3
 dvc_top,period_ns,8.695
-dvc_top,power_mw,106.033
-dvc_top,setup_slack_ns,0.837812
-dvc_top,synth_cells,9522
-dvc_top,timed_endpoints,20182
-dvc_top,wire_length_um,1.95795e+06
+dvc_top,power_mw,106.372
+dvc_top,setup_slack_ns,0.537059
+dvc_top,synth_cells,9610
+dvc_top,timed_endpoints,20278
+dvc_top,wire_length_um,1.9767e+06
