@@ -182,7 +182,7 @@ Scan runs with ``test_mode`` at 1. ``scan_en`` at 1 shifts the 16 chains
 from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the staggered scan clocks of
 section 5, and ``scan_en`` at 0 captures, one group a cycle. Each chain
 starts with flip-flops of the top (group 4) and ends in one of the four
-segments of a branch (group 0 to 3), 1,056 to 1,058 flip-flops in all. The
+segments of a branch (group 0 to 3), 1,056 to 1,065 flip-flops in all. The
 chain description ``dvc_top_scan_chains.txt`` of the hand-off gives every
 chain's ports, groups, length and flip-flop order, and ``checks/scan_shift``
 shifts patterns through all 16 chains of the final netlist. Patterns are
@@ -259,6 +259,13 @@ Ports                                       Reference        Outside       Chip 
 ``tdi``, ``tms``, ``tdo``                   ``tck``          18 ns         18 ns each way
 ==========================================  ===============  ============  ==========================================
 
+In shift and capture the same shares apply against the scan clocks: the
+top group's ``scan_clk4`` for every functional port except ``car<b>_ready``,
+which is timed against the scan clock of branch b's group, since branch b
+drives it. Until release 1.1 the ready outputs were timed against
+``scan_clk4`` and fell under the shift mode's multicycle from the branch
+groups, which only the scan enable justifies at flip-flops (section 7).
+
 Drivers of ``sg13g2_buf_4`` strength and loads of 10 fF are assumed at every
 port. Every minimum delay is zero, so the chip must hold each input for the
 hold time that the Liberty view gives.
@@ -298,7 +305,33 @@ branches drop symbols and count them, and output resumes with the oldest
 symbol that a locked branch still holds. The deinterleaver must
 therefore accept 256 beats within each symbol period on average.
 
-13 Not checked
+13 Changes in release 1.1
+=========================
+
+Release 1.1 changes the rule by which the alignment controller corrects
+the frame parity of a branch that joins the waiting set (specification,
+section 3.1). Ports, pins, pin order, outline, supplies and the branch are
+unchanged. The changes that chip integration sees are listed in the
+following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.0
+=========================  ================================================================
+``dvc_branch`` views       none, each file byte for byte that of release 1.0
+``dvc_top`` GDS, netlist,  the patch in the centre strip: 441 cells added, 138 removed,
+SPEF                       no other cell moved or resized, and the nets that touch them
+                           rerouted
+``dvc_top`` LEF            same pins, outline and obstructions
+``dvc_top`` Liberty        regenerated from the patched layout at every corner
+``dvc_top`` SDC            in shift and capture, ``car<b>_ready`` is budgeted against the
+                           scan clock of branch b (section 10)
+Scan chains                eight flip-flops added to chain 5, 1,056 to 1,065 flip-flops
+                           a chain
+Registers                  ``dvc_align_control`` keeps for each branch the parity recorded
+                           at its phase reference symbol and whether a member gave it
+=========================  ================================================================
+
+14 Not checked
 ==============
 
 The following was not run or not checked for this release.
