@@ -21,9 +21,14 @@ The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
 north edge. Figures in these notes come from the layouts of runs branch_10
 and top_17 and their sign-off runs, unless a row names another source. The
-release run, ``make signoff`` on a clean checkout of commit 9b69efd,
-rebuilt both layouts with the same die, cell area and slack figures, and
-the hand-off views were written and checked from that build.
+release run of release 1.0, ``make signoff`` on a clean checkout of commit
+9b69efd, rebuilt both layouts with the same die, cell area and slack
+figures, and the hand-off views were written and checked from that build.
+Release 1.1 (commit 4aed9ab) keeps the branch byte for byte and patches the
+routed top_17 (run eco_1_1). Its release run on a clean checkout rebuilt
+and signed off both levels, and its hand-off views were written and
+checked from that build. The figures that the patch changed are given in
+section 13; the others were not measured again unless a row says so.
 
 2 Views
 =======
@@ -63,7 +68,7 @@ Checksums                ``SHA256SUMS``              SHA-256 sums of the files a
 
 The Liberty port arcs of both levels agree with flat timing of the same
 layout within 12.1 ps at every corner (checks/handoff, port_timing, on the
-clean checkout of commit 9b69efd). The output tables count the pin's own
+clean checkouts of commits 9b69efd and 4aed9ab). The output tables count the pin's own
 capacitance, the wire inside the block, in the load, so chip timing adds
 only the load outside the block.
 
@@ -310,9 +315,11 @@ therefore accept 256 beats within each symbol period on average.
 
 Release 1.1 changes the rule by which the alignment controller corrects
 the frame parity of a branch that joins the waiting set (specification,
-section 3.1). Ports, pins, pin order, outline, supplies and the branch are
-unchanged. The changes that chip integration sees are listed in the
-following table.
+section 3.1). Release 1.1 is commit 4aed9ab, signed off at both levels from
+a clean checkout, with its views built and checked by ``make handoff``
+(runs/release_1_1.rst, section 6). Ports, pins, pin order, outline,
+supplies and the branch are unchanged. The changes that chip integration
+sees are listed in the following table.
 
 =========================  ================================================================
 View or figure             Change from release 1.0
@@ -329,6 +336,10 @@ Scan chains                eight flip-flops added to chain 5, 1,056 to 1,065 fli
                            a chain
 Registers                  ``dvc_align_control`` keeps for each branch the parity recorded
                            at its phase reference symbol and whether a member gave it
+Timing                     setup in operation at the slow corner +0.537 ns (was +0.838),
+                           flat +0.275 ns (was +0.634); hold unchanged, and setup in
+                           the test modes within 7 ps of release 1.0
+Power                      106.4 mW on the workload (was 106.3)
 =========================  ================================================================
 
 14 Not checked

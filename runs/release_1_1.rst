@@ -120,8 +120,9 @@ buffers that this leaves without loads.
 =========================================
 
 The sign-off figures of release 1.0 (clean build of 9b69efd) and of the
-patched top (sign-off run in the working tree at e63d78a's content, section
-6) are compared in the following table. Only setup at the slow corner in
+patched top (clean build of 4aed9ab, section 6, whose figures equal those of
+the earlier working-tree run at e63d78a's content) are compared in the
+following table. Only setup at the slow corner in
 operation moved, on paths through the patched cones.
 
 ==============================  ================  ================
@@ -155,58 +156,120 @@ found 444 endpoints: 440 scan flip-flops whose SCE lies on the ``scan_en``
 tree, and the four ``car<b>_ready`` outputs, which the multicycle covered
 although no scan enable protects them, so the check failed. The ready
 outputs are now budgeted against the scan clock of their own branch
-(constraints/dvc_top/interface.sdc). On release 1.1 the check passes with
-412 endpoints, every one the D pin of a scan flip-flop held in shift. Its
-self-test, a copy of the netlist with one endpoint flip-flop made a plain
-one, fails as it should.
+(constraints/dvc_top/interface.sdc). On release 1.1 (clean build of
+4aed9ab) the check passes with 440 endpoints, every one the D pin of a scan
+flip-flop (408 ``sg13g2_sdfrbpq_1``, 32 ``sg13g2_sdfrbpq_2``) whose SCE lies
+on the ``scan_en`` tree, timed for setup and hold; these are the 444 of
+release 1.0 less the four ready outputs. The figure of 412 endpoints that
+an earlier version of this record gave for the working tree was not
+repeated: the clean build reads 440, as the 444 of release 1.0 less the four
+ready outputs predicts, and the working tree's report is no longer at hand.
+412 equals the patch's count of cone cells (reports/5_eco.figures), the
+likely source of the slip. Its self-test, a copy of the
+netlist with one endpoint flip-flop made a plain one, fails as it should.
+
+::
+
+  shift multicycle of dvc_top into scan_clk4, netlist build/dvc_top/layout/final.v
+    kinds: 408 sg13g2_sdfrbpq_1, 32 sg13g2_sdfrbpq_2
+    item                            result figure                        target
+    endpoints of the multicycle     pass   440 (440 setup, 440 hold)     > 0
+    on scan flip-flop D pins        pass   440 of 440                    all
+    SCE on the scan_en tree         pass   440 of 440                    all, even inversions
+  shift_mcp: 3 passed, 0 failed
 
 6 Sign-off and checks
 =====================
 
-In the working tree, with the branch of release 1.0 and the patched top,
-``signoff run signoff/dvc_top.toml --record`` gave:
+Release 1.1 is commit 4aed9ab. A clean clone of it, with ``build`` linked to
+an empty folder, ran
 
 ::
 
-  PASS  equiv        6 of 6 items passed, 166 s
-  PASS  frozen       7 of 7 items passed, 213 s
-  FAIL  levels       0 of 1 items passed, 0 s
-          fail dvc_branch: build/signoff/dvc_branch/report.json says PASS, but changed since:
-          rtl/top/dvc_align_control.sv
-  SIGNOFF FAIL dvc_top (not signed off): 31 passed; failed: levels; not applicable: faults, record
+  make -j3 signoff SIGNOFF_JOBS=10 THREADS=6 SIGNOFF_FLAGS=--release
+  make handoff THREADS=6
 
-Every other check passed, slack, DRC, LVS, IR and the bench among them. The
-levels check failed because the branch's sign-off, whose bench runs through
-the top RTL, predates the last change of the alignment controller. Every
-project check passed on the patched layout in the same tree: scan shift
-through 4 and 16 chains, reset simulation on RTL and netlist, read latency,
-scan targets (20), flat timing (12), shift drop (4), BIST on the final
-netlists (5), shift_mcp (3), the top's floorplan (13) and the strict antenna
-check (31 rules).
+in 15 and 17 minutes on 15 cores (row signoff_clean_6 of runs/runs.csv). The
+first command synthesized and laid out the branch, signed it off, rebuilt
+release 1.0's top from 9b69efd and checked it by hash, patched it, and
+signed off the top:
 
-``make -j3 signoff SIGNOFF_FLAGS=--release`` on a clean clone of e63d78a
-ended the branch in SIGNOFF PASS (29 checks) with the new RTL, and passed
-reset simulation, read latency, branch scan shift and the branch's floorplan
-checks. It then stopped before the top's sign-off, because the top's power
-sources were written into a layout folder that a clean build had not made
-yet. f2a3b3d fixes the rule. ``make handoff`` after it built and checked
-the branch views (LEF against GDS, SPEF, port arcs, mode SDCs, netlist
-EQUIVALENT) and the top's LEF, SPEF and port arcs, and stopped at the top's
-mode check, which needs the top's sign-off report.
+::
+
+  SIGNOFF PASS dvc_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 84 s
+  PASS  frozen       7 of 7 items passed, 99 s
+          note: placement: frozen.except allows 138 changes
+          note: clock_tree: frozen.except allows 8 changes
+  PASS  slack        96 of 96 items passed, 127 s
+  PASS  rtl          6 of 6 items passed, 222 s
+  PASS  drc          3 of 3 items passed, 342 s
+  PASS  lvs          10 of 10 items passed, 348 s
+  PASS  mutants      2 of 2 items passed, 439 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dvc_top: 32 passed; not applicable: lock, faults
+
+The lock check is not applicable because the specification's locked limits
+do not lie beside a clone; the limits files in signoff/ are those the checks
+read. The record check compared the run's figures with runs/signoff.csv,
+written by ``--record`` from the working tree at e63d78a's content, and
+every one matched (top setup +0.537 ns, hold +0.112 ns, 9,610 synthesized
+cells, 106.37 mW). The top's mutants are 29 of 30 and 18 of 20 with the
+design's runs, its coverage 99.45% of lines and 95.94% of branches; the
+branch reads 27 of 30, 19 of 20, 100% and 99.38%.
+
+Every project check passed in the same build: reset simulation on RTL and
+netlist (13 and 13), read latency, scan shift through the branch's 4 and
+the top's 16 chains, scan targets (20: chains 1,056 to 1,065, 0.85% apart;
+hold buffers 1.08% and 1.71% of the area; shift skew 0.218 and 0.170 ns;
+edge spacing 3.211 ns), shift drop (4), flat timing in every mode at both
+corners (12), BIST on the final netlists (5), shift_mcp (3), the floorplan
+checks of both levels (branch 11 placed and 12 final, top 13), the
+frozen-table check and the strict antenna check (31 rules, no gate flagged,
+9.9 minutes). The frozen-table
+check found the table generated from this patch equal to the committed
+signoff/dvc_top.frozen.toml.
+
+``make handoff`` then built and checked the views of both levels: every
+view read back, LEF against GDS (11 and 11), SPEF statements (3 and 3),
+the port arcs of the Liberty views against the layout at every corner (760
+figures a corner in the branch, largest difference 1.5 ps; 1,246 at the
+top, largest 12.1 ps slow, 6.7 typical, 5.1 fast), the mode SDCs (8 and 8)
+and the proofs of both delivered netlists (EQUIVALENT). The top's scan chain
+description names the eight added flip-flops (``u_align_control.sample_q``
+and ``sample_valid_q``) in chain 5.
+
+runs/release_1_1.sha256 holds the SHA-256 sums of the top's final DEF,
+netlist and GDS, its synthesized netlist and its hand-off files from this
+build, written by ``sha256sum`` in the clone's root
+(``sha256sum --check --strict runs/release_1_1.sha256`` there repeats the
+comparison). The final DEF is ``7aa2e5b169743e7395108eadb911d473e1b55a8c...``.
 
 7 Branch
 ========
 
-check-branch-release passed in the working tree: the branch's DEF, netlist,
-LEF, GDS and Liberty views equal release 1.0's by the SHA-256 sums of
-runs/release_1_0.sha256. The branch's hand-off files are held to
-runs/release_1_0_handoff_branch.sha256 by ``make handoff``, which did not
-reach that step in the clean run.
+In the clean build, check-branch-release found the branch's DEF, netlist,
+LEF, GDS and Liberty views equal to release 1.0's by the SHA-256 sums of
+runs/release_1_0.sha256, and ``make handoff`` found all 15 of the branch's
+hand-off files equal to runs/release_1_0_handoff_branch.sha256:
+
+::
+
+  build/handoff/dvc_branch/dvc_branch.gds: OK
+  build/handoff/dvc_branch/dvc_branch.lef: OK
+  build/handoff/dvc_branch/dvc_branch.v: OK
+  build/handoff/dvc_branch/dvc_branch_slow.lib: OK
+  ... (11 more, each OK)
+
+``dvc_branch`` of release 1.1 is therefore byte for byte that of release 1.0.
+Its sign-off was run again because its bench runs through the top's RTL.
 
 8 Not run
 =========
 
-A clean-checkout ``make signoff`` and ``make handoff`` of f2a3b3d or later
-has not run, so release 1.1 is not signed off. The top's sign-off with a
-fresh branch report, the top's hand-off mode check and the branch hand-off
-hash check are the steps left.
+* The kit's extra DRC rules were left out at both levels, as at release 1.0
+  (``[decks] extra_rules = false``).
+* The patch holds every start cell, so its setup figure is that of the new
+  cones placed into free rows; no resizing of start cells was tried.

@@ -38,3 +38,5 @@ signoff_clean_3,both,synth.v 22758 + 9522 cells,sign-off,0.955,0.000,0.082,,0,,,
 signoff_top_5,dvc_top,synth.v 9522 cells,sign-off,0.838,0.000,0.112,378,0,234100,0.186,release_1_0.rst
 signoff_clean_4,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,release_1_0.rst
 signoff_clean_5,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,release_1_0.rst
+eco_1_1,dvc_top,synth.v 9610 cells,5_eco,0.655,0.000,0.112,46,0,237236,0.189,release_1_1.rst
+signoff_clean_6,both,synth.v 22756 + 9610 cells,sign-off,0.537,0.000,0.082,,0,,,release_1_1.rst
