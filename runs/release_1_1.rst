@@ -266,7 +266,18 @@ hand-off files equal to runs/release_1_0_handoff_branch.sha256:
 ``dvc_branch`` of release 1.1 is therefore byte for byte that of release 1.0.
 Its sign-off was run again because its bench runs through the top's RTL.
 
-8 Not run
+8 Repeat
+========
+
+A second clean clone, of 1a1dea6 (4aed9ab with this record's first
+version), ran the same two commands: SIGNOFF PASS for both levels (29 and
+32 checks), every project check passed, and ``make handoff`` passed with
+the branch's 15 hand-off files equal to release 1.0's. All 19 files of
+runs/release_1_1.sha256 matched, so the patched top, its GDS and its views
+repeat byte for byte from a clean checkout. The continuous-integration
+script (.ci/run, with an empty home folder) passed on 1a1dea6 as well.
+
+9 Not run
 =========
 
 * The kit's extra DRC rules were left out at both levels, as at release 1.0
