@@ -842,7 +842,55 @@ status and counters of every branch, and the joins that the model's rule
 predicts. The join runs stand under ``[[extra_bench]]`` of the sign-off
 file, so they do not count at a release.
 
-8.3 Project checks
+8.3 Skip bits of lagging branches
+---------------------------------
+
+A run may start the stream of a branch whole symbols after the others, and
+the testbench then checks that branch as many symbols behind. Such a branch
+reports a symbol long after the others, when the symbol has already been
+combined without it, and its copy is released unread. The model leaves a
+joining branch out of a symbol when its report comes more than 24 cycles
+after the decision, because its slot is then not newer than the last
+combined tag. The case file of the run names, for each copy that a lagging
+branch releases unread, the window whose IRQ_STATUS read first shows the skip
+bit, or the read at the end of the run. The skip bit of a lagging branch is
+compared in every window and at the end, and only a drop of that branch
+leaves it unchecked. At the end the testbench also requires that the number
+of copies left out of the output equals the number of releases placed by
+the model.
+
+The release is placed from the cycle of the report. The specification does
+not say whether the scan that releases a stale slot goes on while a symbol
+is read, so a report that falls in a read may be released as late as the end
+of that read. That end is bounded by 576 cycles after the decision or after
+the end of a hold of ``soft_ready``. The generator stops with an error
+unless the report comes more than 200 cycles after the window before, which
+covers that window's reads, and the bound plus 48 cycles for the release to
+reach IRQ_STATUS falls before the window given. Random back
+pressure and core resets are not combined with a lagging stream, since the
+model does not carry the output timing or the restart of the streams. A start
+delay changed with ``+start_delay<b>`` would move the reports against the
+windows, so such a change is not made in these runs.
+
+The runs that compare the skip bits of lagging branches are listed in the
+following table, with the number of these bits compared in the windows.
+
+================  ==============  ========  ================================
+Run               Lagging         Window    Releases and the read that first
+                  branches        reads     shows them
+================  ==============  ========  ================================
+join_lead         0 and 1, by 1   24        symbol 6 of each, window 8
+join_lag1         2, by 1         12        symbol 10, end of run
+join_lag2         2, by 2         13        symbols 10 and 11, end of run
+join_empty_read   2, by 1         20        symbol 14, reported during the
+                                            held read, window 16
+================  ==============  ========  ================================
+
+The window reads expect the bit clear before the window given and set from
+it on. In join_lag1 and join_lag2 the release follows the last window, so
+there the windows check only that the bit stays clear.
+
+8.4 Project checks
 ------------------
 
 Targets that sign-off does not measure are covered by the project's own

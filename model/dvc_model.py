@@ -523,7 +523,8 @@ class Alignment:
     does so well within the time-out, and a branch that does not complete it
     is late by more than the time-out. Reports within DECIDE_CYCLES of a
     decision are avoided except for a joining branch's first symbol, which
-    may leave with or without it.
+    may leave with or without it. A branch that joins later than that finds
+    the symbol combined without it.
     """
 
     def __init__(self, branches, timeout_cycles=8 * 256):
@@ -535,6 +536,10 @@ class Alignment:
 
         # Frame sequence of the tag combined last, none while the set is empty
         self.last = None
+
+        # Cycle of the decision that combined the last symbol, when the
+        # reports carry cycles
+        self.decision = None
 
         # Cycle and own parity of every report, and the cycle in which each
         # branch became a member
@@ -680,6 +685,11 @@ class Alignment:
             self.joined[b] = cycle if timed else None
             self.member_since[b] = cycle if timed else None
             self.timed_out[b] = False
+
+            # A report that comes after the decision finds the symbol
+            # combined without it, so the copy is released unread
+            if timed and decide is not None and cycle > decide + DECIDE_CYCLES:
+                continue
             included.append(b)
             decide = cycle if decide is None else max(decide, cycle)
 
@@ -695,6 +705,7 @@ class Alignment:
             combined = [b for b in combined if is_older(self.last, self.sequence(b, reports[b][0], parities))]
         if combined:
             self.last = self.sequence(combined[0], reports[combined[0]][0], parities)
+            self.decision = decide if timed else None
         if not any(self.in_set):
             self.last = None
         return sum(1 << b for b in combined)

@@ -15,8 +15,8 @@ from channel import (
     FFT_BINS, NULL_LENGTH, SYMBOL_LENGTH, Channel, dqpsk_step, phase_reference, quantize, random_symbol,
 )
 from dvc_model import (
-    ACTIVE_CARRIERS, CARRIERS_PER_WORD, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, REPORT_CYCLES, STEPS,
-    SUBBAND_WIDTH, WORDS, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate,
+    ACTIVE_CARRIERS, CARRIERS_PER_WORD, DECIDE_CYCLES, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, REPORT_CYCLES,
+    STEPS, SUBBAND_WIDTH, WORDS, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate,
     soft_words,
 )
 
@@ -37,6 +37,7 @@ EVENT_ABSENT = 10
 EVENT_SKIPPED = 11
 EVENT_TIMED_OUT = 12
 EVENT_LAG = 13
+EVENT_LAG_SKIP = 14
 
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
@@ -48,6 +49,18 @@ SYMBOL_CYCLES = len(FFT_BINS) + GAP_CYCLES
 # Cycles from the release of a core reset to the first transfer of every
 # stream, in the model's own count; only differences between streams matter
 RESTART_CYCLES = 4096
+
+# Carriers that the testbench waits for in each stream before it checks the
+# status of a symbol, at most half of the symbol's transfers
+WINDOW_CARRIERS = 760
+
+# Cycles from a window to the testbench's read of IRQ_STATUS, after the four
+# status reads, from a report to the IRQ_STATUS bit of a slot that the report
+# releases, and from the start of a symbol's read, or the end of a hold of
+# soft_ready, to the end of the read, all with a wide margin
+STATUS_READ_CYCLES = 200
+RELEASE_CYCLES = 2 * DECIDE_CYCLES
+READ_CYCLES = 2 * WORDS + 64
 
 DEFAULTS = {"threshold": 0x40, "smooth": 3, "loss_limit": 2, "combine_shift": 2, "irq_enable": 0}
 
@@ -547,11 +560,17 @@ def generate(run, spec):
     alignment = Alignment(BRANCHES)
     stops = spec.get("stops", {})
     skew = list(spec.get("skew", [0] * BRANCHES))
-    for branch, lag in spec.get("lags", {}).items():
+    lags = spec.get("lags", {})
+    for branch, lag in lags.items():
         skew[branch] += lag * SYMBOL_CYCLES
         events.append((0, EVENT_LAG, branch | lag << 2))
+    if lags and (spec.get("ready_low_percent") or any(kind == EVENT_CORE_RESET for _, kind, _ in events)):
+        raise SystemExit(f"{run}: a stream that lags whole symbols needs soft_ready high and no core reset")
     next_start = list(skew)
     stream_starts = [dict() for _ in range(BRANCHES)]
+    transfer_counts = [dict() for _ in range(BRANCHES)]
+    lag_releases = []
+    decisions = []
     mistagged = []
     late_report = [False] * BRANCHES
     timed_out_before = 0
@@ -682,6 +701,7 @@ def generate(run, spec):
                 leader = next(b for b in range(BRANCHES) if b != branch and present[b])
                 start = stream_starts[leader][number] + 1
             stream_starts[branch][number] = start
+            transfer_counts[branch][number] = len(symbol_transfers[branch])
             next_start[branch] = start + len(symbol_transfers[branch]) + GAP_CYCLES
             alignment.started(branch, number, start, results[branch].parity, results[branch].index)
             if number + 1 < len(symbols) and not symbols[number + 1].first_of_segment:
@@ -756,7 +776,14 @@ def generate(run, spec):
         if combined & ~stored:
             raise SystemExit(f"{run}: symbol {number} combines mask {combined:04b}, stored {stored:04b}")
 
+        # A lagging branch's copy that leaves without it is released unread
+        # as the branch reports it
+        for branch in lags:
+            if stored >> branch & 1 and not combined >> branch & 1:
+                lag_releases.append((branch, number, reports[branch][2]))
+
         if combined:
+            decisions.append((number, alignment.decision))
             outputs.append(number | combined << 8 | combine_shift << 12)
             beats.extend(combine_symbol([r.soft if r is not None else None for r in results], combined,
                                         combine_shift))
@@ -766,6 +793,8 @@ def generate(run, spec):
         raise SystemExit(f"{run}: the join rule gives branch {branch} at symbol {number} another frame parity "
                          f"than member {reference}")
 
+    events += lag_skip_events(run, lags, lag_releases, decisions, events, stream_starts, transfer_counts,
+                              len(symbols))
     events.sort()
     info = [
         (len(symbols), "symbols"),
@@ -798,6 +827,62 @@ def generate(run, spec):
     write_hex(os.path.join(directory, "beats.hex"), beats if spec.get("strict") else [], 12)
     write_hex(os.path.join(directory, "bits.hex"), bit_words(symbols, sent_bits, removed), 4)
     return len(symbols), len(outputs)
+
+
+def lag_skip_events(run, lags, releases, decisions, events, stream_starts, transfer_counts, symbol_count):
+    """Events that give the window in which the testbench first reads the
+    skip bit of each copy that a lagging branch releases unread. A release
+    after the last window is given symbol_count, the read at the end of the
+    run. A release that may fall too near a window stops the run."""
+    if not releases:
+        return []
+
+    # Cycle of each window, when the last stream is far enough into its symbol
+    windows = []
+    for number in range(symbol_count):
+        reached = []
+        for branch in range(BRANCHES):
+            symbol = number - lags.get(branch, 0)
+            if symbol not in stream_starts[branch]:
+                continue
+            count = transfer_counts[branch][symbol]
+            reached.append(stream_starts[branch][symbol] + min(count // 2, WINDOW_CARRIERS))
+        windows.append(max(reached) if reached else windows[-1] if windows else 0)
+
+    # Span of each symbol's read, from its decision to the latest end. A hold
+    # of soft_ready from the first beat of a symbol stretches the reads from
+    # that symbol on that have not ended before the hold does.
+    holds = []
+    for number, kind, value in events:
+        if kind == EVENT_BACKPRESSURE:
+            later, branch, carriers = value >> 14, value >> 12 & 3, value & 0xFFF
+            holds.append((number, stream_starts[branch][number + later] + carriers))
+    reads = []
+    end = None
+    for number, decision in decisions:
+        start = decision if end is None else max(decision, end)
+        end = start + READ_CYCLES
+        for first, released in holds:
+            if number >= first and start < released:
+                end = max(end, released + READ_CYCLES)
+        reads.append((decision, end))
+
+    # The scan that releases a stale copy may wait for the end of a read that
+    # is under way at the report, so the release lies between the two
+    placed = []
+    for branch, number, cycle in releases:
+        latest = max([cycle] + [end for decision, end in reads if decision <= cycle <= end])
+        seen = next((s for s, window in enumerate(windows) if window >= latest + RELEASE_CYCLES), symbol_count)
+        if seen > 0 and windows[seen - 1] + STATUS_READ_CYCLES >= cycle:
+            raise SystemExit(f"{run}: branch {branch} releases symbol {number} between cycles {cycle} and "
+                             f"{latest}, too near window {seen - 1} at cycle {windows[seen - 1]}")
+
+        # The read at the end waits for the last symbol to leave, which
+        # takes at least two cycles a word after its decision
+        if seen == symbol_count and latest + RELEASE_CYCLES > decisions[-1][1] + 2 * WORDS:
+            raise SystemExit(f"{run}: branch {branch} releases symbol {number} after the last symbol has left")
+        placed.append((seen, EVENT_LAG_SKIP, branch))
+    return placed
 
 
 def report_cycle(stream_starts, branch, number, symbol_transfers, offset):

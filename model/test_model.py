@@ -10,7 +10,7 @@ import numpy as np
 
 from channel import FFT_BINS, Channel, dqpsk_step, phase_reference, quantize, random_symbol
 from dvc_model import (
-    OFFSET_RANGE, PHASE_ROWS, PHASES, POSITIONS, Alignment, Branch, BranchConfig, combine_symbol,
+    DECIDE_CYCLES, OFFSET_RANGE, PHASE_ROWS, PHASES, POSITIONS, Alignment, Branch, BranchConfig, combine_symbol,
     combine_value, demodulate, derotate, gain_of, position_of, soft_bit, soft_words,
 )
 
@@ -355,16 +355,18 @@ def test_join_rule():
 
     # Branch 1 joins 300 cycles after branch 0, a member whose frame ends
     # with symbol 2 and whose next null symbol has started by then: the
-    # frame recorded when branch 1 started symbol 2 holds
+    # frame recorded when branch 1 started symbol 2 holds. Branch 0 alone
+    # was combined long before, so the copy of branch 1 leaves unread.
     alignment = Alignment(2)
     alignment.in_set[0] = True
     alignment.joined[0] = alignment.member_since[0] = -5000
     alignment.started(0, 2, 0, 1)
     alignment.started(0, 3, 1549, 0)
     alignment.started(1, 2, 300, 0)
-    assert alignment.symbol([(2, True, 1558), (2, True, 1858)], locks, enables, [1, 0], 2) == 0b11
+    assert alignment.symbol([(2, True, 1558), (2, True, 1858)], locks, enables, [1, 0], 2) == 0b01
     assert alignment.mistagged == []
     assert alignment.correction == [0, 1]
+    assert alignment.in_set == [True, True]
 
     # The tuner of branch 0, the lowest-numbered member, stopped at index 3
     # of the frame before. Branch 2 takes the frame of branch 1, and branch 0
@@ -384,6 +386,24 @@ def test_join_rule():
     assert alignment.mistagged == []
     assert alignment.correction == [0, 1, 0]
     assert alignment.timed_out == [True, False, False]
+
+
+def test_late_join():
+    locks = [True, True]
+    enables = [True, True]
+
+    # Branch 1 joins the empty set 1,400 cycles after branch 0, which was
+    # combined alone at its own report, and is a member for the next symbol
+    alignment = Alignment(2)
+    assert alignment.symbol([(2, True, 3000), (2, True, 4400)], locks, enables, [0, 0], 2) == 0b01
+    assert alignment.in_set == [True, True]
+    assert alignment.decision == 3000
+    assert alignment.symbol([(3, True, 4549), (3, True, 5949)], locks, enables, [0, 0], 3) == 0b11
+    assert alignment.decision == 5949
+
+    # A report within the decision loop may still be read with the others
+    alignment = Alignment(2)
+    assert alignment.symbol([(2, True, 3000), (2, True, 3000 + DECIDE_CYCLES)], locks, enables, [0, 0], 2) == 0b11
 
 
 # ---------------------------------------------------------------------------
