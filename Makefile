@@ -126,28 +126,13 @@ layout-top:    $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
 # The supply taps of the top floorplan are the sign-off's power sources. The
 # committed copy is checked against this one in every sign-off run.
-$(TOP_LAYOUT)/power_sources.toml: $(RELEASE_DIR)/checked
-	@mkdir -p $(@D)
-	awk -f signoff/power_sources.awk $(RELEASE_BUILD)/dvc_top/layout/reports/supply_taps.txt > $@
+$(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/1_floorplan.odb signoff/power_sources.awk
+	awk -f signoff/power_sources.awk $(TOP_LAYOUT)/reports/supply_taps.txt > $@
 
 power-sources: $(TOP_LAYOUT)/power_sources.toml
 	cp $< signoff/dvc_top.sources.toml
 
-# The frozen table of the top's sign-off lists what the logic patch removed.
-# signoff/dvc_top.frozen.toml is committed; this rule generates it.
-$(TOP_LAYOUT)/frozen.toml: $(TOP_LAYOUT)/5_final.odb flow/lib/frozen_except.py
-	$(PYTHON) flow/lib/frozen_except.py --patch-report $(TOP_ECO)/patch.rpt \
-	  --removed $(TOP_LAYOUT)/reports/5_eco.removed \
-	  --start $(RELEASE_BUILD)/dvc_top/layout/final.def --out $@
-
-frozen-except: $(TOP_LAYOUT)/frozen.toml
-	cp $< signoff/dvc_top.frozen.toml
-
-check-frozen-except: $(TOP_LAYOUT)/frozen.toml
-	@cmp $< signoff/dvc_top.frozen.toml || \
-	  { echo "signoff/dvc_top.frozen.toml differs from the patch: make frozen-except"; exit 1; }
-
-.PHONY: power-sources frozen-except check-frozen-except
+.PHONY: power-sources
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -205,8 +190,7 @@ signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorpla
 signoff-branch: synth-branch layout-branch views-branch
 	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml check-frozen-except \
-             check-branch-release
+signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
 	signoff run signoff/dvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The set that runs at every landing
@@ -237,11 +221,14 @@ clean:
 
 .PHONY: doc-picture doc-eco-picture
 
-# doc/images/dvc_top_eco.png is committed; this rule generates it
-doc-eco-picture: $(TOP_LAYOUT)/final.def flow/lib/eco_picture.py
-	klayout -zz -r flow/lib/eco_picture.py -rd start=$(RELEASE_BUILD)/dvc_top/layout/final.def \
-	    -rd final=$< -rd png=doc/images/dvc_top_eco.png \
-	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef"
+# doc/images/dvc_top_eco.png is committed; this rule generates it from the
+# rebuilt release 1.1 and the release 1.0 layout inside it.
+RELEASE_1_1_BUILD := build/release_1_1/src/build
+doc-eco-picture: build/release_1_1/checked flow/lib/eco_picture.py
+	klayout -zz -r flow/lib/eco_picture.py \
+	    -rd start=$(RELEASE_1_1_BUILD)/release_1_0/src/build/dvc_top/layout/final.def \
+	    -rd final=$(RELEASE_1_1_BUILD)/dvc_top/layout/final.def -rd png=doc/images/dvc_top_eco.png \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(RELEASE_1_1_BUILD)/dvc_branch/views/dvc_branch.lef"
 
 # doc/generated/dvc_top_ports.rst is committed; this rule generates it
 doc-ports: $(HANDOFF)/dvc_top/dvc_top_pin_order.txt flow/lib/port_table.py

@@ -9,7 +9,7 @@ BRANCH_NETLIST ?= build/dvc_branch/synth/synth.v
 BRANCH_SDC     ?= constraints/dvc_branch/flow.sdc
 TOOL_HOOKS     ?= tools/hooks
 
-BRANCH_SETTINGS = $(BRANCH_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl \
+BRANCH_SETTINGS = $(BRANCH_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl flow/lib/spare_plan.tcl \
                   $(wildcard constraints/dvc_branch/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 branch_env = LEVEL_SETUP=$(BRANCH_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
@@ -19,12 +19,13 @@ branch_env = LEVEL_SETUP=$(BRANCH_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
 # $(call branch_run,SCRIPT,LOG)
 branch_run = $(branch_env) $(PNR) -no_init -log $(BRANCH_LAYOUT)/$(2).log $(1) > /dev/null
 
-.PHONY: branch branch-floorplan branch-place branch-cts branch-route branch-eco \
+.PHONY: branch branch-floorplan branch-place branch-spares branch-cts branch-route branch-eco \
         branch-final branch-views branch-picture
 
 branch:           branch-views branch-picture
 branch-floorplan: $(BRANCH_LAYOUT)/1_floorplan.odb
 branch-place:     $(BRANCH_LAYOUT)/2_place.odb
+branch-spares:    $(BRANCH_LAYOUT)/2_spares.odb
 branch-cts:       $(BRANCH_LAYOUT)/3_cts.odb
 branch-route:     $(BRANCH_LAYOUT)/4_route.odb
 branch-eco:       $(BRANCH_LAYOUT)/5_final.odb
@@ -45,7 +46,10 @@ $(BRANCH_LAYOUT)/1_floorplan.sha: $(BRANCH_NETLIST) FORCE
 $(BRANCH_LAYOUT)/2_place.sha: $(BRANCH_LAYOUT)/1_floorplan.odb FORCE
 	$(call stamp,$< flow/lib/place.tcl $(BRANCH_SETTINGS) $(wildcard scan/stitch.tcl),place)
 
-$(BRANCH_LAYOUT)/3_cts.sha: $(BRANCH_LAYOUT)/2_place.odb FORCE
+$(BRANCH_LAYOUT)/2_spares.sha: $(BRANCH_LAYOUT)/2_place.odb FORCE
+	$(call stamp,$< flow/lib/spares.tcl flow/lib/spare_plan.tcl $(BRANCH_SETTINGS),spares)
+
+$(BRANCH_LAYOUT)/3_cts.sha: $(BRANCH_LAYOUT)/2_spares.odb FORCE
 	$(call stamp,$< flow/lib/cts.tcl $(BRANCH_LEVEL)/clock.tcl $(BRANCH_SETTINGS),cts)
 
 $(BRANCH_LAYOUT)/4_route.sha: $(BRANCH_LAYOUT)/3_cts.odb FORCE
@@ -59,6 +63,9 @@ $(BRANCH_LAYOUT)/1_floorplan.odb: $(BRANCH_LAYOUT)/1_floorplan.sha
 
 $(BRANCH_LAYOUT)/2_place.odb: $(BRANCH_LAYOUT)/2_place.sha
 	$(call branch_run,flow/lib/place.tcl,2_place)
+
+$(BRANCH_LAYOUT)/2_spares.odb: $(BRANCH_LAYOUT)/2_spares.sha
+	$(call branch_run,flow/lib/spares.tcl,2_spares)
 
 $(BRANCH_LAYOUT)/3_cts.odb: $(BRANCH_LAYOUT)/3_cts.sha
 	$(call branch_run,flow/lib/cts.tcl,3_cts)

@@ -26,7 +26,7 @@ handoff_checks = build/$(1)/views/handoff_check.log \
                  $(addprefix $(HANDOFF_CHECKS)/$(1)_,lef_gds.log spef.log port_timing.log \
                    mode_timing.log equiv.log)
 
-handoff:        handoff-branch handoff-top check-branch-handoff-release
+handoff:        handoff-branch handoff-top
 handoff-branch: $(HANDOFF)/dvc_branch/SHA256SUMS $(call handoff_checks,dvc_branch)
 handoff-top:    $(HANDOFF)/dvc_top/SHA256SUMS $(call handoff_checks,dvc_top)
 

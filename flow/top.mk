@@ -12,7 +12,7 @@ TOOL_HOOKS       ?= tools/hooks
 TOP_CORNERS      := slow typ fast
 
 TOP_BRANCH_FILES = $(addprefix $(TOP_BRANCH_VIEWS)/dvc_branch,.lef _slow.lib _typ.lib _fast.lib)
-TOP_SETTINGS     = $(TOP_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl $(TOP_BRANCH_FILES) \
+TOP_SETTINGS     = $(TOP_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl flow/lib/spare_plan.tcl $(TOP_BRANCH_FILES) \
                    $(wildcard constraints/dvc_top/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 top_env = LEVEL_SETUP=$(TOP_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
@@ -22,11 +22,12 @@ top_env = LEVEL_SETUP=$(TOP_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
 # $(call top_run,SCRIPT,LOG)
 top_run = $(top_env) $(PNR) -no_init -log $(TOP_LAYOUT)/$(2).log $(1) > /dev/null
 
-.PHONY: top top-floorplan top-place top-cts top-route top-eco top-final top-picture
+.PHONY: top top-floorplan top-place top-spares top-cts top-route top-eco top-final top-picture
 
 top:           top-final top-picture
 top-floorplan: $(TOP_LAYOUT)/1_floorplan.odb
 top-place:     $(TOP_LAYOUT)/2_place.odb
+top-spares:    $(TOP_LAYOUT)/2_spares.odb
 top-cts:       $(TOP_LAYOUT)/3_cts.odb
 top-route:     $(TOP_LAYOUT)/4_route.odb
 top-eco:       $(TOP_LAYOUT)/5_final.odb
@@ -46,74 +47,57 @@ $(TOP_LAYOUT)/2_place.sha: $(TOP_LAYOUT)/1_floorplan.odb FORCE
 	$(call stamp,$< flow/lib/place.tcl $(TOP_LEVEL)/fanout.tcl $(TOP_SETTINGS) \
 	  $(wildcard scan/stitch.tcl),place)
 
-$(TOP_LAYOUT)/3_cts.sha: $(TOP_LAYOUT)/2_place.odb FORCE
+$(TOP_LAYOUT)/2_spares.sha: $(TOP_LAYOUT)/2_place.odb FORCE
+	$(call stamp,$< flow/lib/spares.tcl flow/lib/spare_plan.tcl $(TOP_SETTINGS),spares)
+
+$(TOP_LAYOUT)/3_cts.sha: $(TOP_LAYOUT)/2_spares.odb FORCE
 	$(call stamp,$< flow/lib/cts.tcl $(TOP_LEVEL)/clock.tcl $(TOP_SETTINGS),cts)
 
 $(TOP_LAYOUT)/4_route.sha: $(TOP_LAYOUT)/3_cts.odb FORCE
 	$(call stamp,$< flow/lib/route.tcl $(TOP_LEVEL)/antenna.tcl $(TOP_LEVEL)/scan_balance.tcl \
 	  $(TOP_SETTINGS),route)
 
+$(TOP_LAYOUT)/5_final.sha: $(TOP_LAYOUT)/4_route.odb FORCE
+	$(call stamp,$< $(TOP_LEVEL)/eco.tcl $(TOP_SETTINGS),eco)
+
 # ---------------------------------------------------------------------------
-# Release 1.0 start database and the logic patch
+# Earlier releases
 # ---------------------------------------------------------------------------
 
-# Release 1.1 is the routed top of release 1.0 with a patch of its logic.
-# The start database is rebuilt from the release commit with the thread
-# count of its clean build, and its DEF and the branch files must hash as
-# recorded from that build.
-RELEASE_COMMIT  := 9b69efdfb8727bda25d74a78815000f18bccbf03
-RELEASE_THREADS := 6
-RELEASE_DIR     := build/release_1_0
-RELEASE_BUILD   := $(RELEASE_DIR)/src/build
-RELEASE_HASHES  := runs/release_1_0.sha256
-TOP_ECO         := build/dvc_top/eco
+# An earlier release is rebuilt from its commit in a folder of its own, with
+# the thread count of its clean build, and its files must hash as recorded
+# from that build. Release 1.1 rebuilds release 1.0 inside its own folder,
+# since its top is a logic patch of that layout.
+RELEASE_THREADS    := 6
+RELEASE_1_0_COMMIT := 9b69efdfb8727bda25d74a78815000f18bccbf03
+RELEASE_1_0_GOALS  := layout-top
+RELEASE_1_1_COMMIT := 4aed9ab12a239b9af6f89fb62609ac3801f9ac8b
+RELEASE_1_1_GOALS  := layout-top build/handoff/dvc_top/SHA256SUMS
 
-.PHONY: release-1.0 check-branch-release check-branch-handoff-release
+.PHONY: release-1.0 release-1.1
 
-release-1.0: $(RELEASE_DIR)/checked
+release-1.0: build/release_1_0/checked
+release-1.1: build/release_1_1/checked
 
-$(RELEASE_DIR)/checked: $(RELEASE_HASHES)
-	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "Release 1.0 ($(RELEASE_COMMIT)) is not in this checkout's history, so its"; \
-	  echo "routed top cannot be rebuilt. Clone the repository with its full history."; exit 1; }
-	rm -rf $(RELEASE_DIR)/src $@
-	mkdir -p $(RELEASE_DIR)/src
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src
-	$(MAKE) -C $(RELEASE_DIR)/src layout-top THREADS=$(RELEASE_THREADS) > $(RELEASE_DIR)/make.log 2>&1
-	cd $(RELEASE_DIR)/src && sha256sum --check --strict $(CURDIR)/$(RELEASE_HASHES)
+build/release_%/checked: runs/release_%.sha256
+	@git cat-file -e $(RELEASE_$*_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "Release $(subst _,.,$*) ($(RELEASE_$*_COMMIT)) is not in this checkout's history, so"; \
+	  echo "its layout cannot be rebuilt. Clone the repository with its full history."; exit 1; }
+	rm -rf $(@D)/src $@
+	mkdir -p $(@D)/src
+	git archive $(RELEASE_$*_COMMIT) | tar -x -C $(@D)/src
+	$(MAKE) -C $(@D)/src $(RELEASE_$*_GOALS) THREADS=$(RELEASE_THREADS) > $(@D)/make.log 2>&1
+	cd $(@D)/src && sha256sum --check --strict $(CURDIR)/$<
 	touch $@
-
-$(RELEASE_BUILD)/dvc_top/layout/5_final.odb $(RELEASE_BUILD)/dvc_top/synth/synth.v \
-    $(RELEASE_BUILD)/dvc_top/layout/scan_chains.txt: $(RELEASE_DIR)/checked ;
-
-# The branch of release 1.1 is that of release 1.0, file for file.
-check-branch-release: layout-branch views-branch
-	grep ' build/dvc_branch/' $(RELEASE_HASHES) | sha256sum --check --strict
-
-check-branch-handoff-release: handoff-branch
-	grep ' build/handoff/dvc_branch/' runs/release_1_0_handoff_branch.sha256 | sha256sum --check --strict
-
-# Registers whose inputs change, and the new netlist's cones of them
-$(TOP_ECO)/inputs.sha: $(TOP_NETLIST) $(RELEASE_DIR)/checked $(TOP_BRANCH_FILES) FORCE
-	$(call stamp,$< $(RELEASE_BUILD)/dvc_top/synth/synth.v flow/lib/eco_cones.py \
-	  $(TOP_BRANCH_VIEWS)/dvc_branch.lef,cones)
-
-$(TOP_ECO)/patch.tcl: $(TOP_ECO)/inputs.sha
-	$(PYTHON) flow/lib/eco_cones.py --top dvc_top --old $(RELEASE_BUILD)/dvc_top/synth/synth.v \
-	  --new $(TOP_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef $(ECO_SRAM_LEF) --out $@ --report $(TOP_ECO)/patch.rpt
-
-ECO_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-
-$(TOP_LAYOUT)/5_final.sha: $(TOP_ECO)/patch.tcl FORCE
-	$(call stamp,$< $(RELEASE_HASHES) $(TOP_LEVEL)/functional_eco.tcl $(TOP_SETTINGS),eco)
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.sha
 	$(call top_run,$(TOP_LEVEL)/floorplan.tcl,1_floorplan)
 
 $(TOP_LAYOUT)/2_place.odb: $(TOP_LAYOUT)/2_place.sha
 	$(call top_run,flow/lib/place.tcl,2_place)
+
+$(TOP_LAYOUT)/2_spares.odb: $(TOP_LAYOUT)/2_spares.sha
+	$(call top_run,flow/lib/spares.tcl,2_spares)
 
 $(TOP_LAYOUT)/3_cts.odb: $(TOP_LAYOUT)/3_cts.sha
 	$(call top_run,flow/lib/cts.tcl,3_cts)
@@ -122,9 +106,7 @@ $(TOP_LAYOUT)/4_route.odb: $(TOP_LAYOUT)/4_route.sha
 	$(call top_run,flow/lib/route.tcl,4_route)
 
 $(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_final.sha
-	ECO_START=$(RELEASE_BUILD)/dvc_top/layout/5_final.odb ECO_PATCH=$(TOP_ECO)/patch.tcl \
-	ECO_START_CHAINS=$(RELEASE_BUILD)/dvc_top/layout/scan_chains.txt \
-	  $(call top_run,$(TOP_LEVEL)/functional_eco.tcl,5_eco)
+	$(call top_run,$(TOP_LEVEL)/eco.tcl,5_eco)
 
 $(TOP_LAYOUT)/1_floorplan.def: $(TOP_LAYOUT)/1_floorplan.odb ;
 $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v: $(TOP_LAYOUT)/2_place.odb ;

@@ -112,3 +112,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# The kit's extra rules are judged too. A release run of more than 10,000
+# cells leaves them out, so they are run by 'signoff run --only drc' with an
+# output folder of its own (runs/release_1_2.rst gives the verdict).
+[decks]
+extra_rules = true

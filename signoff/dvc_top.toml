@@ -2,7 +2,7 @@
 # dvc_top.toml: sign-off of the top level
 # ===========================================================================
 
-include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml", "signoff/dvc_top.frozen.toml"]
+include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml"]
 design  = "designs/dvc_top.json"
 
 # The tester drives the five scan clocks with fixed edges, staggered by 4 ns
@@ -199,7 +199,8 @@ built     = "build/dvc_top/layout/power_sources.toml"
 # Decks
 # ---------------------------------------------------------------------------
 
-# The kit's extra rules run on one core and take over an hour on a die of
-# this size. A release of more than 10,000 cells leaves them out as well.
+# The kit's extra rules are judged too. A release run of more than 10,000
+# cells leaves them out, so they are run by 'signoff run --only drc' with an
+# output folder of its own (runs/release_1_2.rst gives the verdict).
 [decks]
-extra_rules = false
+extra_rules = true

@@ -32,9 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spare islands are placed cells too, but do not grow.
+source $::env(FLOW_LIB)/spare_plan.tcl
+set spare_area  [spare_area $spare_islands]
+
 # The branch takes the shape that gives the top die its minimum south
 # strip: with the top's margins, die height = k x die width - c.
-set free_area   [expr {$cell_area * $area_growth / $target_util}]
+set free_area   [expr {($cell_area * $area_growth + $spare_area) / $target_util}]
 set core_goal   [expr {$free_area + $sram_area}]
 set slope       [expr {4.0 / $die_aspect}]
 set offset      [expr {$north_margin + $south_strip_min \
@@ -60,7 +64,7 @@ set core_ly     $core_margin_y
 set core_ux     [expr {$core_lx + $core_width}]
 set core_uy     [expr {$core_ly + $core_height}]
 
-puts [format "Cell area %.0f um2, SRAM area %.0f um2" $cell_area $sram_area]
+puts [format "Cell area %.0f um2, spare area %.0f um2, SRAM area %.0f um2" $cell_area $spare_area $sram_area]
 puts [format "Core %.2f x %.2f um (%d rows, %d sites), die %.2f x %.2f um" \
   $core_width $core_height $rows $sites $die_width $die_height]
 

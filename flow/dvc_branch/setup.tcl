@@ -97,6 +97,16 @@ set port_buffer   sg13g2_buf_4
 set tie_pins      {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# About 1.5% of the placed cells, in islands of twelve. The control units
+# get islands of their own on top of the regular grid.
+set spare_islands   34
+set spare_dense     {u_sync.* 3 u_lock.* 1 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1}
+set spare_clearance 25.0
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 

@@ -83,11 +83,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells that were there before stay where they are, so only the new ones
-# are legalized and the routed wires of the rest remain valid.
+# Cells that were there before stay where they are, so only the new and
+# resized ones are legalized and the routed wires of the rest remain valid.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }

@@ -170,7 +170,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {[matches_any [$inst getName] $west_units]} {
+  if {[matches_any [$inst getName] $foot_units]} {
+    dict set member [$inst getName] west_foot
+  } elseif {[matches_any [$inst getName] $west_units]} {
     dict set member [$inst getName] west_column
   } elseif {[matches_any [$inst getName] $centre_units]} {
     dict set member [$inst getName] centre_strip
@@ -214,7 +216,7 @@ while {$joined > 0} {
   }
 }
 
-set fence_area [dict create west_column 0.0 centre_strip 0.0]
+set fence_area [dict create west_column 0.0 west_foot 0.0 centre_strip 0.0]
 dict for {name fence} $member {
   set master [[$block findInst $name] getMaster]
   dict set fence_area $fence [expr {[dict get $fence_area $fence] \
@@ -227,12 +229,19 @@ set core_top      [expr {$die_height - $core_margin}]
 set centre_top    [expr {$branch_y - $fence_gap}]
 set centre_width  [expr {[dict get $fence_area centre_strip] / $fence_util / ($centre_top - $core_margin)}]
 set centre_width  [expr {ceil($centre_width / $site_width) * $site_width}]
+
+# The units that the branches' control, status and BIST buses serve stand
+# in the strip at the foot of the column, so those buses end there and do
+# not turn up the column. The column keeps the units at the west pins.
+set foot_width    [expr {[dict get $fence_area west_foot] / $fence_util / ($centre_top - $core_margin)}]
+set foot_width    [expr {ceil($foot_width / $site_width) * $site_width}]
 set fence_boxes [dict create \
-  west_column  [list $core_margin $core_margin [expr {$branch_x - $fence_gap}] $core_top] \
+  west_column  [list $core_margin $branch_y [expr {$branch_x - $fence_gap}] $core_top] \
+  west_foot    [list $core_margin $core_margin [expr {$core_margin + $foot_width}] $centre_top] \
   centre_strip [list [expr {$centre_x - $centre_width / 2}] $core_margin \
                      [expr {$centre_x + $centre_width / 2}] $centre_top]]
 
-foreach name {west_column centre_strip} {
+foreach name {west_column west_foot centre_strip} {
   lassign [dict get $fence_boxes $name] x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

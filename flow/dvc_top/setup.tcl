@@ -80,10 +80,10 @@ set pin_corner_gap  40.0
 # Fences keep a gap to the branches because clock and repair buffers join
 # no fence, and legalization pushes cells out of a full one.
 set fence_gap       20.0
-set fence_util      0.40
-set west_units      {u_axi_slave.* u_register_file.* u_jtag_tap.* u_mbist_control.*
-                     u_clock_reset.divider* u_clock_reset.u_aclk_buffer.*
+set fence_util      0.33
+set west_units      {u_clock_reset.divider* u_clock_reset.u_aclk_buffer.*
                      u_clock_reset.u_clock_mux_aclk.* u_clock_reset.u_axi_reset_sync.*}
+set foot_units      {u_register_file.* u_mbist_control.* u_axi_slave.* u_jtag_tap.*}
 set centre_units    {u_align_control.* u_combiner.* u_output_fifo.*}
 
 # ---------------------------------------------------------------------------
@@ -106,7 +106,7 @@ set taps_per_edge     3
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density   0.55
+set place_density   0.40
 set port_buffer     sg13g2_buf_4
 set tie_pins        {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 set read_bus_nets   {*rd_req* *rd_addr* *rd_data*}
@@ -125,6 +125,19 @@ set fanout_tree_fanout      8
 set fanout_tree_leaf_buffer sg13g2_buf_4
 set fanout_tree_buffer      sg13g2_buf_8
 set clock_pin_names         {CLK clk}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# About 1.5% of the placed cells, in islands of twelve. The control units
+# get islands of their own on top of the regular grid. The clearance keeps
+# islands out of the channels between the branches. The first grid line
+# runs through the middle of the south strip.
+set spare_islands   20
+set spare_dense     {u_align_control.* 3 u_register_file.* 2 u_mbist_control.* 1}
+set spare_clearance 25.0
+set spare_grid_offset 75.0
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -4,14 +4,29 @@
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_stage 2_place 0
+load_stage 2_spares 0
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# The tree builder stops on a dont_touch flip-flop, even one whose clock is
+# tied, so the spare flip-flops are freed while it runs.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 estimate_parasitics -placement
 source $level_dir/clock.tcl
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "Spare flip-flops held again after the tree: [llength $spare_flops]"
 
 # ---------------------------------------------------------------------------
 # Port budgets
