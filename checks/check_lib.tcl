@@ -101,6 +101,20 @@ proc check_is_physical {inst} {
 
 # Scan ends on a net: scan data pins, scan output ports and the scan inputs
 # of hardened blocks, reached through buffers and inverters.
+# A spare flip-flop has its clock pin on a net that a tie cell drives.
+proc check_spare_flop {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc check_scan_ends {net} {
     set ends {}
     set queue [list [list $net 0]]

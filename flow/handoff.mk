@@ -17,7 +17,8 @@ SPEF_SCALE_fast := 0.88
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt)
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt \
+                  _spares.txt)
 
 .PHONY: handoff handoff-branch handoff-top
 
@@ -100,6 +101,10 @@ $(HANDOFF)/$(1)/$(1)_pin_order.txt: build/$(1)/layout/final.def build/$(1)/layou
     flow/lib/pin_order.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/lib/pin_order.py $$< $$@ --design $(1) --netlist build/$(1)/layout/final.v
+
+$(HANDOFF)/$(1)/$(1)_spares.txt: build/$(1)/layout/final.def flow/lib/spare_list.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/lib/spare_list.py $$< $$@ --design $(1)
 
 $(HANDOFF)/$(1)/SHA256SUMS: $(call handoff_files,$(1))
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)

@@ -321,11 +321,18 @@ foreach name [lrange $above 0 9] {
 # ---------------------------------------------------------------------------
 
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::check_scan_masters} {
+    if {[[$inst getMaster] getName] ni $::check_scan_masters} {
+        continue
+    }
+    if {[check_spare_flop $inst]} {
+        lappend spare_flops [$inst getName]
+    } else {
         incr scan_flops
     }
 }
+set chained {}
 set chain_count [expr {$level eq "dvc_branch" ? 4 : 16}]
 set lengths {}
 set traced 0
@@ -354,6 +361,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend lengths [llength $flops]
     incr traced [llength $flops]
+    foreach flop $flops {
+        dict set chained [$flop getName] 1
+    }
 }
 if {$level eq "dvc_top"} {
     for {set chain 0} {$chain < 16} {incr chain} {
@@ -373,6 +383,14 @@ check_item "scan chains" [expr {[llength $faults] == 0 && [llength $lengths] == 
     "[llength $lengths] traced" "$chain_count"
 check_item "scanned flip-flops in chains" [expr {$traced == $scan_flops && $scan_flops > 0}] \
     "$traced of $scan_flops" "all"
+set spares_chained 0
+foreach name $spare_flops {
+    if {[dict exists $chained $name]} {
+        incr spares_chained
+    }
+}
+check_item "spare flip-flops out of chains" [expr {$spares_chained == 0}] \
+    "[expr {[llength $spare_flops] - $spares_chained}] of [llength $spare_flops]" "all"
 foreach fault [lrange $faults 0 9] {
     puts "  scan: $fault"
 }

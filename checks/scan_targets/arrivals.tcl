@@ -9,8 +9,15 @@ check_load_flat $corner shift
 
 set block [ord::get_db_block]
 set count 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::check_scan_masters} {
+        continue
+    }
+
+    # Spare flip-flops hold their clock pin on a tie cell
+    if {[check_spare_flop $inst]} {
+        incr spares
         continue
     }
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
@@ -23,4 +30,5 @@ foreach inst [$block getInsts] {
     incr count
 }
 puts "RESULT flops $count"
+puts "RESULT spares $spares"
 puts "RESULT done"

@@ -118,6 +118,8 @@ def read_arrivals(output, log):
             flops[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
         elif fields[:2] == ["RESULT", "flops"] and len(fields) == 3:
             reported = int(fields[2])
+        elif fields[:2] == ["RESULT", "spares"] and len(fields) == 3:
+            pass
         elif fields == ["RESULT", "done"]:
             finished = True
         elif fields[:1] in (["FLOP"], ["RESULT"]):
