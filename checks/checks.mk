@@ -8,11 +8,12 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
 .PHONY: checks checks-ci check-scan-shift-place check-scan-shift-branch \
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
         check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist \
-        check-shift-mcp check-shift-mcp-selftest
+        check-shift-mcp check-shift-mcp-selftest check-spares-branch check-spares-top \
+        check-spares-selftest
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
         check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict \
-        check-bench-netlist check-shift-mcp
+        check-bench-netlist check-shift-mcp check-spares-branch check-spares-top
 
 # The ones that take seconds and need no routed layout
 checks-ci: check-scan-shift-place check-reset-rtl check-latency
@@ -67,3 +68,23 @@ check-shift-mcp-selftest: views-branch layout-top
 # Takes over half an hour on the top's merged GDS
 check-antenna-strict: layout-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/antenna_strict/antenna_strict.py
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Largest distance in um from a row to a spare of each kind
+SPARE_REACH_dvc_branch := 520
+SPARE_REACH_dvc_top    := 1950
+
+check-spares-branch: layout-branch
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch)
+
+check-spares-top: layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top)
+
+# Runs the check again on a copy of the DEF with one spare input on a
+# signal net, and passes only when that copy fails on that pin
+check-spares-selftest: layout-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --selftest
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --selftest

@@ -574,14 +574,18 @@ floorplan rounds the core height down to whole rows, so h stays at most w -
 162.5 um (1.90 um less in the table below) and the strip at least 200 um.
 
 The west column was first 150 um wide. Its foot, where the buses of all
-four branches turn into the strip, then overflowed on Metal2 at global
+four branches turned up the column, then overflowed on Metal2 at global
 route (run top_14). Because the branch takes the column into its shape, the
 wider column adds only 0.9% of die area before rounding, and 0.6% between
-the layouts of runs top_14 and top_15.
+the layouts of runs top_14 and top_15. Since release 1.2 the units that
+those buses serve stand in the strip at the foot of the column (section
+6.7), and the column holds only the AXI clock and reset cells.
 
 The following table works the sizes through for the synthesized branch of
-22,758 cells (run branch_10). A_cell is the synthesized cell area, g = 1.28
-its growth to final placement and U = 53% the utilization target. The floor
+22,758 cells (run branch_10, release 1.2). A_cell is the synthesized cell
+area, g = 1.28 its growth to final placement, A_spare the area of the spare
+islands (section 6.6), which do not grow, and U = 53% the utilization
+target. The floor
 plan rounds the core height down to whole rows of 3.78 um and the width up
 to whole sites of 0.48 um, and adds a core margin of 4.80 um at the sides
 and 3.78 um at the ends.
@@ -591,29 +595,26 @@ Quantity                      Derivation                                       V
 ============================  ===============================================  ================
 SRAM on its side              191.34 x 784.48 um, 150,102 um2                  --
 Standard-cell area A_cell     synthesized netlist                              361,804 um2
-Core area                     A_cell x g / U + 2 x 150,102 um2                 1,173,996 um2
-Branch core                   rows and sites of h = w - 162.5 um at that area  1,167.84 x 1,005.48 um
-Branch die w x h              core and margins                                 1,177.44 x 1,013.04 um
-Branch die area               at most 1,230,000 um2                            1,192,789 um2
-Die width W                   200 + 4 x 1,177.44 + 3 x 40 + 30 um              5,060.16 um
-Die height H                  W / 4, rounded up to whole rows                  1,266.30 um
-South strip                   1,266.30 - 1,013.04 - 50 um                      203.26 um
-Die area                      at most 6,500,000 um2                            6,407,681 um2
+Spare area A_spare             34 islands of 166.9 um2                          5,675 um2
+Core area                     (A_cell x g + A_spare) / U + 2 x 150,102 um2     1,184,702 um2
+Branch core                   rows and sites of h = w - 162.5 um at that area  1,174.08 x 1,009.26 um
+Branch die w x h              core and margins                                 1,183.68 x 1,016.82 um
+Branch die area               at most 1,230,000 um2                            1,203,589 um2
+Die width W                   200 + 4 x 1,183.68 + 3 x 40 + 30 um              5,085.12 um
+Die height H                  W / 4, rounded up to whole rows                  1,273.86 um
+South strip                   1,273.86 - 1,016.82 - 50 um                      207.04 um
+Die area                      at most 6,500,000 um2                            6,477,731 um2
 ============================  ===============================================  ================
 
-An SRAM on its side needs 784.48 + 5 um of the 1,005.48 um core height, so
-216 um of full-width rows lie above the SRAMs. The branch die is 3.1% under
-its limit and the top die 1.4% under its own. The top binds, since a branch
-whose cell area grows by about 2.3% more moves the top die past 6,500,000
-um2.
+An SRAM on its side needs 784.48 + 5 um of the 1,009.26 um core height, so
+220 um of full-width rows lie above the SRAMs. The branch die is 2.1% under
+its limit and the top die 0.3% under its own. The top binds, since a branch
+whose cell area grows by about 0.5% more moves the top die past 6,500,000
+um2. The spares took 1.9 points of the top's margin of release 1.1 (6,407,681
+um2).
 The figures are those of the delivered ``NUM_HYPOTHESES`` of 5.
 
-The top's own cells take 230,171 um2 at final placement (run top_16). The
-alignment controller, the combiner and the output FIFO, with the gates that
-feed only them, lie in a centre fence across the strip, whose width is set
-from their cell area at 40% (147,000 um2 in 1,328 to 3,732 um by 30 to 183
-um). The AXI slave, register file, TAP, BIST controller and clock
-generation lie in a west fence of 150 x 1,206 um, which they fill to 21%.
+The top's fences are given in section 6.7.
 
 6.4 Layers and power
 --------------------
@@ -666,6 +667,141 @@ same net cross those pins, as in the chip. The top's worst point lies in
 ``u_branch3`` at (4,446, 731) um, about 600 um from the nearest tap. The
 figures are at the load, so together they leave 0.91% of the 1.6% to the
 chip's grid up to the taps.
+
+6.6 Spare cells
+---------------
+
+Both levels carry spare cells, so that a functional fix after masks can be
+made in the metal layers only. The mix follows the fixes that this design
+has needed. The logic patch of release 1.1 added 404 gates, most of them
+inverters (84), NAND2 (63), AOI22 (62), OAI21 (45), NOR2 (24) and buffers
+(22), with XOR and XNOR gates for a comparison and eight flip-flops with
+reset. A state bit with its next-state logic takes a scan flip-flop with
+reset, a MUX2 for its enable, an AOI21 or OAI21 and an inverter. The spares
+stand in islands of twelve cells, of the two kinds given in the following
+table. The kinds alternate on the grid like the squares of a chess board.
+
+======  ======================================================================
+Island  Cells
+======  ======================================================================
+A       tiehi, 2 x tielo, inv_2, buf_2, nand2_1, nor2_1, xor2_1, mux2_1,
+        a21oi_1, o21ai_1, sdfrbpq_1
+B       tiehi, 2 x tielo, inv_2, buf_2, nand2_1, nor2_1, and2_1, or2_1,
+        xnor2_1, mux2_1, sdfrbpq_1
+======  ======================================================================
+
+An island is 22.56 x 7.56 um (two rows) and takes 166.9 um2. An AND22 or
+AOI22 is made from three NAND2 or from a NAND2 pair and an AOI21 of two
+neighbouring islands. One island serves a fix of up to about ten gates or
+one state bit. A larger fix takes the neighbouring islands as well.
+
+Each spare input is tied through the island's own tie cells, never to a
+rail. A tie cell drives at most eight inputs, the library's fanout limit,
+so each island has two low ties and one high tie. A spare flip-flop has its
+clock, scan enable, scan input and data input low and its reset released. It
+is in no scan chain and on no clock tree. Spare outputs are left open. Every
+spare cell and tie net is marked dont_touch, and the islands are placed FIRM
+so that later legalization does not move them.
+
+The islands stand on a square grid over the standard-cell rows, from the
+core's lower left corner. An island keeps 25 um clear of every macro, which
+keeps it out of the SRAM halos and the channels between the branches. The
+pitch is the smallest at which the grid holds no more islands than the
+level's regular share, and the rest go to the control units. There each
+island stands at the centre of a cluster of the unit's cells, found by
+k-means over their places after placement. The count is about 1.5% of the
+level's placed cells. The following table gives the plan and the stage's
+report (``reports/2_spares.rpt``) of the release 1.2 layouts.
+
+===============================  ====================  ====================
+Figure                           dvc_branch            dvc_top
+===============================  ====================  ====================
+Islands                          34                    20
+On the grid                      22                    14
+At control units                 12: synchronizer 8,   6: alignment
+                                 lock, BIST, previous  controller 3,
+                                 and soft SRAM         register file 2,
+                                 control 1 each        BIST controller 1
+Grid pitch                       184.75 um             415.56 um, first line
+                                                       75 um from the core
+                                                       edge
+Spare cells                      408 (1.46% of         240 (1.52% of
+                                 27,890 placed)        15,749 placed)
+Spare area                       5,675 um2             3,338 um2
+===============================  ====================  ====================
+
+The top's first grid line runs 75 um from the core edge, along the middle
+of the south strip and up the middle of the west column, because the strip
+is narrower than the pitch.
+
+Inside a full two-dimensional grid of pitch p, a point of a row lies at most
+p from the nearest island by the sum of its x and y distances, and the chess
+board gives each kind of cell the same bound. The rows at the edges of the
+grid lie further away. ``checks/spares`` measures the largest distance from
+any row to the nearest island holding each cell, as in the following table
+for the release 1.2 layouts, and holds every cell to 520 um in the branch and
+1,950 um at the top.
+
+===============================================  ===============  ===============
+Cells                                            dvc_branch       dvc_top
+===============================================  ===============  ===============
+In both kinds (ties, inv_2, buf_2, nand2_1,      334 um           1,514 um
+nor2_1, mux2_1, sdfrbpq_1)
+Kind A only (xor2_1, a21oi_1, o21ai_1)           519 um           1,930 um
+Kind B only (and2_1, or2_1, xnor2_1)             366 um           1,551 um
+===============================================  ===============  ===============
+
+In the branch the farthest rows are the north corners of the rows above the
+SRAMs. At the top they are the four rows north of the branches (y = 1,228
+to 1,244 um), which hold 398 cells, mostly carrier input and hold buffers.
+The 25 um clearance leaves no island there. Without those rows the top's
+reach is 471 um for the cells of both kinds and 887 um for kind A only,
+because the south strip holds one grid line, on which each kind comes back
+only every 831 um. These distances are listed as a limit in the README.
+
+The spares are created by the stage ``2_spares`` after placement and before
+the clock tree. The tree builder stops on a flip-flop marked dont_touch,
+even one with its clock tied, so the tree stage clears the mark on the
+spare flip-flops while the tree is built and sets it again right after.
+
+A fix in metal only joins a spare flip-flop to its clock, reset and scan
+chain as follows. Every clock leaf, most reset nets and most scan enable
+nets already drive eight loads, the library's limit, so no such net takes
+one more load. The island's spare buf_2 therefore takes the place of the
+nearest flip-flop of the same clock on its leaf, and drives that flip-flop
+and the spare one. The moved flip-flop is then one buffer later, which the
+fix's sign-off must time. Reset and scan enable are joined the same way,
+each through the buf_2 of a neighbouring island. The
+spare flip-flop's scan input takes the output of the chain's flip-flop
+before it, its output drives the scan input of the one after it, and the
+scan chain description gains one flip-flop. Spare leaf loads were not
+reserved in the trees of release 1.2, which is listed in the README.
+
+6.7 Top fences
+--------------
+
+The top's own cells take 243,209 um2 at final placement (release 1.2). They
+are placed in three fences, each sized from its cells' area at 33%, with
+a placement density of 0.40.
+
+============  =============================================  ==========================
+Fence         Units                                          Box (um)
+============  =============================================  ==========================
+west_foot     register file, BIST controller, AXI slave,     30 to 750 by 30 to 187
+              TAP
+centre_strip  alignment controller, combiner, output FIFO    1,106 to 3,979 by 30 to 187
+west_column   AXI clock divider, buffer and multiplexer,     30 to 180 by 207 to 1,244
+              AXI reset synchronizer
+============  =============================================  ==========================
+
+A gate joins a fence when every load of its output already belongs to that
+fence. The control, status and BIST buses of the four branches (about 250
+nets) end in the west foot fence and do not turn up the west column. In
+releases 1.0 and 1.1 these units stood in the column, and the read
+multiplexer of the register file joined the AXI slave there, so every
+status register's output ran up the column as well. Global route then
+exceeded the adjusted capacity by 250 tracks, most of them at the column's
+foot (section 9 of runs/release_1_2.rst gives the maps).
 
 7 Timing budgets
 ================

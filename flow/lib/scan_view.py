@@ -330,9 +330,18 @@ def check(args):
         print(f"  {index:5d}  {chain['in']:<12}  {chain['out']:<13}  {chain['length']:6d}  "
               f"{len(flops):7d}  {result}")
 
-    # Every scan flip-flop of the level is on a chain.
+    # Every scan flip-flop of the level is on a chain, but for the spares,
+    # whose clock a tie cell holds.
+    tie_nets = {net for name, cell in module.cells.items() if cell.startswith("sg13g2_tie")
+                for net in module.pins[name].values()}
+    spares = sorted(name for name, cell in module.cells.items()
+                    if SCAN_FLOP.match(cell) and module.pins[name].get("CLK") in tie_nets)
+    chained_spares = [name for name in spares if name in chained]
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flip-flops on a chain, such as {chained_spares[0]}")
+    print(f"  spare flip-flops left out: {len(spares)}")
     unchained = sorted(name for name, cell in module.cells.items()
-                       if SCAN_FLOP.match(cell) and name not in chained)
+                       if SCAN_FLOP.match(cell) and name not in chained and name not in spares)
     if unchained:
         problems.append(f"{len(unchained)} scan flip-flops on no chain, such as {unchained[0]}")
     return problems

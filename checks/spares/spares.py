@@ -1,0 +1,652 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# spares.py: spare-cell islands, their reach and their ties
+# ===========================================================================
+
+import argparse
+import math
+import re
+import statistics
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import check_lib as lib
+
+LEVELS          = ["dvc_branch", "dvc_top"]
+PLAN            = lib.ROOT / "flow" / "lib" / "spare_plan.tcl"
+CELL_PREFIX     = "sg13g2_"
+TIE_HIGH        = "sg13g2_tiehi"
+TIE_LOW         = "sg13g2_tielo"
+TIE_LOADS       = 8
+FLOP_HIGH_PINS  = {"RESET_B"}
+SHARE           = (0.01, 0.02)
+PITCH_AGREEMENT = 0.03
+SAMPLE_UM       = 5.0
+LISTED          = 10
+
+SPARE_NAME    = re.compile(r"^spare_(\d{2})_(\w+)_(\d+)$")
+SETTING       = r"^\s*set\s+{}\s+(\d+)\s*$"
+REPORT_PITCH  = re.compile(r"^pitch\s+(\S+) um$", re.M)
+REPORT_ISLAND = re.compile(r"^(spare_\d{2})\s+(\w+)\s+(\S+)\s+(\S+)\s+(\S+)$", re.M)
+NET_HEAD      = re.compile(r"^\s*-\s+\S+")
+
+# Items that the self-test refers to
+INPUTS_ITEM = "spare inputs on island ties"
+
+
+# ---------------------------------------------------------------------------
+# LEF
+# ---------------------------------------------------------------------------
+
+def read_lefs(gds_inputs):
+    """Class, size and signal pin directions of every master, and site sizes,
+    from the LEF files that the level's GDS merge names."""
+    masters, sites = {}, {}
+    paths = [path for kind, _, path in (line.partition(" ")
+             for line in lib.require(gds_inputs).read_text().splitlines()) if kind == "lef"]
+    if not paths:
+        lib.fail(f"{gds_inputs} names no LEF file")
+    for path in paths:
+        macro = site = pin = None
+        properties = False
+        for line in lib.require(path).open():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+
+            # Property definitions also start lines with MACRO
+            if words[-1] == "PROPERTYDEFINITIONS":
+                properties = words[0] != "END"
+            elif properties:
+                continue
+            elif words[0] == "MACRO":
+                macro = {"class": "", "size": None, "pins": {}}
+                masters[words[1]] = macro
+                name, pin = words[1], None
+            elif words[0] == "SITE" and macro is None:
+                site = words[1]
+            elif words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+                if macro is not None:
+                    macro["size"] = size
+                elif site:
+                    sites[site] = size
+            elif macro is None:
+                if words == ["END", site]:
+                    site = None
+            elif words[0] == "PIN":
+                pin = {"direction": "", "use": "SIGNAL"}
+                macro["pins"][words[1]] = pin
+                pin_name = words[1]
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif pin is None and words[0] == "CLASS":
+                macro["class"] = " ".join(words[1:])
+            elif pin is not None and words == ["END", pin_name]:
+                pin = None
+            elif words == ["END", name]:
+                macro = None
+    for name, macro in masters.items():
+        if macro["size"] is None:
+            lib.fail(f"LEF macro {name} has no SIZE")
+    return masters, sites
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master["pins"].items()
+            if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+
+# ---------------------------------------------------------------------------
+# DEF
+# ---------------------------------------------------------------------------
+
+class Layout:
+    """Rows, placed components and net connections of one level's DEF."""
+
+    def __init__(self, def_file):
+        self.path = def_file
+        self.units = None
+        self.rows = []
+        self.cells = {}
+        self.order = []
+        self.nets = {}
+        self.pin_net = {}
+        section = None
+        net = None
+        heading = False
+        statement = ""
+        for line in lib.require(def_file).open():
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                    self.units = int(words[3])
+                elif words[0] == "ROW":
+                    self.rows.append(self.row(words))
+                elif words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS":
+                statement += line
+                if line.rstrip().endswith(";"):
+                    self.component(statement)
+                    statement = ""
+            else:
+                if net is None:
+                    if words[0] != "-":
+                        continue
+                    net, heading = words[1], True
+                    self.nets[net] = []
+                    words = words[2:]
+                if heading:
+                    heading = self.connections(net, words)
+                if line.rstrip().endswith(";"):
+                    net = None
+        if not self.units or not self.rows or not self.cells or not self.nets:
+            lib.fail(f"{def_file}: no units, rows, components or nets read")
+
+    @staticmethod
+    def row(words):
+        # ROW name site x y orient DO nx BY ny STEP sx sy ;
+        try:
+            return {"name": words[1], "site": words[2], "x": int(words[3]), "y": int(words[4]),
+                    "nx": int(words[7]), "ny": int(words[9]),
+                    "sx": int(words[11]), "sy": int(words[12])}
+        except (IndexError, ValueError):
+            lib.fail(f"ROW statement not understood: {' '.join(words)}")
+
+    def component(self, statement):
+        words = statement.split()
+        name, master = words[1], words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (int(words[at + 2]), int(words[at + 3]), words[at + 5])
+        self.cells[name] = (master, place)
+        self.order.append(name)
+
+    def connections(self, net, words):
+        """Adds the ( instance pin ) pairs of a net's head; returns whether
+        the head goes on to the next line."""
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word == "+" or word.startswith(";"):
+                return False
+            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                pair = (words[index + 1], words[index + 2])
+                self.nets[net].append(pair)
+                self.pin_net[pair] = net
+                index += 4
+            else:
+                index += 1
+        return True
+
+
+def box_of(layout, masters, name):
+    master, place = layout.cells[name]
+    if place is None:
+        lib.fail(f"{layout.path}: {name} is not placed")
+    x, y, orient = place
+    width, height = (round(value * layout.units) for value in masters[master]["size"])
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+# ---------------------------------------------------------------------------
+# Settings and reports
+# ---------------------------------------------------------------------------
+
+def island_kinds():
+    """Master counts of each island kind of the spare plan."""
+    text = lib.require(PLAN).read_text()
+    body = re.search(r"^set spare_island_kinds \{(.*?)^\}", text, re.M | re.S)
+    kinds = {name: Counter(cells.split())
+             for name, cells in re.findall(r"(\w+)\s*\{([^}]*)\}", body[1] if body else "")}
+    if not kinds:
+        lib.fail(f"{PLAN}: no spare_island_kinds read")
+    return kinds
+
+
+def planned_islands(level):
+    path = lib.ROOT / "flow" / level / "setup.tcl"
+    found = re.search(SETTING.format("spare_islands"), lib.require(path).read_text(), re.M)
+    if not found:
+        lib.fail(f"{path}: no spare_islands setting")
+    return int(found[1])
+
+
+def stage_report(level):
+    path = lib.LAYOUT[level] / "reports" / "2_spares.rpt"
+    text = lib.require(path).read_text()
+    pitch = REPORT_PITCH.search(text)
+    islands = {name: {"kind": kind, "corner": (float(x), float(y)), "place": place}
+               for name, kind, x, y, place in REPORT_ISLAND.findall(text)}
+    if not pitch or not islands:
+        lib.fail(f"{path}: no pitch or islands read")
+    return path, float(pitch[1]), islands
+
+
+# ---------------------------------------------------------------------------
+# Islands
+# ---------------------------------------------------------------------------
+
+def find_islands(layout, masters, kinds, faults):
+    islands = defaultdict(lambda: {"cells": [], "box": None})
+    for name in layout.order:
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        master = layout.cells[name][0]
+        if CELL_PREFIX + match[2] != master:
+            faults["islands of the planned kinds"].append(f"{name} is a {master}")
+        island = islands[f"spare_{match[1]}"]
+        island["cells"].append(name)
+        x0, y0, x1, y1 = box_of(layout, masters, name)
+        box = island["box"] or (x0, y0, x1, y1)
+        island["box"] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+
+    for name, island in sorted(islands.items()):
+        x0, y0, x1, y1 = (value / layout.units for value in island["box"])
+        island["corner"] = (x0, y0)
+        island["centre"] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        content = Counter(layout.cells[cell][0] for cell in island["cells"])
+        island["masters"] = set(content)
+        matching = [kind for kind, cells in kinds.items() if cells == content]
+        island["kind"] = matching[0] if matching else "?"
+        if not matching:
+            faults["islands of the planned kinds"].append(
+                f"{name} matches no kind: " + ", ".join(f"{count} {master}"
+                                                        for master, count in sorted(content.items())))
+    return dict(sorted(islands.items()))
+
+
+def nearest_distances(islands):
+    names = list(islands)
+    distances = {}
+    for name in names:
+        x, y = islands[name]["centre"]
+        distances[name] = min((math.hypot(x - islands[other]["centre"][0],
+                                          y - islands[other]["centre"][1])
+                               for other in names if other != name), default=math.inf)
+    return distances
+
+
+def row_points(layout, sites):
+    points = []
+    for row in layout.rows:
+        if row["site"] not in sites:
+            lib.fail(f"site {row['site']} of {row['name']} is not in the LEF files")
+        width, height = sites[row["site"]]
+        for j in range(row["ny"]):
+            x0 = row["x"] / layout.units
+            y = (row["y"] + j * row["sy"]) / layout.units + height / 2
+            length = (row["nx"] - 1) * row["sx"] / layout.units + width
+            steps = int(length // SAMPLE_UM)
+            points.extend((x0 + k * SAMPLE_UM, y) for k in range(steps + 1))
+            points.append((x0 + length, y))
+    return points
+
+
+def reach(points, centres):
+    """Largest Manhattan distance from a row point to the nearest centre,
+    and that point."""
+    worst, where = -1.0, None
+    for x, y in points:
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if nearest > worst:
+            worst, where = nearest, (x, y)
+    return worst, where
+
+
+# ---------------------------------------------------------------------------
+# Connections
+# ---------------------------------------------------------------------------
+
+def check_connections(layout, masters, islands, chain_names, faults):
+    spares = {cell: name for name, island in islands.items() for cell in island["cells"]}
+    ties = {TIE_HIGH: "high", TIE_LOW: "low"}
+
+    # Nets driven by any tie cell, and by a spare tie
+    tie_level, tie_driver = {}, {}
+    for cell in layout.order:
+        master = layout.cells[cell][0]
+        if master not in ties:
+            continue
+        for pin in signal_pins(masters[master], "OUTPUT"):
+            net = layout.pin_net.get((cell, pin))
+            if net is None:
+                continue
+            tie_level[net] = ties[master]
+            if cell in spares:
+                tie_driver[net] = (cell, pin)
+                if net != f"{cell}_net":
+                    faults["tie nets"].append(f"{cell} drives {net}, not {cell}_net")
+
+    # Tie nets
+    for net, driver in sorted(tie_driver.items()):
+        loads = [pair for pair in layout.nets[net] if pair != driver]
+        if len(loads) > TIE_LOADS:
+            faults["tie nets"].append(f"{net}: {len(loads)} loads")
+        for cell, pin in loads:
+            if cell not in spares:
+                faults["tie nets"].append(f"{net}: load {cell}/{pin} is not a spare cell")
+
+    counts = Counter()
+    for cell, island in spares.items():
+        master = layout.cells[cell][0]
+        if master in ties:
+            continue
+        flop = "CLK" in masters[master]["pins"]
+        counts["flops" if flop else "gates"] += 1
+
+        # Inputs
+        for pin in signal_pins(masters[master], "INPUT"):
+            counts["inputs"] += 1
+            net = layout.pin_net.get((cell, pin))
+            driver = tie_driver.get(net)
+            if net is None:
+                faults[INPUTS_ITEM].append(f"{cell}/{pin}: not connected")
+            elif driver is None:
+                faults[INPUTS_ITEM].append(f"{cell}/{pin}: on {net}, not a spare tie net")
+            elif spares[driver[0]] != island:
+                faults[INPUTS_ITEM].append(f"{cell}/{pin}: on {net}, a tie of {spares[driver[0]]}")
+            if flop:
+                counts["flop inputs"] += 1
+                wanted = "high" if pin in FLOP_HIGH_PINS else "low"
+                if tie_level.get(net) != wanted:
+                    faults["spare flip-flop pin levels"].append(
+                        f"{cell}/{pin}: on {net}, not tied {wanted}")
+
+        # Outputs
+        for pin in signal_pins(masters[master], "OUTPUT"):
+            counts["outputs"] += 1
+            net = layout.pin_net.get((cell, pin))
+            others = [pair for pair in layout.nets.get(net, []) if pair != (cell, pin)]
+            if others:
+                faults["spare outputs unloaded"].append(
+                    f"{cell}/{pin}: drives {net} with {len(others)} other connections")
+
+        if flop and cell in chain_names:
+            faults["spare flip-flops off the chains"].append(f"{cell} is in the scan chain file")
+
+    counts["tie nets"] = len(tie_driver)
+    counts["most loads"] = max((len(layout.nets[net]) - 1 for net in tie_driver), default=0)
+    return counts
+
+
+# ---------------------------------------------------------------------------
+# Check
+# ---------------------------------------------------------------------------
+
+def check_level(level, def_file, max_reach, out, label=""):
+    out.mkdir(parents=True, exist_ok=True)
+    folder = lib.LAYOUT[level]
+    masters, sites = read_lefs(folder / "final.gds_inputs")
+    layout = Layout(def_file)
+    missing = sorted({master for master, _ in layout.cells.values() if master not in masters})
+    if missing:
+        lib.fail(f"{def_file}: masters not in the LEF files: {', '.join(missing[:5])}")
+    kinds = island_kinds()
+    planned = planned_islands(level)
+    report_path, report_pitch, reported = stage_report(level)
+    chain_names = {flop["name"] for chain in lib.read_chains(folder / "scan_chains.txt")
+                   for flop in chain["flops"]}
+
+    rows = []
+    faults = defaultdict(list)
+
+    def item(name, passed, figure, target):
+        rows.append((name, passed and not faults.get(name), figure, target))
+
+    # Share of the placed cells
+    islands = find_islands(layout, masters, kinds, faults)
+    if not islands:
+        lib.fail(f"{def_file}: no spare island found")
+    spare_cells = [cell for island in islands.values() for cell in island["cells"]]
+    by_master = Counter(layout.cells[cell][0] for cell in spare_cells)
+    by_kind = Counter(island["kind"] for island in islands.values())
+    placed = sum(1 for master, _ in layout.cells.values()
+                 if not master.startswith("sg13g2_fill") and "decap" not in master
+                 and not masters[master]["class"].startswith("BLOCK"))
+    share = len(spare_cells) / placed
+    item("spare share of placed cells", SHARE[0] <= share <= SHARE[1],
+         f"{len(spare_cells)} of {placed:,}, {100 * share:.2f}%",
+         f"{100 * SHARE[0]:.0f}% to {100 * SHARE[1]:.0f}%")
+    item("islands of the planned kinds", True,
+         ", ".join(f"{count} {kind}" for kind, count in sorted(by_kind.items())),
+         "as spare_plan.tcl")
+    item("island count", len(islands) == planned, str(len(islands)),
+         f"{planned}, spare_islands of setup.tcl")
+
+    # Grid
+    stage_item = "islands where the stage put them"
+    matched = 0
+    for name, island in islands.items():
+        entry = reported.get(name)
+        if entry is None:
+            faults[stage_item].append(f"{name} is not in {report_path.name}")
+        elif entry["kind"] != island["kind"] or \
+                max(abs(a - b) for a, b in zip(entry["corner"], island["corner"])) > 0.005:
+            faults[stage_item].append(
+                f"{name}: kind {island['kind']} at ({island['corner'][0]:.2f}, "
+                f"{island['corner'][1]:.2f}), report kind {entry['kind']} at "
+                f"({entry['corner'][0]:.2f}, {entry['corner'][1]:.2f})")
+        else:
+            matched += 1
+    for name in sorted(set(reported) - set(islands)):
+        faults[stage_item].append(f"{name} of the report is not in the DEF")
+    item(stage_item, True, f"{matched} of {len(reported)}", f"as {report_path.name}")
+
+    nearest = nearest_distances(islands)
+    grid = {name: islands[name] for name in islands
+            if reported.get(name, {}).get("place") == "grid"}
+    grid_nearest = nearest_distances(grid) if len(grid) > 1 else {}
+    pitch = statistics.median(grid_nearest.values()) if grid_nearest else math.nan
+    item("grid pitch", abs(pitch - report_pitch) <= PITCH_AGREEMENT * report_pitch,
+         f"{pitch:.2f} um, report {report_pitch:.2f} um",
+         f"within {100 * PITCH_AGREEMENT:.0f}%")
+
+    # Reach of each kind of spare
+    points = row_points(layout, sites)
+    reaches = {}
+    for master in sorted(by_master):
+        centres = tuple(island["centre"] for island in islands.values()
+                        if master in island["masters"])
+        if centres not in reaches:
+            reaches[centres] = reach(points, centres)
+        distance, where = reaches[centres]
+        item(f"reach of {master}", distance <= max_reach,
+             f"{distance:.1f} um at ({where[0]:.0f}, {where[1]:.0f})",
+             f"<= {max_reach:g} um")
+
+    # Ties and connections
+    counts = check_connections(layout, masters, islands, chain_names, faults)
+    def tally(name, total, noun):
+        return f"{total - len(faults.get(name, []))} of {total} {noun}"
+
+    item(INPUTS_ITEM, True, tally(INPUTS_ITEM, counts["inputs"], "inputs"), "own island's tie nets")
+    item("tie nets", True, f"{counts['tie nets']} nets, at most {counts['most loads']} loads",
+         f"<= {TIE_LOADS} spare loads")
+    item("spare outputs unloaded", True, tally("spare outputs unloaded", counts["outputs"], "outputs"),
+         "no load")
+    item("spare flip-flops off the chains", True,
+         tally("spare flip-flops off the chains", counts["flops"], "flip-flops"),
+         "not in scan_chains.txt")
+    item("spare flip-flop pin levels", True,
+         tally("spare flip-flop pin levels", counts["flop inputs"], "pins"),
+         "CLK, D, SCD, SCE low, RESET_B high")
+    unknown = set(faults) - {row[0] for row in rows}
+    if unknown:
+        lib.fail(f"faults of no item: {sorted(unknown)}")
+
+    # Work report
+    report = out / f"{level}.txt"
+    with report.open("w") as stream:
+        stream.write(f"# Spare islands of {level}, {def_file}\n")
+        stream.write(f"{'island':<10}{'kind':<6}{'centre_x_um':>12}{'centre_y_um':>12}"
+                     f"{'nearest_um':>12}  place\n")
+        for name, island in islands.items():
+            x, y = island["centre"]
+            stream.write(f"{name:<10}{island['kind']:<6}{x:>12.2f}{y:>12.2f}{nearest[name]:>12.2f}  "
+                         f"{reported.get(name, {}).get('place', '-')}\n")
+        stream.write(f"\n{'master':<20}{'cells':>6}\n")
+        for master, count in sorted(by_master.items()):
+            stream.write(f"{master:<20}{count:>6}\n")
+        for name, _, _, _ in rows:
+            for text in faults.get(name, []):
+                stream.write(f"{name}: {text}\n")
+
+    # Console
+    print(f"spare cells of {level}{label}, {def_file}")
+    print(f"  islands: {len(islands)} ({', '.join(f'{count} of kind {kind}' for kind, count in sorted(by_kind.items()))}), "
+          f"{len(spare_cells)} cells")
+    print(f"  {'master':<20}{'cells':>6}")
+    for master, count in sorted(by_master.items()):
+        print(f"  {master:<20}{count:>6}")
+    print(f"  {'island':<10}{'kind':<6}{'centre (um)':>20}{'nearest (um)':>14}  place")
+    for name, island in islands.items():
+        x, y = island["centre"]
+        print(f"  {name:<10}{island['kind']:<6}{x:>10.2f}{y:>10.2f}{nearest[name]:>14.2f}  "
+              f"{reported.get(name, {}).get('place', '-')}")
+    spread = sorted(nearest.values())
+    print(f"  nearest island: min {spread[0]:.2f}, median {statistics.median(spread):.2f}, "
+          f"max {spread[-1]:.2f} um over all islands")
+    if grid_nearest:
+        spread = sorted(grid_nearest.values())
+        print(f"  nearest island: min {spread[0]:.2f}, median {statistics.median(spread):.2f}, "
+              f"max {spread[-1]:.2f} um over the {len(grid)} grid islands")
+    print(f"  reach sampled at {len(points):,} row points, {SAMPLE_UM:g} um apart")
+    for name, _, _, _ in rows:
+        listed = faults.get(name, [])
+        for text in listed[:LISTED]:
+            print(f"  {name}: {text}")
+        if len(listed) > LISTED:
+            print(f"  {name}: and {len(listed) - LISTED} more in {report}")
+    print(f"  {'item':<34}{'result':<7}{'figure':<34}target")
+    for name, passed, figure, target in rows:
+        print(f"  {name:<34}{'pass' if passed else 'FAIL':<7}{figure:<34}{target}")
+    failed = sum(not passed for _, passed, _, _ in rows)
+    print(f"spares {level}{label}: {len(rows) - failed} passed, {failed} failed (report {report})")
+    return {name: passed for name, passed, _, _ in rows}, faults
+
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+def moved_pin_def(layout, source, bad, cell, pin, tie_net, signal_net):
+    """Writes a copy of the DEF with one pin taken off its tie net and put on
+    a signal net."""
+    pair = re.compile(rf"\(\s*{re.escape(cell)}\s+{re.escape(pin)}\s*\)[ \t]*")
+    removed = added = 0
+    net = None
+    heading = False
+    section = None
+    with lib.require(source).open() as given, bad.open("w") as stream:
+        for line in given:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                section = "NETS"
+            elif words[:2] == ["END", "NETS"]:
+                section = None
+            elif section == "NETS" and words:
+                if net is None and words[0] == "-":
+                    net, heading = words[1], True
+                    if net == signal_net:
+                        line, count = NET_HEAD.subn(lambda head: f"{head[0]} ( {cell} {pin} )", line, count=1)
+                        added += count
+                if heading and net == tie_net:
+                    line, count = pair.subn("", line)
+                    removed += count
+                if heading and ("+" in words or any(word.startswith(";") for word in words)):
+                    heading = False
+                if line.rstrip().endswith(";"):
+                    net = None
+            stream.write(line)
+    if removed != 1 or added != 1:
+        lib.fail(f"{source}: {cell}/{pin} not moved from {tie_net} to {signal_net}")
+
+
+def selftest(level, def_file, max_reach, out):
+    print("self-test, part 1: the layout as given")
+    given_items, given_faults = check_level(level, def_file, max_reach, out / "given")
+
+    # Pin and net
+    folder = lib.LAYOUT[level]
+    masters, _ = read_lefs(folder / "final.gds_inputs")
+    layout = Layout(def_file)
+    target = None
+    for cell in sorted(layout.cells):
+        master = layout.cells[cell][0]
+        if SPARE_NAME.match(cell) and master not in (TIE_HIGH, TIE_LOW) \
+                and "CLK" not in masters[master]["pins"]:
+            pins = signal_pins(masters[master], "INPUT")
+            if pins:
+                target = (cell, pins[0])
+                break
+    signal_net = None
+    for cell in layout.order:
+        master = layout.cells[cell][0]
+        if not SPARE_NAME.match(cell) and {"CLK", "D"} <= set(masters[master]["pins"]):
+            signal_net = layout.pin_net.get((cell, "D"))
+            if signal_net:
+                break
+    if target is None or signal_net is None:
+        lib.fail(f"{def_file}: no spare gate input or no functional flip-flop found")
+    tie_net = layout.pin_net.get(target)
+    if tie_net is None or not tie_net.endswith("_net"):
+        lib.fail(f"{def_file}: {target[0]}/{target[1]} is not on a tie net")
+    bad = out / "bad" / f"{level}_final.def"
+    bad.parent.mkdir(parents=True, exist_ok=True)
+    moved_pin_def(layout, def_file, bad, *target, tie_net, signal_net)
+
+    print(f"\nself-test, part 2: {target[0]}/{target[1]} moved from {tie_net} to {signal_net}")
+    bad_items, bad_faults = check_level(level, bad, max_reach, out / "bad", " (self-test copy)")
+    given_failures = {name for name, passed in given_items.items() if not passed}
+    expected_failures = given_failures | {INPUTS_ITEM}
+    bad_failures = {name for name, passed in bad_items.items() if not passed}
+    new_faults = set(bad_faults[INPUTS_ITEM]) - set(given_faults[INPUTS_ITEM])
+    moved = f"{target[0]}/{target[1]}: on {signal_net}, not a spare tie net"
+    rejected = bad_failures == expected_failures and new_faults == {moved} \
+        and all(set(bad_faults[name]) == set(given_faults[name])
+                for name in bad_items if name != INPUTS_ITEM)
+    print(f"spares {level} self-test: the copy was {'rejected' if rejected else 'NOT rejected'} "
+          f"on {target[0]}/{target[1]} alone ({len(bad_failures)} failing items against "
+          f"{len(given_failures)} in the layout as given)")
+    return rejected
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("--max-reach", type=float, required=True, metavar="UM",
+                        help="largest distance from a row point to a spare of each kind")
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="DEF to check (default: final.def of the level's layout)")
+    parser.add_argument("--out", type=Path, default=lib.BUILD / "checks" / "spares")
+    parser.add_argument("--selftest", action="store_true",
+                        help="also run on a copy with one spare input on a signal net, "
+                             "which must fail on that pin alone")
+    args = parser.parse_args()
+    def_file = args.def_file or lib.LAYOUT[args.level] / "final.def"
+    if args.selftest:
+        lib.main("spares", lambda: selftest(args.level, def_file, args.max_reach,
+                                            args.out / "selftest" / args.level))
+    else:
+        lib.main("spares", lambda: all(check_level(args.level, def_file, args.max_reach,
+                                                   args.out)[0].values()))
+
+
+if __name__ == "__main__":
+    main()
