@@ -219,7 +219,22 @@ clean:
 # README picture
 # ---------------------------------------------------------------------------
 
-.PHONY: doc-picture doc-eco-picture
+.PHONY: doc-picture doc-eco-picture doc-congestion-pictures
+
+# doc/images/dvc_top_congestion_1_1.png and _1_2.png are committed; this rule
+# generates them from the global route after repair, that of release 1.1
+# being the routed top of release 1.0 inside its rebuild.
+RELEASE_1_0_TOP := build/release_1_1/src/build/release_1_0/src/build/dvc_top/layout
+branch_size = $(shell awk '$$1 == "SIZE" {print $$2 "x" $$4; exit}' $(1))
+doc-congestion-pictures: build/release_1_1/checked $(TOP_LAYOUT)/4_route.odb flow/lib/congestion_picture.py
+	klayout -zz -r flow/lib/congestion_picture.py -rd def=$(RELEASE_1_0_TOP)/4_route.def \
+	    -rd report=$(RELEASE_1_0_TOP)/reports/4_route.congestion_repair.rpt \
+	    -rd macros=dvc_branch=$(call branch_size,$(RELEASE_1_1_BUILD)/release_1_0/src/build/dvc_branch/views/dvc_branch.lef) \
+	    -rd png=doc/images/dvc_top_congestion_1_1.png
+	klayout -zz -r flow/lib/congestion_picture.py -rd def=$(TOP_LAYOUT)/4_route.def \
+	    -rd report=$(TOP_LAYOUT)/reports/4_route.congestion_repair.rpt \
+	    -rd macros=dvc_branch=$(call branch_size,$(TOP_BRANCH_VIEWS)/dvc_branch.lef) \
+	    -rd png=doc/images/dvc_top_congestion_1_2.png
 
 # doc/images/dvc_top_eco.png is committed; this rule generates it from the
 # rebuilt release 1.1 and the release 1.0 layout inside it.

@@ -67,7 +67,8 @@ $(TOP_LAYOUT)/5_final.sha: $(TOP_LAYOUT)/4_route.odb FORCE
 # An earlier release is rebuilt from its commit in a folder of its own, with
 # the thread count of its clean build, and its files must hash as recorded
 # from that build. Release 1.1 rebuilds release 1.0 inside its own folder,
-# since its top is a logic patch of that layout.
+# since its top is a logic patch of that layout, so each release is a clone
+# with the whole history.
 RELEASE_THREADS    := 6
 RELEASE_1_0_COMMIT := 9b69efdfb8727bda25d74a78815000f18bccbf03
 RELEASE_1_0_GOALS  := layout-top
@@ -84,8 +85,8 @@ build/release_%/checked: runs/release_%.sha256
 	  echo "Release $(subst _,.,$*) ($(RELEASE_$*_COMMIT)) is not in this checkout's history, so"; \
 	  echo "its layout cannot be rebuilt. Clone the repository with its full history."; exit 1; }
 	rm -rf $(@D)/src $@
-	mkdir -p $(@D)/src
-	git archive $(RELEASE_$*_COMMIT) | tar -x -C $(@D)/src
+	git clone --quiet --shared --no-checkout $(CURDIR) $(@D)/src
+	git -C $(@D)/src checkout --quiet --detach $(RELEASE_$*_COMMIT)
 	$(MAKE) -C $(@D)/src $(RELEASE_$*_GOALS) THREADS=$(RELEASE_THREADS) > $(@D)/make.log 2>&1
 	cd $(@D)/src && sha256sum --check --strict $(CURDIR)/$<
 	touch $@

@@ -68,13 +68,35 @@ puts "netlist: [llength $ports] ports"
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# An output left open, as on every spare cell, has no net to annotate.
 foreach corner $corners {
   set text [captured [list read_spef -corner $corner $dir/${design}_$corner.spef]]
-  append text [captured {report_parasitic_annotation}]
-  if {![regexp {Found 0 unannotated drivers} $text] || [regexp {WARNING|ERROR} $text]} {
-    problem "SPEF $corner: [string trim $text]"
+  set report [captured {report_parasitic_annotation -report_unannotated}]
+  set open 0
+  set unannotated {}
+  set listing 0
+  foreach line [split $report "\n"] {
+    if {[regexp {Found (\d+) unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[regexp {Found \d+ partially} $line]} {
+      set listing 0
+      append text "$line\n"
+    } elseif {$listing && [string trim $line] ne ""} {
+      set pin [string trim $line]
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net eq "" || $net eq "NULL"} {
+        incr open
+      } else {
+        lappend unannotated $pin
+      }
+    } else {
+      append text "$line\n"
+    }
+  }
+  if {[llength $unannotated] > 0 || ![regexp {Found 0 partially} $report] || [regexp {WARNING|ERROR} $text]} {
+    problem "SPEF $corner: [llength $unannotated] unannotated drivers ([lrange $unannotated 0 4]) [string trim $text]"
   } else {
-    puts "SPEF $corner: every driver annotated"
+    puts "SPEF $corner: every driver annotated, $open open outputs left out"
   }
 }
 

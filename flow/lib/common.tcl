@@ -100,6 +100,16 @@ proc extract_for_timing {name {corner ""}} {
   read_spef $::layout_dir/$name.spef
 }
 
+# A corner's parasitics are the level's final extraction with the corner's
+# scale, so that every view of the level rests on the same extraction. Two
+# extractions of one database in different sessions were seen to differ on
+# one net.
+proc read_final_corner {corner} {
+  exec python3 [file join $::env(FLOW_LIB) scale_spef.py] $::layout_dir/final.spef \
+    $::layout_dir/final_$corner.spef --corner $corner --scale $::corner_cap_scale($corner)
+  read_spef $::layout_dir/final_$corner.spef
+}
+
 proc save_stage {stage} {
   write_db $::layout_dir/$stage.odb
   write_def $::layout_dir/$stage.def

@@ -9,4 +9,4 @@ set corner $::env(CORNER)
 read_libraries [list $corner]
 read_db $layout_dir/5_final.odb
 read_constraints $sdc_file 1
-extract_for_timing final_$corner $corner
+read_final_corner $corner

@@ -9,7 +9,7 @@ set corner $::env(CORNER)
 read_libraries [list $corner]
 read_db $layout_dir/5_final.odb
 read_constraints $views_sdc 1
-extract_for_timing final_$corner $corner
+read_final_corner $corner
 
 file mkdir $views_dir
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
