@@ -40,3 +40,14 @@ signoff_clean_4,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,
 signoff_clean_5,both,synth.v 22756 + 9522 cells,sign-off,0.838,0.000,0.082,,0,,,release_1_0.rst
 eco_1_1,dvc_top,synth.v 9610 cells,5_eco,0.655,0.000,0.112,46,0,237236,0.189,release_1_1.rst
 signoff_clean_6,both,synth.v 22756 + 9610 cells,sign-off,0.537,0.000,0.082,,0,,,release_1_1.rst
+branch_11_spares,dvc_branch,synth.v 22756 cells,final,0.816,0.000,0.081,0,0,467090,0.528,release_1_2.rst
+top_18_old_fences,dvc_top,synth.v 9610 cells,4_route,0.941,0.000,0.031,267,0,235642,0.184,release_1_2.rst
+top_19_foot_two_units,dvc_top,synth.v 9610 cells,4_route,,,,678,,,,release_1_2.rst
+top_20_foot_fence,dvc_top,synth.v 9610 cells,4_route,0.321,0.000,0.083,138,0,231423,0.181,release_1_2.rst
+top_21_fences_33,dvc_top,synth.v 9610 cells,4_route,0.635,0.000,0.082,125,0,233346,0.182,release_1_2.rst
+top_22_density_45,dvc_top,synth.v 9610 cells,4_route,0.610,0.000,-0.066,57,0,239298,0.187,release_1_2.rst
+top_23_density_40,dvc_top,synth.v 9610 cells,final,0.755,0.000,0.109,37,0,243209,0.190,release_1_2.rst
+top_24_density_33,dvc_top,synth.v 9610 cells,4_route,0.473,0.000,0.038,42,0,231797,0.181,release_1_2.rst
+top_25_layer_budget,dvc_top,synth.v 9610 cells,4_route,0.809,0.000,0.014,52,0,236175,0.184,release_1_2.rst
+signoff_branch_7,dvc_branch,synth.v 22756 cells,sign-off,1.005,0.000,0.089,0,0,467090,,release_1_2.rst
+signoff_top_7,dvc_top,synth.v 9610 cells,sign-off,0.800,0.000,0.109,37,0,243209,,release_1_2.rst

@@ -2,32 +2,32 @@ name,figure,value
 dvc_branch,bench_align_wait,576
 dvc_branch,bench_bist_cycles,5160
 dvc_branch,bench_symbol_cycles,1541
-dvc_branch,cell_area_um2,462641
-dvc_branch,core_area_um2,1.17424e+06
-dvc_branch,die_area_um2,1.19279e+06
+dvc_branch,cell_area_um2,467090
+dvc_branch,core_area_um2,1.18495e+06
+dvc_branch,die_area_um2,1.20359e+06
 dvc_branch,excepted_endpoints,0
 dvc_branch,exceptions,8
-dvc_branch,hold_slack_ns,0.082405
+dvc_branch,hold_slack_ns,0.089056
 dvc_branch,period_ns,8.695
-dvc_branch,power_mw,23.3756
-dvc_branch,setup_slack_ns,0.954557
+dvc_branch,power_mw,23.2822
+dvc_branch,setup_slack_ns,1.00529
 dvc_branch,synth_cells,22756
 dvc_branch,timed_endpoints,38340
-dvc_branch,wire_length_um,1.14027e+06
+dvc_branch,wire_length_um,1.12976e+06
 dvc_top,bench_align_wait,576
 dvc_top,bench_bist_cycles,5160
 dvc_top,bench_symbol_cycles,1541
-dvc_top,cell_area_um2,237236
-dvc_top,core_area_um2,6.02871e+06
-dvc_top,die_area_um2,6.40768e+06
+dvc_top,cell_area_um2,243209
+dvc_top,core_area_um2,6.0968e+06
+dvc_top,die_area_um2,6.47773e+06
 dvc_top,excepted_endpoints,5460
 dvc_top,exceptions,20
-dvc_top,hold_slack_ns,0.112028
+dvc_top,hold_slack_ns,0.108898
 dvc_top,max_delays_ns,28.695
 dvc_top,multicycles,3
 dvc_top,period_ns,8.695
-dvc_top,power_mw,106.372
-dvc_top,setup_slack_ns,0.537059
+dvc_top,power_mw,106.504
+dvc_top,setup_slack_ns,0.800297
 dvc_top,synth_cells,9610
 dvc_top,timed_endpoints,20278
-dvc_top,wire_length_um,1.9767e+06
+dvc_top,wire_length_um,1.7121e+06
