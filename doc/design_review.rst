@@ -557,6 +557,19 @@ shown by a failing run.
 * The capture protocol of DR-22 is a rule for the pattern generator. The
   project generates no patterns, so the fault coverage of capture with one
   group a cycle was not measured.
+* The logic patch of release 1.1 copied the changed registers' fan-in
+  cones from the new synthesized netlist, and no copied gate reuses logic
+  already in the layout. A change of 88 synthesized cells therefore took
+  404 cone gates in and 138 out. A fix in metal only on the spare cells of
+  release 1.2 (specification, section 6.6) must be a few gates, so that
+  flow cannot make it as it stands (flow/lib/README.rst, section 5).
+* Until release 1.2 the testbench did not compare the skip interrupt bit of
+  a branch that joins whole symbols late. The model now places each copy
+  that such a branch leaves unread, and the bench compares the bit in every
+  window and at the end of runs join_lead, join_lag1, join_lag2 and
+  join_empty_read (specification, section 8.3). The release is placed
+  within a bound, since the specification leaves open whether the scan
+  that releases a stale slot goes on during a read.
 
 3 Review of the join rule
 =========================

@@ -17,18 +17,12 @@ AXI4-Lite, JTAG and scan pins are on the west edge. The ports, registers and
 transfer rules are given in the interface specification, and the floorplan,
 clocks and budgets in the specification.
 
-The macro is 5,060.16 x 1,266.30 um (6.41 mm2). It holds four copies of the
-hardened branch ``dvc_branch`` (1,177.44 x 1,013.04 um) in a row along its
-north edge. Figures in these notes come from the layouts of runs branch_10
-and top_17 and their sign-off runs, unless a row names another source. The
-release run of release 1.0, ``make signoff`` on a clean checkout of commit
-9b69efd, rebuilt both layouts with the same die, cell area and slack
-figures, and the hand-off views were written and checked from that build.
-Release 1.1 (commit 4aed9ab) keeps the branch byte for byte and patches the
-routed top_17 (run eco_1_1). Its release run on a clean checkout rebuilt
-and signed off both levels, and its hand-off views were written and
-checked from that build. The figures that the patch changed are given in
-section 13; the others were not measured again unless a row says so.
+The macro is 5,085.12 x 1,273.86 um (6.48 mm2). It holds four copies of the
+hardened branch ``dvc_branch`` (1,183.68 x 1,016.82 um) in a row along its
+north edge. Figures in these notes come from the layouts of release 1.2
+(runs branch_11 and top_23) and their sign-off runs, unless a row names
+another source. Release 1.2 lays out both levels again with spare cells for
+fixes in metal only. Section 14 lists what changed from release 1.1.
 
 2 Views
 =======
@@ -63,12 +57,15 @@ SDC                      ``L_func.sdc``,             one file for each mode, wit
 Scan chain description   ``L_scan_chains.txt``       each chain with its scan-in and scan-out ports,
                                                      clock group, length and flip-flop order
 Pin order description    ``L_pin_order.txt``         edge, layer and position of each signal pin
+Spare-cell list          ``L_spares.txt``            island, instance, cell, place and orientation of
+                                                     each spare cell
 Checksums                ``SHA256SUMS``              SHA-256 sums of the files above
 =======================  ==========================  =====================================================
 
 The Liberty port arcs of both levels agree with flat timing of the same
 layout within 12.1 ps at every corner (checks/handoff, port_timing, on the
-clean checkouts of commits 9b69efd and 4aed9ab). The output tables count the pin's own
+clean checkouts of commits 9b69efd and 4aed9ab, and on the release 1.2
+layouts). The output tables count the pin's own
 capacitance, the wire inside the block, in the load, so chip timing adds
 only the load outside the block.
 
@@ -205,10 +202,10 @@ centres are given in the following table.
 ======  ======  ==========================================
 Rail    Edge    Tap centres x, y (um)
 ======  ======  ==========================================
-VDD     south   (843.36, 23.74), (2,530.08, 23.74), (4,216.80, 23.74)
-VDD     north   (843.36, 1,242.56), (2,530.08, 1,242.56), (4,216.80, 1,242.56)
-VSS     south   (843.36, 6.74), (2,530.08, 6.74), (4,216.80, 6.74)
-VSS     north   (843.36, 1,259.56), (2,530.08, 1,259.56), (4,216.80, 1,259.56)
+VDD     south   (847.52, 23.74), (2,542.56, 23.74), (4,237.60, 23.74)
+VDD     north   (847.52, 1,250.12), (2,542.56, 1,250.12), (4,237.60, 1,250.12)
+VSS     south   (847.52, 6.74), (2,542.56, 6.74), (4,237.60, 6.74)
+VSS     north   (847.52, 1,267.12), (2,542.56, 1,267.12), (4,237.60, 1,267.12)
 ======  ======  ==========================================
 
 The specification limits the static drop to 2% of the 1.20 V supply at 1.25
@@ -220,15 +217,15 @@ its taps. The rest is left to the chip grid up to the taps.
 Load                                     Current per    Drop, top     Drop, branch  Left to the
                                          rail           (limit 1.1%)  (limit 0.5%)  chip
 =======================================  =============  ============  ============  ============
-Functional, all branches receiving       89 mA          0.39%         0.06%         1.15%
-Random-pattern shift at 25 MHz           88 mA          0.38%         0.31%         0.91%
+Functional, all branches receiving       89 mA          0.54%         0.06%         1.00%
+Random-pattern shift at 25 MHz           88 mA          0.30%         0.32%         0.98%
 =======================================  =============  ============  ============  ============
 
 The functional figures are sign-off's, and the shift figures those of
 ``checks/ir_shift``, which feeds each branch where the top's TopMetal2
 straps cross its supply pins. With every flip-flop toggling in every shift
-cycle, which a random pattern does in half of them, the branch reads 0.62%
-on VDD.
+cycle, which a random pattern does in half of them, the branch of release
+1.0 read 0.62% on VDD. That figure was not measured again.
 
 9 Boundary rules
 ================
@@ -342,7 +339,33 @@ Timing                     setup in operation at the slow corner +0.537 ns (was 
 Power                      106.4 mW on the workload (was 106.3)
 =========================  ================================================================
 
-14 Not checked
+14 Changes in release 1.2
+=========================
+
+Release 1.2 keeps the RTL, ports, clocks, modes, grid and chains of release
+1.1 and lays out both levels again with spare cells. The changes that chip
+integration sees are listed in the following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.1
+=========================  ================================================================
+Outline                    ``dvc_top`` 5,085.12 x 1,273.86 um (was 5,060.16 x 1,266.30),
+                           ``dvc_branch`` 1,183.68 x 1,016.82 um (was 1,177.44 x 1,013.04)
+Pins                       same pins, edges and layers; positions follow the new outline
+                           (``L_pin_order.txt``)
+Power taps                 same rule, new centres (section 8)
+Spare cells                408 in 34 islands in each branch and 240 in 20 islands at the
+                           top, listed in ``L_spares.txt``, tied and dont_touch, with open
+                           outputs (specification, section 6.6)
+Scan chains                16 chains of 1,056 to 1,058 flip-flops; no spare is on a chain
+Timing                     setup in operation at the slow corner +0.800 ns (was +0.537),
+                           flat +0.668 ns (was +0.275); hold +0.109 ns (was +0.112)
+Power                      106.5 mW on the workload (was 106.4)
+IR drop, function          0.54% at the top (was 0.39%), 0.06% in the branch
+DRC                        clean with the kit's extra rules at both levels
+=========================  ================================================================
+
+15 Not checked
 ==============
 
 The following was not run or not checked for this release.
@@ -354,8 +377,7 @@ The following was not run or not checked for this release.
   estimates.
 * The SRAMs are timed at the slow and fast corners through their derated
   typical model.
-* The top's DRC leaves out the kit's extra rules (sign-off's ``[decks]
-  extra_rules = false``).
+* The kit's density rules were not run at either level.
 * Static IR drop only. No dynamic drop or electromigration beyond
   sign-off's checks of the block's own grid was analysed, and the chip grid
   up to the taps is not modelled.
