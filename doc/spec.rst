@@ -1048,6 +1048,8 @@ Check                      Scope
                            chains of the placed design, in CI.
 ``checks/latency``         Read request register to combiner output register, against 8 cycles.
 ``checks/ir_shift``        Static drop at the shift load against the split of section 6.5.
+``checks/spares``          Spare cells by kind, grid pitch, reach from every row to each kind, tied
+                           inputs, open outputs and flip-flops out of the chains (section 6.6).
 =========================  ==========================================================================
 
 Results and the runs that made them are kept in ``runs/`` and

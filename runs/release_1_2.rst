@@ -262,8 +262,30 @@ EQUIVALENT.
 ``make release-1.1`` rebuilt release 1.1 in 3 min 4 s, release 1.0 inside
 it, and every one of the 19 files of runs/release_1_1.sha256 matched.
 
-9 Not run or open
-=================
+9 Clean checkout
+================
+
+A clean clone of commit 135a0da ran ``make -j3 signoff SIGNOFF_JOBS=10
+THREADS=6 SIGNOFF_FLAGS=--release``, ``make handoff THREADS=6`` and ``make
+check-spares-selftest`` in 52 minutes. The last lines of the sign-off were:
+
+::
+
+    SIGNOFF PASS dvc_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dvc_top: 31 passed; not applicable: lock, frozen, faults
+    antenna_strict: 31 passed, 0 failed
+    spares dvc_top: 24 passed, 0 failed
+
+Every project check passed, and so did every hand-off check, with port arcs
+within 1.8 ps in the branch and 12.1 ps at the top. runs/release_1_2.sha256
+holds the sums of the 39 layout, netlist and view files of that build, and
+the working tree's build, on which the extra DRC rules and the record runs
+ran, gave the same sums. ``.ci/run`` with an empty HOME passed on commit
+982af32, which adds only documents.
+
+10 Not run or open
+==================
 
 - Global route at the top exceeds the adjusted capacity by 37 tracks on
   single edges in the centre fence (section 3).
