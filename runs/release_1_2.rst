@@ -261,6 +261,8 @@ EQUIVALENT.
 
 ``make release-1.1`` rebuilt release 1.1 in 3 min 4 s, release 1.0 inside
 it, and every one of the 19 files of runs/release_1_1.sha256 matched.
+``make release-1.0`` rebuilt release 1.0 in 1 min 43 s with every file of
+runs/release_1_0.sha256 equal.
 
 9 Clean checkout
 ================
