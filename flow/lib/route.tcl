@@ -17,11 +17,27 @@ source_if_present $level_dir/antenna.tcl
 # Global route
 # ---------------------------------------------------------------------------
 
+# The router writes a congestion report only where some gcell edge exceeds
+# its adjusted capacity, so a report of an earlier run is removed first and
+# an empty one says that none did.
+proc begin_congestion_report {file} {
+  file delete -force $file
+}
+proc end_congestion_report {file} {
+  if {![file exists $file]} {
+    set out [open $file w]
+    puts $out "# No gcell edge exceeds its adjusted capacity."
+    close $out
+  }
+}
+
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+begin_congestion_report $report_dir/4_route.congestion.rpt
 global_route -congestion_report_file $report_dir/4_route.congestion.rpt -verbose
+end_congestion_report $report_dir/4_route.congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Repair on global routes
@@ -36,7 +52,9 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+begin_congestion_report $report_dir/4_route.congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $report_dir/4_route.congestion_repair.rpt
+end_congestion_report $report_dir/4_route.congestion_repair.rpt
 
 repair_antennas $antenna_diode -iterations 3
 check_placement -verbose
