@@ -5,9 +5,9 @@
 # klayout -zz -r flow/lib/congestion_picture.py -rd def=DEF -rd report=RPT -rd png=FILE
 #         [-rd width=PIXELS] [-rd window="X0 Y0 X1 Y1"]
 #
-# Macros are grey, the design's cells light grey, and each gcell edge over
-# the adjusted capacity is yellow (1 or 2 tracks), orange (3 to 5) or red
-# (more).
+# Macros are grey, the design's cells light grey, the TopMetal1 straps below
+# the macros pale blue, and each gcell edge over the adjusted capacity is
+# yellow (1 or 2 tracks), orange (3 to 5) or red (more).
 
 import re
 import tempfile
@@ -30,7 +30,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("congestion")
 layers = {kind: layout.layer(number, 0) for number, kind in
-          enumerate(("die", "cell", "macro", "low", "mid", "high"), 1)}
+          enumerate(("die", "cell", "macro", "low", "mid", "high", "strap"), 1)}
 top.shapes(layers["die"]).insert(pya.DBox(*die))
 
 section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
@@ -55,6 +55,19 @@ for statement in section.split(";"):
     elif not master.startswith("sg13g2_fill"):
         top.shapes(layers["cell"]).insert(pya.DBox(x, y, x + 1.0, y + 3.78))
 
+# TopMetal1 stripes of the supply nets, as DEF gives them: a width and the
+# centre line's two ends, where '*' repeats the first end's value.
+specials = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+if specials:
+    for match in re.finditer(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+                             specials.group(1)):
+        half = float(match.group(1)) / units / 2
+        x0, y0 = float(match.group(2)) / units, float(match.group(3)) / units
+        x1 = x0 if match.group(4) == "*" else float(match.group(4)) / units
+        y1 = y0 if match.group(5) == "*" else float(match.group(5)) / units
+        if x0 == x1:
+            top.shapes(layers["strap"]).insert(pya.DBox(x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+
 edges = 0
 tracks = 0
 for block in open(report_file).read().split("violation type:")[1:]:
@@ -75,7 +88,8 @@ with tempfile.TemporaryDirectory() as folder:
     layout.write(f"{folder}/congestion.gds")
     view.load_layout(f"{folder}/congestion.gds", True)
 view.max_hier()
-colours = {1: 0x000000, 2: 0xd8d8d8, 3: 0x909090, 4: 0xe0c000, 5: 0xff8000, 6: 0xe00000}
+colours = {1: 0x000000, 2: 0xd8d8d8, 3: 0x909090, 4: 0xe0c000, 5: 0xff8000, 6: 0xe00000,
+           7: 0xc8dcff}
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
@@ -83,6 +97,8 @@ while not node.at_end():
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 1 if properties.source_layer == 1 else 0
+    if properties.source_layer == 7:
+        properties.dither_pattern = 5
     view.set_layer_properties(node, properties)
     node.next()
 
