@@ -386,5 +386,103 @@ foreach bterm [$block getBTerms] {
 
 source $level_dir/pdn.tcl
 
+# ---------------------------------------------------------------------------
+# Fixed cells beside the TopMetal1 straps
+# ---------------------------------------------------------------------------
+
+# A TopMetal1 strap reaches the Metal1 rails of every row through a via
+# stack in its middle (pdn.tcl). The cells that the floorplan fixed in the
+# strip (clock multiplexers at the branch clock pins and scan clock
+# repeaters) gather clock wires, so each that stands under a strap pair, the
+# gap between its straps or the margin beside it moves sideways to the
+# nearest free place beside it, clear of the other fixed cells.
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"
+          || [$wire getDY] <= [$wire getDX] || [$wire yMin] >= round($branch_y * $dbu)} {
+        continue
+      }
+      set x0 [expr {double([$wire xMin]) / $dbu}]
+      set x1 [expr {double([$wire xMax]) / $dbu}]
+      if {$x0 >= $core_margin && $x1 <= $die_width - $core_margin} {
+        lappend strap_spans [list $x0 $x1]
+      }
+    }
+  }
+}
+set strap_keep {}
+foreach span [lsort -real -index 0 $strap_spans] {
+  lassign $span x0 x1
+  set x0 [expr {$x0 - $strap_cell_gap}]
+  set x1 [expr {$x1 + $strap_cell_gap}]
+  if {[llength $strap_keep] > 0 && $x0 <= [lindex $strap_keep end 1]} {
+    lset strap_keep end 1 [expr {max($x1, [lindex $strap_keep end 1])}]
+  } else {
+    lappend strap_keep [list $x0 $x1]
+  }
+}
+
+# A fixed cell clear of the others, with a site between them
+proc fixed_clear {skip x0 y0 x1 y1} {
+  set pad [expr {$::site_width - 0.001}]
+  foreach other [$::block getInsts] {
+    if {$other eq $skip || [$other getPlacementStatus] ni {FIRM LOCKED}} {
+      continue
+    }
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    if {$ox0 - $pad < $x1 && $x0 < $ox1 + $pad && $oy0 < $y1 && $y0 < $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved_cells 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] ix0 iy0 ix1 iy1
+  if {$iy0 >= $branch_y} {
+    continue
+  }
+  set width [expr {$ix1 - $ix0}]
+  foreach span $strap_keep {
+    lassign $span x0 x1
+    if {$ix1 <= $x0 || $ix0 >= $x1} {
+      continue
+    }
+    set best ""
+    set left  [expr {floor(($x0 - $width) / $site_width) * $site_width}]
+    set right [expr {ceil($x1 / $site_width) * $site_width}]
+    for {set step 0} {$step < 100 && $best eq ""} {incr step} {
+      set candidates [list [expr {$left - $step * $site_width}] [expr {$right + $step * $site_width}]]
+      if {abs([lindex $candidates 1] - $ix0) < abs([lindex $candidates 0] - $ix0)} {
+        set candidates [lreverse $candidates]
+      }
+      foreach x $candidates {
+        if {$x >= $core_margin && $x + $width <= $die_width - $core_margin
+            && [fixed_clear $inst $x $iy0 [expr {$x + $width}] $iy1]} {
+          set best $x
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no place beside the straps for fixed cell [$inst getName]"
+    }
+    $inst setPlacementStatus PLACED
+    place_inst -name [$inst getName] -location [list $best $iy0] -orientation [$inst getOrient] \
+      -status FIRM
+    puts [format "Fixed cell %s moved from x %.2f to %.2f um, beside the straps" \
+      [$inst getName] $ix0 $best]
+    incr moved_cells
+    break
+  }
+}
+puts "Fixed cells moved from under TopMetal1 strap pairs: $moved_cells"
+
 save_stage 1_floorplan
 write_metrics 1_floorplan

@@ -51,7 +51,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spaci
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
   -pitch $tm2_pitch -offset [expr {$tm2_pitch / 4}] -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The Metal1 rails reach a TopMetal1 strap through a via stack at each
+# crossing. A stack as wide as the strap closed Metal2 to Metal5 along the
+# rails under it, so the vertical layers had almost no track across the
+# rows under 43% of the strip, and global route overflowed there. The stack
+# keeps to a few cuts side by side in the middle of the strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------------------

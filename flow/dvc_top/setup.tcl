@@ -80,6 +80,9 @@ set pin_corner_gap  40.0
 # Fences keep a gap to the branches because clock and repair buffers join
 # no fence, and legalization pushes cells out of a full one.
 set fence_gap       20.0
+# Cells that the floorplan fixes in the strip keep this far from a
+# TopMetal1 strap pair (um).
+set strap_cell_gap  3.0
 set fence_util      0.33
 set west_units      {u_clock_reset.divider* u_clock_reset.u_aclk_buffer.*
                      u_clock_reset.u_clock_mux_aclk.* u_clock_reset.u_axi_reset_sync.*}
@@ -101,6 +104,9 @@ set tm2_width         30.0
 set tm2_spacing       10.0
 set tm2_pitch         80.0
 set taps_per_edge     3
+# Cuts side by side in each via of the stack from a Metal1 rail to a
+# TopMetal1 strap (pdn.tcl)
+set rail_via_columns  4
 
 # ---------------------------------------------------------------------------
 # Placement
