@@ -634,7 +634,14 @@ Each rail has six taps on TopMetal2, three on each long edge at W/6, W/2
 and 5W/6 (x = 843.36, 2,530.08 and 4,216.80 um), so taps on one edge stand
 1,687 um apart. Sign-off takes them as the power sources. The top's grid has
 TopMetal2 straps of 30 um at an 80 um pitch over the whole die and TopMetal1
-straps outside the branches. A branch has TopMetal1 straps of 2.2 um at a
+straps outside the branches, in pairs of 11 um straps 4 um apart, one pair
+every 50.98 um (a 24th of the branch pitch). The Metal1 rails reach a
+TopMetal1 strap through a via stack at each crossing. Since release 1.2 the
+vias of that stack hold four cuts side by side in the middle of the strap
+(a pad of about 1.5 um on Metal2 to Metal4 and 3.1 um on Metal5). A stack as
+wide as the strap left Metal2 and Metal4 almost no track across the rows
+under 43% of the south strip, which was the cause of the top's last
+global-route overflow (section 6.7). A branch has TopMetal1 straps of 2.2 um at a
 75.6 um pitch over its logic column and of 3 um at a 14 um pitch over its
 SRAMs, with Metal5 straps of 2 um at a 90.72 um pitch below them.
 
@@ -780,7 +787,7 @@ reserved in the trees of release 1.2, which is listed in the README.
 6.7 Top fences
 --------------
 
-The top's own cells take 243,209 um2 at final placement (release 1.2). They
+The top's own cells take 238,561 um2 at final placement (release 1.2). They
 are placed in three fences, each sized from its cells' area at 33%, with
 a placement density of 0.40.
 
@@ -802,6 +809,16 @@ multiplexer of the register file joined the AXI slave there, so every
 status register's output ran up the column as well. Global route then
 exceeded the adjusted capacity by 250 tracks, most of them at the column's
 foot (section 9 of runs/release_1_2.rst gives the maps).
+
+With the fences, 37 tracks were left over the adjusted capacity, each on
+a single gcell edge beside or under a TopMetal1 strap pair in the strip,
+where the via stacks down to the rails took every Metal2 and Metal4 track
+across the rows. The via stacks now keep to four cuts side by side (section
+6.4), and the cells that the floorplan fixes in the strip (the clock
+multiplexers at the branch clock pins and the scan clock repeaters) stand
+at least 3 um beside a strap pair, since the branch clock pins lie under
+pairs. Global route then exceeds the adjusted capacity nowhere, before or
+after repair (section 3 of runs/release_1_2.rst).
 
 7 Timing budgets
 ================

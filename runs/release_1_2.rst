@@ -133,14 +133,93 @@ column's foot is congested since. The run table gave 378 tracks for the
 layouts top_16 and top_17 of release 1.0, and the clean rebuild of the
 release commit gives 250 (239 after repair).
 
-The remaining 37 tracks (40 after the repair's incremental route) lie on
-single gcell edges in the centre fence, most of them vertical edges whose
-capacity is 2 or 3 tracks. These sit under the TopMetal1 straps of the
-strip, where the stacked vias from the Metal1 rails block Metal2 to
-Metal5. The grid is fixed for this release, so these edges stay listed as
-open. Raising the router's congestion rounds to 100 changed nothing,
-because it stops once every excess has free tracks. Detailed routing ended
-with no violation.
+With placement density 0.40 (run top_23, commit 135a0da), 37 tracks were
+left (40 after the repair's incremental route), on single gcell edges in
+the centre fence, most of them vertical edges whose capacity was 2 or 3
+tracks. Each of the 25 edges listed lay within 7.5 um of a TopMetal1 strap
+centre of the DEF. A strap reached the Metal1 rails through a via stack at
+every row, as wide as the strap (11 um), so Metal2 to Metal5 had a pad
+across every rail under it, and Metal2 and Metal4 had almost no track
+across the rows under the strap pairs, 43% of the strip. Raising the
+router's congestion rounds to 100 changed nothing, because it stops once
+every excess has free tracks.
+
+The layouts below were made in turn on the same netlists and branch views,
+first to keep cells from under the straps and then on the via stacks.
+Overflow is given for the first route and after repair, and setup is the
+flow's figure after detailed routing.
+
+==================================================  ===========  ===========  =====================
+Top layout (run)                                    First route  Repair       Setup, route
+==================================================  ===========  ===========  =====================
+Partial blockages under each strap, 10 to 40%       --           --           placement check failed
+(top_26)                                                                      on fixed cells under them
+Soft blockages under each strap (top_27)            20 tracks    20 tracks    +1.185 ns
+Soft blockages over pair and gap (top_28)           6            10           --
+Same, 1.5 um beside (top_29)                        22           25           +0.765 ns
+Same, 3 um beside (top_30)                          5            5            --
+Same, fences at 28% (top_31)                        4            1            +0.928 ns
+Same as top_30, density 0.36 (top_32)               2            4            +0.810 ns
+top_31, placement sees the layer budget (top_33)    5            6            +0.684 ns
+top_30, placement sees the layer budget (top_34)    3            3            +0.687 ns
+top_31 with density 0.36 (top_35)                   2            6            +0.482 ns
+Hard blockages until placement ends (top_36)        2            5            +0.914 ns
+Same, fixed cells beside the pairs (top_37)         9            10           --
+Hard blockages until the tree, cut at islands       8            15           +0.630 ns
+(top_38)
+top_38 with Metal3 adjusted 0.45 (top_39)           3            12           +0.906 ns
+Soft blockages, fixed cells beside (top_40)         8            8            +0.992 ns
+top_40 with Metal3 adjusted 0.45 (top_41)           5            4            +0.931 ns
+Via stacks of four cuts (top_42)                    1            1            +0.165 ns
+Four cuts, top_40's settings (top_43)               0            0            +0.435 ns, placement
+                                                                              -13.9 ns
+Via stacks split at two tracks (top_44)             11           9            +0.846 ns
+Four cuts, top_40 with fences at 33% (top_45)       2            3            +0.336 ns, placement
+                                                                              -21.7 ns
+Four cuts, fixed cells beside (top_46, release)     0            0            +0.802 ns
+==================================================  ===========  ===========  =====================
+
+Keeping cells from under the straps moved the overfull edges, but did not
+remove them. With 43 to 63% of the strip under the straps closed to cells,
+the horizontal edges across a pair filled instead, and each layout kept
+between 1 and 25 tracks. On the placement of top_40 (8 tracks), the global
+route alone was run with other layer budgets: Metal3 at 0.40 gave 2 tracks,
+Metal2 at 0.35 gave 12, Metal5 at 0.05 gave 8, every layer lowered gave 9,
+and Metal2 at 0.55 gave 7, so the budget is not the cause. A loop that put
+a blockage over each overfull edge, legalized and routed again gave 8, 11, 4
+and 8 tracks in turn. On the placement of top_33, the global route alone
+(without the route stage's boundary diodes) gave 2 tracks, and so did 150
+congestion rounds and a route without timing weights.
+
+The via stacks were the cause. With four cuts side by side in each via
+(``rail_via_columns``), the pads are about 1.5 um wide on Metal2 to Metal4
+and 3.1 um on Metal5, in the middle of the 11 um strap, and the router's
+capacity over the die rose from 1,062,549 to 1,241,224 tracks. Splitting the
+cuts at two tracks' pitch kept pads across the whole strap and gave 11
+tracks. Four cuts alone left 1 track. In the blockage layouts the last
+overfull edges gathered at the branch clock multiplexers (top_36: x = 778
+to 792 um and 2,002 to 2,016 um, just below the branches, on clock nets).
+The floorplan puts each branch's clock multiplexer under its clock pin, and
+the branch clock pins lie under strap pairs, as do several scan clock
+repeaters.
+The 21 fixed cells that stood under a pair now move to the nearest place at
+least 3 um beside it (``strap_cell_gap``), 14 um for the multiplexers. With
+both changes, top_46 routes with no gcell edge over the adjusted capacity,
+before and after repair, and detailed routing ends with no violation.
+
+The soft blockages of top_43 and top_45 also routed with little or no
+excess, but they drew the core reset's fan-out tree into a chain of weak
+buffers across the strip (placement slack -13.9 and -21.7 ns), and the tree
+stage's repair that mended it removed six AXI input port buffers, which
+sign-off's electrical check failed. They were left out.
+
+Narrower via stacks leave the rails fewer cuts to the straps. Sign-off's
+static drop of the top on the workload is 0.309% on VSS and 0.185% on VDD
+(run signoff_top_8), against the top's share of 1.1%. Its worst point is at
+the same place in ``u_branch3`` (4,451.77, 729.50) um as on the layout of
+commit 135a0da, which read 0.540%; why it reads lower now was not traced,
+since the branches' feed from TopMetal2 did not change (4,832 TopMetal1 to
+TopMetal2 vias on both). ``checks/ir_shift`` gives 0.30% in shift.
 
 doc/images/dvc_top_congestion_1_1.png and dvc_top_congestion_1_2.png show
 the congested edges after repair (yellow 1 or 2 tracks, orange 3 to 5, red

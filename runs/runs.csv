@@ -51,3 +51,25 @@ top_24_density_33,dvc_top,synth.v 9610 cells,4_route,0.473,0.000,0.038,42,0,2317
 top_25_layer_budget,dvc_top,synth.v 9610 cells,4_route,0.809,0.000,0.014,52,0,236175,0.184,release_1_2.rst
 signoff_branch_7,dvc_branch,synth.v 22756 cells,sign-off,1.005,0.000,0.089,0,0,467090,,release_1_2.rst
 signoff_top_7,dvc_top,synth.v 9610 cells,sign-off,0.800,0.000,0.109,37,0,243209,,release_1_2.rst
+top_26_strap_density,dvc_top,synth.v 9610 cells,2_place,,,,,,,,release_1_2.rst
+top_27_soft_straps,dvc_top,synth.v 9610 cells,4_route,1.185,0.000,0.037,20,,,,release_1_2.rst
+top_28_soft_pairs,dvc_top,synth.v 9610 cells,4_route,,,,6,,,,release_1_2.rst
+top_29_soft_pairs_1_5,dvc_top,synth.v 9610 cells,4_route,0.765,0.000,-0.040,22,,,,release_1_2.rst
+top_30_soft_pairs_3,dvc_top,synth.v 9610 cells,4_route,,,,5,,,,release_1_2.rst
+top_31_fences_28,dvc_top,synth.v 9610 cells,4_route,0.928,0.000,-0.138,4,,,,release_1_2.rst
+top_32_density_36,dvc_top,synth.v 9610 cells,4_route,0.810,0.000,-0.002,2,,,,release_1_2.rst
+top_33_placer_budget_28,dvc_top,synth.v 9610 cells,4_route,0.684,0.000,-0.017,5,,,,release_1_2.rst
+top_34_placer_budget_33,dvc_top,synth.v 9610 cells,4_route,0.687,0.000,0.000,3,,,,release_1_2.rst
+top_35_fences_28_density_36,dvc_top,synth.v 9610 cells,4_route,0.482,0.000,-0.014,2,,,,release_1_2.rst
+top_36_hard_place,dvc_top,synth.v 9610 cells,4_route,0.914,0.000,-0.016,2,,,,release_1_2.rst
+top_37_hard_fixed,dvc_top,synth.v 9610 cells,4_route,,,,9,,,,release_1_2.rst
+top_38_hard_tree,dvc_top,synth.v 9610 cells,4_route,0.630,0.000,-0.022,8,,,,release_1_2.rst
+top_39_hard_metal3,dvc_top,synth.v 9610 cells,4_route,0.906,0.000,-0.087,3,,,,release_1_2.rst
+top_40_soft_fixed,dvc_top,synth.v 9610 cells,4_route,0.992,0.000,-0.035,8,,,,release_1_2.rst
+top_41_soft_metal3,dvc_top,synth.v 9610 cells,4_route,0.931,0.000,0.006,5,,,,release_1_2.rst
+top_42_vias_4,dvc_top,synth.v 9610 cells,4_route,0.165,0.000,0.034,1,,,,release_1_2.rst
+top_43_vias_soft,dvc_top,synth.v 9610 cells,4_route,0.435,0.000,-0.061,0,,,,release_1_2.rst
+top_44_split_cuts,dvc_top,synth.v 9610 cells,4_route,0.846,0.000,-0.012,11,,,,release_1_2.rst
+top_45_vias_soft_33,dvc_top,synth.v 9610 cells,4_route,0.336,0.000,0.041,2,,,,release_1_2.rst
+top_46_vias_fixed,dvc_top,synth.v 9610 cells,final,0.802,0.000,0.112,0,0,238561,0.186,release_1_2.rst
+signoff_top_8,dvc_top,synth.v 9610 cells,sign-off,0.828,0.000,0.112,0,0,238561,,release_1_2.rst

@@ -17,17 +17,17 @@ dvc_branch,wire_length_um,1.12976e+06
 dvc_top,bench_align_wait,576
 dvc_top,bench_bist_cycles,5160
 dvc_top,bench_symbol_cycles,1541
-dvc_top,cell_area_um2,243209
+dvc_top,cell_area_um2,238561
 dvc_top,core_area_um2,6.0968e+06
 dvc_top,die_area_um2,6.47773e+06
 dvc_top,excepted_endpoints,5460
 dvc_top,exceptions,20
-dvc_top,hold_slack_ns,0.108898
+dvc_top,hold_slack_ns,0.111925
 dvc_top,max_delays_ns,28.695
 dvc_top,multicycles,3
 dvc_top,period_ns,8.695
-dvc_top,power_mw,106.504
-dvc_top,setup_slack_ns,0.800297
+dvc_top,power_mw,105.8
+dvc_top,setup_slack_ns,0.82844
 dvc_top,synth_cells,9610
 dvc_top,timed_endpoints,20278
-dvc_top,wire_length_um,1.7121e+06
+dvc_top,wire_length_um,1.6786e+06
