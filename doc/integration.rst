@@ -20,7 +20,7 @@ clocks and budgets in the specification.
 The macro is 5,085.12 x 1,273.86 um (6.48 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,183.68 x 1,016.82 um) in a row along its
 north edge. Figures in these notes come from the layouts of release 1.2
-(runs branch_11 and top_23) and their sign-off runs, unless a row names
+(runs branch_11 and top_46) and their sign-off runs, unless a row names
 another source. Release 1.2 lays out both levels again with spare cells for
 fixes in metal only. Section 14 lists what changed from release 1.1.
 
@@ -217,7 +217,7 @@ its taps. The rest is left to the chip grid up to the taps.
 Load                                     Current per    Drop, top     Drop, branch  Left to the
                                          rail           (limit 1.1%)  (limit 0.5%)  chip
 =======================================  =============  ============  ============  ============
-Functional, all branches receiving       89 mA          0.54%         0.06%         1.00%
+Functional, all branches receiving       88 mA          0.31%         0.06%         1.23%
 Random-pattern shift at 25 MHz           88 mA          0.30%         0.32%         0.98%
 =======================================  =============  ============  ============  ============
 
@@ -354,14 +354,17 @@ Outline                    ``dvc_top`` 5,085.12 x 1,273.86 um (was 5,060.16 x 1,
 Pins                       same pins, edges and layers; positions follow the new outline
                            (``L_pin_order.txt``)
 Power taps                 same rule, new centres (section 8)
+Power grid                 same rings, straps and taps; the via stacks from the Metal1 rails
+                           to the TopMetal1 straps of ``dvc_top`` hold four cuts side by side
+                           in the middle of each strap (specification, section 6.4)
 Spare cells                408 in 34 islands in each branch and 240 in 20 islands at the
                            top, listed in ``L_spares.txt``, tied and dont_touch, with open
                            outputs (specification, section 6.6)
 Scan chains                16 chains of 1,056 to 1,058 flip-flops; no spare is on a chain
-Timing                     setup in operation at the slow corner +0.800 ns (was +0.537),
-                           flat +0.668 ns (was +0.275); hold +0.109 ns (was +0.112)
-Power                      106.5 mW on the workload (was 106.4)
-IR drop, function          0.54% at the top (was 0.39%), 0.06% in the branch
+Timing                     setup in operation at the slow corner +0.828 ns (was +0.537),
+                           flat +0.668 ns (was +0.275); hold +0.112 ns (was +0.112)
+Power                      105.8 mW on the workload (was 106.4)
+IR drop, function          0.31% at the top (was 0.39%), 0.06% in the branch
 DRC                        clean with the kit's extra rules at both levels
 =========================  ================================================================
 

@@ -732,8 +732,8 @@ At control units                 12: synchronizer 8,   6: alignment
 Grid pitch                       184.75 um             415.56 um, first line
                                                        75 um from the core
                                                        edge
-Spare cells                      408 (1.46% of         240 (1.52% of
-                                 27,890 placed)        15,749 placed)
+Spare cells                      408 (1.46% of         240 (1.55% of
+                                 27,890 placed)        15,516 placed)
 Spare area                       5,675 um2             3,338 um2
 ===============================  ====================  ====================
 

@@ -12,8 +12,12 @@ Release 1.2: spare cells and a fresh layout
 Release 1.2 lays out both levels again from the RTL, constraints and
 specification of release 1.1, with spare cells designed in, so that the
 next functional fix can be made in the metal layers only. The RTL is
-unchanged. The clocks, the five shift groups, the power grid and the 16
-chains are those of release 1.1. The layout changes are these:
+unchanged. The clocks, the five shift groups, the power grid's rings,
+straps and taps and the 16 chains are those of release 1.1. Release 1.2 is
+commit 4d2ba64. An earlier cut, commit 135a0da, had all of the changes below
+but the last two, and its top exceeded the adjusted capacity of global
+route by 37 tracks. The branch of both is the same, byte for byte. The
+layout changes are these:
 
 - The stage ``2_spares`` places 34 islands of twelve spare cells in the
   branch and 20 at the top (specification, section 6.6).
@@ -28,6 +32,12 @@ chains are those of release 1.1. The layout changes are these:
   on the routed database. The release 1.1 logic patch, its cone script and
   the [frozen] table leave the flow. ``make release-1.1`` rebuilds that
   release from commit 4aed9ab.
+- At the top, the via stacks from the Metal1 rails to the TopMetal1 straps
+  hold four cuts side by side in the middle of each strap, where they were
+  as wide as the strap (specification, section 6.4).
+- The cells that the top's floorplan fixes in the strip, the branch clock
+  multiplexers and the scan clock repeaters, stand at least 3 um beside a
+  TopMetal1 strap pair (specification, section 6.7).
 
 Flow faults found on the way and fixed:
 
@@ -46,6 +56,10 @@ Flow faults found on the way and fixed:
 - ``make release-1.1`` could not rebuild release 1.0 inside its folder
   from a ``git archive`` copy without history. Each release is now rebuilt
   in a shared clone of the repository.
+- The router writes no congestion report when no edge is over its adjusted
+  capacity, so the route stage's report of an earlier run stood in for the
+  new one. The stage now removes the old report before each global route
+  and writes an empty one that says so.
 
 2 Spare cells
 =============
@@ -60,17 +74,20 @@ following lines are from ``build/dvc_top/layout/reports/2_spares.rpt``.
     clearance          25.0 um
     islands            20 (14 on the grid)
     ...
-    spare_14   A        1212.48     105.84  u_align_control.*
+    spare_14   A        1218.24     105.84  u_align_control.*
     ...
     total              240 cells, 3338 um2
 
 ``checks/spares`` judged both levels on the final layouts, 24 items each,
-all passed. The following table gives its figures.
+all passed. The following table gives its figures for runs branch_11 and
+top_46. At the top the 14 grid islands stand where they stood in the
+earlier cut (top_23), the six islands at the control units moved by up to
+32 um with their units' cells, and the reach figures are the same.
 
 =====================================  ====================  ====================
 Figure                                 dvc_branch            dvc_top
 =====================================  ====================  ====================
-Spare cells                            408, 1.46% of 27,890  240, 1.52% of 15,749
+Spare cells                            408, 1.46% of 27,890  240, 1.55% of 15,516
 Islands, kind A and B                  17 and 17             10 and 10
 Grid pitch, measured                   184.80 um             415.68 um
 Spare inputs on own island's ties      714 of 714            420 of 420
@@ -248,7 +265,22 @@ Release 1.1 (clean build of 4aed9ab), slack +0.537 ns:
   restructured against the rest, and by a capture clock 0.27 ns earlier
   than the launch clock.
 
-Release 1.2 (this layout), slack +0.800 ns:
+Release 1.2 (commit 4d2ba64, run signoff_top_8), slack +0.828 ns:
+
+- From the input port ``soft_ready`` to ``u_output_fifo.soft_data[17]``:
+  the port buffer, the FIFO's pop logic (four gates), 16 repair buffers and
+  a four-gate read multiplexer, 25 cells in all.
+- The port budget puts the input 3.48 ns after the mean clock arrival,
+  and the path takes 3.58 ns more to the register's D pin.
+- The port buffer stands at (2,507, 185) um, the pop logic at x = 2,266 to
+  2,285 um and y = 64 um near the south pins, the buffers run east along
+  y = 53 to 60 um to x = 2,957 um, and the multiplexer and register stand
+  at x = 2,895 to 2,964 um, y = 60 to 113 um.
+- It is limited by the port budget and by the read enable's buffer chain of
+  about 670 um to the FIFO's data registers, as in the earlier cut. The via
+  change did not touch it.
+
+Earlier cut of release 1.2 (commit 135a0da), slack +0.800 ns:
 
 - From the input port ``soft_ready`` to
   ``u_output_fifo.soft_data[18]``: the port buffer and a hold buffer, the
@@ -268,7 +300,8 @@ The controller's own worst path, ``combined_sequence_q[1]`` to
 5 Sign-off
 ==========
 
-``signoff run --release`` of each level on these layouts:
+The earlier cut, commit 135a0da, was signed off first. ``signoff run
+--release`` of each level on its layouts:
 
 ::
 
@@ -291,6 +324,25 @@ Their drc took 938 s and 1,545 s. Mutants by the design's own runs: branch
 including 109), as in release 1.1. Coverage: branch 100% lines and 99.4%
 branches, top 99.5% and 95.9%.
 
+On the release layouts of commit 4d2ba64 the branch is the same, byte for
+byte, so its runs above stand. The top's run without ``--release`` and with
+``--record`` (run signoff_top_8, working tree) wrote its new figures to
+runs/signoff.csv and ran the extra DRC rules:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1286 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dvc_top: 31 passed; not applicable: frozen, faults, record
+
+``signoff run --release`` of the top in the working tree then gave
+``SIGNOFF PASS dvc_top: 32 passed; not applicable: frozen, faults``, the
+record check among them. Setup +0.828 ns, hold +0.112 ns, power 105.8 mW,
+static drop 0.309% (VSS) and 0.185% (VDD). Mutants by the design's own runs
+29/30 and 18/20, coverage 99.5% of lines and 95.9% of branches. The
+record run, which adds the runs of ``[[extra_bench]]``, caught 30/30 and
+19/20 and covered 99.5% and 96.3%.
+
 The kit's extra rules were also run alone by ``signoff run --only drc`` with
 their own output folders:
 
@@ -298,7 +350,8 @@ their own output folders:
 Layout                      dvc_branch           dvc_top
 ==========================  ===================  ===================
 Release 1.1 GDS             PASS, 1,392 s        PASS, 2,630 s
-Release 1.2 GDS             PASS, 1,336 s        PASS, 2,777 s
+Release 1.2 GDS, 135a0da    PASS, 1,336 s        PASS, 2,777 s
+Release 1.2 GDS, 4d2ba64    same as 135a0da      in the full run above
 ==========================  ===================  ===================
 
 No marker was found, so nothing was fixed in the flow. The top's run takes
@@ -308,19 +361,22 @@ rules were not run (the configuration does not ask for them).
 6 Project checks
 ================
 
-Every project check passed on the release 1.2 layouts: scan shift through
-4 and 16 chains, reset simulation on RTL and netlist, scan targets (20
-items, chains of 1,056 to 1,058 flip-flops, 0.19% apart, edge spacing
-3.199 ns), flat timing in every mode at both corners, read latency (5
-cycles), IR in shift, BIST on the final netlists, the shift multicycle
-(440 endpoints), both floorplan checks, and the spares at both levels.
-Flat timing gave:
+Every project check passed on the release layouts of 4d2ba64 (working tree,
+``make checks`` and the floorplan checks): scan shift through 4 and 16
+chains, reset simulation on RTL and netlist, scan targets (20 items, chains
+of 1,056 to 1,058 flip-flops, 0.19% apart, group skew at most 0.190 ns,
+edge spacing 3.276 ns, hold buffers 2.03% of the top's area), flat timing in
+every mode at both corners, read latency (5 cycles), IR in shift, BIST on
+the final netlists, the shift multicycle, strict antennas (31 rules, no
+gate), both floorplan checks (channels 39.84 um, branch 52.8%), and the
+spares at both levels. Flat timing gave:
 
 ::
 
     func          slow        0.668     0.000        0     0.266     0.000        0  pass
-    func          fast        3.191     0.000        0     0.080     0.000        0  pass
-    shift         slow        5.799     0.000        0     0.266     0.000        0  pass
+    func          fast        3.218     0.000        0     0.080     0.000        0  pass
+    shift         slow        6.168     0.000        0     0.266     0.000        0  pass
+    capture+4     slow        6.186     0.000        0     0.266     0.000        0  pass
 
 IR in shift, every scan flip-flop toggling in half the cycles, was 0.32% in
 the branch (VDD) and 0.30% at the top (VSS).
@@ -329,47 +385,55 @@ the branch (VDD) and 0.30% at the top (VSS).
 ==========
 
 ``make handoff`` built and checked the views of both levels. Each level's
-views now include ``<level>_spares.txt`` with every spare's island,
-instance, cell, place and orientation. The scan chain files name no spare.
-Every check passed: LEF against GDS (11 items), corner SPEF (3), Liberty
-port arcs against flat timing (3), mode SDCs (8) and both netlist proofs
-EQUIVALENT.
+views include ``<level>_spares.txt`` with every spare's island, instance,
+cell, place and orientation. The scan chain files name no spare. Every
+check passed: LEF against GDS (11 items), corner SPEF (3), Liberty port arcs
+against flat timing (3; the top's within 11.8 ps at slow, 8.5 ps at typical
+and 4.6 ps at fast), mode SDCs (8) and both netlist proofs EQUIVALENT. The
+branch's views are those of commit 135a0da, byte for byte. The top's pin
+order file did not change.
 
 8 Earlier releases
 ==================
 
-``make release-1.1`` rebuilt release 1.1 in 3 min 4 s, release 1.0 inside
-it, and every one of the 19 files of runs/release_1_1.sha256 matched.
-``make release-1.0`` rebuilt release 1.0 in 1 min 43 s with every file of
-runs/release_1_0.sha256 equal.
+On the working tree of 4d2ba64, ``make release-1.1`` rebuilt release 1.1
+in 2 min 45 s, release 1.0 inside it, and every one of the 19 files of
+runs/release_1_1.sha256 matched. ``make release-1.0`` then rebuilt release
+1.0 in 1 min 46 s with all 9 files of runs/release_1_0.sha256 equal. On
+commit 135a0da the same rules had taken 3 min 4 s and 1 min 43 s.
 
 9 Clean checkout
 ================
 
-A clean clone of commit 135a0da ran ``make -j3 signoff SIGNOFF_JOBS=10
+A clean clone of commit 4d2ba64 ran ``make -j3 signoff SIGNOFF_JOBS=8
 THREADS=6 SIGNOFF_FLAGS=--release``, ``make handoff THREADS=6`` and ``make
-check-spares-selftest`` in 52 minutes. The last lines of the sign-off were:
+check-spares-selftest`` in 44 minutes. The last lines of the sign-off
+were:
 
 ::
 
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dvc_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dvc_top: 31 passed; not applicable: lock, frozen, faults
-    antenna_strict: 31 passed, 0 failed
-    spares dvc_top: 24 passed, 0 failed
 
-Every project check passed, and so did every hand-off check, with port arcs
-within 1.8 ps in the branch and 12.1 ps at the top. runs/release_1_2.sha256
-holds the sums of the 39 layout, netlist and view files of that build, and
-the working tree's build, on which the extra DRC rules and the record runs
-ran, gave the same sums. ``.ci/run`` with an empty HOME passed on commit
-982af32, which adds only documents.
+Every project check passed, the strict antennas (31 rules) and the spares
+(24 items a level) among them, and the spare check's self-test rejected its
+copy on the one moved pin. Every hand-off check passed, with port arcs
+within 1.8 ps in the branch and 11.8 ps at the top and both netlists
+EQUIVALENT. runs/release_1_2.sha256 holds the sums of the 39 layout,
+netlist and view files of the working tree's build, on which the record run
+and its extra DRC rules ran, and the clean build gave the same sums.
+
+The earlier cut, commit 135a0da, passed the same runs from a clean clone in
+52 minutes.
 
 10 Not run or open
 ==================
 
-- Global route at the top exceeds the adjusted capacity by 37 tracks on
-  single edges in the centre fence (section 3).
+- The top's static drop on the workload reads 0.309% at the point in
+  ``u_branch3`` where the earlier cut read 0.540%, with the branches' feed
+  unchanged. The cause was not traced (section 3).
 - The spares' reach at the top's north rows and along the south strip is
   long (section 2), and no clock leaf, reset or scan enable net has a load
   to spare.
