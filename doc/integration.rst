@@ -225,7 +225,8 @@ The functional figures are sign-off's, and the shift figures those of
 ``checks/ir_shift``, which feeds each branch where the top's TopMetal2
 straps cross its supply pins. With every flip-flop toggling in every shift
 cycle, which a random pattern does in half of them, the branch of release
-1.0 read 0.62% on VDD. That figure was not measured again.
+1.2 reads 0.63% on VDD, over its 0.5% share, and the top 0.51% on VSS
+(``checks/ir_shift --toggle 1.0``).
 
 9 Boundary rules
 ================

@@ -234,9 +234,14 @@ Narrower via stacks leave the rails fewer cuts to the straps. Sign-off's
 static drop of the top on the workload is 0.309% on VSS and 0.185% on VDD
 (run signoff_top_8), against the top's share of 1.1%. Its worst point is at
 the same place in ``u_branch3`` (4,451.77, 729.50) um as on the layout of
-commit 135a0da, which read 0.540%; why it reads lower now was not traced,
-since the branches' feed from TopMetal2 did not change (4,832 TopMetal1 to
-TopMetal2 vias on both). ``checks/ir_shift`` gives 0.30% in shift.
+commit 135a0da, which read 0.540% on VSS and 0.184% on VDD. VDD rose a
+little, as fewer cuts lead one to expect. VSS fell, and not only in the
+branches: over cells of the top grouped in tiles of 500 x 250 um, the
+earlier layout read 0.6 to 2.6 mV in the south strip and up to 6.5 mV in
+the north half, and this one 1.7 to 3.3 mV and up to 3.7 mV. The branches'
+feed from TopMetal2 did not change (4,832 TopMetal1 to TopMetal2 vias on
+both), and why the earlier VSS map stood higher in the north was not
+traced. ``checks/ir_shift`` gives 0.30% in shift.
 
 doc/images/dvc_top_congestion_1_1.png and dvc_top_congestion_1_2.png show
 the congested edges after repair (yellow 1 or 2 tracks, orange 3 to 5, red
@@ -379,7 +384,20 @@ spares at both levels. Flat timing gave:
     capture+4     slow        6.186     0.000        0     0.266     0.000        0  pass
 
 IR in shift, every scan flip-flop toggling in half the cycles, was 0.32% in
-the branch (VDD) and 0.30% at the top (VSS).
+the branch (VDD) and 0.30% at the top (VSS). The worst pattern, every
+flip-flop toggling in every cycle, was measured again on these layouts by
+``checks/ir_shift --toggle 1.0``, and the branch misses its share:
+
+::
+
+    dvc_branch  VDD        42.17     7.59    0.63      0.5  FAIL
+    dvc_branch  VSS        42.17     5.82    0.49      0.5  pass
+    dvc_top     VDD        11.05     4.41    0.37      1.1  pass
+    dvc_top     VSS        11.05     6.08    0.51      1.1  pass
+
+Release 1.0 read 0.62% there. On each rail the two levels together read
+1.00% (VDD 0.63 + 0.37, VSS 0.49 + 0.51) of the 1.6% at the load, so this
+is a listed miss of the branch's share, not of the specification's total.
 
 7 Hand-off
 ==========
@@ -426,7 +444,8 @@ netlist and view files of the working tree's build, on which the record run
 and its extra DRC rules ran, and the clean build gave the same sums.
 
 The earlier cut, commit 135a0da, passed the same runs from a clean clone in
-52 minutes.
+52 minutes. ``.ci/run`` with an empty HOME passed on a clean clone of commit
+08f2e2f, which adds only documents to 4d2ba64, in 6 min 17 s.
 
 10 Not run or open
 ==================
@@ -437,5 +456,7 @@ The earlier cut, commit 135a0da, passed the same runs from a clean clone in
 - The spares' reach at the top's north rows and along the south strip is
   long (section 2), and no clock leaf, reset or scan enable net has a load
   to spare.
+- With every flip-flop toggling in every shift cycle the branch drops
+  0.63% on VDD against its 0.5% share (section 6).
 - The kit's density rules were not run.
 - The slow and fast SPEF remain the nominal extraction scaled.
