@@ -5,8 +5,8 @@
 # klayout -zz -r flow/lib/congestion_picture.py -rd def=DEF -rd report=RPT -rd png=FILE
 #         [-rd width=PIXELS] [-rd window="X0 Y0 X1 Y1"]
 #
-# Macros are grey, the design's cells light grey, the TopMetal1 straps below
-# the macros pale blue, and each gcell edge over the adjusted capacity is
+# Macros are grey, the design's cells light grey, the vertical TopMetal1
+# straps pale blue, and each gcell edge over the adjusted capacity is
 # yellow (1 or 2 tracks), orange (3 to 5) or red (more).
 
 import re
