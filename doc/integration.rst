@@ -107,25 +107,26 @@ Port                        Level         Note
 ========
 
 The clocks at the boundary are listed in the following table with their
-insertion delay from the port to the registers, the median over the
-registers of the top and the spread over each scan group. The branch
-registers are balanced to the top's own within 0.1 ns. The figures come
-from static timing of run top_16 with one corner loaded at a time.
+insertion delay from the port to the registers: for the functional clocks
+the mean over the registers that face the ports (sign-off's clocks check of
+run signoff_top_8), for the scan clocks the spread of the latest arrival
+over each scan group (``checks/scan_targets``, release 1.2 layouts). Both
+come from static timing with one corner loaded at a time.
 
 =================  ===========  ==========================================  ===================
 Port               Frequency    Connection                                  Insertion, slow /
                                                                             fast (ns)
 =================  ===========  ==========================================  ===================
-``clk``            115 MHz      core clock, shared with the FFT outputs     2.65 / 1.14
+``clk``            115 MHz      core clock, shared with the FFT outputs     2.36 / 1.01
                                 and the deinterleaver inputs that face the
                                 block
-``axi_clk_out``    57.5 MHz     output, ``clk`` divided by two inside the   2.73 / 1.19
+``axi_clk_out``    57.5 MHz     output, ``clk`` divided by two inside the   2.72 / 1.15
                                 block (``aclk``). The AXI master must be    from ``clk``
                                 clocked from it, because all ``s_axi_*``
                                 ports and ``irq`` belong to this clock.
-``tck``            20 MHz max   asynchronous to ``clk``                     0.78 / 0.34
-``scan_clk0`` to   25 MHz       shift and capture clocks of the five scan   3.0 to 3.4 /
-``scan_clk4``                   groups, from the tester                     1.3 to 1.5
+``tck``            20 MHz max   asynchronous to ``clk``                     0.46 / 0.20
+``scan_clk0`` to   25 MHz       shift and capture clocks of the five scan   2.8 to 3.3 /
+``scan_clk4``                   groups, from the tester                     1.1 to 1.4
 =================  ===========  ==========================================  ===================
 
 The chip clock tree must balance the FFT and deinterleaver registers
