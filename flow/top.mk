@@ -74,11 +74,20 @@ RELEASE_1_0_COMMIT := 9b69efdfb8727bda25d74a78815000f18bccbf03
 RELEASE_1_0_GOALS  := layout-top
 RELEASE_1_1_COMMIT := 4aed9ab12a239b9af6f89fb62609ac3801f9ac8b
 RELEASE_1_1_GOALS  := layout-top build/handoff/dvc_top/SHA256SUMS
+RELEASE_1_1_FILES  := .
+RELEASE_1_0_FILES  := .
 
-.PHONY: release-1.0 release-1.1
+# The hand-off views of release 1.2 need its release sign-off, so only the
+# layouts and netlists of both levels are rebuilt and compared.
+RELEASE_1_2_COMMIT := 4d2ba640f135a6c076fcb2b13b76f776fd96d5b6
+RELEASE_1_2_GOALS  := layout-top
+RELEASE_1_2_FILES  := ' build/dvc_(top|branch)/'
+
+.PHONY: release-1.0 release-1.1 release-1.2
 
 release-1.0: build/release_1_0/checked
 release-1.1: build/release_1_1/checked
+release-1.2: build/release_1_2/checked
 
 build/release_%/checked: runs/release_%.sha256
 	@git cat-file -e $(RELEASE_$*_COMMIT)^{commit} 2>/dev/null || { \
@@ -88,7 +97,8 @@ build/release_%/checked: runs/release_%.sha256
 	git clone --quiet --shared --no-checkout $(CURDIR) $(@D)/src
 	git -C $(@D)/src checkout --quiet --detach $(RELEASE_$*_COMMIT)
 	$(MAKE) -C $(@D)/src $(RELEASE_$*_GOALS) THREADS=$(RELEASE_THREADS) > $(@D)/make.log 2>&1
-	cd $(@D)/src && sha256sum --check --strict $(CURDIR)/$<
+	grep -E $(RELEASE_$*_FILES) $< > $(@D)/compared.sha256
+	cd $(@D)/src && sha256sum --check --strict $(CURDIR)/$(@D)/compared.sha256
 	touch $@
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.sha
