@@ -83,8 +83,9 @@ check-spares-branch: layout-branch
 check-spares-top: layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top)
 
-# Runs the check again on a copy of the DEF with one spare input on a
-# signal net, and passes only when that copy fails on that pin
+# Runs the check again on two copies of the DEF, one with a used spare's
+# output left open and one with a used spare's input left open, and passes
+# only when each copy fails on that pin alone
 check-spares-selftest: layout-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --selftest
 	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --selftest

@@ -33,7 +33,9 @@ REPORT_ISLAND = re.compile(r"^(spare_\d{2})\s+(\w+)\s+(\S+)\s+(\S+)\s+(\S+)$", r
 NET_HEAD      = re.compile(r"^\s*-\s+\S+")
 
 # Items that the self-test refers to
-INPUTS_ITEM = "spare inputs on island ties"
+USED_ITEM    = "spares used"
+INPUTS_ITEM  = "spare inputs on island ties"
+OUTPUTS_ITEM = "spare outputs unloaded"
 
 
 # ---------------------------------------------------------------------------
@@ -116,7 +118,9 @@ class Layout:
         self.order = []
         self.nets = {}
         self.pin_net = {}
+        self.port_direction = {}
         section = None
+        port = None
         net = None
         heading = False
         statement = ""
@@ -129,11 +133,16 @@ class Layout:
                     self.units = int(words[3])
                 elif words[0] == "ROW":
                     self.rows.append(self.row(words))
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1:2] == [section]:
                 section = None
+            elif section == "PINS":
+                if words[0] == "-":
+                    port = words[1]
+                if "DIRECTION" in words[:-1]:
+                    self.port_direction[port] = words[words.index("DIRECTION") + 1]
             elif section == "COMPONENTS":
                 statement += line
                 if line.rstrip().endswith(";"):
@@ -313,12 +322,40 @@ def reach(points, centres):
 # Connections
 # ---------------------------------------------------------------------------
 
+def pin_direction(layout, masters, pair):
+    """Direction of a pin as seen from its net: a port of the level drives
+    the net when it is an input."""
+    cell, pin = pair
+    if cell == "PIN":
+        return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(layout.port_direction.get(pin), "INOUT")
+    return masters[layout.cells[cell][0]]["pins"].get(pin, {}).get("direction", "")
+
+
+def net_loads(layout, masters, net, source):
+    return [pair for pair in layout.nets.get(net, [])
+            if pair != source and pin_direction(layout, masters, pair) in ("INPUT", "INOUT")]
+
+
+def net_driven(layout, masters, net):
+    return any(pin_direction(layout, masters, pair) in ("OUTPUT", "INOUT")
+               for pair in layout.nets.get(net, []))
+
+
+def input_fault(cell, pin, net):
+    return f"{cell}/{pin}: " + ("not connected" if net is None else f"on {net}, which has no driver")
+
+
+def output_fault(cell, pin, net):
+    return f"{cell}/{pin}: " + ("not connected" if net is None else f"{net} has no load")
+
+
 def check_connections(layout, masters, islands, chain_names, faults):
     spares = {cell: name for name, island in islands.items() for cell in island["cells"]}
     ties = {TIE_HIGH: "high", TIE_LOW: "low"}
 
     # Nets driven by any tie cell, and by a spare tie
     tie_level, tie_driver = {}, {}
+    own_ties = defaultdict(set)
     for cell in layout.order:
         master = layout.cells[cell][0]
         if master not in ties:
@@ -330,37 +367,62 @@ def check_connections(layout, masters, islands, chain_names, faults):
             tie_level[net] = ties[master]
             if cell in spares:
                 tie_driver[net] = (cell, pin)
+                own_ties[spares[cell]].add(net)
                 if net != f"{cell}_net":
                     faults["tie nets"].append(f"{cell} drives {net}, not {cell}_net")
-
-    # Tie nets
     for net, driver in sorted(tie_driver.items()):
         loads = [pair for pair in layout.nets[net] if pair != driver]
         if len(loads) > TIE_LOADS:
             faults["tie nets"].append(f"{net}: {len(loads)} loads")
-        for cell, pin in loads:
-            if cell not in spares:
-                faults["tie nets"].append(f"{net}: load {cell}/{pin} is not a spare cell")
 
+    # Use of each spare
+    # A tie counts as used only for a load outside the spares, because the
+    # spare gates of its island are its loads from the start.
+    pins, used = {}, []
+    for cell, island in spares.items():
+        master = layout.cells[cell][0]
+        inputs = {pin: layout.pin_net.get((cell, pin))
+                  for pin in signal_pins(masters[master], "INPUT")}
+        outputs = {pin: layout.pin_net.get((cell, pin))
+                   for pin in signal_pins(masters[master], "OUTPUT")}
+        pins[cell] = inputs, outputs
+        loaded = [load for pin, net in outputs.items()
+                  for load in net_loads(layout, masters, net, (cell, pin))
+                  if master not in ties or load[0] not in spares]
+        if loaded or any(net is not None and net not in own_ties[island]
+                         for net in inputs.values()):
+            used.append(cell)
+
+    # Used spares
+    notes = []
+    for cell in sorted(used):
+        inputs, outputs = pins[cell]
+        for pin, net in inputs.items():
+            if net is None or not net_driven(layout, masters, net):
+                faults[USED_ITEM].append(input_fault(cell, pin, net))
+        for pin, net in outputs.items():
+            if net is None or not net_loads(layout, masters, net, (cell, pin)):
+                faults[USED_ITEM].append(output_fault(cell, pin, net))
+        if "CLK" in masters[layout.cells[cell][0]]["pins"]:
+            listed = "in" if cell in chain_names else "not in"
+            notes.append(f"used spare flip-flop {cell}: CLK on {inputs.get('CLK')}, "
+                         f"{listed} scan_chains.txt")
+
+    # Unused spares
     counts = Counter()
     for cell, island in spares.items():
         master = layout.cells[cell][0]
-        if master in ties:
+        if master in ties or cell in used:
             continue
         flop = "CLK" in masters[master]["pins"]
         counts["flops" if flop else "gates"] += 1
+        inputs, outputs = pins[cell]
 
-        # Inputs
-        for pin in signal_pins(masters[master], "INPUT"):
+        # Inputs, on a tie of their own island unless left open
+        for pin, net in inputs.items():
             counts["inputs"] += 1
-            net = layout.pin_net.get((cell, pin))
-            driver = tie_driver.get(net)
             if net is None:
                 faults[INPUTS_ITEM].append(f"{cell}/{pin}: not connected")
-            elif driver is None:
-                faults[INPUTS_ITEM].append(f"{cell}/{pin}: on {net}, not a spare tie net")
-            elif spares[driver[0]] != island:
-                faults[INPUTS_ITEM].append(f"{cell}/{pin}: on {net}, a tie of {spares[driver[0]]}")
             if flop:
                 counts["flop inputs"] += 1
                 wanted = "high" if pin in FLOP_HIGH_PINS else "low"
@@ -369,12 +431,11 @@ def check_connections(layout, masters, islands, chain_names, faults):
                         f"{cell}/{pin}: on {net}, not tied {wanted}")
 
         # Outputs
-        for pin in signal_pins(masters[master], "OUTPUT"):
+        for pin, net in outputs.items():
             counts["outputs"] += 1
-            net = layout.pin_net.get((cell, pin))
             others = [pair for pair in layout.nets.get(net, []) if pair != (cell, pin)]
             if others:
-                faults["spare outputs unloaded"].append(
+                faults[OUTPUTS_ITEM].append(
                     f"{cell}/{pin}: drives {net} with {len(others)} other connections")
 
         if flop and cell in chain_names:
@@ -382,7 +443,11 @@ def check_connections(layout, masters, islands, chain_names, faults):
 
     counts["tie nets"] = len(tie_driver)
     counts["most loads"] = max((len(layout.nets[net]) - 1 for net in tie_driver), default=0)
-    return counts
+    return counts, {cell: pins[cell] for cell in sorted(used)}, notes
+
+
+def connection_text(inputs, outputs):
+    return ", ".join(f"{pin} {net or '-'}" for pin, net in list(inputs.items()) + list(outputs.items()))
 
 
 # ---------------------------------------------------------------------------
@@ -457,29 +522,42 @@ def check_level(level, def_file, max_reach, out, label=""):
          f"{pitch:.2f} um, report {report_pitch:.2f} um",
          f"within {100 * PITCH_AGREEMENT:.0f}%")
 
-    # Reach of each kind of spare
+    # Use of the spares
+    counts, used, notes = check_connections(layout, masters, islands, chain_names, faults)
+    island_of = {cell: name for name, island in islands.items() for cell in island["cells"]}
+    used_by_kind = Counter(islands[island_of[cell]]["kind"] for cell in used)
+    used_by_island = Counter(island_of[cell] for cell in used)
+    used_by_master = Counter(layout.cells[cell][0] for cell in used)
+    figure = f"{len(used)} of {len(spare_cells)}"
+    if used:
+        figure += " (" + ", ".join(f"{kind} {count}" for kind, count in sorted(used_by_kind.items())) + ")"
+    item(USED_ITEM, True, figure, "inputs driven, output loaded")
+
+    # Reach of the spares left for the next patch
     points = row_points(layout, sites)
     reaches = {}
     for master in sorted(by_master):
         centres = tuple(island["centre"] for island in islands.values()
-                        if master in island["masters"])
+                        if any(layout.cells[cell][0] == master and cell not in used
+                               for cell in island["cells"]))
+        if not centres:
+            item(f"reach of unused {master}", False, "none left", f"<= {max_reach:g} um")
+            continue
         if centres not in reaches:
             reaches[centres] = reach(points, centres)
         distance, where = reaches[centres]
-        item(f"reach of {master}", distance <= max_reach,
+        item(f"reach of unused {master}", distance <= max_reach,
              f"{distance:.1f} um at ({where[0]:.0f}, {where[1]:.0f})",
              f"<= {max_reach:g} um")
 
-    # Ties and connections
-    counts = check_connections(layout, masters, islands, chain_names, faults)
+    # Ties and connections of the unused spares
     def tally(name, total, noun):
-        return f"{total - len(faults.get(name, []))} of {total} {noun}"
+        return f"{total - len(faults.get(name, []))} of {total} unused {noun}"
 
     item(INPUTS_ITEM, True, tally(INPUTS_ITEM, counts["inputs"], "inputs"), "own island's tie nets")
     item("tie nets", True, f"{counts['tie nets']} nets, at most {counts['most loads']} loads",
-         f"<= {TIE_LOADS} spare loads")
-    item("spare outputs unloaded", True, tally("spare outputs unloaded", counts["outputs"], "outputs"),
-         "no load")
+         f"<= {TIE_LOADS} loads")
+    item(OUTPUTS_ITEM, True, tally(OUTPUTS_ITEM, counts["outputs"], "outputs"), "no load")
     item("spare flip-flops off the chains", True,
          tally("spare flip-flops off the chains", counts["flops"], "flip-flops"),
          "not in scan_chains.txt")
@@ -503,6 +581,14 @@ def check_level(level, def_file, max_reach, out, label=""):
         stream.write(f"\n{'master':<20}{'cells':>6}\n")
         for master, count in sorted(by_master.items()):
             stream.write(f"{master:<20}{count:>6}\n")
+        if used:
+            stream.write(f"\n{'used spare':<24}{'island':<10}{'kind':<6}pins\n")
+            for cell, (inputs, outputs) in used.items():
+                island = island_of[cell]
+                stream.write(f"{cell:<24}{island:<10}{islands[island]['kind']:<6}"
+                             f"{connection_text(inputs, outputs)}\n")
+        for text in notes:
+            stream.write(f"{text}\n")
         for name, _, _, _ in rows:
             for text in faults.get(name, []):
                 stream.write(f"{name}: {text}\n")
@@ -526,16 +612,30 @@ def check_level(level, def_file, max_reach, out, label=""):
         spread = sorted(grid_nearest.values())
         print(f"  nearest island: min {spread[0]:.2f}, median {statistics.median(spread):.2f}, "
               f"max {spread[-1]:.2f} um over the {len(grid)} grid islands")
-    print(f"  reach sampled at {len(points):,} row points, {SAMPLE_UM:g} um apart")
+    print(f"  reach sampled at {len(points):,} row points, {SAMPLE_UM:g} um apart, "
+          f"over the unused spares")
+    if used:
+        print(f"  spares used: {len(used)} of {len(spare_cells)}")
+        print("    by island: " + ", ".join(f"{name} ({islands[name]['kind']}) {count}"
+                                           for name, count in sorted(used_by_island.items())))
+        print("    by cell:   " + ", ".join(f"{master} {count}"
+                                           for master, count in sorted(used_by_master.items())))
+        print(f"  {'spare':<24}{'island':<10}{'kind':<6}pins")
+        for cell, (inputs, outputs) in used.items():
+            island = island_of[cell]
+            print(f"  {cell:<24}{island:<10}{islands[island]['kind']:<6}"
+                  f"{connection_text(inputs, outputs)}")
+    for text in notes:
+        print(f"  {text}")
     for name, _, _, _ in rows:
         listed = faults.get(name, [])
         for text in listed[:LISTED]:
             print(f"  {name}: {text}")
         if len(listed) > LISTED:
             print(f"  {name}: and {len(listed) - LISTED} more in {report}")
-    print(f"  {'item':<34}{'result':<7}{'figure':<34}target")
+    print(f"  {'item':<34}{'result':<7}{'figure':<36}target")
     for name, passed, figure, target in rows:
-        print(f"  {name:<34}{'pass' if passed else 'FAIL':<7}{figure:<34}{target}")
+        print(f"  {name:<34}{'pass' if passed else 'FAIL':<7}{figure:<36}{target}")
     failed = sum(not passed for _, passed, _, _ in rows)
     print(f"spares {level}{label}: {len(rows) - failed} passed, {failed} failed (report {report})")
     return {name: passed for name, passed, _, _ in rows}, faults
@@ -545,11 +645,13 @@ def check_level(level, def_file, max_reach, out, label=""):
 # Self-test
 # ---------------------------------------------------------------------------
 
-def moved_pin_def(layout, source, bad, cell, pin, tie_net, signal_net):
-    """Writes a copy of the DEF with one pin taken off its tie net and put on
-    a signal net."""
-    pair = re.compile(rf"\(\s*{re.escape(cell)}\s+{re.escape(pin)}\s*\)[ \t]*")
-    removed = added = 0
+def edited_def(layout, source, bad, removals, additions):
+    """Writes a copy of the DEF with pins taken off some nets and put on
+    others. A net that the DEF lacks is added at the head of NETS."""
+    created = [net for net in additions if net not in layout.nets]
+    wanted = {"removed": sum(len(pairs) for pairs in removals.values()),
+              "added": sum(len(pairs) for pairs in additions.values())}
+    done = Counter()
     net = None
     heading = False
     section = None
@@ -558,73 +660,100 @@ def moved_pin_def(layout, source, bad, cell, pin, tie_net, signal_net):
             words = line.split()
             if words[:1] == ["NETS"]:
                 section = "NETS"
+                line = f"NETS {int(words[1]) + len(created)} ;\n"
+                for name in created:
+                    line += f"    - {name} " + " ".join(f"( {cell} {pin} )" for cell, pin in additions[name]) \
+                        + " + USE SIGNAL ;\n"
+                    done["added"] += len(additions[name])
             elif words[:2] == ["END", "NETS"]:
                 section = None
             elif section == "NETS" and words:
                 if net is None and words[0] == "-":
                     net, heading = words[1], True
-                    if net == signal_net:
+                    for cell, pin in additions.get(net, []):
                         line, count = NET_HEAD.subn(lambda head: f"{head[0]} ( {cell} {pin} )", line, count=1)
-                        added += count
-                if heading and net == tie_net:
-                    line, count = pair.subn("", line)
-                    removed += count
+                        done["added"] += count
+                if heading:
+                    for cell, pin in removals.get(net, []):
+                        pair = re.compile(rf"\(\s*{re.escape(cell)}\s+{re.escape(pin)}\s*\)[ \t]*")
+                        line, count = pair.subn("", line)
+                        done["removed"] += count
                 if heading and ("+" in words or any(word.startswith(";") for word in words)):
                     heading = False
                 if line.rstrip().endswith(";"):
                     net = None
             stream.write(line)
-    if removed != 1 or added != 1:
-        lib.fail(f"{source}: {cell}/{pin} not moved from {tie_net} to {signal_net}")
+    if done != Counter(wanted):
+        lib.fail(f"{source}: copy not edited as planned ({dict(done)} of {wanted} pins)")
 
 
 def selftest(level, def_file, max_reach, out):
     print("self-test, part 1: the layout as given")
     given_items, given_faults = check_level(level, def_file, max_reach, out / "given")
+    given_failures = {name for name, passed in given_items.items() if not passed}
 
-    # Pin and net
+    # Spare gates and a functional net
     folder = lib.LAYOUT[level]
     masters, _ = read_lefs(folder / "final.gds_inputs")
     layout = Layout(def_file)
-    target = None
+    gates = []
     for cell in sorted(layout.cells):
-        master = layout.cells[cell][0]
-        if SPARE_NAME.match(cell) and master not in (TIE_HIGH, TIE_LOW) \
-                and "CLK" not in masters[master]["pins"]:
-            pins = signal_pins(masters[master], "INPUT")
-            if pins:
-                target = (cell, pins[0])
-                break
-    signal_net = None
+        match = SPARE_NAME.match(cell)
+        master = masters[layout.cells[cell][0]]
+        inputs = signal_pins(master, "INPUT")
+        outputs = signal_pins(master, "OUTPUT")
+        ties = f"spare_{match[1]}_tie" if match else None
+        if match and inputs and outputs and "CLK" not in master["pins"] \
+                and all(layout.pin_net.get((cell, pin), "").startswith(ties) for pin in inputs) \
+                and all(layout.pin_net.get((cell, pin)) is None for pin in outputs):
+            gates.append((cell, inputs, outputs[0]))
+    flop = None
     for cell in layout.order:
         master = layout.cells[cell][0]
-        if not SPARE_NAME.match(cell) and {"CLK", "D"} <= set(masters[master]["pins"]):
-            signal_net = layout.pin_net.get((cell, "D"))
-            if signal_net:
-                break
-    if target is None or signal_net is None:
-        lib.fail(f"{def_file}: no spare gate input or no functional flip-flop found")
-    tie_net = layout.pin_net.get(target)
-    if tie_net is None or not tie_net.endswith("_net"):
-        lib.fail(f"{def_file}: {target[0]}/{target[1]} is not on a tie net")
-    bad = out / "bad" / f"{level}_final.def"
-    bad.parent.mkdir(parents=True, exist_ok=True)
-    moved_pin_def(layout, def_file, bad, *target, tie_net, signal_net)
+        if not SPARE_NAME.match(cell) and {"CLK", "D"} <= set(masters[master]["pins"]) \
+                and layout.pin_net.get((cell, "D")):
+            flop = cell
+            break
+    wide = [gate for gate in gates if len(gate[1]) > 1]
+    if not gates or not wide or flop is None:
+        lib.fail(f"{def_file}: no free spare gate or no functional flip-flop found")
+    signal_net = layout.pin_net[(flop, "D")]
 
-    print(f"\nself-test, part 2: {target[0]}/{target[1]} moved from {tie_net} to {signal_net}")
-    bad_items, bad_faults = check_level(level, bad, max_reach, out / "bad", " (self-test copy)")
-    given_failures = {name for name, passed in given_items.items() if not passed}
-    expected_failures = given_failures | {INPUTS_ITEM}
-    bad_failures = {name for name, passed in bad_items.items() if not passed}
-    new_faults = set(bad_faults[INPUTS_ITEM]) - set(given_faults[INPUTS_ITEM])
-    moved = f"{target[0]}/{target[1]}: on {signal_net}, not a spare tie net"
-    rejected = bad_failures == expected_failures and new_faults == {moved} \
-        and all(set(bad_faults[name]) == set(given_faults[name])
-                for name in bad_items if name != INPUTS_ITEM)
-    print(f"spares {level} self-test: the copy was {'rejected' if rejected else 'NOT rejected'} "
-          f"on {target[0]}/{target[1]} alone ({len(bad_failures)} failing items against "
-          f"{len(given_failures)} in the layout as given)")
-    return rejected
+    # Input on a signal net, output open
+    cell, inputs, output = gates[0]
+    tie_net = layout.pin_net[(cell, inputs[0])]
+    cases = [(f"{cell}/{inputs[0]} moved from {tie_net} to {signal_net}, {output} left open",
+              {tie_net: [(cell, inputs[0])]}, {signal_net: [(cell, inputs[0])]},
+              output_fault(cell, output, None))]
+
+    # Output loaded, one input open and the others on ties
+    cell, inputs, output = wide[0]
+    tie_net = layout.pin_net[(cell, inputs[0])]
+    new_net = f"{cell}_{output}"
+    cases.append((f"{flop}/D moved from {signal_net} to a new net {new_net} from "
+                  f"{cell}/{output}, {cell}/{inputs[0]} taken off {tie_net}",
+                  {tie_net: [(cell, inputs[0])], signal_net: [(flop, "D")]},
+                  {new_net: [(cell, output), (flop, "D")]},
+                  input_fault(cell, inputs[0], None)))
+
+    rejected = []
+    for number, (title, removals, additions, expected) in enumerate(cases, 2):
+        copy = out / f"bad_{number - 1}"
+        bad = copy / f"{level}_final.def"
+        bad.parent.mkdir(parents=True, exist_ok=True)
+        edited_def(layout, def_file, bad, removals, additions)
+        print(f"\nself-test, part {number}: {title}")
+        bad_items, bad_faults = check_level(level, bad, max_reach, copy, " (self-test copy)")
+        bad_failures = {name for name, passed in bad_items.items() if not passed}
+        new_faults = set(bad_faults[USED_ITEM]) - set(given_faults[USED_ITEM])
+        alone = bad_failures == given_failures | {USED_ITEM} and new_faults == {expected} \
+            and all(set(bad_faults[name]) == set(given_faults[name])
+                    for name in bad_items if name != USED_ITEM)
+        print(f"spares {level} self-test {number - 1}: the copy was "
+              f"{'rejected' if alone else 'NOT rejected'} on {expected} alone "
+              f"({len(bad_failures)} failing items against {len(given_failures)} in the layout as given)")
+        rejected.append(alone)
+    return all(rejected)
 
 
 def main():
@@ -636,8 +765,8 @@ def main():
                         help="DEF to check (default: final.def of the level's layout)")
     parser.add_argument("--out", type=Path, default=lib.BUILD / "checks" / "spares")
     parser.add_argument("--selftest", action="store_true",
-                        help="also run on a copy with one spare input on a signal net, "
-                             "which must fail on that pin alone")
+                        help="also run on two copies with a half connected spare, "
+                             "each of which must fail on that spare alone")
     args = parser.parse_args()
     def_file = args.def_file or lib.LAYOUT[args.level] / "final.def"
     if args.selftest:
