@@ -18,7 +18,7 @@ SPEF_SCALE_fast := 0.88
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt \
-                  _spares.txt)
+                  _spares.txt $(if $(filter dvc_top,$(1)),_masks.txt))
 
 .PHONY: handoff handoff-branch handoff-top
 
@@ -46,6 +46,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dvc_top_$(corner).lib): \
 	@mkdir -p $(@D)
 	CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) $(call top_run,flow/lib/top_timing_view.tcl,7_timing_$*)
 
+# Layers of the GDS that differ from the start release of the patch
+$(HANDOFF)/dvc_top/dvc_top_masks.txt: $(TOP_START)/final.gds $(TOP_LAYOUT)/final.gds flow/lib/mask_diff.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/lib/mask_diff.py -rd before=$< -rd after=$(TOP_LAYOUT)/final.gds \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@ > $(TOP_LAYOUT)/7_masks.log
+
 # ---------------------------------------------------------------------------
 # Branch parasitics
 # ---------------------------------------------------------------------------
@@ -56,7 +62,6 @@ $(foreach corner,$(HANDOFF_CORNERS),$(BRANCH_LAYOUT)/final_$(corner).spef): \
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 
 $(BRANCH_LAYOUT)/scan_chains.txt: $(BRANCH_LAYOUT)/2_place.odb ;
-$(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/5_final.odb ;
 
 # ---------------------------------------------------------------------------
 # Views of each level

@@ -57,8 +57,37 @@ $(TOP_LAYOUT)/4_route.sha: $(TOP_LAYOUT)/3_cts.odb FORCE
 	$(call stamp,$< flow/lib/route.tcl $(TOP_LEVEL)/antenna.tcl $(TOP_LEVEL)/scan_balance.tcl \
 	  $(TOP_SETTINGS),route)
 
-$(TOP_LAYOUT)/5_final.sha: $(TOP_LAYOUT)/4_route.odb FORCE
-	$(call stamp,$< $(TOP_LEVEL)/eco.tcl $(TOP_SETTINGS),eco)
+# ---------------------------------------------------------------------------
+# Metal patch of release 1.3
+# ---------------------------------------------------------------------------
+
+# The top of release 1.3 is the routed top of release 1.2 with a patch in
+# metal through its spare cells. Stages 1 to 4 above build a fresh layout of
+# the present netlist, which the patch does not use. The changed nets are
+# routed on Metal2 and Metal3 with every other wire held.
+TOP_START        := build/release_1_2/src/build/dvc_top/layout
+TOP_PATCH        := $(TOP_LEVEL)/patch_1_3.tcl
+TOP_PATCH_LAYERS := Metal2 Metal3
+
+$(TOP_START)/final.def $(TOP_START)/final.gds $(TOP_START)/reports/2_spares.rpt \
+    $(TOP_START)/reports/supply_taps.txt $(TOP_START)/scan_chains.txt: build/release_1_2/checked ;
+
+$(TOP_LAYOUT)/5_patch.sha: $(TOP_START)/final.def FORCE
+	$(call stamp,$< $(TOP_START)/reports/2_spares.rpt $(TOP_PATCH) $(TOP_LEVEL)/metal_eco.tcl \
+	  flow/lib/held_route.tcl flow/lib/splice_def.py flow/lib/patch_final.tcl $(TOP_SETTINGS),$(TOP_PATCH_LAYERS))
+
+$(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_patch.sha
+	ECO_START=$(TOP_START)/final.def ECO_PATCH=$(TOP_PATCH) ECO_SPARE_REPORT=$(TOP_START)/reports/2_spares.rpt \
+	  $(call top_run,$(TOP_LEVEL)/metal_eco.tcl,5_patch)
+	HELD_DEF=$(TOP_LAYOUT)/5_patch.def HELD_NETS=$(TOP_LAYOUT)/5_patch.nets HELD_OUT=$(TOP_LAYOUT)/5_held.def \
+	  HELD_LAYERS="$(TOP_PATCH_LAYERS)" $(call top_run,flow/lib/held_route.tcl,5_held)
+	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_patch.def --routed $(TOP_LAYOUT)/5_held.def \
+	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def
+	$(call top_run,flow/lib/patch_final.tcl,5_final)
+
+# The patch adds no flip-flop, so the scan chains are those of release 1.2.
+$(TOP_LAYOUT)/scan_chains.txt: $(TOP_START)/scan_chains.txt
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Earlier releases
@@ -115,9 +144,6 @@ $(TOP_LAYOUT)/3_cts.odb: $(TOP_LAYOUT)/3_cts.sha
 
 $(TOP_LAYOUT)/4_route.odb: $(TOP_LAYOUT)/4_route.sha
 	$(call top_run,flow/lib/route.tcl,4_route)
-
-$(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_final.sha
-	$(call top_run,$(TOP_LEVEL)/eco.tcl,5_eco)
 
 $(TOP_LAYOUT)/1_floorplan.def: $(TOP_LAYOUT)/1_floorplan.odb ;
 $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v: $(TOP_LAYOUT)/2_place.odb ;

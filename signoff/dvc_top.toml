@@ -2,7 +2,7 @@
 # dvc_top.toml: sign-off of the top level
 # ===========================================================================
 
-include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml"]
+include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml", "signoff/dvc_top.frozen.toml"]
 design  = "designs/dvc_top.json"
 
 # The tester drives the five scan clocks with fixed edges, staggered by 4 ns
