@@ -46,9 +46,14 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               mbist_fault,sram_fault=2:prev:511:0 mbist_fault,sram_fault=3:soft:0:33 \
               frames_apart,start_delay2=420 core_reset,test_reset=2 \
               join_same_cycle join_next_frame join_lead join_lag0 join_lag1 join_lag2 \
-              join_frame_end join_at_null join_timeout join_after_reset join_stalled join_empty_read
+              join_frame_end join_at_null join_timeout join_after_reset join_stalled join_empty_read \
+              timeout_zero
 
-.PHONY: cases test test-model test-bench
+# Listed misses: runs of limits that the design does not meet (design review,
+# section 2). test-misses fails when one of them passes.
+BENCH_MISSES := timeout_reset timeout_sole lag_fastest
+
+.PHONY: cases test test-model test-bench test-misses
 
 cases: $(BUILD)/cases/done
 
@@ -79,6 +84,20 @@ test-bench: cases
 	    fi; \
 	done; \
 	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
+
+test-misses: cases
+	@mkdir -p $(BUILD)/bench
+	@passed=""; \
+	for run in $(BENCH_MISSES); do \
+	    log=$(BUILD)/bench/$$run.log; \
+	    if $(call simulate,tb/dvc_tb.f,dvc_tb,+test=$$run) > $$log 2>&1 \
+	       && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$run, listed as a miss"; passed="$$passed $$run"; \
+	    else \
+	        echo "MISS  $$run (see $$log)"; \
+	    fi; \
+	done; \
+	test -z "$$passed" || { echo "listed misses that pass:$$passed"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Synthesis

@@ -534,6 +534,10 @@ class Alignment:
         self.joined = [None] * branches
         self.timeout_cycles = timeout_cycles
 
+        # Cycle of the decision that timed each branch out, None when the
+        # reports carry no cycles
+        self.timed_out_at = [None] * branches
+
         # Frame sequence of the tag combined last, none while the set is empty
         self.last = None
 
@@ -553,9 +557,15 @@ class Alignment:
         # with another parity than the reference's copies carry
         self.mistagged = []
 
-    def lock_status(self, locks):
+    def lock_status(self, locks, cycle=None):
         """Lock bits of BRANCHb_STATUS, cleared while a branch is timed out."""
-        return [lock and not out for lock, out in zip(locks, self.timed_out)]
+        shown = self.shown_timed_out(cycle)
+        return [lock and not out for lock, out in zip(locks, shown)]
+
+    def shown_timed_out(self, cycle=None):
+        """Time-out bits as a status read at a cycle shows them."""
+        return [out and (cycle is None or at is None or at <= cycle)
+                for out, at in zip(self.timed_out, self.timed_out_at)]
 
     def started(self, branch, number, cycle, parity, index=None):
         """Symbol number of a branch starts at this cycle, in this own parity
@@ -619,13 +629,14 @@ class Alignment:
                 latest, own = start, parity
         return own
 
-    def symbol(self, reports, locks, enables, parities, number=None):
+    def symbol(self, reports, locks, enables, parities, number=None, cut=()):
         """Apply the reports of one symbol and return the combined mask.
 
         reports[b] is None, or (index, stored) or (index, stored, cycle) for
         a symbol that branch b completed or dropped in time. parities holds
         each branch's own frame parity during the symbol. Without a cycle,
-        members report first and joiners after them.
+        members report first and joiners after them. cut lists the branches
+        whose tuner stopped inside the symbol.
         """
         branches = range(len(reports))
         timed = any(r is not None and len(r) > 2 for r in reports)
@@ -655,6 +666,10 @@ class Alignment:
         missing = [b for b in members if reports[b] is None] if included else []
         if missing:
             decide += self.timeout_cycles
+
+        # A member whose tuner stopped inside the symbol is timed out, the
+        # only member too
+        missing += [b for b in cut if b in members and b not in missing]
 
         for b in branches:
             if reports[b] is not None and timed:
@@ -696,6 +711,7 @@ class Alignment:
         for b in missing:
             self.in_set[b] = False
             self.timed_out[b] = True
+            self.timed_out_at[b] = decide if timed else None
             self.joined[b] = None
 
         # Copies whose tag is not newer than the last combined one are

@@ -162,6 +162,38 @@ RUNS = {
         events=[(0, EVENT_ALIGN_TIMEOUT, 2)],
         config=dict(combine_shift=0, irq_enable=0x0FF), strict=True,
     ),
+    # The tuner of branch 3 stops inside symbol 3 of frame 1 at the reset
+    # value of ALIGN_TIMEOUT and resumes at the next null symbol. At the
+    # fastest delivery the other branches drop the symbol after next while
+    # the controller waits for branch 3, and no other symbol.
+    "timeout_reset": dict(
+        seed=122, frames=[2, 5, 5], offsets=[1, 0, -1, 2], snr_db=[11, 12, 10, 11],
+        stops={3: (7, 600, 11)}, drops=[(0, 9), (1, 9), (2, 9)],
+        config=dict(irq_enable=0x0FF), strict=True,
+    ),
+    # Branch 3 lags by 1,300 cycles, within the stream offset of the
+    # specification, with frames of five data symbols at the fastest
+    # delivery, so that its copy of each symbol comes after the leading
+    # branches have started the symbol after next
+    "lag_fastest": dict(
+        seed=125, frames=[2, 5, 5], offsets=[0, 2, -1, 1], snr_db=[11, 10, 12, 11],
+        skew=[0, 0, 0, 1300 - SYMBOL_CYCLES], lags={3: 1}, strict=True,
+    ),
+    # Branch 1 is the only member, since the phase references of the others
+    # are replaced. Its tuner stops inside symbol 3 of frame 1 and resumes at
+    # the next null symbol.
+    "timeout_sole": dict(
+        seed=123, frames=[2, 3, 3, 3], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 11],
+        removed=[(b, f) for b in (0, 2, 3) for f in range(4)], stops={1: (7, 600, 9)},
+        config=dict(irq_enable=0x0FF), strict=True,
+    ),
+    # ALIGN_TIMEOUT of 0, with the tuner of branch 3 stopped inside symbol 3
+    # of frame 1 until the next null symbol
+    "timeout_zero": dict(
+        seed=124, frames=[2, 3, 3], offsets=[-1, 2, 0, 1], snr_db=[12, 10, 11, 11],
+        stops={3: (7, 600, 9)}, events=[(0, EVENT_ALIGN_TIMEOUT, 0)],
+        config=dict(irq_enable=0x0FF), strict=True,
+    ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
     # whose phase reference they detect, so a replaced phase reference sets
@@ -728,12 +760,18 @@ def generate(run, spec):
                 events.append((number, EVENT_SKIPPED, branch))
                 late_report[branch] = False
 
+        # A time-out shows from the first window that follows its decision
         locks = [r.lock if r is not None else branches[b].lock for b, r in enumerate(results)]
-        timed_out = sum(1 << b for b in range(BRANCHES) if alignment.timed_out[b])
+        window = window_cycle(number, lags, stream_starts, transfer_counts)
+        for at in alignment.timed_out_at:
+            if at is not None and window is not None and at - STATUS_READ_CYCLES < window < at + RELEASE_CYCLES:
+                raise SystemExit(f"{run}: a time-out at cycle {at} falls too near window {number} at cycle {window}")
+        shown = alignment.shown_timed_out(window)
+        timed_out = sum(1 << b for b in range(BRANCHES) if shown[b])
         if timed_out != timed_out_before:
             events.append((number, EVENT_TIMED_OUT, timed_out))
             timed_out_before = timed_out
-        lock_status = alignment.lock_status(locks)
+        lock_status = alignment.lock_status(locks, window)
 
         stored = 0
         dropped = 0
@@ -772,7 +810,8 @@ def generate(run, spec):
         table.append(entry)
 
         parities = [model.parity for model in branches]
-        combined = alignment.symbol(reports, locks, enabled, parities, number)
+        cut = [b for b in range(BRANCHES) if cut_short[b]]
+        combined = alignment.symbol(reports, locks, enabled, parities, number, cut)
         if combined & ~stored:
             raise SystemExit(f"{run}: symbol {number} combines mask {combined:04b}, stored {stored:04b}")
 
@@ -837,17 +876,10 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
     if not releases:
         return []
 
-    # Cycle of each window, when the last stream is far enough into its symbol
     windows = []
     for number in range(symbol_count):
-        reached = []
-        for branch in range(BRANCHES):
-            symbol = number - lags.get(branch, 0)
-            if symbol not in stream_starts[branch]:
-                continue
-            count = transfer_counts[branch][symbol]
-            reached.append(stream_starts[branch][symbol] + min(count // 2, WINDOW_CARRIERS))
-        windows.append(max(reached) if reached else windows[-1] if windows else 0)
+        window = window_cycle(number, lags, stream_starts, transfer_counts)
+        windows.append(window if window is not None else windows[-1] if windows else 0)
 
     # Span of each symbol's read, from its decision to the latest end. A hold
     # of soft_ready from the first beat of a symbol stretches the reads from
@@ -883,6 +915,19 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
             raise SystemExit(f"{run}: branch {branch} releases symbol {number} after the last symbol has left")
         placed.append((seen, EVENT_LAG_SKIP, branch))
     return placed
+
+
+def window_cycle(number, lags, stream_starts, transfer_counts):
+    """Cycle of the window of a symbol, when the last stream is far enough
+    into it, None if no stream sends it."""
+    reached = []
+    for branch in range(BRANCHES):
+        symbol = number - lags.get(branch, 0)
+        if symbol not in stream_starts[branch]:
+            continue
+        count = transfer_counts[branch][symbol]
+        reached.append(stream_starts[branch][symbol] + min(count // 2, WINDOW_CARRIERS))
+    return max(reached) if reached else None
 
 
 def report_cycle(stream_starts, branch, number, symbol_transfers, offset):

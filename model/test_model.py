@@ -340,6 +340,28 @@ def test_alignment():
     assert alignment.correction == [0, 0]
 
 
+def test_timeout():
+    locks = [True, True]
+    enables = [True, True]
+
+    # Branch 1 misses symbol 3 after both reported symbol 2. The status shows
+    # the time-out from the reset value's 2,048 cycles after branch 0's report.
+    alignment = Alignment(2)
+    assert alignment.symbol([(2, True, 8451), (2, True, 8460)], locks, enables, [0, 0], 2) == 0b11
+    assert alignment.symbol([(3, True, 10000), None], locks, enables, [0, 0], 3) == 0b01
+    assert alignment.timed_out_at == [None, 12048]
+    assert alignment.shown_timed_out(11000) == [False, False]
+    assert alignment.lock_status(locks, 11000) == [True, True]
+    assert alignment.lock_status(locks, 12100) == [True, False]
+
+    # The tuner of the only member stops inside symbol 3
+    alignment = Alignment(2)
+    assert alignment.symbol([(2, True), None], locks, enables, [0, 0]) == 0b01
+    assert alignment.symbol([None, None], locks, enables, [0, 0], cut=[0]) == 0
+    assert alignment.timed_out == [True, False]
+    assert alignment.in_set == [False, False]
+
+
 def test_join_rule():
     locks = [True, True]
     enables = [True, True]

@@ -66,7 +66,8 @@ plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sra
             "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2",
             "+test=join_same_cycle", "+test=join_next_frame", "+test=join_lead", "+test=join_lag0",
             "+test=join_lag1", "+test=join_lag2", "+test=join_frame_end", "+test=join_at_null",
-            "+test=join_timeout", "+test=join_after_reset", "+test=join_stalled", "+test=join_empty_read"]
+            "+test=join_timeout", "+test=join_after_reset", "+test=join_stalled", "+test=join_empty_read",
+            "+test=timeout_zero"]
 
 # ---------------------------------------------------------------------------
 # Timing
