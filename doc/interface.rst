@@ -322,7 +322,7 @@ values apply after either ``s_axi_aresetn`` or the core reset (section 4).
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields
 ======  ==================  ====  ============  ========================================
-0x000   ID                  RO    0x4456_4301   identification
+0x000   ID                  RO    0x4456_4302   [31:8] 0x44_5643, [7:0] revision
 0x004   ENABLE              RW    0x0000_000F   [3:0] branch enables
 0x008   LOCK_THRESHOLD      RW    0x0000_0040   [7:0] lock threshold, fraction x 256
 0x00C   SMOOTH_SHIFT        RW    0x0000_0003   [2:0] smoothing shift
@@ -337,7 +337,7 @@ Offset  Name                Type  Reset         Fields
                                                 bits, 2b for ``u_prev`` and
                                                 2b + 1 for ``u_soft`` of branch b
 0x028   SYMBOLS_OUT         RO    0x0000_0000   [15:0] symbols combined, wraps
-0x02C   ALIGN_TIMEOUT       RW    0x0000_0008   [7:0] alignment time-out, units of
+0x02C   ALIGN_TIMEOUT       RW    0x0000_0007   [7:0] alignment time-out, units of
                                                 256 cycles (6.9)
 0x040   BRANCH0_STATUS      RO    0x0000_7F00   [0] lock, [1] timed out, [7:4] offset,
                                                 [14:8] symbol
@@ -347,6 +347,11 @@ Offset  Name                Type  Reset         Fields
 0x060   BRANCH2_STATUS      ...                 at 0x060 to 0x068
 0x070   BRANCH3_STATUS      ...                 at 0x070 to 0x078
 ======  ==================  ====  ============  ========================================
+
+The revision field of ID counts the revisions of the design that change its
+function. It reads 0x01 in releases 1.0 to 1.2 and 0x02 in release 1.3, and
+each later revision that changes the function steps it by one. The upper
+bytes hold the ASCII code of DVC and do not change.
 
 ``irq`` is registered. It is high while any bit of IRQ_STATUS AND
 IRQ_ENABLE is set, and follows a change of either within two ``aclk``

@@ -212,15 +212,27 @@ not completed the awaited symbol within ALIGN_TIMEOUT units of 256 cycles,
 releases its slots and combines without it. The branch rejoins with its next
 symbol 2, the first symbol of a frame that it has followed from the null
 symbol on, so a tuner that resumes in mid-frame with a wrong symbol count
-cannot join. The reset value of 8 units (2,048 cycles, 17.8 us) is derived
-from the delivery of the FFT. A branch accepts a symbol within 1,600 cycles,
-and the streams of the tuners start less than one symbol transfer apart, so
-the last branch of the set can complete a symbol 1,600 cycles after the
-first. The other 448 cycles (28%) cover the write of the last words, the
-report and the decision loop of 10 cycles. At the fastest delivery of the
-FFT a wait of that length makes the leading branches drop the symbol after
-next. In operation the mode I symbol period is 1,246 us (143,290 cycles),
-so the wait costs no symbol.
+cannot join.
+
+The reset value of 7 units (1,792 cycles, 15.6 us) is derived from the
+delivery of the FFT. A branch accepts a symbol within 1,600 cycles, and the
+streams of the tuners start less than one symbol transfer apart, so the last
+branch of the set can complete a symbol 1,600 cycles after the first. The
+other 192 cycles cover the write of the last words, the report and the
+decision loop of 10 cycles. While the controller waits for a symbol, a
+leading branch holds it in one slot and the next symbol in the other. At the
+fastest delivery the leading branch starts the symbol after next about 1,540
+cycles after its report of the awaited one, and the symbol after that about
+3,090 cycles after it, and each of them is dropped if its slot has not been
+released by then. Counted from the same report, the awaited symbol is read
+and released about 550 cycles after the wait ends, and the next symbol about
+1,070 cycles after it. A wait of more than about 990 cycles therefore makes
+the leading branches drop the symbol after next, and a wait of more than
+about 2,020 cycles the symbol after that as well. Seven units is the one
+setting that waits for the last branch and costs the leading branches no
+more than the symbol after next. The reset value of 8 units of releases 1.0
+to 1.2 cost two symbols (design review, DR-36). In operation the mode I
+symbol period is 1,246 us (143,290 cycles), so the wait costs no symbol.
 
 Each branch derives its frame parity from the null symbols it has seen, and
 no frame number is shared between branches. A tuner that starts one frame
@@ -267,7 +279,10 @@ one cycle. A read is issued only when
 the output FIFO has room for it and for the reads still in flight. The FIFO
 holds at least 8 beats. A symbol takes at least 512 cycles to read, less than
 the 1,600 cycles in which a branch accepts a symbol, so the output keeps pace
-with the fastest delivery of the FFT.
+with the fastest delivery of the FFT. A lagging stream delays each decision,
+though, and at the fastest delivery the leading branches drop symbols when
+the streams start more than about 990 cycles apart (design review, section
+2).
 
 The combiner adds the four masked 5-bit soft bits of each carrier and part
 into 7 bits, shifts right with rounding by COMBINE_SHIFT and saturates to
@@ -988,12 +1003,30 @@ join_stalled        The tuner of the lowest-numbered member stops after the last
 join_empty_read     The only member is disabled while its symbol 2 is read under
                     back pressure, and a branch with the opposite own parity joins
                     the empty set before the read ends.
+timeout_reset       At the reset value of ALIGN_TIMEOUT and the fastest delivery, the
+                    tuner of branch 3 stops inside a data symbol of a frame of five
+                    and resumes at the next null symbol. The leading branches drop
+                    only the symbol after next (DROPPED reads 1 in each), and every
+                    other symbol leaves with their copies.
+timeout_zero        As timeout_reset with ALIGN_TIMEOUT at 0 and frames of three data
+                    symbols. Only branch 3 is timed out, and each symbol leaves
+                    within 128 cycles of its last carrier.
+timeout_sole        Branch 1 is the only member, and its tuner stops inside a data
+                    symbol and resumes at the next null symbol. The branch must be
+                    timed out and the cut symbol released unread (6.9 of the
+                    interface specification). Listed miss.
+lag_fastest         Branch 3 lags by 1,300 cycles at the fastest delivery, in frames
+                    of five data symbols, and every symbol must leave with all four
+                    copies. Listed miss.
 ==================  =================================================================
 
 Each join run checks every output beat and mask against the model, the
 status and counters of every branch, and the joins that the model's rule
-predicts. The join runs stand under ``[[extra_bench]]`` of the sign-off
-file, so they do not count at a release.
+predicts. The join runs and the runs timeout_reset and timeout_zero stand
+under ``[[extra_bench]]`` of the sign-off file, so they do not count at a
+release. The listed misses fail on the design, which does not meet those
+limits (design review, section 2). ``make test-misses`` runs them and fails
+if one of them passes.
 
 8.3 Skip bits of lagging branches
 ---------------------------------

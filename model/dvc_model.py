@@ -527,7 +527,7 @@ class Alignment:
     the symbol combined without it.
     """
 
-    def __init__(self, branches, timeout_cycles=8 * 256):
+    def __init__(self, branches, timeout_cycles=7 * 256):
         self.in_set = [False] * branches
         self.timed_out = [False] * branches
         self.correction = [0] * branches

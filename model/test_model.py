@@ -345,14 +345,14 @@ def test_timeout():
     enables = [True, True]
 
     # Branch 1 misses symbol 3 after both reported symbol 2. The status shows
-    # the time-out from the reset value's 2,048 cycles after branch 0's report.
+    # the time-out from the reset value's 1,792 cycles after branch 0's report.
     alignment = Alignment(2)
     assert alignment.symbol([(2, True, 8451), (2, True, 8460)], locks, enables, [0, 0], 2) == 0b11
     assert alignment.symbol([(3, True, 10000), None], locks, enables, [0, 0], 3) == 0b01
-    assert alignment.timed_out_at == [None, 12048]
+    assert alignment.timed_out_at == [None, 11792]
     assert alignment.shown_timed_out(11000) == [False, False]
     assert alignment.lock_status(locks, 11000) == [True, True]
-    assert alignment.lock_status(locks, 12100) == [True, False]
+    assert alignment.lock_status(locks, 12000) == [True, False]
 
     # The tuner of the only member stops inside symbol 3
     alignment = Alignment(2)

@@ -67,7 +67,7 @@ plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sra
             "+test=join_same_cycle", "+test=join_next_frame", "+test=join_lead", "+test=join_lag0",
             "+test=join_lag1", "+test=join_lag2", "+test=join_frame_end", "+test=join_at_null",
             "+test=join_timeout", "+test=join_after_reset", "+test=join_stalled", "+test=join_empty_read",
-            "+test=timeout_zero"]
+            "+test=timeout_reset", "+test=timeout_zero"]
 
 # ---------------------------------------------------------------------------
 # Timing

@@ -35,7 +35,7 @@ module dvc_register_file (
   output logic             irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4456_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4456_4302;
 
   localparam logic [9:0] ADDRESS_ID             = 10'h000;
   localparam logic [9:0] ADDRESS_ENABLE         = 10'h001;
@@ -146,7 +146,7 @@ module dvc_register_file (
       cfg_smooth     <= 3'd3;
       cfg_loss_limit <= 4'd2;
       combine_shift  <= 2'd2;
-      align_timeout  <= 8'd8;
+      align_timeout  <= 8'd7;
       irq_enable_q   <= '0;
       irq_status_q   <= '0;
       taken_q        <= '0;
@@ -158,7 +158,7 @@ module dvc_register_file (
       cfg_smooth     <= 3'd3;
       cfg_loss_limit <= 4'd2;
       combine_shift  <= 2'd2;
-      align_timeout  <= 8'd8;
+      align_timeout  <= 8'd7;
       irq_enable_q   <= '0;
       irq_status_q   <= '0;
       taken_q        <= '0;
