@@ -27,7 +27,9 @@ fail only beyond about 20 mm and 10 mm of repeated wire), and so did the
 scan edge spacing. DR-35 came from bench runs written for three limits of
 DR-19 that section 2 listed, which failed on release 1.0 before the
 alignment controller was changed. Section 3 records a review of the
-changed sections of the specification for the join rule of DR-35.
+changed sections of the specification for the join rule of DR-35. DR-36
+came from a bench run written for a limit of the time-out that section 2
+listed, which failed on release 1.2.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -409,13 +411,31 @@ run or check that covers each.
        1.0, join_lead, join_lag0, join_lag1, join_lag2, join_frame_end,
        join_at_null, join_timeout, join_after_reset and frames_apart, and
        the model test test_join_rule (``runs/alignment_cases.rst``)
+   * - DR-36
+     - The tuner of branch 3 stops inside a data symbol at the reset value of
+       ALIGN_TIMEOUT (2,048 cycles) and the fastest delivery of the FFT.
+       Branch 3 is timed out 2,063 cycles after the leading branches report
+       the symbol, and the next symbol is released about 30 cycles after they
+       have started the symbol two after it. They drop the symbol after next
+       and the one after that, one more than the specification allowed.
+     - medium
+     - ALIGN_TIMEOUT resets to 7 (1,792 cycles), which still waits for a
+       branch 1,600 cycles late and costs the leading branches only the
+       symbol after next (specification, section 3.1). The revision field of
+       ID steps to 0x02. Both are reset values, which eight spare cells carry
+       in metal only.
+     - run timeout_reset, which failed on release 1.2 (symbol 10 never
+       combined), and the reset checks of run registers
+       (``runs/align_timeout.rst``)
 
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-6, DR-17 to DR-22 and DR-35 leave the following limits. They
-were found by reasoning about the rules and by reading coverage, and none is
-shown by a failing run.
+The fixes of DR-6, DR-17 to DR-22, DR-35 and DR-36 leave the following
+limits. They were found by reasoning about the rules and by reading
+coverage. Runs timeout_sole and lag_fastest show two of them on the design
+and stand as listed misses (``make test-misses``). No failing run shows the
+others.
 
 * Parity correction (DR-19, DR-35, JR-1 to JR-13). A joiner that leads the
   reference by two symbols or more cannot occur. The rule of release 1.0
@@ -464,18 +484,51 @@ shown by a failing run.
   specification, section 6.2, so the rule stays. No run covers it.
 * A sole member is never timed out (JR-6). The time-out counts only while
   another member holds T, so the only member of the set whose tuner stops
-  stays in the set, and its partial symbol and the symbols after the resume
-  are combined with the index it counts. This is the time-out of DR-18, which
-  this change does not touch.
+  stays in the set, and its partial symbol is combined when the resume
+  closes it, with the index it counts. In run timeout_sole the tuner stops
+  inside symbol 7 (index 3) and resumes at the next null symbol. The branch
+  is never shown timed out, and the cut symbol leaves after the resume,
+  where the next data symbol (symbol 11, index 2) was expected:
+
+  .. code-block:: text
+
+     115195.9 ns: ERROR symbol 8: BRANCH1_STATUS 0x0311, expected 0x0312
+     122257.1 ns: ERROR symbol 11 (index 2) was never combined
+     122257.1 ns: ERROR output 1 is symbol 12 (index 3), expected symbol 11
+
+  A resume without a null symbol would also carry on the wrong indices
+  (JR-5). No fix fits a change in metal only. With no other member there is
+  no report to time the member against, and a time-out on the silence of
+  the set would fire between the symbols of operation, whose period of
+  143,290 cycles exceeds the largest time-out of 65,280 cycles. Telling a
+  stopped tuner from that pause needs an idle counter for each branch, some
+  64 registers.
 * The time-out (DR-18) also removes a branch that is late for a legitimate
   reason, which then loses the rest of its frame. At the reset value and the
-  fastest delivery of the FFT, the leading branches drop one symbol while
-  they wait. If the set empties during a read that back pressure holds up and
-  a branch joins before the read ends, the joiner's tags can be judged stale
-  for up to 74 symbols. The model follows the alignment symbol by symbol and
-  does not model the time-out's cycle count, so the bench allows 128 cycles
-  beyond it. No run reaches the saturation of the wait counter or an
-  ALIGN_TIMEOUT of 0.
+  fastest delivery of the FFT, the leading branches drop the symbol after
+  next while they wait (DR-36, run timeout_reset). No setting avoids it. A
+  wait short enough, about 990 cycles, would time out every member whose
+  stream starts more than that after the others, in every frame. If the set
+  empties during a read that back pressure holds up and a branch joins
+  before the read ends, the joiner's tags can be judged stale for up to 74
+  symbols. The model follows the alignment symbol by symbol and places each
+  time-out at the latest report plus the time-out, but not the decision
+  loop, so the bench allows 128 cycles beyond it. Run timeout_zero passes
+  with an ALIGN_TIMEOUT of 0, at which only the stopped branch is timed out
+  and each symbol leaves within 66 cycles of its last carrier. No run
+  reaches the saturation of the wait counter. Its upper byte reaches 255,
+  which is not below any ALIGN_TIMEOUT, 255 cycles before it saturates, so
+  saturation cannot hold a time-out back, and the bench's 32 symbols (49,568
+  cycles) hold no wait of 65,280 cycles.
+* Streams that start more than about 990 cycles apart, within the offset of
+  1,541 cycles that the interface allows, make the leading branches drop
+  symbols at the fastest delivery of the FFT, because every decision waits
+  for the lagging branch and the read of a symbol takes 512 cycles more. In
+  run lag_fastest branch 3 lags by 1,300 cycles in frames of five data
+  symbols, and 4 of the 10 data symbols leave with its copy alone (DROPPED
+  reads 4 in each leading branch). Three slots in each branch, or a stream
+  offset below about 990 cycles, would avoid it. In operation the symbol
+  period leaves ample time.
 * The steadiness assertion of the control outputs (DR-20) samples only the
   low phase of ``clk``. A write that completes at the ``aclk`` edge at which
   ``s_axi_aresetn`` falls can leave that register briefly metastable
@@ -646,7 +699,7 @@ L the last combined tag.
        indices.
      - known limit
      - None. The time-out is that of DR-18 (section 2).
-     - reasoning, section 2
+     - run timeout_sole, a listed miss
    * - JR-7
      - Two null symbols in a row. The branch inverts its parity twice,
        ``stat_symbol`` shows one change to 0, and F(b) inverts once.
