@@ -74,14 +74,17 @@ $(TOP_START)/final.def $(TOP_START)/final.gds $(TOP_START)/reports/2_spares.rpt 
 
 $(TOP_LAYOUT)/5_patch.sha: $(TOP_START)/final.def FORCE
 	$(call stamp,$< $(TOP_START)/reports/2_spares.rpt $(TOP_PATCH) $(TOP_LEVEL)/metal_eco.tcl \
-	  flow/lib/held_route.tcl flow/lib/splice_def.py flow/lib/patch_final.tcl $(TOP_SETTINGS),$(TOP_PATCH_LAYERS))
+	  flow/lib/cut_pins.py flow/lib/held_route.tcl flow/lib/splice_def.py flow/lib/patch_final.tcl \
+	  $(TOP_SETTINGS),$(TOP_PATCH_LAYERS))
 
 $(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_patch.sha
 	ECO_START=$(TOP_START)/final.def ECO_PATCH=$(TOP_PATCH) ECO_SPARE_REPORT=$(TOP_START)/reports/2_spares.rpt \
 	  $(call top_run,$(TOP_LEVEL)/metal_eco.tcl,5_patch)
-	HELD_DEF=$(TOP_LAYOUT)/5_patch.def HELD_NETS=$(TOP_LAYOUT)/5_patch.nets HELD_OUT=$(TOP_LAYOUT)/5_held.def \
-	  HELD_LAYERS="$(TOP_PATCH_LAYERS)" $(call top_run,flow/lib/held_route.tcl,5_held)
-	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_patch.def --routed $(TOP_LAYOUT)/5_held.def \
+	$(PYTHON) flow/lib/cut_pins.py $(TOP_LAYOUT)/5_patch.def $(TOP_LAYOUT)/5_patch.cuts $(TOP_LAYOUT)/5_cut.def \
+	  > $(TOP_LAYOUT)/reports/5_cut.rpt
+	HELD_DEF=$(TOP_LAYOUT)/5_cut.def HELD_NETS=$(TOP_LAYOUT)/5_patch.nets HELD_ADDS=$(TOP_LAYOUT)/5_patch.adds \
+	  HELD_OUT=$(TOP_LAYOUT)/5_held.def HELD_LAYERS="$(TOP_PATCH_LAYERS)" $(call top_run,flow/lib/held_route.tcl,5_held)
+	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_cut.def --routed $(TOP_LAYOUT)/5_held.def \
 	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def
 	$(call top_run,flow/lib/patch_final.tcl,5_final)
 

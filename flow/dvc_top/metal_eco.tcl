@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changed [dict create]
 set moved_pins {}
+set cut_pins {}
+set added_pins {}
 
 # Bus bits are escaped in the database's names, and not in the netlists'.
 proc find_inst {name} {
@@ -52,10 +54,13 @@ proc patch_pin {inst_name pin_name net_name} {
       error "Pin $inst_name/$pin_name is on supply net [$old getName]"
     }
     dict set ::changed [$old getName] 1
+    set box [$iterm getBBox]
+    lappend ::cut_pins [list [$old getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $iterm disconnect
   }
   $iterm connect $net
   dict set ::changed [$net getName] 1
+  lappend ::added_pins [list [$net getName] [[$iterm getInst] getName] $pin_name]
   set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
   lappend ::moved_pins [list $inst_name $pin_name $old_name $net_name]
 }
@@ -152,14 +157,22 @@ foreach name [lsort [dict keys $changed]] {
 close $report
 puts [exec cat $report_dir/5_patch.rpt]
 
-# Changed nets lose their wires
+# Changed nets keep their wires. A pin that left a net is cut from it where
+# its wiring lands on the pin, and a pin that joined it is wired to it on the
+# patch layers, so the wiring above them stays as it was.
 set file [open $layout_dir/5_patch.nets w]
 foreach name [lsort [dict keys $changed]] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $file [$net getName]
+  puts $file [[$block findNet $name] getName]
+}
+close $file
+set file [open $layout_dir/5_patch.cuts w]
+foreach cut $cut_pins {
+  puts $file [join $cut " "]
+}
+close $file
+set file [open $layout_dir/5_patch.adds w]
+foreach add $added_pins {
+  puts $file [join $add " "]
 }
 close $file
 

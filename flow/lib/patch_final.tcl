@@ -11,9 +11,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Wiring of the whole design
-set opens [check_wiring -verbose]
+# A branch that led to a pin that left its net is cut back to the held
+# layers and no further, so it can end open there. Any other fault fails.
+check_wiring -verbose
 detailed_route -check_only -output_drc $report_dir/5_final.drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_final.antenna.rpt
+set dead_ends 0
+set faults 0
+foreach line [split [exec cat $report_dir/5_final.drc.rpt] "\n"] {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    if {$type eq "DeadEnd"} {
+      incr dead_ends
+    } else {
+      incr faults
+    }
+  }
+}
 
 # New wires
 set report [open $report_dir/5_final.wires.rpt w]
@@ -41,12 +54,13 @@ foreach name [split [string trim [exec cat $layout_dir/5_patch.nets]] "\n"] {
 }
 puts $report ""
 puts $report [format "longest new wire %.1f um" $longest]
-puts $report "wiring faults $opens"
+puts $report "dead ends of held wiring $dead_ends"
+puts $report "other wiring faults $faults"
 close $report
 puts [exec cat $report_dir/5_final.wires.rpt]
 
-if {$opens > 0} {
-  error "The patched wiring has $opens faults"
+if {$faults > 0} {
+  error "The patched wiring has $faults faults besides dead ends"
 }
 
 save_stage 5_final

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import argparse
+import re
 import sys
 
 
@@ -42,40 +43,109 @@ def net_entries(path):
     return head, entries, order, tail
 
 
+def routing(lines):
+    """Routing elements of a net entry."""
+    text = "".join(lines)
+    if "+ ROUTED" not in text:
+        return []
+    wiring = text.split("+ ROUTED", 1)[1].rstrip().rstrip(";")
+    return [element.strip() for element in re.split(r"\s+NEW\s+", wiring) if element.strip()]
+
+
+def element_layers(element):
+    """The layer of a routing element and the via it ends on, if any."""
+    words = element.replace("(", " ( ").replace(")", " ) ").split()
+    found = {words[0]}
+    if words[-1] != ")" and "RECT" not in words:
+        found.add(words[-1].split("_")[0])
+    return found
+
+
+def segment(element):
+    """Layer and end points of a plain wire element, or None."""
+    words = element.replace("(", " ( ").replace(")", " ) ").split()
+    if words[-1] != ")" or "RECT" in words:
+        return None
+    points = []
+    index = 1
+    while index < len(words):
+        if words[index] == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            index = close + 1
+        else:
+            index += 1
+    return (words[0], points[0], points[-1]) if len(points) >= 2 else None
+
+
+def covered(new, old_segments):
+    """A new wire that lies wholly on an old wire of its layer adds nothing."""
+    if new is None:
+        return False
+    layer, a, b = new
+    for old in old_segments:
+        if old is None or old[0] != layer:
+            continue
+        _, c, d = old
+        inside = lambda p: min(c[0], d[0]) <= p[0] <= max(c[0], d[0]) and \
+            min(c[1], d[1]) <= p[1] <= max(c[1], d[1])
+        if inside(a) and inside(b):
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="patched DEF with the changed nets unrouted")
+    parser.add_argument("--base", required=True, help="patched DEF")
     parser.add_argument("--routed", required=True, help="DEF of the held route")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--held", default="Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2",
+                        help="layers and vias whose wiring a net keeps")
     args = parser.parse_args()
 
     with open(args.nets) as file:
         changed = [line.strip() for line in file if line.strip()]
     head, base, order, tail = net_entries(args.base)
     _, routed, _, _ = net_entries(args.routed)
+    held = set(args.held.split())
 
+    grafted = 0
     for name in changed:
         if name not in base:
             sys.exit(f"changed net {name} is not in {args.base}")
         if name not in routed:
             sys.exit(f"changed net {name} is not in {args.routed}")
-        if not any("ROUTED" in line for line in routed[name]):
-            sys.exit(f"changed net {name} has no wiring in {args.routed}")
-        if any("ROUTED" in line for line in base[name]):
-            sys.exit(f"changed net {name} still has wiring in {args.base}")
-        # The connections must agree, so only the wiring is taken over.
-        pins = lambda lines: "".join(lines).split("+")[0].split()
-        if pins(base[name]) != pins(routed[name]):
-            sys.exit(f"changed net {name} has other pins in {args.routed}")
-        base[name] = routed[name]
+        old_wiring = routing(base[name])
+        new_wiring = routing(routed[name])
+        entry_head = "".join(base[name]).split("+ ROUTED")[0].rstrip().rstrip(";").rstrip()
+
+        # A net with wiring on the held layers kept all of it, and its new
+        # pins were wired to it, so both go in. Any other net was routed
+        # again whole, and its pins must agree.
+        if any(element_layers(element) & held for element in old_wiring):
+            old_segments = [segment(element) for element in old_wiring]
+            elements = old_wiring + [element for element in new_wiring
+                                     if not covered(segment(element), old_segments)]
+            grafted += 1
+        else:
+            pins = lambda lines: "".join(lines).split("+")[0].split()
+            if pins(base[name]) != pins(routed[name]):
+                sys.exit(f"changed net {name} has other pins in {args.routed}")
+            if not new_wiring:
+                sys.exit(f"changed net {name} has no wiring in {args.routed}")
+            elements = new_wiring
+        base[name] = [entry_head + "\n      + ROUTED " + "\n      NEW ".join(elements) + " ;\n"]
 
     with open(args.out, "w") as file:
         file.writelines(head)
         for name in order:
             file.writelines(base[name])
         file.writelines(tail)
-    print(f"spliced {len(changed)} nets into {args.out}")
+    print(f"spliced {len(changed)} nets into {args.out}, {grafted} of them onto their held wiring")
 
 
 if __name__ == "__main__":
