@@ -46,6 +46,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dvc_top_$(corner).lib): \
 	@mkdir -p $(@D)
 	CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) $(call top_run,flow/lib/top_timing_view.tcl,7_timing_$*)
 
+# The top's description lists the flip-flops that hold their bit inverted,
+# since the patch turned some of them.
+SCAN_POLARITY_dvc_top := $(TOP_LAYOUT)/5_patch.polarity
+$(TOP_LAYOUT)/5_patch.polarity: $(TOP_LAYOUT)/5_final.odb ;
+
 # Layers of the GDS that differ from the start release of the patch
 $(HANDOFF)/dvc_top/dvc_top_masks.txt: $(TOP_START)/final.gds $(TOP_LAYOUT)/final.gds flow/lib/mask_diff.py
 	@mkdir -p $(@D)
@@ -97,10 +102,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): \
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: build/$(1)/layout/scan_chains.txt build/$(1)/layout/final.v \
-    $(foreach block,$(3),$(lastword $(subst =, ,$(block)))) flow/lib/scan_view.py
+    $(foreach block,$(3),$(lastword $(subst =, ,$(block)))) $(SCAN_POLARITY_$(1)) flow/lib/scan_view.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/lib/scan_view.py $$< build/$(1)/layout/final.v $$@ --design $(1) \
-	  $(addprefix --block ,$(3))
+	  $(addprefix --block ,$(3)) $(addprefix --polarity ,$(SCAN_POLARITY_$(1)))
 
 $(HANDOFF)/$(1)/$(1)_pin_order.txt: build/$(1)/layout/final.def build/$(1)/layout/final.v \
     flow/lib/pin_order.py

@@ -65,6 +65,16 @@ proc patch_pin {inst_name pin_name net_name} {
   lappend ::moved_pins [list $inst_name $pin_name $old_name $net_name]
 }
 
+# Declares that a flip-flop now holds its register bit true or inverted, for
+# the scan chain description.
+set polarities {}
+proc patch_polarity {inst_name polarity} {
+  if {$polarity ni {true inverted}} {
+    error "Polarity of $inst_name must be true or inverted"
+  }
+  lappend ::polarities [list [[find_inst $inst_name] getName] $polarity]
+}
+
 source $::env(ECO_PATCH)
 
 # ---------------------------------------------------------------------------
@@ -168,6 +178,11 @@ close $file
 set file [open $layout_dir/5_patch.cuts w]
 foreach cut $cut_pins {
   puts $file [join $cut " "]
+}
+close $file
+set file [open $layout_dir/5_patch.polarity w]
+foreach entry $polarities {
+  puts $file [join $entry " "]
 }
 close $file
 set file [open $layout_dir/5_patch.adds w]

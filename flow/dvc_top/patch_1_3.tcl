@@ -65,3 +65,9 @@ patch_pin rebuffer3135 A timeout_value2
 patch_pin _13785_ A2 _00010_
 patch_pin _15460_ B1 net3018
 patch_pin _15461_ A1 net3017
+
+# Stored polarity, for the scan chain description
+patch_polarity {u_register_file.align_timeout[0]$_DFFE_PP0P_} inverted
+patch_polarity {u_register_file.align_timeout[1]$_DFFE_PP0P_} inverted
+patch_polarity {u_register_file.align_timeout[2]$_DFFE_PP0P_} inverted
+patch_polarity {u_register_file.align_timeout[3]$_DFFE_PP1P_} true

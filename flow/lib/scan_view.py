@@ -347,6 +347,26 @@ def check(args):
     return problems
 
 
+def inverted_flops(args):
+    """Chain members that hold their register bit inverted."""
+    declared = {}
+    for number, line in enumerate(Path(args.polarity).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2 or words[1] not in ("true", "inverted"):
+            raise ScanError(f"{args.polarity}:{number}: line not understood")
+        declared[words[0].replace("\\", "")] = words[1] == "inverted"
+    members = [flop for chain in read_chain_file(args.chains) for flop in chain["flops"]]
+    unknown = sorted(set(declared) - set(members))
+    if unknown:
+        raise ScanError(f"{args.polarity} names {unknown[0]}, which is on no chain")
+    # A register that resets to 1 carries that value in its cell type's name.
+    reset_high = re.compile(r"\$_\w*?_[NP][NP]1[NP]?_$")
+    return [flop for flop in members
+            if declared.get(flop, bool(reset_high.search(flop)))]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chain description of a level")
     parser.add_argument("chains", help="chain file of the stitch step")
@@ -355,6 +375,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="CELL=NETLIST",
                         help="netlist of a hardened block that the chains pass")
+    parser.add_argument("--polarity", help="lines of INSTANCE true|inverted from a patch")
     args = parser.parse_args()
 
     try:
@@ -368,6 +389,19 @@ def main():
         return 1
 
     shutil.copyfile(args.chains, args.output)
+    if args.polarity:
+        try:
+            inverted = inverted_flops(args)
+        except (OSError, ScanError) as error:
+            print(f"scan_view: ERROR: {error}")
+            return 1
+        with open(args.output, "a") as out:
+            out.write("# Flip-flops whose Q holds the complement of their register bit: those that\n"
+                      "# reset to 1 on a cell that resets to 0, and those that a patch turned\n"
+                      f"# inverted {len(inverted)}\n")
+            for name in inverted:
+                out.write(f"#   {name}\n")
+        print(f"scan_view: {len(inverted)} flip-flops hold their bit inverted")
     print(f"scan_view: the chains agree with the netlist, written to {args.output}")
     return 0
 
