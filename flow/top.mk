@@ -85,7 +85,7 @@ $(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_patch.sha
 	HELD_DEF=$(TOP_LAYOUT)/5_cut.def HELD_NETS=$(TOP_LAYOUT)/5_patch.nets HELD_ADDS=$(TOP_LAYOUT)/5_patch.adds \
 	  HELD_OUT=$(TOP_LAYOUT)/5_held.def HELD_LAYERS="$(TOP_PATCH_LAYERS)" $(call top_run,flow/lib/held_route.tcl,5_held)
 	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_cut.def --routed $(TOP_LAYOUT)/5_held.def \
-	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def
+	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def --report $(TOP_LAYOUT)/reports/5_new_wire.rpt
 	$(call top_run,flow/lib/patch_final.tcl,5_final)
 
 # The patch adds no flip-flop, so the scan chains are those of release 1.2.

@@ -30,7 +30,7 @@ foreach line [split [exec cat $report_dir/5_final.drc.rpt] "\n"] {
 
 # New wires
 set report [open $report_dir/5_final.wires.rpt w]
-puts $report [format "%-44s %10s %s" net length_um layers]
+puts $report [format "%-44s %10s %s" net net_um layers]
 set longest 0.0
 foreach name [split [string trim [exec cat $layout_dir/5_patch.nets]] "\n"] {
   set net [$block findNet $name]
@@ -53,7 +53,7 @@ foreach name [split [string trim [exec cat $layout_dir/5_patch.nets]] "\n"] {
   puts $report [format "%-44s %10.1f %s" $name $length [lsort [dict keys $layers]]]
 }
 puts $report ""
-puts $report [format "longest new wire %.1f um" $longest]
+puts $report [format "longest changed net %.1f um" $longest]
 puts $report "dead ends of held wiring $dead_ends"
 puts $report "other wiring faults $faults"
 close $report

@@ -97,12 +97,25 @@ def covered(new, old_segments):
     return False
 
 
+def wire_length(elements):
+    """Centre-line length of the plain wires among routing elements."""
+    total = 0
+    for element in elements:
+        found = segment(element)
+        if found is not None:
+            _, a, b = found
+            total += abs(a[0] - b[0]) + abs(a[1] - b[1])
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="patched DEF")
     parser.add_argument("--routed", required=True, help="DEF of the held route")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--report", help="new wire of each net")
+    parser.add_argument("--units", type=float, default=1000.0, help="DEF units a micron")
     parser.add_argument("--held", default="Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2",
                         help="layers and vias whose wiring a net keeps")
     args = parser.parse_args()
@@ -114,6 +127,7 @@ def main():
     held = set(args.held.split())
 
     grafted = 0
+    lengths = {}
     for name in changed:
         if name not in base:
             sys.exit(f"changed net {name} is not in {args.base}")
@@ -126,11 +140,13 @@ def main():
         # A net with wiring on the held layers kept all of it, and its new
         # pins were wired to it, so both go in. Any other net was routed
         # again whole, and its pins must agree.
+        added = new_wiring
         if any(element_layers(element) & held for element in old_wiring):
             old_segments = [segment(element) for element in old_wiring]
-            elements = old_wiring + [element for element in new_wiring
-                                     if not covered(segment(element), old_segments)]
+            added = [element for element in new_wiring if not covered(segment(element), old_segments)]
+            elements = old_wiring + added
             grafted += 1
+            lengths[name] = ("graft", wire_length(added) / args.units)
         else:
             pins = lambda lines: "".join(lines).split("+")[0].split()
             if pins(base[name]) != pins(routed[name]):
@@ -138,6 +154,7 @@ def main():
             if not new_wiring:
                 sys.exit(f"changed net {name} has no wiring in {args.routed}")
             elements = new_wiring
+            lengths[name] = ("whole", wire_length(added) / args.units)
         base[name] = [entry_head + "\n      + ROUTED " + "\n      NEW ".join(elements) + " ;\n"]
 
     with open(args.out, "w") as file:
@@ -146,6 +163,15 @@ def main():
             file.writelines(base[name])
         file.writelines(tail)
     print(f"spliced {len(changed)} nets into {args.out}, {grafted} of them onto their held wiring")
+    if args.report:
+        with open(args.report, "w") as file:
+            file.write(f"{'net':<44} {'route':<6} {'new wire um':>11}\n")
+            for name in sorted(lengths):
+                route, length = lengths[name]
+                file.write(f"{name:<44} {route:<6} {length:11.1f}\n")
+            longest = max(lengths, key=lambda name: lengths[name][1])
+            file.write(f"\nnew wire {sum(length for _, length in lengths.values()):.1f} um, longest "
+                       f"{lengths[longest][1]:.1f} um on {longest}\n")
 
 
 if __name__ == "__main__":
