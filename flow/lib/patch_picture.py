@@ -1,34 +1,42 @@
 # ===========================================================================
-# patch_picture.py: PNG of the spares and wires of a metal patch
+# patch_picture.py: PNG of the spares and new wires of a metal patch
 # ===========================================================================
 #
-# klayout -zz -r flow/lib/patch_picture.py -rd start=DEF -rd final=DEF -rd nets=FILE
-#         -rd lefs="A.lef B.lef" -rd png=FILE [-rd width=PIXELS]
+# klayout -zz -r flow/lib/patch_picture.py -rd start=DEF -rd final=DEF -rd new=DEF
+#         -rd nets=FILE -rd lefs="A.lef B.lef" -rd png=FILE [-rd width=PIXELS]
 #
-# Kept cells are grey, the cells on the changed nets dark grey, the spares
-# that the patch used red and the other spares of their islands outlined.
-# The routed segments of the changed nets are drawn over them by layer.
+# The new DEF holds, for every changed net, only the wiring that the patch
+# routed. The rest of those nets in the final DEF is the kept wiring, drawn
+# thin in one colour under the new wires, which are drawn by layer.
 
 import re
 import tempfile
+from collections import Counter
 
 import pya
 
 start_def = globals()["start"]
 final_def = globals()["final"]
+new_def = globals()["new"]
 nets_file = globals()["nets"]
 lef_files = globals()["lefs"].split()
 png = globals()["png"]
 width = int(globals().get("width", "1200"))
 
 SPARE_PREFIX = "spare_"
-LAYER_COLOURS = {"Metal1": 0x2050ff, "Metal2": 0x10a040, "Metal3": 0xc020c0,
-                 "Metal4": 0xff8c00, "Metal5": 0x00a0b0}
 
-# Drawing layers and colours
-KINDS = {"kept": 0xc8c8c8, "connected": 0x707070, "moved": 0xe0c000, "used": 0xe01010,
-         "spare": 0xff8c00, "via": 0x000000, "text": 0x000000}
-KINDS.update(LAYER_COLOURS)
+# Margins in um, sizes in pixels
+ISLAND_MARGIN = 15.0
+BORDER = 10
+CLOSE_VIEW_HEIGHT = 420
+
+# Drawing layers and colours, later entries drawn on top
+KINDS = {"kept": 0xd4d4d4, "connected": 0x8c8c8c, "moved": 0xe0c000, "spare": 0xff8c00,
+         "kept_wire": 0x7a8aa0, "used": 0xe01010, "Metal2": 0x10a040, "Metal3": 0xc020c0,
+         "via": 0x000000, "paper": 0xffffff, "badge": 0x700000, "text": 0x000000,
+         "number": 0xffffff}
+NEW_LAYERS = ("Metal2", "Metal3")
+USED_FRAME = 0x700000
 
 
 def cell_sizes(paths):
@@ -57,13 +65,15 @@ def read_def(path):
         cells[words[1]] = (words[2], float(words[at + 1]) / units, float(words[at + 2]) / units,
                            words[at + 4])
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
-    return units, cells, nets
+    die = [float(value) / units for value in
+           re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M).groups()]
+    return units, cells, nets, pya.DBox(*die)
 
 
-def net_statement(nets, name):
+def net_statement(nets, name, path):
     found = re.search(rf"^\s*- {re.escape(name)}\s(.*?);\s*$", nets, re.S | re.M)
     if not found:
-        raise SystemExit(f"{final_def}: net {name} not found")
+        raise SystemExit(f"{path}: net {name} not found")
     return found.group(1).split()
 
 
@@ -73,22 +83,21 @@ def net_pins(words):
             if head[i] == "(" and head[i + 3] == ")"]
 
 
-def net_route(words, units):
-    """Wires, rectangles and vias of a routed net, in um. A '*' repeats the
+def route_elements(words):
+    """Elements of a routed net, one string each. Every element after NEW
+    starts from a full point, so the strings of two DEFs can be compared."""
+    if "ROUTED" not in words:
+        return []
+    elements = " ".join(words[words.index("ROUTED") + 1:]).split(" NEW ")
+    return [" ".join(element.split()) for element in elements]
+
+
+def element_shapes(elements, units):
+    """Wires, rectangles and vias of route elements, in um. A '*' repeats the
     coordinate of the point before it."""
     wires, rects, vias = [], [], []
-    if "ROUTED" not in words:
-        return wires, rects, vias
-    tokens = words[words.index("ROUTED") + 1:]
-    segments, current = [], []
-    for token in tokens:
-        if token == "NEW":
-            segments.append(current)
-            current = []
-        else:
-            current.append(token)
-    segments.append(current)
-    for segment in segments:
+    for element in elements:
+        segment = element.split()
         layer, points, index = segment[0], [], 1
         while index < len(segment):
             token = segment[index]
@@ -113,9 +122,24 @@ def net_route(words, units):
     return wires, rects, vias
 
 
+def wire_length(wires):
+    return sum(abs(x1 - x0) + abs(y1 - y0) for _, points in wires
+               for (x0, y0), (x1, y1) in zip(points, points[1:]))
+
+
+def island_of(name):
+    return "_".join(name.split("_")[:2])
+
+
+def cell_type(master):
+    kind = master.removeprefix("sg13g2_")
+    return kind.removesuffix("_1")
+
+
 sizes = cell_sizes(lef_files)
-_, before, _ = read_def(start_def)
-units, after, nets = read_def(final_def)
+_, before, _, _ = read_def(start_def)
+units, after, final_nets, die = read_def(final_def)
+_, _, new_nets, _ = read_def(new_def)
 changed = [line.strip() for line in open(nets_file) if line.strip()]
 
 
@@ -129,9 +153,10 @@ def box_of(entry):
 
 # Changed nets
 # A spare is taken as used when it sits on a changed net that no tie cell drives.
-routes, connected, used = [], set(), set()
+new_elements, kept_elements, connected, used = [], [], set(), set()
+unmatched = 0
 for name in changed:
-    words = net_statement(nets, name)
+    words = net_statement(final_nets, name, final_def)
     pins = net_pins(words)
     tie_net = any(after.get(cell, ("",))[0].startswith("sg13g2_tie") for cell, _ in pins)
     for cell, _ in pins:
@@ -139,39 +164,64 @@ for name in changed:
             used.add(cell)
         elif not cell.startswith(SPARE_PREFIX) and cell in after:
             connected.add(cell)
-    routes.append(net_route(words, units))
+    final_route = Counter(route_elements(words))
+    new_route = Counter(route_elements(net_statement(new_nets, name, new_def)))
+    unmatched += sum((new_route - final_route).values())
+    new_elements += list(new_route.elements())
+    kept_elements += list((final_route - new_route).elements())
 if not used:
     raise SystemExit(f"{nets_file}: no used spare on the changed nets")
-islands = {"_".join(cell.split("_")[:2]) for cell in used}
+new_route = element_shapes(new_elements, units)
+kept_route = element_shapes(kept_elements, units)
+new_length = wire_length(new_route[0])
+islands = sorted({island_of(cell) for cell in used})
 moved = {name for name, entry in after.items() if before.get(name) != entry
          and not entry[0].startswith("sg13g2_fill")}
 
-# Windows: every change, and a close view of the islands used
+# Top window: everything new
 window = pya.DBox()
 for cell in used | moved:
     window += box_of(after[cell])
-for wires, rects, vias in routes:
-    for _, points in wires:
-        for x, y in points:
-            window += pya.DPoint(x, y)
-window = window.enlarged(15.0, 15.0)
-if window.height() < window.width() / 4.0:
-    window = window.enlarged(0.0, (window.width() / 4.0 - window.height()) / 2.0)
-close = pya.DBox()
+for _, points in new_route[0]:
+    for x, y in points:
+        window += pya.DPoint(x, y)
+for _, box in new_route[1]:
+    window += box
+window = window.enlarged(ISLAND_MARGIN, ISLAND_MARGIN)
+if window.height() < window.width() / 8.0:
+    window = window.enlarged(0.0, (window.width() / 8.0 - window.height()) / 2.0)
+if window.bottom < die.bottom:
+    window = window.moved(0.0, die.bottom - window.bottom)
+
+# Close windows: one per island used
+closes = {}
 for name, entry in after.items():
-    if name.startswith(SPARE_PREFIX) and "_".join(name.split("_")[:2]) in islands:
-        close += box_of(entry)
-close = close.enlarged(8.0, 5.0)
+    if name.startswith(SPARE_PREFIX) and island_of(name) in islands:
+        closes[island_of(name)] = closes.get(island_of(name), pya.DBox()) + box_of(entry)
+closes = {island: box.enlarged(ISLAND_MARGIN, ISLAND_MARGIN) for island, box in closes.items()}
 
 
 def kind_of(name):
     if name in used:
         return "used"
-    if name.startswith(SPARE_PREFIX) and "_".join(name.split("_")[:2]) in islands:
+    if name.startswith(SPARE_PREFIX) and island_of(name) in islands:
         return "spare"
     if name in moved:
         return "moved"
     return "connected" if name in connected else "kept"
+
+
+def add_route(shapes, route, kind_by_layer, wire_width, via_half):
+    wires, rects, vias = route
+    for layer, points in wires:
+        shapes[kind_by_layer(layer)].append(
+            pya.DPath([pya.DPoint(x, y) for x, y in points], wire_width,
+                      wire_width / 2, wire_width / 2))
+    for layer, box in rects:
+        shapes[kind_by_layer(layer)].append(box)
+    via_kind = kind_by_layer("via")
+    for x, y in vias:
+        shapes[via_kind].append(pya.DBox(x - via_half, y - via_half, x + via_half, y + via_half))
 
 
 def panel(area, pixel):
@@ -181,16 +231,9 @@ def panel(area, pixel):
         box = box_of(entry)
         if not entry[0].startswith("sg13g2_fill") and box.overlaps(area):
             shapes[kind_of(name)].append(box)
-    wire_width, via_half = 3.0 * pixel, 3.0 * pixel
-    for wires, rects, vias in routes:
-        for layer, points in wires:
-            shapes.get(layer, shapes["Metal1"]).append(
-                pya.DPath([pya.DPoint(x, y) for x, y in points], wire_width,
-                          wire_width / 2, wire_width / 2))
-        for layer, box in rects:
-            shapes.get(layer, shapes["Metal1"]).append(box)
-        for x, y in vias:
-            shapes["via"].append(pya.DBox(x - via_half, y - via_half, x + via_half, y + via_half))
+    add_route(shapes, kept_route, lambda layer: "kept_wire", 1.2 * pixel, 1.0 * pixel)
+    add_route(shapes, new_route, lambda layer: layer if layer in NEW_LAYERS else "via",
+              3.0 * pixel, 2.5 * pixel)
     return shapes
 
 
@@ -206,59 +249,136 @@ def place(shapes, area, transformation):
         region = pya.Region()
         for shape in items:
             region.insert(shape.to_itype(layout.dbu))
-        kept = region if kind == "spare" else region.merged()
+        kept = region if kind in ("spare", "used") else region.merged()
         top.shapes(layers[kind]).insert((kept & clip).transformed(transformation))
 
 
-# Both views one above the other, the close view scaled to the same width
-pixel = window.width() / width
-scale = window.width() / close.width()
-gap = 40 * pixel
-shift = pya.DPoint(window.left - close.left * scale, window.bottom - gap - close.top * scale)
-to_close = pya.ICplxTrans(scale, 0, False, round(shift.x / layout.dbu), round(shift.y / layout.dbu))
-place(panel(window, pixel), window, pya.ICplxTrans())
-place(panel(close, pixel / scale), close, to_close)
-frame = pya.DPath([close.p1, pya.DPoint(close.left, close.top), close.p2,
-                   pya.DPoint(close.right, close.bottom), close.p1], 1.5 * pixel)
-top.shapes(layers["text"]).insert(frame)
-bottom = window.bottom - gap - close.height() * scale
+def outline(box, line_width):
+    frame = pya.DPath([box.p1, pya.DPoint(box.left, box.top), box.p2,
+                       pya.DPoint(box.right, box.bottom), box.p1], line_width)
+    top.shapes(layers["text"]).insert(frame)
 
-# Labels
-text_height = 14 * pixel
+
+# Text
+pixel = window.width() / (width - 2 * BORDER)
+text_height = 13 * pixel
 generator = pya.TextGenerator.default_generator()
-magnification = text_height / (generator.height() * generator.dbu())
+glyph_height = generator.height() * generator.dbu()
 
 
-def write(text, x, y):
-    region = generator.text(text, layout.dbu, magnification)
-    top.shapes(layers["text"]).insert(region.moved(round(x / layout.dbu), round(y / layout.dbu)))
+def lettering(text, height=text_height):
+    return generator.text(text, layout.dbu, height / glyph_height)
 
 
-for cell in sorted(used):
-    box = box_of(after[cell]).transformed(pya.DCplxTrans(scale, 0, False, shift.x, shift.y))
-    write(cell, box.left, box.top + 0.5 * text_height)
-write(f"Metal patch of {len(used)} spares and {len(changed)} nets, "
-      f"{window.width():.0f} x {window.height():.0f} um", window.left + text_height,
-      window.top + 1.0 * text_height)
-write("Close view of the island", window.left + text_height, window.bottom - gap + 0.8 * text_height)
+def write(text, x, y, kind="text", height=text_height):
+    region = lettering(text, height)
+    top.shapes(layers[kind]).insert(region.moved(round(x / layout.dbu), round(y / layout.dbu)))
+    return region.bbox().to_dtype(layout.dbu).moved(x, y)
+
+
+def text_width(text, height=text_height):
+    return lettering(text, height).bbox().width() * layout.dbu
+
+
+# Top panel
+place(panel(window, pixel), window, pya.ICplxTrans())
+outline(window, 1.0 * pixel)
+for island in islands:
+    outline(closes[island], 1.0 * pixel)
+    name_box = write(island, closes[island].left, closes[island].top + 0.5 * text_height)
+    top.shapes(layers["paper"]).insert(name_box.enlarged(0.3 * text_height, 0.3 * text_height))
+write(f"Metal patch: {len(used)} spares used, {len(changed)} nets changed, "
+      f"{new_length:,.0f} um of new wire ({window.width():.0f} x {window.height():.0f} um shown)",
+      window.left, window.top + 0.8 * text_height)
+
+# Close views, side by side at one scale
+gap = 30 * pixel
+slot = (window.width() - gap * (len(islands) - 1)) / len(islands)
+scale = min(min(slot / closes[island].width(),
+                CLOSE_VIEW_HEIGHT * pixel / closes[island].height())
+            for island in islands)
+views_top = window.bottom - 2.6 * text_height - gap
+views_bottom = views_top
+keys = []
+number = 0
+for count, island in enumerate(islands):
+    close = closes[island]
+    left = window.left + count * (slot + gap) + (slot - close.width() * scale) / 2.0
+    to_view = pya.DCplxTrans(scale, 0, False, left - close.left * scale,
+                             views_top - close.top * scale)
+    place(panel(close, pixel / scale), close, to_view.to_itrans(layout.dbu))
+    shown = close.transformed(to_view)
+    outline(shown, 1.0 * pixel)
+    write(f"Island {island}", shown.left, shown.top + 0.6 * text_height)
+    views_bottom = min(views_bottom, shown.bottom)
+
+    # Spare labels, else a numbered key
+    spares = sorted((cell for cell in used if island_of(cell) == island),
+                    key=lambda cell: (-after[cell][2], after[cell][1]))
+    boxes = {cell: box_of(after[cell]).transformed(to_view) for cell in spares}
+    island_boxes = {name: box_of(entry).transformed(to_view) for name, entry in after.items()
+                    if name.startswith(SPARE_PREFIX) and island_of(name) == island}
+    padding = 0.5 * text_height
+    labels, crowded = {}, False
+    for cell in spares:
+        box = boxes[cell]
+        label_width = text_width(cell_type(after[cell][0]))
+        x = box.center().x - label_width / 2.0
+        for y in (box.top + 0.4 * text_height, box.bottom - 1.4 * text_height):
+            label = pya.DBox(x, y, x + label_width, y + text_height)
+            if not any(label.enlarged(padding, 0.2 * text_height).overlaps(other)
+                       for name, other in island_boxes.items() if name != cell):
+                labels[cell] = label
+                break
+        else:
+            crowded = True
+    crowded = crowded or any(labels[first].enlarged(padding, padding).overlaps(labels[second])
+                             for index, first in enumerate(spares)
+                             for second in spares[index + 1:])
+    if not crowded:
+        for cell in spares:
+            label = write(cell_type(after[cell][0]), labels[cell].left, labels[cell].bottom)
+            top.shapes(layers["paper"]).insert(label.enlarged(0.2 * text_height,
+                                                              0.2 * text_height))
+        continue
+    entries = []
+    for cell in spares:
+        number += 1
+        box = boxes[cell]
+        digits = str(number)
+        height = min(text_height, 0.8 * box.width() / (len(digits) * 0.75))
+        digits_box = write(digits, box.center().x - text_width(digits, height) / 2.0,
+                           box.center().y - height / 2.0, "number", height)
+        top.shapes(layers["badge"]).insert(digits_box.enlarged(0.2 * height, 0.2 * height))
+        entries.append(f"{number} {cell_type(after[cell][0])}")
+    keys.append((shown.left, "   ".join(entries)))
+for x, text in keys:
+    write(text, x, views_bottom - 1.6 * text_height)
+if keys:
+    views_bottom -= 1.8 * text_height
 
 # Legend
-layers_drawn = sorted({layer for wires, rects, _ in routes for layer, _ in wires + rects})
 legend = [("kept", "kept cells"), ("connected", "cells on changed nets"),
-          ("used", "spares used"), ("spare", "other spares of the island"), ("via", "vias")]
+          ("used", "spares used"), ("spare", "other spares of the islands"),
+          ("kept_wire", "kept wiring of changed nets")]
 if moved:
     legend.insert(2, ("moved", "cells placed anew"))
-legend += [(layer, layer) for layer in layers_drawn]
-row = 2.2 * text_height
-x0, y = window.left + text_height, bottom - 2 * row
-x = x0
-for count, (kind, label) in enumerate(legend):
-    if count == 5:
+layers_drawn = sorted({layer for layer, _ in new_route[0] + new_route[1]})
+legend += [(layer, f"new {layer}") for layer in NEW_LAYERS if layer in layers_drawn]
+legend += [("via", "new vias")]
+row = 1.9 * text_height
+x0 = window.left
+x, y = x0, views_bottom - 2.2 * text_height
+for kind, label in legend:
+    span = 2.2 * text_height + text_width(label) + 2.0 * text_height
+    if x + span > window.right:
         x, y = x0, y - row
-    top.shapes(layers[kind]).insert(pya.DBox(x, y, x + 1.6 * text_height, y + text_height))
+    swatch = pya.DBox(x, y, x + 1.6 * text_height, y + text_height)
+    top.shapes(layers[kind]).insert(swatch.to_itype(layout.dbu))
     write(label, x + 2.2 * text_height, y)
-    x += (len(label) * 0.75 + 5) * text_height
-view_box = pya.DBox(window.left, y - text_height, window.right, window.top + 2.5 * text_height)
+    x += span
+view_box = pya.DBox(window.left - BORDER * pixel, y - BORDER * pixel,
+                    window.right + BORDER * pixel, window.top + 1.8 * text_height + BORDER * pixel)
 
 # Picture
 view = pya.LayoutView()
@@ -270,12 +390,13 @@ with tempfile.TemporaryDirectory() as folder:
 view.max_hier()
 colours = {number: colour for number, colour in enumerate(KINDS.values(), 1)}
 spare_layer = list(KINDS).index("spare") + 1
+used_layer = list(KINDS).index("used") + 1
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
     colour = colours.get(properties.source_layer, 0)
     properties.fill_color = colour
-    properties.frame_color = colour
+    properties.frame_color = USED_FRAME if properties.source_layer == used_layer else colour
     properties.dither_pattern = 1 if properties.source_layer == spare_layer else 0
     properties.width = 2 if properties.source_layer == spare_layer else 1
     view.set_layer_properties(node, properties)
@@ -283,6 +404,8 @@ while not node.at_end():
 view.zoom_box(view_box)
 height = max(1, int(width * view_box.height() / view_box.width()))
 view.save_image(png, width, height)
-print(f"patch window {window}, close view {close}, {len(used)} spares used "
-      f"({', '.join(sorted(used))}), {len(changed)} nets, {len(moved)} cells placed "
-      f"otherwise than in the start layout")
+print(f"patch window {window}, {len(islands)} islands ({', '.join(islands)}), "
+      f"{len(used)} spares used ({', '.join(sorted(used))}), {len(changed)} nets, "
+      f"{len(new_elements)} new and {len(kept_elements)} kept route elements, "
+      f"{new_length:.1f} um of new wire, {unmatched} new elements not in the final DEF, "
+      f"{len(moved)} cells placed otherwise than in the start layout")
