@@ -238,7 +238,7 @@ clean:
 # README picture
 # ---------------------------------------------------------------------------
 
-.PHONY: doc-picture doc-eco-picture doc-congestion-pictures
+.PHONY: doc-picture doc-eco-picture doc-congestion-pictures doc-patch-picture
 
 # doc/images/dvc_top_congestion_1_1.png and _1_2.png are committed; this rule
 # generates them from the global route after repair, that of release 1.1
@@ -263,6 +263,14 @@ doc-eco-picture: build/release_1_1/checked flow/lib/eco_picture.py
 	    -rd start=$(RELEASE_1_1_BUILD)/release_1_0/src/build/dvc_top/layout/final.def \
 	    -rd final=$(RELEASE_1_1_BUILD)/dvc_top/layout/final.def -rd png=doc/images/dvc_top_eco.png \
 	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(RELEASE_1_1_BUILD)/dvc_branch/views/dvc_branch.lef"
+
+# doc/images/dvc_top_patch_1_3.png is committed; this rule generates it from
+# the metal patch of release 1.3 on the rebuilt release 1.2 top.
+doc-patch-picture: $(TOP_LAYOUT)/final.def flow/lib/patch_picture.py
+	klayout -zz -r flow/lib/patch_picture.py -rd start=$(TOP_START)/final.def -rd final=$< \
+	    -rd new=$(TOP_LAYOUT)/5_held.def -rd nets=$(TOP_LAYOUT)/5_patch.nets \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef" \
+	    -rd png=doc/images/dvc_top_patch_1_3.png
 
 # doc/generated/dvc_top_ports.rst is committed; this rule generates it
 doc-ports: $(HANDOFF)/dvc_top/dvc_top_pin_order.txt flow/lib/port_table.py
