@@ -19,10 +19,11 @@ clocks and budgets in the specification.
 
 The macro is 5,085.12 x 1,273.86 um (6.48 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,183.68 x 1,016.82 um) in a row along its
-north edge. Figures in these notes come from the layouts of release 1.2
-(runs branch_11 and top_46) and their sign-off runs, unless a row names
-another source. Release 1.2 lays out both levels again with spare cells for
-fixes in metal only. Section 14 lists what changed from release 1.1.
+north edge. Figures in these notes come from the layouts of release 1.3
+(run branch_11, and the metal patch patch_04 of release 1.2's top_46) and
+their sign-off runs, unless a row names another source. Release 1.3 changes
+the function of the top in metal only. Section 15 lists what changed from
+release 1.2, and section 14 what release 1.2 changed from release 1.1.
 
 2 Views
 =======
@@ -370,7 +371,37 @@ IR drop, function          0.31% at the top (was 0.39%), 0.06% in the branch
 DRC                        clean with the kit's extra rules at both levels
 =========================  ================================================================
 
-15 Not checked
+15 Changes in release 1.3
+=========================
+
+Release 1.3 resets ALIGN_TIMEOUT to 7 (1,792 cycles) in place of 8, and the
+ID register reads 0x4456_4302, its low byte being the revision of the
+function (interface specification, section 5). Both are patched into the
+top of release 1.2 in metal only. The changes that chip integration sees are
+listed in the following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.2
+=========================  ================================================================
+Function                   a stopped tuner costs the leading branches one symbol at the
+                           fastest delivery of the FFT (was two); software that wrote
+                           ALIGN_TIMEOUT sees no change
+Masks                      Via1, Metal2, Via2 and Metal3 of ``dvc_top`` differ
+                           (``dvc_top_masks.txt``); every other layer, and all of
+                           ``dvc_branch``, is the same
+Outline, pins, power taps  same
+LEF, Liberty, SPEF         ``dvc_top`` views rebuilt from the patched layout; the branch's
+                           are those of release 1.2
+Spare cells                8 of 240 at the top used, marked in ``dvc_top_spares.txt``;
+                           the branch's list marks all 408 as free
+Scan chains                same chains and order; ``dvc_top_scan_chains.txt`` now lists
+                           the 1,078 flip-flops whose Q holds the complement of their
+                           register bit, ALIGN_TIMEOUT bits 0 to 2 among them
+Timing                     setup +0.828 ns and hold +0.112 ns, as before
+Power, IR drop             105.8 mW, 0.31% at the top, as before
+=========================  ================================================================
+
+16 Not checked
 ==============
 
 The following was not run or not checked for this release.

@@ -73,3 +73,8 @@ top_44_split_cuts,dvc_top,synth.v 9610 cells,4_route,0.846,0.000,-0.012,11,,,,re
 top_45_vias_soft_33,dvc_top,synth.v 9610 cells,4_route,0.336,0.000,0.041,2,,,,release_1_2.rst
 top_46_vias_fixed,dvc_top,synth.v 9610 cells,final,0.802,0.000,0.112,0,0,238561,0.186,release_1_2.rst
 signoff_top_8,dvc_top,synth.v 9610 cells,sign-off,0.828,0.000,0.112,0,0,238561,,release_1_2.rst
+patch_01_rerouted,dvc_top,release 1.2 top + patch,final,0.802,0.000,0.112,0,0,238561,0.186,release_1_3.rst
+patch_02_kept_soft,dvc_top,release 1.2 top + patch,final,,,,0,0,238561,0.186,release_1_3.rst
+patch_03_held_islands,dvc_top,release 1.2 top + patch,held route,,,,0,40,238561,0.186,release_1_3.rst
+patch_04_graft,dvc_top,release 1.2 top + patch,final,0.802,0.000,0.112,0,0,238561,0.186,release_1_3.rst
+signoff_top_9,dvc_top,release 1.2 top + patch,sign-off,0.828,0.000,0.112,0,0,238561,,release_1_3.rst
