@@ -616,6 +616,9 @@ others.
   404 cone gates in and 138 out. A fix in metal only on the spare cells of
   release 1.2 (specification, section 6.6) must be a few gates, so that
   flow cannot make it as it stands (flow/lib/README.rst, section 5).
+  Release 1.3 maps its change onto the gates in place by hand, with eight
+  spares (flow/dvc_top/patch_1_3.tcl), and rests on sign-off's equivalence
+  and RTL checks. No tool computes such a patch.
 * Until release 1.2 the testbench did not compare the skip interrupt bit of
   a branch that joins whole symbols late. The model now places each copy
   that such a branch leaves unread, and the bench compares the bit in every

@@ -73,7 +73,7 @@ $(TOP_START)/final.def $(TOP_START)/final.gds $(TOP_START)/reports/2_spares.rpt 
     $(TOP_START)/reports/supply_taps.txt $(TOP_START)/scan_chains.txt: build/release_1_2/checked ;
 
 $(TOP_LAYOUT)/5_patch.sha: $(TOP_START)/final.def FORCE
-	$(call stamp,$< $(TOP_START)/reports/2_spares.rpt $(TOP_PATCH) $(TOP_LEVEL)/metal_eco.tcl \
+	$(call stamp,$< $(TOP_START)/reports/2_spares.rpt $(TOP_START)/scan_chains.txt $(TOP_PATCH) $(TOP_LEVEL)/metal_eco.tcl \
 	  flow/lib/cut_pins.py flow/lib/held_route.tcl flow/lib/splice_def.py flow/lib/patch_final.tcl \
 	  $(TOP_SETTINGS),$(TOP_PATCH_LAYERS))
 
@@ -87,10 +87,12 @@ $(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_patch.sha
 	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_cut.def --routed $(TOP_LAYOUT)/5_held.def \
 	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def --report $(TOP_LAYOUT)/reports/5_new_wire.rpt
 	$(call top_run,flow/lib/patch_final.tcl,5_final)
+	cp $(TOP_START)/scan_chains.txt $(TOP_LAYOUT)/scan_chains.txt
+	cp $(TOP_START)/reports/2_spares.rpt $(TOP_LAYOUT)/reports/2_spares.rpt
 
-# The patch adds no flip-flop, so the scan chains are those of release 1.2.
-$(TOP_LAYOUT)/scan_chains.txt: $(TOP_START)/scan_chains.txt
-	cp $< $@
+# The patch adds no flip-flop and moves no spare, so the scan chains and the
+# spare report are those of release 1.2.
+$(TOP_LAYOUT)/scan_chains.txt $(TOP_LAYOUT)/reports/2_spares.rpt: $(TOP_LAYOUT)/5_final.odb ;
 
 # ---------------------------------------------------------------------------
 # Earlier releases
