@@ -146,6 +146,7 @@ layout-top:    $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 # The supply taps of the top floorplan are the sign-off's power sources. The
 # committed copy is checked against this one in every sign-off run.
 $(TOP_LAYOUT)/power_sources.toml: $(TOP_START)/reports/supply_taps.txt signoff/power_sources.awk
+	@mkdir -p $(@D)
 	awk -f signoff/power_sources.awk $< > $@
 
 power-sources: $(TOP_LAYOUT)/power_sources.toml

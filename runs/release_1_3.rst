@@ -374,5 +374,6 @@ of the files of release 1.3 from the working tree's build.
   includes, and are left on purpose to hold the masks above Metal3.
 * The release 1.0 and 1.1 drop figures of section 9.1 rest on estimated
   loads.
-* The kit's extra DRC rules and its density rules were not run on the
-  patched GDS.
+* The kit's density rules were not run. Its extra DRC rules passed on the
+  patched top (``signoff run --only drc`` with an output folder of its own,
+  3 items, 1,217 s).
