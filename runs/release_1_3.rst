@@ -359,6 +359,22 @@ free. The top's views add ``dvc_top_masks.txt``. runs/signoff.csv still
 holds the figures of release 1.2, and the record check found every figure
 of release 1.3 within 2% of them.
 
+Release 1.3 is commit 1c43c9b. It differs from f7761b7 in documents and in
+two make rules that a clean build needed: the patched top now takes the
+start's chain file and spare report into its own folder, and the power
+sources rule makes its folder. Two clean checkouts stopped there
+(``check-scan-shift-top`` without the chain file, and
+``power_sources.toml`` without its folder) before those fixes. A clean
+checkout of 1c43c9b then ran the same commands in 47 minutes. The branch
+gave SIGNOFF PASS with 29 checks and the top with 32, the lock check being
+N/A without the locked limits beside the clone, and frozen, equiv, rtl and
+record passing at the top. Every project check passed, and the spare
+self-test rejected both bad copies at both levels. ``make handoff`` built
+and checked the views of both levels, with port arcs within 1.8 ps in the
+branch and 11.8 ps at the top and both netlists EQUIVALENT. All 40 files
+of runs/release_1_3.sha256, which were taken from the working tree's
+build, came out equal. ``.ci/run`` passed with an empty HOME.
+
 ``make release-1.2`` (1 min 25 s, 7 files), ``make release-1.1`` (3 min
 20 s, 19 files) and ``make release-1.0`` (1 min 41 s, 9 files) rebuilt their
 layouts and matched their hashes. runs/release_1_3.sha256 holds the hashes
