@@ -13,6 +13,11 @@ PYTHON ?= python3
 BUILD  := build
 comma  := ,
 
+# The layout is built for one grade (constraints/grade.tcl). PERIOD from the
+# caller's environment would change it without changing any stamp, so only
+# the recipes that time a layout at another grade set it.
+unexport PERIOD
+
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
@@ -112,14 +117,14 @@ synth-branch: $(BRANCH_SYNTH)/synth.v
 synth-top:    $(TOP_SYNTH)/synth.v
 
 $(BRANCH_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(BRANCH_RTL) $(wildcard constraints/dvc_branch/*.sdc) tools/synth.tcl,dvc_branch)
+	$(call stamp,$(BRANCH_RTL) $(wildcard constraints/dvc_branch/*.sdc) constraints/grade.tcl tools/synth.tcl,dvc_branch)
 
 $(BRANCH_SYNTH)/synth.v: $(BRANCH_SYNTH)/inputs.sha
 	printf '%s\n' $(BRANCH_RTL) > $(@D)/files.f
 	$(call synthesize,dvc_branch,$(@D)/files.f,constraints/dvc_branch/flow.sdc,$(@D)) 2>&1 | tee $(@D)/synth.log
 
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(TOP_RTL) $(wildcard constraints/dvc_top/*.sdc) tools/synth.tcl,dvc_top dvc_branch)
+	$(call stamp,$(TOP_RTL) $(wildcard constraints/dvc_top/*.sdc) constraints/grade.tcl tools/synth.tcl,dvc_top dvc_branch)
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
@@ -145,9 +150,8 @@ layout-top:    $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 
 # The supply taps of the top floorplan are the sign-off's power sources. The
 # committed copy is checked against this one in every sign-off run.
-$(TOP_LAYOUT)/power_sources.toml: $(TOP_START)/reports/supply_taps.txt signoff/power_sources.awk
-	@mkdir -p $(@D)
-	awk -f signoff/power_sources.awk $< > $@
+$(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/1_floorplan.odb signoff/power_sources.awk
+	awk -f signoff/power_sources.awk $(TOP_LAYOUT)/reports/supply_taps.txt > $@
 
 power-sources: $(TOP_LAYOUT)/power_sources.toml
 	cp $< signoff/dvc_top.sources.toml
@@ -266,11 +270,14 @@ doc-eco-picture: build/release_1_1/checked flow/lib/eco_picture.py
 	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(RELEASE_1_1_BUILD)/dvc_branch/views/dvc_branch.lef"
 
 # doc/images/dvc_top_patch_1_3.png is committed; this rule generates it from
-# the metal patch of release 1.3 on the rebuilt release 1.2 top.
-doc-patch-picture: $(TOP_LAYOUT)/final.def flow/lib/patch_picture.py
-	klayout -zz -r flow/lib/patch_picture.py -rd start=$(TOP_START)/final.def -rd final=$< \
-	    -rd new=$(TOP_LAYOUT)/5_held.def -rd nets=$(TOP_LAYOUT)/5_patch.nets \
-	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_BRANCH_VIEWS)/dvc_branch.lef" \
+# the rebuilt release 1.3, the metal patch of the release 1.2 top inside it.
+RELEASE_1_3_BUILD := build/release_1_3/src/build
+doc-patch-picture: build/release_1_3/checked flow/lib/patch_picture.py
+	klayout -zz -r flow/lib/patch_picture.py \
+	    -rd start=$(RELEASE_1_3_BUILD)/release_1_2/src/build/dvc_top/layout/final.def \
+	    -rd final=$(RELEASE_1_3_BUILD)/dvc_top/layout/final.def \
+	    -rd new=$(RELEASE_1_3_BUILD)/dvc_top/layout/5_held.def -rd nets=$(RELEASE_1_3_BUILD)/dvc_top/layout/5_patch.nets \
+	    -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(RELEASE_1_3_BUILD)/dvc_branch/views/dvc_branch.lef" \
 	    -rd png=doc/images/dvc_top_patch_1_3.png
 
 # doc/generated/dvc_top_ports.rst is committed; this rule generates it

@@ -10,7 +10,7 @@ BRANCH_SDC     ?= constraints/dvc_branch/flow.sdc
 TOOL_HOOKS     ?= tools/hooks
 
 BRANCH_SETTINGS = $(BRANCH_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl flow/lib/spare_plan.tcl \
-                  $(wildcard constraints/dvc_branch/*.sdc $(TOOL_HOOKS)/*.tcl)
+                  constraints/grade.tcl $(wildcard constraints/dvc_branch/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 branch_env = LEVEL_SETUP=$(BRANCH_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
              NETLIST=$(BRANCH_NETLIST) SDC_FILE=$(BRANCH_SDC) \

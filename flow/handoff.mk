@@ -18,7 +18,7 @@ SPEF_SCALE_fast := 0.88
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt \
-                  _spares.txt $(if $(filter dvc_top,$(1)),_masks.txt))
+                  _spares.txt)
 
 .PHONY: handoff handoff-branch handoff-top
 
@@ -42,20 +42,9 @@ $(TOP_VIEWS)/dvc_top.lef: $(TOP_LAYOUT)/final.def flow/lib/abstract.tcl
 # One session a corner, as for the branch
 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dvc_top_$(corner).lib): \
     $(TOP_VIEWS)/dvc_top_%.lib: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final_%.spef \
-    $(wildcard constraints/dvc_top/*.sdc) $(TOP_VIEWS_SDC) flow/lib/top_timing_view.tcl
+    constraints/grade.tcl $(wildcard constraints/dvc_top/*.sdc) $(TOP_VIEWS_SDC) flow/lib/top_timing_view.tcl
 	@mkdir -p $(@D)
 	CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) $(call top_run,flow/lib/top_timing_view.tcl,7_timing_$*)
-
-# The top's description lists the flip-flops that hold their bit inverted,
-# since the patch turned some of them.
-SCAN_POLARITY_dvc_top := $(TOP_LAYOUT)/5_patch.polarity
-$(TOP_LAYOUT)/5_patch.polarity: $(TOP_LAYOUT)/5_final.odb ;
-
-# Layers of the GDS that differ from the start release of the patch
-$(HANDOFF)/dvc_top/dvc_top_masks.txt: $(TOP_START)/final.gds $(TOP_LAYOUT)/final.gds flow/lib/mask_diff.py
-	@mkdir -p $(@D)
-	klayout -zz -r flow/lib/mask_diff.py -rd before=$< -rd after=$(TOP_LAYOUT)/final.gds \
-	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@ > $(TOP_LAYOUT)/7_masks.log
 
 # ---------------------------------------------------------------------------
 # Branch parasitics
@@ -67,6 +56,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(BRANCH_LAYOUT)/final_$(corner).spef): \
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 
 $(BRANCH_LAYOUT)/scan_chains.txt: $(BRANCH_LAYOUT)/2_place.odb ;
+$(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/5_final.odb ;
 
 # ---------------------------------------------------------------------------
 # Views of each level
@@ -79,7 +69,7 @@ define handoff_level
 # SDC of each mode, with the port budgets resolved on the final layout
 $(foreach mode,$(HANDOFF_MODES),build/$(1)/views/$(1)_$(mode).sdc): \
     build/$(1)/views/$(1)_%.sdc: build/$(1)/layout/final.def build/$(1)/layout/final_slow.spef \
-    $(wildcard constraints/$(1)/*.sdc) flow/lib/mode_view.tcl
+    constraints/grade.tcl $(wildcard constraints/$(1)/*.sdc) flow/lib/mode_view.tcl
 	@mkdir -p $$(@D)
 	MODE=$$* MODE_SDC=constraints/$(1)/$$*.sdc $$(call $(2)_run,flow/lib/mode_view.tcl,7_sdc_$$*)
 
@@ -145,7 +135,7 @@ $(HANDOFF_CHECKS)/$(1)_spef.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/
 
 # Liberty port arcs against flat timing of the delivered netlists and SPEF
 $(HANDOFF_CHECKS)/$(1)_port_timing.log: $(call handoff_files,$(1)) $(4) constraints/$(1)/views.sdc \
-    $(wildcard constraints/$(1)/*.sdc) checks/handoff/port_timing.py checks/handoff/port_timing.tcl \
+    constraints/grade.tcl $(wildcard constraints/$(1)/*.sdc) checks/handoff/port_timing.py checks/handoff/port_timing.tcl \
     checks/handoff/liberty.py checks/check_lib.tcl
 	@mkdir -p $$(@D)
 	$$(CHECK_TOOLS) $$(PYTHON) checks/handoff/port_timing.py $(1) --handoff $(HANDOFF) | tee $$@.new

@@ -13,7 +13,7 @@ TOP_CORNERS      := slow typ fast
 
 TOP_BRANCH_FILES = $(addprefix $(TOP_BRANCH_VIEWS)/dvc_branch,.lef _slow.lib _typ.lib _fast.lib)
 TOP_SETTINGS     = $(TOP_LEVEL)/setup.tcl flow/lib/common.tcl flow/lib/outline.tcl flow/lib/spare_plan.tcl $(TOP_BRANCH_FILES) \
-                   $(wildcard constraints/dvc_top/*.sdc $(TOOL_HOOKS)/*.tcl)
+                   constraints/grade.tcl $(wildcard constraints/dvc_top/*.sdc $(TOOL_HOOKS)/*.tcl)
 
 top_env = LEVEL_SETUP=$(TOP_LEVEL)/setup.tcl FLOW_LIB=flow/lib \
           NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) BRANCH_VIEWS=$(TOP_BRANCH_VIEWS) \
@@ -57,42 +57,8 @@ $(TOP_LAYOUT)/4_route.sha: $(TOP_LAYOUT)/3_cts.odb FORCE
 	$(call stamp,$< flow/lib/route.tcl $(TOP_LEVEL)/antenna.tcl $(TOP_LEVEL)/scan_balance.tcl \
 	  $(TOP_SETTINGS),route)
 
-# ---------------------------------------------------------------------------
-# Metal patch of release 1.3
-# ---------------------------------------------------------------------------
-
-# The top of release 1.3 is the routed top of release 1.2 with a patch in
-# metal through its spare cells. Stages 1 to 4 above build a fresh layout of
-# the present netlist, which the patch does not use. The changed nets are
-# routed on Metal2 and Metal3 with every other wire held.
-TOP_START        := build/release_1_2/src/build/dvc_top/layout
-TOP_PATCH        := $(TOP_LEVEL)/patch_1_3.tcl
-TOP_PATCH_LAYERS := Metal2 Metal3
-
-$(TOP_START)/final.def $(TOP_START)/final.gds $(TOP_START)/reports/2_spares.rpt \
-    $(TOP_START)/reports/supply_taps.txt $(TOP_START)/scan_chains.txt: build/release_1_2/checked ;
-
-$(TOP_LAYOUT)/5_patch.sha: $(TOP_START)/final.def FORCE
-	$(call stamp,$< $(TOP_START)/reports/2_spares.rpt $(TOP_START)/scan_chains.txt $(TOP_PATCH) $(TOP_LEVEL)/metal_eco.tcl \
-	  flow/lib/cut_pins.py flow/lib/held_route.tcl flow/lib/splice_def.py flow/lib/patch_final.tcl \
-	  $(TOP_SETTINGS),$(TOP_PATCH_LAYERS))
-
-$(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_patch.sha
-	ECO_START=$(TOP_START)/final.def ECO_PATCH=$(TOP_PATCH) ECO_SPARE_REPORT=$(TOP_START)/reports/2_spares.rpt \
-	  $(call top_run,$(TOP_LEVEL)/metal_eco.tcl,5_patch)
-	$(PYTHON) flow/lib/cut_pins.py $(TOP_LAYOUT)/5_patch.def $(TOP_LAYOUT)/5_patch.cuts $(TOP_LAYOUT)/5_cut.def \
-	  > $(TOP_LAYOUT)/reports/5_cut.rpt
-	HELD_DEF=$(TOP_LAYOUT)/5_cut.def HELD_NETS=$(TOP_LAYOUT)/5_patch.nets HELD_ADDS=$(TOP_LAYOUT)/5_patch.adds \
-	  HELD_OUT=$(TOP_LAYOUT)/5_held.def HELD_LAYERS="$(TOP_PATCH_LAYERS)" $(call top_run,flow/lib/held_route.tcl,5_held)
-	$(PYTHON) flow/lib/splice_def.py --base $(TOP_LAYOUT)/5_cut.def --routed $(TOP_LAYOUT)/5_held.def \
-	  --nets $(TOP_LAYOUT)/5_patch.nets --out $(TOP_LAYOUT)/5_spliced.def --report $(TOP_LAYOUT)/reports/5_new_wire.rpt
-	$(call top_run,flow/lib/patch_final.tcl,5_final)
-	cp $(TOP_START)/scan_chains.txt $(TOP_LAYOUT)/scan_chains.txt
-	cp $(TOP_START)/reports/2_spares.rpt $(TOP_LAYOUT)/reports/2_spares.rpt
-
-# The patch adds no flip-flop and moves no spare, so the scan chains and the
-# spare report are those of release 1.2.
-$(TOP_LAYOUT)/scan_chains.txt $(TOP_LAYOUT)/reports/2_spares.rpt: $(TOP_LAYOUT)/5_final.odb ;
+$(TOP_LAYOUT)/5_final.sha: $(TOP_LAYOUT)/4_route.odb FORCE
+	$(call stamp,$< $(TOP_LEVEL)/eco.tcl $(TOP_SETTINGS),eco)
 
 # ---------------------------------------------------------------------------
 # Earlier releases
@@ -111,17 +77,23 @@ RELEASE_1_1_GOALS  := layout-top build/handoff/dvc_top/SHA256SUMS
 RELEASE_1_1_FILES  := .
 RELEASE_1_0_FILES  := .
 
-# The hand-off views of release 1.2 need its release sign-off, so only the
-# layouts and netlists of both levels are rebuilt and compared.
+# The hand-off views of releases 1.2 and 1.3 need their release sign-off,
+# so only the layouts and netlists of both levels are rebuilt and compared.
+# Release 1.3 is a metal patch of release 1.2, which it rebuilds inside its
+# own folder.
 RELEASE_1_2_COMMIT := 4d2ba640f135a6c076fcb2b13b76f776fd96d5b6
 RELEASE_1_2_GOALS  := layout-top
 RELEASE_1_2_FILES  := ' build/dvc_(top|branch)/'
+RELEASE_1_3_COMMIT := 1c43c9bb85eb1a087272fb0ae1d2aa89d1a7a509
+RELEASE_1_3_GOALS  := layout-top
+RELEASE_1_3_FILES  := ' build/dvc_(top|branch)/'
 
-.PHONY: release-1.0 release-1.1 release-1.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 
 release-1.0: build/release_1_0/checked
 release-1.1: build/release_1_1/checked
 release-1.2: build/release_1_2/checked
+release-1.3: build/release_1_3/checked
 
 build/release_%/checked: runs/release_%.sha256
 	@git cat-file -e $(RELEASE_$*_COMMIT)^{commit} 2>/dev/null || { \
@@ -149,6 +121,9 @@ $(TOP_LAYOUT)/3_cts.odb: $(TOP_LAYOUT)/3_cts.sha
 
 $(TOP_LAYOUT)/4_route.odb: $(TOP_LAYOUT)/4_route.sha
 	$(call top_run,flow/lib/route.tcl,4_route)
+
+$(TOP_LAYOUT)/5_final.odb: $(TOP_LAYOUT)/5_final.sha
+	$(call top_run,$(TOP_LEVEL)/eco.tcl,5_eco)
 
 $(TOP_LAYOUT)/1_floorplan.def: $(TOP_LAYOUT)/1_floorplan.odb ;
 $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v: $(TOP_LAYOUT)/2_place.odb ;

@@ -1,18 +1,21 @@
 # ===========================================================================
-# dvc_branch.toml: sign-off of the branch partition
+# dvc_branch.toml: sign-off of the branch partition at the 135 MHz grade
 # ===========================================================================
 
-include = "signoff/dvc_branch.limits.toml"
-design  = "designs/dvc_branch.json"
+include = ["signoff/dvc_branch.limits.toml", "signoff/dvc_branch.common.toml"]
 
-[files]
-synth = "build/dvc_branch/synth/synth.v"
-def   = "build/dvc_branch/layout/final.def"
-gds   = "build/dvc_branch/layout/final.gds"
+# ---------------------------------------------------------------------------
+# Grade
+# ---------------------------------------------------------------------------
 
-[[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/dvc_sram_model.sv"]
+# The 135 MHz grade tightens the specification's core clock; every other
+# bar is the specification's. constraints/grade.tcl derives the budgets
+# from PERIOD.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func", "mbist"]
+period_ns      = 7.407              # 135 MHz
+uncertainty_ns = [0.05, 0.25]
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -21,104 +24,19 @@ model = ["tb/dvc_sram_model.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/dvc_branch/func.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dvc_branch/shift.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/dvc_branch/capture.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/dvc_branch/mbist.sdc"]
-
-# ---------------------------------------------------------------------------
-# Bench runs with a faulty SRAM
-# ---------------------------------------------------------------------------
-
-# The design's twelve runs are the most that one bench may list, so further
-# runs stand here: BIST with a stuck bit in each branch, which the bench's
-# own SRAM model plants, and frames_apart with the joining branch 2 so late
-# that it reports its first symbol while the others' copy is being read.
-# core_reset with test_reset=2 makes its third core reset in test mode, a
-# pulse between two clock edges that bypasses the synchronizer.
-[[extra_bench]]
-top      = "dvc_tb"
-files    = ["rtl/common/dvc_clock_buffer.sv", "rtl/common/dvc_clock_mux.sv", "rtl/common/dvc_reset_sync.sv",
-            "rtl/top/*.sv", "tb/dvc_tb.sv"]
-plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
-            "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
-            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2"]
-
-# ---------------------------------------------------------------------------
-# Timing
-# ---------------------------------------------------------------------------
-
-[timing]
-max_fanout  = 8
-max_slew_ns = 1.0
-
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# Half of the cycle outside the branch, derived from the top's budgets in
-# constraints/dvc_branch/interface.sdc.
-[[timing.port]]
-name       = ["car_*", "rd_*", "sym_*", "cfg_*", "stat_*", "bist_*", "rst_n"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-[[timing.port]]
-name       = ["scan_in*", "scan_out*", "scan_en"]
-modes      = ["shift"]
-input_pct  = [0.0, 45.0]
-output_pct = [0.0, 45.0]
-
-# Outside shift the scan ports carry no data, and keep a tenth of the cycle.
-[[timing.port]]
-name       = ["scan_in*", "scan_out*", "scan_en"]
-modes      = ["func", "capture", "mbist"]
-input_pct  = [0.0, 10.0]
-output_pct = [0.0, 10.0]
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the clock mux and reset bypass of the branch stand in the top, so the branch has no test-mode logic"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-# The branch is fed at its TopMetal1 block pins.
-[power]
-mode     = "func"
-workload = "test=workload"
-
-# ---------------------------------------------------------------------------
-# Decks
-# ---------------------------------------------------------------------------
-
-# The kit's extra rules are judged too. A release run of more than 10,000
-# cells leaves them out, so they are run by 'signoff run --only drc' with an
-# output folder of its own (runs/release_1_2.rst gives the verdict).
-[decks]
-extra_rules = true
+vars = { PERIOD = "7.407" }

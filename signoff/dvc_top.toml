@@ -1,32 +1,27 @@
 # ===========================================================================
-# dvc_top.toml: sign-off of the top level
+# dvc_top.toml: sign-off of the top level at the 135 MHz grade
 # ===========================================================================
 
-include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml", "signoff/dvc_top.frozen.toml"]
-design  = "designs/dvc_top.json"
+include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml", "signoff/dvc_top.common.toml"]
 
-# The tester drives the five scan clocks with fixed edges, staggered by 4 ns
-# in shift and together in capture.
-related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3", "scan_clk4"]]
+# ---------------------------------------------------------------------------
+# Grade
+# ---------------------------------------------------------------------------
 
-# The whole die holds about 84,000 cells with the branches, so every tool's
-# time-out is stretched.
-patience = 3
+# The 135 MHz grade tightens the specification's core clock and the AXI
+# clock divided from it; every other bar is the specification's.
+# constraints/grade.tcl derives the budgets from PERIOD.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func", "mbist"]
+period_ns      = 7.407              # 135 MHz
+uncertainty_ns = [0.05, 0.25]
 
-[files]
-synth = "build/dvc_top/synth/synth.v"
-def   = "build/dvc_top/layout/final.def"
-gds   = "build/dvc_top/layout/final.gds"
-
-[[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/dvc_sram_model.sv"]
-
-[[macro]]
-name = "dvc_branch"
-lef  = "build/dvc_branch/views/dvc_branch.lef"
-gds  = "build/dvc_branch/views/dvc_branch.gds"
-lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/dvc_branch/views/dvc_branch_typ.lib", fast = "build/dvc_branch/views/dvc_branch_fast.lib" }
+[[timing.clock]]
+name           = ["aclk", "axi_clk_out"]
+modes          = ["func", "mbist"]
+period_ns      = 14.814             # core clock divided by 2
+uncertainty_ns = [0.05, 0.25]
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -35,173 +30,19 @@ lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/d
 [[mode]]
 name = "func"
 sdc  = ["constraints/dvc_top/func.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dvc_top/shift.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/dvc_top/capture.sdc"]
+vars = { PERIOD = "7.407" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/dvc_top/mbist.sdc"]
-
-# ---------------------------------------------------------------------------
-# Bench runs with a faulty SRAM
-# ---------------------------------------------------------------------------
-
-# The design's twelve runs are the most that one bench may list, so further
-# runs stand here: BIST with a stuck bit in each branch, which the bench's
-# own SRAM model plants, and frames_apart with the joining branch 2 so late
-# that it reports its first symbol while the others' copy is being read.
-# core_reset with test_reset=2 makes its third core reset in test mode, a
-# pulse between two clock edges that bypasses the synchronizer.
-[[extra_bench]]
-top      = "dvc_tb"
-files    = ["tb/dvc_tb.sv"]
-plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
-            "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
-            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2",
-            "+test=join_same_cycle", "+test=join_next_frame", "+test=join_lead", "+test=join_lag0",
-            "+test=join_lag1", "+test=join_lag2", "+test=join_frame_end", "+test=join_at_null",
-            "+test=join_timeout", "+test=join_after_reset", "+test=join_stalled", "+test=join_empty_read",
-            "+test=timeout_reset", "+test=timeout_zero"]
-
-# ---------------------------------------------------------------------------
-# Timing
-# ---------------------------------------------------------------------------
-
-[timing]
-max_fanout  = 8
-max_slew_ns = 1.0
-
-[[timing.port]]
-name    = ["*"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# In test mode the functional ports keep the shares of operation, against the
-# scan clock of their group.
-[[timing.port]]
-name       = ["car*", "soft_*"]
-modes      = ["shift", "capture"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name       = ["s_axi_*", "irq"]
-modes      = ["shift", "capture"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# Outside shift the scan ports carry no data, and keep a tenth of the cycle.
-[[timing.port]]
-name       = ["scan_in*", "scan_out*", "scan_en"]
-modes      = ["func", "capture", "mbist"]
-input_pct  = [0.0, 10.0]
-output_pct = [0.0, 10.0]
-
-# trst_n is released against tck like the other JTAG inputs.
-[[timing.port]]
-name     = ["trst_n"]
-input_ns = [0.0, 18.0]
-
-# In test mode axi_clk_out forwards the top group's scan clock.
-[[timing.clock]]
-name           = ["axi_clk_out"]
-modes          = ["shift", "capture"]
-period_ns      = 40.0
-uncertainty_ns = [0.05, 0.25]
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR, never EXOKAY or DECERR"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "the slave decodes word addresses, addr[11:2]"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awprot", "s_axi_arprot"]
-reason = "protection types are ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
-          "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
-          "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
-          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
-          "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "no register field lies above bit 8"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0, "u_branch*/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, and the top segments end at the branch scan inputs, which the RTL ties low"
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["func", "mbist"]
-reason = "asynchronous assertion, release through two-stage synchronizers in clk and aclk"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, so that scan patterns control the resets directly"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_jtag_tap.mbist_start_q"]
-to     = ["u_mbist_control.u_jtag_start_sync.stage1_q"]
-reason = "BIST start request from the TAP into clk, edge-detected after the synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_mbist_control.busy", "u_mbist_control.done", "u_mbist_control.fail"]
-to     = ["u_jtag_tap.u_status_sync.stage1_q"]
-reason = "BIST status into tck for the MBIST_STATUS register, stable while it is captured"
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-# Six taps a rail on TopMetal2 feed the top, at W/6, W/2 and 5W/6 of each
-# long edge. Their places come from the top floorplan through
-# signoff/dvc_top.sources.toml, which must equal the one built with it.
-[power]
-mode     = "func"
-workload = "test=workload"
-
-[[rebuilt]]
-committed = "signoff/dvc_top.sources.toml"
-built     = "build/dvc_top/layout/power_sources.toml"
-
-# ---------------------------------------------------------------------------
-# Decks
-# ---------------------------------------------------------------------------
-
-# The kit's extra rules are judged too. A release run of more than 10,000
-# cells leaves them out, so they are run by 'signoff run --only drc' with an
-# output folder of its own (runs/release_1_2.rst gives the verdict).
-[decks]
-extra_rules = true
+vars = { PERIOD = "7.407" }

@@ -7,7 +7,8 @@
 # ---------------------------------------------------------------------------
 
 set clock  clk
-set period 8.695
+source [file join [file dirname [info script]] .. grade.tcl]
+set period $grade_period
 
 create_clock -name $clock -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks $clock]

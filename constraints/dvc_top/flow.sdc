@@ -6,7 +6,8 @@
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk -period 8.695 [get_ports clk]
+source [file join [file dirname [info script]] .. grade.tcl]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # aclk is defined on the buffer after the divider register, because the tree
 # builder cannot start a tree on the register's own output.
@@ -34,10 +35,10 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan ports carry data only in shift. Here they are given a tenth of the
 # cycle, which keeps them timed without binding the layout.
 set core_clock    clk
-set core_period   8.695
-set axi_period    17.39
+set core_period   $grade_period
+set axi_period    [expr {2 * $grade_period}]
 set branch_clocks {clk clk clk clk}
 set scan_share    0.10
-set reset_bound   8.695
+set reset_bound   $grade_period
 
 source [file join [file dirname [info script]] interface.sdc]

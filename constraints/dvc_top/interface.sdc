@@ -83,12 +83,14 @@ set_false_path -hold -from $reset_ports
 # Crossings between tck and the core clock
 # ---------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. grade.tcl]
+
 # The TAP's BIST start request enters the core clock domain, and the BIST
 # status enters tck, through two-stage synchronizers. The first stage must be
-# reached within one core period.
+# reached within one core period of the grade, in every mode.
 set synchronizer_inputs [get_pins {u_mbist_control.u_jtag_start_sync.stage1_q*/D
                                    u_jtag_tap.u_status_sync.stage1_q*/D}]
-set_max_delay 8.695 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay $grade_period -ignore_clock_latency -to $synchronizer_inputs
 
 # The synchronized signals have no hold relation to the launching clock.
 set_false_path -hold -to $synchronizer_inputs

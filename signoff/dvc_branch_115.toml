@@ -1,0 +1,32 @@
+# ===========================================================================
+# dvc_branch_115.toml: sign-off of the branch partition at 115 MHz
+# ===========================================================================
+
+# The final databases of the 135 MHz grade, signed off again with the
+# statement of work's constraints at 115 MHz.
+name    = "dvc_branch_115"
+include = ["signoff/dvc_branch.limits.toml", "signoff/dvc_branch.common.toml"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dvc_branch/func.sdc"]
+vars = { PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dvc_branch/shift.sdc"]
+vars = { PERIOD = "8.695" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dvc_branch/capture.sdc"]
+vars = { PERIOD = "8.695" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dvc_branch/mbist.sdc"]
+vars = { PERIOD = "8.695" }
