@@ -52,7 +52,8 @@ if {$blackbox ne ""} {
 }
 link_design $top
 
-read_sdc -read_dir /opt/signoff $sdc
+# The level SDCs read constraints/grade.tcl, one folder up.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
 # ---------------------------------------------------------------------------
 # Reference and netlist
