@@ -6,10 +6,9 @@
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder gives macro sinks a tree of their own, which clocks them
-# well ahead of the registers and costs hold buffers at every SRAM input.
-# The SRAM clock pins are taken off the clock net here and joined to the
-# register tree once it is built.
+# The tree builder gives macro sinks a tree of their own, whose lead over the
+# registers it does not control. The SRAM clock pins are taken off the clock
+# net here and joined to the register tree once it is built.
 set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [master_insts $sram_master] {
@@ -49,41 +48,90 @@ proc clock_root {net} {
   return [$net getName]
 }
 
-# Each pin joins the nearest leaf net of its own clock that has room under
-# the fanout limit.
+# Each SRAM is clocked ahead of the registers by sram_clock_advance, for its
+# read path. A pin joins the tree net of its own clock, with room under the
+# cluster size, whose arrival at the pin comes nearest that target. Each
+# candidate is joined and timed in turn.
 set dbu [$block getDbUnitsPerMicron]
-set leaves [dict create]
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set leaves $net [expr {[llength [$net getITerms]] - 1}]
+  set arrival [pin_arrival $pin]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
   }
 }
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_target [expr {$mean_arrival - $sram_clock_advance}]
+puts [format "Register clock pins: %d, mean arrival %.3f ns; SRAM target %.3f ns" \
+  [llength $arrivals] $mean_arrival $sram_target]
+
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+    continue
+  }
+  lappend tree_nets $net
+}
+
+set reach [expr {$sram_clock_reach * $dbu}]
 foreach {iterm root} $sram_clock_pins {
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set best ""
-  set best_distance 1e12
-  dict for {net loads} $leaves {
+  set best_error 1e12
+  set best_arrival ""
+  foreach net $tree_nets {
+    set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads >= $cluster_size || [clock_root $net] ne $root} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
+    set driver_arrival [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    if {$driver_arrival eq "" || $driver_arrival > $sram_target + 0.05 ||
+        $driver_arrival < $sram_target - 0.40} {
+      continue
+    }
+    $iterm connect $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival [get_pins $pin_name]]
+    $iterm disconnect
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival - $sram_target)}]
+    if {$error < $best_error} {
       set best $net
-      set best_distance $distance
+      set best_error $error
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "no leaf net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no tree net within reach has room for $pin_name"
   }
   $iterm connect $best
-  dict incr leaves $best
-  puts [format "%s/%s joins %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  estimate_parasitics -placement
+  puts [format "%s joins %s, arrival %.3f ns, %.3f ns ahead of the mean" $pin_name \
+    [$best getName] $best_arrival [expr {$mean_arrival - $best_arrival}]]
 }

@@ -112,9 +112,15 @@ set spare_clearance 25.0
 
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set cluster_size      8
+set cluster_size      7
 set cluster_diameter  60
 set clock_max_skew    0.15
+
+# The SRAMs are clocked ahead of the registers, at the slow corner, to give
+# their read path its budget (doc/spec.rst, section 7.1). Each clock pin
+# joins a tree net whose driver lies within the reach (um).
+set sram_clock_advance 0.40
+set sram_clock_reach   400.0
 set hold_margin       0.10
 set setup_margin      0.00
 
