@@ -9,11 +9,13 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
         check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist \
         check-shift-mcp check-shift-mcp-selftest check-spares-branch check-spares-top \
-        check-spares-selftest
+        check-spares-selftest check-clock-leaves-branch check-clock-leaves-top \
+        check-clock-leaves-selftest
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
         check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict \
-        check-bench-netlist check-shift-mcp check-spares-branch check-spares-top
+        check-bench-netlist check-shift-mcp check-spares-branch check-spares-top \
+        check-clock-leaves-branch check-clock-leaves-top
 
 # The ones that take seconds and need no routed layout
 checks-ci: check-scan-shift-place check-reset-rtl check-latency
@@ -89,3 +91,20 @@ check-spares-top: layout-top
 check-spares-selftest: layout-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --selftest
 	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --selftest
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+check-clock-leaves-branch: layout-branch
+	$(CHECK_TOOLS) $(PYTHON) checks/clock_leaves/clock_leaves.py dvc_branch
+
+check-clock-leaves-top: views-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/clock_leaves/clock_leaves.py dvc_top
+
+# Runs the check again on a copy of each DEF whose fullest leaf with room is
+# filled up to the fanout limit with spare flip-flop clock pins, and passes
+# only when each copy fails on that leaf alone
+check-clock-leaves-selftest: layout-branch views-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/clock_leaves/clock_leaves.py dvc_branch --selftest
+	$(CHECK_TOOLS) $(PYTHON) checks/clock_leaves/clock_leaves.py dvc_top --selftest
