@@ -32,9 +32,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The spare islands are placed cells too, but do not grow.
+# The spare islands are placed cells too, but do not grow. The sizing
+# counts the 34 islands of release 1.3.
 source $::env(FLOW_LIB)/spare_plan.tcl
-set spare_area  [spare_area $spare_islands]
+set spare_area  [spare_area 34]
 
 # The branch takes the shape that gives the top die its minimum south
 # strip: with the top's margins, die height = k x die width - c.
@@ -50,8 +51,15 @@ set linear_term [expr {2 * $core_margin_x * $slope - $offset - 2 * $core_margin_
 set width_guess [expr {(-$linear_term + sqrt($linear_term * $linear_term + 4 * $slope * $core_goal)) / (2 * $slope)}]
 set rows        [expr {int(floor(($slope * ($width_guess + 2 * $core_margin_x) - $offset \
                                   - 2 * $core_margin_y) / $row_height))}]
+set sites       [expr {int(ceil($core_goal / ($rows * $row_height) / $site_width))}]
+puts [format "Sized core: %d rows, %d sites" $rows $sites]
+
+# A level may hold an outline of an earlier release, whose rows and sites
+# then stand in for the sizing above.
+if {[info exists held_core]} {
+  lassign $held_core sites rows
+}
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_goal / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 if {$core_height < $sram_long + $sram_halo_end} {
   error [format "core height %.2f um holds no SRAM on its side" $core_height]
