@@ -75,22 +75,26 @@ check-antenna-strict: layout-branch layout-top
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# Largest distance in um from a row to a spare of each kind
-SPARE_REACH_dvc_branch := 520
-SPARE_REACH_dvc_top    := 1950
+# Largest distance in um from a row to a spare of each kind, and largest
+# share of the placed cells in percent. The reach is set first, and the
+# islands it takes set the share (doc/spec.rst, section 6.6).
+SPARE_REACH_dvc_branch := 500
+SPARE_REACH_dvc_top    := 500
+SPARE_SHARE_dvc_branch := 2.0
+SPARE_SHARE_dvc_top    := 3.0
 
 check-spares-branch: layout-branch
-	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch)
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --max-share $(SPARE_SHARE_dvc_branch)
 
 check-spares-top: layout-top
-	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top)
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --max-share $(SPARE_SHARE_dvc_top)
 
 # Runs the check again on two copies of the DEF, one with a used spare's
 # output left open and one with a used spare's input left open, and passes
 # only when each copy fails on that pin alone
 check-spares-selftest: layout-branch layout-top
-	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --selftest
-	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --selftest
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_branch --max-reach $(SPARE_REACH_dvc_branch) --max-share $(SPARE_SHARE_dvc_branch) --selftest
+	$(CHECK_TOOLS) $(PYTHON) checks/spares/spares.py dvc_top --max-reach $(SPARE_REACH_dvc_top) --max-share $(SPARE_SHARE_dvc_top) --selftest
 
 # ---------------------------------------------------------------------------
 # Clock leaves

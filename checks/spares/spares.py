@@ -21,14 +21,14 @@ TIE_HIGH        = "sg13g2_tiehi"
 TIE_LOW         = "sg13g2_tielo"
 TIE_LOADS       = 8
 FLOP_HIGH_PINS  = {"RESET_B"}
-SHARE           = (0.01, 0.02)
-PITCH_AGREEMENT = 0.03
+MIN_SHARE       = 0.01
 SAMPLE_UM       = 5.0
 LISTED          = 10
 
 SPARE_NAME    = re.compile(r"^spare_(\d{2})_(\w+)_(\d+)$")
 SETTING       = r"^\s*set\s+{}\s+(\d+)\s*$"
-REPORT_PITCH  = re.compile(r"^pitch\s+(\S+) um$", re.M)
+REPORT_COUNT  = re.compile(r"^islands\s+(\d+) \((\d+) for reach\)$", re.M)
+DENSE_SETTING = re.compile(r"^\s*set\s+spare_dense\s+\{([^}]*)\}", re.M)
 REPORT_ISLAND = re.compile(r"^(spare_\d{2})\s+(\w+)\s+(\S+)\s+(\S+)\s+(\S+)$", re.M)
 NET_HEAD      = re.compile(r"^\s*-\s+\S+")
 
@@ -227,23 +227,24 @@ def island_kinds():
     return kinds
 
 
-def planned_islands(level):
+def dense_islands(level):
     path = lib.ROOT / "flow" / level / "setup.tcl"
-    found = re.search(SETTING.format("spare_islands"), lib.require(path).read_text(), re.M)
+    found = DENSE_SETTING.search(lib.require(path).read_text())
     if not found:
-        lib.fail(f"{path}: no spare_islands setting")
-    return int(found[1])
+        lib.fail(f"{path}: no spare_dense setting")
+    words = found[1].split()
+    return sum(int(count) for count in words[1::2])
 
 
 def stage_report(level):
     path = lib.LAYOUT[level] / "reports" / "2_spares.rpt"
     text = lib.require(path).read_text()
-    pitch = REPORT_PITCH.search(text)
+    count = REPORT_COUNT.search(text)
     islands = {name: {"kind": kind, "corner": (float(x), float(y)), "place": place}
                for name, kind, x, y, place in REPORT_ISLAND.findall(text)}
-    if not pitch or not islands:
-        lib.fail(f"{path}: no pitch or islands read")
-    return path, float(pitch[1]), islands
+    if not count or not islands:
+        lib.fail(f"{path}: no island count or islands read")
+    return path, int(count[2]), islands
 
 
 # ---------------------------------------------------------------------------
@@ -454,7 +455,7 @@ def connection_text(inputs, outputs):
 # Check
 # ---------------------------------------------------------------------------
 
-def check_level(level, def_file, max_reach, out, label=""):
+def check_level(level, def_file, max_reach, max_share, out, label=""):
     out.mkdir(parents=True, exist_ok=True)
     folder = lib.LAYOUT[level]
     masters, sites = read_lefs(folder / "final.gds_inputs")
@@ -463,8 +464,8 @@ def check_level(level, def_file, max_reach, out, label=""):
     if missing:
         lib.fail(f"{def_file}: masters not in the LEF files: {', '.join(missing[:5])}")
     kinds = island_kinds()
-    planned = planned_islands(level)
-    report_path, report_pitch, reported = stage_report(level)
+    report_path, reach_count, reported = stage_report(level)
+    planned = reach_count + dense_islands(level)
     chain_names = {flop["name"] for chain in lib.read_chains(folder / "scan_chains.txt")
                    for flop in chain["flops"]}
 
@@ -485,14 +486,14 @@ def check_level(level, def_file, max_reach, out, label=""):
                  if not master.startswith("sg13g2_fill") and "decap" not in master
                  and not masters[master]["class"].startswith("BLOCK"))
     share = len(spare_cells) / placed
-    item("spare share of placed cells", SHARE[0] <= share <= SHARE[1],
+    item("spare share of placed cells", MIN_SHARE <= share <= max_share / 100,
          f"{len(spare_cells)} of {placed:,}, {100 * share:.2f}%",
-         f"{100 * SHARE[0]:.0f}% to {100 * SHARE[1]:.0f}%")
+         f"{100 * MIN_SHARE:.0f}% to {max_share:g}%")
     item("islands of the planned kinds", True,
          ", ".join(f"{count} {kind}" for kind, count in sorted(by_kind.items())),
          "as spare_plan.tcl")
     item("island count", len(islands) == planned, str(len(islands)),
-         f"{planned}, spare_islands of setup.tcl")
+         f"{planned}, {reach_count} for reach and spare_dense of setup.tcl")
 
     # Grid
     stage_item = "islands where the stage put them"
@@ -514,13 +515,9 @@ def check_level(level, def_file, max_reach, out, label=""):
     item(stage_item, True, f"{matched} of {len(reported)}", f"as {report_path.name}")
 
     nearest = nearest_distances(islands)
-    grid = {name: islands[name] for name in islands
-            if reported.get(name, {}).get("place") == "grid"}
-    grid_nearest = nearest_distances(grid) if len(grid) > 1 else {}
-    pitch = statistics.median(grid_nearest.values()) if grid_nearest else math.nan
-    item("grid pitch", abs(pitch - report_pitch) <= PITCH_AGREEMENT * report_pitch,
-         f"{pitch:.2f} um, report {report_pitch:.2f} um",
-         f"within {100 * PITCH_AGREEMENT:.0f}%")
+    for_reach = sum(1 for name in islands if reported.get(name, {}).get("place") == "reach")
+    item("islands for reach", for_reach == reach_count, str(for_reach),
+         f"{reach_count}, as {report_path.name}")
 
     # Use of the spares
     counts, used, notes = check_connections(layout, masters, islands, chain_names, faults)
@@ -608,10 +605,6 @@ def check_level(level, def_file, max_reach, out, label=""):
     spread = sorted(nearest.values())
     print(f"  nearest island: min {spread[0]:.2f}, median {statistics.median(spread):.2f}, "
           f"max {spread[-1]:.2f} um over all islands")
-    if grid_nearest:
-        spread = sorted(grid_nearest.values())
-        print(f"  nearest island: min {spread[0]:.2f}, median {statistics.median(spread):.2f}, "
-              f"max {spread[-1]:.2f} um over the {len(grid)} grid islands")
     print(f"  reach sampled at {len(points):,} row points, {SAMPLE_UM:g} um apart, "
           f"over the unused spares")
     if used:
@@ -687,9 +680,9 @@ def edited_def(layout, source, bad, removals, additions):
         lib.fail(f"{source}: copy not edited as planned ({dict(done)} of {wanted} pins)")
 
 
-def selftest(level, def_file, max_reach, out):
+def selftest(level, def_file, max_reach, max_share, out):
     print("self-test, part 1: the layout as given")
-    given_items, given_faults = check_level(level, def_file, max_reach, out / "given")
+    given_items, given_faults = check_level(level, def_file, max_reach, max_share, out / "given")
     given_failures = {name for name, passed in given_items.items() if not passed}
 
     # Spare gates and a functional net
@@ -743,7 +736,7 @@ def selftest(level, def_file, max_reach, out):
         bad.parent.mkdir(parents=True, exist_ok=True)
         edited_def(layout, def_file, bad, removals, additions)
         print(f"\nself-test, part {number}: {title}")
-        bad_items, bad_faults = check_level(level, bad, max_reach, copy, " (self-test copy)")
+        bad_items, bad_faults = check_level(level, bad, max_reach, max_share, copy, " (self-test copy)")
         bad_failures = {name for name, passed in bad_items.items() if not passed}
         new_faults = set(bad_faults[USED_ITEM]) - set(given_faults[USED_ITEM])
         alone = bad_failures == given_failures | {USED_ITEM} and new_faults == {expected} \
@@ -761,6 +754,8 @@ def main():
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--max-reach", type=float, required=True, metavar="UM",
                         help="largest distance from a row point to a spare of each kind")
+    parser.add_argument("--max-share", type=float, required=True, metavar="PERCENT",
+                        help="largest share of the placed cells that the spares may take")
     parser.add_argument("--def", dest="def_file", type=Path,
                         help="DEF to check (default: final.def of the level's layout)")
     parser.add_argument("--out", type=Path, default=lib.BUILD / "checks" / "spares")
@@ -771,10 +766,10 @@ def main():
     def_file = args.def_file or lib.LAYOUT[args.level] / "final.def"
     if args.selftest:
         lib.main("spares", lambda: selftest(args.level, def_file, args.max_reach,
-                                            args.out / "selftest" / args.level))
+                                            args.max_share, args.out / "selftest" / args.level))
     else:
         lib.main("spares", lambda: all(check_level(args.level, def_file, args.max_reach,
-                                                   args.out)[0].values()))
+                                                   args.max_share, args.out)[0].values()))
 
 
 if __name__ == "__main__":

@@ -62,6 +62,11 @@ set target_util   0.53
 # The top's outline settings fix the ratio of branch height to width.
 source [file join [file dirname [info script]] .. lib outline.tcl]
 
+# The outline stays that of release 1.3 (sites and rows of the core), which
+# the top's floorplan follows, so utilization takes up the cells that the
+# faster grade adds.
+set held_core     {2446 267}
+
 # Scan flops, the clock tree, port buffers and repair grow the cell area from
 # the synthesized netlist to the final placement. The factor was measured on
 # the first full-size netlist, and it sets the core width.
@@ -100,9 +105,15 @@ set tie_pins      {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# About 1.5% of the placed cells, in islands of twelve. The control units
-# get islands of their own on top of the regular grid.
-set spare_islands   34
+# Islands of twelve. Every placed row lies within the reach of a spare of
+# each kind, along x plus y, and that sets the number of islands. The
+# control units get islands of their own on top. Sites and row points are
+# sampled at the steps below, and the margin covers the sampling.
+set spare_reach        500.0
+set spare_reach_margin 25.0
+set spare_site_step    20.0
+set spare_sample_step  20.0
+set spare_sample_rows  4
 set spare_dense     {u_sync.* 3 u_lock.* 1 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1}
 set spare_clearance 25.0
 

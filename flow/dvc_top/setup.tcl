@@ -136,14 +136,18 @@ set clock_pin_names         {CLK clk}
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# About 1.5% of the placed cells, in islands of twelve. The control units
-# get islands of their own on top of the regular grid. The clearance keeps
-# islands out of the channels between the branches. The first grid line
-# runs through the middle of the south strip.
-set spare_islands   20
+# Islands of twelve. Every placed row lies within the reach of a spare of
+# each kind, along x plus y, and that sets the number of islands. The
+# control units get islands of their own on top. Sites and row points are
+# sampled at the steps below, and the margin covers the sampling.
+set spare_reach        500.0
+set spare_reach_margin 25.0
+set spare_site_step    20.0
+set spare_sample_step  20.0
+set spare_sample_rows  4
+# The clearance keeps islands out of the channels between the branches.
 set spare_dense     {u_align_control.* 3 u_register_file.* 2 u_mbist_control.* 1}
 set spare_clearance 25.0
-set spare_grid_offset 75.0
 
 # ---------------------------------------------------------------------------
 # Clock tree

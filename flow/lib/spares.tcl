@@ -113,67 +113,64 @@ proc island_origin {x y} {
 }
 
 # ---------------------------------------------------------------------------
-# Regular grid
+# Islands for reach
 # ---------------------------------------------------------------------------
 
-# A square grid from the core's lower left corner, its first points half a
-# pitch in from the edges. The pitch is the smallest that leaves no more than
-# the regular share of islands, and the rest go to the control units.
-set dense_count 0
-foreach {pattern count} $spare_dense {
-  incr dense_count $count
-}
-set regular_goal [expr {$spare_islands - $dense_count}]
-
-# A level may hold the first grid line closer to the core's edge than half
-# a pitch, where a strip of rows is narrower than the pitch.
-set grid_offset Inf
-if {[info exists spare_grid_offset]} {
-  set grid_offset [expr {$spare_grid_offset * $dbu}]
-}
-
-proc grid_points {pitch} {
-  set core $::core
-  set points {}
-  set offset  [expr {min($pitch / 2, $::grid_offset)}]
-  set columns [expr {int(floor(double([$core dx] - $offset) / $pitch)) + 1}]
-  set lines   [expr {int(floor(double([$core dy] - $offset) / $pitch)) + 1}]
-  for {set j 0} {$j < $lines} {incr j} {
-    for {set i 0} {$i < $columns} {incr i} {
-      set x [expr {round([$core xMin] + $offset + $i * $pitch)}]
-      set y [expr {round([$core yMin] + $offset + $j * $pitch)}]
-      set origin [island_origin $x $y]
-      if {$origin ne ""} {
-        lappend points [list $i $j {*}$origin]
+# Every row must lie within spare_reach of a spare of each kind, measured
+# along x plus y. The sites are every island origin on the rows, a few sites
+# apart, and the cover picks them kind by kind (spare_cover.py).
+proc cover_islands {} {
+  set sites {}
+  set step [expr {round($::spare_site_step * $::dbu / $::site_dbu) * $::site_dbu}]
+  set row_ys [lsort -integer -unique [lmap row $::row_boxes {lindex $row 1}]]
+  for {set r 0} {$r < [llength $row_ys]} {incr r $::spare_island_rows} {
+    set y [lindex $row_ys $r]
+    foreach row $::row_boxes {
+      lassign $row rx0 ry0 rx1
+      if {$ry0 != $y} {
+        continue
+      }
+      for {set x $rx0} {$x + $::island_width <= $rx1} {incr x $step} {
+        set origin [island_origin [expr {$x + $::island_width / 2}] [expr {$y + $::island_height / 2}]]
+        if {$origin ne ""} {
+          lappend sites "\[[join $origin ,]\]"
+        }
       }
     }
   }
-  return $points
+  set rows [lmap row $::row_boxes {
+    lassign $row x0 y0 x1 y1
+    format {[%d,%d,%d,%d]} $x0 $y0 $x1 $y1
+  }]
+  set plan_file $::layout_dir/2_spares.plan.json
+  set stream [open $plan_file w]
+  puts $stream [format {{"dbu": %d, "island_width": %d, "island_height": %d, "gap": %d,
+"reach_um": %s, "margin_um": %s, "sample_um": %s, "row_stride": %d,
+"kinds": ["%s"], "rows": [%s], "candidates": [%s]}} \
+    $::dbu $::island_width $::island_height [expr {2 * $::site_dbu}] $::spare_reach \
+    $::spare_reach_margin $::spare_sample_step $::spare_sample_rows \
+    [join [dict keys $::spare_island_kinds] {", "}] [join $rows ,] [join $sites ,]]
+  close $stream
+  set out_file $::layout_dir/2_spares.cover.txt
+  puts [exec python3 [file join $::env(FLOW_LIB) spare_cover.py] $plan_file $out_file]
+  set islands {}
+  foreach line [split [string trim [read [set stream [open $out_file]]]] \n] {
+    lassign $line kind x0 y0
+    lappend islands [list $kind $x0 $y0 reach]
+  }
+  close $stream
+  return $islands
 }
 
-# The count does not fall steadily with the pitch, so the pitch steps down
-# from the core's size until one more step would give too many islands.
-set pitch [expr {double(max([$core dx], [$core dy]))}]
-while {[llength [grid_points [expr {$pitch * 0.99}]]] <= $regular_goal} {
-  set pitch [expr {$pitch * 0.99}]
-}
-set regular [grid_points $pitch]
-puts [format "Spare grid: pitch %.2f um, %d regular islands of %d" \
-  [expr {$pitch / $dbu}] [llength $regular] $spare_islands]
-
-set islands {}
-foreach point $regular {
-  lassign $point i j x0 y0
-  lappend islands [list [expr {($i + $j) % 2 ? "B" : "A"}] $x0 $y0 grid]
-}
+set islands [cover_islands]
+puts [format "Spare cover: %d islands for a reach of %.0f um" [llength $islands] $spare_reach]
 
 # ---------------------------------------------------------------------------
 # Islands at the control units
 # ---------------------------------------------------------------------------
 
 # Each unit gets its islands at the centres of clusters of its cells, found
-# by a few rounds of k-means from points spread along x. Islands left over
-# from the grid go to the first unit.
+# by a few rounds of k-means from points spread along x.
 proc unit_points {pattern} {
   set points {}
   foreach inst [$::block getInsts] {
@@ -247,14 +244,9 @@ proc free_origin {x y} {
   error "no free place for a spare island near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
 }
 
-set extra [expr {$regular_goal - [llength $regular]}]
-set first 1
+set reach_count [llength $islands]
 set dense_kind A
 foreach {pattern count} $spare_dense {
-  if {$first} {
-    incr count $extra
-    set first 0
-  }
   set points [unit_points $pattern]
   if {[llength $points] < $count} {
     error "control unit $pattern has [llength $points] cells for $count islands"
@@ -362,11 +354,11 @@ proc make_island {number kind x0 y0} {
 }
 
 set report [open $report_dir/2_spares.rpt w]
-puts $report [format "%-18s %.2f um" pitch [expr {$pitch / $dbu}]]
+puts $report [format "%-18s %.1f um, margin %.1f um" reach $spare_reach $spare_reach_margin]
 puts $report [format "%-18s %.2f x %.2f um" island [expr {double($island_width) / $dbu}] \
   [expr {double($island_height) / $dbu}]]
 puts $report [format "%-18s %.1f um" clearance $spare_clearance]
-puts $report [format "%-18s %d (%d on the grid)" islands [llength $islands] [llength $regular]]
+puts $report [format "%-18s %d (%d for reach)" islands [llength $islands] $reach_count]
 puts $report ""
 puts $report [format "%-10s %-5s %10s %10s  %s" island kind x_um y_um place]
 
