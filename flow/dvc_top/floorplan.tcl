@@ -174,6 +174,8 @@ foreach inst [$block getInsts] {
     dict set member [$inst getName] west_foot
   } elseif {[matches_any [$inst getName] $west_units]} {
     dict set member [$inst getName] west_column
+  } elseif {[matches_any [$inst getName] $fifo_units]} {
+    dict set member [$inst getName] output_fifo
   } elseif {[matches_any [$inst getName] $centre_units]} {
     dict set member [$inst getName] centre_strip
   }
@@ -216,7 +218,7 @@ while {$joined > 0} {
   }
 }
 
-set fence_area [dict create west_column 0.0 west_foot 0.0 centre_strip 0.0]
+set fence_area [dict create west_column 0.0 west_foot 0.0 centre_strip 0.0 output_fifo 0.0]
 dict for {name fence} $member {
   set master [[$block findInst $name] getMaster]
   dict set fence_area $fence [expr {[dict get $fence_area $fence] \
@@ -227,8 +229,15 @@ dict for {name fence} $member {
 # its cells the fence utilization.
 set core_top      [expr {$die_height - $core_margin}]
 set centre_top    [expr {$branch_y - $fence_gap}]
-set centre_width  [expr {[dict get $fence_area centre_strip] / $fence_util / ($centre_top - $core_margin)}]
+set centre_area   [expr {[dict get $fence_area centre_strip] + [dict get $fence_area output_fifo]}]
+set centre_width  [expr {$centre_area / $fence_util / ($centre_top - $core_margin)}]
 set centre_width  [expr {ceil($centre_width / $site_width) * $site_width}]
+
+# The output FIFO's pop logic and data registers stand in a slice of the
+# centre fence right above the soft_* pins, so that soft_ready reaches them
+# over a short read enable.
+set fifo_width    [expr {[dict get $fence_area output_fifo] / $fence_util / ($centre_top - $core_margin)}]
+set fifo_width    [expr {ceil($fifo_width / $site_width) * $site_width}]
 
 # The units that the branches' control, status and BIST buses serve stand
 # in the strip at the foot of the column, so those buses end there and do
@@ -239,14 +248,23 @@ set fence_boxes [dict create \
   west_column  [list $core_margin $branch_y [expr {$branch_x - $fence_gap}] $core_top] \
   west_foot    [list $core_margin $core_margin [expr {$core_margin + $foot_width}] $centre_top] \
   centre_strip [list [expr {$centre_x - $centre_width / 2}] $core_margin \
-                     [expr {$centre_x + $centre_width / 2}] $centre_top]]
+                     [expr {$centre_x - $fifo_width / 2}] $centre_top \
+                     [expr {$centre_x + $fifo_width / 2}] $core_margin \
+                     [expr {$centre_x + $centre_width / 2}] $centre_top] \
+  output_fifo  [list [expr {$centre_x - $fifo_width / 2}] $core_margin \
+                     [expr {$centre_x + $fifo_width / 2}] $centre_top]]
 
-foreach name {west_column west_foot centre_strip} {
-  lassign [dict get $fence_boxes $name] x0 y0 x1 y1
+# The centre fence flanks the FIFO's slice, since the legalizer cannot
+# serve two fences over one place.
+foreach name {west_column west_foot centre_strip output_fifo} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set area 0.0
+  foreach {x0 y0 x1 y1} [dict get $fence_boxes $name] {
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set count 0
   dict for {inst_name fence} $member {
     if {$fence eq $name} {
@@ -257,10 +275,10 @@ foreach name {west_column west_foot centre_strip} {
   if {$count == 0} {
     error "fence $name matches no cell"
   }
-  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  puts [format "Fence %s: %d cells, %.0f um2 of %.0f um2 (%.0f%%) in %.0f %.0f %.0f %.0f" \
+  puts [format "Fence %s: %d cells, %.0f um2 of %.0f um2 (%.0f%%) in %s" \
     $name $count [dict get $fence_area $name] $area \
-    [expr {100 * [dict get $fence_area $name] / $area}] $x0 $y0 $x1 $y1]
+    [expr {100 * [dict get $fence_area $name] / $area}] \
+    [join [lmap value [dict get $fence_boxes $name] {format %.0f $value}]]]
 }
 
 # ---------------------------------------------------------------------------

@@ -87,7 +87,8 @@ set fence_util      0.33
 set west_units      {u_clock_reset.divider* u_clock_reset.u_aclk_buffer.*
                      u_clock_reset.u_clock_mux_aclk.* u_clock_reset.u_axi_reset_sync.*}
 set foot_units      {u_register_file.* u_mbist_control.* u_axi_slave.* u_jtag_tap.*}
-set centre_units    {u_align_control.* u_combiner.* u_output_fifo.*}
+set centre_units    {u_align_control.* u_combiner.*}
+set fifo_units      {u_output_fifo.*}
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -145,9 +146,12 @@ set spare_reach_margin 25.0
 set spare_site_step    20.0
 set spare_sample_step  20.0
 set spare_sample_rows  4
-# The clearance keeps islands out of the channels between the branches.
+# The clearance keeps islands out of the channels between the branches. It
+# applies across x alone, so that the north rows just above the branches
+# take islands.
 set spare_dense     {u_align_control.* 3 u_register_file.* 2 u_mbist_control.* 1}
 set spare_clearance 25.0
+set spare_clearance_y 0.0
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -155,7 +159,7 @@ set spare_clearance 25.0
 
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set cluster_size      8
+set cluster_size      7
 set cluster_diameter  60
 set clock_max_skew    0.30
 set hold_margin       0.10

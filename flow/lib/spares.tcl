@@ -59,12 +59,16 @@ set island_height [expr {$spare_island_rows * $row_dbu}]
 # Islands keep clear of macros by the clearance, which covers the halos and,
 # at the top, the channels between the branches.
 set clearance [expr {round($spare_clearance * $dbu)}]
+set clearance_y $clearance
+if {[info exists spare_clearance_y]} {
+  set clearance_y [expr {round($spare_clearance_y * $dbu)}]
+}
 set keep_out {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-                           [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance_y}] \
+                           [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance_y}]]
   }
 }
 
