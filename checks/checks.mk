@@ -7,13 +7,13 @@ CHECK_TOOLS  = PNR='$(PNR)' SIM='$(SIM)' THREADS=$(THREADS)
 
 .PHONY: checks checks-ci check-scan-shift-place check-scan-shift-branch \
         check-scan-shift-top check-reset-rtl check-reset-netlist check-scan-targets \
-        check-flat-timing check-latency check-ir-shift check-antenna-strict check-bench-netlist \
+        check-flat-timing check-flat-timing-115 check-latency check-ir-shift check-antenna-strict check-bench-netlist \
         check-shift-mcp check-shift-mcp-selftest check-spares-branch check-spares-top \
         check-spares-selftest check-clock-leaves-branch check-clock-leaves-top \
         check-clock-leaves-selftest
 
 checks: check-scan-shift-branch check-scan-shift-top check-reset-rtl check-reset-netlist \
-        check-scan-targets check-flat-timing check-latency check-ir-shift check-antenna-strict \
+        check-scan-targets check-flat-timing check-flat-timing-115 check-latency check-ir-shift check-antenna-strict \
         check-bench-netlist check-shift-mcp check-spares-branch check-spares-top \
         check-clock-leaves-branch check-clock-leaves-top
 
@@ -55,6 +55,10 @@ check-scan-targets: layout-branch layout-top
 
 check-flat-timing: layout-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/flat_timing/flat_timing.py
+
+# The same layouts at 115 MHz
+check-flat-timing-115: layout-branch layout-top
+	$(CHECK_TOOLS) $(PYTHON) checks/flat_timing/flat_timing.py --period 8.695
 
 check-ir-shift: layout-branch views-branch layout-top
 	$(CHECK_TOOLS) $(PYTHON) checks/ir_shift/ir_shift.py

@@ -81,12 +81,13 @@ RELEASE_1_0_FILES  := .
 # so only the layouts and netlists of both levels are rebuilt and compared.
 # Release 1.3 is a metal patch of release 1.2, which it rebuilds inside its
 # own folder. Its patch stage hashes the branch views before any rule of its
-# own builds them, so they are made first.
+# own builds them, so they are made first, and its top layout does not need
+# the top's synthesis, which is compared too.
 RELEASE_1_2_COMMIT := 4d2ba640f135a6c076fcb2b13b76f776fd96d5b6
 RELEASE_1_2_GOALS  := layout-top
 RELEASE_1_2_FILES  := ' build/dvc_(top|branch)/'
 RELEASE_1_3_COMMIT := 1c43c9bb85eb1a087272fb0ae1d2aa89d1a7a509
-RELEASE_1_3_GOALS  := views-branch layout-top
+RELEASE_1_3_GOALS  := views-branch layout-top synth-top
 RELEASE_1_3_FILES  := ' build/dvc_(top|branch)/'
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3

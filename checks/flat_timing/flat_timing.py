@@ -3,6 +3,7 @@
 # flat_timing.py: timing across the hierarchy, both levels flat
 # ===========================================================================
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -27,9 +28,11 @@ def read_results(output, log):
     return {name: float(value) for name, value in figures.items()}
 
 
-def check():
-    out = lib.BUILD / "checks" / "flat_timing"
+def check(period):
+    # The constraints take the grade's period from PERIOD (constraints/grade.tcl).
+    out = lib.BUILD / "checks" / ("flat_timing" if period is None else f"flat_timing_{period:g}")
     out.mkdir(parents=True, exist_ok=True)
+    grade = {} if period is None else {"PERIOD": f"{period:g}"}
 
     runs = [(mode, corner, f"{mode}_{corner}", {}) for mode in MODES for corner in CORNERS]
     for mode, late, skew in SKEWS:
@@ -42,10 +45,11 @@ def check():
     for mode, corner, name, extra in runs:
         log = out / f"{name}.log"
         output = lib.run(lib.tool("PNR") + [HERE / "flat_timing.tcl"], log, timeout=3600,
-                         env={"MODE": mode.split("+")[0], "CORNER": corner, **extra})
+                         env={"MODE": mode.split("+")[0], "CORNER": corner, **grade, **extra})
         rows.append((mode, corner, read_results(output, log)))
 
-    print("flat timing of dvc_top with four dvc_branch copies, final netlists and parasitics")
+    print("flat timing of dvc_top with four dvc_branch copies, final netlists and parasitics, "
+          + ("the grade's core period" if period is None else f"core period {period:g} ns"))
     print(f"  {'mode':<14}{'corner':<7}{'setup WNS':>10}{'TNS':>10}{'failing':>9}"
           f"{'hold WNS':>10}{'TNS':>10}{'failing':>9}  result")
     failed = 0
@@ -61,4 +65,8 @@ def check():
 
 
 if __name__ == "__main__":
-    lib.main("flat_timing", check)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--period", type=float, metavar="NS",
+                        help="core clock period in place of the grade's")
+    args = parser.parse_args()
+    lib.main("flat_timing", lambda: check(args.period))
