@@ -21,6 +21,12 @@ source_if_present $level_dir/fanout.tcl
 # Timing-driven placement
 # ---------------------------------------------------------------------------
 
+# Ties are split first. The timing-driven placement buffers a tie net over
+# its fanout limit into a tree, which the timer takes as constant and leaves
+# unrepaired, while sign-off reads its slews.
+foreach tie_pin $tie_pins {
+  repair_tie_fanout -separation 5 $tie_pin
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------------------
@@ -30,9 +36,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design -slew_margin $slew_margin
-foreach tie_pin $tie_pins {
-  repair_tie_fanout -separation 5 $tie_pin
-}
 
 # ---------------------------------------------------------------------------
 # Legalization
