@@ -112,13 +112,15 @@ set tie_pins      {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 # Islands of twelve. Every placed row lies within the reach of a spare of
 # each kind, along x plus y, and that sets the number of islands. The
 # control units get islands of their own on top. Sites and row points are
-# sampled at the steps below, and the margin covers the sampling.
+# sampled at the steps below, and the margin covers the sampling. The
+# branch's reach takes fewer islands than 1% of its cells, so the control
+# units take the rest.
 set spare_reach        500.0
 set spare_reach_margin 25.0
 set spare_site_step    20.0
 set spare_sample_step  20.0
 set spare_sample_rows  4
-set spare_dense     {u_sync.* 3 u_lock.* 1 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1}
+set spare_dense     {u_sync.* 5 u_lock.* 2 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1}
 set spare_clearance 25.0
 
 # ---------------------------------------------------------------------------
