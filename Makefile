@@ -199,7 +199,7 @@ check-floorplan-top: layout-top
 # Sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-branch signoff-top ci
+.PHONY: signoff signoff-branch signoff-top signoff-branch-115 signoff-top-115 ci
 
 # Sign-off may use more cores than the layout, whose thread count is pinned
 # so that its results repeat.
@@ -208,14 +208,22 @@ SIGNOFF_JOBS ?= $(THREADS)
 # --release applies the release bars, --record writes the figures
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-branch signoff-top checks check-floorplan-branch check-floorplan-branch-final \
-         check-floorplan-top
+# Both grades: 135 MHz, which the layout is built for, and 115 MHz on the
+# same databases
+signoff: signoff-branch signoff-top signoff-branch-115 signoff-top-115 checks \
+         check-floorplan-branch check-floorplan-branch-final check-floorplan-top
 
 signoff-branch: synth-branch layout-branch views-branch
 	signoff run signoff/dvc_branch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
 	signoff run signoff/dvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-branch-115: synth-branch layout-branch views-branch
+	signoff run signoff/dvc_branch_115.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-115: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
+	signoff run signoff/dvc_top_115.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The set that runs at every landing
 ci:

@@ -29,7 +29,8 @@ DR-19 that section 2 listed, which failed on release 1.0 before the
 alignment controller was changed. Section 3 records a review of the
 changed sections of the specification for the join rule of DR-35. DR-36
 came from a bench run written for a limit of the time-out that section 2
-listed, which failed on release 1.2.
+listed, which failed on release 1.2. Section 4 records a review of the plan
+of the 135 MHz grade (GR-1 to GR-5).
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -760,3 +761,70 @@ L the last combined tag.
      - Interface 6.9 points to section 4. The alignment state and the
        time-out bits are reset only by ``rst_n``.
      - run disable (AXI reset alone in mid-traffic)
+
+4 Review of the 135 MHz grade
+=============================
+
+The plan of release 1.4, the 135 MHz grade on a fresh layout with the
+testbench held by the specification's lock, was checked by reading it
+against the statement of work, the project at release 1.3 and the
+specification's limits. The findings are listed in the following table.
+None needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The SRAM's clock to ``A_DOUT`` takes 6.93 ns at the slow corner with
+       the derate. At 7.407 ns, after uncertainty and setup, 0.03 ns is left
+       for wire and skew, so the branch's read registers fail in func and
+       mbist on any placement. Release 1.3 timed at 7.407 ns missed there
+       by 0.283 ns at 128 endpoints.
+     - high
+     - The SRAM clock pins are joined to the tree 0.40 ns ahead of the
+       registers' mean arrival, which needs no RTL change. The budgets into
+       the SRAMs and of the ``rd_`` ports are derived again (specification,
+       section 7.1).
+     - the read budget of the specification at both grades, and sign-off's
+       setup of the branch at the slow corner in func and mbist
+       (``runs/release_1_4.rst``, sections 2 and 3)
+   * - GR-2
+     - A pipeline stage in the branch would move the cycle at which a
+       carrier near a symbol boundary takes its gain or offset, so the
+       locked testbench would fail against the unchanged cases.
+     - high
+     - No pipeline stage was added. The logic-depth paths that missed at
+       7.407 ns were closed by synthesis at the new period.
+     - the locked testbench on the RTL and on both final netlists, with
+       tests/cases and the model of release 1.3 (sign-off's bench and
+       gatesim at both levels)
+   * - GR-3
+     - The top is 0.34% under its die area goal, and its width follows the
+       branch's, so more cells from synthesis at 7.407 ns, clock leaves and
+       islands would grow the die past 6.5 mm2.
+     - high
+     - Both outlines are those of release 1.3. The branch's core is held at
+       2,446 sites and 267 rows, and its utilization rises within the
+       floorplan check's band.
+     - sign-off's die area goals and ``checks/floorplan`` at both levels
+   * - GR-4
+     - A reach of 500 um to each spare kind along about 5 mm of north rows
+       and a second line in the strip takes more islands than the share
+       bound of 2%.
+     - medium
+     - The islands are placed for the reach, kind by kind, and the share
+       bound follows from their count: 3% at the top, 2% in the branch
+       (specification, section 6.6).
+     - ``checks/spares`` with the reach of 500 um at both levels
+   * - GR-5
+     - A surviving mutant of changed RTL is listed, and a release run, in
+       which nothing may be open, cannot pass with it.
+     - medium
+     - The RTL did not change, so the mutants are those of release 1.3.
+     - sign-off's mutants at both levels

@@ -342,21 +342,27 @@ avoid losing an event that falls between two edges of ``aclk``.
 4.1 Clocks
 ----------
 
-The clocks of both levels are listed in the following table. Setup
-uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, with a
-5% OCV derate.
+The design is built for a core clock of 135 MHz and signed off at 135 MHz
+and at 115 MHz on the same layout. The clocks of both levels are listed in
+the following table, with the period of each grade. Setup uncertainty is
+0.25 ns and hold uncertainty 0.05 ns on every clock, with a 5% OCV derate.
+The constraints take the core period from ``constraints/grade.tcl`` (7.407
+ns, or ``PERIOD`` where it is set), and derive from it the AXI clock, the
+port budgets, the reset bound and the maximum delay into the synchronizers
+from ``tck``.
 
-=========================  ==============================================  ===========  ===============  ===========================
-Clock                      Source                                          Period (ns)  Modes            Flip-flops
-=========================  ==============================================  ===========  ===============  ===========================
-``clk``                    port ``clk``                                    8.695        func, mbist      branches and top
-``aclk``                   divide-by-2 of ``clk``, defined on the cell     17.39        func, mbist      AXI slave
+=========================  ==============================================  ================  ===============  ===========================
+Clock                      Source                                          Period (ns),      Modes            Flip-flops
+                                                                           135 / 115 MHz
+=========================  ==============================================  ================  ===============  ===========================
+``clk``                    port ``clk``                                    7.407 / 8.695     func, mbist      branches and top
+``aclk``                   divide-by-2 of ``clk``, defined on the cell     14.814 / 17.39    func, mbist      AXI slave
                            after the divider register
-``axi_clk_out``            ``aclk`` forwarded to port ``axi_clk_out``      17.39        func, mbist      AXI master outside
-``tck``                    port ``tck``, asynchronous                      50           all              TAP
-``scan_clk0`` to 3         ports, rise at 0, 4, 8, 12 ns in shift          40           shift, capture   branch b on ``scan_clk<b>``
-``scan_clk4``              port, rises at 16 ns in shift                   40           shift, capture   scanned top flip-flops
-=========================  ==============================================  ===========  ===============  ===========================
+``axi_clk_out``            ``aclk`` forwarded to port ``axi_clk_out``      14.814 / 17.39    func, mbist      AXI master outside
+``tck``                    port ``tck``, asynchronous                      50                all              TAP
+``scan_clk0`` to 3         ports, rise at 0, 4, 8, 12 ns in shift          40                shift, capture   branch b on ``scan_clk<b>``
+``scan_clk4``              port, rises at 16 ns in shift                   40                shift, capture   scanned top flip-flops
+=========================  ==============================================  ================  ===============  ===========================
 
 In capture each group is clocked alone. A capture cycle pulses the scan
 clock of exactly one group and holds the other four low, so the five ports
@@ -374,6 +380,12 @@ so the AXI flip-flops belong to group 4 in shift and capture.
 
 Transfers between ``clk`` and ``aclk`` are synchronous and timed. Signals
 between ``tck`` and ``clk`` pass through two-stage synchronizers.
+
+Each level's trees are built with clusters of at most seven sinks, one
+below the library's fanout limit of eight, so that every leaf keeps a free
+load for a spare flip-flop joined in metal (section 6.6). The SRAM clock
+pins are joined to the tree 0.40 ns ahead of the registers (section 7.1).
+``checks/clock_leaves`` counts the loads of every leaf of the final layouts.
 
 4.2 Modes
 ---------
@@ -725,61 +737,65 @@ is in no scan chain and on no clock tree. Spare outputs are left open. Every
 spare cell and tie net is marked dont_touch, and the islands are placed FIRM
 so that later legalization does not move them.
 
-The islands stand on a square grid over the standard-cell rows, from the
-core's lower left corner. An island keeps 25 um clear of every macro, which
-keeps it out of the SRAM halos and the channels between the branches. The
-pitch is the smallest at which the grid holds no more islands than the
-level's regular share, and the rest go to the control units. There each
-island stands at the centre of a cluster of the unit's cells, found by
-k-means over their places after placement. The count is about 1.5% of the
-level's placed cells. The following table gives the plan and the stage's
-report (``reports/2_spares.rpt``) of the release 1.2 layouts.
+Every placed row of each level must lie within 500 um of an island holding
+each spare cell, measured along x plus y, so that a fix anywhere reaches
+its spares over a short wire. The islands are placed for that reach first.
+Each kind of island is placed in turn over a sample of the rows (every
+fourth row, every 20 um) by two covers, and the one with fewer islands is
+kept. The first is greedy, each island going where it reaches the most
+points that no island of its kind reaches yet. The second sweeps along
+each band of rows and sets each island as far along as it still reaches
+the band's leading points. Both drop islands that the others make
+redundant. An island's centre must come within 475 um of each point, which
+leaves 25 um for the sampling. An island keeps 25 um clear of every macro
+across x, which keeps it out of the SRAM halos and the channels between the
+branches. In the branch it keeps the same clearance along y as well, and at
+the top it may stand on the north rows just above the branches.
+
+The control units then get islands of their own, each at the centre of a
+cluster of the unit's cells, found by k-means over their places after
+placement. The branch's rows take fewer islands for their reach than 1% of
+its cells, so its control units take ten islands and bring the spares to
+that share. The top's north rows and south strip, each about 5 mm long,
+need a line of islands of each kind, which the sweep lays about 790 um
+apart along the strip's middle and 950 um apart on the north rows, and the
+west column takes one of each kind. That takes 2.6% of the top's cells, so
+the top's share may reach 3% where the branch's stays within 2%. The following table gives the plan and
+the stage's report (``reports/2_spares.rpt``) of the release 1.4 layouts.
 
 ===============================  ====================  ====================
 Figure                           dvc_branch            dvc_top
 ===============================  ====================  ====================
-Islands                          34                    20
-On the grid                      22                    14
-At control units                 12: synchronizer 8,   6: alignment
-                                 lock, BIST, previous  controller 3,
-                                 and soft SRAM         register file 2,
-                                 control 1 each        BIST controller 1
-Grid pitch                       184.75 um             415.56 um, first line
-                                                       75 um from the core
-                                                       edge
-Spare cells                      408 (1.46% of         240 (1.55% of
-                                 27,890 placed)        15,516 placed)
-Spare area                       5,675 um2             3,338 um2
+Islands                          25                    34
+For reach                        15 (7 A, 8 B)         28 (14 A, 14 B)
+At control units                 10: synchronizer 5,   6: alignment
+                                 lock 2, BIST,         controller 3,
+                                 previous and soft     register file 2,
+                                 SRAM control 1 each   BIST controller 1
+Spare cells                      300 (1.01% of         408 (2.58% of
+                                 29,763 placed)        15,798 placed)
+Share bound                      1% to 2%              1% to 3%
 ===============================  ====================  ====================
 
-The top's first grid line runs 75 um from the core edge, along the middle
-of the south strip and up the middle of the west column, because the strip
-is narrower than the pitch.
-
-Inside a full two-dimensional grid of pitch p, a point of a row lies at most
-p from the nearest island by the sum of its x and y distances, and the chess
-board gives each kind of cell the same bound. The rows at the edges of the
-grid lie further away. ``checks/spares`` measures the largest distance from
-any row to the nearest island holding each cell, as in the following table
-for the release 1.2 layouts, and holds every cell to 520 um in the branch and
-1,950 um at the top.
+``checks/spares`` measures the largest distance from any row to the nearest
+island holding each cell, sampled every 5 um along every row, and holds
+every cell to 500 um at both levels. The following table gives the figures
+of the release 1.4 layouts.
 
 ===============================================  ===============  ===============
 Cells                                            dvc_branch       dvc_top
 ===============================================  ===============  ===============
-In both kinds (ties, inv_2, buf_2, nand2_1,      334 um           1,514 um
+In both kinds (ties, inv_2, buf_2, nand2_1,      470 um           470 um
 nor2_1, mux2_1, sdfrbpq_1)
-Kind A only (xor2_1, a21oi_1, o21ai_1)           519 um           1,930 um
-Kind B only (and2_1, or2_1, xnor2_1)             366 um           1,551 um
+Kind A only (xor2_1, a21oi_1, o21ai_1)           478 um           480 um
+Kind B only (and2_1, or2_1, xnor2_1)             470 um           480 um
 ===============================================  ===============  ===============
 
-In the branch the farthest rows are the north corners of the rows above the
-SRAMs. At the top they are the four rows north of the branches (y = 1,228
-to 1,244 um), which hold 398 cells, mostly carrier input and hold buffers.
-The 25 um clearance leaves no island there. Without those rows the top's
-reach is 471 um for the cells of both kinds and 887 um for kind A only,
-because the south strip holds one grid line, on which each kind comes back
-only every 831 um. These distances are listed as a limit in the README.
+In the branch the farthest point is the north-east corner of the rows above
+the SRAMs. At the top it lies on the strip's upper row (y = 198 um). In
+release 1.3 the top's islands stood on one grid line along the strip, and
+its four north rows, 5 um above the branches, held none, so the top's reach
+was 1,930 um.
 
 The spares are created by the stage ``2_spares`` after placement and before
 the clock tree. The tree builder stops on a flip-flop marked dont_touch,
@@ -787,34 +803,49 @@ even one with its clock tied, so the tree stage clears the mark on the
 spare flip-flops while the tree is built and sets it again right after.
 
 A fix in metal only joins a spare flip-flop to its clock, reset and scan
-chain as follows. Every clock leaf, most reset nets and most scan enable
-nets already drive eight loads, the library's limit, so no such net takes
-one more load. The island's spare buf_2 therefore takes the place of the
-nearest flip-flop of the same clock on its leaf, and drives that flip-flop
-and the spare one. The moved flip-flop is then one buffer later, which the
-fix's sign-off must time. Reset and scan enable are joined the same way,
-each through the buf_2 of a neighbouring island. The
-spare flip-flop's scan input takes the output of the chain's flip-flop
-before it, its output drives the scan input of the one after it, and the
-scan chain description gains one flip-flop. Spare leaf loads were not
-reserved in the trees of release 1.2, which is listed in the README.
+chain as follows. Every clock leaf drives at most seven loads, one below
+the library's limit of eight (section 4.1), so the spare flip-flop's clock
+pin joins the nearest leaf of its clock directly. Most reset nets and most
+scan enable nets already drive eight loads. The island's spare buf_2
+therefore takes the place of the nearest flip-flop on such a net, and
+drives that flip-flop and the spare one. The spare flip-flop's scan input
+takes the output of the chain's flip-flop before it, its output drives the
+scan input of the one after it, and the scan chain description gains one
+flip-flop.
+
+The free leaf loads were bought with clusters of seven in place of eight.
+The alternative was a spare flip-flop hung on the tree in every island,
+whose clock pin would toggle in every cycle for nothing (25 flip-flops in
+each branch and 34 at the top). Clusters of seven took no more clock buffers
+than clusters of eight did in release 1.3 (1,289 against 1,349 in the
+branch, 570 against 518 at the top), and sign-off gives the clock power of
+both releases in the README.
 
 6.7 Top fences
 --------------
 
-The top's own cells take 238,561 um2 at final placement (release 1.2). They
-are placed in three fences, each sized from its cells' area at 33%, with
-a placement density of 0.40.
+The top's own cells are placed in four fences, each sized from its cells'
+area at 33%, with a placement density of 0.40. The following table gives
+the boxes of release 1.4.
 
-============  =============================================  ==========================
+============  =============================================  ==============================
 Fence         Units                                          Box (um)
-============  =============================================  ==========================
+============  =============================================  ==============================
 west_foot     register file, BIST controller, AXI slave,     30 to 750 by 30 to 187
               TAP
-centre_strip  alignment controller, combiner, output FIFO    1,106 to 3,979 by 30 to 187
+centre_strip  alignment controller, combiner                 1,108 to 2,083 and 3,002 to
+                                                             3,977 by 30 to 187
+output_fifo   output FIFO                                    2,083 to 3,002 by 30 to 187
 west_column   AXI clock divider, buffer and multiplexer,     30 to 180 by 207 to 1,244
               AXI reset synchronizer
-============  =============================================  ==========================
+============  =============================================  ==============================
+
+The output FIFO's pop logic and data registers stand in a slice of the
+centre fence right above the ``soft_*`` pins, which lie within 120 um of the
+die's centre line. In releases 1.2 and 1.3 the FIFO shared the centre fence,
+and ``soft_ready`` reached its data registers through about 670 um of read
+enable buffers. The centre fence takes the two sides of the slice, since
+the legalizer cannot serve two fences over one place.
 
 A gate joins a fence when every load of its output already belongs to that
 fence. The control, status and BIST buses of the four branches (about 250
@@ -843,17 +874,46 @@ after repair (section 3 of runs/release_1_2.rst).
 
 The SRAM read path binds inside the branch. The first register after
 ``A_DOUT`` must therefore sit at the SRAM pins with no logic before it. The
-following table gives the budget at the slow corner.
+following table gives the budget at the slow corner for both grades.
 
-=================================================  ===========
-Item                                               ns
-=================================================  ===========
-Period                                             8.695
-Clock to ``A_DOUT``, 6.6 ns with 5% derate          -6.93
-Setup uncertainty                                  -0.25
-Register setup, about                              -0.2
-Left for the wire from the pins to the register    1.3
-=================================================  ===========
+=================================================  ==========  ==========
+Item (ns)                                          115 MHz     135 MHz
+=================================================  ==========  ==========
+Period                                             8.695       7.407
+Clock to ``A_DOUT``, 6.6 ns with 5% derate         -6.93       -6.93
+Setup uncertainty                                  -0.25       -0.25
+Register setup, about                              -0.2        -0.2
+SRAM clock advance                                 +0.40       +0.40
+Left for the wire from the pins to the register    1.72        0.43
+=================================================  ==========  ==========
+
+Without the advance, 0.03 ns would be left at 135 MHz, which no placement
+of the register closes. The SRAMs are therefore clocked 0.40 ns ahead of
+the mean arrival at the registers at the slow corner. A read over two
+cycles was not taken, because it would move the cycle at which the read
+data enters the branch pipeline. After the tree is built, each SRAM clock
+pin joins the tree net of its own clock whose arrival at the pin comes
+nearest that target, within 400 um. ``A_BIST_CLK`` is joined in the same
+way, since the memory BIST reads the SRAMs at the core clock.
+
+The advance is bounded by the port paths. The read request on ``rd_addr``
+and ``rd_req`` goes straight to the SRAM pins, so the SRAM is a register on
+a port path and is kept within 0.5 ns of the mean arrival, the bound that
+sign-off sets for the registers on port paths where a design has macros.
+Sign-off's clock check counts the branch's flip-flops there and not the
+SRAMs, so the 0.40 ns is held by the flow. The paths into the SRAM lose the
+advance, as the following table gives at the slow corner. The SRAM's setup
+on address, data and controls is negative (-0.74 to -0.07 ns on
+``A_ADDR``), and its hold of up to 0.85 ns gains the advance.
+
+============================================  ==========  ==========
+Path into the SRAM (ns)                       115 MHz     135 MHz
+============================================  ==========  ==========
+Register to pin (period less advance and      8.05        6.76
+uncertainty)
+``rd_addr``, ``rd_req`` from the branch       3.70        3.05
+port, 50% of the period outside
+============================================  ==========  ==========
 
 7.2 Cross-die paths
 -------------------
@@ -875,26 +935,31 @@ paths of ``clk`` without exception.
 --------
 
 The SRAM address and data pins need up to 1.05 ns of hold at the slow corner
-and 0.41 ns at the fast corner, so they need hold buffers. These are counted
-in the limit of 8% of cell area for hold buffers, and are estimated at 4 to
-5% of branch cell area. In shift, the crossings between groups carry the
+and 0.41 ns at the fast corner, so they need hold buffers. The SRAM clock's
+advance (section 7.1) covers 0.40 ns of that at the slow corner and less at
+the fast one, where the tree is faster. Hold buffers are counted in the
+limit of 8% of cell area. In shift, the crossings between groups carry the
 stagger as hold margin.
 
 7.4 Ports
 ---------
 
 The budgets at the ports of ``dvc_top`` are given in the following table as
-the share of the period taken outside the block. Drivers are
-``sg13g2_buf_4`` and loads 10 fF at all ports.
+the share of the period taken outside the block, with the delay at each
+grade. Drivers are ``sg13g2_buf_4`` and loads 10 fF at all ports.
 
-==========================================  ===============  ============  ==============
-Ports                                       Reference        Outside       Modes
-==========================================  ===============  ============  ==============
-``car*``, ``soft_*``                        ``clk``          40%           func, mbist
-``s_axi_*``, ``irq``                        ``axi_clk_out``  50%           func, mbist
-``scan_in*``, ``scan_out*``, ``scan_en``    scan clocks      45% (18 ns)   shift
-``tdi``, ``tms``, ``tdo``                   ``tck``          18 ns         all
-==========================================  ===============  ============  ==============
+==========================================  ===============  ============  ==================  ==============
+Ports                                       Reference        Outside       135 / 115 MHz (ns)  Modes
+==========================================  ===============  ============  ==================  ==============
+``car*``, ``soft_*``                        ``clk``          40%           2.963 / 3.478       func, mbist
+``s_axi_*``, ``irq``                        ``axi_clk_out``  50%           7.407 / 8.695       func, mbist
+``scan_in*``, ``scan_out*``, ``scan_en``    scan clocks      45%           18                  shift
+``tdi``, ``tms``, ``tdo``                   ``tck``          --            18                  all
+==========================================  ===============  ============  ==================  ==============
+
+The branch ports take half of the core period outside the branch (3.704 ns
+at 135 MHz and 4.348 ns at 115 MHz), as derived from these budgets in
+``constraints/dvc_branch/interface.sdc``.
 
 8 Verification
 ==============

@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. release_1_4.rst: the 135 MHz grade on a fresh layout
+.. ===========================================================================
+
+=============================================
+Release 1.4: the 135 MHz grade
+=============================================
+
+1 Change
+========
+
+Release 1.4 is a faster grade of the same function. Both levels are laid out
+afresh from the RTL of release 1.3 for a core clock of 7.407 ns (135 MHz),
+with the AXI clock at 14.814 ns, and the same final databases are signed off
+at 115 MHz as well. The RTL, the register map, the ID (0x4456_4302), the
+testbench, the SRAM model and the cases of tests/cases are those of release
+1.3, byte for byte. The testbench and the SRAM model are held by the
+specification's lock.
+
+The period is set once, in constraints/grade.tcl, from which every mode's
+SDC derives the clock, the AXI clock, the port budgets, the reset bound and
+the maximum delay into the TCK synchronizers. Without PERIOD it gives
+7.407 ns, which synthesis, layout and the hand-off views take. The second
+sign-off configuration of each level (signoff/dvc_branch_115.toml and
+signoff/dvc_top_115.toml) and ``make check-flat-timing-115`` set PERIOD to
+8.695 ns. Both configurations include one common file per level, so they
+judge the same files with the same bars apart from the clock. The 135 MHz
+configurations tighten the specification's core clock (and at the top the
+AXI clock) to the grade.
+
+2 SRAM read budget
+==================
+
+The SRAM's clock to ``A_DOUT`` is 6.4 to 6.6 ns at the slow corner, 6.93 ns
+with the 5% derate. The following table gives the budget of the read
+register at both grades, before and after the SRAM clocks are advanced.
+
+=================================================  ==========  ==========
+Item (ns)                                          115 MHz     135 MHz
+=================================================  ==========  ==========
+Period                                             8.695       7.407
+Clock to ``A_DOUT``, 6.6 ns with 5% derate         -6.93       -6.93
+Setup uncertainty                                  -0.25       -0.25
+Register setup, about                              -0.2        -0.2
+Left for wire and skew, SRAM clocked with the      1.32        0.03
+registers
+SRAM clock advanced by 0.40 ns                     1.72        0.43
+=================================================  ==========  ==========
+
+At 7.407 ns no placement of the read register closes the path, so one of
+two changes was needed. A read over two cycles would capture ``A_DOUT`` one
+cycle later than the model's branch pipeline does, which is a change of
+function outside this grade (the cycle at which a carrier takes its gain or
+offset moves, GR-2). The SRAMs are therefore clocked early, which changes
+no RTL. After the tree is built, each SRAM clock pin joins the tree net of
+its own clock whose timed arrival at the pin comes nearest 0.40 ns before
+the mean arrival at the registers (flow/dvc_branch/clock.tcl, setting
+``sram_clock_advance``). The pins joined at 0.36 to 0.41 ns ahead in the
+flow's estimate.
+
+Sign-off's clock check holds the registers on port paths to within 0.5 ns
+of their mean arrival at every corner (3% of the period or 500 ps, with
+macros). It counts 1,671 registers of the branch and leaves the SRAMs out,
+so the advance is bounded by the project: 0.40 ns keeps the SRAM inside
+that bound as well, with 0.1 ns for the spread of the tree.
+
+The advance costs the paths into the SRAM and helps its hold, as the
+following table gives for the slow corner. The SRAM's setup on address,
+data and controls is negative (-0.74 to -0.07 ns on ``A_ADDR``) and its hold
+is up to 0.85 ns.
+
+============================================  ==========  ==========
+Path into the SRAM (ns)                       115 MHz     135 MHz
+============================================  ==========  ==========
+Register to pin, period less advance and      8.05        6.76
+uncertainty
+``rd_addr``, ``rd_req`` from the branch       3.70        3.05
+port (50% of the period outside)
+Hold margin gained at the slow corner         0.40        0.40
+============================================  ==========  ==========
+
+The branch's ``rd_`` input budgets stay at half the period outside, as the
+top's read request crosses up to 2.8 mm in that half. At the fast corner the
+advance shrinks with the tree's delay. The tightest hold into an SRAM was
+``A_DIN`` of ``u_prev`` in flat timing at the fast corner (section 6).
+
+The same paths carry the memory BIST, which reads the SRAMs on their BIST
+ports at the core clock, and its clock pin ``A_BIST_CLK`` is advanced in the
+same way. Sign-off times mbist as its own mode at both corners.
+
+3 Release 1.3 timed at 7.407 ns
+===============================
+
+Release 1.3's final databases were timed by sign-off's timing group with
+the constraints of the grade (``signoff run ... --only timing`` into a
+folder of their own), and by the flat check (``checks/flat_timing``), with
+no new layout. The following table gives the failing endpoints at the slow
+corner, classed by cause. Func and mbist give the same paths.
+
+========================  ==========  =========  ==================================  ===================
+Class                     Level       Failing    Worst path and slack (ns)           Cause
+========================  ==========  =========  ==================================  ===================
+SRAM access               branch      128        ``u_prev`` ``A_DOUT[44]`` to        SRAM clock to
+                                                 ``u_prev_control.read_word[44]``,   output, and the SRAM
+                                                 -0.283                              clocked 0.18 ns after
+                                                                                     the read register
+Logic depth               branch      117        ``u_divider.pending_q[14]`` to      40 levels, quotient
+                                                 ``u_noise.g_subband[11].``          fanned out to 16
+                                                 ``error_value_q[20]``, -0.267       subbands
+Logic depth and skew      branch,     12         ``u_sync.begin2_q`` to              6.95 ns of logic, and
+                          flat                   ``u_sync.imag_acc_q[2][26]``,       the capture clock
+                                                 -0.116 (branch), -0.620 (flat)      0.29 ns early in flat
+Logic depth               top         1          ``u_align_control.``                64-bit sequence
+                                                 ``slot_sequence_q[25]`` to          compare and count
+                                                 ``skipped[31]``, -0.012
+Branch view               top         4          ``u_branch0/clk`` minimum period,   the view's own worst
+                                                 -0.620                              internal path
+Port budget               top         0          ``soft_ready`` to                   read enable buffered
+                                                 ``u_output_fifo.soft_data[17]``,    over the strip
+                                                 +0.055
+========================  ==========  =========  ==================================  ===================
+
+The branch failed at 257 of 7,909 endpoints and the flat timing at 2,635
+(-573.9 ns in all), the four branches' paths and the top's. Hold, shift and
+capture passed everywhere. Each class was fixed where its cause lies:
+
+- SRAM access: the SRAMs are clocked early (section 2), in the flow.
+- Logic depth in the branch and at the top: synthesis at 7.407 ns, which
+  restructures the divider, correlator and sequence paths. No RTL change
+  was needed, so the pipeline, the cycle counts of the model and the locked
+  bench stay as they are (GR-2), and the mutants stay those of release 1.3
+  (GR-5).
+- The branch view's minimum period follows the re-hardened branch.
+- Port budget: the output FIFO's fence above the ``soft_*`` pins
+  (section 4).
+
+No class needed a change of the RTL, so none of the three attempts that a
+miss of the grade would need was spent.
