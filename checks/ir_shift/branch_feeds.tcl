@@ -4,8 +4,7 @@
 
 source [file join [file dirname [info script]] .. check_lib.tcl]
 
-set layout [check_env LAYOUT_DIR build/dvc_top/layout]
-set block [check_open $layout/5_final.odb]
+set block [check_open [check_env LAYOUT_FILE build/dvc_top/layout/final.def]]
 set dbu [$block getDbUnitsPerMicron]
 
 # The branch pins on TopMetal1 are joined by the top's TopMetal2 straps

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -22,10 +23,43 @@ REPORT = re.compile(r"^Net\s*:\s*(\S+).*?^Worstcase IR drop\s*:\s*(\S+) V.*?^Per
 TOTAL = re.compile(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+100\.0%", re.M)
 
 
-def branch_feeds(out):
+# ---------------------------------------------------------------------------
+# Layout of a level
+# ---------------------------------------------------------------------------
+
+def sign_off_lefs(level):
+    """The LEF views that sign-off reads a level's final DEF with."""
+    flow_home = os.environ.get("FLOW_HOME", "").strip()
+    if not flow_home:
+        lib.fail("FLOW_HOME is not set")
+    platform = Path(flow_home) / "platforms" / "ihp-sg13g2" / "lef"
+    lefs = [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef"]
+    if level == "dvc_branch":
+        lefs.append(platform / f"{lib.SRAM}.lef")
+    else:
+        lefs.append(lib.VIEWS["dvc_branch"] / "dvc_branch.lef")
+    return [lib.require(lef) for lef in lefs]
+
+
+# The flow's set_layer_rc writes its wire fits into the layer resistances of
+# the database, so 5_final.odb gives other resistors than sign-off's DEF and
+# LEFs. The database is read only for a comparison.
+def layout_env(level, odb):
+    """The layout file that the Tcl side opens, with its LEFs."""
+    if odb:
+        return {"LAYOUT_FILE": str(lib.require(lib.LAYOUT[level] / "5_final.odb"))}
+    return {"LAYOUT_FILE": str(lib.require(lib.LAYOUT[level] / "final.def")),
+            "CHECK_LEFS": " ".join(str(lef) for lef in sign_off_lefs(level))}
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+def branch_feeds(out, odb):
     log = out / "branch_feeds.log"
     output = lib.run(lib.tool("PNR") + [HERE / "branch_feeds.tcl"], log, timeout=1800,
-                     env={"LAYOUT_DIR": str(lib.LAYOUT["dvc_top"])})
+                     env=layout_env("dvc_top", odb))
     feeds = [line for line in output.splitlines() if line.startswith("FEED ")]
     if "RESULT done" not in output or not feeds:
         lib.fail(f"{log} is incomplete")
@@ -34,8 +68,9 @@ def branch_feeds(out):
     return path
 
 
-def run_level(level, out, toggle, branch_power=None, feeds=None):
-    env = {"LEVEL": level, "TOGGLE": str(toggle), "OUT": str(out), "LAYOUT_DIR": str(lib.LAYOUT[level])}
+def run_level(level, out, args, branch_power=None, feeds=None):
+    env = {"LEVEL": level, "TOGGLE": str(args.toggle), "OUT": str(out), "LAYOUT_DIR": str(lib.LAYOUT[level])}
+    env.update(layout_env(level, args.odb))
     if branch_power is not None:
         env["BRANCH_POWER"] = f"{branch_power:.6e}"
     if feeds is not None:
@@ -55,20 +90,24 @@ def check():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--branch-only", action="store_true", help="leave the top out")
     parser.add_argument("--toggle", type=float, default=TOGGLE, help="toggles per shift cycle")
+    parser.add_argument("--odb", action="store_true",
+                        help="read the flow's 5_final.odb instead of final.def, into ir_shift_odb")
     args = parser.parse_args()
 
-    out = lib.BUILD / "checks" / "ir_shift"
+    out = lib.BUILD / "checks" / ("ir_shift_odb" if args.odb else "ir_shift")
     out.mkdir(parents=True, exist_ok=True)
 
     results = []
-    feeds = branch_feeds(out)
-    branch_power, branch_drops = run_level("dvc_branch", out, args.toggle, feeds=feeds)
+    feeds = branch_feeds(out, args.odb)
+    branch_power, branch_drops = run_level("dvc_branch", out, args, feeds=feeds)
     results.append(("dvc_branch", branch_power, branch_drops))
     if not args.branch_only:
-        top_power, top_drops = run_level("dvc_top", out, args.toggle, branch_power)
+        top_power, top_drops = run_level("dvc_top", out, args, branch_power)
         results.append(("dvc_top", top_power, top_drops))
 
-    print(f"IR drop in shift, typical corner, every scan flip-flop toggling at {args.toggle} per 40 ns cycle")
+    source = "5_final.odb" if args.odb else "final.def"
+    print(f"IR drop in shift from each level's {source}, typical corner,")
+    print(f"every scan flip-flop toggling at {args.toggle} per 40 ns cycle")
     print(f"  {'level':<12}{'rail':<6}{'power mW':>10}{'drop mV':>9}{'drop %':>8}{'limit %':>9}  result")
     failed = 0
     count = 0

@@ -9,7 +9,7 @@ set toggle [check_env TOGGLE]
 set out [check_env OUT]
 
 set layout [check_env LAYOUT_DIR build/$level/layout]
-set block [check_open $layout/5_final.odb]
+set block [check_open [check_env LAYOUT_FILE $layout/final.def]]
 foreach lib $::check_liberty(typ) {
     read_liberty [check_file $lib]
 }
