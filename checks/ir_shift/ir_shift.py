@@ -69,7 +69,9 @@ def branch_feeds(out, odb):
 
 
 def run_level(level, out, args, branch_power=None, feeds=None):
-    env = {"LEVEL": level, "TOGGLE": str(args.toggle), "OUT": str(out), "LAYOUT_DIR": str(lib.LAYOUT[level])}
+    env = {"LEVEL": level, "TOGGLE": str(args.toggle), "OUT": str(out), "LAYOUT_DIR": str(lib.LAYOUT[level]),
+           "NETWORK": "1" if args.network else "0",
+           "RC_SCRIPT": str(lib.require(args.rc_script.resolve())) if args.rc_script else "none"}
     env.update(layout_env(level, args.odb))
     if branch_power is not None:
         env["BRANCH_POWER"] = f"{branch_power:.6e}"
@@ -92,9 +94,14 @@ def check():
     parser.add_argument("--toggle", type=float, default=TOGGLE, help="toggles per shift cycle")
     parser.add_argument("--odb", action="store_true",
                         help="read the flow's 5_final.odb instead of final.def, into ir_shift_odb")
+    parser.add_argument("--network", action="store_true",
+                        help="also write each solved network as a SPICE deck")
+    parser.add_argument("--rc-script", type=Path,
+                        help="source this RC script after the Liberty files, into ir_shift_rc")
     args = parser.parse_args()
 
-    out = lib.BUILD / "checks" / ("ir_shift_odb" if args.odb else "ir_shift")
+    name = "ir_shift_odb" if args.odb else "ir_shift_rc" if args.rc_script else "ir_shift"
+    out = lib.BUILD / "checks" / name
     out.mkdir(parents=True, exist_ok=True)
 
     results = []
@@ -106,6 +113,8 @@ def check():
         results.append(("dvc_top", top_power, top_drops))
 
     source = "5_final.odb" if args.odb else "final.def"
+    if args.rc_script:
+        source += f" with {args.rc_script.name}"
     print(f"IR drop in shift from each level's {source}, typical corner,")
     print(f"every scan flip-flop toggling at {args.toggle} per 40 ns cycle")
     print(f"  {'level':<12}{'rail':<6}{'power mW':>10}{'drop mV':>9}{'drop %':>8}{'limit %':>9}  result")

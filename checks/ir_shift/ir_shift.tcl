@@ -17,6 +17,12 @@ if {$level eq "dvc_top"} {
     read_liberty [check_file build/dvc_branch/views/dvc_branch_typ.lib]
 }
 
+# set_layer_rc also sets the layer resistances of the database, which the
+# drop then uses. RC_SCRIPT applies a flow's RC script for a comparison.
+if {[check_env RC_SCRIPT none] ne "none"} {
+    source [check_file [check_env RC_SCRIPT]]
+}
+
 set ::clock_tree_built 1
 read_sdc [check_file constraints/$level/shift.sdc]
 set_propagated_clock [all_clocks]
@@ -145,5 +151,8 @@ foreach net {VDD VSS} {
     set sources [source_file $block $net $out/${level}_$net.vsrc]
     puts "RESULT sources $net $sources"
     analyze_power_grid -net $net -vsrc $out/${level}_$net.vsrc -voltage_file $out/${level}_$net.voltage.csv
+    if {[check_env NETWORK 0]} {
+        write_pg_spice -net $net -vsrc $out/${level}_$net.vsrc $out/${level}_$net.sp
+    }
 }
 puts "RESULT done"
