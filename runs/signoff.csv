@@ -2,18 +2,18 @@ name,figure,value
 dvc_branch,bench_align_wait,576
 dvc_branch,bench_bist_cycles,5160
 dvc_branch,bench_symbol_cycles,1541
-dvc_branch,cell_area_um2,467090
+dvc_branch,cell_area_um2,481808
 dvc_branch,core_area_um2,1.18495e+06
 dvc_branch,die_area_um2,1.20359e+06
 dvc_branch,excepted_endpoints,0
 dvc_branch,exceptions,8
-dvc_branch,hold_slack_ns,0.089056
-dvc_branch,period_ns,8.695
-dvc_branch,power_mw,23.2822
-dvc_branch,setup_slack_ns,1.00529
-dvc_branch,synth_cells,22756
+dvc_branch,hold_slack_ns,0.04726
+dvc_branch,period_ns,7.407
+dvc_branch,power_mw,27.6489
+dvc_branch,setup_slack_ns,0.356949
+dvc_branch,synth_cells,23270
 dvc_branch,timed_endpoints,38340
-dvc_branch,wire_length_um,1.12976e+06
+dvc_branch,wire_length_um,1.12158e+06
 dvc_top,bench_align_wait,576
 dvc_top,bench_bist_cycles,5160
 dvc_top,bench_symbol_cycles,1541

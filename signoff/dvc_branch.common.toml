@@ -90,10 +90,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Power
 # ---------------------------------------------------------------------------
 
-# The branch is fed at its TopMetal1 block pins.
-[power]
-mode     = "func"
-workload = "test=workload"
+# The branch is fed at its TopMetal1 block pins. Each grade's configuration
+# gives the workload at its own period.
 
 # ---------------------------------------------------------------------------
 # Decks

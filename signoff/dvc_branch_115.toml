@@ -30,3 +30,12 @@ vars = { PERIOD = "8.695" }
 name = "mbist"
 sdc  = ["constraints/dvc_branch/mbist.sdc"]
 vars = { PERIOD = "8.695" }
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload runs the bench's clock at its own default, 8.695 ns.
+[power]
+mode     = "func"
+workload = "test=workload"

@@ -170,9 +170,7 @@ reason = "BIST status into tck for the MBIST_STATUS register, stable while it is
 # Six taps a rail on TopMetal2 feed the top, at W/6, W/2 and 5W/6 of each
 # long edge. Their places come from the top floorplan through
 # signoff/dvc_top.sources.toml, which must equal the one built with it.
-[power]
-mode     = "func"
-workload = "test=workload"
+# Each grade's configuration gives the workload at its own period.
 
 [[rebuilt]]
 committed = "signoff/dvc_top.sources.toml"

@@ -46,3 +46,12 @@ vars = { PERIOD = "7.407" }
 name = "mbist"
 sdc  = ["constraints/dvc_top/mbist.sdc"]
 vars = { PERIOD = "7.407" }
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload runs the bench's clock at the grade's period.
+[power]
+mode     = "func"
+workload = "test=workload +period_ns=7.407"
