@@ -707,6 +707,11 @@ def selftest(level, def_file, max_reach, max_share, out):
                 and layout.pin_net.get((cell, "D")):
             flop = cell
             break
+    # Gates of a master that both island kinds hold come first. Using one of
+    # them leaves the other kind's islands in reach, so the copy fails on the
+    # planted pin alone, where a master of one kind could also break the reach.
+    holders = Counter(layout.cells[cell][0] for cell, _, _ in gates)
+    gates.sort(key=lambda gate: (-holders[layout.cells[gate[0]][0]], gate[0]))
     wide = [gate for gate in gates if len(gate[1]) > 1]
     if not gates or not wide or flop is None:
         lib.fail(f"{def_file}: no free spare gate or no functional flip-flop found")
