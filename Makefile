@@ -222,7 +222,7 @@ signoff-top: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.tom
 signoff-branch-115: synth-branch layout-branch views-branch
 	signoff run signoff/dvc_branch_115.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-115: signoff-branch synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
+signoff-top-115: signoff-branch signoff-branch-115 synth-top layout-top $(TOP_LAYOUT)/power_sources.toml
 	signoff run signoff/dvc_top_115.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The set that runs at every landing

@@ -24,11 +24,8 @@ gds   = "build/dvc_top/layout/final.gds"
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/dvc_sram_model.sv"]
 
-[[macro]]
-name = "dvc_branch"
-lef  = "build/dvc_branch/views/dvc_branch.lef"
-gds  = "build/dvc_branch/views/dvc_branch.gds"
-lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/dvc_branch/views/dvc_branch_typ.lib", fast = "build/dvc_branch/views/dvc_branch_fast.lib" }
+# The branch's [[macro]] stands in each grade's configuration, with the
+# branch's sign-off run of that grade.
 
 # ---------------------------------------------------------------------------
 # Bench runs with a faulty SRAM

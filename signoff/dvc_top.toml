@@ -24,6 +24,18 @@ period_ns      = 14.814             # core clock divided by 2
 uncertainty_ns = [0.05, 0.25]
 
 # ---------------------------------------------------------------------------
+# Branch
+# ---------------------------------------------------------------------------
+
+# Each branch counts with the power of the branch's own run at this grade,
+# build/signoff/dvc_branch.
+[[macro]]
+name = "dvc_branch"
+lef  = "build/dvc_branch/views/dvc_branch.lef"
+gds  = "build/dvc_branch/views/dvc_branch.gds"
+lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/dvc_branch/views/dvc_branch_typ.lib", fast = "build/dvc_branch/views/dvc_branch_fast.lib" }
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

@@ -8,6 +8,18 @@ name    = "dvc_top_115"
 include = ["signoff/dvc_top.limits.toml", "signoff/dvc_top.sources.toml", "signoff/dvc_top.common.toml"]
 
 # ---------------------------------------------------------------------------
+# Branch
+# ---------------------------------------------------------------------------
+
+# Each branch counts with the power of the branch's own run at this grade.
+[[macro]]
+name = "dvc_branch"
+lef  = "build/dvc_branch/views/dvc_branch.lef"
+gds  = "build/dvc_branch/views/dvc_branch.gds"
+lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/dvc_branch/views/dvc_branch_typ.lib", fast = "build/dvc_branch/views/dvc_branch_fast.lib" }
+report = "build/signoff/dvc_branch_115/report.json"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
