@@ -19,11 +19,12 @@ clocks and budgets in the specification.
 
 The macro is 5,085.12 x 1,273.86 um (6.48 mm2). It holds four copies of the
 hardened branch ``dvc_branch`` (1,183.68 x 1,016.82 um) in a row along its
-north edge. Figures in these notes come from the layouts of release 1.3
-(run branch_11, and the metal patch patch_04 of release 1.2's top_46) and
-their sign-off runs, unless a row names another source. Release 1.3 changes
-the function of the top in metal only. Section 15 lists what changed from
-release 1.2, and section 14 what release 1.2 changed from release 1.1.
+north edge. It is built for a core clock of 135 MHz and signed off at 135
+MHz and at 115 MHz on the same layout. Figures in these notes come from the
+layouts of release 1.4 (runs branch_15_cover and top_49_cover) and their
+sign-off runs at 135 MHz, unless a row names another grade or source.
+Section 16 lists what changed from release 1.3, and sections 13 to 15 the
+earlier releases.
 
 2 Views
 =======
@@ -109,26 +110,31 @@ Port                        Level         Note
 
 The clocks at the boundary are listed in the following table with their
 insertion delay from the port to the registers: for the functional clocks
-the mean over the registers that face the ports (sign-off's clocks check of
-run signoff_top_8), for the scan clocks the spread of the latest arrival
-over each scan group (``checks/scan_targets``, release 1.2 layouts). Both
-come from static timing with one corner loaded at a time.
+the mean over the registers that face the ports (sign-off's clocks check at
+135 MHz), for the scan clocks the spread of the latest arrival over each
+scan group (``checks/scan_targets``). Both come from static timing with one
+corner loaded at a time.
 
-=================  ===========  ==========================================  ===================
-Port               Frequency    Connection                                  Insertion, slow /
-                                                                            fast (ns)
-=================  ===========  ==========================================  ===================
-``clk``            115 MHz      core clock, shared with the FFT outputs     2.36 / 1.01
-                                and the deinterleaver inputs that face the
-                                block
-``axi_clk_out``    57.5 MHz     output, ``clk`` divided by two inside the   2.72 / 1.15
-                                block (``aclk``). The AXI master must be    from ``clk``
-                                clocked from it, because all ``s_axi_*``
-                                ports and ``irq`` belong to this clock.
-``tck``            20 MHz max   asynchronous to ``clk``                     0.46 / 0.20
-``scan_clk0`` to   25 MHz       shift and capture clocks of the five scan   2.8 to 3.3 /
-``scan_clk4``                   groups, from the tester                     1.1 to 1.4
-=================  ===========  ==========================================  ===================
+=================  ===============  ==========================================  ===================
+Port               Frequency,       Connection                                  Insertion, slow /
+                   135 / 115 grade                                              fast (ns)
+=================  ===============  ==========================================  ===================
+``clk``            135 / 115 MHz    core clock, shared with the FFT outputs     2.47 / 1.05
+                                    and the deinterleaver inputs that face the
+                                    block
+``axi_clk_out``    67.5 / 57.5 MHz  output, ``clk`` divided by two inside the   2.78 / 1.18
+                                    block (``aclk``). The AXI master must be    from ``clk``
+                                    clocked from it, because all ``s_axi_*``
+                                    ports and ``irq`` belong to this clock.
+``tck``            20 MHz max       asynchronous to ``clk``                     0.42 / 0.18
+``scan_clk0`` to   25 MHz           shift and capture clocks of the five scan   3.2 to 3.6 /
+``scan_clk4``                       groups, from the tester                     1.3 to 1.5
+=================  ===============  ==========================================  ===================
+
+Inside the branch, the mean insertion from its clock pin to the registers
+at its ports is 1.30 ns at the slow corner and 0.55 ns at the fast one. Its
+SRAMs are clocked 0.40 ns ahead of those registers at the slow corner, for
+their read path (specification, section 7.1).
 
 The chip clock tree must balance the FFT and deinterleaver registers
 against the insertion of ``clk``, since the port budgets count from the
@@ -255,14 +261,18 @@ block's registers, so the chip clock tree must match the insertion of
 section 5. The following table gives them, with what the chip must meet.
 
 ==========================================  ===============  ============  ==========================================
-Ports                                       Reference        Outside       Chip must meet
+Ports                                       Reference        Outside       Chip must meet, 135 / 115 MHz
 ==========================================  ===============  ============  ==========================================
-``car*`` inputs, ``soft_ready``             ``clk``          40%           3.48 ns from its register to the pin
-``car*_ready``, ``soft_*`` outputs          ``clk``          40%           3.48 ns from the pin to its register
-``s_axi_*``, ``irq``                        ``axi_clk_out``  50%           8.70 ns each way
+``car*`` inputs, ``soft_ready``             ``clk``          40%           2.96 / 3.48 ns from its register to the pin
+``car*_ready``, ``soft_*`` outputs          ``clk``          40%           2.96 / 3.48 ns from the pin to its register
+``s_axi_*``, ``irq``                        ``axi_clk_out``  50%           7.41 / 8.70 ns each way
 ``scan_in*``, ``scan_out*``, ``scan_en``    scan clocks      45%           18 ns each way, tester
 ``tdi``, ``tms``, ``tdo``                   ``tck``          18 ns         18 ns each way
 ==========================================  ===============  ============  ==========================================
+
+The delivered SDC files are those of the 135 MHz grade. A chip that runs
+the block at 115 MHz sets the core period to 8.695 ns and the AXI clock to
+17.39 ns, and the budgets above follow as the shares of those periods.
 
 In shift and capture the same shares apply against the scan clocks: the
 top group's ``scan_clk4`` for every functional port except ``car<b>_ready``,

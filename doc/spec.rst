@@ -814,12 +814,17 @@ scan input of the one after it, and the scan chain description gains one
 flip-flop.
 
 The free leaf loads were bought with clusters of seven in place of eight.
-The alternative was a spare flip-flop hung on the tree in every island,
-whose clock pin would toggle in every cycle for nothing (25 flip-flops in
-each branch and 34 at the top). Clusters of seven took no more clock buffers
-than clusters of eight did in release 1.3 (1,289 against 1,349 in the
-branch, 570 against 518 at the top), and sign-off gives the clock power of
-both releases in the README.
+The branch laid out with the same flow and clusters of eight (run
+branch_16_cluster8) draws 5.49 mW of clock power at 135 MHz against 5.60
+mW, so the free loads cost 0.12 mW, 0.4% of the branch's power. The
+alternative was a spare flip-flop hung on the tree in every island, whose
+clock pin would toggle in every cycle for nothing. From the library's
+clock-pin energy (about 0.011 pJ an edge) and pin capacitance (2.9 fF),
+each such flip-flop draws about 3.5 uW at 135 MHz, so the branch's 25 would
+draw about 0.09 mW, an estimate of the same order. Clusters of seven are
+kept, because they let a fix join its flip-flop to any of the 1,060 leaves
+of the branch, where the hung flip-flops serve only the islands, and the
+spare flip-flops stay unclocked.
 
 6.7 Top fences
 --------------

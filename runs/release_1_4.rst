@@ -136,3 +136,73 @@ capture passed everywhere. Each class was fixed where its cause lies:
 
 No class needed a change of the RTL, so none of the three attempts that a
 miss of the grade would need was spent.
+
+4 Fresh layout
+==============
+
+Both levels were laid out afresh from the synthesis at 7.407 ns. The
+branch netlist has 23,270 cells (367,271 um2) against 22,756 (361,804 um2)
+at 8.695 ns, and the top's 9,651 against 9,671. The branch floorplan would
+have sized the core 9 sites and 2 rows larger, which would have widened the
+top die, so the core is held at release 1.3's 2,446 sites and 267 rows
+(GR-3) and utilization takes up the cells. The findings of release 1.3 for
+the next layout were taken as follows.
+
+================================  ===================================================
+Finding of release 1.3            Taken in release 1.4
+================================  ===================================================
+Output FIFO 670 um from the       fence ``output_fifo`` in the middle of the strip,
+``soft_*`` pins                   right above the pins (specification, section 6.7)
+No free load on the clock         clusters of 7 at both levels, and
+leaves                            ``checks/clock_leaves`` counts the loads
+Spares out of reach of the north  islands placed for a reach of 500 um, kind by kind,
+rows (1,930 um at the top)        on the north rows and along the strip (section 6.6)
+Via stacks west of the TopMetal2  kept: the supply nets of both final DEF files equal
+via column                        release 1.3's, byte for byte
+Shift drop read from another      ``checks/ir_shift`` reads the final DEF, as sign-off
+file than sign-off reads          does, and the difference is traced
+                                  (runs/ir_shift_def.rst)
+================================  ===================================================
+
+Two faults of the flow were found on the way and fixed before the layouts
+below. The timing-driven placement buffered the tie-high net of the
+registers without reset into a tree of inverters. The flow times such a
+tree as constant and never repaired it, while sign-off read 1.17 ns of slew
+at 26 ``RESET_B`` pins of ``u_soft_control.read_word`` (limit 1 ns). The
+ties are now split, one a load, before the timing-driven placement, which
+adds about 2,200 tie cells to each branch. The first cover of the spare
+islands was greedy alone and took 19 islands of each kind at the top, where
+a sweep along the strips takes 14, so the cover keeps the smaller of the
+two.
+
+5 Layouts
+=========
+
+The layouts were judged at placement and global route, and by sign-off's
+timing group between runs. The following table gives the runs that decided
+something (runs/runs.csv). Each whole layout takes about 30 s for the
+branch and 75 s for the top with eight threads.
+
+====================  ==========================================  ================================
+Run                   Change                                      Result
+====================  ==========================================  ================================
+branch_12_grade       synthesis at 7.407 ns, SRAM clocks          +0.362 / +0.054 ns; outline
+                      advanced 0.40 ns, clusters of 7             grown 9 sites and 2 rows
+branch_13_outline     outline held, islands for reach             26 RESET_B slews over 1 ns
+branch_14_ties        ties split before timing-driven placement   electrical passes, +0.361 /
+                                                                  +0.053 ns
+branch_15_cover       ten islands at control units, cover of      +0.357 / +0.047 ns, final
+                      two methods
+top_47_fifo_overlap   FIFO fence (first as an overlapping         detailed placement failed
+                      fence)                                      (DPL-0036)
+top_48_fifo_fence     FIFO fence flanked by the centre fence,     +0.432 / +0.111 ns
+                      north-row islands
+top_49_cover          final branch views, cover of two methods    +0.385 / +0.108 ns, final
+====================  ==========================================  ================================
+
+The slacks are sign-off's setup at the slow corner and hold at the fast
+corner at 135 MHz, from ``--only timing`` runs. Global route of the final
+branch left 5 gcell edges one track over the adjusted capacity at the
+first route and 3 after repair, beside the west SRAM's pin channel, and the
+top 0 and 1. Detailed routing ended with no violation at both levels. The
+final layouts were not routed again to clear those edges.

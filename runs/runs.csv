@@ -78,3 +78,13 @@ patch_02_kept_soft,dvc_top,release 1.2 top + patch,final,,,,0,0,238561,0.186,rel
 patch_03_held_islands,dvc_top,release 1.2 top + patch,held route,,,,0,40,238561,0.186,release_1_3.rst
 patch_04_graft,dvc_top,release 1.2 top + patch,final,0.802,0.000,0.112,0,0,238561,0.186,release_1_3.rst
 signoff_top_9,dvc_top,release 1.2 top + patch,sign-off,0.828,0.000,0.112,0,0,238561,,release_1_3.rst
+timing_1_3_at_135_branch,dvc_branch,release 1.3 branch,sign-off timing,-0.283,,0.089,,,467090,0.528,release_1_4.rst
+timing_1_3_at_135_top,dvc_top,release 1.3 top,sign-off timing,-0.012,0.000,0.112,,,238561,,release_1_4.rst
+branch_12_grade,dvc_branch,synth.v 23270 cells,final,0.362,0.000,0.054,,0,,,release_1_4.rst
+branch_13_outline,dvc_branch,synth.v 23270 cells,final,0.355,0.000,0.039,,0,,,release_1_4.rst
+branch_14_ties,dvc_branch,synth.v 23270 cells,final,0.361,0.000,0.053,,0,,0.543,release_1_4.rst
+branch_15_cover,dvc_branch,synth.v 23270 cells,final,0.357,0.000,0.047,3,0,481808,0.545,release_1_4.rst
+top_47_fifo_overlap,dvc_top,synth.v 9651 cells,2_place,,,,,,,,release_1_4.rst
+top_48_fifo_fence,dvc_top,synth.v 9651 cells,final,0.432,0.000,0.111,,0,,,release_1_4.rst
+top_49_cover,dvc_top,synth.v 9651 cells,final,0.385,0.000,0.108,1,0,243144,0.190,release_1_4.rst
+branch_16_cluster8,dvc_branch,synth.v 23270 cells,final,0.297,0.000,0.049,,0,,,release_1_4.rst
