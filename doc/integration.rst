@@ -225,16 +225,18 @@ its taps. The rest is left to the chip grid up to the taps.
 Load                                     Current per    Drop, top     Drop, branch  Left to the
                                          rail           (limit 1.1%)  (limit 0.5%)  chip
 =======================================  =============  ============  ============  ============
-Functional, all branches receiving       88 mA          0.31%         0.06%         1.23%
-Random-pattern shift at 25 MHz           88 mA          0.30%         0.32%         0.98%
+Functional at 135 MHz, all branches      105 mA         0.37%         0.07%         1.16%
+receiving
+Random-pattern shift at 25 MHz           90 mA          0.37%         0.12%         1.11%
 =======================================  =============  ============  ============  ============
 
 The functional figures are sign-off's, and the shift figures those of
-``checks/ir_shift``, which feeds each branch where the top's TopMetal2
-straps cross its supply pins. With every flip-flop toggling in every shift
-cycle, which a random pattern does in half of them, the branch of release
-1.2 reads 0.63% on VDD, over its 0.5% share, and the top 0.51% on VSS
-(``checks/ir_shift --toggle 1.0``).
+``checks/ir_shift``, which reads the final DEF as sign-off does and feeds
+each branch where the top's TopMetal2 straps cross its supply pins. With
+every flip-flop toggling in every shift cycle, which a random pattern does
+in half of them, the branch reads 0.25% and the top 0.63%
+(``checks/ir_shift --toggle 1.0``). At 115 MHz the functional load draws
+less (section 16).
 
 9 Boundary rules
 ================
@@ -411,7 +413,35 @@ Timing                     setup +0.828 ns and hold +0.112 ns, as before
 Power, IR drop             105.8 mW, 0.31% at the top, as before
 =========================  ================================================================
 
-16 Not checked
+16 Changes in release 1.4
+=========================
+
+Release 1.4 is the 135 MHz grade of release 1.3's function, laid out
+afresh at both levels. The function, the register map, the ID and the
+ports are those of release 1.3. The changes that chip integration sees are
+listed in the following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.3
+=========================  ================================================================
+Clocks                     ``clk`` up to 135 MHz (7.407 ns) and ``axi_clk_out`` up to 67.5
+                           MHz; signed off at 115 MHz as well
+Port budgets               the same shares of the shorter periods (section 10)
+Insertion                  ``clk`` 2.47 / 1.05 ns (was 2.36 / 1.01), ``axi_clk_out`` 2.78 /
+                           1.18 ns (was 2.72 / 1.15)
+Outline, pins, power taps  same outline, pin edges and taps; pins placed afresh
+                           (``dvc_top_pin_order.txt``)
+All views                  rebuilt from the new layouts of both levels, and every mask
+                           differs from release 1.3
+Timing models, SDC         written at 135 MHz; the SDC files give the 135 MHz periods
+Spare cells                300 in each branch and 408 at the top, every row within
+                           500 um of each kind; every clock leaf has a free load
+Scan chains                16 chains of 1,056 to 1,058 flip-flops, in a new order
+Power, IR drop             125.8 mW at 135 MHz and 107.2 mW at 115 MHz; 0.37% and 0.31% at
+                           the top
+=========================  ================================================================
+
+17 Not checked
 ==============
 
 The following was not run or not checked for this release.

@@ -206,3 +206,58 @@ branch left 5 gcell edges one track over the adjusted capacity at the
 first route and 3 after repair, beside the west SRAM's pin channel, and the
 top 0 and 1. Detailed routing ended with no violation at both levels. The
 final layouts were not routed again to clear those edges.
+
+6 Sign-off
+==========
+
+Each level was signed off at both grades on the final layouts of section 5
+(runs signoff_branch_8 and signoff_top_10, and their 115 MHz runs), in the
+working tree of r14 before the docs were finished. The following table
+gives the runs and their verdicts.
+
+==================================  ======================================================
+Run                                 Verdict
+==================================  ======================================================
+branch, 135 MHz, ``--record``       all 27 checks that ran passed, power and IR failed on
+                                    the workload's period (section 7); the kit's extra
+                                    DRC rules passed in 1,016 s; figures recorded
+branch, 135 MHz, power and IR       both passed, 27.65 mW recorded
+alone, ``--record``
+branch, 135 MHz, ``--release``      SIGNOFF PASS, 30 checks
+top, 135 MHz, ``--record``          SIGNOFF PASS, 31 checks, with the kit's extra DRC
+                                    rules (862 rules, 1,582 s); figures recorded
+branch, 115 MHz, ``--record``,      28 checks passed; figures recorded
+all but drc
+branch, 115 MHz, ``--release``      SIGNOFF PASS, 30 checks
+top, 115 MHz, ``--record``, all     30 checks passed, levels reading the branch's 115
+but drc                             MHz run; figures recorded
+==================================  ======================================================
+
+A release run may not write the record, so each configuration's figures
+were recorded in a run of its own first. The 115 MHz runs judge the same
+GDS as the 135 MHz ones, so their record runs left out the DRC that the 135
+MHz runs had passed with the extra rules, and their release runs ran the
+deck without them, as a release run of more than 10,000 cells does.
+
+7 Faults found by sign-off
+==========================
+
+The first whole run of the branch at 135 MHz failed power and IR:
+
+.. code-block:: text
+
+   ERROR ir           0 of 1 items passed, 479 s
+           error run: the workload's power is not known (period/clk: the
+           workload test=workload runs clk at 8.696 ns, and the mode func
+           signs it off at 7.407 ns; pass the bench that period in
+           power.workload)
+
+The locked testbench runs ``clk`` at 8.695 ns unless ``+period_ns`` is
+given, so the 135 MHz configurations pass ``+period_ns=7.407`` in the power
+workload, and the 115 MHz ones keep the bench's own period. Each top
+configuration also names the branch's run of its own grade, so that the top
+at 115 MHz counts each branch with its 115 MHz power.
+
+Before that, sign-off's timing group had failed the electrical check of a
+branch layout at 26 ``RESET_B`` pins (section 4), which the flow's own
+repair could not see.

@@ -88,3 +88,7 @@ top_47_fifo_overlap,dvc_top,synth.v 9651 cells,2_place,,,,,,,,release_1_4.rst
 top_48_fifo_fence,dvc_top,synth.v 9651 cells,final,0.432,0.000,0.111,,0,,,release_1_4.rst
 top_49_cover,dvc_top,synth.v 9651 cells,final,0.385,0.000,0.108,1,0,243144,0.190,release_1_4.rst
 branch_16_cluster8,dvc_branch,synth.v 23270 cells,final,0.297,0.000,0.049,,0,,,release_1_4.rst
+signoff_branch_8,dvc_branch,synth.v 23270 cells,sign-off 135 MHz,0.357,0.000,0.047,3,0,481808,,release_1_4.rst
+signoff_branch_8_115,dvc_branch,synth.v 23270 cells,sign-off 115 MHz,1.348,0.000,0.047,3,0,481808,,release_1_4.rst
+signoff_top_10,dvc_top,synth.v 9647 cells,sign-off 135 MHz,0.385,0.000,0.108,1,0,243144,,release_1_4.rst
+signoff_top_10_115,dvc_top,synth.v 9647 cells,sign-off 115 MHz,1.158,0.000,0.108,1,0,243144,,release_1_4.rst
