@@ -65,9 +65,9 @@ Checksums                ``SHA256SUMS``              SHA-256 sums of the files a
 =======================  ==========================  =====================================================
 
 The Liberty port arcs of both levels agree with flat timing of the same
-layout within 12.1 ps at every corner (checks/handoff, port_timing, on the
-clean checkouts of commits 9b69efd and 4aed9ab, and on the release 1.2
-layouts). The output tables count the pin's own
+layout within 1.4 ps in the branch and 10.7 ps at the top at every corner
+(checks/handoff, port_timing, on the release 1.4 layouts). The views are
+written with the 135 MHz constraints. The output tables count the pin's own
 capacitance, the wire inside the block, in the load, so chip timing adds
 only the load outside the block.
 

@@ -641,6 +641,27 @@ um2. The spares took 1.9 points of the top's margin of release 1.1 (6,407,681
 um2).
 The figures are those of the delivered ``NUM_HYPOTHESES`` of 5.
 
+Release 1.4 holds this outline. Its netlist, synthesized at 7.407 ns, has
+23,270 cells and 367,271 um2, 1.5% more area, which the sizing above would
+turn into a core 9 sites wider and 2 rows taller and a top die over its
+limit. The branch's core is therefore held at 2,446 sites and 267 rows
+(``held_core`` in flow/dvc_branch/setup.tcl), and utilization takes up the
+added cells. The following table counts them against release 1.3.
+
+==============================  ===============  ===============
+Cells of the branch             Release 1.3      Release 1.4
+==============================  ===============  ===============
+Synthesis                       22,756           23,270
+Tie cells, one a load           361              2,549
+Clock buffers                   1,349            1,289
+Spare cells                     408              300
+Placed, fill aside              27,892           29,763
+Utilization, final              52.8%            54.5%
+==============================  ===============  ===============
+
+The top's own cells grow from 15,520 to 15,802 placed, with 34 spare islands
+in place of 20.
+
 The top's fences are given in section 6.7.
 
 6.4 Layers and power
@@ -668,7 +689,14 @@ vias of that stack hold four cuts side by side in the middle of the strap
 (a pad of about 1.5 um on Metal2 to Metal4 and 3.1 um on Metal5). A stack as
 wide as the strap left Metal2 and Metal4 almost no track across the rows
 under 43% of the south strip, which was the cause of the top's last
-global-route overflow (section 6.7). A branch has TopMetal1 straps of 2.2 um at a
+global-route overflow (section 6.7). The four-cut stacks stand west of each
+strap's TopMetal2 via column. Sign-off's drop solver joins the nodes of a
+strap in a chain to the nearest node not yet joined, and stacks east of that
+column once made it link the strap's ends by a false 1 mm resistor, which
+raised the top's drop on VSS from 0.31% to 0.54% (runs/release_1_3.rst,
+section 9.1). The stacks must therefore stay west of the column. The supply
+nets of release 1.4 are those of release 1.3, line for line in both final
+DEF files. A branch has TopMetal1 straps of 2.2 um at a
 75.6 um pitch over its logic column and of 3 um at a 14 um pitch over its
 SRAMs, with Metal5 straps of 2 um at a 90.72 um pitch below them.
 
@@ -680,27 +708,29 @@ the heavier of two loads. Because the drop scales with the current, that is
 1.6% at the load itself. The drops of the two levels add, so the 1.6% is
 split into 1.1% for the top and 0.5% for a branch.
 
-The functional load is the workload run with all four branches receiving.
-The shift load is random-pattern shift at 25 MHz, in which each scan
-flip-flop toggles in half of the cycles. Sign-off evaluates the functional
-load, and ``checks/ir_shift`` evaluates the shift load against the same
-split. The following table gives both for the layouts of runs branch_10 and
-top_17, with the worse rail of each level.
+The functional load is the workload run with all four branches receiving,
+at 135 MHz, the heavier of the two grades. The shift load is random-pattern
+shift at 25 MHz, in which each scan flip-flop toggles in half of the cycles.
+Sign-off evaluates the functional load, and ``checks/ir_shift`` evaluates the
+shift load against the same split, reading the final DEF as sign-off does.
+The following table gives both for the layouts of release 1.4 (runs
+branch_15_cover and top_49_cover), with the worse rail of each level.
 
 ==========  ==================  ============  ============  ==========================
 Load        Power, all levels   Top drop      Branch drop   Source
 ==========  ==================  ============  ============  ==========================
-Function    106.3 mW (89 mA)    0.39%         0.06%         sign-off, ir
-Shift       106.1 mW (88 mA)    0.38%         0.31%         ``checks/ir_shift``
+Function    125.8 mW (105 mA)   0.37%         0.07%         sign-off, ir, 135 MHz
+Shift       108.6 mW (90 mA)    0.37%         0.12%         ``checks/ir_shift``
 ==========  ==================  ============  ============  ==========================
 
-The two loads draw the same current, and the branch drops more in shift.
 Sign-off feeds a branch over the whole of its TopMetal1 pins.
 ``checks/ir_shift`` feeds it only where the top's TopMetal2 straps of the
 same net cross those pins, as in the chip. The top's worst point lies in
-``u_branch3`` at (4,446, 731) um, about 600 um from the nearest tap. The
-figures are at the load, so together they leave 0.91% of the 1.6% to the
-chip's grid up to the taps.
+``u_branch3`` at (4,452, 729) um, about 600 um from the nearest tap. The
+figures are at the load, so together they leave at least 1.11% of the 1.6%
+to the chip's grid up to the taps. Shift figures of releases up to 1.3 were
+read from the layout database, whose layer resistances the flow's RC script
+overwrites, and differ from these (runs/ir_shift_def.rst).
 
 6.6 Spare cells
 ---------------

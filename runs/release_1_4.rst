@@ -207,6 +207,31 @@ first route and 3 after repair, beside the west SRAM's pin channel, and the
 top 0 and 1. Detailed routing ended with no violation at both levels. The
 final layouts were not routed again to clear those edges.
 
+The worst paths of the final layouts at 135 MHz, slow corner, are listed
+in the following table. Func and mbist give the same paths.
+
+=========  ==========================================  =======  ==========================================
+Level      Path                                        Slack    Cause
+=========  ==========================================  =======  ==========================================
+branch     ``u_soft`` ``A_DOUT[1]`` to                 +0.357   SRAM clock to output, with the 0.40 ns
+           ``u_soft_control.read_word[1]``                      advance
+top        ``soft_ready`` to                           +0.385   port budget of 2.963 ns, a hold delay cell
+           ``u_output_fifo.soft_data[47]``                      at the input (0.42 ns) and the pop select
+                                                                fanned out through 13 buffers (1.6 ns)
+flat       ``u_branch3/u_divider.pending_q[5]`` to     +0.135   logic depth, and the capture clock 0.26 ns
+           ``u_noise.g_subband[1].``                            before the launch clock behind a gate
+           ``magnitude_value_q[15]``
+=========  ==========================================  =======  ==========================================
+
+At 115 MHz the branch's worst path is the read request ``rd_req`` into the
+advanced SRAM's ``A_ADDR[4]`` (+1.348 ns) and the top's is the same
+``soft_ready`` path (+1.158 ns).
+
+The branch was also laid out with clusters of eight and every other setting
+the same (run branch_16_cluster8, flow figures), to measure what the free
+leaf loads cost: 5.49 mW of clock power at 135 MHz against 5.60 mW with
+clusters of seven, both by sign-off's power check.
+
 6 Sign-off
 ==========
 
