@@ -27,13 +27,15 @@ uncertainty_ns = [0.05, 0.25]
 # Branch
 # ---------------------------------------------------------------------------
 
-# Each branch counts with the power of the branch's own run at this grade,
-# build/signoff/dvc_branch.
+# Each branch counts with the power of the branch's own run at this grade.
+# Named here, since without it sign-off took the newest run of the branch's
+# design, which was the one at 115 MHz.
 [[macro]]
 name = "dvc_branch"
 lef  = "build/dvc_branch/views/dvc_branch.lef"
 gds  = "build/dvc_branch/views/dvc_branch.gds"
 lib  = { slow = "build/dvc_branch/views/dvc_branch_slow.lib", typical = "build/dvc_branch/views/dvc_branch_typ.lib", fast = "build/dvc_branch/views/dvc_branch_fast.lib" }
+report = "build/signoff/dvc_branch/report.json"
 
 # ---------------------------------------------------------------------------
 # Modes
