@@ -7,8 +7,9 @@ Jacana-DVC design documents
 =====================================
 
 Jacana-DVC is a four-branch DAB transmission mode I soft-decision diversity
-combiner in IHP SG13G2 at 115 MHz. One branch partition, ``dvc_branch``, is
-placed four times under the top level ``dvc_top``.
+combiner in IHP SG13G2 at 135 MHz, signed off at 115 MHz as well. One
+branch partition, ``dvc_branch``, is placed four times under the top level
+``dvc_top``.
 
 1 Documents
 ===========

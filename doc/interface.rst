@@ -76,7 +76,7 @@ and the beat stays unchanged until it is accepted. ``soft_start`` and
 =========================  =====  =====  ==========================================
 Port                       Dir    Width  Description
 =========================  =====  =====  ==========================================
-``clk``                    in     1      core clock, 115 MHz
+``clk``                    in     1      core clock, up to 135 MHz
 ``rst_n``                  in     1      core reset, asynchronous assertion
 ``s_axi_aresetn``          in     1      AXI reset, asynchronous assertion
 ``axi_clk_out``            out    1      ``aclk``, the AXI clock (``clk`` / 2)

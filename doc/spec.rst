@@ -13,7 +13,7 @@ Jacana-DVC combines the differential soft bits of four DAB transmission mode I
 receiver branches into one 4-bit soft-bit stream for the channel decoder. It
 sits between the tuner DSP, whose FFT is shared by all tuners, and the
 deinterleaver of the channel decoder. It is built in IHP SG13G2 for a core
-clock of 115 MHz.
+clock of 135 MHz, and the same layout is signed off at 115 MHz as well.
 
 One branch partition, ``dvc_branch``, is hardened once and placed four times
 as ``u_branch0`` to ``u_branch3`` under the top level ``dvc_top``. The names of

@@ -286,3 +286,24 @@ at 115 MHz counts each branch with its 115 MHz power.
 Before that, sign-off's timing group had failed the electrical check of a
 branch layout at 26 ``RESET_B`` pins (section 4), which the flow's own
 repair could not see.
+
+The first clean checkout (commit 6430cef) then failed the top at 135 MHz
+on its record alone:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 109.47, recorded as 125.85 (within 2.52)
+
+Without a report named under its ``[[macro]]``, sign-off took the newest run
+of the branch's design, which in that checkout was the branch at 115 MHz,
+and counted each branch with 23.55 mW. The 135 MHz configuration now names
+``build/signoff/dvc_branch/report.json``, and the top's power run on the
+working tree read 125.85 mW again. Every other check of that checkout,
+both branch runs and the top at 115 MHz passed, and the layouts and
+netlists came out equal to runs/release_1_4.sha256.
+
+8 Clean checkout
+================
+
+{CLEAN_SECTION}
