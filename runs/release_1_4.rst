@@ -237,8 +237,8 @@ clusters of seven, both by sign-off's power check.
 
 Each level was signed off at both grades on the final layouts of section 5
 (runs signoff_branch_8 and signoff_top_10, and their 115 MHz runs), in the
-working tree of r14 before the docs were finished. The following table
-gives the runs and their verdicts.
+working tree at commits ee84e18 to 6430cef, whose flow and layouts are the
+same. The following table gives the runs and their verdicts.
 
 ==================================  ======================================================
 Run                                 Verdict
@@ -306,4 +306,38 @@ netlists came out equal to runs/release_1_4.sha256.
 8 Clean checkout
 ================
 
-{CLEAN_SECTION}
+A clean checkout of commit a476c9e ran ``make -j3 signoff SIGNOFF_JOBS=8
+THREADS=8 SIGNOFF_FLAGS=--release``, then ``make handoff``, the spare and
+clock-leaf self-tests and the hashes of runs/release_1_4.sha256. The results
+are given in the following table.
+
+=============================  ==========================================  ==========
+Step                           Result                                      Time
+=============================  ==========================================  ==========
+Sign-off, branch, 135 MHz      SIGNOFF PASS, 29 checks, lock N/A           18 min,
+Sign-off, branch, 115 MHz      SIGNOFF PASS, 29 checks                     with the
+Sign-off, top, 135 MHz         SIGNOFF PASS, 31 checks                     checks
+Sign-off, top, 115 MHz         SIGNOFF PASS, 31 checks
+Project checks                 every check passed, flat timing at both
+                               grades among them
+Hand-off                       both levels built and checked, port arcs    15 min
+                               within 1.4 ps and 10.7 ps, EQUIVALENT
+Self-tests                     spares and clock leaves rejected their      13 s
+                               bad copies at both levels
+Hashes                         39 of 39 files equal                        1 s
+=============================  ==========================================  ==========
+
+The figures of the four runs equal those recorded in runs/signoff.csv from
+the working tree, and the layouts were built with the same eight threads.
+The lock check is N/A in a clone with no locked files beside it. It passes
+in the working tree. ``.ci/run`` passed with an empty HOME on commit
+9e37bc3 in 6 min 23 s.
+
+9 Not run
+=========
+
+The kit's density rules were not run. No scan patterns were generated. The
+top at 115 MHz was not given the extra DRC rules in a run of its own,
+because its GDS is the one that passed them at 135 MHz. Sign-off's own drop
+was not compared with the network of ``checks/ir_shift`` on these layouts.
+The global-route edges of section 5 were not routed again.
