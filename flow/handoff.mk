@@ -8,6 +8,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture mbist
 TOP_VIEWS_SDC   := constraints/dvc_top/views.sdc
 
+# The views are those of the grade that constraints/grade.tcl gives, and the
+# layout is signed off at GRADE_ALSO_NS as well (signoff/*_115.toml).
+GRADE_ALSO_NS   := 8.695
+grade_period     = $(shell echo 'source constraints/grade.tcl; puts $$grade_period' | tclsh)
+
 # The kit has one set of extraction rules. The slow and fast SPEF are the
 # nominal extraction with the capacitance scaled as the sign-off scales it.
 SPEF_SCALE_slow := 1.12
@@ -18,7 +23,7 @@ SPEF_SCALE_fast := 0.88
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt \
-                  _spares.txt)
+                  _spares.txt _grade.txt)
 
 .PHONY: handoff handoff-branch handoff-top
 
@@ -96,6 +101,16 @@ $(HANDOFF)/$(1)/$(1)_scan_chains.txt: build/$(1)/layout/scan_chains.txt build/$(
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/lib/scan_view.py $$< build/$(1)/layout/final.v $$@ --design $(1) \
 	  $(addprefix --block ,$(3)) $(addprefix --polarity ,$(SCAN_POLARITY_$(1)))
+
+$(HANDOFF)/$(1)/$(1)_grade.txt: constraints/grade.tcl
+	@mkdir -p $$(@D)
+	period=$$(call grade_period); \
+	awk -v design=$(1) -v period=$$$$period -v also=$(GRADE_ALSO_NS) 'BEGIN { \
+	  printf "%s: speed grade %.0f MHz, clk period %s ns", design, 1000 / period, period; \
+	  if (design == "dvc_top") printf ", aclk and axi_clk_out %.3f ns", 2 * period; \
+	  printf "\n"; \
+	  printf "views and SDC written at that period; also signed off at %.0f MHz (clk %s ns)\n", \
+	    1000 / also, also }' > $$@
 
 $(HANDOFF)/$(1)/$(1)_pin_order.txt: build/$(1)/layout/final.def build/$(1)/layout/final.v \
     flow/lib/pin_order.py
