@@ -61,6 +61,8 @@ Scan chain description   ``L_scan_chains.txt``       each chain with its scan-in
 Pin order description    ``L_pin_order.txt``         edge, layer and position of each signal pin
 Spare-cell list          ``L_spares.txt``            island, instance, cell, place and orientation of
                                                      each spare cell
+Grade                    ``L_grade.txt``             speed grade of the views, its clock periods, and
+                                                     the other grade that the layout is signed off at
 Checksums                ``SHA256SUMS``              SHA-256 sums of the files above
 =======================  ==========================  =====================================================
 
