@@ -306,7 +306,7 @@ netlists came out equal to runs/release_1_4.sha256.
 8 Clean checkout
 ================
 
-A clean checkout of commit a476c9e ran ``make -j3 signoff SIGNOFF_JOBS=8
+A clean checkout of commit e586cd7 ran ``make -j3 signoff SIGNOFF_JOBS=8
 THREADS=8 SIGNOFF_FLAGS=--release``, then ``make handoff``, the spare and
 clock-leaf self-tests and the hashes of runs/release_1_4.sha256. The results
 are given in the following table.
@@ -324,14 +324,16 @@ Hand-off                       both levels built and checked, port arcs    15 mi
                                within 1.4 ps and 10.7 ps, EQUIVALENT
 Self-tests                     spares and clock leaves rejected their      13 s
                                bad copies at both levels
-Hashes                         39 of 39 files equal                        1 s
+Hashes                         41 of 41 files equal                        1 s
 =============================  ==========================================  ==========
 
 The figures of the four runs equal those recorded in runs/signoff.csv from
 the working tree, and the layouts were built with the same eight threads.
 The lock check is N/A in a clone with no locked files beside it. It passes
 in the working tree. ``.ci/run`` passed with an empty HOME on commit
-9e37bc3 in 6 min 23 s.
+e586cd7 in 9 min 2 s. An earlier clean checkout of a476c9e, before the hand-off
+named the grade in ``L_grade.txt``, gave the same verdicts and 39 equal
+files.
 
 9 Not run
 =========
