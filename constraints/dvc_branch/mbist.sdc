@@ -21,8 +21,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks $clock]
 # Memory BIST runs with scan off.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# bist_en holds both SRAMs on their BIST ports for the whole test.
-set_case_analysis 1 [get_ports bist_en]
+# bist_en holds both SRAMs on their BIST ports for the whole test. It is
+# left free, so that its paths to the BIST registers and the SRAM port
+# selects are timed against clk from its port budget. The functional paths
+# that this also times are those of func.
 
 # Scan ports carry data only in shift. Here they are given a tenth of the
 # cycle, which keeps them timed without binding the layout.

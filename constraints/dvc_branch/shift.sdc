@@ -18,8 +18,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks $clock]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Shift: every scan flip-flop takes its scan input.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Shift: scan_en is left free, so that its network to the scan enable of
+# every scan flip-flop and the test enable of every clock gate is timed
+# against the scan clock from its port budget. The functional paths that
+# this also times run at the shift period.
+set_case_analysis 1 [get_ports test_mode]
 
 # The SRAMs stay on their functional ports in scan.
 set_case_analysis 0 [get_ports bist_en]

@@ -31,7 +31,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The BIST controller holds every SRAM on its BIST port for the whole test.
-set_case_analysis 1 [get_pins u_mbist_control.bist_en*/Q]
+# Its enable register is left free, so that the enable's paths to the
+# branches' BIST registers and SRAM port selects are timed against clk. The
+# functional paths that this also times are those of func.
 
 # Scan ports carry data only in shift. Here they are given a tenth of the
 # cycle, which keeps them timed without binding the layout.

@@ -28,9 +28,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Shift: the group muxes select the scan clocks and every scan flip-flop takes
-# its scan input.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Shift: the group muxes select the scan clocks. scan_en is left free, so
+# that its network to the scan enable of every scan flip-flop and the test
+# enable of every clock gate is timed against the scan clocks from its port
+# budget. The functional paths that this also times run at the shift period.
+set_case_analysis 1 [get_ports test_mode]
 
 # The SRAMs stay on their functional ports in scan.
 set_case_analysis 0 [get_pins u_mbist_control.bist_en*/Q]
