@@ -398,10 +398,20 @@ what each mode constrains.
 Mode         Clocks                          Case analysis and timed paths
 ===========  ==============================  ==============================================
 func         ``clk``, ``aclk``, ``tck``      functional paths, BIST enable 0
-shift        scan clocks, ``tck``            scan paths, ``scan_en`` 1, group stagger
+shift        scan clocks, ``tck``            scan and functional paths, ``scan_en`` free
+                                             with its port budget, group stagger
 capture      scan clocks, ``tck``            functional paths, one group a cycle, ``scan_en`` 0
-mbist        ``clk``, ``aclk``, ``tck``      SRAM BIST ports, BIST enable 1
+mbist        ``clk``, ``aclk``, ``tck``      functional paths and SRAM BIST ports, BIST
+                                             enable free
 ===========  ==============================  ==============================================
+
+``scan_en`` is timed in shift from its port to the scan enable of every scan
+flip-flop and the test pin of every clock gate, against the scan clocks with
+the budget of section 7.4. The BIST enable register of the top is timed in
+mbist against ``clk`` to the branches' ``bist_en`` ports, and each branch
+times ``bist_en`` to its BIST register. Both are single-cycle paths, so no
+exception applies to them. ``test_mode`` is a static pin, held for the whole
+test, and is a constant in every mode.
 
 4.3 Resets
 ----------
