@@ -168,8 +168,9 @@ Reset                 Effect
                       slave keeps the accesses under way and answers them after release,
                       with SLVERR for those not answered when the reset fell. The TAP
                       runs on.
-``s_axi_aresetn``     Resets the AXI slave and the registers. The core goes on with the
-                      reset values (every branch enabled), so the output continues.
+``s_axi_aresetn``     Resets the AXI slave, the RW registers and IRQ_STATUS. The core goes
+                      on with the reset values (every branch enabled), so the output
+                      continues. The RO registers go on showing the state of the core.
 ``trst_n``            Resets the TAP only, to Test-Logic-Reset with IDCODE selected.
 ====================  ===================================================================
 
@@ -181,8 +182,9 @@ Step  Action
 1     Hold ``rst_n``, ``s_axi_aresetn`` and ``trst_n`` low while ``clk`` runs for at least 8
       cycles, so that the divider is cleared and ``axi_clk_out`` stops low.
 2     Release ``rst_n``. The first carrier transfer can take place four cycles later.
-3     Release ``s_axi_aresetn`` with ``rst_n`` or later. The AXI slave accepts transfers at
-      most three ``axi_clk_out`` cycles after the later of the two releases.
+3     Release ``s_axi_aresetn`` with ``rst_n`` or later. The AXI slave accepts the first
+      request at the fourth rising edge of ``axi_clk_out`` after the later of the two
+      releases.
 4     Release ``trst_n`` against ``tck``. The TAP follows ``tms`` from the next rising edge
       of ``tck``.
 ====  ========================================================================================
@@ -200,7 +202,11 @@ chain's ports, groups, length and flip-flop order, and ``checks/scan_shift``
 shifts patterns through all 16 chains of the final netlist. Patterns are
 not delivered. The memory BIST runs March C- on all eight SRAMs in
 functional mode. It is started over AXI or through the TAP, and it reports
-a fail bit per SRAM.
+a fail bit per SRAM. While a run is busy, no enabled branch may receive
+carriers, so the branches must be disabled or their streams stopped for the
+run. A run overwrites both SRAMs of every branch. Symbols held or read during
+it leave with undefined soft bits, and the first symbol after it is
+demodulated against zero (interface specification, section 2.4).
 
 8 Power connection
 ==================

@@ -144,6 +144,12 @@ The fail bits are ordered as in BIST_STATUS (5). A BIST request from the TAP
 crosses into ``clk`` through a synchronizer and starts a run within eight
 ``clk`` cycles of Update-DR, or after the core reset if it is asserted.
 
+While a BIST run is busy, no enabled branch may receive carriers. The
+branches must be disabled or their streams stopped for the run. A run
+overwrites both SRAMs of every branch, so symbols held or read during it
+leave with undefined soft bits, and the first symbol after it is demodulated
+against zero.
+
 3 Ports of dvc_branch
 =====================
 
@@ -216,8 +222,24 @@ the symbol if its slot is full, counts it in ``stat_dropped`` (saturating at
 Otherwise it writes the symbol and reports it with ``sym_drop`` low once its
 last word is written. Reports leave in symbol order, one per symbol, with
 ``sym_index`` and ``sym_parity``. A release of a slot that is not full is
-ignored. A release in the cycle in which the branch checks the slot for a new
-symbol takes effect first, so the symbol is stored.
+ignored.
+
+The branch checks the slot of a new symbol at a fixed rising edge of ``clk``,
+counted from the edge that transfers the symbol's ``car_start`` (edge 0). The
+edge depends on ``NUM_HYPOTHESES`` as the following table gives.
+
+================  ==========
+NUM_HYPOTHESES    Slot check
+================  ==========
+5 (built)         edge 13
+7                 edge 15
+9                 edge 17
+11                edge 19
+================  ==========
+
+A release with ``rd_release`` high at that edge or earlier takes effect
+first, so the symbol is stored. A release at a later edge comes too late for
+the symbol.
 
 3.3 Memory BIST port
 --------------------
@@ -252,11 +274,12 @@ Reset                 Effect while asserted and after release
                       fall. The slave keeps the accesses under way and answers
                       them after release (4.1). The TAP keeps running.
 ``s_axi_aresetn``     The AXI slave drops every handshake output at once and
-                      forgets the accesses under way. The registers go to their
-                      reset values at the third rising edge of ``aclk`` and keep
-                      them until release. The core goes on and takes the reset
-                      values from that edge (every branch enabled), so the output
-                      continues.
+                      forgets the accesses under way. The RW registers and
+                      IRQ_STATUS go to their reset values at the third rising
+                      edge of ``aclk`` and keep them until release. The RO
+                      registers go on showing the state of the core (section 5).
+                      The core goes on and takes the reset values from that edge
+                      (every branch enabled), so the output continues.
 ``trst_n``            Only the TAP is reset, to Test-Logic-Reset with IDCODE
                       selected. Release is timed against ``tck`` and the TAP
                       follows ``tms`` from the first rising edge of ``tck``
@@ -276,7 +299,7 @@ Control              Value     Register
 ``cfg_smooth``       3         SMOOTH_SHIFT
 ``cfg_loss_limit``   2         LOSS_LIMIT
 ``combine_shift``    2         COMBINE_SHIFT
-``align_timeout``    8         ALIGN_TIMEOUT
+``align_timeout``    7         ALIGN_TIMEOUT
 ===================  ========  ===============================
 
 ``rst_n`` must stay low for at least four ``clk`` cycles.
@@ -285,9 +308,12 @@ The core reset is released through a two-stage synchronizer, so
 rises, and the first carrier is transferred at the fourth.
 The ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 rise at the second rising edge of ``aclk`` after ``rst_n`` rises, and at the
-third after ``s_axi_aresetn`` rises. A request is therefore accepted at most
-three ``aclk`` cycles after the later of the two resets is released. No port
-accepts a transfer while the logic behind it is in reset.
+third after ``s_axi_aresetn`` rises. ``aclk`` makes no edge while the core is
+in reset, so for an AXI reset released before or with ``rst_n`` the edges
+count from the restart of ``aclk``. A request is therefore accepted from the
+third ``aclk`` edge after ``rst_n`` rises and from the fourth after
+``s_axi_aresetn`` rises, whichever comes later. No port accepts a transfer
+while the logic behind it is in reset.
 
 4.1 Accesses under a core reset
 -------------------------------
@@ -295,7 +321,8 @@ accepts a transfer while the logic behind it is in reset.
 The AXI master is not reset with the core, so the slave answers every access
 that it has accepted. An access that has been accepted but not answered when
 ``aclk`` stops is answered after release with SLVERR, and a write among them
-is not performed. A response that is offered when ``aclk`` stops stays OKAY
+is not performed. A write of which one half has been accepted counts as
+accepted. A response that is offered when ``aclk`` stops stays OKAY
 and is given after release. ``aclk`` can make one more rising edge within
 half a ``clk`` cycle after ``rst_n`` falls. An access that is completed at
 that edge is performed normally, because the registers are still intact.
@@ -312,12 +339,19 @@ mbist     0            0          SRAMs on their BIST ports (BIST running)
 5 AXI4-Lite registers
 =====================
 
-The slave decodes ``addr[11:2]``. A write takes effect when both its address
-and data have been accepted, and its response follows in the next ``aclk``
-cycle. Unmapped addresses read 0 and ignore writes, with an OKAY response.
-Every response is OKAY, except that an access interrupted by a core reset
-ends with SLVERR (4.1). ``s_axi_wstrb`` enables bytes of RW fields. Reset
-values apply after either ``s_axi_aresetn`` or the core reset (section 4).
+The slave decodes ``addr[11:2]``. A write is performed at the first rising
+edge of ``aclk`` after the edge that accepts the later half of the write
+(address or data), and ``s_axi_bvalid`` rises at that edge. Unmapped
+addresses read 0 and ignore writes, with an OKAY response. Every response is
+OKAY, except that an access interrupted by a core reset ends with SLVERR
+(4.1). ``s_axi_wstrb`` enables bytes of RW fields.
+
+The core reset sets every register to its reset value. An AXI reset alone
+resets the RW registers and IRQ_STATUS (section 4). The RO registers show the
+state of the core, which only ``rst_n`` resets, so SYMBOLS_OUT,
+BIST_STATUS and the BRANCHb_STATUS, BRANCHb_DROPPED and BRANCHb_SKIPPED
+registers go on unchanged through an AXI reset. The registers are listed in
+the following table.
 
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields
@@ -330,9 +364,10 @@ Offset  Name                Type  Reset         Fields
 0x014   COMBINE_SHIFT       RW    0x0000_0002   [1:0] combiner right shift
 0x018   IRQ_ENABLE          RW    0x0000_0000   same bits as IRQ_STATUS
 0x01C   IRQ_STATUS          W1C   0x0000_0000   [3:0] lock change of branch b,
-                                                [7:4] symbol dropped or skipped
-                                                in branch b, [8] BIST done
-0x020   BIST_CTRL           W     --            [0] write 1 to start a BIST run
+                                                [7:4] drop event of branch b,
+                                                [8] BIST done
+0x020   BIST_CTRL           W     --            [0] write 1 to start a BIST run,
+                                                reads 0
 0x024   BIST_STATUS         RO    0x0000_0000   [0] busy, [1] done, [15:8] fail
                                                 bits, 2b for ``u_prev`` and
                                                 2b + 1 for ``u_soft`` of branch b
@@ -342,7 +377,8 @@ Offset  Name                Type  Reset         Fields
 0x040   BRANCH0_STATUS      RO    0x0000_7F00   [0] lock, [1] timed out, [7:4] offset,
                                                 [14:8] symbol
 0x044   BRANCH0_DROPPED     RO    0x0000_0000   [15:0] ``stat_dropped`` of the branch
-0x048   BRANCH0_SKIPPED     RO    0x0000_0000   [15:0] slots released unread
+0x048   BRANCH0_SKIPPED     RO    0x0000_0000   [15:0] slots released unread,
+                                                saturates at 65,535
 0x050   BRANCH1_STATUS      ...                 as branch 0, at 0x050 to 0x058
 0x060   BRANCH2_STATUS      ...                 at 0x060 to 0x068
 0x070   BRANCH3_STATUS      ...                 at 0x070 to 0x078
@@ -358,9 +394,31 @@ IRQ_ENABLE is set, and follows a change of either within two ``aclk``
 cycles. The lock bit of BRANCHb_STATUS reads 0 while bit 1 is set, which
 shows that the alignment controller has timed the branch out (6.9). Every
 change of the lock bit raises the lock change event of the branch, whatever
-its cause. The reset
-values of ENABLE keep every branch receiving after an AXI reset, because a
-stalled branch would stop the shared FFT.
+its cause. The drop event of a branch is raised when the branch reports a
+dropped symbol (``sym_drop``), or when a slot of the branch is released
+unread (6.9). The reset values of ENABLE keep every branch receiving after
+an AXI reset, because a stalled branch would stop the shared FFT.
+
+A written control value reaches the branches through one ``clk`` register.
+The following table gives the first use of a new value of ENABLE,
+LOCK_THRESHOLD, SMOOTH_SHIFT and LOSS_LIMIT in the built branch. Edges are
+rising edges of ``clk``, counted from the ``aclk`` edge that performs the
+write (edge 0), and a negative edge lies before the write. A symbol or
+subband closes at the edge that transfers the carrier or ``car_start`` that
+closes it (6.2, 6.7), and a decision takes effect 13 edges after its phase
+reference symbol closes (6.6).
+
+==================  ===========================================================
+Register            New value first used by
+==================  ===========================================================
+ENABLE              the carriers, ``car_start`` included, transferred from
+                    edge 1
+LOCK_THRESHOLD      the decision on a phase reference symbol that closes at
+                    edge -4 or later, which takes effect at edge 9 or later
+SMOOTH_SHIFT        the update of a subband that closes at edge -12 or later,
+                    or at edge -13 or later when position 1,535 closes it
+LOSS_LIMIT          a decision that takes effect at edge 2 or later
+==================  ===========================================================
 
 5.1 Requests that meet
 ----------------------
@@ -423,12 +481,16 @@ any other k is accepted and discarded.
 A symbol starts with ``car_start``. A symbol with ``car_null`` high is a null
 symbol. It starts a new frame: the symbol index is set to 0 and the frame
 parity is inverted. Every other symbol increments the index, which saturates
-at 127. After reset the index is 127 and the parity 0, so nothing is
-detected or stored before the first null symbol. The first symbol after a null symbol (index 1) is the phase reference
+at 127. After reset the index is 127 and the parity 0. Symbols before the
+first null symbol are demodulated, written to ``u_prev`` and update the
+estimate. Only detection and ``u_soft`` wait for the first null symbol. The
+first symbol after a null symbol (index 1) is the phase reference
 symbol. Symbols with index 2 to 76 carry data. A branch closes a symbol after
 its position 1,535 has been processed, or at the next ``car_start``, whichever
-comes first. Every position of a closed symbol that did not arrive counts as
-zero, both in ``u_prev`` and in ``u_soft``.
+comes first. Carriers that arrive after a symbol has closed and before the
+next ``car_start`` are discarded, by the synchronizer too. Every position of
+a closed symbol that did not arrive counts as zero, both in ``u_prev`` and in
+``u_soft``.
 
 Bins may be left out, with one rule: every word of three positions (6.4)
 that receives a carrier must receive at least two. A symbol that breaks the
@@ -444,12 +506,15 @@ the previous position of the symbol is discarded.
 A disabled branch (``cfg_enable`` low) accepts every carrier and discards it.
 It still follows null symbols, so its frame parity stays in step. Disabling
 clears the branch's lock, offset and pending symbol. A symbol in progress is
-abandoned without a report and frees the slot it claimed. Subbands that
-closed before the branch was disabled keep their estimate update, and the
-open one is not updated. Symbols that a disabled branch discards store
-nothing in ``u_prev``, so the first symbol after enable is demodulated
-against zero. On enable the branch starts acquisition afresh. The symbol
-index and the frame parity keep counting while the branch is disabled.
+abandoned without a report and frees the slot it claimed. A symbol that has
+closed (6.2) is still written and reported. Subbands that closed before the
+branch was disabled keep their estimate update, and the open one is not
+updated. Symbols that a disabled branch discards store nothing in
+``u_prev``, so the first symbol after enable is demodulated against zero. On
+enable the branch starts acquisition afresh. Carriers of a symbol in
+progress when the branch is enabled are discarded. The branch starts with
+the next ``car_start``. The symbol index and the frame parity keep counting
+while the branch is disabled.
 
 6.4 Previous-symbol buffer and demodulation
 -------------------------------------------
@@ -535,6 +600,9 @@ M * 256 >= threshold * E, with the threshold of ``cfg_threshold``.
 6.6 Lock
 --------
 
+The branch decides at the close of every phase reference symbol, as the
+following table gives.
+
 ================================================  ===================================
 Event at the close of a phase reference symbol    Action
 ================================================  ===================================
@@ -542,19 +610,26 @@ Detected, no offset in force or another offset    The winner becomes pending. Lo
                                                   cleared. Misses are cleared.
 Detected, equal to the offset in force            Misses are cleared.
 Not detected                                      Misses are counted. When they reach
-                                                  ``cfg_loss_limit`` (at least 1),
-                                                  lock and the offset in force are
-                                                  cleared.
+                                                  ``cfg_loss_limit``, lock and the
+                                                  offset in force are cleared.
 ================================================  ===================================
 
-The decision is taken within 32 cycles after the phase reference symbol
-closes. A pending offset comes into force at the start of the next null
-symbol that starts after the decision, so a null symbol that follows the
-phase reference symbol more closely defers it by a frame. At
-the start of symbol 2, lock is set if an offset is in force and none is
-pending. ``stat_offset`` shows the offset in force (0 without one). A branch
-stores and reports symbols 2 to 76 of a frame in which it is locked at the
-start of symbol 2, and only while lock lasts.
+A ``cfg_loss_limit`` of 0 acts as 1. Edges below are rising edges of ``clk``
+in the built branch, and each lies ``NUM_HYPOTHESES`` - 5 edges later for
+other values. The decision takes effect at edge 13, counted from the edge
+that transfers the carrier or ``car_start`` that closes the phase reference
+symbol (edge 0), and lock and the offset in force change at that edge when
+the decision clears them. A pending offset comes into force with the first
+null symbol whose ``car_start`` is transferred at edge 12 or later, one edge
+after that transfer, so a null symbol that follows the phase reference
+symbol more closely defers it by a frame. At the start of symbol 2, lock is
+set if an offset is in force and none is pending. ``stat_lock`` then rises at
+edge 13, counted from the edge that transfers the ``car_start`` of symbol 2.
+Symbol 2 takes the lock that the decision on its frame's phase reference
+symbol leaves, however soon after that symbol it starts. ``stat_offset``
+shows the offset in force (0 without one). A branch stores and reports
+symbols 2 to 76 of a frame in which it is locked at the start of symbol 2,
+and only while lock lasts.
 
 6.7 Noise estimate and scaling
 ------------------------------
@@ -632,11 +707,11 @@ and enable, the top records R(b), F(a) inverted by a's correction bit for
 the lowest-numbered member a of the set whose ``stat_symbol`` is 2 or less,
 and a flag that such a member existed. R(b), its flag and every correction
 bit are 0 after a core reset. The alignment state, the time-out bits
-included, is reset only by ``rst_n``. An AXI reset alone changes only the
-control values of section 4. Every choice below uses the membership and
-correction bits as registered at the start of the cycle, so a branch that
-joins in a cycle is not yet a member in it, and a member that leaves in a
-cycle still is.
+included, is reset only by ``rst_n``. An AXI reset alone leaves it as it is,
+and the controller goes on with the control values of section 4. Every
+choice below uses the membership and correction bits as registered at the
+start of the cycle, so a branch that joins in a cycle is not yet a member in
+it, and a member that leaves in a cycle still is.
 
 When b joins and the set holds a member, b takes R(b) if its flag is set,
 otherwise the parity of the last tag that the lowest-numbered member
@@ -681,7 +756,8 @@ T.index[0] to all four branches, one read in every second cycle at most, and
 only while the output FIFO has room for the read and for every read still in
 flight. A branch takes part (its mask bit is set) if it is in the set and its
 slot holds T. Afterwards every slot that held T is released. SYMBOLS_OUT
-counts T.
+counts T. Slots are released unread only between reads. A release that falls
+due while T is read is made after its last read.
 
 For each carrier of a beat and each of its two soft bits, with the branch
 soft bits x_b masked to zero where the mask bit is clear::

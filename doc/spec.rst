@@ -430,8 +430,8 @@ Reset                   Source                                      Clears
                         ``clk`` flip-flops                          pending events. In the slave it holds the
                                                                     ready outputs low and marks the accesses
                                                                     under way.
-``axi_sync_reset_n``    ``axi_reset_n`` through two more ``aclk``   the registers and the pending events, as a
-                        flip-flops, so both edges are synchronized  synchronous clear
+``axi_sync_reset_n``    ``axi_reset_n`` through two more ``aclk``   the RW registers, IRQ_STATUS and the
+                        flip-flops, so both edges are synchronized  pending events, as a synchronous clear
 ======================  ==========================================  ==========================================
 
 The core reset leaves the handshake state of the slave alone. The AXI master
@@ -523,6 +523,8 @@ branches in common. Each branch registers the operation once, compares the
 read data of its own SRAMs and keeps a sticky fail bit per SRAM, so no
 64-bit read data crosses the die. March C- makes ten passes over the 512
 words, so a run takes 5,120 operations and a few cycles of pipeline.
+A run overwrites both SRAMs of every branch, so no enabled branch may
+receive carriers while it is busy (interface specification, section 2.4).
 
 5.3 TAP
 -------
