@@ -186,8 +186,8 @@ run or check that covers each.
        other symbols of the other branches.
      - high
      - Every null symbol starts a frame, whatever came before it. The index
-       saturates at 127, and after reset nothing is stored before the first
-       null symbol.
+       saturates at 127, and after reset nothing is detected or stored in
+       ``u_soft`` before the first null symbol.
      - every run that streams carriers, whose frames hold 0 to 4 data
        symbols (core_reset has the shortest)
    * - DR-15
