@@ -28,6 +28,14 @@ GAIN_READ_CYCLES = 10
 PENDING_CYCLES = 2
 DIVISION_CYCLES = 17
 
+# Longest wait from the close of a subband at the port to the first carrier
+# scaled with its new gain. The request comes 13 cycles after the close, in
+# the cycle in which a division of the same subband starts with the estimate
+# before. The other 15 subbands and then the subband itself follow, each
+# start deferred a cycle by an estimate write, and the new gain is read 10
+# cycles after a carrier.
+GAIN_WAIT_CYCLES = LAST_REQUEST_CYCLES + 16 * (2 * DIVISION_CYCLES + 2) + 2 * DIVISION_CYCLES + 1 - GAIN_READ_CYCLES
+
 # Symbols far apart: every division has finished before the next one starts
 FAR_APART = 1 << 20
 
@@ -227,9 +235,10 @@ class Divider:
     """The shared gain divider, cycle by cycle, and the gains in force.
 
     A request of subband s at cycle R writes the estimate at R + 1 and marks
-    s pending from R + 2. The divider starts the lowest pending subband when
-    it is idle and no estimate is written in that cycle, and the new gain is
-    read by carriers from the cycle after the division finishes.
+    s pending from R + 2. The divider starts a pending subband when it is
+    idle and no estimate is written in that cycle, taking the first one
+    after the subband it started last, and the new gain is read by carriers
+    from the cycle after the division finishes.
     """
 
     def __init__(self):
@@ -238,6 +247,8 @@ class Divider:
         self.estimates = [[] for _ in range(SUBBANDS)]
         self.changes = []
         self.free = 0
+        self.last = SUBBANDS - 1
+        self.longest_wait = 0
 
     def request(self, cycle, subband, se, sm):
         self.requests.append((cycle, subband))
@@ -259,14 +270,17 @@ class Divider:
                 start += 1
             if start > until:
                 break
-            ready = [(subband, n) for n, (cycle, subband) in enumerate(self.requests)
-                     if cycle + PENDING_CYCLES <= start]
-            subband = min(ready)[0]
-            self.requests = [r for r in self.requests if not (r[1] == subband and r[0] + PENDING_CYCLES <= start)]
+            ready = {subband for cycle, subband in self.requests if cycle + PENDING_CYCLES <= start}
+            subband = min(ready, key=lambda s: (s - self.last - 1) % SUBBANDS)
+            self.last = subband
+            served = [r for r in self.requests if r[1] == subband and r[0] + PENDING_CYCLES <= start]
+            self.requests = [r for r in self.requests if r not in served]
             se, sm = self.estimate_at(subband, start)
             turn = start + (1 if se <= 0 or (sm >> 8) >= se else DIVISION_CYCLES)
             finish = turn + (1 if sm <= NOISE_FLOOR >> 16 else DIVISION_CYCLES)
             self.changes.append((finish + 1, subband, gain_of(se, sm)))
+            oldest = min(cycle for cycle, _ in served) - LAST_REQUEST_CYCLES
+            self.longest_wait = max(self.longest_wait, finish + 1 - GAIN_READ_CYCLES - oldest)
             self.free = finish + 1
 
     def gain(self, subband, cycle):
@@ -372,11 +386,25 @@ class Branch:
         soft = [(0, 0)] * POSITIONS
         error_sum = [0] * SUBBANDS
         magnitude_sum = [0] * SUBBANDS
-        reached = [False] * SUBBANDS
         correlation = Correlation(self.steps) if self.index == 1 else None
         close_cycle = None
-        closes = {}
         last_position = -1
+
+        # Smoothing, and the request to the divider as each subband closes.
+        # A request goes in before the gains of later carriers are read,
+        # since it can take the divider from an older waiting subband.
+        def smooth(subband):
+            se = self.smoothed_error[subband]
+            sm = self.smoothed_magnitude[subband]
+
+            # An empty estimate takes the sums as they are
+            shift = config.smooth if sm != 0 else 0
+            se += (error_sum[subband] - se) >> shift
+            sm += (magnitude_sum[subband] - sm) >> shift
+            self.smoothed_error[subband] = se
+            self.smoothed_magnitude[subband] = sm
+            return se, sm
+
         for count, (raw_index, i, q) in enumerate(carriers):
             if correlation is not None:
                 correlation.add(raw_index, i, q)
@@ -385,7 +413,8 @@ class Branch:
                 continue
             subband = position // SUBBAND_WIDTH
             if last_position >= 0 and subband != last_position // SUBBAND_WIDTH:
-                closes[last_position // SUBBAND_WIDTH] = start + count + REQUEST_CYCLES
+                closed = last_position // SUBBAND_WIDTH
+                self.divider.request(start + count + REQUEST_CYCLES, closed, *smooth(closed))
             last_position = position
             i_prev, q_prev = self.previous[position]
             dr, di = derotate(*demodulate(i, q, i_prev, q_prev), offset)
@@ -395,33 +424,18 @@ class Branch:
             error = abs(dr) - abs(di)
             error_sum[subband] += (error * error) >> 8
             magnitude_sum[subband] += abs(dr) + abs(di)
-            reached[subband] = True
 
             # Carriers after the close are discarded, by the synchronizer too
             if position == POSITIONS - 1:
                 close_cycle = start + count
-                closes[subband] = close_cycle + LAST_REQUEST_CYCLES
+                self.divider.request(close_cycle + LAST_REQUEST_CYCLES, subband, *smooth(subband))
                 break
         self.previous = current
 
-        # Smoothing, and the gains that the divider computes from it. A
-        # subband left open is requested when the next symbol starts.
-        for subband in range(SUBBANDS):
-            if not reached[subband]:
-                continue
-            se = self.smoothed_error[subband]
-            sm = self.smoothed_magnitude[subband]
-
-            # An empty estimate takes the sums as they are
-            smooth = config.smooth if sm != 0 else 0
-            se += (error_sum[subband] - se) >> smooth
-            sm += (magnitude_sum[subband] - sm) >> smooth
-            self.smoothed_error[subband] = se
-            self.smoothed_magnitude[subband] = sm
-            if subband in closes:
-                self.divider.request(closes[subband], subband, se, sm)
-            else:
-                self.open_subband = (subband, se, sm)
+        # A subband left open is requested when the next symbol starts
+        if close_cycle is None and last_position >= 0:
+            subband = last_position // SUBBAND_WIDTH
+            self.open_subband = (subband,) + smooth(subband)
 
         result.stored = 2 <= self.index <= 76 and self.lock
         result.soft = soft

@@ -24,33 +24,52 @@ module dvc_branch_divider (
   // -------------------------------------------------------------------------
 
   logic [15:0] pending_q;
+  logic [15:0] pending_next;
+  logic [3:0]  last_q;
+  logic [3:0]  last_next;
+  logic [3:0]  selected_q;
+  logic [3:0]  selected_next;
   logic        busy_q;
   logic        start;
-  logic [3:0]  selected;
+
+  assign start        = ~busy_q & ~update_valid & (pending_q != 16'd0);
+  assign read_subband = selected_q;
 
   always_comb begin
-    selected = 4'd0;
-    for (int s = 15; s >= 0; s--) begin
-      if (pending_q[s]) begin
-        selected = 4'(s);
+    for (int s = 0; s < 16; s++) begin
+      if (update_valid && (update_subband == 4'(s))) begin
+        pending_next[s] = 1'b1;
+      end else if (start && (selected_q == 4'(s))) begin
+        pending_next[s] = 1'b0;
+      end else begin
+        pending_next[s] = pending_q[s];
       end
     end
   end
 
-  assign start        = ~busy_q & ~update_valid & (pending_q != 16'd0);
-  assign read_subband = selected;
+  assign last_next = start ? selected_q : last_q;
+
+  // Round robin from the subband after the one served last. The choice is
+  // made a cycle ahead from the next pending set and held in a register, to
+  // keep the search off the path through the estimate's read mux.
+  always_comb begin
+    selected_next = 4'd0;
+    for (int n = 16; n >= 1; n--) begin
+      if (pending_next[4'(last_next + 4'(n))]) begin
+        selected_next = 4'(last_next + 4'(n));
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q <= 16'd0;
+      pending_q  <= 16'd0;
+      last_q     <= 4'd15;
+      selected_q <= 4'd0;
     end else begin
-      for (int s = 0; s < 16; s++) begin
-        if (update_valid && (update_subband == 4'(s))) begin
-          pending_q[s] <= 1'b1;
-        end else if (start && (selected == 4'(s))) begin
-          pending_q[s] <= 1'b0;
-        end
-      end
+      pending_q  <= pending_next;
+      last_q     <= last_next;
+      selected_q <= selected_next;
     end
   end
 
@@ -109,7 +128,7 @@ module dvc_branch_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      subband_q   <= selected;
+      subband_q   <= selected_q;
       magnitude_q <= read_magnitude;
       remainder_q <= dividend;
       divisor_q   <= {read_error[25:0], 15'd0};
