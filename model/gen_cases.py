@@ -16,7 +16,7 @@ from channel import (
 )
 from dvc_model import (
     ACTIVE_CARRIERS, CARRIERS_PER_WORD, DECIDE_CYCLES, NUM_HYPOTHESES, OFFSET_RANGE, POSITIONS, REPORT_CYCLES,
-    STEPS, SUBBAND_WIDTH, WORDS, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate,
+    STEPS, SUBBAND_WIDTH, WORDS, GAIN_WAIT_CYCLES, Alignment, Branch, BranchConfig, carrier_of, combine_symbol, position_of, rotate,
     soft_words,
 )
 
@@ -38,6 +38,7 @@ EVENT_SKIPPED = 11
 EVENT_TIMED_OUT = 12
 EVENT_LAG = 13
 EVENT_LAG_SKIP = 14
+EVENT_QUIET = 15
 
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
@@ -99,6 +100,10 @@ def hold_until(symbols, branch, carriers):
 #             closes only at the next car_start
 # lags        branch -> whole symbols by which its stream starts after the earliest one,
 #             added to its skew; the testbench checks it that many symbols behind
+# idle        idle cycles between the symbols of every stream, GAP_CYCLES if not given
+# thin        symbols that carry only THIN_KEPT of every subband, in every branch
+# quiet       (first, end) symbols whose windows go unchecked, for symbols shorter than
+#             the status reads
 
 RUNS = {
     "workload": dict(
@@ -193,6 +198,25 @@ RUNS = {
         seed=124, frames=[2, 3, 3], offsets=[-1, 2, 0, 1], snr_db=[12, 10, 11, 11],
         stops={3: (7, 600, 9)}, events=[(0, EVENT_ALIGN_TIMEOUT, 0)],
         config=dict(irq_enable=0x0FF), strict=True,
+    ),
+
+    # Thin data symbols close all 16 subbands within 32 cycles, faster than
+    # the divider serves them. Only branch 0 locks. Frame 1 starts with two
+    # full symbols, so that no word of u_soft is read before it was written,
+    # and ends with one, which closes at its last position.
+    "gain_order": dict(
+        seed=126, frames=[2, 9], offsets=[0, 1, -1, 2], snr_db=[14, 12, 12, 12], idle=150,
+        removed=[(b, f) for b in (1, 2, 3) for f in range(2)], thin=range(8, 13),
+        drops=[(0, 9), (0, 10), (0, 12), (0, 13)], config=dict(smooth=0), strict=True,
+    ),
+    # 56 thin symbols, 30 idle cycles apart, between full ones. A slot comes
+    # free once in about eight of them, and the drops are those of the
+    # read-out at full speed, some of them within 8 cycles of a release.
+    "gain_wait": dict(
+        seed=127, frames=[2, 60], offsets=[0, 1, -1, 2], snr_db=[14, 12, 12, 12], idle=30,
+        removed=[(b, f) for b in (1, 2, 3) for f in range(2)], thin=range(8, 64), quiet=(8, 64),
+        drops=[(0, 4 + index) for index in range(5, 61) if index not in (13, 20, 29, 36, 43, 52, 59)],
+        config=dict(smooth=0), strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -361,6 +385,17 @@ HEAD_GUARD_BINS = 64
 # is demodulated against zero.
 EARLY_HEAD_WORD = 418
 EARLY_GUARD_BINS = 15
+
+
+# Positions kept in every subband of a thin symbol, from the first of the
+# subband: two of the three of one word
+THIN_KEPT = (81, 82)
+
+# Thin symbols are received this much stronger, so that the magnitude of two
+# carriers clears the noise floor of the gain
+THIN_BOOST = 3
+THIN_LEFT_OUT = set(range(POSITIONS)) - {SUBBAND_WIDTH * s + n for s in range(POSITIONS // SUBBAND_WIDTH)
+                                         for n in THIN_KEPT}
 
 
 def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
@@ -547,6 +582,10 @@ def generate(run, spec):
     config = dict(DEFAULTS)
     config.update(spec.get("config", {}))
     events = sorted(spec.get("events", []))
+    idle = spec.get("idle", GAP_CYCLES)
+    if "quiet" in spec:
+        first, end = spec["quiet"]
+        events.append((first, EVENT_QUIET, end))
     drops = set(spec.get("drops", []))
     removed = set(spec.get("removed", []))
     missing = set(spec.get("missing", []))
@@ -614,8 +653,10 @@ def generate(run, spec):
     outputs = []
     beats = []
 
+    longest_wait = 0
     for number, planned in enumerate(symbols):
         if planned.first_of_segment and number > 0:
+            longest_wait = max([longest_wait] + [b.divider.longest_wait for b in branches])
             branches = [Branch() for _ in range(BRANCHES)]
             enabled = [True] * BRANCHES
             branch_config = BranchConfig(config["threshold"], config["smooth"], config["loss_limit"])
@@ -646,7 +687,7 @@ def generate(run, spec):
         for branch in range(BRANCHES):
             first, kept, resume = stops.get(branch, (None, 0, None))
             resumed = first is not None and number == resume
-            gaps.append(None if planned.first_of_segment or resumed else GAP_CYCLES)
+            gaps.append(None if planned.first_of_segment or resumed else idle)
 
         symbol_transfers = []
         shape = spec.get("shapes", {}).get(number)
@@ -667,6 +708,9 @@ def generate(run, spec):
                 guard = {"head": HEAD_GUARD_BINS, "early_head": EARLY_GUARD_BINS}.get(shape, 0)
             if number in spec.get("gap", ()):
                 left_out |= set(range(6))
+            if number in spec.get("thin", ()):
+                left_out |= THIN_LEFT_OUT
+                bins = {r: THIN_BOOST * value for r, value in bins.items()}
             if (branch, number) in spec.get("tails", ()):
                 left_out |= set(range(POSITIONS - 6, POSITIONS))
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
@@ -734,7 +778,7 @@ def generate(run, spec):
                 start = stream_starts[leader][number] + 1
             stream_starts[branch][number] = start
             transfer_counts[branch][number] = len(symbol_transfers[branch])
-            next_start[branch] = start + len(symbol_transfers[branch]) + GAP_CYCLES
+            next_start[branch] = start + len(symbol_transfers[branch]) + idle
             alignment.started(branch, number, start, results[branch].parity, results[branch].index)
             if number + 1 < len(symbols) and not symbols[number + 1].first_of_segment:
                 null_next = symbols[number + 1].kind == "null"
@@ -827,6 +871,12 @@ def generate(run, spec):
             beats.extend(combine_symbol([r.soft if r is not None else None for r in results], combined,
                                         combine_shift))
 
+    # Every gain follows its estimate within the bound of interface 6.7
+    longest_wait = max([longest_wait] + [b.divider.longest_wait for b in branches])
+    if longest_wait > GAIN_WAIT_CYCLES:
+        raise SystemExit(f"{run}: a gain comes {longest_wait} cycles after its subband closed, "
+                         f"limit {GAIN_WAIT_CYCLES}")
+
     mistagged += alignment.mistagged
     for number, branch, reference in mistagged:
         raise SystemExit(f"{run}: the join rule gives branch {branch} at symbol {number} another frame parity "
@@ -837,7 +887,7 @@ def generate(run, spec):
     events.sort()
     info = [
         (len(symbols), "symbols"),
-        (GAP_CYCLES, "gap cycles between symbols"),
+        (idle, "gap cycles between symbols"),
     ]
     info += [(skew[b], f"start delay of branch {b}") for b in range(BRANCHES)]
     info += [(len(carriers[b]), f"transfers of branch {b}") for b in range(BRANCHES)]
@@ -865,7 +915,7 @@ def generate(run, spec):
     write_hex(os.path.join(directory, "outputs.hex"), outputs, 4)
     write_hex(os.path.join(directory, "beats.hex"), beats if spec.get("strict") else [], 12)
     write_hex(os.path.join(directory, "bits.hex"), bit_words(symbols, sent_bits, removed), 4)
-    return len(symbols), len(outputs)
+    return len(symbols), len(outputs), longest_wait
 
 
 def lag_skip_events(run, lags, releases, decisions, events, stream_starts, transfer_counts, symbol_count):
@@ -980,8 +1030,8 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
     arguments = parser.parse_args()
     for run in arguments.runs or RUNS:
-        count, outputs = generate(run, RUNS[run])
-        print(f"{run}: {count} symbols, {outputs} output symbols")
+        count, outputs, wait = generate(run, RUNS[run])
+        print(f"{run}: {count} symbols, {outputs} output symbols, gains at most {wait} cycles after the close")
     return 0
 
 
