@@ -519,8 +519,8 @@ others.
   and each symbol leaves within 66 cycles of its last carrier. No run
   reaches the saturation of the wait counter. Its upper byte reaches 255,
   which is not below any ALIGN_TIMEOUT, 255 cycles before it saturates, so
-  saturation cannot hold a time-out back, and the bench's 32 symbols (49,568
-  cycles) hold no wait of 65,280 cycles.
+  saturation cannot hold a time-out back, and no run of the bench is long
+  enough to hold a wait of 65,280 cycles.
 * Streams that start more than about 990 cycles apart, within the offset of
   1,541 cycles that the interface allows, make the leading branches drop
   symbols at the fastest delivery of the FFT, because every decision waits
@@ -599,7 +599,7 @@ others.
   27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, within the bars of 85%
   and 70%. After DR-35 the draw of the top is the same. Its mutant 3, the
   divider's ``busy_q && (step_q != 5'd0)`` stuck at 1 in ``u_branch2``
-  (``dvc_branch_divider.sv``, line 122), now survives every run, and its
+  (``dvc_branch_divider.sv`` of release 1.4, line 122), now survives every run, and its
   equivalence proof ends undecided at the tool's 20 s limit. It shifts the
   divisor and quotient only after a division has finished. The top reads
   29 of 30 and 19 of 20 with every run, and 28 of 30 and 18 of 20 by the

@@ -658,9 +658,14 @@ the subband's gain g is computed from the ratio r and the noise floor f
     g = max(0, min(r, 4 * (r - f)))
 
 The gain of subband s computed during symbol t is used for the same subband
-of symbol t + 1 and later, until it is computed again. A gain is ready within
-48 cycles after its subband closes, and carriers of the subband that arrive
-before then are scaled with the gain before it. Gains are 65,535 after
+of symbol t + 1 and later, until it is computed again. The divider serves
+the updated subbands one at a time, in rotation from the subband after the
+one it served last. A gain is ready within 48 cycles after its subband
+closes while no other subband waits or is served, as when subbands close at
+most every 96 cycles, and within 614 cycles for every stream that keeps the
+rule of 6.2. Carriers of the subband that arrive before then are scaled with
+the gain before it. A subband that closes again while it waits keeps its
+place and is served with its newest estimate. Gains are 65,535 after
 reset. Each soft bit is::
 
     soft = sat15((dr * g + 32768) >>> 16)   and likewise for di

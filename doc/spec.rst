@@ -84,8 +84,8 @@ Noise estimator           Accumulates, for each of 16 subbands of 96 carriers, t
                           and its magnitude, and smooths both over symbols with a
                           first-order filter. An empty estimate takes its first sums
                           unsmoothed.
-Divider                   Shared and sequential. Computes the gain of a subband when
-                          the subband closes, the smoothed magnitude over the smoothed
+Divider                   Shared and sequential. Computes the gain of each closed
+                          subband in rotation, the smoothed magnitude over the smoothed
                           spread, lowered to zero toward a subband of noise alone.
 Soft scaling              Multiplies both parts of the product by the gain of its
                           subband, rounds and saturates to 5 bits.
@@ -143,10 +143,21 @@ The floor is in proportion to 1 / m, so it does not cancel in a filter that
 starts from zero as the ratio does. A subband whose smoothed magnitude is
 zero, as after reset, therefore takes the sums of its next update unsmoothed.
 
-A subband closes at most every 96 cycles, and its gain is needed only from
-the next symbol on. One sequential divider that delivers a quotient bit a
-cycle therefore serves all 16 subbands. It finds the ratio and the floor one
-after the other, in 35 cycles.
+One sequential divider that delivers a quotient bit a cycle serves all 16
+subbands, in rotation from the subband after the one it started last. It
+finds the ratio and the floor one after the other, in 35 cycles, or in 19 or
+3 cycles when a quotient saturates. With every bin received at one carrier a
+cycle a subband closes at most every 96 cycles, the divider is idle at each
+close and the gain is ready 40 cycles after it. With bins left out as the
+interface specification (section 6.2) allows, all 16 subbands can close
+within 32 cycles. A subband then waits for the other 15 and, if it closed
+again just after its own division started, for that division too. Estimate
+writes never come in consecutive cycles, so each start is deferred by at
+most one cycle, and the gain is ready at most 13 + 16 x 36 + 35 - 10 = 614
+cycles after the close: 13 cycles to the request, 16 services of 36 cycles,
+its own division, less the 10 cycles from a carrier to its gain read. A
+second divider would meet 48 cycles in every case only at an area that the
+branch cannot spare.
 
 2.2 Buffers and tags
 --------------------
