@@ -538,7 +538,7 @@ class Alignment:
         # reports carry no cycles
         self.timed_out_at = [None] * branches
 
-        # Frame sequence of the tag combined last, none while the set is empty
+        # Tag (parity, index) combined last, none while the set is empty
         self.last = None
 
         # Cycle of the decision that combined the last symbol, when the
@@ -718,18 +718,20 @@ class Alignment:
         # released unread
         combined = [b for b in included if reports[b][1]]
         if self.last is not None:
-            combined = [b for b in combined if is_older(self.last, self.sequence(b, reports[b][0], parities))]
+            combined = [b for b in combined if is_newer(self.last, self.tag(b, reports[b][0], parities))]
         if combined:
-            self.last = self.sequence(combined[0], reports[combined[0]][0], parities)
+            self.last = self.tag(combined[0], reports[combined[0]][0], parities)
             self.decision = decide if timed else None
         if not any(self.in_set):
             self.last = None
         return sum(1 << b for b in combined)
 
-    def sequence(self, branch, index, parities):
-        return (75 * (parities[branch] ^ self.correction[branch]) + index - 2) % 150
+    def tag(self, branch, index, parities):
+        return (parities[branch] ^ self.correction[branch], index)
 
 
-def is_older(first, second):
-    """Tag first is older than tag second, (second - first) mod 150 in 1 to 74."""
-    return 1 <= (second - first) % 150 <= 74
+def is_newer(last, tag):
+    """Tag (parity, index) is newer than the last combined tag. A tag of the
+    other parity belongs to the next frame, one of the same parity is newer
+    only above the last index."""
+    return tag[0] != last[0] or tag[1] > last[1]

@@ -69,7 +69,7 @@ def hold_until(symbols, branch, carriers):
     """Backpressure value: soft_ready stays low from the first beat of the
     event's symbol until the branch is that many carriers into the symbol
     that many symbols later."""
-    return symbols << 14 | branch << 12 | carriers
+    return symbols << 13 | branch << 11 | carriers
 
 
 # ---------------------------------------------------------------------------
@@ -193,6 +193,23 @@ RUNS = {
         seed=124, frames=[2, 3, 3], offsets=[-1, 2, 0, 1], snr_db=[12, 10, 11, 11],
         stops={3: (7, 600, 9)}, events=[(0, EVENT_ALIGN_TIMEOUT, 0)],
         config=dict(irq_enable=0x0FF), strict=True,
+    ),
+
+    # Frame 3 holds one data symbol, so the tags of frame 4 reach and pass
+    # the index of the last combined tag.
+    "short_frame": dict(
+        seed=127, frames=[2, 2, 2, 1, 4, 3], offsets=[1, 0, -1, 2], snr_db=[11, 12, 10, 11],
+        strict=True,
+    ),
+    # soft_ready is low from the first beat of symbol 2 of frame 2 until
+    # just after symbol 2 of frame 3 has started. Every branch keeps symbols
+    # 2 and 3 of frame 2 and drops the symbols after them up to that one, so
+    # the first tag that follows the stall is symbol 3 of frame 3.
+    "stall_frame": dict(
+        seed=128, frames=[2, 2, 4, 4, 4], offsets=[-1, 1, 0, -2], snr_db=[12, 10, 11, 11],
+        events=[(10, EVENT_BACKPRESSURE, hold_until(6, 0, 100))],
+        drops=[(b, s) for b in range(4) for s in (12, 13, 16)],
+        config=dict(irq_enable=0x0F0), strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -887,7 +904,7 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
     holds = []
     for number, kind, value in events:
         if kind == EVENT_BACKPRESSURE:
-            later, branch, carriers = value >> 14, value >> 12 & 3, value & 0xFFF
+            later, branch, carriers = value >> 13, value >> 11 & 3, value & 0x7FF
             holds.append((number, stream_starts[branch][number + later] + carriers))
     reads = []
     end = None

@@ -340,6 +340,26 @@ def test_alignment():
     assert alignment.correction == [0, 0]
 
 
+def test_frame_order():
+    alignment = Alignment(2)
+    locks = [True, True]
+    enables = [True, True]
+
+    # A frame of one data symbol, then the next frame from its symbol 2 on
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 0]) == 0b11
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
+    for index in range(3, 6):
+        assert alignment.symbol([(index, True), (index, True)], locks, enables, [1, 1]) == 0b11
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 0]) == 0b11
+    assert alignment.last == (0, 2)
+
+    # With a whole frame missed, the frame after it counts as the last one's
+    # own, so its symbols up to the last index leave unread
+    assert alignment.symbol([(3, True), (3, True)], locks, enables, [0, 0]) == 0b11
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 0]) == 0
+    assert alignment.symbol([(4, True), (4, True)], locks, enables, [0, 0]) == 0b11
+
+
 def test_timeout():
     locks = [True, True]
     enables = [True, True]

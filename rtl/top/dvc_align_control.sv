@@ -42,34 +42,38 @@ module dvc_align_control #(
   // Tag arithmetic
   // -------------------------------------------------------------------------
 
-  // Tags are kept as the frame sequence q = 75 * parity + index - 2.
-  function automatic logic [7:0] frame_sequence(input logic parity, input logic [6:0] index);
-    if (parity) begin
-      return {1'b0, index} + 8'd73;
+  // Tags are kept as {parity, index}.
+  function automatic logic [7:0] frame_sequence(input logic [7:0] tag);
+    if (tag[7]) begin
+      return {1'b0, tag[6:0]} + 8'd73;
     end
-    return {1'b0, index} - 8'd2;
+    return {1'b0, tag[6:0]} - 8'd2;
   endfunction
 
-  function automatic logic [6:0] symbol_index(input logic [7:0] frame);
-    if (frame >= 8'd75) begin
-      return 7'(frame - 8'd73);
-    end
-    return 7'(frame + 8'd2);
-  endfunction
-
-  // True when first is older than second, (second - first) mod 150 in 1 to 74.
+  // Order without a last combined tag: first is older than second when
+  // (q(second) - q(first)) mod 150 is 1 to 74, q = 75 * parity + index - 2
   function automatic logic is_older(input logic [7:0] first, input logic [7:0] second);
     logic signed [8:0] difference;
-    difference = $signed({1'b0, second}) - $signed({1'b0, first});
+    difference = $signed({1'b0, frame_sequence(second)}) - $signed({1'b0, frame_sequence(first)});
     return (difference >= 9'sd1 && difference <= 9'sd74) || difference <= -9'sd76;
   endfunction
 
-  // Frame sequences after the last combined one, (second - first) mod 150.
-  function automatic logic [7:0] distance(input logic [7:0] first, input logic [7:0] second);
-    if (second >= first) begin
-      return second - first;
+  // Order after the last combined tag L: the rest of L's frame, then the
+  // next frame, each by index. A tag ranked at or below L is not newer.
+  function automatic logic [7:0] rank(input logic [7:0] last, input logic [7:0] tag);
+    return {tag[7] != last[7], tag[6:0]};
+  endfunction
+
+  function automatic logic is_newer(input logic [7:0] last, input logic [7:0] tag);
+    return rank(last, tag) > rank(last, last);
+  endfunction
+
+  function automatic logic is_before(input logic known, input logic [7:0] last,
+                                     input logic [7:0] first, input logic [7:0] second);
+    if (known) begin
+      return rank(last, first) < rank(last, second);
     end
-    return second + 8'd150 - first;
+    return is_older(first, second);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -156,7 +160,7 @@ module dvc_align_control #(
   logic       reference_parity;
   logic       member_parity;
   logic       last_parity;
-  logic [3:0][7:0] last_sequence_q;
+  logic [3:0][7:0] last_tag_q;
 
   always_comb begin
     reference_set = |in_set_q ? in_set_q : joining;
@@ -167,7 +171,7 @@ module dvc_align_control #(
       end
     end
     member_parity    = report_parity_q[reference] ^ correction_q[reference];
-    last_parity      = last_sequence_q[reference] >= 8'd75;
+    last_parity      = last_tag_q[reference][7];
 
     sample_reference = 2'd0;
     for (int b = 3; b >= 0; b--) begin
@@ -223,18 +227,18 @@ module dvc_align_control #(
 
   state_t               state_q;
   logic [3:0]           in_set_next;
-  logic [3:0][7:0]      report_sequence;
+  logic [3:0][7:0]      report_tag;
   logic [3:0]           expire_q;
   logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
-  logic [3:0][1:0][7:0] slot_sequence_q;
+  logic [3:0][1:0][7:0] slot_tag_q;
   logic [3:0][1:0]      hold_q;
   logic [3:0][1:0]      older_q;
   logic [3:0][1:0]      release_request;
   logic [3:0]           release_now;
   logic [3:0]           release_slot_now;
   logic [3:0]           release_counted;
-  logic [7:0]           combined_sequence_q;
+  logic [7:0]           combined_tag_q;
   logic                 combined_valid_q;
   logic [3:0][1:0]      stale;
 
@@ -244,7 +248,7 @@ module dvc_align_control #(
     for (int b = 0; b < 4; b++) begin
       joining[b]         = !in_set_q[b] && report_valid_q[b] && report_index_q[b] == 7'd2;
       in_set_next[b]     = lock_q[b] && cfg_enable[b] && !expire_q[b] && (in_set_q[b] || joining[b]);
-      report_sequence[b] = frame_sequence(report_parity[b], report_index_q[b]);
+      report_tag[b]      = {report_parity[b], report_index_q[b]};
     end
   end
 
@@ -255,7 +259,7 @@ module dvc_align_control #(
       for (int s = 0; s < 2; s++) begin
         stale[b][s] = full_q[b][s]
                       && combined_valid_q
-                      && !is_older(combined_sequence_q, slot_sequence_q[b][s]);
+                      && !is_newer(combined_tag_q, slot_tag_q[b][s]);
       end
     end
   end
@@ -280,8 +284,8 @@ module dvc_align_control #(
       in_set_q        <= '0;
       timed_out_q     <= '0;
       full_q          <= '0;
-      slot_sequence_q <= '0;
-      last_sequence_q <= '0;
+      slot_tag_q      <= '0;
+      last_tag_q      <= '0;
     end else begin
       in_set_q <= in_set_next;
       for (int b = 0; b < 4; b++) begin
@@ -291,15 +295,15 @@ module dvc_align_control #(
           timed_out_q[b] <= 1'b0;
         end
         if (report_valid_q[b]) begin
-          last_sequence_q[b] <= report_sequence[b];
+          last_tag_q[b] <= report_tag[b];
         end
         for (int s = 0; s < 2; s++) begin
           if (release_now[b] && release_slot_now[b] == s[0]) begin
             full_q[b][s] <= 1'b0;
           end
           if (report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0]) begin
-            full_q[b][s]          <= 1'b1;
-            slot_sequence_q[b][s] <= report_sequence[b];
+            full_q[b][s]     <= 1'b1;
+            slot_tag_q[b][s] <= report_tag[b];
           end
         end
       end
@@ -312,21 +316,20 @@ module dvc_align_control #(
 
   logic [2:0]  scan_index_q;
   logic        t_found_q;
-  logic [7:0]  t_sequence_q;
+  logic [7:0]  t_tag_q;
   logic [6:0]  t_index_q;
   logic [3:0]  ready_q;
   logic [3:0]  mask_q;
   logic        dirty_q;
   logic        state_change;
   logic        candidate;
-  logic [7:0]  candidate_sequence;
-  logic [6:0]  t_index;
+  logic [7:0]  candidate_tag;
   logic [7:0]  word_q;
   logic [3:0]  credit_q;
   logic        issue;
   logic        candidate_first;
   logic        wait_active_q;
-  logic [7:0]  wait_sequence_q;
+  logic [7:0]  wait_tag_q;
   logic [15:0] wait_count_q;
   logic        timeout_due;
 
@@ -334,18 +337,14 @@ module dvc_align_control #(
   assign candidate          = in_set_q[scan_index_q[2:1]]
                               && full_q[scan_index_q[2:1]][scan_index_q[0]]
                               && !stale[scan_index_q[2:1]][scan_index_q[0]];
-  assign candidate_sequence = slot_sequence_q[scan_index_q[2:1]][scan_index_q[0]];
-  assign t_index            = symbol_index(t_sequence_q);
-  assign candidate_first    = combined_valid_q
-                              ? distance(combined_sequence_q, candidate_sequence)
-                                < distance(combined_sequence_q, t_sequence_q)
-                              : is_older(candidate_sequence, t_sequence_q);
+  assign candidate_tag      = slot_tag_q[scan_index_q[2:1]][scan_index_q[0]];
+  assign candidate_first    = is_before(combined_valid_q, combined_tag_q, candidate_tag, t_tag_q);
   assign issue              = state_q == READ && !rd_req && credit_q != 4'd0;
   assign timeout_due        = t_found_q
                               && !dirty_q
                               && !state_change
                               && wait_active_q
-                              && wait_sequence_q == t_sequence_q
+                              && wait_tag_q == t_tag_q
                               && wait_count_q[15:8] >= align_timeout;
   assign timed_out          = timed_out_q;
 
@@ -354,12 +353,12 @@ module dvc_align_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active_q   <= 1'b0;
-      wait_sequence_q <= '0;
+      wait_tag_q      <= '0;
       wait_count_q    <= '0;
     end else if (state_q == DECIDE) begin
       wait_active_q <= t_found_q && !(&ready_q);
-      if (!wait_active_q || wait_sequence_q != t_sequence_q) begin
-        wait_sequence_q <= t_sequence_q;
+      if (!wait_active_q || wait_tag_q != t_tag_q) begin
+        wait_tag_q      <= t_tag_q;
         wait_count_q    <= '0;
       end else if (wait_count_q != 16'hFFFF) begin
         wait_count_q <= wait_count_q + 16'd1;
@@ -374,7 +373,7 @@ module dvc_align_control #(
       state_q      <= SELECT;
       scan_index_q <= '0;
       t_found_q    <= 1'b0;
-      t_sequence_q <= '0;
+      t_tag_q      <= '0;
       t_index_q    <= '0;
       ready_q      <= '0;
       hold_q       <= '0;
@@ -383,8 +382,8 @@ module dvc_align_control #(
       expire_q     <= '0;
       dirty_q      <= 1'b0;
       word_q       <= '0;
-      combined_sequence_q <= '0;
-      combined_valid_q    <= 1'b0;
+      combined_tag_q   <= '0;
+      combined_valid_q <= 1'b0;
     end else begin
       expire_q <= '0;
 
@@ -396,8 +395,8 @@ module dvc_align_control #(
       case (state_q)
         SELECT: begin
           if (candidate && (!t_found_q || candidate_first)) begin
-            t_found_q    <= 1'b1;
-            t_sequence_q <= candidate_sequence;
+            t_found_q <= 1'b1;
+            t_tag_q   <= candidate_tag;
           end
           scan_index_q <= scan_index_q + 3'd1;
           dirty_q      <= dirty_q || state_change;
@@ -409,16 +408,16 @@ module dvc_align_control #(
         CHECK: begin
           for (int b = 0; b < 4; b++) begin
             ready_q[b] <= !in_set_q[b]
-                          || last_sequence_q[b] == t_sequence_q
-                          || is_older(t_sequence_q, last_sequence_q[b]);
+                          || last_tag_q[b] == t_tag_q
+                          || is_before(combined_valid_q, combined_tag_q, t_tag_q, last_tag_q[b]);
             for (int s = 0; s < 2; s++) begin
-              hold_q[b][s]  <= full_q[b][s] && slot_sequence_q[b][s] == t_sequence_q;
+              hold_q[b][s]  <= full_q[b][s] && slot_tag_q[b][s] == t_tag_q;
               older_q[b][s] <= in_set_q[b]
                                && full_q[b][s]
-                               && is_older(slot_sequence_q[b][s], t_sequence_q);
+                               && is_before(combined_valid_q, combined_tag_q, slot_tag_q[b][s], t_tag_q);
             end
           end
-          t_index_q <= t_index;
+          t_index_q <= t_tag_q[6:0];
           dirty_q   <= dirty_q || state_change;
           state_q   <= DECIDE;
         end
@@ -462,9 +461,9 @@ module dvc_align_control #(
         end
 
         FINISH: begin
-          combined_sequence_q <= t_sequence_q;
-          combined_valid_q    <= 1'b1;
-          state_q             <= SELECT;
+          combined_tag_q   <= t_tag_q;
+          combined_valid_q <= 1'b1;
+          state_q          <= SELECT;
         end
 
         default: begin
