@@ -187,6 +187,15 @@ RUNS = {
         removed=[(b, f) for b in (0, 2, 3) for f in range(4)], stops={1: (7, 600, 9)},
         config=dict(irq_enable=0x0FF), strict=True,
     ),
+    # The tuner of branch 3 stops inside symbol 3 of frame 1 until symbol 2
+    # of frame 2. The branch is timed out, and disabled after IRQ_STATUS is
+    # cleared. Its lock bit stays 0, so no lock change event is due.
+    "timeout_disable": dict(
+        seed=126, frames=[2, 3, 3], offsets=[2, -1, 0, 1], snr_db=[11, 12, 10, 11],
+        stops={3: (7, 600, 11)},
+        events=[(0, EVENT_ALIGN_TIMEOUT, 1), (8, EVENT_IRQ_CLEAR, 0x1FF), (9, EVENT_ENABLE, 0x7)],
+        config=dict(irq_enable=0x1FF), strict=True,
+    ),
     # ALIGN_TIMEOUT of 0, with the tuner of branch 3 stopped inside symbol 3
     # of frame 1 until the next null symbol
     "timeout_zero": dict(
@@ -759,6 +768,10 @@ def generate(run, spec):
                 following_index = 0 if null_next else min(results[branch].index + 1, 127)
                 alignment.started(branch, number + 1, next_start[branch], following, following_index)
 
+        # The window reads a stopped branch as it was before a disable in it
+        idle_offsets = [(model.offset or 0) & 0xF for model in branches]
+        idle_enabled = list(enabled)
+
         # A disable in the window abandons the symbol in progress
         for kind, value in here:
             if kind == EVENT_ENABLE:
@@ -766,7 +779,10 @@ def generate(run, spec):
                     if not (value >> branch) & 1 and enabled[branch]:
                         enabled[branch] = False
                         branches[branch].disable()
-                        results[branch].stored = False
+                        if results[branch] is None:
+                            late_report[branch] = False
+                        else:
+                            results[branch].stored = False
 
         # A symbol cut short closes at the resume and is reported then, when
         # the controller has already timed its branch out.
@@ -801,8 +817,8 @@ def generate(run, spec):
             if lock_status[branch]:
                 lock |= 1 << branch
             if result is None:
-                offsets |= ((model.offset or 0) & 0xF) << (4 * branch)
-                status_mask |= int(enabled[branch]) << branch
+                offsets |= idle_offsets[branch] << (4 * branch)
+                status_mask |= int(idle_enabled[branch]) << branch
                 continue
             offsets |= (result.offset & 0xF) << (4 * branch)
             if result.enabled:

@@ -291,7 +291,7 @@ module dvc_align_control #(
       for (int b = 0; b < 4; b++) begin
         if (expire_q[b]) begin
           timed_out_q[b] <= 1'b1;
-        end else if (!lock_q[b] || !cfg_enable[b] || (in_set_next[b] && !in_set_q[b])) begin
+        end else if (!lock_q[b] || (in_set_next[b] && !in_set_q[b])) begin
           timed_out_q[b] <= 1'b0;
         end
         if (report_valid_q[b]) begin
