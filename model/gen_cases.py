@@ -70,7 +70,7 @@ def hold_until(symbols, branch, carriers):
     """Backpressure value: soft_ready stays low from the first beat of the
     event's symbol until the branch is that many carriers into the symbol
     that many symbols later."""
-    return symbols << 14 | branch << 12 | carriers
+    return symbols << 13 | branch << 11 | carriers
 
 
 # ---------------------------------------------------------------------------
@@ -192,6 +192,15 @@ RUNS = {
         removed=[(b, f) for b in (0, 2, 3) for f in range(4)], stops={1: (7, 600, 9)},
         config=dict(irq_enable=0x0FF), strict=True,
     ),
+    # The tuner of branch 3 stops inside symbol 3 of frame 1 until symbol 2
+    # of frame 2. The branch is timed out, and disabled after IRQ_STATUS is
+    # cleared. Its lock bit stays 0, so no lock change event is due.
+    "timeout_disable": dict(
+        seed=126, frames=[2, 3, 3], offsets=[2, -1, 0, 1], snr_db=[11, 12, 10, 11],
+        stops={3: (7, 600, 11)},
+        events=[(0, EVENT_ALIGN_TIMEOUT, 1), (8, EVENT_IRQ_CLEAR, 0x1FF), (9, EVENT_ENABLE, 0x7)],
+        config=dict(irq_enable=0x1FF), strict=True,
+    ),
     # ALIGN_TIMEOUT of 0, with the tuner of branch 3 stopped inside symbol 3
     # of frame 1 until the next null symbol
     "timeout_zero": dict(
@@ -217,6 +226,22 @@ RUNS = {
         removed=[(b, f) for b in (1, 2, 3) for f in range(2)], thin=range(8, 64), quiet=(8, 64),
         drops=[(0, 4 + index) for index in range(5, 61) if index not in (13, 20, 29, 36, 43, 52, 59)],
         config=dict(smooth=0), strict=True,
+    ),
+    # Frame 3 holds one data symbol, so the tags of frame 4 reach and pass
+    # the index of the last combined tag.
+    "short_frame": dict(
+        seed=127, frames=[2, 2, 2, 1, 4, 3], offsets=[1, 0, -1, 2], snr_db=[11, 12, 10, 11],
+        strict=True,
+    ),
+    # soft_ready is low from the first beat of symbol 2 of frame 2 until
+    # just after symbol 2 of frame 3 has started. Every branch keeps symbols
+    # 2 and 3 of frame 2 and drops the symbols after them up to that one, so
+    # the first tag that follows the stall is symbol 3 of frame 3.
+    "stall_frame": dict(
+        seed=128, frames=[2, 2, 4, 4, 4], offsets=[-1, 1, 0, -2], snr_db=[12, 10, 11, 11],
+        events=[(10, EVENT_BACKPRESSURE, hold_until(6, 0, 100))],
+        drops=[(b, s) for b in range(4) for s in (12, 13, 16)],
+        config=dict(irq_enable=0x0F0), strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -786,6 +811,10 @@ def generate(run, spec):
                 following_index = 0 if null_next else min(results[branch].index + 1, 127)
                 alignment.started(branch, number + 1, next_start[branch], following, following_index)
 
+        # The window reads a stopped branch as it was before a disable in it
+        idle_offsets = [(model.offset or 0) & 0xF for model in branches]
+        idle_enabled = list(enabled)
+
         # A disable in the window abandons the symbol in progress
         for kind, value in here:
             if kind == EVENT_ENABLE:
@@ -793,7 +822,10 @@ def generate(run, spec):
                     if not (value >> branch) & 1 and enabled[branch]:
                         enabled[branch] = False
                         branches[branch].disable()
-                        results[branch].stored = False
+                        if results[branch] is None:
+                            late_report[branch] = False
+                        else:
+                            results[branch].stored = False
 
         # A symbol cut short closes at the resume and is reported then, when
         # the controller has already timed its branch out.
@@ -828,8 +860,8 @@ def generate(run, spec):
             if lock_status[branch]:
                 lock |= 1 << branch
             if result is None:
-                offsets |= ((model.offset or 0) & 0xF) << (4 * branch)
-                status_mask |= int(enabled[branch]) << branch
+                offsets |= idle_offsets[branch] << (4 * branch)
+                status_mask |= int(idle_enabled[branch]) << branch
                 continue
             offsets |= (result.offset & 0xF) << (4 * branch)
             if result.enabled:
@@ -937,7 +969,7 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
     holds = []
     for number, kind, value in events:
         if kind == EVENT_BACKPRESSURE:
-            later, branch, carriers = value >> 14, value >> 12 & 3, value & 0xFFF
+            later, branch, carriers = value >> 13, value >> 11 & 3, value & 0x7FF
             holds.append((number, stream_starts[branch][number + later] + carriers))
     reads = []
     end = None
