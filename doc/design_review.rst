@@ -448,33 +448,36 @@ others.
   by the record only if it shows index 3 or more (JR-1). One that stopped
   after symbol 2 of a frame that ended there still shows 2 and gives the
   joiner the frame before. The last combined tag is then that symbol 2, so
-  the live members' copies of the new frame lie 75 to 149 frame sequences on
-  and are released unread, as after any frame that ends with symbol 2, while
-  the joiner's copies are combined alone. The live members are not ready for
-  the joiner's tag and are timed out, then rejoin with the joiner's parity.
-  If the set holds only stopped members when a branch joins, the branch takes
-  the last report of the lowest-numbered of them and loses its first symbols
-  as not newer than the last combined tag. A frame that ends with symbol 2
-  puts symbol 2 of the next frame exactly 75 frame sequences on, so the
-  whole next frame is released unread (runs join_next_frame and
-  join_at_null, in which the model predicts it). Two null symbols in a row
+  the joiner's copies of the new frame rank as the rest of that frame and
+  are combined alone. The live members, whose copies carry the next frame's
+  parity, count as ready and are never timed out. Their full slots then meet
+  the joiner's copies of the frame after, which carry the same tags, and
+  soft bits of two frames are combined at full weight in every frame. This
+  is found by reasoning, and no run covers it. If the set holds only stopped
+  members when a branch joins, the branch takes the last report of the
+  lowest-numbered of them, and its copies that carry the parity of the last
+  combined tag are lost up to that tag's index as not newer. Two null symbols in a row
   show on ``stat_symbol`` as one change to 0, so F(b) is wrong until that
   branch's next report (JR-7).
-* A member whose parity is wrong is not detected (JR-2). If it lags, its
-  last tag is 74 frame sequences after T, which counts as T or later, so it
-  is never awaited or timed out, and every slot it fills is released unread.
-  It contributes nothing until it loses lock or is disabled, SKIPPED being
-  its only sign, and as the lowest-numbered member it passes its parity on.
+* A member whose parity is wrong is not detected (JR-2). Its copies rank a
+  frame away from the other members' copies of the same symbols, so its
+  last tag counts as T or later and it is never awaited or timed out. Its
+  held copies are combined with the other members' copies of an adjacent
+  frame that carry the same tags, until it loses lock or is disabled, and
+  as the lowest-numbered member it passes its parity on.
   It is reached only through the cases above, which lie outside the stream
   offset and frame rules of the specification, or through the stopped member
-  at symbol 2. The readiness test is that of release 1.0 and outside the
-  join rule, and a change would alter the time-out of DR-18 for every
-  member, so it stays.
-* The last combined tag L is kept across frames without data symbols
-  (JR-4). With frames that alternate between data and none, symbols 2 to 5
-  of every data frame after the first are not newer than L and are released
-  unread. L is unchanged since release 1.0. Every frame of mode I carries
-  data symbols, so this occurs only with bench frames.
+  at symbol 2. The readiness test uses the order after L of the interface
+  specification, section 6.9.
+* The order after the last combined tag L assumes that a symbol is
+  combined in every frame (JR-4). After a frame in which none is, because
+  it holds no data symbols or because back pressure or drops cover the
+  whole frame, the tags of the next frame carry L's parity. Its symbols up
+  to L's index are then not newer than L and are released unread, and the
+  later ones leave in order. A copy of the frame before L would count as the
+  next frame, but it needs a stream more than a frame late. Every frame of
+  mode I carries data symbols, and a hold of ``soft_ready`` would have to
+  last a whole frame of 96 ms.
 * A branch joins on a late report of symbol 2 (JR-5). A tuner that stops
   inside symbol 2 and resumes in a later frame without a null symbol closes
   that symbol at the resume, and the report makes the branch join with the
@@ -511,8 +514,8 @@ others.
   wait short enough, about 990 cycles, would time out every member whose
   stream starts more than that after the others, in every frame. If the set
   empties during a read that back pressure holds up and a branch joins
-  before the read ends, the joiner's tags can be judged stale for up to 74
-  symbols. The model follows the alignment symbol by symbol and places each
+  before the read ends, the joiner's tags that carry L's parity are judged stale
+  up to L's index. The model follows the alignment symbol by symbol and places each
   time-out at the latest report plus the time-out, but not the decision
   loop, so the bench allows 128 cycles beyond it. Run timeout_zero passes
   with an ALIGN_TIMEOUT of 0, at which only the stopped branch is timed out
@@ -683,11 +686,11 @@ L the last combined tag.
      - reasoning from the record cycle, one cycle before the joiner shows
        symbol 2, and run join_lead at 1,400 cycles
    * - JR-4
-     - A frame without data symbols between frames of equal parity leaves
-       L in place, and the next data frame is released unread.
+     - A frame without data symbols, or a stall that covers a whole frame,
+       between frames of equal parity leaves L in place. The next data
+       frame's symbols up to L's index are released unread.
      - known limit
-     - None. L is that of release 1.0, and frames of mode I carry data
-       (section 2).
+     - None. Frames of mode I carry data (section 2).
      - reasoning, section 2
    * - JR-5
      - A tuner stops inside symbol 2 and resumes in a later frame without a

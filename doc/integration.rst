@@ -327,7 +327,9 @@ The soft-bit port gives 256 beats for each combined symbol. ``soft_ready``
 may be held low at any time. The output FIFO and the two slots of each branch
 absorb about one symbol. If ``soft_ready`` is held low for longer, the
 branches drop symbols and count them, and output resumes with the oldest
-symbol that a locked branch still holds. The deinterleaver must
+symbol that a locked branch still holds. A hold that covers a whole frame
+also loses the following frame's symbols up to the index of the last symbol
+that left before it (design review, section 2). The deinterleaver must
 therefore accept 256 beats within each symbol period on average.
 
 13 Changes in release 1.1

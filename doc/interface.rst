@@ -689,8 +689,13 @@ tag wraps after 16 stores.
 The top keeps, for each branch, the tags (index and parity) of its full
 slots and of the last symbol it reported. The parity of a tag is the parity
 that the branch reported, inverted when the branch's correction bit is set.
-Tags are ordered by their frame sequence, q = 75 * parity + index - 2,
-modulo 150: tag a is older than tag b when (q(b) - q(a)) mod 150 is 1 to 74.
+Tags are ordered after L, the tag combined last (below). A tag of the other
+parity than L belongs to the next frame and is newer than L. A tag of L's
+parity is newer than L only when its index is above L's. Tag a is older than
+tag b when a comes first in the order that takes the rest of L's frame by
+index and then the next frame by index. While L is not known, tags are
+ordered by their frame sequence, q = 75 * parity + index - 2, modulo 150,
+and tag a is older than tag b when (q(b) - q(a)) mod 150 is 1 to 74.
 A branch joins the waiting set with a report of symbol 2 made while it is
 locked and enabled. It leaves the set when it loses lock, is disabled or is
 timed out. The slots of a branch outside the set are released unread.
@@ -734,10 +739,11 @@ The controller keeps L, the tag it combined last (none after reset, and none
 while the set is empty and no symbol is being read). A full slot whose tag is
 not newer than L is released unread, so a symbol is never combined twice. The
 controller selects T, the oldest tag held in a full slot of a branch of the
-set: with L known, the tag with the smallest (q(T) - q(L)) mod 150,
-otherwise the tag that is older than every other held tag. If held tags
-are exactly 75 apart, so that neither is older, T is the one found first in
-the scan, which takes branch 0 to 3 and slot 0 before slot 1. It combines T
+set: with L known, the held tag that comes first in the order after L,
+otherwise the tag that is older than every other held tag. If, with L
+unknown, held tags are exactly 75 apart, so that neither is older, T is the
+one found first in the scan, which takes branch 0 to 3 and slot 0 before
+slot 1. It combines T
 once every branch of the set has reported T or a later tag.
 
 The controller decides every 10 cycles, after a scan of the eight slots.
@@ -748,8 +754,9 @@ least 256 * ALIGN_TIMEOUT, every such branch is timed out: it leaves the
 set, its full slots are released unread, and BRANCHb_STATUS shows lock 0 and
 bit 1 set. A timed-out branch keeps its own lock. It rejoins with its next
 report of symbol 2 made while locked and enabled, which clears bit 1 and
-restores the lock bit. Bit 1 is also cleared when the branch loses lock or is
-disabled. A symbol in progress when a tuner stops is reported only when the
+restores the lock bit. Bit 1 is also cleared when the branch's own lock
+falls, which a disable causes (6.3) a few cycles after the write to ENABLE.
+The lock bit therefore stays 0, and neither case raises a lock change event. A symbol in progress when a tuner stops is reported only when the
 next ``car_start`` closes it. Its branch is then timed out, so the slot is
 released unread.
 
