@@ -152,13 +152,31 @@ reason = "test mode bypasses the reset synchronizers, so that scan patterns cont
 scheme = "synchroniser"
 from   = ["u_jtag_tap.mbist_start_q"]
 to     = ["u_mbist_control.u_jtag_start_sync.stage1_q"]
-reason = "BIST start request from the TAP into clk, edge-detected after the synchronizer"
+reason = "BIST start request from the TAP into clk, a level held until its acknowledge returns, edge-detected after the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist_control.busy", "u_mbist_control.done", "u_mbist_control.fail"]
-to     = ["u_jtag_tap.u_status_sync.stage1_q"]
-reason = "BIST status into tck for the MBIST_STATUS register, stable while it is captured"
+from   = ["u_mbist_control.u_jtag_start_sync.stage2_q"]
+to     = ["u_jtag_tap.u_start_acknowledge_sync.stage1_q"]
+reason = "acknowledge of the BIST start request into tck, which clears the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_control.jtag_status_request"]
+to     = ["u_jtag_tap.u_status_request_sync.stage1_q"]
+reason = "request of the BIST status handshake into tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_jtag_tap.u_status_request_sync.stage2_q"]
+to     = ["u_mbist_control.u_status_acknowledge_sync.stage1_q"]
+reason = "acknowledge of the BIST status handshake into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_control.jtag_status"]
+to     = ["u_jtag_tap.status_q"]
+reason = "BIST status for MBIST_STATUS, held by the controller from its request until the acknowledge returns and loaded by the TAP only after two tck edges of the synchronized request"
 
 # ---------------------------------------------------------------------------
 # Power

@@ -85,12 +85,24 @@ set_false_path -hold -from $reset_ports
 
 source [file join [file dirname [info script]] .. grade.tcl]
 
-# The TAP's BIST start request enters the core clock domain, and the BIST
-# status enters tck, through two-stage synchronizers. The first stage must be
-# reached within one core period of the grade, in every mode.
+# The TAP's BIST start request and the status request of the BIST controller,
+# and the acknowledge of each, cross through two-stage synchronizers. The
+# first stage must be reached within one core period of the grade, in every
+# mode.
 set synchronizer_inputs [get_pins {u_mbist_control.u_jtag_start_sync.stage1_q*/D
-                                   u_jtag_tap.u_status_sync.stage1_q*/D}]
+                                   u_mbist_control.u_status_acknowledge_sync.stage1_q*/D
+                                   u_jtag_tap.u_start_acknowledge_sync.stage1_q*/D
+                                   u_jtag_tap.u_status_request_sync.stage1_q*/D}]
 set_max_delay $grade_period -ignore_clock_latency -to $synchronizer_inputs
 
-# The synchronized signals have no hold relation to the launching clock.
+# The ten status bits are not synchronized. The controller holds them from
+# its status request until the acknowledge returns, and the TAP loads them
+# only after two tck edges of the synchronized request. They get the bound of
+# the request, so they settle with it, long before they are loaded.
+set status_sources [get_cells u_mbist_control.jtag_status*]
+set status_inputs  [get_pins u_jtag_tap.status_q*/D]
+set_max_delay $grade_period -ignore_clock_latency -from $status_sources -to $status_inputs
+
+# The crossing signals have no hold relation to the launching clock.
 set_false_path -hold -to $synchronizer_inputs
+set_false_path -hold -from $status_sources -to $status_inputs

@@ -10,10 +10,14 @@ module dvc_jtag_tap #(
   input  logic       tdi,
   output logic       tdo,
   input  logic       trst_n,
+  input  logic       core_rst_n,
   input  logic       bist_busy,
   input  logic       bist_done,
   input  logic [7:0] bist_fail,
-  output logic       start_request
+  input  logic       status_request,
+  output logic       status_acknowledge,
+  output logic       start_request,
+  input  logic       start_acknowledge
 );
 
   typedef enum logic [3:0] {
@@ -80,18 +84,28 @@ module dvc_jtag_tap #(
   // BIST status into tck
   // -------------------------------------------------------------------------
 
-  logic       busy_sync;
-  logic       done_sync;
-  logic [7:0] fail_sync;
+  // The clk side holds the status from its request until the acknowledge
+  // returns, so all ten bits are stable whenever the synchronized request is
+  // high. Capture-DR reads this copy, never the crossing itself.
+  logic       status_request_sync;
+  logic [9:0] status_q;
 
-  dvc_sync #(
-    .WIDTH (10)
-  ) u_status_sync (
+  dvc_sync u_status_request_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     ({bist_fail, bist_done, bist_busy}),
-    .q     ({fail_sync, done_sync, busy_sync})
+    .d     (status_request),
+    .q     (status_request_sync)
   );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_q <= '0;
+    end else if (status_request_sync) begin
+      status_q <= {bist_fail, bist_done, bist_busy};
+    end
+  end
+
+  assign status_acknowledge = status_request_sync;
 
   // -------------------------------------------------------------------------
   // Instruction and data registers
@@ -113,20 +127,17 @@ module dvc_jtag_tap #(
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift_q    <= '0;
-      instruction_q <= INSTRUCTION_IDCODE;
-      dr_shift_q    <= '0;
+      ir_shift_q <= '0;
+      dr_shift_q <= '0;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: instruction_q <= INSTRUCTION_IDCODE;
-        CAPTURE_IR:       ir_shift_q    <= 4'b0001;
-        SHIFT_IR:         ir_shift_q    <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        instruction_q <= ir_shift_q;
-        SHIFT_DR:         dr_shift_q    <= dr_shifted;
+        CAPTURE_IR: ir_shift_q <= 4'b0001;
+        SHIFT_IR:   ir_shift_q <= {tdi, ir_shift_q[3:1]};
+        SHIFT_DR:   dr_shift_q <= dr_shifted;
         CAPTURE_DR: begin
           case (instruction_q)
             INSTRUCTION_IDCODE:       dr_shift_q <= IDCODE;
-            INSTRUCTION_MBIST_STATUS: dr_shift_q <= {22'd0, fail_sync, done_sync, busy_sync};
+            INSTRUCTION_MBIST_STATUS: dr_shift_q <= {22'd0, status_q};
             default:                  dr_shift_q <= '0;
           endcase
         end
@@ -135,22 +146,49 @@ module dvc_jtag_tap #(
     end
   end
 
+  // Instruction update, on the falling edge of tck
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction_q <= INSTRUCTION_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      instruction_q <= INSTRUCTION_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      instruction_q <= ir_shift_q;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // BIST start request
   // -------------------------------------------------------------------------
 
-  // The request is a level that stays high until busy is seen in tck, so the
-  // clk side can detect its rising edge. A toggle would give a false start
-  // when trst_n resets it.
+  // The request is a level held until the clk side acknowledges it, so a run
+  // starts with tck stopped, and a reset cannot flip it into a false start as
+  // it would a toggle. trst_n alone must not clear it, or a TAP reset just
+  // after Update-DR would lose the run. Both flops are therefore cleared only
+  // when trst_n and the core reset are asserted together, as at power-up, and
+  // either release finds them and their inputs at 0.
+  logic request_reset_n;
+  logic start_acknowledge_sync;
   logic mbist_start_q;
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  assign request_reset_n = trst_n | core_rst_n;
+
+  dvc_sync u_start_acknowledge_sync (
+    .clk   (tck),
+    .rst_n (request_reset_n),
+    .d     (start_acknowledge),
+    .q     (start_acknowledge_sync)
+  );
+
+  // A request while the last acknowledge is still high is dropped, as a start
+  // during a run would be.
+  always_ff @(negedge tck or negedge request_reset_n) begin
+    if (!request_reset_n) begin
+      mbist_start_q <= 1'b0;
+    end else if (start_acknowledge_sync) begin
       mbist_start_q <= 1'b0;
     end else if (state_q == UPDATE_DR && instruction_q == INSTRUCTION_MBIST_CTRL && dr_shift_q[0]) begin
       mbist_start_q <= 1'b1;
-    end else if (busy_sync) begin
-      mbist_start_q <= 1'b0;
     end
   end
 

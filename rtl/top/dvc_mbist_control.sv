@@ -7,6 +7,7 @@ module dvc_mbist_control (
   input  logic            rst_n,
   input  logic            axi_start,
   input  logic            jtag_start_request,
+  output logic            jtag_start_acknowledge,
   output logic            bist_en,
   output logic            bist_men,
   output logic            bist_wen,
@@ -20,7 +21,10 @@ module dvc_mbist_control (
   output logic            busy,
   output logic            done,
   output logic [7:0]      fail,
-  output logic            done_event
+  output logic            done_event,
+  output logic [9:0]      jtag_status,
+  output logic            jtag_status_request,
+  input  logic            jtag_status_acknowledge
 );
 
   typedef enum logic [1:0] {
@@ -57,6 +61,8 @@ module dvc_mbist_control (
   end
 
   assign start = axi_start || (jtag_request_sync && !jtag_request_q);
+
+  assign jtag_start_acknowledge = jtag_request_sync;
 
   // -------------------------------------------------------------------------
   // March sequence
@@ -173,6 +179,43 @@ module dvc_mbist_control (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Status for the TAP
+  // -------------------------------------------------------------------------
+
+  // The ten bits that tck captures change only when a handshake starts, and
+  // a new one starts as soon as the last has closed, so the newest status
+  // waits at most one handshake. jtag_status is neither cleared nor loaded in
+  // a core reset, because a change while the TAP loads it could tear the
+  // value. The first handshake after release carries the cleared status.
+  logic status_acknowledge_sync;
+  logic status_enable_q;
+
+  dvc_sync u_status_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (jtag_status_acknowledge),
+    .q     (status_acknowledge_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_enable_q     <= 1'b0;
+      jtag_status_request <= 1'b0;
+    end else begin
+      status_enable_q <= 1'b1;
+      if (status_enable_q && jtag_status_request == status_acknowledge_sync) begin
+        jtag_status_request <= !jtag_status_request;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_enable_q && !jtag_status_request && !status_acknowledge_sync) begin
+      jtag_status <= {fail, done, busy};
     end
   end
 

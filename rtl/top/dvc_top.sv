@@ -489,39 +489,51 @@ module dvc_top (
   // Memory BIST and JTAG
   // -------------------------------------------------------------------------
 
-  logic jtag_start_request;
+  logic       jtag_start_request;
+  logic       jtag_start_acknowledge;
+  logic [9:0] jtag_status;
+  logic       jtag_status_request;
+  logic       jtag_status_acknowledge;
 
   dvc_mbist_control u_mbist_control (
-    .clk                (top_clk),
-    .rst_n              (core_reset_n),
-    .axi_start          (axi_bist_start),
-    .jtag_start_request (jtag_start_request),
-    .bist_en            (bist_en),
-    .bist_men           (bist_men),
-    .bist_wen           (bist_wen),
-    .bist_ren           (bist_ren),
-    .bist_addr          (bist_addr),
-    .bist_wdata         (bist_wdata),
-    .bist_check         (bist_check),
-    .bist_expect        (bist_expect),
-    .bist_clear         (bist_clear),
-    .bist_fail          (bist_fail),
-    .busy               (bist_busy),
-    .done               (bist_done),
-    .fail               (bist_status_fail),
-    .done_event         (bist_done_event)
+    .clk                     (top_clk),
+    .rst_n                   (core_reset_n),
+    .axi_start               (axi_bist_start),
+    .jtag_start_request      (jtag_start_request),
+    .jtag_start_acknowledge  (jtag_start_acknowledge),
+    .bist_en                 (bist_en),
+    .bist_men                (bist_men),
+    .bist_wen                (bist_wen),
+    .bist_ren                (bist_ren),
+    .bist_addr               (bist_addr),
+    .bist_wdata              (bist_wdata),
+    .bist_check              (bist_check),
+    .bist_expect             (bist_expect),
+    .bist_clear              (bist_clear),
+    .bist_fail               (bist_fail),
+    .busy                    (bist_busy),
+    .done                    (bist_done),
+    .fail                    (bist_status_fail),
+    .done_event              (bist_done_event),
+    .jtag_status             (jtag_status),
+    .jtag_status_request     (jtag_status_request),
+    .jtag_status_acknowledge (jtag_status_acknowledge)
   );
 
   dvc_jtag_tap u_jtag_tap (
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .trst_n        (trst_n),
-    .bist_busy     (bist_busy),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_status_fail),
-    .start_request (jtag_start_request)
+    .tck                (tck),
+    .tms                (tms),
+    .tdi                (tdi),
+    .tdo                (tdo),
+    .trst_n             (trst_n),
+    .core_rst_n         (core_reset_n),
+    .bist_busy          (jtag_status[0]),
+    .bist_done          (jtag_status[1]),
+    .bist_fail          (jtag_status[9:2]),
+    .status_request     (jtag_status_request),
+    .status_acknowledge (jtag_status_acknowledge),
+    .start_request      (jtag_start_request),
+    .start_acknowledge  (jtag_start_acknowledge)
   );
 
   // -------------------------------------------------------------------------
