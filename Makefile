@@ -49,6 +49,9 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               disable core_reset jtag mbist lock_loss registers \
               mbist_fault,sram_fault=0:prev:37:5 mbist_fault,sram_fault=1:soft:200:63 \
               mbist_fault,sram_fault=2:prev:511:0 mbist_fault,sram_fault=3:soft:0:33 \
+              jtag_update_stopped jtag_update_slow jtag_update_reset,tck_mhz=19 \
+              jtag_update_reset,tck_mhz=9 jtag_update_reset,tck_mhz=3.7 \
+              jtag_status_skew,status_skew,sram_fault=1:soft:200:63 \
               frames_apart,start_delay2=420 core_reset,test_reset=2 \
               join_same_cycle join_next_frame join_lead join_lag0 join_lag1 join_lag2 \
               join_frame_end join_at_null join_timeout join_after_reset join_stalled join_empty_read \

@@ -41,5 +41,7 @@ tb/dvc_sram_model.sv
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-// Testbench
+// Testbench, and the skew model of the BIST status crossing, which names
+// nets inside the design and is therefore left out of other tools' lists
 tb/dvc_tb.sv
+tb/dvc_tb_skew.sv
