@@ -125,7 +125,7 @@ run or check that covers each.
        that starts right after reset fails.
      - high
      - ``trst_n`` resets the TAP directly and its release is timed against
-       ``tck``. Signals from the TAP into ``clk`` are synchronized.
+       ``tck``. Signals between the TAP and ``clk`` are synchronized, and a BIST request is kept through a TAP reset alone.
      - run jtag
    * - DR-9
      - In shift, the AXI flip-flops hang from the ``aclk`` subtree and the

@@ -172,6 +172,7 @@ Reset                 Effect
                       on with the reset values (every branch enabled), so the output
                       continues. The RO registers go on showing the state of the core.
 ``trst_n``            Resets the TAP only, to Test-Logic-Reset with IDCODE selected.
+                      A BIST request not yet acknowledged is kept.
 ====================  ===================================================================
 
 At power-up the sequence of the following table applies.

@@ -140,9 +140,16 @@ MBIST_CTRL    0010    1      Update-DR with 1 requests a BIST run
 MBIST_STATUS  0011    10     captured as {fail[7:0], done, busy}
 ============  ======  =====  =====================================================
 
-The fail bits are ordered as in BIST_STATUS (5). A BIST request from the TAP
-crosses into ``clk`` through a synchronizer and starts a run within eight
-``clk`` cycles of Update-DR, or after the core reset if it is asserted.
+The fail bits are ordered as in BIST_STATUS (5). The instruction register
+and the BIST request are updated on the falling edge of ``tck`` in Update-IR
+and Update-DR. The request is held until the BIST controller acknowledges
+it, so it starts a run within eight ``clk`` cycles of that edge whatever
+``tck`` does next and whether or not ``trst_n`` is asserted after the edge,
+or after the core reset if that is asserted. A request that has not been
+acknowledged is cleared only when ``trst_n`` and ``rst_n`` are asserted
+together. MBIST_STATUS captures a copy that the TAP takes through a
+handshake, so its ten bits always show one state of the BIST controller, at
+most about five ``tck`` cycles old.
 
 While a BIST run is busy, no enabled branch may receive carriers. The
 branches must be disabled or their streams stopped for the run. A run
@@ -281,9 +288,10 @@ Reset                 Effect while asserted and after release
                       The core goes on and takes the reset values from that edge
                       (every branch enabled), so the output continues.
 ``trst_n``            Only the TAP is reset, to Test-Logic-Reset with IDCODE
-                      selected. Release is timed against ``tck`` and the TAP
-                      follows ``tms`` from the first rising edge of ``tck``
-                      after release.
+                      selected. A BIST request that the controller has not yet
+                      acknowledged is kept. Release is timed against ``tck``
+                      and the TAP follows ``tms`` from the first rising edge of
+                      ``tck`` after release.
 ====================  ===========================================================
 
 After either reset alone the core works with the control values below, which

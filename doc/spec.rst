@@ -359,8 +359,8 @@ the following table, with the period of each grade. Setup uncertainty is
 0.25 ns and hold uncertainty 0.05 ns on every clock, with a 5% OCV derate.
 The constraints take the core period from ``constraints/grade.tcl`` (7.407
 ns, or ``PERIOD`` where it is set), and derive from it the AXI clock, the
-port budgets, the reset bound and the maximum delay into the synchronizers
-from ``tck``.
+port budgets, the reset bound and the maximum delay of the crossings
+between ``tck`` and ``clk``.
 
 =========================  ==============================================  ================  ===============  ===========================
 Clock                      Source                                          Period (ns),      Modes            Flip-flops
@@ -389,8 +389,11 @@ named ``scan_clk``.
 The ``aclk`` multiplexer takes its test input from the clock tree of the top,
 so the AXI flip-flops belong to group 4 in shift and capture.
 
-Transfers between ``clk`` and ``aclk`` are synchronous and timed. Signals
-between ``tck`` and ``clk`` pass through two-stage synchronizers.
+Transfers between ``clk`` and ``aclk`` are synchronous and timed. Single
+signals between ``tck`` and ``clk`` pass through two-stage synchronizers.
+The ten BIST status bits for MBIST_STATUS are held by the BIST controller
+from a status request until its acknowledge returns, and the TAP loads them
+only after two ``tck`` edges of the synchronized request.
 
 Each level's trees are built with clusters of at most seven sinks, one
 below the library's fanout limit of eight, so that every leaf keeps a free
@@ -486,7 +489,9 @@ an AXI reset within one setup window and is accepted.
 
 ``trst_n`` resets the TAP directly on assertion and release. Its release is
 timed against ``tck`` like a JTAG input, so the TAP follows ``tms`` from the
-first rising edge of ``tck``.
+first rising edge of ``tck``. The BIST start request and the synchronizer of
+its acknowledge are cleared only when ``trst_n`` and the core reset are
+asserted together, so that a request survives either reset alone.
 
 5 Test
 ======
@@ -552,8 +557,11 @@ receive carriers while it is busy (interface specification, section 2.4).
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE (selected on reset), BYPASS, MBIST_CTRL and MBIST_STATUS.
-MBIST_CTRL starts a BIST run and MBIST_STATUS reads the busy, done and fail
-bits.
+The instruction register and the MBIST_CTRL request are updated on the
+falling edge of ``tck`` in Update-IR and Update-DR. MBIST_CTRL requests a
+BIST run through a request and acknowledge handshake, and MBIST_STATUS
+captures the busy, done and fail bits from a copy taken through a second
+handshake.
 
 6 Floorplan
 ===========
