@@ -99,6 +99,9 @@ def hold_until(symbols, branch, carriers):
 #             closes only at the next car_start
 # lags        branch -> whole symbols by which its stream starts after the earliest one,
 #             added to its skew; the testbench checks it that many symbols behind
+# thinned     (segment, kind) -> (size, modulus, residue): every branch leaves out the
+#             positions p with (p // size) % modulus == residue in each symbol of that
+#             kind in that segment
 
 RUNS = {
     "workload": dict(
@@ -193,6 +196,30 @@ RUNS = {
         seed=124, frames=[2, 3, 3], offsets=[-1, 2, 0, 1], snr_db=[12, 10, 11, 11],
         stops={3: (7, 600, 9)}, events=[(0, EVENT_ALIGN_TIMEOUT, 0)],
         config=dict(irq_enable=0x0FF), strict=True,
+    ),
+
+    # Buffer contents after reset. The SRAMs start with random words
+    # (+sram_fill), the null symbol of the first frame carries every bin and
+    # the data symbols every other u_soft word only, so slot words that no
+    # symbol writes must read as zero from the first store.
+    "clear_power_up": dict(
+        seed=126, frames=[4, 4, 4, 4, 2, 0], offsets=[1, -1, 0, 2], snr_db=[12, 11, 10, 12],
+        thinned={(0, "data"): (6, 2, 1)}, strict=True,
+    ),
+    # Four full stores before a core reset in a phase reference symbol. The
+    # data symbols after it leave out every third u_soft word, which must not
+    # show the stores of before the reset.
+    "clear_reset_soft": dict(
+        seed=127, frames=[4, 4, 0, 4, 4], segments=[3, 2], offsets=[-1, 0, 1, -2], snr_db=[11, 12, 10, 11],
+        events=[(13, EVENT_CORE_RESET, 0)], thinned={(1, "data"): (6, 3, 1)}, strict=True,
+    ),
+    # A core reset in symbol 16 after power-up, whose u_prev tag wraps to
+    # that of the first symbol after the reset. The null symbols after it
+    # leave out every third u_prev word, which the phase reference symbol
+    # must find zero.
+    "clear_reset_prev": dict(
+        seed=128, frames=[4, 4, 3, 2, 2], segments=[3, 2], offsets=[0, 1, -1, 2], snr_db=[12, 10, 11, 12],
+        events=[(16, EVENT_CORE_RESET, 1)], thinned={(1, "null"): (3, 3, 1)}, strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -368,8 +395,7 @@ def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
 
     Single positions stay at least four apart and blocks cover whole words of
     three, so every word that receives carriers receives at least two. Whole
-    words are left out only once both slots of u_soft have been written,
-    because a word never written since power-up holds a random tag.
+    words are left out only where whole_words is set.
     """
     positions = set()
     candidate = int(rng.integers(0, 8))
@@ -669,6 +695,10 @@ def generate(run, spec):
                 left_out |= set(range(6))
             if (branch, number) in spec.get("tails", ()):
                 left_out |= set(range(POSITIONS - 6, POSITIONS))
+            thinning = spec.get("thinned", {}).get((planned.segment, planned.kind))
+            if thinning is not None:
+                size, modulus, residue = thinning
+                left_out |= {p for p in range(POSITIONS) if (p // size) % modulus == residue}
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0

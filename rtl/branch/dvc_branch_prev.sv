@@ -113,18 +113,53 @@ module dvc_branch_prev (
   end
 
   // -------------------------------------------------------------------------
+  // Background clear
+  // -------------------------------------------------------------------------
+
+  // After reset every word is written with zero in ascending order, in the
+  // cycles that leave the port idle. A word that the clear has not reached
+  // reads as zero and a write to it is dropped, so the clear never
+  // overwrites newer data.
+  logic       clearing_q;
+  logic [8:0] clear_word_q;
+  logic       clear_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_q   <= 1'b1;
+      clear_word_q <= 9'd0;
+    end else if (clear_write) begin
+      clear_word_q <= clear_word_q + 9'd1;
+      if (clear_word_q == 9'd511) begin
+        clearing_q <= 1'b0;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Write queue and port
   // -------------------------------------------------------------------------
 
   logic        read;
   logic        write;
+  logic        drop;
   logic        head_valid;
   logic [72:0] head_entry;
+  logic        head_reached;
+  logic        read_unreached;
+
+  assign head_reached   = ~clearing_q | (head_entry[72:64] < clear_word_q);
+  assign read_unreached = clearing_q & (carrier_word >= clear_word_q);
 
   // Reads go first because the demodulator cannot wait. Writes queue behind
-  // them and take the idle cycles.
-  assign read  = new_word & ~bist_active;
-  assign write = head_valid & ~read & ~bist_active;
+  // them and take the idle cycles, and the clear takes the cycles with the
+  // queue empty. A symbol without history needs no reads, which leaves the
+  // port to the clear after reset. The address and data select on the queue
+  // alone, to keep the clear's compare off the SRAM input pins.
+  assign read        = new_word & carrier_expected_valid & ~bist_active;
+  assign write       = head_valid & head_reached & ~read & ~bist_active;
+  assign drop        = head_valid & ~head_reached & ~bist_active;
+  assign clear_write = clearing_q & ~head_valid & ~read & ~bist_active;
 
   dvc_branch_write_queue #(
     .WIDTH (73)
@@ -133,29 +168,33 @@ module dvc_branch_prev (
     .rst_n      (rst_n),
     .push       (push),
     .push_entry ({word_q, tag_q, lanes_q}),
-    .pop        (write),
+    .pop        (write | drop),
     .head_valid (head_valid),
     .head_entry (head_entry)
   );
 
-  assign sram_men  = read | write;
-  assign sram_wen  = write;
+  assign sram_men  = read | write | clear_write;
+  assign sram_wen  = write | clear_write;
   assign sram_ren  = read;
-  assign sram_addr = read ? carrier_word : head_entry[72:64];
-  assign sram_din  = head_entry[63:0];
+  assign sram_addr = read ? carrier_word : (head_valid ? head_entry[72:64] : clear_word_q);
+  assign sram_din  = head_valid ? head_entry[63:0] : 64'd0;
 
   // -------------------------------------------------------------------------
   // Read data register at the SRAM pins
   // -------------------------------------------------------------------------
 
   logic read_q;
+  logic unreached_q;
   logic dout_clk;
+  logic held_zero_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q <= 1'b0;
+      read_q      <= 1'b0;
+      unreached_q <= 1'b0;
     end else begin
-      read_q <= read;
+      read_q      <= read;
+      unreached_q <= read & read_unreached;
     end
   end
 
@@ -168,7 +207,8 @@ module dvc_branch_prev (
 
   // The word is held until the next read, which serves every carrier of it.
   always_ff @(posedge dout_clk) begin
-    read_word <= sram_dout;
+    read_word   <= sram_dout;
+    held_zero_q <= unreached_q;
   end
 
   // -------------------------------------------------------------------------
@@ -201,7 +241,7 @@ module dvc_branch_prev (
     tag6_q  <= tag5_q;
   end
 
-  assign match = select6_q & (read_word[63:60] == tag6_q);
+  assign match = select6_q & ~held_zero_q & (read_word[63:60] == tag6_q);
 
   always_comb begin
     case (lane6_q)

@@ -198,6 +198,31 @@ module dvc_branch_soft (
   end
 
   // -------------------------------------------------------------------------
+  // Background clear
+  // -------------------------------------------------------------------------
+
+  // After reset every word is written with zero in the idle cycles of the
+  // port, word w of both slots before word w + 1, so each slot is cleared in
+  // ascending order. The count holds the word in bits 8:1 and the slot in
+  // bit 0. A word that the clear has not reached reads as zero and a write
+  // to it is dropped, so the clear never overwrites newer data.
+  logic       clearing_q;
+  logic [8:0] clear_count_q;
+  logic       clear_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_q    <= 1'b1;
+      clear_count_q <= 9'd0;
+    end else if (clear_write) begin
+      clear_count_q <= clear_count_q + 9'd1;
+      if (clear_count_q == 9'd511) begin
+        clearing_q <= 1'b0;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Write queue and port
   // -------------------------------------------------------------------------
 
@@ -205,6 +230,8 @@ module dvc_branch_soft (
   logic [83:0] head_entry;
   logic        head_write;
   logic        head_report;
+  logic        head_store;
+  logic        head_reached;
   logic        write;
   logic        pop;
   logic        read;
@@ -224,17 +251,25 @@ module dvc_branch_soft (
   assign head_write  = head_entry[83];
   assign head_report = head_entry[82];
 
-  // The read port of the top has priority, so a write waits for a cycle
-  // without rd_req.
-  assign read  = rd_req & ~bist_active;
-  assign write = head_valid & head_write & ~rd_req & ~bist_active;
-  assign pop   = head_valid & (~head_write | write);
+  assign head_reached = ~clearing_q | ({head_entry[71:64], head_entry[72]} < clear_count_q);
+  assign head_store   = head_valid & head_write;
 
-  assign sram_men  = read | write;
-  assign sram_wen  = write;
+  // The read port of the top has priority, so a write waits for a cycle
+  // without rd_req, and the clear for a cycle without either. The top
+  // reads a slot only after its report, which leaves the queue behind the
+  // symbol's writes, so no read finds its word still queued. The address
+  // and data select on the queue alone, to keep the clear's compare off the
+  // SRAM input pins.
+  assign read        = rd_req & ~bist_active;
+  assign write       = head_store & head_reached & ~rd_req & ~bist_active;
+  assign clear_write = clearing_q & ~head_store & ~rd_req & ~bist_active;
+  assign pop         = head_valid & (~head_write | ~head_reached | write);
+
+  assign sram_men  = read | write | clear_write;
+  assign sram_wen  = write | clear_write;
   assign sram_ren  = read;
-  assign sram_addr = rd_req ? rd_addr : head_entry[72:64];
-  assign sram_din  = head_entry[63:0];
+  assign sram_addr = rd_req ? rd_addr : (head_store ? head_entry[72:64] : {clear_count_q[0], clear_count_q[8:1]});
+  assign sram_din  = head_store ? head_entry[63:0] : 64'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,6 +292,7 @@ module dvc_branch_soft (
   // -------------------------------------------------------------------------
 
   logic       read_q;
+  logic       unreached_q;
   logic       read_valid_q;
   logic [3:0] expected_tag_q;
   logic       dout_clk;
@@ -265,10 +301,12 @@ module dvc_branch_soft (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q       <= 1'b0;
+      unreached_q  <= 1'b0;
       read_valid_q <= 1'b0;
     end else begin
       read_q       <= read;
-      read_valid_q <= read_q;
+      unreached_q  <= clearing_q & ({rd_addr[7:0], rd_addr[8]} >= clear_count_q);
+      read_valid_q <= read_q & ~unreached_q;
     end
   end
 
