@@ -46,6 +46,9 @@ GAP_CYCLES = 8
 # A stream that starts this many cycles later than another is a symbol behind.
 SYMBOL_CYCLES = len(FFT_BINS) + GAP_CYCLES
 
+# Bin sent where a stream idles inside a symbol, outside every offset's range
+IDLE_BIN = 1000
+
 # Cycles from the release of a core reset to the first transfer of every
 # stream, in the model's own count; only differences between streams matter
 RESTART_CYCLES = 4096
@@ -102,6 +105,9 @@ def hold_until(symbols, branch, carriers):
 # thinned     (segment, kind) -> (size, modulus, residue): every branch leaves out the
 #             positions p with (p // size) % modulus == residue in each symbol of that
 #             kind in that segment
+# only        symbol -> (positions, idle): every branch sends only these positions of the
+#             symbol, the first of them with car_start, then idle out-of-range bins, so
+#             that the symbol closes at the next car_start
 
 RUNS = {
     "workload": dict(
@@ -220,6 +226,17 @@ RUNS = {
     "clear_reset_prev": dict(
         seed=128, frames=[4, 4, 3, 2, 2], segments=[3, 2], offsets=[0, 1, -1, 2], snr_db=[12, 10, 11, 12],
         events=[(16, EVENT_CORE_RESET, 1)], thinned={(1, "null"): (3, 3, 1)}, strict=True,
+    ),
+    # Symbols 3 and 4 of frame 2 carry only u_prev word 181 and close at the
+    # next car_start, so symbol 3's write of the word is pushed into the queue
+    # in the cycle in which symbol 4 reads it. Symbol 5 reads word 180 with a
+    # single carrier first, so symbol 4's write of word 181 is still queued
+    # at the read in the next cycle. Frame 1 has written every word of both
+    # slots before.
+    "forward_queued": dict(
+        seed=129, frames=[4, 4, 4, 1], offsets=[2, 0, -1, 1], snr_db=[11, 12, 12, 10],
+        only={15: (range(543, 546), 1200), 16: (range(543, 546), 1200), 17: ((540, 543, 544, 545), 1200)},
+        strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -699,6 +716,9 @@ def generate(run, spec):
             if thinning is not None:
                 size, modulus, residue = thinning
                 left_out |= {p for p in range(POSITIONS) if (p // size) % modulus == residue}
+            only = spec.get("only", {}).get(number)
+            if only is not None:
+                left_out |= set(range(POSITIONS)) - set(only[0])
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0
@@ -706,6 +726,9 @@ def generate(run, spec):
                 offset_in_force = model.pending
             symbol_transfers.append(carriers_of(bins, planned.kind == "null", offset_in_force, left_out,
                                                 branch in missing and planned.kind == "data", guard))
+            if only is not None:
+                kept = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in only[0]]
+                symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1]
 
         # The threshold follows the lowest ratio of the tuned branches, rounded
         # down, because tuning lowers a ratio much more easily than it raises one.

@@ -147,6 +147,10 @@ module dvc_branch_prev (
   logic [72:0] head_entry;
   logic        head_reached;
   logic        read_unreached;
+  logic        queued;
+  logic [1:0]  queued_index;
+  logic [1:0]  forward_index_q;
+  logic [72:0] forward_entry;
 
   assign head_reached   = ~clearing_q | (head_entry[72:64] < clear_word_q);
   assign read_unreached = clearing_q & (carrier_word >= clear_word_q);
@@ -162,15 +166,22 @@ module dvc_branch_prev (
   assign clear_write = clearing_q & ~head_valid & ~read & ~bist_active;
 
   dvc_branch_write_queue #(
-    .WIDTH (73)
+    .WIDTH     (73),
+    .KEY_LSB   (64),
+    .KEY_WIDTH (9)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (push),
-    .push_entry ({word_q, tag_q, lanes_q}),
-    .pop        (write | drop),
-    .head_valid (head_valid),
-    .head_entry (head_entry)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (push),
+    .push_entry   ({word_q, tag_q, lanes_q}),
+    .pop          (write | drop),
+    .head_valid   (head_valid),
+    .head_entry   (head_entry),
+    .lookup_key   (carrier_word),
+    .lookup_hit   (queued),
+    .lookup_index (queued_index),
+    .entry_index  (forward_index_q),
+    .entry        (forward_entry)
   );
 
   assign sram_men  = read | write | clear_write;
@@ -183,19 +194,29 @@ module dvc_branch_prev (
   // Read data register at the SRAM pins
   // -------------------------------------------------------------------------
 
-  logic read_q;
-  logic unreached_q;
-  logic dout_clk;
-  logic held_zero_q;
+  logic        read_q;
+  logic        unreached_q;
+  logic        forward_q;
+  logic        dout_clk;
+  logic        held_zero_q;
+  logic        held_forward_q;
+  logic [59:0] forward_word_q;
+  logic [59:0] held_lanes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q      <= 1'b0;
       unreached_q <= 1'b0;
+      forward_q   <= 1'b0;
     end else begin
       read_q      <= read;
       unreached_q <= read & read_unreached;
+      forward_q   <= read & queued;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_index_q <= queued_index;
   end
 
   dvc_clock_gate u_dout_gate (
@@ -206,10 +227,17 @@ module dvc_branch_prev (
   );
 
   // The word is held until the next read, which serves every carrier of it.
+  // A word whose write was still queued at the read is taken from the queue
+  // beside the SRAM's word and selected after the register, off the read
+  // data path.
   always_ff @(posedge dout_clk) begin
-    read_word   <= sram_dout;
-    held_zero_q <= unreached_q;
+    read_word      <= sram_dout;
+    held_zero_q    <= unreached_q;
+    held_forward_q <= forward_q;
+    forward_word_q <= forward_entry[59:0];
   end
+
+  assign held_lanes = held_forward_q ? forward_word_q : read_word[59:0];
 
   // -------------------------------------------------------------------------
   // Lane select
@@ -241,13 +269,13 @@ module dvc_branch_prev (
     tag6_q  <= tag5_q;
   end
 
-  assign match = select6_q & ~held_zero_q & (read_word[63:60] == tag6_q);
+  assign match = select6_q & ~held_zero_q & (held_forward_q | (read_word[63:60] == tag6_q));
 
   always_comb begin
     case (lane6_q)
-      2'd0:    lane_value = read_word[19:0];
-      2'd1:    lane_value = read_word[39:20];
-      default: lane_value = read_word[59:40];
+      2'd0:    lane_value = held_lanes[19:0];
+      2'd1:    lane_value = held_lanes[39:20];
+      default: lane_value = held_lanes[59:40];
     endcase
   end
 

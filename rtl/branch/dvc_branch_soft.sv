@@ -237,15 +237,22 @@ module dvc_branch_soft (
   logic        read;
 
   dvc_branch_write_queue #(
-    .WIDTH (84)
+    .WIDTH     (84),
+    .KEY_LSB   (64),
+    .KEY_WIDTH (9)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (push_write | push_report),
-    .push_entry ({push_write, push_report, dropped_q, symbol_q, parity_q, slot_q, word_q, tag_q, lanes_q}),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_entry (head_entry)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (push_write | push_report),
+    .push_entry   ({push_write, push_report, dropped_q, symbol_q, parity_q, slot_q, word_q, tag_q, lanes_q}),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_entry   (head_entry),
+    .lookup_key   (9'd0),
+    .lookup_hit   (),
+    .lookup_index (),
+    .entry_index  (2'd0),
+    .entry        ()
   );
 
   assign head_write  = head_entry[83];
