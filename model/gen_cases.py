@@ -212,6 +212,13 @@ RUNS = {
         seed=126, frames=[4, 4, 4, 4, 2, 0], offsets=[1, -1, 0, 2], snr_db=[12, 11, 10, 12],
         thinned={(0, "data"): (6, 2, 1)}, strict=True,
     ),
+    # As clear_power_up for u_prev: the null symbols leave out every third
+    # u_prev word from power-up on, and the phase reference symbols must find
+    # those words zero.
+    "clear_power_up_prev": dict(
+        seed=130, frames=[2, 2, 2], offsets=[-2, 1, 0, -1], snr_db=[11, 12, 12, 10],
+        thinned={(0, "null"): (3, 3, 1)}, strict=True,
+    ),
     # Four full stores before a core reset in a phase reference symbol. The
     # data symbols after it leave out every third u_soft word, which must not
     # show the stores of before the reset.
