@@ -53,8 +53,8 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               join_same_cycle join_next_frame join_lead join_lag0 join_lag1 join_lag2 \
               join_frame_end join_at_null join_timeout join_after_reset join_stalled join_empty_read \
               timeout_reset timeout_zero \
-              clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_reset_soft clear_reset_prev \
-              forward_queued
+              clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
+              clear_reset_soft clear_reset_prev forward_queued
 
 # Listed misses: runs of limits that the design does not meet (design review,
 # section 2). test-misses fails when one of them passes.

@@ -108,6 +108,8 @@ def hold_until(symbols, branch, carriers):
 # only        symbol -> (positions, idle): every branch sends only these positions of the
 #             symbol, the first of them with car_start, then idle out-of-range bins, so
 #             that the symbol closes at the next car_start
+# lost        symbol -> positions whose u_prev words the symbol writes ahead of the clear
+#             after reset, so that they read as zero in the next symbol
 
 RUNS = {
     "workload": dict(
@@ -218,6 +220,15 @@ RUNS = {
     "clear_power_up_prev": dict(
         seed=130, frames=[2, 2, 2], offsets=[-2, 1, 0, -1], snr_db=[11, 12, 12, 10],
         thinned={(0, "null"): (3, 3, 1)}, strict=True,
+    ),
+    # The symbols after power-up overtake the clear. The null symbol sends
+    # words 0 and 1 only, and the phase reference symbol then starts at word
+    # 300, ahead of the clear: its reads find words that the clear has not
+    # reached, which read as zero, and its writes are dropped, so the words
+    # read as zero in the next symbol.
+    "clear_overtaken": dict(
+        seed=131, frames=[2, 2, 2], offsets=[1, 0, -1, 2], snr_db=[12, 11, 12, 11],
+        only={0: (range(0, 6), 120), 1: (range(900, 1536), 0)}, lost={1: range(900, 1536)}, strict=True,
     ),
     # Four full stores before a core reset in a phase reference symbol. The
     # data symbols after it leave out every third u_soft word, which must not
@@ -776,6 +787,8 @@ def generate(run, spec):
                 word |= (index & 0x7FF) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
                 carriers[branch].append(word)
             result = branches[branch].symbol(transfers, planned.kind == "null", branch_config, gaps[branch])
+            for position in spec.get("lost", {}).get(number, ()):
+                branches[branch].previous[position] = (0, 0)
             if result.decision is not None and (branch, planned.frame) not in edges:
                 check_decision(run, branch, number, result, spec.get("margin", 1.2))
             results.append(result)
