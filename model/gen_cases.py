@@ -47,6 +47,9 @@ GAP_CYCLES = 8
 # A stream that starts this many cycles later than another is a symbol behind.
 SYMBOL_CYCLES = len(FFT_BINS) + GAP_CYCLES
 
+# Bin sent where a stream idles inside a symbol, outside every offset's range
+IDLE_BIN = 1000
+
 # Cycles from the release of a core reset to the first transfer of every
 # stream, in the model's own count; only differences between streams matter
 RESTART_CYCLES = 4096
@@ -104,6 +107,14 @@ def hold_until(symbols, branch, carriers):
 # thin        symbols that carry only THIN_KEPT of every subband, in every branch
 # quiet       (first, end) symbols whose windows go unchecked, for symbols shorter than
 #             the status reads
+# thinned     (segment, kind) -> (size, modulus, residue): every branch leaves out the
+#             positions p with (p // size) % modulus == residue in each symbol of that
+#             kind in that segment
+# only        symbol -> (positions, idle): every branch sends only these positions of the
+#             symbol, the first of them with car_start, then idle out-of-range bins, so
+#             that the symbol closes at the next car_start
+# lost        symbol -> positions whose u_prev words the symbol writes ahead of the clear
+#             after reset, so that they read as zero in the next symbol
 
 RUNS = {
     "workload": dict(
@@ -242,6 +253,56 @@ RUNS = {
         events=[(10, EVENT_BACKPRESSURE, hold_until(6, 0, 100))],
         drops=[(b, s) for b in range(4) for s in (12, 13, 16)],
         config=dict(irq_enable=0x0F0), strict=True,
+    ),
+    # Buffer contents after reset. The SRAMs start with random words
+    # (+sram_fill), the null symbol of the first frame carries every bin and
+    # the data symbols every other u_soft word only, so slot words that no
+    # symbol writes must read as zero from the first store.
+    "clear_power_up": dict(
+        seed=126, frames=[4, 4, 4, 4, 2, 0], offsets=[1, -1, 0, 2], snr_db=[12, 11, 10, 12],
+        thinned={(0, "data"): (6, 2, 1)}, strict=True,
+    ),
+    # As clear_power_up for u_prev: the null symbols leave out every third
+    # u_prev word from power-up on, and the phase reference symbols must find
+    # those words zero.
+    "clear_power_up_prev": dict(
+        seed=130, frames=[2, 2, 2], offsets=[-2, 1, 0, -1], snr_db=[11, 12, 12, 10],
+        thinned={(0, "null"): (3, 3, 1)}, strict=True,
+    ),
+    # The symbols after power-up overtake the clear. The null symbol sends
+    # words 0 and 1 only, and the phase reference symbol then starts at word
+    # 300, ahead of the clear: its reads find words that the clear has not
+    # reached, which read as zero, and its writes are dropped, so the words
+    # read as zero in the next symbol.
+    "clear_overtaken": dict(
+        seed=131, frames=[2, 2, 2], offsets=[1, 0, -1, 2], snr_db=[12, 11, 12, 11],
+        only={0: (range(0, 6), 120), 1: (range(900, 1536), 0)}, lost={1: range(900, 1536)}, strict=True,
+    ),
+    # Four full stores before a core reset in a phase reference symbol. The
+    # data symbols after it leave out every third u_soft word, which must not
+    # show the stores of before the reset.
+    "clear_reset_soft": dict(
+        seed=127, frames=[4, 4, 0, 4, 4], segments=[3, 2], offsets=[-1, 0, 1, -2], snr_db=[11, 12, 10, 11],
+        events=[(13, EVENT_CORE_RESET, 0)], thinned={(1, "data"): (6, 3, 1)}, strict=True,
+    ),
+    # A core reset in symbol 16 after power-up, whose u_prev tag wraps to
+    # that of the first symbol after the reset. The null symbols after it
+    # leave out every third u_prev word, which the phase reference symbol
+    # must find zero.
+    "clear_reset_prev": dict(
+        seed=128, frames=[4, 4, 3, 2, 2], segments=[3, 2], offsets=[0, 1, -1, 2], snr_db=[12, 10, 11, 12],
+        events=[(16, EVENT_CORE_RESET, 1)], thinned={(1, "null"): (3, 3, 1)}, strict=True,
+    ),
+    # Symbols 3 and 4 of frame 2 carry only u_prev word 181 and close at the
+    # next car_start, so symbol 3's write of the word is pushed into the queue
+    # in the cycle in which symbol 4 reads it. Symbol 5 reads word 180 with a
+    # single carrier first, so symbol 4's write of word 181 is still queued
+    # at the read in the next cycle. Frame 1 has written every word of both
+    # slots before.
+    "forward_queued": dict(
+        seed=129, frames=[4, 4, 4, 1], offsets=[2, 0, -1, 1], snr_db=[11, 12, 12, 10],
+        only={15: (range(543, 546), 1200), 16: (range(543, 546), 1200), 17: ((540, 543, 544, 545), 1200)},
+        strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -428,8 +489,7 @@ def left_out_positions(rng, kind, symbol_number, whole_words, shape=None):
 
     Single positions stay at least four apart and blocks cover whole words of
     three, so every word that receives carriers receives at least two. Whole
-    words are left out only once both slots of u_soft have been written,
-    because a word never written since power-up holds a random tag.
+    words are left out only where whole_words is set.
     """
     positions = set()
     candidate = int(rng.integers(0, 8))
@@ -738,6 +798,13 @@ def generate(run, spec):
                 bins = {r: THIN_BOOST * value for r, value in bins.items()}
             if (branch, number) in spec.get("tails", ()):
                 left_out |= set(range(POSITIONS - 6, POSITIONS))
+            thinning = spec.get("thinned", {}).get((planned.segment, planned.kind))
+            if thinning is not None:
+                size, modulus, residue = thinning
+                left_out |= {p for p in range(POSITIONS) if (p // size) % modulus == residue}
+            only = spec.get("only", {}).get(number)
+            if only is not None:
+                left_out |= set(range(POSITIONS)) - set(only[0])
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0
@@ -745,6 +812,9 @@ def generate(run, spec):
                 offset_in_force = model.pending
             symbol_transfers.append(carriers_of(bins, planned.kind == "null", offset_in_force, left_out,
                                                 branch in missing and planned.kind == "data", guard))
+            if only is not None:
+                kept = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in only[0]]
+                symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1]
 
         # The threshold follows the lowest ratio of the tuned branches, rounded
         # down, because tuning lowers a ratio much more easily than it raises one.
@@ -785,6 +855,8 @@ def generate(run, spec):
                 word |= (index & 0x7FF) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
                 carriers[branch].append(word)
             result = branches[branch].symbol(transfers, planned.kind == "null", branch_config, gaps[branch])
+            for position in spec.get("lost", {}).get(number, ()):
+                branches[branch].previous[position] = (0, 0)
             if result.decision is not None and (branch, planned.frame) not in edges:
                 check_decision(run, branch, number, result, spec.get("margin", 1.2))
             results.append(result)
