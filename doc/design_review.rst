@@ -30,7 +30,9 @@ alignment controller was changed. Section 3 records a review of the
 changed sections of the specification for the join rule of DR-35. DR-36
 came from a bench run written for a limit of the time-out that section 2
 listed, which failed on release 1.2. Section 4 records a review of the plan
-of the 135 MHz grade (GR-1 to GR-5).
+of the 135 MHz grade (GR-1 to GR-5). DR-37 to DR-44 came from faults
+reported on release 1.4, each shown by bench runs that failed on it or, for
+DR-44, by the constraints of every mode.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -163,10 +165,10 @@ run or check that covers each.
        word whose tag does not match reads as zero. A ``u_soft`` word that no
        carrier reaches for eight uses of its slot in a row can read old data
        because the tag wraps. This is accepted, since the FFT sends each
-       bin of the range in operation. A word not written since power-up holds
-       a random tag, so the FFT must send the full range once before it
-       leaves out whole words.
-     - runs missing_bins, acquire_odd and acquire_even
+       bin of the range in operation. After every release of the core reset
+       the branch clears both SRAMs in the background, and a word that the
+       clear has not reached reads as zero (DR-37).
+     - runs missing_bins, acquire_odd, acquire_even and the clear runs
    * - DR-13
      - The FFT leaves out bins so that successive words of three positions
        each receive one carrier. Each carrier then needs a read and a write
@@ -428,11 +430,106 @@ run or check that covers each.
      - run timeout_reset, which failed on release 1.2 (symbol 10 never
        combined), and the reset checks of run registers
        (``runs/align_timeout.rst``)
+   * - DR-37
+     - The tags of ``u_prev`` and ``u_soft`` restart at reset, while the SRAM
+       words keep the tags written before it, or random tags after power-up.
+       A slot word that no symbol wrote after power-up reads random soft
+       bits, a ``u_soft`` word reads the soft bits stored five stores before
+       a core reset, and the phase reference symbol after a core reset is
+       demodulated against the symbol that the reset interrupted.
+     - high
+     - After every release of the core reset each branch writes zero to
+       every word of both SRAMs in ascending order in the idle cycles of each
+       port, ``u_soft`` word by word across both slots. A word that the clear
+       has not reached reads as zero, from a flag registered in the request
+       cycle, and a write to it is dropped. ``u_prev`` skips the reads of a
+       symbol without history. A valid bit for each word was rejected for its
+       1,024 flip-flops.
+     - runs clear_power_up, clear_power_up_prev, clear_overtaken,
+       clear_reset_soft and clear_reset_prev, which failed on release 1.4
+   * - DR-38
+     - ``u_prev`` pushes the last word of a symbol that closes at the next
+       ``car_start`` into the write queue in the cycle in which the next
+       symbol's first carrier reads that word. Reads go first and nothing
+       forwarded a queued write, so the carriers were demodulated against
+       zero and the zero products entered the noise estimate.
+     - high
+     - A read of a word whose write is queued, or pushed in the same cycle,
+       takes the newest queued entry for that word, captured beside the read
+       data and selected after its register. ``u_soft`` needs none, because
+       the top reads a slot only after its report, which leaves the queue
+       behind the symbol's writes.
+     - run forward_queued, which failed on release 1.4 (word 90 of symbol 4
+       read as zero)
+   * - DR-39
+     - Thin data symbols close all 16 subbands within 32 cycles. The divider
+       served the lowest-numbered waiting subband first, 20 to 35 cycles
+       each, so subbands 5 to 15 got no new gain for the whole stream.
+     - medium
+     - Waiting subbands are served in rotation from the one after the
+       subband started last, which bounds the wait of a gain at 614 cycles
+       after its subband closes (specification, section 2.1). The 48 cycles
+       of the interface specification, section 6.7, hold while no other
+       subband waits.
+     - runs gain_order and gain_wait, which failed on release 1.4
+   * - DR-40
+     - After a frame whose last combined symbol has index k, tags of the
+       next frame with index k or more lay 75 or more frame sequences after
+       the last combined tag and counted as not newer, so stored symbols
+       after a short frame or a long stall of ``soft_ready`` were released
+       unread.
+     - high
+     - Tags are ordered after the last combined tag by frame, then by index
+       (interface specification, section 6.9). The frame sequence modulo
+       150 orders tags only while no tag has been combined.
+     - runs short_frame and stall_frame, which failed on release 1.4, and
+       join_next_frame and join_at_null with their new expected outputs
+   * - DR-41
+     - The TAP set the BIST request and the instruction register on the
+       rising edge of ``tck`` that leaves Update-DR and Update-IR. With
+       ``tck`` stopped at 0 after Update-DR no run started, ``trst_n`` soon
+       after it cancelled the run, and at 2.5 MHz the run started 26 cycles
+       late.
+     - medium
+     - Both are updated on the falling edge of ``tck``, and the request is
+       held until the BIST controller acknowledges it. It is cleared only
+       when ``trst_n`` and the core reset are asserted together.
+     - runs jtag_update_stopped, jtag_update_reset and jtag_update_slow,
+       which failed on release 1.4
+   * - DR-42
+     - Disabling a timed-out branch cleared its time-out bit at once, while
+       the branch's lock fell a few cycles later, so the lock bit read 1 in
+       between and two lock change events were raised.
+     - medium
+     - The time-out bit is cleared by the branch's own lock falling, not by
+       the disable.
+     - run timeout_disable, which failed on release 1.4 (IRQ_STATUS 0x008)
+   * - DR-43
+     - The ten MBIST_STATUS bits crossed into ``tck`` through independent
+       synchronizers, so a capture between the arrival of done and of a fail
+       bit showed a pass for a failing SRAM. Zero-delay simulation cannot
+       show it.
+     - high
+     - The BIST controller holds the status from a request until its
+       acknowledge returns, and the TAP loads its own copy only after two
+       ``tck`` edges of the synchronized request. Capture-DR captures that
+       copy.
+     - run jtag_status_skew, whose bench model skews the crossing, which
+       failed on release 1.4, and the crossing check of sign-off
+   * - DR-44
+     - ``scan_en`` was a constant in every mode of both levels, and so was
+       the BIST enable, so neither network was timed by sign-off or by the
+       delivered constraints.
+     - medium
+     - Shift leaves ``scan_en`` free with its 45% budget, and mbist the BIST
+       enable, so both are timed as single-cycle paths (specification,
+       section 4.2).
+     - sign-off timing in shift and mbist at both levels
 
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-6, DR-17 to DR-22, DR-35 and DR-36 leave the following
+The fixes of DR-6, DR-17 to DR-22 and DR-35 to DR-43 leave the following
 limits. They were found by reasoning about the rules and by reading
 coverage. Runs timeout_sole and lag_fastest show two of them on the design
 and stand as listed misses (``make test-misses``). No failing run shows the
@@ -469,6 +566,24 @@ others.
   offset and frame rules of the specification, or through the stopped member
   at symbol 2. The readiness test uses the order after L of the interface
   specification, section 6.9.
+* The background clear (DR-37) stays ahead of a symbol sent from its lowest
+  position at up to one bin a cycle. A symbol that leaves out whole words
+  before the clear has finished can overtake it, and the words that it
+  writes ahead of the clear read as zero in the next symbol (run
+  clear_overtaken).
+* The gain of a subband can wait up to 614 cycles after the subband closes
+  when thin symbols close subbands faster than the divider serves them
+  (DR-39), beyond the 48 cycles that hold while no other subband waits.
+* A BIST request that the controller has not acknowledged is cleared only
+  when ``trst_n`` and the core reset are asserted together, through an OR of
+  the two resets. A release of ``trst_n`` in the same instant as an assertion
+  of the core reset can glitch that OR low and clear the request (DR-41). A
+  core reset after a request that the TAP has not yet seen acknowledged,
+  with ``tck`` stopped, starts a second run after release. MBIST_STATUS
+  lags the BIST controller by up to one handshake, about five ``tck`` and
+  four ``clk`` cycles, so the first capture after ``tck`` restarts can show
+  an older state, always a consistent one (DR-43). Run jtag_status_skew
+  forces nets inside the TAP, so it runs on the RTL only.
 * The order after the last combined tag L assumes that a symbol is
   combined in every frame (JR-4). After a frame in which none is, because
   it holds no data symbols or because back pressure or drops cover the

@@ -315,9 +315,12 @@ Section    Obligation
 6.2        Leave out bins only within the rule on left-out bins.
 =========  ===========================================================================
 
-The FFT must also send the full range of bins at least once after power-up
-before it leaves out a whole word of three positions (specification,
-section 2.2). The branch accepts one carrier a cycle on each port, and the
+After every release of the core reset the branch clears its buffers in the
+background (specification, section 2.2). A symbol sent from its lowest
+position at up to one bin a cycle stays behind the clear. A symbol that
+leaves out whole words before the clear has finished, 512 idle port cycles
+after the release, can overtake it, and the words that it writes ahead of
+the clear read as zero in the next symbol. The branch accepts one carrier a cycle on each port, and the
 FFT may send at full rate. A disabled branch also accepts and discards its
 carriers.
 

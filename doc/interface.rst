@@ -533,10 +533,23 @@ while the branch is disabled.
 Each carrier y = I + jQ of position p is multiplied by the conjugate of the
 carrier yp of the same position in the previous symbol. yp is zero if that
 symbol did not store its word, and for the first symbol after reset or after
-the branch is enabled, because ``u_prev`` then holds no symbol. A word never
-written since power-up holds a random tag, so the FFT must send every word of
-the first symbol. The 4-bit tag wraps after 16 symbols, so a word that
-receives no carrier for 16 symbols in a row can read old data::
+the branch is enabled, because ``u_prev`` then holds no symbol. A word whose
+write is still queued when it is read gives the queued carriers. The 4-bit
+tag wraps after 16 symbols, so a word that receives no carrier for 16
+symbols in a row can read old data.
+
+After every release of the core reset the branch writes zero to every word
+of ``u_prev`` and ``u_soft`` in ascending order, one word in each cycle in
+which the SRAM's port is otherwise idle. A word that this clear has not yet
+reached reads as zero, and a write of the branch's own data to it is
+dropped, so the word reads as zero in its next use. With the bins sent at up
+to one a cycle from the lowest position the clear stays ahead of the
+writes, and it finishes within the first symbol after reset if that symbol
+carries every word. A symbol that leaves out whole words before the clear
+has finished can overtake it, and the words that it then writes read as
+zero in the next symbol.
+
+The product of each carrier is::
 
     dr = (I * Ip + Q * Qp) >>> 8
     di = (Q * Ip - I * Qp) >>> 8
@@ -689,7 +702,8 @@ the layout of 3.1, and a 4-bit store tag in bits 63:60. The store tag counts
 the symbols written to ``u_soft``. Each slot remembers the tag of the symbol
 it holds, and a word whose tag differs reads as zero. A word that no carrier
 reached for eight uses of its slot in a row can read old data, because the
-tag wraps after 16 stores.
+tag wraps after 16 stores. The clear of 6.4 takes word w of both slots
+before word w + 1, so each slot is cleared in ascending word order.
 
 6.9 Alignment and combination
 -----------------------------
