@@ -25,14 +25,23 @@ model = ["tb/dvc_sram_model.sv"]
 # own SRAM model plants, and frames_apart with the joining branch 2 so late
 # that it reports its first symbol while the others' copy is being read.
 # core_reset with test_reset=2 makes its third core reset in test mode, a
-# pulse between two clock edges that bypasses the synchronizer.
+# pulse between two clock edges that bypasses the synchronizer. The runs from
+# gain_order on show the faults mended in release 1.5 on the netlists.
+# jtag_status_skew is left out, because its skew model forces nets inside the
+# TAP and runs on the RTL only.
 [[extra_bench]]
 top      = "dvc_tb"
 files    = ["rtl/common/dvc_clock_buffer.sv", "rtl/common/dvc_clock_mux.sv", "rtl/common/dvc_reset_sync.sv",
             "rtl/top/*.sv", "tb/dvc_tb.sv"]
 plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
             "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
-            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2"]
+            "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2",
+            "+test=gain_order", "+test=gain_wait", "+test=timeout_disable", "+test=short_frame",
+            "+test=stall_frame", "+test=clear_power_up +sram_fill=7", "+test=clear_power_up_prev +sram_fill=11",
+            "+test=clear_overtaken +sram_fill=13", "+test=clear_reset_soft", "+test=clear_reset_prev",
+            "+test=forward_queued", "+test=jtag_update_stopped", "+test=jtag_update_slow",
+            "+test=jtag_update_reset +tck_mhz=19", "+test=jtag_update_reset +tck_mhz=9",
+            "+test=jtag_update_reset +tck_mhz=3.7"]
 
 # ---------------------------------------------------------------------------
 # Timing
