@@ -89,13 +89,17 @@ RELEASE_1_2_FILES  := ' build/dvc_(top|branch)/'
 RELEASE_1_3_COMMIT := 1c43c9bb85eb1a087272fb0ae1d2aa89d1a7a509
 RELEASE_1_3_GOALS  := views-branch layout-top synth-top
 RELEASE_1_3_FILES  := ' build/dvc_(top|branch)/'
+RELEASE_1_4_COMMIT := e586cd74c75c7c47eb6a5a986017fb3d6739d071
+RELEASE_1_4_GOALS  := views-branch layout-top synth-top
+RELEASE_1_4_FILES  := ' build/dvc_(top|branch)/'
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
 release-1.0: build/release_1_0/checked
 release-1.1: build/release_1_1/checked
 release-1.2: build/release_1_2/checked
 release-1.3: build/release_1_3/checked
+release-1.4: build/release_1_4/checked
 
 build/release_%/checked: runs/release_%.sha256
 	@git cat-file -e $(RELEASE_$*_COMMIT)^{commit} 2>/dev/null || { \

@@ -101,9 +101,11 @@ set place_density 0.62
 
 # The sign-off extracts the slow corner with the maximum RC, which reads
 # slews about a tenth above the flow's, so repairs keep 15% of the limit.
-set slew_margin   15
-set port_buffer   sg13g2_buf_4
-set tie_pins      {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set slew_margin      15
+set port_buffer      sg13g2_buf_4
+set tie_pins         {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_share_loads  4
+set tie_share_span   20.0
 
 # ---------------------------------------------------------------------------
 # Spare cells

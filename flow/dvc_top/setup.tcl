@@ -116,6 +116,8 @@ set rail_via_columns  4
 set place_density   0.40
 set port_buffer     sg13g2_buf_4
 set tie_pins        {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_share_loads 4
+set tie_share_span  20.0
 set read_bus_nets   {*rd_req* *rd_addr* *rd_data*}
 
 # The sign-off extracts the slow corner with the maximum RC, which reads

@@ -135,6 +135,81 @@ proc master_insts {master_name} {
 }
 
 # ---------------------------------------------------------------------------
+# Tie sharing
+# ---------------------------------------------------------------------------
+
+# After repair_tie_fanout every tie drives one load. Neighbouring ties of a
+# master are merged, in bands of rows swept in a serpentine, into groups of
+# at most max_loads loads that span at most max_span um, so that the tie
+# cells cost little area while no tie net reaches the fanout at which the
+# placer would buffer it.
+proc share_ties {tie_pin max_loads max_span} {
+  lassign [split $tie_pin /] master_name pin_name
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round($max_span * $dbu)}]
+  set entries {}
+  foreach inst [master_insts $master_name] {
+    set output [$inst findITerm $pin_name]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row_band [expr {$y / $band}]
+    set key_x [expr {$row_band % 2 ? -$x : $x}]
+    lappend entries [list $row_band $key_x [$inst getName] $inst $net [lindex $loads 0] $x $y]
+  }
+  set entries [lsort -index 2 $entries]
+  set entries [lsort -integer -index 1 $entries]
+  set entries [lsort -integer -index 0 $entries]
+
+  set merged 0
+  set keeper ""
+  foreach entry $entries {
+    lassign $entry row_band key_x name inst net load x y
+    if {$keeper ne ""} {
+      set xl [expr {min($box_xl, $x)}]
+      set xh [expr {max($box_xh, $x)}]
+      set yl [expr {min($box_yl, $y)}]
+      set yh [expr {max($box_yh, $y)}]
+      if {$count < $max_loads && $row_band == $keeper_band && \
+          [expr {($xh - $xl) + ($yh - $yl)}] <= $band} {
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set box_xl $xl
+        set box_xh $xh
+        set box_yl $yl
+        set box_yh $yh
+        incr count
+        incr merged
+        continue
+      }
+    }
+    set keeper $inst
+    set keeper_net $net
+    set keeper_band $row_band
+    set count 1
+    set box_xl $x
+    set box_xh $x
+    set box_yl $y
+    set box_yh $y
+  }
+  puts "share_ties: $tie_pin, [llength $entries] ties of one load, $merged merged"
+}
+
+# ---------------------------------------------------------------------------
 # Hooks
 # ---------------------------------------------------------------------------
 

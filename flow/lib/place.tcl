@@ -23,9 +23,11 @@ source_if_present $level_dir/fanout.tcl
 
 # Ties are split first. The timing-driven placement buffers a tie net over
 # its fanout limit into a tree, which the timer takes as constant and leaves
-# unrepaired, while sign-off reads its slews.
+# unrepaired, while sign-off reads its slews. Neighbouring ties are then
+# shared by a few loads, well below that limit.
 foreach tie_pin $tie_pins {
   repair_tie_fanout -separation 5 $tie_pin
+  share_ties $tie_pin $tie_share_loads $tie_share_span
 }
 global_placement -timing_driven -routability_driven -density $place_density
 
