@@ -110,6 +110,38 @@ test-misses: cases
 	done; \
 	test -z "$$passed" || { echo "listed misses that pass:$$passed"; exit 1; }
 
+# Runs of the faults mended in release 1.5. test-faults-1.4 runs them on the
+# RTL of release 1.4, with its ID set to the new revision so that only the
+# function differs, and fails if any of them passes there.
+FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_next_frame join_at_null \
+              clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
+              clear_reset_soft clear_reset_prev forward_queued \
+              jtag_update_stopped jtag_update_slow jtag_update_reset,tck_mhz=19 \
+              jtag_update_reset,tck_mhz=9 jtag_update_reset,tck_mhz=3.7 \
+              jtag_status_skew,status_skew,sram_fault=1:soft:200:63
+RTL_1_4 := $(BUILD)/rtl_1_4
+
+.PHONY: test-faults-1.4
+
+test-faults-1.4: cases
+	rm -rf $(RTL_1_4)
+	mkdir -p $(RTL_1_4)/bench
+	git archive $(RELEASE_1_4_COMMIT) rtl | tar -x -C $(RTL_1_4)
+	sed -i "s/32'h4456_4302/32'h4456_4303/" $(RTL_1_4)/rtl/top/dvc_register_file.sv
+	grep -q "32'h4456_4303" $(RTL_1_4)/rtl/top/dvc_register_file.sv
+	sed 's#^rtl/#$(RTL_1_4)/rtl/#' tb/dvc_tb.f > $(RTL_1_4)/dvc_tb.f
+	@passed=""; \
+	for run in $(FAULT_RUNS); do \
+	    log=$(RTL_1_4)/bench/$${run//[$(comma):=]/_}.log; \
+	    if $(call simulate,$(RTL_1_4)/dvc_tb.f,dvc_tb,+test=$${run//$(comma)/ +}) > $$log 2>&1 \
+	       && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$run on release 1.4 (see $$log)"; passed="$$passed $$run"; \
+	    else \
+	        echo "FAIL  $$run on release 1.4: $$(grep -m1 -E '^BENCH FAIL|ERROR' $$log)"; \
+	    fi; \
+	done; \
+	test -z "$$passed" || { echo "runs that pass on release 1.4:$$passed"; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------

@@ -106,3 +106,15 @@ set_max_delay $grade_period -ignore_clock_latency -from $status_sources -to $sta
 # The crossing signals have no hold relation to the launching clock.
 set_false_path -hold -to $synchronizer_inputs
 set_false_path -hold -from $status_sources -to $status_inputs
+
+# The BIST start request and the synchronizer of its acknowledge are reset
+# only by trst_n and the core reset together. A release by the core reset
+# reaches them from clk with no relation to tck, while trst_n still holds the
+# TAP in Test-Logic-Reset and the acknowledge is low, so every one of them
+# keeps its reset value through the release. The release gets the bound of a
+# crossing.
+set core_reset_source [get_cells u_clock_reset.u_core_reset_sync.stage2_q*]
+set request_resets    [get_pins {u_jtag_tap.mbist_start_q*/RESET_B
+                                 u_jtag_tap.u_start_acknowledge_sync.stage*_q*/RESET_B}]
+set_max_delay $grade_period -ignore_clock_latency -from $core_reset_source -to $request_resets
+set_false_path -hold -from $core_reset_source -to $request_resets
