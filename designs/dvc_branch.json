@@ -33,7 +33,7 @@
       "+test=backpressure",
       "+test=disable",
       "+test=core_reset",
-      "+test=jtag",
+      "+test=clear_power_up +sram_fill=7",
       "+test=mbist",
       "+test=lock_loss",
       "+test=registers"

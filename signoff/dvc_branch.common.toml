@@ -28,12 +28,14 @@ model = ["tb/dvc_sram_model.sv"]
 # pulse between two clock edges that bypasses the synchronizer. The runs from
 # gain_order on show the faults mended in release 1.5 on the netlists.
 # jtag_status_skew is left out, because its skew model forces nets inside the
-# TAP and runs on the RTL only.
+# TAP and runs on the RTL only. The branch's own twelve runs take
+# clear_power_up in place of jtag, which exercises the branch little, so jtag
+# stands here.
 [[extra_bench]]
 top      = "dvc_tb"
 files    = ["rtl/common/dvc_clock_buffer.sv", "rtl/common/dvc_clock_mux.sv", "rtl/common/dvc_reset_sync.sv",
             "rtl/top/*.sv", "tb/dvc_tb.sv"]
-plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
+plusargs = ["+test=jtag", "+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sram_fault=1:soft:200:63",
             "+test=mbist_fault +sram_fault=2:prev:511:0", "+test=mbist_fault +sram_fault=3:soft:0:33",
             "+test=frames_apart +start_delay2=420", "+test=core_reset +test_reset=2",
             "+test=gain_order", "+test=gain_wait", "+test=timeout_disable", "+test=short_frame",
