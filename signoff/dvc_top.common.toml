@@ -182,6 +182,14 @@ to     = ["u_mbist_control.u_status_acknowledge_sync.stage1_q"]
 reason = "acknowledge of the BIST status handshake into clk"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_clock_reset.u_core_reset_sync.stage2_q"]
+to     = ["u_jtag_tap.mbist_start_q", "u_jtag_tap.u_start_acknowledge_sync.stage1_q",
+          "u_jtag_tap.u_start_acknowledge_sync.stage2_q"]
+modes  = ["func", "mbist"]
+reason = "the core reset clears the TAP's BIST request and its acknowledge synchronizer only together with trst_n; its release reaches them while trst_n still holds the TAP in Test-Logic-Reset and the acknowledge is low, so each keeps its reset value through the release, which is bounded as a crossing in constraints/dvc_top/interface.sdc"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_control.jtag_status"]
 to     = ["u_jtag_tap.status_q"]

@@ -25,12 +25,21 @@ foreach inst [$block getInsts] {
 # extraction, so slews are held to the same margin as at global route.
 repair_design -slew_margin $slew_margin
 
-# A weak driver that spans a long way is sized up. Sign-off read 1.15 ns on
-# a 1.3 mm net behind an inverter of strength 2, which neither this
-# extraction nor the resizer's estimate showed.
+# A weak driver that spans a long way is sized up, to strength 16 beyond
+# strongest_net_span. Sign-off read 1.15 ns on a 1.3 mm net behind an
+# inverter of strength 2, and 1.19 ns on the 2.2 mm test_mode net behind one
+# of strength 8 (0.63 ns in this extraction), which neither this extraction
+# nor the resizer's estimate showed.
 set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
 set stronger {sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8
-              sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8}
+              sg13g2_inv_8 sg13g2_inv_8
+              sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+              sg13g2_buf_8 sg13g2_buf_8}
+set strongest {sg13g2_inv_1 sg13g2_inv_16 sg13g2_inv_2 sg13g2_inv_16 sg13g2_inv_4 sg13g2_inv_16
+               sg13g2_inv_8 sg13g2_inv_16
+               sg13g2_buf_1 sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_16
+               sg13g2_buf_8 sg13g2_buf_16}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -53,6 +62,15 @@ foreach net [$block getNets] {
   if {$span > $long_net_span * $dbu} {
     set inst [$driver getInst]
     set master [dict get $stronger [[$inst getMaster] getName]]
+    if {$span > $strongest_net_span * $dbu} {
+      set master [dict get $strongest [[$inst getMaster] getName]]
+    }
+    if {$span > $strongest_net_span * $dbu} {
+      lappend split_nets $net
+    }
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
     puts [format "Long net %s: %s from %s to %s over %.0f um" [$net getName] [$inst getName] \
       [[$inst getMaster] getName] $master [expr {double($span) / $dbu}]]
     $inst swapMaster [[ord::get_db] findMaster $master]
@@ -67,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 puts "Slew repair on the routed database: $resized cells new or resized"
 
-if {$resized == 0 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
+if {$resized == 0 && [llength $split_nets] == 0 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
   puts "Nothing to repair"
   save_stage 5_final
   report_stage 5_final
@@ -80,6 +98,36 @@ if {$resized == 0 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
 
 remove_fillers
 global_route -start_incremental
+
+# The loads of a net beyond strongest_net_span move behind a buffer at their
+# centre, so that the long wire drives one input. The test_mode net runs
+# down a channel between two branches from the tree along the north edge.
+foreach net $split_nets {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] split_buffer_[$net getName]]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set load_net [odb::dbNet_create $block split_[$net getName]]
+  $load_net setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  puts [format "Split net %s: %d loads behind %s" [$net getName] [llength $loads] [$buffer getName]]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

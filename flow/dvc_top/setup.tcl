@@ -124,8 +124,12 @@ set read_bus_nets   {*rd_req* *rd_addr* *rd_data*}
 # slews about a tenth above the flow's, so repairs keep 15% of the limit.
 set slew_margin     15
 
-# The ECO sizes up a weak driver whose loads lie farther than this (um).
-set long_net_span   1000.0
+# The ECO sizes up a weak driver whose loads lie farther than this (um),
+# to the strongest size beyond strongest_net_span, where the loads also move
+# behind a buffer of their own.
+set long_net_span      1000.0
+set strongest_net_span 2000.0
+set split_buffer       sg13g2_buf_16
 
 # Nets with more loads than this, other than clocks, get a buffer tree
 # before the timing-driven placement.
