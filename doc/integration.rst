@@ -455,7 +455,34 @@ Power, IR drop             125.8 mW at 135 MHz and 107.2 mW at 115 MHz; 0.37% an
                            the top
 =========================  ================================================================
 
-17 Not checked
+17 Changes in release 1.5
+=========================
+
+Release 1.5 mends eight faults of release 1.4 and is laid out afresh at both
+levels with the outlines, pin edges and taps of release 1.4. The changes
+that chip integration sees are listed in the following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.4
+=========================  ================================================================
+ID                         0x4456_4303, revision 0x03
+Function                   buffers cleared after every core reset, queued ``u_prev``
+                           writes forwarded, gains in rotation (within 614 cycles), tags
+                           ordered after the last combined tag by frame, time-out bit
+                           cleared by the branch's own lock (interface specification,
+                           sections 6.4, 6.7 and 6.9)
+TAP                        falling-edge update in Update-IR and Update-DR, a BIST request
+                           kept through a TAP reset alone, MBIST_STATUS through a
+                           handshake (interface specification, section 2.4)
+SDC                        ``scan_en`` timed in shift with its 45% budget, the BIST
+                           enable timed in mbist (specification, section 4.2)
+All views                  rebuilt from the new layouts of both levels
+Scan chains                16 chains of 1,081 to 1,083 flip-flops, in a new order
+Power, IR drop             129.3 mW at 135 MHz and 110.2 mW at 115 MHz; 0.39% and 0.33%
+                           at the top
+=========================  ================================================================
+
+18 Not checked
 ==============
 
 The following was not run or not checked for this release.

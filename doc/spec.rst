@@ -691,18 +691,25 @@ Release 1.4 holds this outline. Its netlist, synthesized at 7.407 ns, has
 turn into a core 9 sites wider and 2 rows taller and a top die over its
 limit. The branch's core is therefore held at 2,446 sites and 267 rows
 (``held_core`` in flow/dvc_branch/setup.tcl), and utilization takes up the
-added cells. The following table counts them against release 1.3.
+added cells, as it does for release 1.5. The following table counts them
+against release 1.3.
 
-==============================  ===============  ===============
-Cells of the branch             Release 1.3      Release 1.4
-==============================  ===============  ===============
-Synthesis                       22,756           23,270
-Tie cells, one a load           361              2,549
-Clock buffers                   1,349            1,289
-Spare cells                     408              300
-Placed, fill aside              27,892           29,763
-Utilization, final              52.8%            54.5%
-==============================  ===============  ===============
+==============================  ===============  ===============  ===============
+Cells of the branch             Release 1.3      Release 1.4      Release 1.5
+==============================  ===============  ===============  ===============
+Synthesis                       22,756           23,270           24,130
+Tie cells                       361              2,549            1,514
+Clock buffers                   1,349            1,289            1,357
+Spare cells                     408              300              300
+Placed, fill aside              27,892           29,763           29,830
+Utilization, final              52.8%            54.5%            55.1%
+==============================  ===============  ===============  ===============
+
+Release 1.4 split the ties one a load. With the 862 cells that release 1.5
+adds, that left the branch at 56.2%, over its band, so release 1.5 merges
+neighbouring ties again, up to four loads within 20 um a tie
+(``tie_share_loads`` and ``tie_share_span`` in flow/dvc_branch/setup.tcl),
+far below the fanout at which the placer would buffer a tie net.
 
 The top's own cells grow from 15,520 to 15,802 placed, with 34 spare islands
 in place of 20.

@@ -92,3 +92,10 @@ signoff_branch_8,dvc_branch,synth.v 23270 cells,sign-off 135 MHz,0.357,0.000,0.0
 signoff_branch_8_115,dvc_branch,synth.v 23270 cells,sign-off 115 MHz,1.348,0.000,0.047,3,0,481808,,release_1_4.rst
 signoff_top_10,dvc_top,synth.v 9647 cells,sign-off 135 MHz,0.385,0.000,0.108,1,0,243144,,release_1_4.rst
 signoff_top_10_115,dvc_top,synth.v 9647 cells,sign-off 115 MHz,1.158,0.000,0.108,1,0,243144,,release_1_4.rst
+branch_17_rtl,dvc_branch,synth.v 24130 cells,final,0.253,0.000,0.061,1,0,496901,0.562,release_1_5.rst
+branch_18_ties,dvc_branch,synth.v 24130 cells,final,0.329,0.000,0.043,1,0,487640,0.551,release_1_5.rst
+top_50_rtl,dvc_top,synth.v 9961 cells,final,-3.198,,0.110,,0,244004,0.190,release_1_5.rst
+top_51_reset,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,251735,0.196,release_1_5.rst
+top_52_length,dvc_top,synth.v 9961 cells,final,,,0.108,,,,,release_1_5.rst
+top_53_strongest,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,,0.196,release_1_5.rst
+top_54_split,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,251797,0.196,release_1_5.rst
