@@ -364,7 +364,7 @@ the following table.
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields
 ======  ==================  ====  ============  ========================================
-0x000   ID                  RO    0x4456_4302   [31:8] 0x44_5643, [7:0] revision
+0x000   ID                  RO    0x4456_4303   [31:8] 0x44_5643, [7:0] revision
 0x004   ENABLE              RW    0x0000_000F   [3:0] branch enables
 0x008   LOCK_THRESHOLD      RW    0x0000_0040   [7:0] lock threshold, fraction x 256
 0x00C   SMOOTH_SHIFT        RW    0x0000_0003   [2:0] smoothing shift
@@ -393,8 +393,9 @@ Offset  Name                Type  Reset         Fields
 ======  ==================  ====  ============  ========================================
 
 The revision field of ID counts the revisions of the design that change its
-function. It reads 0x01 in releases 1.0 to 1.2 and 0x02 in release 1.3, and
-each later revision that changes the function steps it by one. The upper
+function. It reads 0x01 in releases 1.0 to 1.2, 0x02 in releases 1.3 and
+1.4, and 0x03 in release 1.5, and each later revision that changes the
+function steps it by one. The upper
 bytes hold the ASCII code of DVC and do not change.
 
 ``irq`` is registered. It is high while any bit of IRQ_STATUS AND

@@ -207,9 +207,90 @@ router cleared them, and sign-off's routing check found no violation.
 5 Sign-off
 ==========
 
-SIGNOFF_PLACEHOLDER
+The sign-off command ran on the final databases of branch_18_ties and
+top_54_split. The figures were first written with ``--record`` in runs of
+every check but drc, and then each configuration ran whole with the release
+bars:
+
+==================================  ======================================================
+Run                                 Verdict
+==================================  ======================================================
+dvc_branch, 135 MHz, ``--release``  SIGNOFF PASS, 30 checks; frozen, rebuilt, levels and
+                                    faults not applicable
+dvc_branch_115, ``--release``       SIGNOFF PASS, 30 checks
+dvc_top, 135 MHz, ``--release``     SIGNOFF PASS, 32 checks; frozen and faults not
+                                    applicable
+dvc_top_115, ``--release``          SIGNOFF PASS, 32 checks
+dvc_branch, 135 MHz, whole run      drc with the kit's extra rules passed (834 s)
+dvc_top, ``--only drc``             drc with the kit's extra rules passed (1,335 s)
+==================================  ======================================================
+
+A release run of more than 10,000 cells leaves the kit's extra rules out,
+so they were judged by the branch's first whole run on the same final GDS
+and by a run of the top's drc check alone. The main figures follow
+(runs/runs.csv, rows signoff_branch_9, signoff_top_11 and their 115 MHz
+runs):
+
+==============================  ================  ================  ================  ================
+Figure                          branch, 135 MHz   branch, 115 MHz   top, 135 MHz      top, 115 MHz
+==============================  ================  ================  ================  ================
+Setup, slow, func               +0.343 ns         +1.380 ns         +0.302 ns         +1.075 ns
+Hold, fast                      +0.042 ns         +0.042 ns         +0.111 ns         +0.111 ns
+Setup, shift                    +17.03 ns         +17.03 ns         +0.400 ns         +0.400 ns
+Power, workload                 28.4 mW           24.2 mW           129.3 mW          110.2 mW
+Clock power                     5.62 mW           4.79 mW           5.32 mW           4.54 mW
+IR drop, function               0.077%            0.065%            0.392%            0.334%
+Mutants, design's own bench     26/30, 19/20      26/30, 19/20      28/30, 18/20      28/30, 18/20
+Coverage, lines and branches    100%, 99.1%       100%, 99.1%       99.5%, 96.0%      99.5%, 96.0%
+==============================  ================  ================  ================  ================
+
+The first whole run of the branch caught 25 of 30 mutants with the
+design's own twelve runs, one below the release bar. Three of the five
+misses were caught only by runs of the extra bench, one of them by
+clear_power_up (``u_soft_control.clearing_q`` kept set). The branch's own
+runs now take clear_power_up in place of jtag, which exercises the branch
+little and moves to the branch's extra bench, and catch 26. The survivors
+are ``u_input.enable_q`` without its reset and a stuck bit of the divider's
+rotation index in one step of its search (branch), and at the top a stuck
+bit of the write queue's lookup index and ``history_q`` of ``u_prev`` set
+at every symbol start. No run was added for them.
+
+The first record run of the top lost power, ir and lvs, because the
+branch's release run of the same grade emptied its sign-off folder, whose
+report the top reads, while the top ran. Those three checks were run again
+with ``--record`` after the branch's run had finished.
+
+The project's checks (``make checks`` and the floorplan checks) passed on
+the final layouts: flat timing at both grades in every mode (+0.146 / +0.022
+ns at 135 MHz, +0.919 / +0.022 ns at 115 MHz in func), scan shift through
+all chains, reset simulation, scan targets (hold buffers 0.47% and 3.09%,
+group skew 0.336 ns, edge spacing 2.977 ns), read latency, shift IR (0.12%
+and 0.39%), strict antennas, BIST on the final netlists, the shift
+multicycle, spares (300 at 1.01% and 408 at 2.51%, reach 478 and 481 um) and
+clock leaves (1,119 and 480, every one with a free load). A clean checkout
+of commit b6a6571 rebuilt both synthesized netlists and both levels'
+final.def, final.v and final.gds equal to the working tree's, with
+THREADS=8, and ``.ci/run`` passed on it with an empty HOME in 6 min 40 s.
+
+``make handoff`` built the views of both levels and checked them. The port
+arcs of the timing views agree with the layouts within 3.9 ps in the
+branch and 12.1 ps at the top, every mode's figures match sign-off's, and
+both hand-off netlists are EQUIVALENT to their synthesized netlists.
+runs/release_1_5.sha256 holds the sha256sum of the same 41 files as
+runs/release_1_4.sha256, from this working tree.
 
 6 Not run
 =========
 
-NOTRUN_PLACEHOLDER
+- The kit's density rules were not run, as in earlier releases.
+- No run covers a branch that is enabled again: a trial run failed on the
+  model, which does not follow such a branch's status, and was not kept.
+- No run covers JR-1 with the new tag order (section 3), nor the clear
+  resuming after a BIST run with traffic following, nor the ``u_soft`` flag
+  of words not yet cleared, which the top never reads during the clear.
+- The throw-away bench that gave the divider's worst wait, and the probe
+  benches of the latency figures of the interface specification, are not
+  kept.
+- Run jtag_status_skew runs on the RTL only, and its sweep rests on two
+  bench constants of the register file's latency.
+- The full-toggle shift IR of release 1.4 was not run again.

@@ -99,3 +99,7 @@ top_51_reset,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,251735,0.196
 top_52_length,dvc_top,synth.v 9961 cells,final,,,0.108,,,,,release_1_5.rst
 top_53_strongest,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,,0.196,release_1_5.rst
 top_54_split,dvc_top,synth.v 9961 cells,final,0.091,0.000,0.110,8,0,251797,0.196,release_1_5.rst
+signoff_branch_9,dvc_branch,synth.v 24130 cells,sign-off 135 MHz,0.343,0.000,0.042,1,0,487640,,release_1_5.rst
+signoff_branch_9_115,dvc_branch,synth.v 24130 cells,sign-off 115 MHz,1.380,0.000,0.042,1,0,487640,,release_1_5.rst
+signoff_top_11,dvc_top,synth.v 9961 cells,sign-off 135 MHz,0.302,0.000,0.111,8,0,251797,,release_1_5.rst
+signoff_top_11_115,dvc_top,synth.v 9961 cells,sign-off 115 MHz,0.400,0.000,0.111,8,0,251797,,release_1_5.rst
