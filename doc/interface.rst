@@ -516,7 +516,9 @@ A disabled branch (``cfg_enable`` low) accepts every carrier and discards it.
 It still follows null symbols, so its frame parity stays in step. Disabling
 clears the branch's lock, offset and pending symbol. A symbol in progress is
 abandoned without a report and frees the slot it claimed. A symbol that has
-closed (6.2) is still written and reported. Subbands that closed before the
+closed (6.2) is still written and reported, except a symbol that closes
+before its slot check (3.2) and is disabled before that check, which is
+neither stored nor reported. Subbands that closed before the
 branch was disabled keep their estimate update, and the open one is not
 updated. Symbols that a disabled branch discards store nothing in
 ``u_prev``, so the first symbol after enable is demodulated against zero. On
