@@ -110,37 +110,48 @@ test-misses: cases
 	done; \
 	test -z "$$passed" || { echo "listed misses that pass:$$passed"; exit 1; }
 
-# Runs of the faults mended in release 1.5. test-faults-1.4 runs them on the
-# RTL of release 1.4, with its ID set to the new revision so that only the
-# function differs, and fails if any of them passes there.
+# Runs of the faults mended in a release. test-faults-1.4 and
+# test-faults-1.5 run them on the RTL of the release before, with its ID set
+# to the new revision so that only the function differs, and fail if any of
+# them passes there.
 FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_next_frame join_at_null \
               clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
               clear_reset_soft clear_reset_prev forward_queued \
               jtag_update_stopped jtag_update_slow jtag_update_reset,tck_mhz=19 \
               jtag_update_reset,tck_mhz=9 jtag_update_reset,tck_mhz=3.7 \
               jtag_status_skew,status_skew,sram_fault=1:soft:200:63
-RTL_1_4 := $(BUILD)/rtl_1_4
+FAULT_RUNS_1_5 :=
 
-.PHONY: test-faults-1.4
+FAULTS_1_4_RUNS := $(FAULT_RUNS)
+FAULTS_1_4_ID   := 4302
+FAULTS_1_5_RUNS := $(FAULT_RUNS_1_5)
+FAULTS_1_5_ID   := 4303
 
-test-faults-1.4: cases
-	rm -rf $(RTL_1_4)
-	mkdir -p $(RTL_1_4)/bench
-	git archive $(RELEASE_1_4_COMMIT) rtl | tar -x -C $(RTL_1_4)
-	sed -i "s/32'h4456_4302/32'h4456_4303/" $(RTL_1_4)/rtl/top/dvc_register_file.sv
-	grep -q "32'h4456_4303" $(RTL_1_4)/rtl/top/dvc_register_file.sv
-	sed 's#^rtl/#$(RTL_1_4)/rtl/#' tb/dvc_tb.f > $(RTL_1_4)/dvc_tb.f
+.PHONY: test-faults-1.4 test-faults-1.5
+
+test-faults-1.4: $(BUILD)/rtl_1_4/done
+test-faults-1.5: $(BUILD)/rtl_1_5/done
+
+$(BUILD)/rtl_%/done: cases FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)/bench
+	test -n "$(FAULTS_$*_RUNS)"
+	git archive $(RELEASE_$*_COMMIT) rtl | tar -x -C $(@D)
+	sed -i "s/32'h4456_$(FAULTS_$*_ID)/32'h4456_4304/" $(@D)/rtl/top/dvc_register_file.sv
+	grep -q "32'h4456_4304" $(@D)/rtl/top/dvc_register_file.sv
+	sed 's#^rtl/#$(@D)/rtl/#' tb/dvc_tb.f > $(@D)/dvc_tb.f
 	@passed=""; \
-	for run in $(FAULT_RUNS); do \
-	    log=$(RTL_1_4)/bench/$${run//[$(comma):=]/_}.log; \
-	    if $(call simulate,$(RTL_1_4)/dvc_tb.f,dvc_tb,+test=$${run//$(comma)/ +}) > $$log 2>&1 \
+	for run in $(FAULTS_$*_RUNS); do \
+	    log=$(@D)/bench/$${run//[$(comma):=]/_}.log; \
+	    if $(call simulate,$(@D)/dvc_tb.f,dvc_tb,+test=$${run//$(comma)/ +}) > $$log 2>&1 \
 	       && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "PASS  $$run on release 1.4 (see $$log)"; passed="$$passed $$run"; \
+	        echo "PASS  $$run on release $(subst _,.,$*) (see $$log)"; passed="$$passed $$run"; \
 	    else \
-	        echo "FAIL  $$run on release 1.4: $$(grep -m1 -E '^BENCH FAIL|ERROR' $$log)"; \
+	        echo "FAIL  $$run on release $(subst _,.,$*): $$(grep -m1 -E '^BENCH FAIL|ERROR' $$log)"; \
 	    fi; \
 	done; \
-	test -z "$$passed" || { echo "runs that pass on release 1.4:$$passed"; exit 1; }
+	test -z "$$passed" || { echo "runs that pass on release $(subst _,.,$*):$$passed"; exit 1; }
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
