@@ -17,7 +17,8 @@ module dvc_jtag_tap #(
   input  logic       status_request,
   output logic       status_acknowledge,
   output logic       start_request,
-  input  logic       start_acknowledge
+  input  logic       start_acknowledge,
+  output logic       request_reset_n
 );
 
   typedef enum logic [3:0] {
@@ -166,8 +167,8 @@ module dvc_jtag_tap #(
   // it would a toggle. trst_n alone must not clear it, or a TAP reset just
   // after Update-DR would lose the run. Both flops are therefore cleared only
   // when trst_n and the core reset are asserted together, as at power-up, and
-  // either release finds them and their inputs at 0.
-  logic request_reset_n;
+  // either release finds them and their inputs at 0. The same reset clears
+  // the BIST controller's side of the handshake.
   logic start_acknowledge_sync;
   logic mbist_start_q;
 

@@ -5,6 +5,8 @@
 module dvc_mbist_control (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            request_reset_n,
+  input  logic            test_mode,
   input  logic            axi_start,
   input  logic            jtag_start_request,
   output logic            jtag_start_acknowledge,
@@ -41,28 +43,60 @@ module dvc_mbist_control (
   // JTAG start request
   // -------------------------------------------------------------------------
 
+  // The TAP cannot see the acknowledge while tck is stopped, so its request
+  // can outlast a core reset. The synchronizer and the taken flag are reset
+  // with the request itself, only by trst_n and the core reset together, so
+  // a request taken before a core reset is not taken again after it, and
+  // one made during the reset is taken after the release.
+  logic request_reset_sync_n;
   logic jtag_request_sync;
-  logic jtag_request_q;
+  logic take_enable_q;
+  logic jtag_taken_q;
+  logic jtag_take;
   logic start;
+
+  dvc_reset_sync u_request_reset_sync (
+    .clk         (clk),
+    .rst_async_n (request_reset_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (request_reset_sync_n)
+  );
 
   dvc_sync u_jtag_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (request_reset_sync_n),
     .d     (jtag_start_request),
     .q     (jtag_request_sync)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jtag_request_q <= 1'b0;
+      take_enable_q <= 1'b0;
     end else begin
-      jtag_request_q <= jtag_request_sync;
+      take_enable_q <= 1'b1;
     end
   end
 
-  assign start = axi_start || (jtag_request_sync && !jtag_request_q);
+  // A request is taken whether or not a run is busy, and is then dropped as
+  // a start during a run would be.
+  assign jtag_take = jtag_request_sync && !jtag_taken_q && take_enable_q;
 
-  assign jtag_start_acknowledge = jtag_request_sync;
+  // take_enable_q falls with the core reset at any time, so jtag_taken_q can
+  // go metastable when a request is taken in that cycle. It settles within
+  // the reset, and either value is valid, because the run is reset too.
+  always_ff @(posedge clk or negedge request_reset_sync_n) begin
+    if (!request_reset_sync_n) begin
+      jtag_taken_q <= 1'b0;
+    end else if (!jtag_request_sync) begin
+      jtag_taken_q <= 1'b0;
+    end else if (jtag_take) begin
+      jtag_taken_q <= 1'b1;
+    end
+  end
+
+  assign start = axi_start || jtag_take;
+
+  assign jtag_start_acknowledge = jtag_taken_q;
 
   // -------------------------------------------------------------------------
   // March sequence

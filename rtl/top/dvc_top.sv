@@ -494,10 +494,13 @@ module dvc_top (
   logic [9:0] jtag_status;
   logic       jtag_status_request;
   logic       jtag_status_acknowledge;
+  logic       jtag_request_reset_n;
 
   dvc_mbist_control u_mbist_control (
     .clk                     (top_clk),
     .rst_n                   (core_reset_n),
+    .request_reset_n         (jtag_request_reset_n),
+    .test_mode               (test_mode),
     .axi_start               (axi_bist_start),
     .jtag_start_request      (jtag_start_request),
     .jtag_start_acknowledge  (jtag_start_acknowledge),
@@ -533,7 +536,8 @@ module dvc_top (
     .status_request     (jtag_status_request),
     .status_acknowledge (jtag_status_acknowledge),
     .start_request      (jtag_start_request),
-    .start_acknowledge  (jtag_start_acknowledge)
+    .start_acknowledge  (jtag_start_acknowledge),
+    .request_reset_n    (jtag_request_reset_n)
   );
 
   // -------------------------------------------------------------------------
