@@ -103,8 +103,14 @@ module dvc_branch #(
   logic signed [3:0] carrier_offset;
   logic [9:0]        carrier_i;
   logic [9:0]        carrier_q;
+  logic              prev_clearing;
+  logic [8:0]        prev_clear_word;
+  logic              soft_clearing;
+  logic [8:0]        soft_clear_count;
 
-  dvc_branch_input u_input (
+  dvc_branch_input #(
+    .NUM_HYPOTHESES (NUM_HYPOTHESES)
+  ) u_input (
     .clk              (clk),
     .rst_n            (rst_n),
     .car_valid        (car_valid),
@@ -115,6 +121,10 @@ module dvc_branch #(
     .car_start        (car_start),
     .car_null         (car_null),
     .cfg_enable       (cfg_enable),
+    .prev_clearing    (prev_clearing),
+    .prev_clear_word  (prev_clear_word),
+    .soft_clearing    (soft_clearing),
+    .soft_clear_count (soft_clear_count),
     .offset           (offset),
     .enable           (enable),
     .null_begin       (null_begin),
@@ -260,7 +270,9 @@ module dvc_branch #(
     .sram_dout        (prev_dout),
     .read_word        (prev_word),
     .previous_i       (previous_i),
-    .previous_q       (previous_q)
+    .previous_q       (previous_q),
+    .clearing         (prev_clearing),
+    .clear_word       (prev_clear_word)
   );
 
   dvc_sram_512x64 u_prev (
@@ -468,7 +480,9 @@ module dvc_branch #(
     .sram_addr       (soft_addr),
     .sram_din        (soft_din),
     .sram_dout       (soft_dout),
-    .read_word       (soft_word)
+    .read_word       (soft_word),
+    .clearing        (soft_clearing),
+    .clear_count     (soft_clear_count)
   );
 
   dvc_sram_512x64 u_soft (

@@ -29,7 +29,10 @@ module dvc_branch_prev (
   output logic [63:0] read_word,
 
   output logic [9:0]  previous_i,
-  output logic [9:0]  previous_q
+  output logic [9:0]  previous_q,
+
+  output logic        clearing,
+  output logic [8:0]  clear_word
 );
 
   // -------------------------------------------------------------------------
@@ -117,9 +120,9 @@ module dvc_branch_prev (
   // -------------------------------------------------------------------------
 
   // After reset every word is written with zero in ascending order, in the
-  // cycles that leave the port idle. A word that the clear has not reached
-  // reads as zero and a write to it is dropped, so the clear never
-  // overwrites newer data.
+  // cycles that leave the port idle. The input stage holds every carrier
+  // until the clear has passed its word, so no read or write runs ahead of
+  // the clear.
   logic       clearing_q;
   logic [8:0] clear_word_q;
   logic       clear_write;
@@ -142,27 +145,19 @@ module dvc_branch_prev (
 
   logic        read;
   logic        write;
-  logic        drop;
   logic        head_valid;
   logic [72:0] head_entry;
-  logic        head_reached;
-  logic        read_unreached;
   logic        queued;
   logic [1:0]  queued_index;
   logic [1:0]  forward_index_q;
   logic [72:0] forward_entry;
 
-  assign head_reached   = ~clearing_q | (head_entry[72:64] < clear_word_q);
-  assign read_unreached = clearing_q & (carrier_word >= clear_word_q);
-
   // Reads go first because the demodulator cannot wait. Writes queue behind
   // them and take the idle cycles, and the clear takes the cycles with the
   // queue empty. A symbol without history needs no reads, which leaves the
-  // port to the clear after reset. The address and data select on the queue
-  // alone, to keep the clear's compare off the SRAM input pins.
+  // port to the clear after reset.
   assign read        = new_word & carrier_expected_valid & ~bist_active;
-  assign write       = head_valid & head_reached & ~read & ~bist_active;
-  assign drop        = head_valid & ~head_reached & ~bist_active;
+  assign write       = head_valid & ~read & ~bist_active;
   assign clear_write = clearing_q & ~head_valid & ~read & ~bist_active;
 
   dvc_branch_write_queue #(
@@ -174,7 +169,7 @@ module dvc_branch_prev (
     .rst_n        (rst_n),
     .push         (push),
     .push_entry   ({word_q, tag_q, lanes_q}),
-    .pop          (write | drop),
+    .pop          (write),
     .head_valid   (head_valid),
     .head_entry   (head_entry),
     .lookup_key   (carrier_word),
@@ -190,28 +185,27 @@ module dvc_branch_prev (
   assign sram_addr = read ? carrier_word : (head_valid ? head_entry[72:64] : clear_word_q);
   assign sram_din  = head_valid ? head_entry[63:0] : 64'd0;
 
+  assign clearing   = clearing_q;
+  assign clear_word = clear_word_q;
+
   // -------------------------------------------------------------------------
   // Read data register at the SRAM pins
   // -------------------------------------------------------------------------
 
   logic        read_q;
-  logic        unreached_q;
   logic        forward_q;
   logic        dout_clk;
-  logic        held_zero_q;
   logic        held_forward_q;
-  logic [59:0] forward_word_q;
-  logic [59:0] held_lanes;
+  logic [63:0] forward_word_q;
+  logic [63:0] held_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q      <= 1'b0;
-      unreached_q <= 1'b0;
-      forward_q   <= 1'b0;
+      read_q    <= 1'b0;
+      forward_q <= 1'b0;
     end else begin
-      read_q      <= read;
-      unreached_q <= read & read_unreached;
-      forward_q   <= read & queued;
+      read_q    <= read;
+      forward_q <= read & queued;
     end
   end
 
@@ -227,17 +221,16 @@ module dvc_branch_prev (
   );
 
   // The word is held until the next read, which serves every carrier of it.
-  // A word whose write was still queued at the read is taken from the queue
-  // beside the SRAM's word and selected after the register, off the read
-  // data path.
+  // A word whose write was still queued at the read is taken from the queue,
+  // tag included, beside the SRAM's word and selected after the register,
+  // off the read data path.
   always_ff @(posedge dout_clk) begin
     read_word      <= sram_dout;
-    held_zero_q    <= unreached_q;
     held_forward_q <= forward_q;
-    forward_word_q <= forward_entry[59:0];
+    forward_word_q <= forward_entry[63:0];
   end
 
-  assign held_lanes = held_forward_q ? forward_word_q : read_word[59:0];
+  assign held_word = held_forward_q ? forward_word_q : read_word;
 
   // -------------------------------------------------------------------------
   // Lane select
@@ -269,13 +262,13 @@ module dvc_branch_prev (
     tag6_q  <= tag5_q;
   end
 
-  assign match = select6_q & ~held_zero_q & (held_forward_q | (read_word[63:60] == tag6_q));
+  assign match = select6_q & (held_word[63:60] == tag6_q);
 
   always_comb begin
     case (lane6_q)
-      2'd0:    lane_value = held_lanes[19:0];
-      2'd1:    lane_value = held_lanes[39:20];
-      default: lane_value = held_lanes[59:40];
+      2'd0:    lane_value = held_word[19:0];
+      2'd1:    lane_value = held_word[39:20];
+      default: lane_value = held_word[59:40];
     endcase
   end
 

@@ -41,7 +41,10 @@ module dvc_branch_soft (
   output logic [8:0]  sram_addr,
   output logic [63:0] sram_din,
   input  logic [63:0] sram_dout,
-  output logic [63:0] read_word
+  output logic [63:0] read_word,
+
+  output logic        clearing,
+  output logic [8:0]  clear_count
 );
 
   localparam logic [6:0] DATA_FIRST = 7'd2;
@@ -204,8 +207,10 @@ module dvc_branch_soft (
   // After reset every word is written with zero in the idle cycles of the
   // port, word w of both slots before word w + 1, so each slot is cleared in
   // ascending order. The count holds the word in bits 8:1 and the slot in
-  // bit 0. A word that the clear has not reached reads as zero and a write
-  // to it is dropped, so the clear never overwrites newer data.
+  // bit 0. The input stage holds every carrier until the clear has passed
+  // its word in both slots, so no write runs ahead of the clear. A word that
+  // the clear has not reached reads as zero, since the top reads every word
+  // of a slot after its report.
   logic       clearing_q;
   logic [8:0] clear_count_q;
   logic       clear_write;
@@ -231,7 +236,6 @@ module dvc_branch_soft (
   logic        head_write;
   logic        head_report;
   logic        head_store;
-  logic        head_reached;
   logic        write;
   logic        pop;
   logic        read;
@@ -258,25 +262,25 @@ module dvc_branch_soft (
   assign head_write  = head_entry[83];
   assign head_report = head_entry[82];
 
-  assign head_reached = ~clearing_q | ({head_entry[71:64], head_entry[72]} < clear_count_q);
   assign head_store   = head_valid & head_write;
 
   // The read port of the top has priority, so a write waits for a cycle
   // without rd_req, and the clear for a cycle without either. The top
   // reads a slot only after its report, which leaves the queue behind the
-  // symbol's writes, so no read finds its word still queued. The address
-  // and data select on the queue alone, to keep the clear's compare off the
-  // SRAM input pins.
+  // symbol's writes, so no read finds its word still queued.
   assign read        = rd_req & ~bist_active;
-  assign write       = head_store & head_reached & ~rd_req & ~bist_active;
+  assign write       = head_store & ~rd_req & ~bist_active;
   assign clear_write = clearing_q & ~head_store & ~rd_req & ~bist_active;
-  assign pop         = head_valid & (~head_write | ~head_reached | write);
+  assign pop         = head_valid & (~head_write | write);
 
   assign sram_men  = read | write | clear_write;
   assign sram_wen  = write | clear_write;
   assign sram_ren  = read;
   assign sram_addr = rd_req ? rd_addr : (head_store ? head_entry[72:64] : {clear_count_q[0], clear_count_q[8:1]});
   assign sram_din  = head_store ? head_entry[63:0] : 64'd0;
+
+  assign clearing    = clearing_q;
+  assign clear_count = clear_count_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
