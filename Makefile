@@ -58,7 +58,8 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               timeout_reset timeout_zero gain_order gain_wait \
               timeout_disable short_frame stall_frame \
               clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
-              clear_reset_soft clear_reset_prev forward_queued
+              clear_reset_soft clear_reset_prev forward_queued \
+              forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17
 
 # Listed misses: runs of limits that the design does not meet (design review,
 # section 2). test-misses fails when one of them passes.
@@ -119,6 +120,10 @@ FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_
               jtag_update_stopped jtag_update_slow jtag_update_reset,tck_mhz=19 \
               jtag_update_reset,tck_mhz=9 jtag_update_reset,tck_mhz=3.7 \
               jtag_status_skew,status_skew,sram_fault=1:soft:200:63
+
+# Runs of the faults mended after release 1.5, which fail on its RTL
+FAULT_RUNS_1_5 := forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17
+
 RTL_1_4 := $(BUILD)/rtl_1_4
 
 .PHONY: test-faults-1.4

@@ -113,8 +113,8 @@ def hold_until(symbols, branch, carriers):
 # only        symbol -> (positions, idle): every branch sends only these positions of the
 #             symbol, the first of them with car_start, then idle out-of-range bins, so
 #             that the symbol closes at the next car_start
-# lost        symbol -> positions whose u_prev words the symbol writes ahead of the clear
-#             after reset, so that they read as zero in the next symbol
+# lead        segment -> symbols sent before the first null symbol of that segment
+# values      symbol -> {position: (i, q)}: carriers sent with these values in every branch
 
 RUNS = {
     "workload": dict(
@@ -269,14 +269,27 @@ RUNS = {
         seed=130, frames=[2, 2, 2], offsets=[-2, 1, 0, -1], snr_db=[11, 12, 12, 10],
         thinned={(0, "null"): (3, 3, 1)}, strict=True,
     ),
-    # The symbols after power-up overtake the clear. The null symbol sends
-    # words 0 and 1 only, and the phase reference symbol then starts at word
-    # 300, ahead of the clear: its reads find words that the clear has not
-    # reached, which read as zero, and its writes are dropped, so the words
-    # read as zero in the next symbol.
+    # The null symbol after power-up sends words 0 and 1 only, and the phase
+    # reference symbol then starts at word 300, ahead of the clear. It waits
+    # at the carrier port until the clear has passed its words, so its reads
+    # and writes all find cleared words.
     "clear_overtaken": dict(
         seed=131, frames=[2, 2, 2], offsets=[1, 0, -1, 2], snr_db=[12, 11, 12, 11],
-        only={0: (range(0, 6), 120), 1: (range(900, 1536), 0)}, lost={1: range(900, 1536)}, strict=True,
+        only={0: (range(0, 6), 120), 1: (range(900, 1536), 0)}, strict=True,
+    ),
+    # After a core reset between symbols the first symbol, before any null
+    # symbol, starts at position 384 at the fourth edge, ahead of both clears.
+    # A full symbol follows, demodulated against it, and leaves subbands 4 to
+    # 15 of the estimate to the frames after it at a smoothing shift of 7.
+    "clear_reset_ahead": dict(
+        seed=132, frames=[2, 2, 3, 3], segments=[2, 2], lead={1: 2}, offsets=[0, 1, -1, 2],
+        snr_db=[12, 11, 12, 10], config=dict(smooth=7), events=[(7, EVENT_CORE_RESET, 0)],
+        only={8: (range(384, 1536), 0)}, strict=True,
+    ),
+    # As clear_reset_ahead from power-up, with random SRAM words
+    "clear_power_up_ahead": dict(
+        seed=133, frames=[3, 3], lead={0: 2}, offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10],
+        config=dict(smooth=7), only={0: (range(384, 1536), 0)}, strict=True,
     ),
     # Four full stores before a core reset in a phase reference symbol. The
     # data symbols after it leave out every third u_soft word, which must not
@@ -303,6 +316,19 @@ RUNS = {
         seed=129, frames=[4, 4, 4, 1], offsets=[2, 0, -1, 1], snr_db=[11, 12, 12, 10],
         only={15: (range(543, 546), 1200), 16: (range(543, 546), 1200), 17: ((540, 543, 544, 545), 1200)},
         strict=True,
+    ),
+
+    # Every stream lies at the offset of hypothesis 0. In the locked frame 2
+    # the null symbol sends positions 465 and 466 of u_prev word 155 only,
+    # with strong carriers, and the phase reference symbol one bin outside
+    # the range, so that it is detected at hypothesis 0 with E = 0 and stores
+    # nothing. Symbol 2 starts at position 465 in the next cycle and reads
+    # word 155 while the null symbol's write of it is still queued, with the
+    # null symbol's tag.
+    "forward_tag": dict(
+        seed=134, frames=[2, 2, 2], offsets=[-2, -2, -2, -2], snr_db=[12, 11, 12, 10], idle=0,
+        only={8: ((465, 466), 0), 9: ((), 1), 10: (range(465, 1536), 0)},
+        values={8: {465: (200, 200), 466: (200, -200)}}, quiet=(8, 10), strict=True,
     ),
 
     # Joins into the waiting set. Branches lock in the frame after the one
@@ -422,12 +448,15 @@ class PlannedSymbol:
         self.first_of_segment = first_of_segment
 
 
-def plan_symbols(frames, segments):
+def plan_symbols(frames, segments, lead=None):
     symbols = []
     if segments is None:
         segments = [len(frames)]
+    lead = lead or {}
     frame = 0
     for segment, count in enumerate(segments):
+        for _ in range(lead.get(segment, 0)):
+            symbols.append(PlannedSymbol(frame, "lead", segment, not symbols or symbols[-1].segment != segment))
         for _ in range(count):
             symbols.append(PlannedSymbol(frame, "null", segment, not symbols or symbols[-1].segment != segment))
             symbols.append(PlannedSymbol(frame, "reference", segment, False))
@@ -662,7 +691,7 @@ def tune_reference(run, model, transfers, threshold, target):
 
 def generate(run, spec):
     rng = np.random.default_rng(spec["seed"])
-    symbols = plan_symbols(spec["frames"], spec.get("segments"))
+    symbols = plan_symbols(spec["frames"], spec.get("segments"), spec.get("lead"))
     frame_count = len(spec["frames"])
     config = dict(DEFAULTS)
     config.update(spec.get("config", {}))
@@ -698,6 +727,10 @@ def generate(run, spec):
     for planned in symbols:
         if planned.kind == "null":
             transmitted.append(None)
+            sent_bits.append(None)
+        elif planned.kind == "lead":
+            current = random_symbol(rng) if current is None else current * dqpsk_step(rng)[0]
+            transmitted.append(current)
             sent_bits.append(None)
         elif planned.kind == "reference":
             current = reference
@@ -815,6 +848,9 @@ def generate(run, spec):
             if only is not None:
                 kept = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in only[0]]
                 symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1]
+            values = spec.get("values", {}).get(number, {})
+            symbol_transfers[-1] = [(r,) + values.get(position_of(r - offset_in_force), (i, q))
+                                    for r, i, q in symbol_transfers[-1]]
 
         # The threshold follows the lowest ratio of the tuned branches, rounded
         # down, because tuning lowers a ratio much more easily than it raises one.
@@ -855,8 +891,6 @@ def generate(run, spec):
                 word |= (index & 0x7FF) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
                 carriers[branch].append(word)
             result = branches[branch].symbol(transfers, planned.kind == "null", branch_config, gaps[branch])
-            for position in spec.get("lost", {}).get(number, ()):
-                branches[branch].previous[position] = (0, 0)
             if result.decision is not None and (branch, planned.frame) not in edges:
                 check_decision(run, branch, number, result, spec.get("margin", 1.2))
             results.append(result)
