@@ -61,10 +61,12 @@ module dvc_branch_input #(
   // Stage 1: port register and skid register
   // -------------------------------------------------------------------------
 
-  // After a core reset a carrier stays in the port register until the clears
-  // of u_prev and u_soft have passed every word that it can reach, so that no
-  // write runs ahead of a clear. A carrier that the port takes meanwhile goes
-  // into the skid register, and ready falls until that register is empty.
+  // After a core reset a carrier that can reach a word that the clears of
+  // u_prev and u_soft have not yet passed stays in the port register, and
+  // from then on every carrier waits until both clears have finished, so no
+  // write runs ahead of a clear and the port is held once a reset. A carrier
+  // that the port takes meanwhile goes into the skid register, and ready
+  // falls until that register is empty.
   localparam int RANGE = (NUM_HYPOTHESES - 1) / 2;
 
   logic        ready_q;
@@ -90,6 +92,9 @@ module dvc_branch_input #(
   logic signed [12:0] prev_cleared;
   logic signed [12:0] soft_cleared;
   logic               safe;
+  logic               cleared;
+  logic               pass;
+  logic               waiting_q;
 
   // Highest position that the carrier can take under any offset in force
   assign reach        = 13'(signed'(port_index_q)) + 13'sd768 + 13'(RANGE);
@@ -97,28 +102,32 @@ module dvc_branch_input #(
   assign soft_cleared = 13'({soft_clear_count[8:1], 2'b00}) + 13'({soft_clear_count[8:1], 1'b0});
   assign safe         = (~prev_clearing | (reach < prev_cleared)) & (~soft_clearing | (reach < soft_cleared));
 
+  assign cleared   = ~prev_clearing & ~soft_clearing;
+  assign pass      = cleared | (safe & ~waiting_q);
   assign take      = car_valid & ready_q;
-  assign hold      = held_q & ~safe;
-  assign transfer  = held_q & safe;
+  assign hold      = held_q & ~pass;
+  assign transfer  = held_q & pass;
   assign skid_next = hold & (skid_q | take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q  <= 1'b0;
-      held_q   <= 1'b0;
-      start_q  <= 1'b0;
-      null_q   <= 1'b0;
-      skid_q   <= 1'b0;
-      enable_q <= 1'b0;
+      ready_q   <= 1'b0;
+      held_q    <= 1'b0;
+      start_q   <= 1'b0;
+      null_q    <= 1'b0;
+      skid_q    <= 1'b0;
+      waiting_q <= 1'b0;
+      enable_q  <= 1'b0;
     end else begin
       if (!hold) begin
         start_q <= skid_q ? skid_start_q : car_start;
         null_q  <= skid_q ? skid_null_q : car_null;
       end
-      ready_q  <= ~skid_next;
-      held_q   <= hold | skid_q | take;
-      skid_q   <= skid_next;
-      enable_q <= cfg_enable;
+      ready_q   <= ~skid_next;
+      held_q    <= hold | skid_q | take;
+      skid_q    <= skid_next;
+      waiting_q <= ~cleared & (waiting_q | hold);
+      enable_q  <= cfg_enable;
     end
   end
 

@@ -117,6 +117,8 @@ module dvc_top (
   // -------------------------------------------------------------------------
 
   logic             rd_req;
+  logic [3:0]       read_mask;
+  logic [3:0]       branch_rd_req;
   logic [8:0]       rd_addr;
   logic [3:0][59:0] rd_data;
   logic [3:0]       rd_release;
@@ -155,7 +157,7 @@ module dvc_top (
     .car_index       (car0_index),
     .car_start       (car0_start),
     .car_null        (car0_null),
-    .rd_req          (rd_req),
+    .rd_req          (branch_rd_req[0]),
     .rd_addr         (rd_addr),
     .rd_data         (rd_data[0]),
     .rd_release      (rd_release[0]),
@@ -198,7 +200,7 @@ module dvc_top (
     .car_index       (car1_index),
     .car_start       (car1_start),
     .car_null        (car1_null),
-    .rd_req          (rd_req),
+    .rd_req          (branch_rd_req[1]),
     .rd_addr         (rd_addr),
     .rd_data         (rd_data[1]),
     .rd_release      (rd_release[1]),
@@ -241,7 +243,7 @@ module dvc_top (
     .car_index       (car2_index),
     .car_start       (car2_start),
     .car_null        (car2_null),
-    .rd_req          (rd_req),
+    .rd_req          (branch_rd_req[2]),
     .rd_addr         (rd_addr),
     .rd_data         (rd_data[2]),
     .rd_release      (rd_release[2]),
@@ -284,7 +286,7 @@ module dvc_top (
     .car_index       (car3_index),
     .car_start       (car3_start),
     .car_null        (car3_null),
-    .rd_req          (rd_req),
+    .rd_req          (branch_rd_req[3]),
     .rd_addr         (rd_addr),
     .rd_data         (rd_data[3]),
     .rd_release      (rd_release[3]),
@@ -317,11 +319,14 @@ module dvc_top (
     .scan_out        (branch_scan_out[3])
   );
 
+  // A branch's buffer port is taken only for the symbols that it holds, which
+  // leaves the other cycles to its clear after reset.
+  assign branch_rd_req = {4{rd_req}} & read_mask;
+
   // -------------------------------------------------------------------------
   // Alignment, combination and output
   // -------------------------------------------------------------------------
 
-  logic [3:0]       read_mask;
   logic             read_start;
   logic [6:0]       read_symbol;
   logic [3:0][15:0] skipped;
