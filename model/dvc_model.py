@@ -221,6 +221,7 @@ class SymbolResult:
     def __init__(self):
         self.index = None
         self.parity = None
+        self.frame = None
         self.enabled = True
         self.lock = False
         self.offset = 0
@@ -305,6 +306,7 @@ class Branch:
         self.steps = steps
         self.index = INDEX_SATURATED
         self.parity = 0
+        self.frame = 0
         self.offset = None
         self.pending = None
         self.lock = False
@@ -363,6 +365,7 @@ class Branch:
         if null:
             self.index = 0
             self.parity ^= 1
+            self.frame += 1
             if self.enabled and self.pending is not None and self.decided_by(start):
                 self.offset = self.pending
                 self.pending = None
@@ -370,6 +373,7 @@ class Branch:
             self.index = min(self.index + 1, INDEX_SATURATED)
         result.index = self.index
         result.parity = self.parity
+        result.frame = self.frame
 
         if not self.enabled:
             result.enabled = False
@@ -515,7 +519,7 @@ def combine_symbol(branch_soft, mask, shift):
 
 # Cycles from a branch's last transfer of a symbol to its report in the
 # controller, from the first transfer of a symbol to the controller's frame
-# parity of that branch, and from the last report that a decision waits for
+# number of that branch, and from the last report that a decision waits for
 # to the decision, beyond which a later report finds the symbol combined
 REPORT_CYCLES = 18
 FRAME_CYCLES = 4
@@ -528,9 +532,12 @@ INDEX_HOLD_CYCLES = 2
 # Cycles from the first transfer of a data symbol to its report, at most
 SYMBOL_REPORT_CYCLES = POSITIONS + 2 * OFFSET_RANGE + REPORT_CYCLES
 
+# Frame numbers of the tags wrap at this count
+FRAMES = 32
+
 
 class Alignment:
-    """Waiting set, time-outs and parity corrections, symbol by symbol, with
+    """Waiting set, time-outs and frame corrections, symbol by symbol, with
     the cycle of each report.
 
     A run is planned so that every branch of the set that completes a symbol
@@ -552,23 +559,23 @@ class Alignment:
         # reports carry no cycles
         self.timed_out_at = [None] * branches
 
-        # Tag (parity, index) combined last, none while the set is empty
+        # Tag (frame, index) combined last, none while the set is empty
         self.last = None
 
         # Cycle of the decision that combined the last symbol, when the
         # reports carry cycles
         self.decision = None
 
-        # Cycle and own parity of every report, and the cycle in which each
+        # Cycle and own frame of every report, and the cycle in which each
         # branch became a member
         self.reported = [[] for _ in range(branches)]
         self.member_since = [None] * branches
 
-        # Start cycle and own frame parity of each symbol, by plan symbol
+        # Start cycle, own frame and index of each symbol, by plan symbol
         self.starts = [dict() for _ in range(branches)]
 
         # (symbol, branch, reference) of each join that the join rule tags
-        # with another parity than the reference's copies carry
+        # with another frame than the reference's copies carry
         self.mistagged = []
 
     def lock_status(self, locks, cycle=None):
@@ -581,16 +588,16 @@ class Alignment:
         return [out and (cycle is None or at is None or at <= cycle)
                 for out, at in zip(self.timed_out, self.timed_out_at)]
 
-    def started(self, branch, number, cycle, parity, index=None):
-        """Symbol number of a branch starts at this cycle, in this own parity
+    def started(self, branch, number, cycle, frame, index=None):
+        """Symbol number of a branch starts at this cycle, in this own frame
         and with this index (None where the index does not matter)."""
-        self.starts[branch][number] = (cycle, parity, index)
+        self.starts[branch][number] = (cycle, frame, index)
 
     def absent(self, branch, number):
         self.starts[branch].pop(number, None)
 
-    def frame_parity(self, branch, cycle, fallback):
-        """Own parity of the frame that a branch is in at a cycle, as the
+    def own_frame(self, branch, cycle, fallback):
+        """Own number of the frame that a branch is in at a cycle, as the
         controller follows it from stat_symbol."""
         latest = None
         for start, own, _ in self.starts[branch].values():
@@ -607,48 +614,58 @@ class Alignment:
                 latest = (start, index)
         return None if latest is None else latest[1]
 
-    def live(self, branch, cycle):
-        """A member counts for the join record only while it shows index 2 or
-        less, so a member whose tuner stopped in the frame before is passed by."""
-        index = self.shown_index(branch, cycle)
-        return index is None or index <= 2
+    def live(self, member, branch, cycle):
+        """A member counts for the join record of a branch only while it shows
+        index 2 or less and has started a null symbol since the branch started
+        its last data symbol, so a member whose tuner stopped in an earlier
+        frame is passed by."""
+        index = self.shown_index(member, cycle)
+        if index is not None and index > 2:
+            return False
+        shown = [start for start, _, index in self.starts[branch].values()
+                 if index is not None and index >= 2 and start + INDEX_HOLD_CYCLES < cycle]
+        if not shown:
+            return True
+        return any(index == 0 and max(shown) <= start and start + INDEX_HOLD_CYCLES < cycle
+                   for start, _, index in self.starts[member].values())
 
-    def rule_parity(self, branch, number, cycle, members, parities):
-        """Frame parity that the join rule gives a branch that joins at a
-        cycle: that of the frame which the lowest-numbered member was in when
-        the branch started symbol 2, or, with the set empty then, that of the
-        last report of the lowest-numbered member now. Only members that show
-        index 2 or less then count."""
+    def rule_frame(self, branch, number, cycle, members, frames):
+        """Frame that the join rule gives a branch that joins at a cycle: that
+        of the frame which the lowest-numbered live member was in when the
+        branch started symbol 2, or, with none then, that of the last report
+        of the lowest-numbered member now."""
         start = self.starts[branch].get(number, (None, None, None))[0]
         if start is None:
-            return parities[members[0]] ^ self.correction[members[0]]
+            return self.corrected(members[0], frames[members[0]])
         sample = start + INDEX_HOLD_CYCLES
         earlier = [m for m in members
-                   if (self.member_since[m] is None or self.member_since[m] < sample) and self.live(m, sample)]
+                   if (self.member_since[m] is None or self.member_since[m] < sample) and self.live(m, branch, sample)]
         if earlier:
-            own = self.frame_parity(earlier[0], sample, parities[earlier[0]])
-            return own ^ self.correction[earlier[0]]
-        return self.last_report_parity(members[0], number, cycle, parities) ^ self.correction[members[0]]
+            return self.corrected(earlier[0], self.own_frame(earlier[0], sample, frames[earlier[0]]))
+        return self.corrected(members[0], self.last_report_frame(members[0], number, cycle, frames))
 
-    def last_report_parity(self, branch, number, cycle, parities):
-        """Own parity of the last report of a branch before a cycle. A report
+    def last_report_frame(self, branch, number, cycle, frames):
+        """Own frame of the last report of a branch before a cycle. A report
         of a later plan symbol than the one applied now is placed from the
         start of that symbol."""
         reports = [r for r in self.reported[branch] if r[0] < cycle]
-        latest, own = (reports[-1][0], reports[-1][1]) if reports else (None, parities[branch])
-        for later, (start, parity, index) in self.starts[branch].items():
+        latest, own = (reports[-1][0], reports[-1][1]) if reports else (None, frames[branch])
+        for later, (start, frame, index) in self.starts[branch].items():
             if number is None or later <= number or index is None or index < 2:
                 continue
             if start + SYMBOL_REPORT_CYCLES < cycle and (latest is None or start > latest):
-                latest, own = start, parity
+                latest, own = start, frame
         return own
 
-    def symbol(self, reports, locks, enables, parities, number=None, cut=()):
+    def corrected(self, branch, frame):
+        return (frame + self.correction[branch]) % FRAMES
+
+    def symbol(self, reports, locks, enables, frames, number=None, cut=()):
         """Apply the reports of one symbol and return the combined mask.
 
         reports[b] is None, or (index, stored) or (index, stored, cycle) for
-        a symbol that branch b completed or dropped in time. parities holds
-        each branch's own frame parity during the symbol. Without a cycle,
+        a symbol that branch b completed or dropped in time. frames holds
+        each branch's own frame number during the symbol. Without a cycle,
         members report first and joiners after them. cut lists the branches
         whose tuner stopped inside the symbol.
         """
@@ -687,7 +704,7 @@ class Alignment:
 
         for b in branches:
             if reports[b] is not None and timed:
-                self.reported[b].append((times[b], parities[b]))
+                self.reported[b].append((times[b], frames[b]))
 
         # Joins in the order of their reports, against the lowest-numbered
         # member that joined in an earlier cycle
@@ -701,15 +718,15 @@ class Alignment:
             if earlier:
                 present = [m for m in earlier if reports[m] is not None]
                 reference = (present or earlier)[0]
-                wanted = parities[reference] ^ self.correction[reference]
-                given = self.rule_parity(b, number, cycle, earlier, parities)
+                wanted = self.corrected(reference, frames[reference])
+                given = self.rule_frame(b, number, cycle, earlier, frames)
             else:
                 reference = together[0]
-                wanted = parities[reference] ^ self.correction[reference]
+                wanted = self.corrected(reference, frames[reference])
                 given = wanted
             if given != wanted:
                 self.mistagged.append((number, b, reference))
-            self.correction[b] = wanted ^ parities[b]
+            self.correction[b] = (wanted - frames[b]) % FRAMES
             self.in_set[b] = True
             self.joined[b] = cycle if timed else None
             self.member_since[b] = cycle if timed else None
@@ -732,20 +749,21 @@ class Alignment:
         # released unread
         combined = [b for b in included if reports[b][1]]
         if self.last is not None:
-            combined = [b for b in combined if is_newer(self.last, self.tag(b, reports[b][0], parities))]
+            combined = [b for b in combined if is_newer(self.last, self.tag(b, reports[b][0], frames))]
         if combined:
-            self.last = self.tag(combined[0], reports[combined[0]][0], parities)
+            self.last = self.tag(combined[0], reports[combined[0]][0], frames)
             self.decision = decide if timed else None
         if not any(self.in_set):
             self.last = None
         return sum(1 << b for b in combined)
 
-    def tag(self, branch, index, parities):
-        return (parities[branch] ^ self.correction[branch], index)
+    def tag(self, branch, index, frames):
+        return (self.corrected(branch, frames[branch]), index)
 
 
 def is_newer(last, tag):
-    """Tag (parity, index) is newer than the last combined tag. A tag of the
-    other parity belongs to the next frame, one of the same parity is newer
-    only above the last index."""
-    return tag[0] != last[0] or tag[1] > last[1]
+    """Tag (frame, index) is newer than the last combined tag. The tags that
+    follow it are the rest of its frame and the 30 frames after it, each by
+    index, and a tag of the frame before it is older."""
+    distance = (tag[0] - last[0] + 1) % FRAMES
+    return (distance, tag[1]) > (1, last[1])

@@ -324,18 +324,18 @@ def test_alignment():
     locks = [True, True]
     enables = [True, True]
 
-    # Branch 1 starts a frame late, so its own parity is inverted
+    # Branch 1 starts a frame late, so its own frame number is one lower
     assert alignment.symbol([(2, True), None], locks, enables, [1, 0]) == 0b01
     assert alignment.symbol([(3, True), None], locks, enables, [1, 0]) == 0b01
-    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 1]) == 0b11
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [2, 1]) == 0b11
     assert alignment.correction == [0, 1]
 
     # Branch 1 stops: timed out, shown unlocked, and back only with symbol 2
-    assert alignment.symbol([(3, True), None], locks, enables, [0, 1]) == 0b01
+    assert alignment.symbol([(3, True), None], locks, enables, [2, 1]) == 0b01
     assert alignment.timed_out == [False, True]
     assert alignment.lock_status(locks) == [True, False]
-    assert alignment.symbol([(4, True), (4, True)], locks, enables, [0, 1]) == 0b01
-    assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
+    assert alignment.symbol([(4, True), (4, True)], locks, enables, [2, 1]) == 0b01
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [3, 3]) == 0b11
     assert alignment.timed_out == [False, False]
     assert alignment.correction == [0, 0]
 
@@ -350,14 +350,20 @@ def test_frame_order():
     assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
     for index in range(3, 6):
         assert alignment.symbol([(index, True), (index, True)], locks, enables, [1, 1]) == 0b11
-    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 0]) == 0b11
-    assert alignment.last == (0, 2)
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [2, 2]) == 0b11
+    assert alignment.last == (2, 2)
 
-    # With a whole frame missed, the frame after it counts as the last one's
-    # own, so its symbols up to the last index leave unread
-    assert alignment.symbol([(3, True), (3, True)], locks, enables, [0, 0]) == 0b11
-    assert alignment.symbol([(2, True), (2, True)], locks, enables, [0, 0]) == 0
-    assert alignment.symbol([(4, True), (4, True)], locks, enables, [0, 0]) == 0b11
+    # With a whole frame missed, the frame after it follows the last one, so
+    # all its symbols leave, and a copy of the frame before is older
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [4, 4]) == 0b11
+    assert alignment.symbol([(3, True), (3, True)], locks, enables, [4, 4]) == 0b11
+    assert alignment.last == (4, 3)
+    assert alignment.symbol([(5, True), (5, True)], locks, enables, [3, 3]) == 0
+
+    # Frame numbers wrap, and the order goes on across the wrap
+    alignment.last = (30, 4)
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
+    assert alignment.last == (1, 2)
 
 
 def test_timeout():

@@ -42,34 +42,43 @@ module dvc_align_control #(
   // Tag arithmetic
   // -------------------------------------------------------------------------
 
-  // Tags are kept as {parity, index}.
-  function automatic logic [7:0] frame_sequence(input logic [7:0] tag);
-    if (tag[7]) begin
-      return {1'b0, tag[6:0]} + 8'd73;
-    end
-    return {1'b0, tag[6:0]} - 8'd2;
+  // Tags are kept as {frame, index}. Frame numbers wrap at 32. After the
+  // last combined tag L a window of one frame before L's to 30 frames after
+  // it holds every tag that the two slots and the longest time-out allow.
+  localparam int FRAME_BITS = 5;
+  localparam int TAG_BITS   = FRAME_BITS + 7;
+
+  typedef logic [FRAME_BITS-1:0] frame_t;
+  typedef logic [TAG_BITS-1:0]   tag_t;
+
+  function automatic frame_t frame_of(input tag_t tag);
+    return tag[TAG_BITS-1:7];
   endfunction
 
   // Order without a last combined tag: first is older than second when
-  // (q(second) - q(first)) mod 150 is 1 to 74, q = 75 * parity + index - 2
-  function automatic logic is_older(input logic [7:0] first, input logic [7:0] second);
-    logic signed [8:0] difference;
-    difference = $signed({1'b0, frame_sequence(second)}) - $signed({1'b0, frame_sequence(first)});
-    return (difference >= 9'sd1 && difference <= 9'sd74) || difference <= -9'sd76;
+  // second's frame is 1 to 15 frames later, or the same with a higher index
+  function automatic logic is_older(input tag_t first, input tag_t second);
+    frame_t distance;
+    distance = frame_of(second) - frame_of(first);
+    if (distance == '0) begin
+      return first[6:0] < second[6:0];
+    end
+    return !distance[FRAME_BITS-1];
   endfunction
 
-  // Order after the last combined tag L: the rest of L's frame, then the
-  // next frame, each by index. A tag ranked at or below L is not newer.
-  function automatic logic [7:0] rank(input logic [7:0] last, input logic [7:0] tag);
-    return {tag[7] != last[7], tag[6:0]};
+  // Order after the last combined tag L: the frame before L's, L's frame
+  // and the 30 frames after it, each by index. A tag ranked at or below L is
+  // not newer.
+  function automatic logic [TAG_BITS-1:0] rank(input tag_t last, input tag_t tag);
+    return {frame_t'(frame_of(tag) - frame_of(last) + 1'b1), tag[6:0]};
   endfunction
 
-  function automatic logic is_newer(input logic [7:0] last, input logic [7:0] tag);
+  function automatic logic is_newer(input tag_t last, input tag_t tag);
     return rank(last, tag) > rank(last, last);
   endfunction
 
-  function automatic logic is_before(input logic known, input logic [7:0] last,
-                                     input logic [7:0] first, input logic [7:0] second);
+  function automatic logic is_before(input logic known, input tag_t last,
+                                     input tag_t first, input tag_t second);
     if (known) begin
       return rank(last, first) < rank(last, second);
     end
@@ -111,56 +120,55 @@ module dvc_align_control #(
   end
 
   // -------------------------------------------------------------------------
-  // Frame parity of each branch
+  // Frame number of each branch
   // -------------------------------------------------------------------------
 
-  // The parity of the frame that a branch is in now, rebuilt from its reports
-  // and from the null symbols seen on stat_symbol. A report that arrives
-  // after the next null symbol has started belongs to the frame before.
-  logic [3:0] frame_parity_q;
-  logic [3:0] null_q;
+  // The corrected number of the frame that a branch is in now, rebuilt from
+  // its reports and from the null symbols seen on stat_symbol. A report that
+  // arrives after the next null symbol has started belongs to the frame
+  // before. A report whose parity disagrees with the count follows two null
+  // symbols in a row, which stat_symbol shows as one, so it is a frame on.
+  logic [3:0][FRAME_BITS-1:0] frame_q;
+  logic [3:0]      correction_q;
+  logic [3:0]      null_q;
+  logic [3:0]      index_low_q;
+  logic [3:0][FRAME_BITS-1:0] count_frame;
+  logic [3:0][FRAME_BITS-1:0] own_frame;
+  logic [3:0][FRAME_BITS-1:0] report_frame;
+  logic [3:0]      passed_null;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_parity_q <= '0;
-      null_q         <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        null_q[b] <= symbol_q[b] == 7'd0;
-        if (report_valid_q[b]) begin
-          frame_parity_q[b] <= report_parity_q[b] ^ (symbol_q[b] < report_index_q[b]);
-        end else if (symbol_q[b] == 7'd0 && !null_q[b]) begin
-          frame_parity_q[b] <= !frame_parity_q[b];
-        end
-      end
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      passed_null[b] = symbol_q[b] < report_index_q[b];
+      count_frame[b] = frame_q[b] - FRAME_BITS'(passed_null[b]);
+      own_frame[b]   = count_frame[b]
+                       + FRAME_BITS'(count_frame[b][0] ^ report_parity_q[b] ^ correction_q[b]);
     end
   end
 
   // -------------------------------------------------------------------------
-  // Parity correction
+  // Frame of a joining branch
   // -------------------------------------------------------------------------
 
-  // A branch that joins takes the parity of the frame that the
-  // lowest-numbered member was in when the branch started symbol 2, recorded
-  // while the branch shows its phase reference symbol. At the report a
-  // leading member may have started the next frame and a lagging one may
-  // not yet have reported this frame. Only a member at index 2 or below
-  // counts, so one whose tuner stopped in the frame before is passed by.
-  logic [3:0] in_set_q;
-  logic [3:0] correction_q;
-  logic [3:0] correction;
-  logic [3:0] joining;
-  logic [3:0] report_parity;
-  logic [3:0] sample_q;
-  logic [3:0] sample_valid_q;
-  logic [3:0] reference_set;
-  logic [1:0] reference;
-  logic [3:0] sample_set;
-  logic [1:0] sample_reference;
-  logic       reference_parity;
-  logic       member_parity;
-  logic       last_parity;
-  logic [3:0][7:0] last_tag_q;
+  // A branch that joins takes the frame that the lowest-numbered member of
+  // its own frame was in when the branch started symbol 2, recorded while
+  // the branch shows its phase reference symbol. At the report a leading
+  // member may have started the next frame and a lagging one may not yet
+  // have reported this frame. A member counts only at index 2 or below and
+  // with a null symbol started since the branch started its last data
+  // symbol, so one whose tuner stopped in an earlier frame is passed by.
+  logic [3:0]      in_set_q;
+  logic [3:0][3:0] seen_q;
+  logic [3:0][FRAME_BITS-1:0] sample_q;
+  logic [3:0]      sample_valid_q;
+  logic [3:0]      joining;
+  logic [3:0]      reference_set;
+  logic [1:0]      reference;
+  logic [3:0][3:0] sample_set;
+  logic [3:0][1:0] sample_reference;
+  logic [FRAME_BITS-1:0] member_frame;
+  logic [FRAME_BITS-1:0] last_frame;
+  logic [3:0][TAG_BITS-1:0] last_tag_q;
 
   always_comb begin
     reference_set = |in_set_q ? in_set_q : joining;
@@ -170,28 +178,39 @@ module dvc_align_control #(
         reference = 2'(b);
       end
     end
-    member_parity    = report_parity_q[reference] ^ correction_q[reference];
-    last_parity      = last_tag_q[reference][7];
+    member_frame = own_frame[reference];
+    last_frame   = frame_of(last_tag_q[reference]);
 
-    sample_reference = 2'd0;
-    for (int b = 3; b >= 0; b--) begin
-      sample_set[b] = in_set_q[b] && symbol_q[b] <= 7'd2;
-      if (sample_set[b]) begin
-        sample_reference = 2'(b);
+    for (int b = 0; b < 4; b++) begin
+      sample_reference[b] = 2'd0;
+      for (int m = 3; m >= 0; m--) begin
+        sample_set[b][m] = m != b && in_set_q[m] && symbol_q[m] <= 7'd2 && seen_q[b][m];
+        if (sample_set[b][m]) begin
+          sample_reference[b] = 2'(m);
+        end
       end
     end
-    reference_parity = frame_parity_q[sample_reference] ^ correction_q[sample_reference];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      seen_q         <= '0;
+      index_low_q    <= '0;
       sample_q       <= '0;
       sample_valid_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
+        index_low_q[b] <= symbol_q[b][0];
+        for (int m = 0; m < 4; m++) begin
+          if (m != b && symbol_q[m] == 7'd0 && !null_q[m]) begin
+            seen_q[b][m] <= 1'b1;
+          end else if (m != b && symbol_q[b] >= 7'd2 && symbol_q[b][0] != index_low_q[b]) begin
+            seen_q[b][m] <= 1'b0;
+          end
+        end
         if (symbol_q[b] == 7'd1) begin
-          sample_q[b]       <= reference_parity;
-          sample_valid_q[b] <= |sample_set;
+          sample_q[b]       <= frame_q[sample_reference[b]];
+          sample_valid_q[b] <= |sample_set[b];
         end
       end
     end
@@ -200,24 +219,33 @@ module dvc_align_control #(
   // With the set empty when the branch started symbol 2, a member joined
   // since, less than a symbol ahead, and its last report gives the frame.
   // Branches that join an empty set together take the record of the
-  // lowest-numbered of them, or its own parity if it recorded no member.
+  // lowest-numbered of them, or its own frame if it recorded no member.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      correction[b] = correction_q[b];
+      report_frame[b] = own_frame[b];
       if (joining[b] && |in_set_q) begin
-        correction[b] = (sample_valid_q[b] ? sample_q[b] : last_parity) ^ report_parity_q[b];
+        report_frame[b] = sample_valid_q[b] ? sample_q[b] : last_frame;
       end else if (joining[b]) begin
-        correction[b] = (sample_valid_q[reference] ? sample_q[reference] : member_parity) ^ report_parity_q[b];
+        report_frame[b] = sample_valid_q[reference] ? sample_q[reference] : member_frame;
       end
-      report_parity[b] = report_parity_q[b] ^ correction[b];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_q      <= '0;
       correction_q <= '0;
+      null_q       <= '0;
     end else begin
-      correction_q <= correction;
+      for (int b = 0; b < 4; b++) begin
+        null_q[b] <= symbol_q[b] == 7'd0;
+        if (report_valid_q[b]) begin
+          frame_q[b]      <= report_frame[b] + FRAME_BITS'(passed_null[b]);
+          correction_q[b] <= report_frame[b][0] ^ report_parity_q[b];
+        end else if (symbol_q[b] == 7'd0 && !null_q[b]) begin
+          frame_q[b] <= frame_q[b] + 1'b1;
+        end
+      end
     end
   end
 
@@ -227,18 +255,18 @@ module dvc_align_control #(
 
   state_t               state_q;
   logic [3:0]           in_set_next;
-  logic [3:0][7:0]      report_tag;
+  logic [3:0][TAG_BITS-1:0] report_tag;
   logic [3:0]           expire_q;
   logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
-  logic [3:0][1:0][7:0] slot_tag_q;
+  logic [3:0][1:0][TAG_BITS-1:0] slot_tag_q;
   logic [3:0][1:0]      hold_q;
   logic [3:0][1:0]      older_q;
   logic [3:0][1:0]      release_request;
   logic [3:0]           release_now;
   logic [3:0]           release_slot_now;
   logic [3:0]           release_counted;
-  logic [7:0]           combined_tag_q;
+  logic [TAG_BITS-1:0]  combined_tag_q;
   logic                 combined_valid_q;
   logic [3:0][1:0]      stale;
 
@@ -248,7 +276,7 @@ module dvc_align_control #(
     for (int b = 0; b < 4; b++) begin
       joining[b]         = !in_set_q[b] && report_valid_q[b] && report_index_q[b] == 7'd2;
       in_set_next[b]     = lock_q[b] && cfg_enable[b] && !expire_q[b] && (in_set_q[b] || joining[b]);
-      report_tag[b]      = {report_parity[b], report_index_q[b]};
+      report_tag[b]      = {report_frame[b], report_index_q[b]};
     end
   end
 
@@ -316,14 +344,14 @@ module dvc_align_control #(
 
   logic [2:0]  scan_index_q;
   logic        t_found_q;
-  logic [7:0]  t_tag_q;
+  logic [TAG_BITS-1:0] t_tag_q;
   logic [6:0]  t_index_q;
   logic [3:0]  ready_q;
   logic [3:0]  mask_q;
   logic        dirty_q;
   logic        state_change;
   logic        candidate;
-  logic [7:0]  candidate_tag;
+  logic [TAG_BITS-1:0] candidate_tag;
   logic [7:0]  word_q;
   logic [3:0]  credit_q;
   logic        issue;
@@ -344,12 +372,13 @@ module dvc_align_control #(
                               && !dirty_q
                               && !state_change
                               && wait_active_q
-                              && wait_tag_q == t_tag_q
+                              && wait_tag_q == t_tag_q[7:0]
                               && wait_count_q[15:8] >= align_timeout;
   assign timed_out          = timed_out_q;
 
   // Time-out, counted from the first decision that finds T held and a
-  // member of the set not ready
+  // member of the set not ready. The wait keeps only the low frame bit and
+  // the index of T, which is all that a change of T within the wait needs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active_q   <= 1'b0;
@@ -357,8 +386,8 @@ module dvc_align_control #(
       wait_count_q    <= '0;
     end else if (state_q == DECIDE) begin
       wait_active_q <= t_found_q && !(&ready_q);
-      if (!wait_active_q || wait_tag_q != t_tag_q) begin
-        wait_tag_q      <= t_tag_q;
+      if (!wait_active_q || wait_tag_q != t_tag_q[7:0]) begin
+        wait_tag_q      <= t_tag_q[7:0];
         wait_count_q    <= '0;
       end else if (wait_count_q != 16'hFFFF) begin
         wait_count_q <= wait_count_q + 16'd1;
