@@ -58,7 +58,8 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               timeout_reset timeout_zero gain_order gain_wait \
               timeout_disable short_frame stall_frame \
               clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
-              clear_reset_soft clear_reset_prev forward_queued
+              clear_reset_soft clear_reset_prev forward_queued \
+              empty_frame hold_frame join_stopped_two
 
 # Listed misses: runs of limits that the design does not meet (design review,
 # section 2). test-misses fails when one of them passes.
@@ -120,6 +121,9 @@ FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_
               jtag_update_reset,tck_mhz=9 jtag_update_reset,tck_mhz=3.7 \
               jtag_status_skew,status_skew,sram_fault=1:soft:200:63
 RTL_1_4 := $(BUILD)/rtl_1_4
+
+# Runs of the faults mended after release 1.5, for a check on its RTL
+FAULT_RUNS_1_5 := empty_frame hold_frame join_stopped_two
 
 .PHONY: test-faults-1.4
 

@@ -39,6 +39,7 @@ EVENT_TIMED_OUT = 12
 EVENT_LAG = 13
 EVENT_LAG_SKIP = 14
 EVENT_QUIET = 15
+EVENT_HOLD = 16
 
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
@@ -74,6 +75,12 @@ def hold_until(symbols, branch, carriers):
     event's symbol until the branch is that many carriers into the symbol
     that many symbols later."""
     return symbols << 13 | branch << 11 | carriers
+
+
+def hold_long(symbols, carriers):
+    """Hold value of EVENT_HOLD: as hold_until, up to 31 symbols later,
+    counted in branch 0."""
+    return symbols << 11 | carriers
 
 
 # ---------------------------------------------------------------------------
@@ -254,6 +261,22 @@ RUNS = {
         drops=[(b, s) for b in range(4) for s in (12, 13, 16)],
         config=dict(irq_enable=0x0F0), strict=True,
     ),
+    # Frame 4 holds the null and phase reference symbols alone, so frame 5
+    # is two frames after the last combined tag and every symbol of it leaves.
+    "empty_frame": dict(
+        seed=132, frames=[2, 2, 2, 6, 0, 8], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 11],
+        strict=True,
+    ),
+    # soft_ready is low from the first beat of symbol 6 of frame 3 until every
+    # tuner has started the phase reference symbol of frame 5. Every branch
+    # keeps symbols 6 and 7 of frame 3 and drops the rest of it and all of
+    # frame 4, so every symbol of frame 5 follows symbol 7 of frame 3.
+    "hold_frame": dict(
+        seed=133, frames=[2, 2, 2, 10, 4, 10], offsets=[1, -1, 0, 2], snr_db=[12, 10, 11, 11],
+        events=[(18, EVENT_HOLD, hold_long(13, 100))],
+        drops=[(b, s) for b in range(4) for s in (20, 21, 22, 23, 26, 27, 28, 29)],
+        config=dict(irq_enable=0x0F0), strict=True,
+    ),
     # Buffer contents after reset. The SRAMs start with random words
     # (+sram_fill), the null symbol of the first frame carries every bin and
     # the data symbols every other u_soft word only, so slot words that no
@@ -393,6 +416,18 @@ RUNS = {
         skew=[0, 0, 1000 - SYMBOL_CYCLES, 0], lags={2: 1}, stops={1: (0, 0, 4)},
         events=[(14, EVENT_BACKPRESSURE, hold_until(1, 2, 200)), (15, EVENT_ENABLE, 0xD)],
         strict=True,
+    ),
+    # The tuner of branch 0, the lowest-numbered member, stops after symbol 2
+    # of frame 3 and resumes four frames later, so its stat_symbol stays 2.
+    # Branch 2 detects the phase reference of frame 3 and joins with symbol 2
+    # of frame 4 while branch 0 is still a member. Branch 0 has shown no
+    # null symbol since, so branch 2 takes the frame of branch 1. Branch 3
+    # never locks.
+    "join_stopped_two": dict(
+        seed=134, frames=[2, 2, 2, 2, 3, 3, 3, 3, 3], offsets=[1, 0, -1, 2], snr_db=[11, 12, 10, 11],
+        removed=[(2, f) for f in range(3)] + [(3, f) for f in range(9)], stops={0: (15, 0, 31)},
+        drops=[(1, 19), (1, 20), (1, 23), (1, 24), (1, 25), (2, 20), (2, 23), (2, 24), (2, 25)],
+        events=[(0, EVENT_ALIGN_TIMEOUT, 60)], config=dict(irq_enable=0x0FF), strict=True,
     ),
     # Branch 3 starts a frame late and joins with a correction. A core reset
     # in symbol 3 of frame 2 clears the set, and the first report after it is
@@ -876,10 +911,10 @@ def generate(run, spec):
             stream_starts[branch][number] = start
             transfer_counts[branch][number] = len(symbol_transfers[branch])
             next_start[branch] = start + len(symbol_transfers[branch]) + idle
-            alignment.started(branch, number, start, results[branch].parity, results[branch].index)
+            alignment.started(branch, number, start, results[branch].frame, results[branch].index)
             if number + 1 < len(symbols) and not symbols[number + 1].first_of_segment:
                 null_next = symbols[number + 1].kind == "null"
-                following = results[branch].parity ^ null_next
+                following = results[branch].frame + null_next
                 following_index = 0 if null_next else min(results[branch].index + 1, 127)
                 alignment.started(branch, number + 1, next_start[branch], following, following_index)
 
@@ -957,9 +992,9 @@ def generate(run, spec):
         entry |= status_mask << 32 | dropped << 36 | int(planned.first_of_segment) << 40
         table.append(entry)
 
-        parities = [model.parity for model in branches]
+        frames = [model.frame for model in branches]
         cut = [b for b in range(BRANCHES) if cut_short[b]]
-        combined = alignment.symbol(reports, locks, enabled, parities, number, cut)
+        combined = alignment.symbol(reports, locks, enabled, frames, number, cut)
         if combined & ~stored:
             raise SystemExit(f"{run}: symbol {number} combines mask {combined:04b}, stored {stored:04b}")
 
@@ -983,7 +1018,7 @@ def generate(run, spec):
 
     mistagged += alignment.mistagged
     for number, branch, reference in mistagged:
-        raise SystemExit(f"{run}: the join rule gives branch {branch} at symbol {number} another frame parity "
+        raise SystemExit(f"{run}: the join rule gives branch {branch} at symbol {number} another frame "
                          f"than member {reference}")
 
     events += lag_skip_events(run, lags, lag_releases, decisions, events, stream_starts, transfer_counts,
@@ -1043,6 +1078,9 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
         if kind == EVENT_BACKPRESSURE:
             later, branch, carriers = value >> 13, value >> 11 & 3, value & 0x7FF
             holds.append((number, stream_starts[branch][number + later] + carriers))
+        elif kind == EVENT_HOLD:
+            later, carriers = value >> 11, value & 0x7FF
+            holds.append((number, stream_starts[0][number + later] + carriers))
     reads = []
     end = None
     for number, decision in decisions:
