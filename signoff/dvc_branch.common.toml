@@ -26,7 +26,8 @@ model = ["tb/dvc_sram_model.sv"]
 # that it reports its first symbol while the others' copy is being read.
 # core_reset with test_reset=2 makes its third core reset in test mode, a
 # pulse between two clock edges that bypasses the synchronizer. The runs from
-# gain_order on show the faults mended in release 1.5 on the netlists.
+# gain_order on show the faults mended in releases 1.5 and 1.6 on the
+# netlists.
 # jtag_status_skew is left out, because its skew model forces nets inside the
 # TAP and runs on the RTL only. The branch's own twelve runs take
 # clear_power_up in place of jtag, which exercises the branch little, so jtag
@@ -43,7 +44,11 @@ plusargs = ["+test=jtag", "+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mb
             "+test=clear_overtaken +sram_fill=13", "+test=clear_reset_soft", "+test=clear_reset_prev",
             "+test=forward_queued", "+test=jtag_update_stopped", "+test=jtag_update_slow",
             "+test=jtag_update_reset +tck_mhz=19", "+test=jtag_update_reset +tck_mhz=9",
-            "+test=jtag_update_reset +tck_mhz=3.7"]
+            "+test=jtag_update_reset +tck_mhz=3.7",
+            "+test=jtag_core_reset", "+test=jtag_core_reset_sweep",
+            "+test=jtag_core_reset_sweep +tck_run +tck_mhz=1", "+test=jtag_core_reset_orders",
+            "+test=forward_tag", "+test=clear_reset_ahead", "+test=clear_power_up_ahead +sram_fill=17",
+            "+test=empty_frame", "+test=hold_frame", "+test=join_stopped_two"]
 
 # ---------------------------------------------------------------------------
 # Timing

@@ -37,7 +37,8 @@ model = ["tb/dvc_sram_model.sv"]
 # that it reports its first symbol while the others' copy is being read.
 # core_reset with test_reset=2 makes its third core reset in test mode, a
 # pulse between two clock edges that bypasses the synchronizer. The runs from
-# gain_order on show the faults mended in release 1.5 on the netlists.
+# gain_order on show the faults mended in releases 1.5 and 1.6 on the
+# netlists.
 # jtag_status_skew is left out, because its skew model forces nets inside the
 # TAP and runs on the RTL only.
 [[extra_bench]]
@@ -55,7 +56,11 @@ plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sra
             "+test=clear_overtaken +sram_fill=13", "+test=clear_reset_soft", "+test=clear_reset_prev",
             "+test=forward_queued", "+test=jtag_update_stopped", "+test=jtag_update_slow",
             "+test=jtag_update_reset +tck_mhz=19", "+test=jtag_update_reset +tck_mhz=9",
-            "+test=jtag_update_reset +tck_mhz=3.7"]
+            "+test=jtag_update_reset +tck_mhz=3.7",
+            "+test=jtag_core_reset", "+test=jtag_core_reset_sweep",
+            "+test=jtag_core_reset_sweep +tck_run +tck_mhz=1", "+test=jtag_core_reset_orders",
+            "+test=forward_tag", "+test=clear_reset_ahead", "+test=clear_power_up_ahead +sram_fill=17",
+            "+test=empty_frame", "+test=hold_frame", "+test=join_stopped_two"]
 
 # ---------------------------------------------------------------------------
 # Timing
@@ -158,16 +163,29 @@ modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so that scan patterns control the resets directly"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_jtag_tap.mbist_start_q"]
-to     = ["u_mbist_control.u_jtag_start_sync.stage1_q"]
-reason = "BIST start request from the TAP into clk, a level held until its acknowledge returns, edge-detected after the synchronizer"
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_mbist_control.u_request_reset_sync.stage1_q", "u_mbist_control.u_request_reset_sync.stage2_q"]
+modes  = ["func", "mbist"]
+reason = "trst_n, in an OR with the core reset, resets the BIST controller's record of the TAP's request asynchronously and is released through a two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the synchronizer of the BIST request record's reset, so that scan patterns control that reset directly"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist_control.u_jtag_start_sync.stage2_q"]
+from   = ["u_jtag_tap.mbist_start_q"]
+to     = ["u_mbist_control.u_jtag_start_sync.stage1_q"]
+reason = "BIST start request from the TAP into clk, a level held until its acknowledge returns, taken once through the BIST controller's taken flag after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_control.jtag_taken_q"]
 to     = ["u_jtag_tap.u_start_acknowledge_sync.stage1_q"]
-reason = "acknowledge of the BIST start request into tck, which clears the request"
+reason = "acknowledge of the BIST start request into tck, the BIST controller's taken flag, which clears the request"
 
 [[crossing]]
 scheme = "synchroniser"

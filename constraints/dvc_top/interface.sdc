@@ -118,3 +118,16 @@ set request_resets    [get_pins {u_jtag_tap.mbist_start_q*/RESET_B
                                  u_jtag_tap.u_start_acknowledge_sync.stage*_q*/RESET_B}]
 set_max_delay $grade_period -ignore_clock_latency -from $core_reset_source -to $request_resets
 set_false_path -hold -from $core_reset_source -to $request_resets
+
+# trst_n also reaches the BIST controller, through that OR with the core
+# reset, as the asynchronous reset of a two-stage synchronizer in clk, which
+# resets the controller's record of the TAP's request. In test mode the
+# synchronizer is bypassed and the OR reaches the record directly. The
+# release has no relation to clk and is synchronized there, so it gets the
+# bound of an asynchronous reset, counted after the 18 ns that the port's
+# budget leaves to tck, and no removal check.
+set request_record_resets [get_pins {u_mbist_control.u_request_reset_sync.stage*_q*/RESET_B
+                                     u_mbist_control.u_jtag_start_sync.stage*_q*/RESET_B
+                                     u_mbist_control.jtag_taken_q*/RESET_B}]
+set_max_delay [expr {18.0 + $reset_bound}] -ignore_clock_latency -from [get_ports trst_n] -to $request_record_resets
+set_false_path -hold -from [get_ports trst_n] -to $request_record_resets
