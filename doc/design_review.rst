@@ -580,10 +580,11 @@ others.
   of the core reset can glitch that OR low and clear the request (DR-41). A
   core reset after a request that the TAP has not yet seen acknowledged,
   with ``tck`` stopped, starts a second run after release. MBIST_STATUS
-  lags the BIST controller by up to one handshake, about five ``tck`` and
-  four ``clk`` cycles, so the first capture after ``tck`` restarts can show
-  an older state, always a consistent one (DR-43). Run jtag_status_skew
-  forces nets inside the TAP, so it runs on the RTL only.
+  lags the BIST controller by up to seven ``tck`` cycles plus six ``clk``
+  cycles (interface specification, section 2.4), so the first capture after
+  ``tck`` restarts can show an older state, always a consistent one (DR-43).
+  Run jtag_status_skew forces nets inside the TAP, so it runs on the RTL
+  only.
 * The order after the last combined tag L assumes that a symbol is
   combined in every frame (JR-4). After a frame in which none is, because
   it holds no data symbols or because back pressure or drops cover the

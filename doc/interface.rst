@@ -148,8 +148,12 @@ it, so it starts a run within eight ``clk`` cycles of that edge whatever
 or after the core reset if that is asserted. A request that has not been
 acknowledged is cleared only when ``trst_n`` and ``rst_n`` are asserted
 together. MBIST_STATUS captures a copy that the TAP takes through a
-handshake, so its ten bits always show one state of the BIST controller, at
-most about five ``tck`` cycles old.
+handshake, so its ten bits always show one state of the BIST controller. A
+change of that state that just misses a handshake is carried by the next
+one. Every Capture-DR whose rising edge of ``tck`` comes more than seven
+``tck`` cycles plus six ``clk`` cycles after the rising edge of ``clk`` at
+which the state changed shows the change, at any ratio and phase of the two
+clocks while both run.
 
 While a BIST run is busy, no enabled branch may receive carriers. The
 branches must be disabled or their streams stopped for the run. A run
