@@ -678,6 +678,12 @@ class Alignment:
                 self.timed_out[b] = False
                 self.joined[b] = None
 
+        # The last combined tag turns old, and every tag is newer than it, once
+        # a member is 16 frames past it
+        if self.last is not None and any(self.in_set[b] and is_old(self.corrected(b, frames[b]), self.last)
+                                         for b in branches):
+            self.last = None
+
         # Members from before this symbol, in the order in which they joined.
         # One that joined after the others' copies were combined finds its
         # own copy stale.
@@ -759,6 +765,12 @@ class Alignment:
 
     def tag(self, branch, index, frames):
         return (self.corrected(branch, frames[branch]), index)
+
+
+def is_old(frame, tag):
+    """Tag lies 16 to 23 frames behind a branch's frame. A tag once old stays
+    old and ranks before every young tag."""
+    return 16 <= (frame - tag[0]) % FRAMES <= 23
 
 
 def is_newer(last, tag):

@@ -365,6 +365,14 @@ def test_frame_order():
     assert alignment.symbol([(2, True), (2, True)], locks, enables, [1, 1]) == 0b11
     assert alignment.last == (1, 2)
 
+    # A frame number 32 frames on aliases the last combined tag, which is
+    # forgotten once a member is 16 frames past it, so the frame leaves whole
+    for frame in range(2, 33):
+        assert alignment.symbol([None, None], locks, enables, [frame, frame]) == 0
+        assert (alignment.last is None) == (frame >= 17)
+    assert alignment.symbol([(2, True), (2, True)], locks, enables, [33, 33]) == 0b11
+    assert alignment.last == (1, 2)
+
 
 def test_timeout():
     locks = [True, True]

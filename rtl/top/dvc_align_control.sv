@@ -45,6 +45,9 @@ module dvc_align_control #(
   // Tags are kept as {frame, index}. Frame numbers wrap at 32. After the
   // last combined tag L a window of one frame before L's to 30 frames after
   // it holds every tag that the two slots and the longest time-out allow.
+  // A tag that falls 16 or more frames behind its branch is marked old and
+  // ranks before every young tag, so a hold or a gap of any length keeps
+  // the order. Tags of one class keep the modular order below.
   localparam int FRAME_BITS = 5;
   localparam int TAG_BITS   = FRAME_BITS + 7;
 
@@ -77,12 +80,32 @@ module dvc_align_control #(
     return rank(last, tag) > rank(last, last);
   endfunction
 
-  function automatic logic is_before(input logic known, input tag_t last,
-                                     input tag_t first, input tag_t second);
-    if (known) begin
+  function automatic logic is_newer_class(input logic last_old, input tag_t last,
+                                          input logic tag_old, input tag_t tag);
+    if (tag_old != last_old) begin
+      return last_old;
+    end
+    return is_newer(last, tag);
+  endfunction
+
+  // L orders only tags of its own class
+  function automatic logic is_before(input logic known, input logic last_old, input tag_t last,
+                                     input logic first_old, input tag_t first,
+                                     input logic second_old, input tag_t second);
+    if (first_old != second_old) begin
+      return first_old;
+    end
+    if (known && last_old == first_old) begin
       return rank(last, first) < rank(last, second);
     end
     return is_older(first, second);
+  endfunction
+
+  // Old from 16 to 23 frames behind, so that a step of two is caught
+  function automatic logic is_behind(input frame_t now, input tag_t tag);
+    frame_t distance;
+    distance = now - frame_of(tag);
+    return distance[4:3] == 2'b10;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -260,6 +283,8 @@ module dvc_align_control #(
   logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
   logic [3:0][1:0][TAG_BITS-1:0] slot_tag_q;
+  logic [3:0][1:0]      slot_old_q;
+  logic [3:0]           last_old_q;
   logic [3:0][1:0]      hold_q;
   logic [3:0][1:0]      older_q;
   logic [3:0][1:0]      release_request;
@@ -268,6 +293,7 @@ module dvc_align_control #(
   logic [3:0]           release_counted;
   logic [TAG_BITS-1:0]  combined_tag_q;
   logic                 combined_valid_q;
+  logic                 combined_old_q;
   logic [3:0][1:0]      stale;
 
   // A branch joins the set only with its report of symbol 2, the first
@@ -287,7 +313,8 @@ module dvc_align_control #(
       for (int s = 0; s < 2; s++) begin
         stale[b][s] = full_q[b][s]
                       && combined_valid_q
-                      && !is_newer(combined_tag_q, slot_tag_q[b][s]);
+                      && !is_newer_class(combined_old_q, combined_tag_q,
+                                         slot_old_q[b][s], slot_tag_q[b][s]);
       end
     end
   end
@@ -313,7 +340,9 @@ module dvc_align_control #(
       timed_out_q     <= '0;
       full_q          <= '0;
       slot_tag_q      <= '0;
+      slot_old_q      <= '0;
       last_tag_q      <= '0;
+      last_old_q      <= '0;
     end else begin
       in_set_q <= in_set_next;
       for (int b = 0; b < 4; b++) begin
@@ -324,14 +353,21 @@ module dvc_align_control #(
         end
         if (report_valid_q[b]) begin
           last_tag_q[b] <= report_tag[b];
+          last_old_q[b] <= 1'b0;
+        end else if (is_behind(frame_q[b], last_tag_q[b])) begin
+          last_old_q[b] <= 1'b1;
         end
         for (int s = 0; s < 2; s++) begin
           if (release_now[b] && release_slot_now[b] == s[0]) begin
             full_q[b][s] <= 1'b0;
           end
+          if (is_behind(frame_q[b], slot_tag_q[b][s])) begin
+            slot_old_q[b][s] <= 1'b1;
+          end
           if (report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0]) begin
             full_q[b][s]     <= 1'b1;
             slot_tag_q[b][s] <= report_tag[b];
+            slot_old_q[b][s] <= 1'b0;
           end
         end
       end
@@ -345,6 +381,11 @@ module dvc_align_control #(
   logic [2:0]  scan_index_q;
   logic        t_found_q;
   logic [TAG_BITS-1:0] t_tag_q;
+  logic        t_old_q;
+  logic [1:0]  t_branch_q;
+  logic        candidate_old;
+  logic [TAG_BITS-1:0] aging_tag;
+  logic        last_behind;
   logic [6:0]  t_index_q;
   logic [3:0]  ready_q;
   logic [3:0]  mask_q;
@@ -366,7 +407,11 @@ module dvc_align_control #(
                               && full_q[scan_index_q[2:1]][scan_index_q[0]]
                               && !stale[scan_index_q[2:1]][scan_index_q[0]];
   assign candidate_tag      = slot_tag_q[scan_index_q[2:1]][scan_index_q[0]];
-  assign candidate_first    = is_before(combined_valid_q, combined_tag_q, candidate_tag, t_tag_q);
+  assign candidate_old      = slot_old_q[scan_index_q[2:1]][scan_index_q[0]]
+                              || is_behind(frame_q[scan_index_q[2:1]], candidate_tag);
+  assign candidate_first    = is_before(combined_valid_q, combined_old_q, combined_tag_q,
+                                        slot_old_q[scan_index_q[2:1]][scan_index_q[0]], candidate_tag,
+                                        t_old_q, t_tag_q);
   assign issue              = state_q == READ && !rd_req && credit_q != 4'd0;
   assign timeout_due        = t_found_q
                               && !dirty_q
@@ -375,6 +420,16 @@ module dvc_align_control #(
                               && wait_tag_q == t_tag_q[7:0]
                               && wait_count_q[15:8] >= align_timeout;
   assign timed_out          = timed_out_q;
+
+  // L turns old once any member is 16 frames past it, no later than any
+  // member's tag that is newer than L. T ages with its own slot.
+  always_comb begin
+    aging_tag   = state_q == FINISH ? t_tag_q : combined_tag_q;
+    last_behind = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      last_behind |= in_set_q[b] && is_behind(frame_q[b], aging_tag);
+    end
+  end
 
   // Time-out, counted from the first decision that finds T held and a
   // member of the set not ready. The wait keeps only the low frame bit and
@@ -403,6 +458,8 @@ module dvc_align_control #(
       scan_index_q <= '0;
       t_found_q    <= 1'b0;
       t_tag_q      <= '0;
+      t_old_q      <= 1'b0;
+      t_branch_q   <= '0;
       t_index_q    <= '0;
       ready_q      <= '0;
       hold_q       <= '0;
@@ -413,19 +470,33 @@ module dvc_align_control #(
       word_q       <= '0;
       combined_tag_q   <= '0;
       combined_valid_q <= 1'b0;
+      combined_old_q   <= 1'b0;
     end else begin
       expire_q <= '0;
 
-      // With the set empty there is no sequence to continue
-      if (in_set_q == '0 && (state_q == SELECT || state_q == CHECK || state_q == DECIDE)) begin
+      // Tag classes
+      if (is_behind(frame_q[t_branch_q], t_tag_q)) begin
+        t_old_q <= 1'b1;
+      end
+      if (last_behind) begin
+        combined_old_q <= 1'b1;
+      end
+
+      // With the set empty there is no sequence to continue. An old L is
+      // forgotten only once the slots that it makes stale have left, since
+      // a copy of L kept through a hold would otherwise be combined again.
+      if ((in_set_q == '0 || (combined_old_q && stale == '0))
+          && (state_q == SELECT || state_q == CHECK || state_q == DECIDE)) begin
         combined_valid_q <= 1'b0;
       end
 
       case (state_q)
         SELECT: begin
           if (candidate && (!t_found_q || candidate_first)) begin
-            t_found_q <= 1'b1;
-            t_tag_q   <= candidate_tag;
+            t_found_q  <= 1'b1;
+            t_tag_q    <= candidate_tag;
+            t_old_q    <= candidate_old;
+            t_branch_q <= scan_index_q[2:1];
           end
           scan_index_q <= scan_index_q + 3'd1;
           dirty_q      <= dirty_q || state_change;
@@ -437,13 +508,17 @@ module dvc_align_control #(
         CHECK: begin
           for (int b = 0; b < 4; b++) begin
             ready_q[b] <= !in_set_q[b]
-                          || last_tag_q[b] == t_tag_q
-                          || is_before(combined_valid_q, combined_tag_q, t_tag_q, last_tag_q[b]);
+                          || (last_tag_q[b] == t_tag_q && last_old_q[b] == t_old_q)
+                          || is_before(combined_valid_q, combined_old_q, combined_tag_q,
+                                       t_old_q, t_tag_q, last_old_q[b], last_tag_q[b]);
             for (int s = 0; s < 2; s++) begin
-              hold_q[b][s]  <= full_q[b][s] && slot_tag_q[b][s] == t_tag_q;
+              hold_q[b][s]  <= full_q[b][s]
+                               && slot_tag_q[b][s] == t_tag_q
+                               && slot_old_q[b][s] == t_old_q;
               older_q[b][s] <= in_set_q[b]
                                && full_q[b][s]
-                               && is_before(combined_valid_q, combined_tag_q, slot_tag_q[b][s], t_tag_q);
+                               && is_before(combined_valid_q, combined_old_q, combined_tag_q,
+                                            slot_old_q[b][s], slot_tag_q[b][s], t_old_q, t_tag_q);
             end
           end
           t_index_q <= t_tag_q[6:0];
@@ -492,6 +567,7 @@ module dvc_align_control #(
         FINISH: begin
           combined_tag_q   <= t_tag_q;
           combined_valid_q <= 1'b1;
+          combined_old_q   <= t_old_q || last_behind;
           state_q          <= SELECT;
         end
 
