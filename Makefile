@@ -62,7 +62,7 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               jtag_core_reset jtag_core_reset_sweep jtag_core_reset_sweep,tck_run,tck_mhz=1 \
               jtag_core_reset_orders \
               forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17 \
-              empty_frame hold_frame join_stopped_two
+              empty_frame hold_frame join_stopped_two hold_wrap empty_wrap
 
 # Listed misses: runs of limits that the design does not meet (design review,
 # section 2). test-misses fails when one of them passes.
@@ -127,7 +127,7 @@ FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_
 FAULT_RUNS_1_5 := jtag_core_reset jtag_core_reset_sweep jtag_core_reset_sweep,tck_run,tck_mhz=1 \
                   jtag_core_reset_orders \
                   forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17 \
-                  empty_frame hold_frame join_stopped_two
+                  empty_frame hold_frame join_stopped_two hold_wrap empty_wrap
 
 FAULTS_1_4_RUNS := $(FAULT_RUNS)
 FAULTS_1_4_ID   := 4302

@@ -40,6 +40,7 @@ EVENT_LAG = 13
 EVENT_LAG_SKIP = 14
 EVENT_QUIET = 15
 EVENT_HOLD = 16
+EVENT_HOLD_FAR = 17
 
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
@@ -81,6 +82,12 @@ def hold_long(symbols, carriers):
     """Hold value of EVENT_HOLD: as hold_until, up to 31 symbols later,
     counted in branch 0."""
     return symbols << 11 | carriers
+
+
+def hold_far(symbols, carriers):
+    """Hold value of EVENT_HOLD_FAR: as hold_long, up to 255 symbols later and
+    up to 255 carriers into that symbol."""
+    return symbols << 8 | carriers
 
 
 # ---------------------------------------------------------------------------
@@ -276,6 +283,23 @@ RUNS = {
         events=[(18, EVENT_HOLD, hold_long(13, 100))],
         drops=[(b, s) for b in range(4) for s in (20, 21, 22, 23, 26, 27, 28, 29)],
         config=dict(irq_enable=0x0F0), strict=True,
+    ),
+    # soft_ready is low from the first beat of symbol 6 of frame 3 until every
+    # tuner has started the phase reference symbol of frame 67, 64 frames
+    # later, so that the kept tags of frame 3 carry the frame number of
+    # frame 67. Every branch keeps symbols 6 and 7 of frame 3 and drops
+    # symbol 8, and every symbol of frame 67 leaves after them.
+    "hold_wrap": dict(
+        seed=135, frames=[2, 2, 2, 7] + [0] * 63 + [6], offsets=[1, -1, 0, 2], snr_db=[12, 10, 11, 11],
+        events=[(18, EVENT_HOLD_FAR, hold_far(130, 100))], drops=[(b, 20) for b in range(4)],
+        config=dict(irq_enable=0x0F0), strict=True,
+    ),
+    # 63 frames of the null and phase reference symbols alone follow frame 3,
+    # so that frame 67 carries the frame number of the last combined tag and
+    # every symbol of it leaves.
+    "empty_wrap": dict(
+        seed=136, frames=[2, 2, 2, 6] + [0] * 63 + [6], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 11],
+        strict=True,
     ),
     # Buffer contents after reset. The SRAMs start with random words
     # (+sram_fill), the null symbol of the first frame carries every bin and
@@ -1114,6 +1138,9 @@ def lag_skip_events(run, lags, releases, decisions, events, stream_starts, trans
             holds.append((number, stream_starts[branch][number + later] + carriers))
         elif kind == EVENT_HOLD:
             later, carriers = value >> 11, value & 0x7FF
+            holds.append((number, stream_starts[0][number + later] + carriers))
+        elif kind == EVENT_HOLD_FAR:
+            later, carriers = value >> 8, value & 0xFF
             holds.append((number, stream_starts[0][number + later] + carriers))
     reads = []
     end = None
