@@ -32,7 +32,9 @@ came from a bench run written for a limit of the time-out that section 2
 listed, which failed on release 1.2. Section 4 records a review of the plan
 of the 135 MHz grade (GR-1 to GR-5). DR-37 to DR-44 came from faults
 reported on release 1.4, each shown by bench runs that failed on it or, for
-DR-44, by the constraints of every mode.
+DR-44, by the constraints of every mode. DR-45 to DR-48 came from faults
+reported on release 1.5, each shown by bench runs that failed on it, and
+DR-49 from a bound that interface 2.4 did not give.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -166,8 +168,8 @@ run or check that covers each.
        carrier reaches for eight uses of its slot in a row can read old data
        because the tag wraps. This is accepted, since the FFT sends each
        bin of the range in operation. After every release of the core reset
-       the branch clears both SRAMs in the background, and a word that the
-       clear has not reached reads as zero (DR-37).
+       the branch clears both SRAMs in the background before any write or
+       read of a word (DR-37, DR-47).
      - runs missing_bins, acquire_odd, acquire_even and the clear runs
    * - DR-13
      - The FFT leaves out bins so that successive words of three positions
@@ -442,9 +444,9 @@ run or check that covers each.
        every word of both SRAMs in ascending order in the idle cycles of each
        port, ``u_soft`` word by word across both slots. A word that the clear
        has not reached reads as zero, from a flag registered in the request
-       cycle, and a write to it is dropped. ``u_prev`` skips the reads of a
-       symbol without history. A valid bit for each word was rejected for its
-       1,024 flip-flops.
+       cycle, and a write to it is dropped (release 1.5, replaced by DR-47).
+       ``u_prev`` skips the reads of a symbol without history. A valid bit
+       for each word was rejected for its 1,024 flip-flops.
      - runs clear_power_up, clear_power_up_prev, clear_overtaken,
        clear_reset_soft and clear_reset_prev, which failed on release 1.4
    * - DR-38
@@ -525,11 +527,58 @@ run or check that covers each.
        enable, so both are timed as single-cycle paths (specification,
        section 4.2).
      - sign-off timing in shift and mbist at both levels
+   * - DR-45
+     - Tags told frames apart by one parity bit. After a frame in which no
+       symbol was combined, or a hold of ``soft_ready`` over a whole frame,
+       the next frame's symbols up to the last combined index were released
+       unread, and a joiner whose reference member had stopped a frame
+       earlier had its copies added to another frame's.
+     - high
+     - Tags carry a 5-bit frame number and an old bit, and a member counts
+       for a joiner's record only once it has started a null symbol since
+       the joiner's last data symbol (interface specification, section 6.9).
+     - runs empty_frame, hold_frame, join_stopped_two, hold_wrap and
+       empty_wrap, which failed on release 1.5
+   * - DR-46
+     - A ``u_prev`` word forwarded from the write queue was used without its
+       tag, so a word that the phase reference symbol had not stored gave
+       the null symbol's carriers.
+     - high
+     - The forwarded entry keeps its tag, which is compared as for a word
+       read from the SRAM.
+     - run forward_tag, which failed on release 1.5
+   * - DR-47
+     - The clear after a core reset dropped the writes of a symbol that ran
+       ahead of it, so the next symbol was demodulated against zero there
+       and the gain of the subbands stayed 0 with SMOOTH_SHIFT 7.
+     - high
+     - The carrier port holds a carrier that can reach a word that a clear
+       has not passed, and every later one until both clears have finished
+       (interface specification, section 6.4). The top reads a branch's
+       ``u_soft`` only for the symbols that it holds.
+     - runs clear_reset_ahead, clear_power_up_ahead and clear_overtaken,
+       which failed on release 1.5
+   * - DR-48
+     - A BIST request from the TAP, taken with ``tck`` stopped, started a
+       second run after a later core reset alone.
+     - high
+     - The BIST controller keeps its record of the taken request in the reset
+       that clears the TAP's request, which a core reset alone does not
+       assert.
+     - runs jtag_core_reset, jtag_core_reset_sweep (also at 1 MHz) and
+       jtag_core_reset_orders, which failed on release 1.5
+   * - DR-49
+     - Interface 2.4 gave the age of MBIST_STATUS as about five ``tck``
+       cycles, while a capture 6.2 ``tck`` cycles after done still read busy.
+     - note
+     - Interface 2.4 gives seven ``tck`` cycles plus six ``clk`` cycles, the
+       worst case of the handshake.
+     - derivation from the RTL and probe simulations at four clock ratios
 
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-6, DR-17 to DR-22 and DR-35 to DR-43 leave the following
+The fixes of DR-6, DR-17 to DR-22, DR-35 to DR-43 and DR-45 to DR-48 leave the following
 limits. They were found by reasoning about the rules and by reading
 coverage. Runs timeout_sole and lag_fastest show two of them on the design
 and stand as listed misses (``make test-misses``). No failing run shows the
@@ -541,59 +590,59 @@ others.
   the fastest delivery of the FFT), and the streams start less than 1,541
   cycles apart (run join_lead passes at 1,400 cycles). A member that leads
   by more than 1,542 cycles into a frame that ends with symbol 2 puts the
-  joiner in the next frame (JR-3). A member whose tuner stopped is ignored
-  by the record only if it shows index 3 or more (JR-1). One that stopped
-  after symbol 2 of a frame that ended there still shows 2 and gives the
-  joiner the frame before. The last combined tag is then that symbol 2, so
-  the joiner's copies of the new frame rank as the rest of that frame and
-  are combined alone. The live members, whose copies carry the next frame's
-  parity, count as ready and are never timed out. Their full slots then meet
-  the joiner's copies of the frame after, which carry the same tags, and
-  soft bits of two frames are combined at full weight in every frame. This
-  is found by reasoning, and no run covers it. If the set holds only stopped
-  members when a branch joins, the branch takes the last report of the
-  lowest-numbered of them, and its copies that carry the parity of the last
-  combined tag are lost up to that tag's index as not newer. Two null symbols in a row
-  show on ``stat_symbol`` as one change to 0, so F(b) is wrong until that
-  branch's next report (JR-7).
-* A member whose parity is wrong is not detected (JR-2). Its copies rank a
-  frame away from the other members' copies of the same symbols, so its
+  joiner in the next frame (JR-3). A member whose tuner stopped in an
+  earlier frame has started no null symbol since the joiner's last data
+  symbol and is ignored by the record (JR-1, run join_stopped_two). If the
+  set holds only stopped members when a branch joins, the branch takes the
+  frame of the last report of the lowest-numbered of them, and its copies
+  of its first frame at or below L's index are released unread. Two null
+  symbols in a row show on ``stat_symbol`` as one change to 0, so F(b) is a
+  frame low until that branch's next report (JR-7).
+* A member whose frame number is wrong is not detected (JR-2). Its copies
+  rank a frame away from the other members' copies of the same symbols, so its
   last tag counts as T or later and it is never awaited or timed out. Its
-  held copies are combined with the other members' copies of an adjacent
-  frame that carry the same tags, until it loses lock or is disabled, and
-  as the lowest-numbered member it passes its parity on.
-  It is reached only through the cases above, which lie outside the stream
-  offset and frame rules of the specification, or through the stopped member
-  at symbol 2. The readiness test uses the order after L of the interface
+  held copies are combined with the other members' copies of another frame
+  that carry the same tags, until it loses lock or is disabled, and as the
+  lowest-numbered member it passes its frame on. It is reached only through
+  the cases above, which lie outside the stream offset and frame rules of
+  the specification. The readiness test uses the order after L of the interface
   specification, section 6.9.
-* The background clear (DR-37) stays ahead of a symbol sent from its lowest
-  position at up to one bin a cycle. A symbol that leaves out whole words
-  before the clear has finished can overtake it, and the words that it
-  writes ahead of the clear read as zero in the next symbol (run
-  clear_overtaken).
+* After a core reset a carrier port can be held for up to 1,088 cycles while
+  the branch's clear finishes (DR-37), once a carrier can reach a word that
+  the clear has not passed. A symbol sent from its lowest position at up to
+  one bin a cycle is never held.
+
 * The gain of a subband can wait up to 614 cycles after the subband closes
   when thin symbols close subbands faster than the divider serves them
   (DR-39), beyond the 48 cycles that hold while no other subband waits.
 * A BIST request that the controller has not acknowledged is cleared only
   when ``trst_n`` and the core reset are asserted together, through an OR of
   the two resets. A release of ``trst_n`` in the same instant as an assertion
-  of the core reset can glitch that OR low and clear the request (DR-41). A
-  core reset after a request that the TAP has not yet seen acknowledged,
-  with ``tck`` stopped, starts a second run after release. MBIST_STATUS
-  lags the BIST controller by up to seven ``tck`` cycles plus six ``clk``
-  cycles (interface specification, section 2.4), so the first capture after
-  ``tck`` restarts can show an older state, always a consistent one (DR-43).
-  Run jtag_status_skew forces nets inside the TAP, so it runs on the RTL
-  only.
-* The order after the last combined tag L assumes that a symbol is
-  combined in every frame (JR-4). After a frame in which none is, because
-  it holds no data symbols or because back pressure or drops cover the
-  whole frame, the tags of the next frame carry L's parity. Its symbols up
-  to L's index are then not newer than L and are released unread, and the
-  later ones leave in order. A copy of the frame before L would count as the
-  next frame, but it needs a stream more than a frame late. Every frame of
-  mode I carries data symbols, and a hold of ``soft_ready`` would have to
-  last a whole frame of 96 ms.
+  of the core reset can glitch that OR low and clear the request, or clear
+  only the BIST controller's record that it has taken the request, which
+  then runs again (DR-41). MBIST_STATUS lags the BIST controller by up to
+  seven ``tck`` cycles plus six ``clk`` cycles (interface specification,
+  section 2.4), so the first capture after ``tck`` restarts can show an
+  older state, always a consistent one (DR-43). A core reset shorter than
+  two ``tck`` cycles can change the BIST controller's copy while the
+  TAP still loads it, so one capture can show bits of two states, and the
+  next handshake restores it. Run jtag_status_skew forces nets inside the
+  TAP, so it runs on the RTL only.
+* The tags carry 5-bit frame numbers and an old bit (JR-4), so the order
+  holds over frames without data symbols and over holds of ``soft_ready``
+  of any length (runs empty_frame, hold_frame, hold_wrap and empty_wrap).
+  Two old tags that lie 16 or more frames apart still alias. A branch
+  reaches this when it keeps one slot through a long hold, loses lock,
+  rejoins with a stored symbol 2 and the hold then lasts 16 frames more, or
+  when a member's tuner stops during a long hold and resumes more than 16
+  frames later. The two symbols can then leave in the wrong order, or the
+  older one can be released unread. Both inputs meet the stream rules of
+  the interface specification, section 6.2. This is found by reasoning, and
+  no run covers it. Two young tags exactly 16 frames apart, which need a
+  slot kept 15 frames outside a hold while another member is a frame ahead,
+  are ordered neither way while L is unknown or old, and the wait of the
+  time-out keeps 8 bits of T, so two tags two frames apart with one index
+  count as the same T.
 * A branch joins on a late report of symbol 2 (JR-5). A tuner that stops
   inside symbol 2 and resumes in a later frame without a null symbol closes
   that symbol at the resume, and the report makes the branch join with the
@@ -671,9 +720,8 @@ others.
   between symbols, to follow the interface rules on a deferred pending
   offset and on the cycle from which a new gain applies (interface
   specification, sections 6.6 and 6.7). The alignment model times each
-  report from its stream and keeps the last combined tag, so it predicts
-  the symbols released unread after a frame without data symbols or with
-  one, but it decides at symbol level and avoids reports within 24 cycles
+  report from its stream and keeps the last combined tag and each
+  branch's frame number, so it predicts the symbols released unread, but it decides at symbol level and avoids reports within 24 cycles
   of a decision except a joiner's first symbol. The test-mode reset of the bench pulses
   ``rst_n`` in the high phase of ``clk``, since a pulse in the low phase
   changes the control outputs where their assertion forbids it.
@@ -776,11 +824,11 @@ L the last combined tag.
        is timed out, and is timed out with it, losing frame N.
      - fault, fixed
      - R(b) is recorded only from the lowest-numbered member whose
-       ``stat_symbol`` is 2 or less, and none counts as an empty set. A
-       stopped member whose last frame ended with symbol 2 still counts
-       (section 2).
+       ``stat_symbol`` is 2 or less and that has started a null symbol since
+       the joiner's last data symbol, and none counts as an empty set.
      - run join_stalled, which failed before the change (branch 2 timed
-       out at symbol 11), and test_join_rule
+       out at symbol 11), run join_stopped_two, which failed on release
+       1.5, and test_join_rule
    * - JR-2
      - A member with a wrong parity that lags has its last tag 74 after T,
        which counts as T or later. It is never timed out and its slots are
@@ -803,11 +851,12 @@ L the last combined tag.
        symbol 2, and run join_lead at 1,400 cycles
    * - JR-4
      - A frame without data symbols, or a stall that covers a whole frame,
-       between frames of equal parity leaves L in place. The next data
-       frame's symbols up to L's index are released unread.
-     - known limit
-     - None. Frames of mode I carry data (section 2).
-     - reasoning, section 2
+       left L in place.
+     - fixed
+     - 5-bit frame numbers and an old bit for each tag (interface
+       specification, section 6.9). Two old tags 16 or more frames apart
+       still alias (section 2).
+     - runs empty_frame, hold_frame, hold_wrap and empty_wrap
    * - JR-5
      - A tuner stops inside symbol 2 and resumes in a later frame without a
        null symbol. The report at the resume makes the branch join with the

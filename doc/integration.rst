@@ -167,7 +167,9 @@ Reset                 Effect
                       ``soft_valid`` are low and ``axi_clk_out`` stops low. The AXI
                       slave keeps the accesses under way and answers them after release,
                       with SLVERR for those not answered when the reset fell. The TAP
-                      runs on.
+                      runs on, and a BIST request from it is kept. One made during
+                      the reset runs after release, and one that the BIST controller
+                      has already taken does not run again.
 ``s_axi_aresetn``     Resets the AXI slave, the RW registers and IRQ_STATUS. The core goes
                       on with the reset values (every branch enabled), so the output
                       continues. The RO registers go on showing the state of the core.
@@ -299,7 +301,9 @@ hold time that the Liberty view gives.
 11 FFT side
 ===========
 
-The FFT serves all tuners, and the block does not stall it outside core reset.
+The FFT serves all tuners, and the block stalls it only in core reset and,
+after a core reset, while a branch holds a carrier for the clear of its
+buffers.
 In return the FFT must keep the rules of the following table on each carrier
 port. The sections are those of the interface specification.
 
@@ -316,11 +320,11 @@ Section    Obligation
 =========  ===========================================================================
 
 After every release of the core reset the branch clears its buffers in the
-background (specification, section 2.2). A symbol sent from its lowest
-position at up to one bin a cycle stays behind the clear. A symbol that
-leaves out whole words before the clear has finished, 512 idle port cycles
-after the release, can overtake it, and the words that it writes ahead of
-the clear read as zero in the next symbol. The branch accepts one carrier a cycle on each port, and the
+background (specification, section 2.2). A carrier that can reach a word
+that the clear has not yet passed waits at the port, and from then on every
+carrier waits until the clear has finished, so the port is low once, for
+at most 1,088 cycles, after each release (interface specification, 6.4). A
+symbol sent from its lowest position at up to one bin a cycle is never held. The branch accepts one carrier a cycle on each port, and the
 FFT may send at full rate. A disabled branch also accepts and discards its
 carriers.
 
@@ -331,9 +335,8 @@ The soft-bit port gives 256 beats for each combined symbol. ``soft_ready``
 may be held low at any time. The output FIFO and the two slots of each branch
 absorb about one symbol. If ``soft_ready`` is held low for longer, the
 branches drop symbols and count them, and output resumes with the oldest
-symbol that a locked branch still holds. A hold that covers a whole frame
-also loses the following frame's symbols up to the index of the last symbol
-that left before it (design review, section 2). The deinterleaver must
+symbol that a locked branch still holds, and every symbol stored after it
+follows in order, whatever the length of the hold. The deinterleaver must
 therefore accept 256 beats within each symbol period on average.
 
 13 Changes in release 1.1
@@ -482,7 +485,32 @@ Power, IR drop             129.3 mW at 135 MHz and 110.2 mW at 115 MHz; 0.39% an
                            at the top
 =========================  ================================================================
 
-18 Not checked
+18 Changes in release 1.6
+=========================
+
+Release 1.6 mends four faults of release 1.5 and is laid out afresh at both
+levels with the outlines, pin edges and taps of release 1.5. The changes
+that chip integration sees are listed in the following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.5
+=========================  ================================================================
+ID                         0x4456_4304, revision 0x04
+Carrier ports              after a core reset ``car<b>_ready`` can fall once, for at most
+                           1,088 cycles, while the branch holds a carrier for its clear
+                           (interface specification, section 6.4)
+Function                   no write lost to the clear after reset, forwarded ``u_prev``
+                           words matched by their tag, tags with 5-bit frame numbers and an
+                           old bit (interface specification, sections 6.4 and 6.9)
+TAP                        a BIST request taken with ``tck`` stopped runs once through a
+                           core reset alone, MBIST_STATUS within seven ``tck`` plus six
+                           ``clk`` cycles of the state (interface specification, 2.4)
+SDC                        ``trst_n`` bounded into the reset synchronizer of the BIST
+                           request record (specification, section 4.3)
+All views                  rebuilt from the new layouts of both levels
+=========================  ================================================================
+
+19 Not checked
 ==============
 
 The following was not run or not checked for this release.

@@ -33,7 +33,8 @@ number 0 to 3.
 Port                   Dir    Width  Description
 =====================  =====  =====  ================================================
 ``car<b>_valid``       in     1      a carrier is offered
-``car<b>_ready``       out    1      low only while the core is in reset
+``car<b>_ready``       out    1      low in core reset, and after a core reset while
+                                     the branch holds a carrier for its clear (6.4)
 ``car<b>_i``           in     10     in-phase part, two's complement
 ``car<b>_q``           in     10     quadrature part, two's complement
 ``car<b>_index``       in     11     signed FFT bin, -1024 to 1023
@@ -145,15 +146,19 @@ and the BIST request are updated on the falling edge of ``tck`` in Update-IR
 and Update-DR. The request is held until the BIST controller acknowledges
 it, so it starts a run within eight ``clk`` cycles of that edge whatever
 ``tck`` does next and whether or not ``trst_n`` is asserted after the edge,
-or after the core reset if that is asserted. A request that has not been
-acknowledged is cleared only when ``trst_n`` and ``rst_n`` are asserted
-together. MBIST_STATUS captures a copy that the TAP takes through a
-handshake, so its ten bits always show one state of the BIST controller. A
-change of that state that just misses a handshake is carried by the next
-one. Every Capture-DR whose rising edge of ``tck`` comes more than seven
+or after the core reset if that is asserted. Each request starts one run. A
+core reset alone neither clears a request nor starts it again once the BIST
+controller has taken it, even while the TAP still holds it because ``tck``
+has stopped. A request that has not been acknowledged is cleared only when
+``trst_n`` and ``rst_n`` are asserted together. MBIST_STATUS captures a copy
+that the TAP takes through a handshake, so its ten bits show one state of
+the BIST controller. A change of that state that just misses a handshake is
+carried by the next one. Every Capture-DR whose rising edge of ``tck`` comes more than seven
 ``tck`` cycles plus six ``clk`` cycles after the rising edge of ``clk`` at
 which the state changed shows the change, at any ratio and phase of the two
-clocks while both run.
+clocks while both run. A core reset shorter than two ``tck`` cycles can
+change the copy while the TAP still takes it, so one capture can then show
+bits of two states, and the next handshake restores it.
 
 While a BIST run is busy, no enabled branch may receive carriers. The
 branches must be disabled or their streams stopped for the run. A run
@@ -277,13 +282,17 @@ The effect of each reset alone is given in the following table.
 Reset                 Effect while asserted and after release
 ====================  ===========================================================
 ``rst_n``             Branches, alignment controller, combiner, output FIFO,
-                      BIST controller and divider are reset at once.
+                      BIST controller (except its record of a BIST request
+                      from the TAP) and divider are reset at once.
                       ``car<b>_ready`` and ``soft_valid`` are low. ``aclk`` stops
                       low after a full high phase. At the second rising edge of
                       ``clk``, after ``aclk`` has stopped, the registers go to
                       their reset values and the ready outputs of the AXI slave
                       fall. The slave keeps the accesses under way and answers
-                      them after release (4.1). The TAP keeps running.
+                      them after release (4.1). The TAP keeps running. A
+                      BIST request from it is kept, so one made during the
+                      reset runs after release and one already taken does
+                      not run again.
 ``s_axi_aresetn``     The AXI slave drops every handshake output at once and
                       forgets the accesses under way. The RW registers and
                       IRQ_STATUS go to their reset values at the third rising
@@ -317,7 +326,9 @@ Control              Value     Register
 ``rst_n`` must stay low for at least four ``clk`` cycles.
 The core reset is released through a two-stage synchronizer, so
 ``car<b>_ready`` rises at the third rising edge of ``clk`` after ``rst_n``
-rises, and the first carrier is transferred at the fourth.
+rises, and the first carrier is transferred at the fourth. After release a
+port can go low once more while its branch holds a carrier for the clear of
+6.4.
 The ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 rise at the second rising edge of ``aclk`` after ``rst_n`` rises, and at the
 third after ``s_axi_aresetn`` rises. ``aclk`` makes no edge while the core is
@@ -368,7 +379,7 @@ the following table.
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields
 ======  ==================  ====  ============  ========================================
-0x000   ID                  RO    0x4456_4303   [31:8] 0x44_5643, [7:0] revision
+0x000   ID                  RO    0x4456_4304   [31:8] 0x44_5643, [7:0] revision
 0x004   ENABLE              RW    0x0000_000F   [3:0] branch enables
 0x008   LOCK_THRESHOLD      RW    0x0000_0040   [7:0] lock threshold, fraction x 256
 0x00C   SMOOTH_SHIFT        RW    0x0000_0003   [2:0] smoothing shift
@@ -541,20 +552,26 @@ Each carrier y = I + jQ of position p is multiplied by the conjugate of the
 carrier yp of the same position in the previous symbol. yp is zero if that
 symbol did not store its word, and for the first symbol after reset or after
 the branch is enabled, because ``u_prev`` then holds no symbol. A word whose
-write is still queued when it is read gives the queued carriers. The 4-bit
+write is still queued when it is read gives the queued entry, whose tag is
+compared as for a word read from the SRAM. The 4-bit
 tag wraps after 16 symbols, so a word that receives no carrier for 16
 symbols in a row can read old data.
 
 After every release of the core reset the branch writes zero to every word
 of ``u_prev`` and ``u_soft`` in ascending order, one word in each cycle in
-which the SRAM's port is otherwise idle. A word that this clear has not yet
-reached reads as zero, and a write of the branch's own data to it is
-dropped, so the word reads as zero in its next use. With the bins sent at up
-to one a cycle from the lowest position the clear stays ahead of the
-writes, and it finishes within the first symbol after reset if that symbol
-carries every word. A symbol that leaves out whole words before the clear
-has finished can overtake it, and the words that it then writes read as
-zero in the next symbol.
+which the SRAM's port is otherwise idle. The carrier port holds a carrier
+whose highest possible position (``car<b>_index`` + 768 + R, under any
+offset in force) lies at or beyond a word that either clear has not yet
+passed, in both slots of ``u_soft``, and from then on holds every carrier
+until both clears have finished. Every word is therefore cleared before its
+first write or read, and no write is lost. While the carrier is held the
+port takes one more carrier and then holds ``car<b>_ready`` low. The port is
+held at most once after each release, for at most 1,088 cycles: the clear of
+``u_prev`` needs 512 idle cycles, that of ``u_soft`` 512 cycles without a
+read by the top, which reads at most the branch's two reported slots while
+it is held, and the remaining 64 cycles cover the carriers already past the
+port. A symbol sent from its lowest position at up to one carrier
+a cycle from the fourth edge after the release is never held.
 
 The product of each carrier is::
 
@@ -715,65 +732,75 @@ before word w + 1, so each slot is cleared in ascending word order.
 6.9 Alignment and combination
 -----------------------------
 
-The top keeps, for each branch, the tags (index and parity) of its full
-slots and of the last symbol it reported. The parity of a tag is the parity
-that the branch reported, inverted when the branch's correction bit is set.
-Tags are ordered after L, the tag combined last (below). A tag of the other
-parity than L belongs to the next frame and is newer than L. A tag of L's
-parity is newer than L only when its index is above L's. Tag a is older than
-tag b when a comes first in the order that takes the rest of L's frame by
-index and then the next frame by index. While L is not known, tags are
-ordered by their frame sequence, q = 75 * parity + index - 2, modulo 150,
-and tag a is older than tag b when (q(b) - q(a)) mod 150 is 1 to 74.
-A branch joins the waiting set with a report of symbol 2 made while it is
-locked and enabled. It leaves the set when it loses lock, is disabled or is
-timed out. The slots of a branch outside the set are released unread.
+The top keeps, for each branch, the tags of its full slots and of the last
+symbol it reported. A tag holds the symbol index, a 5-bit frame number and
+an old bit. The frame number is the branch's F(b) at the report (below). A
+tag is young when stored, turns old in the first cycle in which (F(b) - its
+frame number) mod 32 is 16 to 23, and stays old while it is kept. An old tag
+is older than every young tag. Between two tags of one class, the order
+after L (below) applies when L is known and of that class, and the order by
+frame number otherwise. After L come the rest of L's frame and the 30 frames
+after it, each by index, and a tag of the frame before L's is older than L.
+In the order by frame number, tag a is older than tag b when (frame(b) -
+frame(a)) mod 32 is 1 to 15, or 0 with b's index above a's. Two tags are
+equal only when index, frame number and class are all equal. A branch joins
+the waiting set with a report of symbol 2 made while it is locked and
+enabled. It leaves the set when it loses lock, is disabled or is timed out.
+The slots of a branch outside the set are released unread, in the cycles of
+the scan and the decision.
 
-The top follows the frame parity of each branch, F(b), from the branch's
-ports. At each report of index k and parity p, F(b) is set to p, or to the
-inverse of p if ``stat_symbol`` is then below k (a null symbol has started
-since). Between reports, F(b) is inverted when ``stat_symbol`` changes from
-another value to 0. ``stat_symbol`` counts from every null symbol whatever
-the lock and enable of the branch (6.2). The branch inverts its parity at
-every null symbol, but two null symbols in a row show on ``stat_symbol`` as
-one change to 0, so F(b) is then wrong until the branch's next report. A
-frame holds one null symbol followed by the phase reference symbol, so this
-occurs only outside that rule. F(b) is undefined after reset until the
-first report of b, and only the F of a member, which has reported, is used.
+The top follows the frame number of each branch, F(b), from the branch's
+ports. At each report of index k and parity p, the report's frame is F(b),
+less 1 if ``stat_symbol`` is then below k (a null symbol has started since),
+and one more if its lowest bit then differs from p inverted by b's
+correction bit. F(b) is set to that frame, plus 1 if a null symbol has
+started since. Between reports, F(b) is incremented when ``stat_symbol``
+changes from another value to 0. ``stat_symbol`` counts from every null
+symbol whatever the lock and enable of the branch (6.2). Two null symbols in
+a row show on ``stat_symbol`` as one change to 0, so F(b) is then one frame
+low until the branch's next report. A frame holds one null symbol followed
+by the phase reference symbol, so this occurs only outside that rule. F(b)
+is 0 after reset.
 
 In every cycle in which ``stat_symbol`` of branch b is 1, whatever b's lock
-and enable, the top records R(b), F(a) inverted by a's correction bit for
-the lowest-numbered member a of the set whose ``stat_symbol`` is 2 or less,
-and a flag that such a member existed. R(b), its flag and every correction
-bit are 0 after a core reset. The alignment state, the time-out bits
-included, is reset only by ``rst_n``. An AXI reset alone leaves it as it is,
-and the controller goes on with the control values of section 4. Every
-choice below uses the membership and correction bits as registered at the
-start of the cycle, so a branch that joins in a cycle is not yet a member in
-it, and a member that leaves in a cycle still is.
+and enable, the top records R(b), F(a) for the lowest-numbered member a of
+the set whose ``stat_symbol`` is 2 or less and that has started a null
+symbol since b last started a symbol of index 2 or more, and a flag that
+such a member existed. A member whose tuner stopped in an earlier frame has
+started no null symbol since and is passed by. R(b), its flag, every F and
+every correction bit are 0 after a core reset. The alignment state, the
+time-out bits included, is reset only by ``rst_n``. An AXI reset alone
+leaves it as it is, and the controller goes on with the control values of
+section 4. Every choice below uses the membership and correction bits as
+registered at the start of the cycle, so a branch that joins in a cycle is
+not yet a member in it, and a member that leaves in a cycle still is.
 
 When b joins and the set holds a member, b takes R(b) if its flag is set,
-otherwise the parity of the last tag that the lowest-numbered member
+otherwise the frame of the last tag that the lowest-numbered member
 reported. When b joins an empty set, b takes R(b) if its flag is set,
-otherwise the parity that it reported, inverted by its correction bit,
-which then stays as it was. Branches that join an empty set in one cycle
-all take the choice of the lowest-numbered of them. b's correction bit is
-set to the parity taken XOR the parity it reported. Both copies of a symbol
+otherwise its own report frame, with F(b) and its correction bit unchanged.
+Branches that join an empty set in one cycle all take the choice of the
+lowest-numbered of them. b's tag gets the frame taken, F(b) follows from it,
+and b's correction bit is set to the frame's lowest bit XOR the parity it
+reported. Both copies of a symbol
 get the same tag when a has started the null symbol of b's frame at least
 two cycles before b starts symbol 2, and starts the next one no earlier than
 one cycle before. The streams start less than 1,541 cycles apart
 (specification, section 3.1), which meets both.
 
 The controller keeps L, the tag it combined last (none after reset, and none
-while the set is empty and no symbol is being read). A full slot whose tag is
-not newer than L is released unread, so a symbol is never combined twice. The
-controller selects T, the oldest tag held in a full slot of a branch of the
-set: with L known, the held tag that comes first in the order after L,
-otherwise the tag that is older than every other held tag. If, with L
-unknown, held tags are exactly 75 apart, so that neither is older, T is the
-one found first in the scan, which takes branch 0 to 3 and slot 0 before
-slot 1. It combines T
-once every branch of the set has reported T or a later tag.
+while the set is empty and no symbol is being read). L takes the old bit of
+T when T is combined, and turns old when (F(a) - its frame number) mod 32 is
+16 to 23 for any member a. A full slot whose tag is not newer than L is
+released unread, so a symbol is never combined twice. A young tag is newer
+than an old L, and an old tag is not newer than a young L. An old L is
+forgotten, in a cycle of the scan or the decision, once no full slot holds a
+tag that is not newer than it. The controller selects T, the oldest tag held
+in a full slot of a branch of the set. T keeps its slot's old bit and turns
+old in the same cycle as its slot. If neither of two held tags is older, T
+is the one found first in the scan, which takes branch 0 to 3 and slot 0
+before slot 1. It combines T once every branch of the set has reported T or
+a later tag.
 
 The controller decides every 10 cycles, after a scan of the eight slots.
 From the first decision that finds T held and a branch of the set that has
@@ -793,10 +820,10 @@ When the controller combines T, it releases every slot of every branch that
 holds a tag older than T, unread. Every slot released unread, for any of
 these reasons or because its branch is outside the set, counts in that
 branch's SKIPPED register. It issues 256 reads of words 0 to 255 of slot
-T.index[0] to all four branches, one read in every second cycle at most, and
-only while the output FIFO has room for the read and for every read still in
-flight. A branch takes part (its mask bit is set) if it is in the set and its
-slot holds T. Afterwards every slot that held T is released. SYMBOLS_OUT
+T.index[0], one read in every second cycle at most, and only while the
+output FIFO has room for the read and for every read still in flight. A
+branch takes part (its mask bit is set) if it is in the set and its slot
+holds T, and only such a branch is read. Afterwards every slot that held T is released. SYMBOLS_OUT
 counts T. Slots are released unread only between reads. A release that falls
 due while T is read is made after its last read.
 

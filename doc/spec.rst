@@ -173,23 +173,31 @@ The tags restart at reset, while the words keep the tags written before it,
 or random tags after power-up. After every release of the core reset each
 branch therefore writes zero to every word of both SRAMs in ascending order
 in the cycles that leave the port idle, and ``u_soft`` clears word w of both
-slots before word w + 1. A word that the clear has not reached reads as
-zero, from a flag registered with the read request, so nothing is added
-between the SRAM's output and the read data register. A write to such a word
-is dropped. A symbol without history needs no reads of ``u_prev``, so the
-first symbol after reset leaves two cycles in three to the clear. A symbol
-that leaves out whole words while the clear runs can overtake it, and the
-words that it writes ahead of the clear read as zero in the next symbol.
-The clear holds while the SRAMs are on their BIST ports. A valid bit for
-each word was not used, because its 1,024 flip-flops would take the branch
-out of its utilization band.
+slots before word w + 1. No write may run ahead of the clear. The input
+stage holds a carrier in its port register once the highest position that
+it can take under any offset in force lies at or beyond a word that either
+clear has not passed, and from then on until both clears have finished. A
+one-carrier skid register takes the carrier that arrives meanwhile, so
+``car<b>_ready`` stays a register. Every word is therefore cleared before its
+first write or read. The top reads a branch's ``u_soft`` only for the symbols
+that the branch holds, so the clear is not kept waiting by reads of other
+branches, and while a branch is held it reports no new symbol. A word of
+``u_soft`` that the clear has not reached still reads as zero, from a flag
+registered with the read request, because the top reads every word of a
+slot. A symbol without history needs no reads of ``u_prev``, so the first
+symbol after reset leaves two cycles in three to the clear, and a symbol
+sent from its lowest position at up to one bin a cycle is never held. The
+clear holds while the SRAMs are on their BIST ports. A valid bit for each
+word would have spared the hold, but its 1,024 flip-flops would take the
+branch out of its utilization band and the top over its die.
 
 Reads of ``u_prev`` take priority, because the demodulator cannot wait.
 Writes wait in a queue of four words for the free cycles of the port. A word
 that receives at least two carriers leaves one free cycle for its own write.
 A read of a word whose write is still queued, or is pushed in the same
-cycle, takes the newest queued entry for that word, which is captured beside
-the read data and selected after its register.
+cycle, takes the newest queued entry for that word with its tag, which is
+captured beside the read data and selected after its register, and the tag
+is compared as for a word read from the SRAM.
 Bins may therefore be left out only as the interface specification, section
 6.2, allows (see DR-13 of the design review).
 
@@ -226,9 +234,9 @@ symbol once every branch of the set has completed it, dropped it or completed
 a later one. Older slots are released unread and counted. The controller also
 keeps the tag that it combined last and releases unread any slot that is not
 newer, so a branch that joins the set late cannot bring back a symbol that
-was already combined. The controller then issues 256 reads of the slot to
-all four branches in lockstep and masks each branch whose slot does not hold
-the symbol.
+was already combined. The controller then issues 256 reads of the slot in
+lockstep to the branches whose slot holds the symbol and masks the others,
+whose buffer ports are left to them.
 
 A branch whose tuner stops sending carriers keeps its lock, because lock is
 judged only on a phase reference symbol after a null symbol, and would hold
@@ -262,41 +270,43 @@ symbol period is 1,246 us (143,290 cycles), so the wait costs no symbol.
 Each branch derives its frame parity from the null symbols it has seen, and
 no frame number is shared between branches. A tuner that starts one frame
 later than the others, or misses a null symbol while it is stopped, therefore
-tags the same symbols with the opposite parity. The controller keeps a
-correction bit for each branch and sets it when the branch joins the set. It
-follows the frame parity of every branch from its reports and from the null
-symbols seen on its ``stat_symbol`` port, so the branch ports are unchanged.
-While a branch shows its phase reference symbol, the controller records the
-corrected frame parity of the lowest-numbered member of the set that shows
-index 2 or less, and the branch takes that parity when it joins with its
-report of symbol 2. The choice is not made at the report because at the
-fastest delivery of the FFT the report comes after a leading member has
-started the next frame if the frame ends with symbol 2, and after a lagging
-member has reported only the frame before. Frames shorter than 75 data
-symbols also rule out a choice by the distance between tags.
+tags the same symbols with the opposite parity. The controller counts a
+5-bit frame number for every branch from its reports and from the null
+symbols seen on its ``stat_symbol`` port, so the branch ports are unchanged,
+and keeps a frame correction for each branch, which it sets when the branch
+joins the set. A tag that falls 16 frames behind its branch is marked old
+and ranks before every young tag, so the order of the tags holds over a
+hold of ``soft_ready`` or a run of frames without data symbols of any
+length. While a branch shows its phase reference symbol, the controller
+records the frame number of the lowest-numbered member of the set that
+shows index 2 or less and has started a null symbol since the branch's last
+data symbol, and the branch takes that frame when it joins with its report
+of symbol 2. The choice is not made at the report because at the fastest
+delivery of the FFT the report comes after a leading member has started the
+next frame if the frame ends with symbol 2, and after a lagging member has
+reported only the frame before.
 
 The streams of the tuners must start less than 1,541 cycles apart, the
 shortest transfer of a symbol (1,541 bins at one a cycle). A member of the
 joiner's frame then shows its null symbol, its phase reference or symbol 2
 when the joiner starts symbol 2, and has started the null symbol of that
-frame but not the next one. A member whose tuner stopped in the frame before
-shows a higher index and is ignored, unless that frame ended with symbol 2
-(design review, section 2). The record stays right while the
-member starts its next null symbol no earlier than one cycle before the
-joiner starts symbol 2. With a frame that ends with symbol 2 at the fastest
-delivery, that holds up to a lead of 1,542 cycles, so the bound leaves two
-cycles. A member that leads by more takes the joiner into the next frame
-undetected.
+frame but not the next one. A member whose tuner stopped in an earlier frame
+has started no null symbol since the joiner's last data symbol and is
+ignored. The record stays right while the member starts its next null
+symbol no earlier than one cycle before the joiner starts symbol 2. With a
+frame that ends with symbol 2 at the fastest delivery, that holds up to a
+lead of 1,542 cycles, so the bound leaves two cycles. A member that leads by
+more takes the joiner into the next frame undetected.
 
-If no member showed index 2 or less while the branch was in its phase
-reference symbol, and the set holds a member when the branch joins, that
-member joined during the branch's symbol 2, less than a symbol ahead, and
-the branch takes the parity of the last report of the lowest-numbered
-member. A branch that joins an empty set takes its own record if it was
-made from a member, because the last combined tag can still be kept while a
-read ends. Branches that join an empty set in one cycle all take the choice
-of the lowest-numbered of them, which is its record or, if it recorded no
-member, its own corrected parity with its correction bit unchanged.
+If no member qualified while the branch was in its phase reference symbol,
+and the set holds a member when the branch joins, that member joined during
+the branch's symbol 2, less than a symbol ahead, and the branch takes the
+frame of the last report of the lowest-numbered member. A branch that joins
+an empty set takes its own record if it was made from a member, because the
+last combined tag can still be kept while a read ends. Branches that join an
+empty set in one cycle all take the choice of the lowest-numbered of them,
+which is its record or, if it recorded no member, its own report frame with
+its correction bit unchanged.
 Interface specification, section 6.9, gives the rule cycle by cycle.
 
 Reads are issued at most every second cycle, so a branch write waits at most
@@ -504,8 +514,11 @@ an AXI reset within one setup window and is accepted.
 ``trst_n`` resets the TAP directly on assertion and release. Its release is
 timed against ``tck`` like a JTAG input, so the TAP follows ``tms`` from the
 first rising edge of ``tck``. The BIST start request and the synchronizer of
-its acknowledge are cleared only when ``trst_n`` and the core reset are
-asserted together, so that a request survives either reset alone.
+its acknowledge in the TAP, and the request synchronizer and taken flag of
+the BIST controller, are cleared only when ``trst_n`` and the core reset are
+asserted together, so that a request survives either reset alone and runs
+once. The controller takes that reset through a two-stage reset
+synchronizer in ``clk``, which test mode bypasses.
 
 5 Test
 ======
@@ -1071,162 +1084,196 @@ of the best branch alone.
 
 The runs of the testbench are listed in the following table.
 
-====================  =================================================================
-Run                   Stimulus and checks
-====================  =================================================================
-workload              All four branches receive several frames on multipath channels.
-                      Each beat is compared with the model. The run prints
-                      ``FIGURE symbol_cycles``, the most cycles that a branch takes to
-                      accept the bins of one symbol offered one per cycle (limit
-                      1,600), and gives the activity for the functional power load.
-acquire_odd           Acquisition at odd carrier offsets. Each symbol completes, no
-                      soft bit of the frame of detection is combined, and the output
-                      matches the model.
-acquire_even          Acquisition at even carrier offsets, including 0, and an offset
-                      that changes between frames. Two branches get phase reference
-                      symbols whose lock figure lies exactly on LOCK_THRESHOLD or
-                      one step below it, so that a small error in the correlator
-                      arithmetic changes a lock decision.
-missing_bins          The FFT leaves out bins within the rule of the interface
-                      specification, section 6.2. Each symbol completes and matches
-                      the model. A sparse symbol closes subbands a few cycles apart
-                      so that gain divisions queue, and a symbol that ends early is
-                      followed by one that starts in the same word.
-frames_apart          The branches lock in different frames, and the tuner of branch 3
-                      starts one frame late, so its frame parity is inverted. The
-                      last symbol of branch 0 before the others join closes only at
-                      the next null symbol. The copies of each symbol are summed, and
-                      output is compared beat by beat.
-backpressure          ``soft_ready`` is held low long enough for some branches to drop
-                      a symbol. Output resumes with the right symbols, and DROPPED and
-                      SKIPPED read the model's counts. A second hold releases one slot
-                      while the other still holds an unread symbol, and the branch
-                      must drop the next symbol of that slot.
-disable               One branch is disabled and the AXI slave is reset alone in
-                      mid-traffic, 0.5 ns before a rising edge of ``clk``. Each
-                      ``car<b>_ready`` stays high outside core reset and the other
-                      branches keep correct output. An assertion in the register
-                      file holds the control outputs steady in the low phase of
-                      ``clk`` while the core is out of reset.
-core_reset            The core reset alone at several phases of ``aclk`` in
-                      mid-traffic, each with a write under way, which must end with
-                      SLVERR if it was not answered and with OKAY if its response was
-                      offered. A carrier and an AXI access follow in the first cycle
-                      that each port allows after release.
-jtag                  IDCODE read from the first rising edge of ``tck`` after
-                      ``trst_n`` is released, BYPASS, a TAP reset alone in
-                      mid-traffic, and BIST started and read through the TAP.
-mbist                 March C- on all eight SRAMs, started from AXI, with done and
-                      fail bits read from both AXI and the TAP.
-lock_loss             A branch misses the phase reference symbol until it loses lock.
-                      It leaves the waiting set and is masked, and the interrupt is
-                      raised. With ALIGN_TIMEOUT at 2, the tuner of branch 3 stops
-                      inside a data symbol and resumes at a null symbol after
-                      missing one. Each symbol must leave within the time-out plus
-                      128 cycles after its last carrier (``FIGURE align_wait``).
-                      BRANCH3_STATUS shows the time-out, the cut symbol counts as
-                      skipped, and the branch rejoins at the next symbol 2.
-registers             Reset values, read and write of each register, write-1-to-clear,
-                      byte enables, unmapped addresses and the meeting requests of
-                      the interface specification, section 5.1. The AXI reset alone
-                      with every control field changed, before both kinds of ``clk``
-                      edge, and three core resets with a read and a write under way,
-                      one of them at the ``aclk`` edge that can follow ``rst_n``.
-join_same_cycle       Two branches with opposite own parities join the empty set in
-                      one cycle, and the others join them two frames later.
-join_next_frame       A frame ends with symbol 2, and a branch joins with it 300
-                      cycles after the reference member has started the next frame.
-join_lead             A branch joins 1,400 cycles ahead of the members.
-join_lag0             A branch joins in the cycle of the reference member's report.
-join_lag1             A branch joins 1,349 cycles behind the members.
-join_lag2             A branch joins 2,898 cycles behind, beyond the stream offset of
-                      section 3.1, with ALIGN_TIMEOUT at 16.
-join_frame_end        A branch joins 600 cycles ahead of a member whose last report is
-                      symbol 5 of the frame before.
-join_at_null          A branch reports the one data symbol of its frame during the next
-                      null symbol, 300 cycles ahead of the members.
-join_timeout          The tuner of the lowest-numbered member stops before symbol 2,
-                      and a branch joins while the controller waits for it.
-join_after_reset      A core reset in mid-frame, after which all four branches join the
-                      empty set in one cycle.
-join_stalled          The tuner of the lowest-numbered member stops after the last data
-                      symbol of a frame, and a branch joins in the next frame before
-                      the member is timed out.
-join_empty_read       The only member is disabled while its symbol 2 is read under
-                      back pressure, and a branch with the opposite own parity joins
-                      the empty set before the read ends.
-timeout_reset         At the reset value of ALIGN_TIMEOUT and the fastest delivery, the
-                      tuner of branch 3 stops inside a data symbol of a frame of five
-                      and resumes at the next null symbol. The leading branches drop
-                      only the symbol after next (DROPPED reads 1 in each), and every
-                      other symbol leaves with their copies.
-timeout_zero          As timeout_reset with ALIGN_TIMEOUT at 0 and frames of three data
-                      symbols. Only branch 3 is timed out, and each symbol leaves
-                      within 128 cycles of its last carrier.
-timeout_sole          Branch 1 is the only member, and its tuner stops inside a data
-                      symbol and resumes at the next null symbol. The branch must be
-                      timed out and the cut symbol released unread (6.9 of the
-                      interface specification). Listed miss.
-lag_fastest           Branch 3 lags by 1,300 cycles at the fastest delivery, in frames
-                      of five data symbols, and every symbol must leave with all four
-                      copies. Listed miss.
-gain_order            Thin data symbols that carry two positions of one word in each
-                      subband, 150 idle cycles apart, close all 16 subbands within 32
-                      cycles. Branch 0 alone locks. The stored symbols show the gains
-                      of the rotation and match the model.
-gain_wait             56 thin symbols, 30 idle cycles apart, between full symbols. The
-                      stored ones match the model, and every gain follows its estimate
-                      within the 614 cycles of the interface specification, section
-                      6.7.
-timeout_disable       A timed-out branch is disabled after IRQ_STATUS is cleared, and
-                      no lock change event is raised.
-short_frame           A frame of one data symbol between frames of two and four, and
-                      every stored symbol leaves.
-stall_frame           ``soft_ready`` is held low from symbol 2 of a frame until symbol
-                      2 of the next has started, and every symbol stored after it
-                      leaves.
-clear_power_up        With random SRAM words (``+sram_fill=7``) the first null symbol
-                      carries every bin and the data symbols every other ``u_soft``
-                      word only. Every slot word that no symbol wrote must read as zero
-                      from the first store.
-clear_power_up_prev   With random SRAM words (``+sram_fill=11``) every null symbol from
-                      power-up on leaves out every third ``u_prev`` word, and the phase
-                      reference symbols must be demodulated against zero there.
-clear_overtaken       With random SRAM words (``+sram_fill=13``) the null symbol after
-                      power-up sends two words and the phase reference symbol starts at
-                      word 300, ahead of the clear. Its reads there give zero, and so
-                      do its writes in the next symbol.
-clear_reset_soft      Four full stores, a core reset, then data symbols that leave out
-                      every third ``u_soft`` word, which must not show the stores of
-                      before the reset.
-clear_reset_prev      A core reset in the symbol whose ``u_prev`` tag wraps to that of
-                      the first symbol after it. The null symbols after it leave out
-                      every third ``u_prev`` word, which the phase reference symbol
-                      must find zero.
-forward_queued        Data symbols that carry only ``u_prev`` word 181 and close at the
-                      next ``car_start``, so that a read meets the write of its word
-                      pushed in the same cycle, and then still queued behind a single-
-                      carrier word.
-jtag_update_stopped   ``tck`` stops at 0 after the falling edge in Update-DR of a BIST
-                      request. The run must start within eight ``clk`` cycles of that
-                      edge, and no second run when ``tck`` runs again.
-jtag_update_reset     ``trst_n`` falls 0 to 12 ``clk`` cycles after that edge at 19, 9
-                      and 3.7 MHz (``+tck_mhz``), and each request must start exactly
-                      one run within eight cycles. ``trst_n`` alone must start none.
-jtag_update_slow      Requests at 2.5 MHz, 20 MHz and 100 kHz, each started within
-                      eight cycles.
-jtag_status_skew      BIST with a stuck bit, and a bench model of the status crossing
-                      that delays done by 2 ns and the fail bits by 4 ns. MBIST_STATUS
-                      captures are swept in 1 ns steps over the start and end of a run,
-                      then taken with ``tck`` stopped, at 1 MHz and after a TAP reset.
-                      No capture may show busy with done, done without the run's fail
-                      bits, or neither.
-====================  =================================================================
+======================  =================================================================
+Run                     Stimulus and checks
+======================  =================================================================
+workload                All four branches receive several frames on multipath channels.
+                        Each beat is compared with the model. The run prints
+                        ``FIGURE symbol_cycles``, the most cycles that a branch takes to
+                        accept the bins of one symbol offered one per cycle (limit
+                        1,600), and gives the activity for the functional power load.
+acquire_odd             Acquisition at odd carrier offsets. Each symbol completes, no
+                        soft bit of the frame of detection is combined, and the output
+                        matches the model.
+acquire_even            Acquisition at even carrier offsets, including 0, and an offset
+                        that changes between frames. Two branches get phase reference
+                        symbols whose lock figure lies exactly on LOCK_THRESHOLD or
+                        one step below it, so that a small error in the correlator
+                        arithmetic changes a lock decision.
+missing_bins            The FFT leaves out bins within the rule of the interface
+                        specification, section 6.2. Each symbol completes and matches
+                        the model. A sparse symbol closes subbands a few cycles apart
+                        so that gain divisions queue, and a symbol that ends early is
+                        followed by one that starts in the same word.
+frames_apart            The branches lock in different frames, and the tuner of branch 3
+                        starts one frame late, so its frame parity is inverted. The
+                        last symbol of branch 0 before the others join closes only at
+                        the next null symbol. The copies of each symbol are summed, and
+                        output is compared beat by beat.
+backpressure            ``soft_ready`` is held low long enough for some branches to drop
+                        a symbol. Output resumes with the right symbols, and DROPPED and
+                        SKIPPED read the model's counts. A second hold releases one slot
+                        while the other still holds an unread symbol, and the branch
+                        must drop the next symbol of that slot.
+disable                 One branch is disabled and the AXI slave is reset alone in
+                        mid-traffic, 0.5 ns before a rising edge of ``clk``. Each
+                        ``car<b>_ready`` stays high outside core reset and the other
+                        branches keep correct output. An assertion in the register
+                        file holds the control outputs steady in the low phase of
+                        ``clk`` while the core is out of reset.
+core_reset              The core reset alone at several phases of ``aclk`` in
+                        mid-traffic, each with a write under way, which must end with
+                        SLVERR if it was not answered and with OKAY if its response was
+                        offered. A carrier and an AXI access follow in the first cycle
+                        that each port allows after release.
+jtag                    IDCODE read from the first rising edge of ``tck`` after
+                        ``trst_n`` is released, BYPASS, a TAP reset alone in
+                        mid-traffic, and BIST started and read through the TAP.
+mbist                   March C- on all eight SRAMs, started from AXI, with done and
+                        fail bits read from both AXI and the TAP.
+lock_loss               A branch misses the phase reference symbol until it loses lock.
+                        It leaves the waiting set and is masked, and the interrupt is
+                        raised. With ALIGN_TIMEOUT at 2, the tuner of branch 3 stops
+                        inside a data symbol and resumes at a null symbol after
+                        missing one. Each symbol must leave within the time-out plus
+                        128 cycles after its last carrier (``FIGURE align_wait``).
+                        BRANCH3_STATUS shows the time-out, the cut symbol counts as
+                        skipped, and the branch rejoins at the next symbol 2.
+registers               Reset values, read and write of each register, write-1-to-clear,
+                        byte enables, unmapped addresses and the meeting requests of
+                        the interface specification, section 5.1. The AXI reset alone
+                        with every control field changed, before both kinds of ``clk``
+                        edge, and three core resets with a read and a write under way,
+                        one of them at the ``aclk`` edge that can follow ``rst_n``.
+join_same_cycle         Two branches with opposite own parities join the empty set in
+                        one cycle, and the others join them two frames later.
+join_next_frame         A frame ends with symbol 2, and a branch joins with it 300
+                        cycles after the reference member has started the next frame.
+join_lead               A branch joins 1,400 cycles ahead of the members.
+join_lag0               A branch joins in the cycle of the reference member's report.
+join_lag1               A branch joins 1,349 cycles behind the members.
+join_lag2               A branch joins 2,898 cycles behind, beyond the stream offset of
+                        section 3.1, with ALIGN_TIMEOUT at 16.
+join_frame_end          A branch joins 600 cycles ahead of a member whose last report is
+                        symbol 5 of the frame before.
+join_at_null            A branch reports the one data symbol of its frame during the next
+                        null symbol, 300 cycles ahead of the members.
+join_timeout            The tuner of the lowest-numbered member stops before symbol 2,
+                        and a branch joins while the controller waits for it.
+join_after_reset        A core reset in mid-frame, after which all four branches join the
+                        empty set in one cycle.
+join_stalled            The tuner of the lowest-numbered member stops after the last data
+                        symbol of a frame, and a branch joins in the next frame before
+                        the member is timed out.
+join_empty_read         The only member is disabled while its symbol 2 is read under
+                        back pressure, and a branch with the opposite own parity joins
+                        the empty set before the read ends.
+timeout_reset           At the reset value of ALIGN_TIMEOUT and the fastest delivery, the
+                        tuner of branch 3 stops inside a data symbol of a frame of five
+                        and resumes at the next null symbol. The leading branches drop
+                        only the symbol after next (DROPPED reads 1 in each), and every
+                        other symbol leaves with their copies.
+timeout_zero            As timeout_reset with ALIGN_TIMEOUT at 0 and frames of three data
+                        symbols. Only branch 3 is timed out, and each symbol leaves
+                        within 128 cycles of its last carrier.
+timeout_sole            Branch 1 is the only member, and its tuner stops inside a data
+                        symbol and resumes at the next null symbol. The branch must be
+                        timed out and the cut symbol released unread (6.9 of the
+                        interface specification). Listed miss.
+lag_fastest             Branch 3 lags by 1,300 cycles at the fastest delivery, in frames
+                        of five data symbols, and every symbol must leave with all four
+                        copies. Listed miss.
+gain_order              Thin data symbols that carry two positions of one word in each
+                        subband, 150 idle cycles apart, close all 16 subbands within 32
+                        cycles. Branch 0 alone locks. The stored symbols show the gains
+                        of the rotation and match the model.
+gain_wait               56 thin symbols, 30 idle cycles apart, between full symbols. The
+                        stored ones match the model, and every gain follows its estimate
+                        within the 614 cycles of the interface specification, section
+                        6.7.
+timeout_disable         A timed-out branch is disabled after IRQ_STATUS is cleared, and
+                        no lock change event is raised.
+short_frame             A frame of one data symbol between frames of two and four, and
+                        every stored symbol leaves.
+stall_frame             ``soft_ready`` is held low from symbol 2 of a frame until symbol
+                        2 of the next has started, and every symbol stored after it
+                        leaves.
+clear_power_up          With random SRAM words (``+sram_fill=7``) the first null symbol
+                        carries every bin and the data symbols every other ``u_soft``
+                        word only. Every slot word that no symbol wrote must read as zero
+                        from the first store.
+clear_power_up_prev     With random SRAM words (``+sram_fill=11``) every null symbol from
+                        power-up on leaves out every third ``u_prev`` word, and the phase
+                        reference symbols must be demodulated against zero there.
+clear_overtaken         With random SRAM words (``+sram_fill=13``) the null symbol after
+                        power-up sends two words and the phase reference symbol starts at
+                        word 300, ahead of the clear. The port holds it until the clears
+                        have finished, and every word reads as the symbols wrote it.
+clear_reset_soft        Four full stores, a core reset, then data symbols that leave out
+                        every third ``u_soft`` word, which must not show the stores of
+                        before the reset.
+clear_reset_prev        A core reset in the symbol whose ``u_prev`` tag wraps to that of
+                        the first symbol after it. The null symbols after it leave out
+                        every third ``u_prev`` word, which the phase reference symbol
+                        must find zero.
+forward_queued          Data symbols that carry only ``u_prev`` word 181 and close at the
+                        next ``car_start``, so that a read meets the write of its word
+                        pushed in the same cycle, and then still queued behind a single-
+                        carrier word.
+jtag_update_stopped     ``tck`` stops at 0 after the falling edge in Update-DR of a BIST
+                        request. The run must start within eight ``clk`` cycles of that
+                        edge, and no second run when ``tck`` runs again.
+jtag_update_reset       ``trst_n`` falls 0 to 12 ``clk`` cycles after that edge at 19, 9
+                        and 3.7 MHz (``+tck_mhz``), and each request must start exactly
+                        one run within eight cycles. ``trst_n`` alone must start none.
+jtag_update_slow        Requests at 2.5 MHz, 20 MHz and 100 kHz, each started within
+                        eight cycles.
+jtag_status_skew        BIST with a stuck bit, and a bench model of the status crossing
+                        that delays done by 2 ns and the fail bits by 4 ns. MBIST_STATUS
+                        captures are swept in 1 ns steps over the start and end of a run,
+                        then taken with ``tck`` stopped, at 1 MHz and after a TAP reset.
+                        No capture may show busy with done, done without the run's fail
+                        bits, or neither.
+jtag_core_reset         A request with ``tck`` stopped in Run-Test/Idle runs once.
+                        ``rst_n`` alone for 20 cycles after the run must start no other,
+                        and the workload sent from the release must match the model.
+jtag_core_reset_sweep   ``rst_n`` falls 0 to 12 ``clk`` cycles after Update-DR, with
+                        ``tck`` stopped or at 1 MHz (``+tck_run +tck_mhz=1``). A reset
+                        before the second synchronizer stage leaves the run to the
+                        release, one after eight cycles leaves none, and no request runs
+                        twice.
+jtag_core_reset_orders  Requests in core reset, a TAP reset alone, both resets in either
+                        release order, and a request during a run over AXI, each run at
+                        most once.
+forward_tag             The null symbol carries two positions of one ``u_prev`` word, the
+                        phase reference symbol one carrier outside the bins, and symbol
+                        2 starts at that word in the next cycle, while the null symbol's
+                        word is still queued. The products there must be zero.
+clear_reset_ahead       A core reset with SMOOTH_SHIFT 7, then a symbol from position 384
+                        at the fourth edge after the release, a full symbol and frames
+                        of three data symbols. The port holds the first symbol until the
+                        clears have finished, and every soft bit matches the model.
+clear_power_up_ahead    The same from power-up with random SRAM words
+                        (``+sram_fill=17``).
+empty_frame             A frame of the null and phase reference symbols alone between
+                        two frames of data symbols, and every stored symbol leaves.
+hold_frame              ``soft_ready`` is held low from symbol 6 of a frame until the
+                        phase reference of the frame after next, and every stored symbol
+                        leaves.
+join_stopped_two        The lowest-numbered member's tuner stops after symbol 2. A joiner
+                        takes the frame of the live member, and no symbol mixes frames.
+hold_wrap               ``soft_ready`` is held low over 64 frames. Every branch keeps two
+                        symbols and drops one, and every symbol stored after the hold
+                        leaves in order.
+empty_wrap              63 frames of the null and phase reference symbols alone between
+                        frames of data symbols, and every stored symbol leaves.
+======================  =================================================================
 
 Each join run checks every output beat and mask against the model, the
 status and counters of every branch, and the joins that the model's rule
 predicts. The join runs, the runs timeout_reset and timeout_zero and the
-runs from gain_order to jtag_update_slow stand under ``[[extra_bench]]`` of
+runs from gain_order to jtag_update_slow and from jtag_core_reset to
+empty_wrap stand under ``[[extra_bench]]`` of
 the sign-off file, so they do not count at a release. Run jtag_status_skew
 forces nets inside the TAP, so it runs on the RTL only. The listed misses fail on the design, which does not meet those
 limits (design review, section 2). ``make test-misses`` runs them and fails
