@@ -68,6 +68,31 @@ STATUS_READ_CYCLES = 200
 RELEASE_CYCLES = 2 * DECIDE_CYCLES
 READ_CYCLES = 2 * WORDS + 64
 
+# Subbands (L, S) of the triples of gain_skip: S odd, S - L from 2 to 16
+# modulo 16, and L never 0, the subband that the search falls back to
+GAIN_SKIP_PAIRS = [(1, 3), (2, 5), (1, 5), (2, 7), (1, 7), (2, 9), (1, 9), (2, 11), (1, 11), (2, 13),
+                   (1, 13), (2, 15), (1, 15), (2, 1), (15, 15)]
+
+
+def gain_skip_symbols():
+    """Thin symbols of gain_skip, from symbol 8 on: four triples of
+    GAIN_SKIP_PAIRS, then two full symbols, and so on."""
+    only = {}
+    number = 8
+    for count, (last, subband) in enumerate(GAIN_SKIP_PAIRS):
+        if count > 0 and count % 4 == 0:
+            number += 2
+        if subband < 15:
+            second = (range(96 * subband, 96 * subband + 93), 640, range(96 * subband + 96, 96 * subband + 98))
+        else:
+            second = (range(1440, 1533), 640, range(1533, 1536))
+        only[number] = (range(96 * last, 96 * last + 96), 1450)
+        only[number + 1] = second
+        only[number + 2] = (range(96 * subband, 96 * subband + 96), 1450)
+        number += 3
+    return only
+
+
 DEFAULTS = {"threshold": 0x40, "smooth": 3, "loss_limit": 2, "combine_shift": 2, "irq_enable": 0}
 
 
@@ -124,9 +149,10 @@ def hold_far(symbols, carriers):
 # thinned     (segment, kind) -> (size, modulus, residue): every branch leaves out the
 #             positions p with (p // size) % modulus == residue in each symbol of that
 #             kind in that segment
-# only        symbol -> (positions, idle): every branch sends only these positions of the
-#             symbol, the first of them with car_start, then idle out-of-range bins, so
-#             that the symbol closes at the next car_start
+# only        symbol -> (positions, idle[, after]): every branch sends only these positions
+#             of the symbol, the first of them with car_start, then idle out-of-range bins
+#             and then the positions after, if given, so that the symbol closes at the
+#             next car_start unless it reaches position 1,535
 # lead        segment -> symbols sent before the first null symbol of that segment
 # values      symbol -> {position: (i, q)}: carriers sent with these values in every branch
 
@@ -300,6 +326,33 @@ RUNS = {
     "empty_wrap": dict(
         seed=136, frames=[2, 2, 2, 6] + [0] * 63 + [6], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 11],
         strict=True,
+    ),
+    # Each triple of thin symbols sends subband L, then subband S, then S
+    # again in full from the cycle in which the second one closes, with S odd
+    # and S - L running over 2 to 16, modulo 16. The divider is idle when S
+    # comes pending after serving L, so the first carriers of the third
+    # symbol read the gain of before and the later ones that of the second
+    # symbol, at a point set by the round-robin search. Two full symbols
+    # follow every four triples, so that no word of u_soft keeps a store
+    # tag from 16 stores before.
+    "gain_skip": dict(
+        seed=137, frames=[2, 54], offsets=[0, 1, -1, 2], snr_db=[14, 12, 12, 12], config=dict(smooth=0),
+        only=gain_skip_symbols(), strict=True,
+    ),
+    # The null symbol after power-up is a single carrier beyond the clears,
+    # so it waits in the port register, and the phase reference symbol
+    # follows with no idle cycle, so that its first carrier, with car_start,
+    # goes into the skid register.
+    "skid_start": dict(
+        seed=138, frames=[2, 2], offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10], idle=0,
+        only={0: ((1400,), 0)}, quiet=(0, 1), strict=True,
+    ),
+    # Full symbols on the workload's channels, for a run with idle cycles
+    # between the carriers of a symbol (+car_idle_percent). No gain changes
+    # within the span of one symbol of its subband, so the gaps leave every
+    # expected beat as it is.
+    "idle_inside": dict(
+        seed=139, frames=[2, 3, 3], offsets=[1, -2, 0, 2], snr_db=[13, 10, 8, 4], strict=True,
     ),
     # Buffer contents after reset. The SRAMs start with random words
     # (+sram_fill), the null symbol of the first frame carries every bin and
@@ -896,7 +949,8 @@ def generate(run, spec):
                 left_out |= {p for p in range(POSITIONS) if (p // size) % modulus == residue}
             only = spec.get("only", {}).get(number)
             if only is not None:
-                left_out |= set(range(POSITIONS)) - set(only[0])
+                after = set(only[2]) if len(only) > 2 else set()
+                left_out |= set(range(POSITIONS)) - set(only[0]) - after
             if number == len(symbols) - 1 and POSITIONS - 1 in left_out:
                 raise SystemExit(f"{run}: the last symbol would close only at a start that never comes")
             offset_in_force = model.offset if model.offset is not None else 0
@@ -906,7 +960,8 @@ def generate(run, spec):
                                                 branch in missing and planned.kind == "data", guard))
             if only is not None:
                 kept = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in only[0]]
-                symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1]
+                tail = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in after]
+                symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1] + tail
             values = spec.get("values", {}).get(number, {})
             symbol_transfers[-1] = [(r,) + values.get(position_of(r - offset_in_force), (i, q))
                                     for r, i, q in symbol_transfers[-1]]
