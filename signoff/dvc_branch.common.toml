@@ -51,7 +51,7 @@ plusargs = ["+test=jtag", "+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mb
             "+test=jtag_core_reset_sweep +tck_run +tck_mhz=1", "+test=jtag_core_reset_orders",
             "+test=forward_tag", "+test=clear_reset_ahead", "+test=clear_power_up_ahead +sram_fill=17",
             "+test=empty_frame", "+test=hold_frame", "+test=join_stopped_two",
-            "+test=gain_skip", "+test=skid_start", "+test=idle_inside +car_idle_percent=25"]
+            "+test=hold_wrap", "+test=empty_wrap", "+test=gain_skip", "+test=skid_start", "+test=idle_inside +car_idle_percent=25"]
 
 # ---------------------------------------------------------------------------
 # Timing
