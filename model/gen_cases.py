@@ -320,6 +320,15 @@ RUNS = {
         events=[(18, EVENT_HOLD_FAR, hold_far(130, 100))], drops=[(b, 20) for b in range(4)],
         config=dict(irq_enable=0x0F0), strict=True,
     ),
+    # As hold_wrap a symbol earlier. The kept symbol that leaves after the
+    # hold, index 6, stands in slot 0 of every branch, so the last slot of
+    # the oldest-tag scan (slot 1 of branch 3) is empty when its old tag is
+    # selected.
+    "hold_wrap_even": dict(
+        seed=140, frames=[2, 2, 2, 6] + [0] * 63 + [6], offsets=[1, -1, 0, 2], snr_db=[12, 10, 11, 11],
+        events=[(17, EVENT_HOLD_FAR, hold_far(130, 100))], drops=[(b, 19) for b in range(4)],
+        config=dict(irq_enable=0x0F0), strict=True,
+    ),
     # 63 frames of the null and phase reference symbols alone follow frame 3,
     # so that frame 67 carries the frame number of the last combined tag and
     # every symbol of it leaves.
