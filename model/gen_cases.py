@@ -426,6 +426,19 @@ RUNS = {
         only={15: (range(543, 546), 1200), 16: (range(543, 546), 1200), 17: ((540, 543, 544, 545), 1200)},
         strict=True,
     ),
+    # Symbols 2 and 4 of frame 2 end inside a word, at the second position
+    # of u_prev words 155 and 201, and the symbols after them start with one
+    # carrier outside the bins, which closes them, and then run from the
+    # first position of that word. Each of these reads finds the word's
+    # write queued, the only entry, with the tag that it expects. The two
+    # writes lie an odd number of queue entries apart, so one of them
+    # stands at an even queue index and one at an odd index.
+    "forward_alone": dict(
+        seed=141, frames=[2, 2, 4], offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10],
+        only={10: (range(0, 467), 0), 11: ((), 1, range(465, 1536)),
+              12: (range(0, 605), 0), 13: ((), 1, range(603, 1536))},
+        strict=True,
+    ),
 
     # Every stream lies at the offset of hypothesis 0. In the locked frame 2
     # the null symbol sends positions 465 and 466 of u_prev word 155 only,

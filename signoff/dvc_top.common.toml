@@ -38,8 +38,9 @@ model = ["tb/dvc_sram_model.sv"]
 # core_reset with test_reset=2 makes its third core reset in test mode, a
 # pulse between two clock edges that bypasses the synchronizer. The runs from
 # gain_order on show the faults mended in releases 1.5 and 1.6 on the
-# netlists. gain_skip and skid_start catch mutants of the branch, and
-# hold_wrap_even one of the alignment control, that the other runs let pass.
+# netlists. gain_skip, skid_start and forward_alone catch mutants of the
+# branch, and hold_wrap_even one of the alignment control, that the other
+# runs let pass.
 # idle_inside has idle cycles between the carriers of a symbol.
 # jtag_status_skew is left out, because its skew model forces nets inside the
 # TAP and runs on the RTL only.
@@ -64,7 +65,7 @@ plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sra
             "+test=forward_tag", "+test=clear_reset_ahead", "+test=clear_power_up_ahead +sram_fill=17",
             "+test=empty_frame", "+test=hold_frame", "+test=join_stopped_two",
             "+test=hold_wrap", "+test=empty_wrap", "+test=gain_skip", "+test=skid_start", "+test=idle_inside +car_idle_percent=25",
-            "+test=hold_wrap_even"]
+            "+test=hold_wrap_even", "+test=forward_alone"]
 
 # ---------------------------------------------------------------------------
 # Timing
