@@ -320,6 +320,15 @@ RUNS = {
         events=[(18, EVENT_HOLD_FAR, hold_far(130, 100))], drops=[(b, 20) for b in range(4)],
         config=dict(irq_enable=0x0F0), strict=True,
     ),
+    # As hold_wrap a symbol earlier. The kept symbol that leaves after the
+    # hold, index 6, stands in slot 0 of every branch, so the last slot of
+    # the oldest-tag scan (slot 1 of branch 3) is empty when its old tag is
+    # selected.
+    "hold_wrap_even": dict(
+        seed=140, frames=[2, 2, 2, 6] + [0] * 63 + [6], offsets=[1, -1, 0, 2], snr_db=[12, 10, 11, 11],
+        events=[(17, EVENT_HOLD_FAR, hold_far(130, 100))], drops=[(b, 19) for b in range(4)],
+        config=dict(irq_enable=0x0F0), strict=True,
+    ),
     # 63 frames of the null and phase reference symbols alone follow frame 3,
     # so that frame 67 carries the frame number of the last combined tag and
     # every symbol of it leaves.
@@ -415,6 +424,19 @@ RUNS = {
     "forward_queued": dict(
         seed=129, frames=[4, 4, 4, 1], offsets=[2, 0, -1, 1], snr_db=[11, 12, 12, 10],
         only={15: (range(543, 546), 1200), 16: (range(543, 546), 1200), 17: ((540, 543, 544, 545), 1200)},
+        strict=True,
+    ),
+    # Symbols 2 and 4 of frame 2 end inside a word, at the second position
+    # of u_prev words 155 and 201, and the symbols after them start with one
+    # carrier outside the bins, which closes them, and then run from the
+    # first position of that word. Each of these reads finds the word's
+    # write queued, the only entry, with the tag that it expects. The two
+    # writes lie an odd number of queue entries apart, so one of them
+    # stands at an even queue index and one at an odd index.
+    "forward_alone": dict(
+        seed=141, frames=[2, 2, 4], offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10],
+        only={10: (range(0, 467), 0), 11: ((), 1, range(465, 1536)),
+              12: (range(0, 605), 0), 13: ((), 1, range(603, 1536))},
         strict=True,
     ),
 
