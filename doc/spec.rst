@@ -1267,13 +1267,35 @@ hold_wrap               ``soft_ready`` is held low over 64 frames. Every branch 
                         leaves in order.
 empty_wrap              63 frames of the null and phase reference symbols alone between
                         frames of data symbols, and every stored symbol leaves.
+hold_wrap_even          As hold_wrap a symbol earlier, so that the old kept symbol that
+                        leaves after the hold stands in slot 0 of every branch. Every
+                        symbol stored after the hold leaves in order.
+gain_skip               Triples of thin symbols: subband L, then an odd subband S that
+                        comes pending alone after L was served, with S - L over 2 to 16
+                        modulo 16, then S again from the cycle after its close. The third
+                        symbol's beats show the point at which the new gain of S applies,
+                        and every beat matches the model. Two full symbols follow every
+                        four triples.
+skid_start              After power-up the null symbol is one carrier beyond the clears
+                        and waits in the port register, and the phase reference symbol
+                        follows with no idle cycle, so that its first carrier, with
+                        ``car_start``, goes into the skid register. Every status and beat
+                        matches the model.
+idle_inside             Full symbols on multipath channels with about one cycle in four
+                        idle between the carriers of a symbol (``+car_idle_percent=25``),
+                        random values on the idle port. Every beat matches the model.
+forward_alone           Two data symbols end at the second position of a ``u_prev`` word,
+                        and each following symbol opens with one carrier outside the bins
+                        and then starts at that word. Each read finds the word's write as
+                        the only queued entry, once at an even and once at an odd queue
+                        index, and every soft bit matches the model.
 ======================  =================================================================
 
 Each join run checks every output beat and mask against the model, the
 status and counters of every branch, and the joins that the model's rule
 predicts. The join runs, the runs timeout_reset and timeout_zero and the
 runs from gain_order to jtag_update_slow and from jtag_core_reset to
-empty_wrap stand under ``[[extra_bench]]`` of
+forward_alone stand under ``[[extra_bench]]`` of
 the sign-off file, so they do not count at a release. Run jtag_status_skew
 forces nets inside the TAP, so it runs on the RTL only. The listed misses fail on the design, which does not meet those
 limits (design review, section 2). ``make test-misses`` runs them and fails
