@@ -612,6 +612,24 @@ others.
   the clear has not passed. A symbol sent from its lowest position at up to
   one bin a cycle is never held.
 
+* When the next ``car_start`` closes a subband, the RTL requests its
+  division one cycle earlier than the model, 12 cycles after the start
+  where the model takes 13, so the new gain applies one carrier earlier.
+  Runs whose timed subbands close that way would differ from the model by
+  that carrier. Run gain_skip is laid out so that none does, and no run
+  shows the difference. Changing the model would change an existing model
+  test, and neither was changed in this release.
+* The write queue of ``u_prev`` is looked up at the age of its newest
+  entry only. Under the word rule of the interface specification, section
+  6.2, two reads never fall in consecutive cycles and each gap pops the
+  queue, so at most one entry is queued at a read. This is found by
+  reasoning, no run reaches a lookup at age 1 to 3, and run forward_alone
+  covers the lookup at an even and an odd queue index.
+* The BIST controller's taken flag is not reset by the core reset, while
+  the flag that allows a take is. A take in the cycle in which the core
+  reset is asserted can leave the taken flag metastable. It settles within
+  the reset of at least four cycles, and either value is accepted, because
+  the run is reset too.
 * The gain of a subband can wait up to 614 cycles after the subband closes
   when thin symbols close subbands faster than the divider serves them
   (DR-39), beyond the 48 cycles that hold while no other subband waits.
