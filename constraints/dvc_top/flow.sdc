@@ -42,3 +42,9 @@ set scan_share    0.10
 set reset_bound   $grade_period
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# Flat timing counts the ports of clk from the mean clock arrival over the
+# registers of both levels, which the branches' trees place about 0.25 ns
+# after that of the top's own registers. The layout therefore repairs the
+# inputs of clk against a start 0.3 ns later than interface.sdc gives.
+port_budget input $core_clock [expr {$data_delay + 0.30}] [get_ports {car* soft_*} -filter "direction == input"]
