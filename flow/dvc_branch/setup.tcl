@@ -122,7 +122,7 @@ set spare_reach_margin 25.0
 set spare_site_step    20.0
 set spare_sample_step  20.0
 set spare_sample_rows  4
-set spare_dense     {u_sync.* 5 u_lock.* 2 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1}
+set spare_dense     {u_sync.* 5 u_lock.* 2 u_bist.* 1 u_prev_control.* 1 u_soft_control.* 1 u_input.* 1}
 set spare_clearance 25.0
 
 # ---------------------------------------------------------------------------
