@@ -508,6 +508,9 @@ TAP                        a BIST request taken with ``tck`` stopped runs once t
 SDC                        ``trst_n`` bounded into the reset synchronizer of the BIST
                            request record (specification, section 4.3)
 All views                  rebuilt from the new layouts of both levels
+Scan chains                16 chains of 1,098 to 1,100 flip-flops, in a new order
+Power, IR drop             131.1 mW at 135 MHz and 111.7 mW at 115 MHz; 0.38% and 0.32%
+                           at the top
 =========================  ================================================================
 
 19 Not checked

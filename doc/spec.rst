@@ -707,16 +707,16 @@ limit. The branch's core is therefore held at 2,446 sites and 267 rows
 added cells, as it does for release 1.5. The following table counts them
 against release 1.3.
 
-==============================  ===============  ===============  ===============
-Cells of the branch             Release 1.3      Release 1.4      Release 1.5
-==============================  ===============  ===============  ===============
-Synthesis                       22,756           23,270           24,130
-Tie cells                       361              2,549            1,514
-Clock buffers                   1,349            1,289            1,357
-Spare cells                     408              300              300
-Placed, fill aside              27,892           29,763           29,830
-Utilization, final              52.8%            54.5%            55.1%
-==============================  ===============  ===============  ===============
+==============================  ===============  ===============  ===============  ===============
+Cells of the branch             Release 1.3      Release 1.4      Release 1.5      Release 1.6
+==============================  ===============  ===============  ===============  ===============
+Synthesis                       22,756           23,270           24,130           24,393
+Tie cells                       361              2,549            1,514            1,550
+Clock buffers                   1,349            1,289            1,357            1,358
+Spare cells                     408              300              300              312
+Placed, fill aside              27,892           29,763           29,830           30,239
+Utilization, final              52.8%            54.5%            55.1%            55.8%
+==============================  ===============  ===============  ===============  ===============
 
 Release 1.4 split the ties one a load. With the 862 cells that release 1.5
 adds, that left the branch at 56.2%, over its band, so release 1.5 merges
@@ -725,7 +725,10 @@ neighbouring ties again, up to four loads within 20 um a tie
 far below the fanout at which the placer would buffer a tie net.
 
 The top's own cells grow from 15,520 to 15,802 placed, with 34 spare islands
-in place of 20.
+in place of 20. Release 1.6 adds 265 cells to the branch, the hold of the carrier port
+for the clear and the forwarded tag among them, and one spare island for
+the input stage, which keeps the spares above 1% of the placed cells. The
+utilization rises to 55.8%, within the band.
 
 The top's fences are given in section 6.7.
 

@@ -103,3 +103,14 @@ signoff_branch_9,dvc_branch,synth.v 24130 cells,sign-off 135 MHz,0.343,0.000,0.0
 signoff_branch_9_115,dvc_branch,synth.v 24130 cells,sign-off 115 MHz,1.380,0.000,0.042,1,0,487640,,release_1_5.rst
 signoff_top_11,dvc_top,synth.v 9961 cells,sign-off 135 MHz,0.302,0.000,0.111,8,0,251797,,release_1_5.rst
 signoff_top_11_115,dvc_top,synth.v 9961 cells,sign-off 115 MHz,0.400,0.000,0.111,8,0,251797,,release_1_5.rst
+branch_19_rtl,dvc_branch,synth.v 24395 cells,final,0.229,0.000,0.047,3,0,491465,0.556,release_1_6.rst
+branch_20_spare,dvc_branch,synth.v 24395 cells,final,0.338,0.000,0.070,2,0,494036,0.558,release_1_6.rst
+top_55_rtl,dvc_top,synth.v 10252 cells,final,-16.313,,-2.360,,,246118,0.192,release_1_6.rst
+top_56_trst,dvc_top,synth.v 10252 cells,final,0.209,0.000,0.109,,0,255560,0.199,release_1_6.rst
+top_57_rtl,dvc_top,synth.v 10677 cells,final,0.017,0.000,0.109,,0,265205,0.207,release_1_6.rst
+top_58_ports,dvc_top,synth.v 10649 cells,final,0.479,0.000,0.108,,0,261569,0.204,release_1_6.rst
+top_59_spare,dvc_top,synth.v 10649 cells,final,0.103,0.000,0.110,5,0,256930,0.200,release_1_6.rst
+signoff_branch_10,dvc_branch,synth.v 24393 cells,sign-off 135 MHz,0.357,0.000,0.066,2,0,494040,,release_1_6.rst
+signoff_branch_10_115,dvc_branch,synth.v 24393 cells,sign-off 115 MHz,1.375,0.000,0.066,2,0,494040,,release_1_6.rst
+signoff_top_12,dvc_top,synth.v 10645 cells,sign-off 135 MHz,0.474,0.000,0.110,5,0,256930,,release_1_6.rst
+signoff_top_12_115,dvc_top,synth.v 10645 cells,sign-off 115 MHz,0.837,0.000,0.110,5,0,256930,,release_1_6.rst
