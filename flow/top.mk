@@ -95,8 +95,11 @@ RELEASE_1_4_FILES  := ' build/dvc_(top|branch)/'
 RELEASE_1_5_COMMIT := f37354897b2e7c6339e3b5a5dd707a9bd2b3eeab
 RELEASE_1_5_GOALS  := views-branch layout-top synth-top
 RELEASE_1_5_FILES  := ' build/dvc_(top|branch)/'
+RELEASE_1_6_COMMIT := 8ab6258c9bfc7d02cb07f9c4d1adabab46928257
+RELEASE_1_6_GOALS  := views-branch layout-top synth-top
+RELEASE_1_6_FILES  := ' build/dvc_(top|branch)/'
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6
 
 release-1.0: build/release_1_0/checked
 release-1.1: build/release_1_1/checked
@@ -104,6 +107,7 @@ release-1.2: build/release_1_2/checked
 release-1.3: build/release_1_3/checked
 release-1.4: build/release_1_4/checked
 release-1.5: build/release_1_5/checked
+release-1.6: build/release_1_6/checked
 
 build/release_%/checked: runs/release_%.sha256
 	@git cat-file -e $(RELEASE_$*_COMMIT)^{commit} 2>/dev/null || { \

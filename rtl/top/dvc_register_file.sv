@@ -35,7 +35,7 @@ module dvc_register_file (
   output logic             irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4456_4304;
+  localparam logic [31:0] ID_VALUE = 32'h4456_4305;
 
   localparam logic [9:0] ADDRESS_ID             = 10'h000;
   localparam logic [9:0] ADDRESS_ENABLE         = 10'h001;
