@@ -25,7 +25,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt _pin_order.txt \
                   _spares.txt _grade.txt)
 
-.PHONY: handoff handoff-branch handoff-top
+.PHONY: handoff handoff-branch handoff-top handoff-trim-selftest
 
 # $(call handoff_checks,LEVEL)
 handoff_checks = build/$(1)/views/handoff_check.log \
@@ -47,9 +47,23 @@ $(TOP_VIEWS)/dvc_top.lef: $(TOP_LAYOUT)/final.def flow/lib/abstract.tcl
 # One session a corner, as for the branch
 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dvc_top_$(corner).lib): \
     $(TOP_VIEWS)/dvc_top_%.lib: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final_%.spef \
-    constraints/grade.tcl $(wildcard constraints/dvc_top/*.sdc) $(TOP_VIEWS_SDC) flow/lib/top_timing_view.tcl
+    constraints/grade.tcl $(wildcard constraints/dvc_top/*.sdc) $(TOP_VIEWS_SDC) flow/lib/top_timing_view.tcl \
+    flow/lib/trim_model.py
 	@mkdir -p $(@D)
 	CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) $(call top_run,flow/lib/top_timing_view.tcl,7_timing_$*)
+
+# The trim of the views on a small model: one group removed as expected, and
+# a check that the model lacks refused
+TRIM_CASES := tests/cases/trim_model
+
+handoff-trim-selftest:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON) flow/lib/trim_model.py $(TRIM_CASES)/model.lib $(TRIM_CASES)/checks.txt \
+	  $(HANDOFF_CHECKS)/trim_model.lib
+	diff $(TRIM_CASES)/expected.lib $(HANDOFF_CHECKS)/trim_model.lib
+	! $(PYTHON) flow/lib/trim_model.py $(TRIM_CASES)/model.lib $(TRIM_CASES)/checks_missing.txt \
+	  $(HANDOFF_CHECKS)/trim_model_missing.lib
+	@echo "handoff-trim-selftest: passed"
 
 # ---------------------------------------------------------------------------
 # Branch parasitics
