@@ -103,14 +103,8 @@ module dvc_branch #(
   logic signed [3:0] carrier_offset;
   logic [9:0]        carrier_i;
   logic [9:0]        carrier_q;
-  logic              prev_clearing;
-  logic [8:0]        prev_clear_word;
-  logic              soft_clearing;
-  logic [8:0]        soft_clear_count;
 
-  dvc_branch_input #(
-    .NUM_HYPOTHESES (NUM_HYPOTHESES)
-  ) u_input (
+  dvc_branch_input u_input (
     .clk              (clk),
     .rst_n            (rst_n),
     .car_valid        (car_valid),
@@ -121,10 +115,6 @@ module dvc_branch #(
     .car_start        (car_start),
     .car_null         (car_null),
     .cfg_enable       (cfg_enable),
-    .prev_clearing    (prev_clearing),
-    .prev_clear_word  (prev_clear_word),
-    .soft_clearing    (soft_clearing),
-    .soft_clear_count (soft_clear_count),
     .offset           (offset),
     .enable           (enable),
     .null_begin       (null_begin),
@@ -235,6 +225,32 @@ module dvc_branch #(
   );
 
   // -------------------------------------------------------------------------
+  // SRAM clear
+  // -------------------------------------------------------------------------
+
+  // The reset level is brought into clk without a reset, and the word
+  // counter has none, so both run while rst_n is low. Each cycle of the
+  // reset writes zero to one word of both SRAMs.
+  logic       in_reset;
+  logic [8:0] clear_word;
+  logic       clear_write;
+  logic       clear_done;
+
+  dvc_sync u_reset_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (~rst_n),
+    .q     (in_reset)
+  );
+
+  always_ff @(posedge clk) begin
+    clear_word <= in_reset ? clear_word + 9'd1 : 9'd0;
+  end
+
+  assign clear_write = in_reset & ~sram_bist_en;
+  assign clear_done  = in_reset & (clear_word == 9'd511);
+
+  // -------------------------------------------------------------------------
   // Previous-symbol buffer
   // -------------------------------------------------------------------------
 
@@ -271,8 +287,9 @@ module dvc_branch #(
     .read_word        (prev_word),
     .previous_i       (previous_i),
     .previous_q       (previous_q),
-    .clearing         (prev_clearing),
-    .clear_word       (prev_clear_word)
+    .clear_write      (clear_write),
+    .clear_done       (clear_done),
+    .clear_word       (clear_word)
   );
 
   dvc_sram_512x64 u_prev (
@@ -481,8 +498,9 @@ module dvc_branch #(
     .sram_din        (soft_din),
     .sram_dout       (soft_dout),
     .read_word       (soft_word),
-    .clearing        (soft_clearing),
-    .clear_count     (soft_clear_count)
+    .clear_write     (clear_write),
+    .clear_done      (clear_done),
+    .clear_word      (clear_word)
   );
 
   dvc_sram_512x64 u_soft (

@@ -2,9 +2,7 @@
 // dvc_branch_input.sv: carrier port, symbol framing and positions
 // ===========================================================================
 
-module dvc_branch_input #(
-  parameter int NUM_HYPOTHESES = 5
-) (
+module dvc_branch_input (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -16,12 +14,6 @@ module dvc_branch_input #(
   input  logic               car_start,
   input  logic               car_null,
   input  logic               cfg_enable,
-
-  // Clear progress of u_prev and u_soft
-  input  logic               prev_clearing,
-  input  logic [8:0]         prev_clear_word,
-  input  logic               soft_clearing,
-  input  logic [8:0]         soft_clear_count,
 
   input  logic signed [3:0]  offset,
   output logic               enable,
@@ -58,92 +50,38 @@ module dvc_branch_input #(
   localparam logic [10:0] POSITION_LAST  = 11'd1535;
 
   // -------------------------------------------------------------------------
-  // Stage 1: port register and skid register
+  // Stage 1: port register
   // -------------------------------------------------------------------------
 
-  // After a core reset a carrier that can reach a word that the clears of
-  // u_prev and u_soft have not yet passed stays in the port register, and
-  // from then on every carrier waits until both clears have finished, so no
-  // write runs ahead of a clear and the port is held once a reset. A carrier
-  // that the port takes meanwhile goes into the skid register, and ready
-  // falls until that register is empty.
-  localparam int RANGE = (NUM_HYPOTHESES - 1) / 2;
-
   logic        ready_q;
-  logic        held_q;
+  logic        transfer_q;
   logic        start_q;
   logic        null_q;
   logic        enable_q;
   logic [9:0]  port_i_q;
   logic [9:0]  port_q_q;
   logic [10:0] port_index_q;
-  logic        skid_q;
-  logic        skid_start_q;
-  logic        skid_null_q;
-  logic [9:0]  skid_i_q;
-  logic [9:0]  skid_q_q;
-  logic [10:0] skid_index_q;
-
-  logic               take;
-  logic               transfer;
-  logic               hold;
-  logic               skid_next;
-  logic signed [12:0] reach;
-  logic signed [12:0] prev_cleared;
-  logic signed [12:0] soft_cleared;
-  logic               safe;
-  logic               cleared;
-  logic               pass;
-  logic               waiting_q;
-
-  // Highest position that the carrier can take under any offset in force
-  assign reach        = 13'(signed'(port_index_q)) + 13'sd768 + 13'(RANGE);
-  assign prev_cleared = 13'({prev_clear_word, 1'b0}) + 13'(prev_clear_word);
-  assign soft_cleared = 13'({soft_clear_count[8:1], 2'b00}) + 13'({soft_clear_count[8:1], 1'b0});
-  assign safe         = (~prev_clearing | (reach < prev_cleared)) & (~soft_clearing | (reach < soft_cleared));
-
-  assign cleared   = ~prev_clearing & ~soft_clearing;
-  assign pass      = cleared | (safe & ~waiting_q);
-  assign take      = car_valid & ready_q;
-  assign hold      = held_q & ~pass;
-  assign transfer  = held_q & pass;
-  assign skid_next = hold & (skid_q | take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q   <= 1'b0;
-      held_q    <= 1'b0;
-      start_q   <= 1'b0;
-      null_q    <= 1'b0;
-      skid_q    <= 1'b0;
-      waiting_q <= 1'b0;
-      enable_q  <= 1'b0;
+      ready_q    <= 1'b0;
+      transfer_q <= 1'b0;
+      start_q    <= 1'b0;
+      null_q     <= 1'b0;
+      enable_q   <= 1'b0;
     end else begin
-      if (!hold) begin
-        start_q <= skid_q ? skid_start_q : car_start;
-        null_q  <= skid_q ? skid_null_q : car_null;
-      end
-      ready_q   <= ~skid_next;
-      held_q    <= hold | skid_q | take;
-      skid_q    <= skid_next;
-      waiting_q <= ~cleared & (waiting_q | hold);
-      enable_q  <= cfg_enable;
+      ready_q    <= 1'b1;
+      transfer_q <= car_valid & ready_q;
+      start_q    <= car_start;
+      null_q     <= car_null;
+      enable_q   <= cfg_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      port_i_q     <= skid_q ? skid_i_q : car_i;
-      port_q_q     <= skid_q ? skid_q_q : car_q;
-      port_index_q <= skid_q ? skid_index_q : car_index;
-    end
-    if (!skid_q) begin
-      skid_i_q     <= car_i;
-      skid_q_q     <= car_q;
-      skid_index_q <= car_index;
-      skid_start_q <= car_start;
-      skid_null_q  <= car_null;
-    end
+    port_i_q     <= car_i;
+    port_q_q     <= car_q;
+    port_index_q <= car_index;
   end
 
   assign car_ready = ready_q;
@@ -163,7 +101,7 @@ module dvc_branch_input #(
   logic [9:0]  q2_q;
   logic [10:0] index2_q;
 
-  assign symbol_start = transfer & start_q;
+  assign symbol_start = transfer_q & start_q;
   assign null_begin   = symbol_start & null_q & enable_q;
 
   // A disabled branch still counts symbols, so its parity stays in step.
@@ -187,7 +125,7 @@ module dvc_branch_input #(
       start2_q  <= 1'b0;
       enable2_q <= 1'b0;
     end else begin
-      accept2_q <= transfer & enable_q;
+      accept2_q <= transfer_q & enable_q;
       start2_q  <= start_q;
       enable2_q <= enable_q;
     end

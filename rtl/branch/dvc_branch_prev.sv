@@ -31,8 +31,9 @@ module dvc_branch_prev (
   output logic [9:0]  previous_i,
   output logic [9:0]  previous_q,
 
-  output logic        clearing,
-  output logic [8:0]  clear_word
+  input  logic        clear_write,
+  input  logic        clear_done,
+  input  logic [8:0]  clear_word
 );
 
   // -------------------------------------------------------------------------
@@ -48,7 +49,6 @@ module dvc_branch_prev (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_q            <= 4'd0;
       expected_tag_q   <= 4'd0;
       expected_valid_q <= 1'b0;
       history_q        <= 1'b0;
@@ -56,10 +56,20 @@ module dvc_branch_prev (
       expected_valid_q <= 1'b0;
       history_q        <= 1'b0;
     end else if (carrier_begin) begin
-      tag_q            <= tag_q + 4'd1;
       expected_tag_q   <= tag_q;
       expected_valid_q <= history_q;
       history_q        <= 1'b1;
+    end
+  end
+
+  // The tag keeps counting across a core reset, so words written before it
+  // carry older tags and read as zero after it. It restarts at zero only
+  // once the clear has passed every word.
+  always_ff @(posedge clk) begin
+    if (clear_done) begin
+      tag_q <= 4'd0;
+    end else if (carrier_begin && !carrier_disabled) begin
+      tag_q <= tag_q + 4'd1;
     end
   end
 
@@ -116,35 +126,12 @@ module dvc_branch_prev (
   end
 
   // -------------------------------------------------------------------------
-  // Background clear
-  // -------------------------------------------------------------------------
-
-  // After reset every word is written with zero in ascending order, in the
-  // cycles that leave the port idle. The input stage holds every carrier
-  // until the clear has passed its word, so no read or write runs ahead of
-  // the clear.
-  logic       clearing_q;
-  logic [8:0] clear_word_q;
-  logic       clear_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clearing_q   <= 1'b1;
-      clear_word_q <= 9'd0;
-    end else if (clear_write) begin
-      clear_word_q <= clear_word_q + 9'd1;
-      if (clear_word_q == 9'd511) begin
-        clearing_q <= 1'b0;
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
   // Write queue and port
   // -------------------------------------------------------------------------
 
   logic        read;
   logic        write;
+  logic        clear;
   logic        head_valid;
   logic [72:0] head_entry;
   logic        queued;
@@ -153,12 +140,10 @@ module dvc_branch_prev (
   logic [72:0] forward_entry;
 
   // Reads go first because the demodulator cannot wait. Writes queue behind
-  // them and take the idle cycles, and the clear takes the cycles with the
-  // queue empty. A symbol without history needs no reads, which leaves the
-  // port to the clear after reset.
-  assign read        = new_word & carrier_expected_valid & ~bist_active;
-  assign write       = head_valid & ~read & ~bist_active;
-  assign clear_write = clearing_q & ~head_valid & ~read & ~bist_active;
+  // them and take the idle cycles, and the clear takes what is left.
+  assign read  = new_word & carrier_expected_valid & ~bist_active;
+  assign write = head_valid & ~read & ~bist_active;
+  assign clear = clear_write & ~head_valid & ~read & ~bist_active;
 
   dvc_branch_write_queue #(
     .WIDTH     (73),
@@ -179,14 +164,11 @@ module dvc_branch_prev (
     .entry        (forward_entry)
   );
 
-  assign sram_men  = read | write | clear_write;
-  assign sram_wen  = write | clear_write;
+  assign sram_men  = read | write | clear;
+  assign sram_wen  = write | clear;
   assign sram_ren  = read;
-  assign sram_addr = read ? carrier_word : (head_valid ? head_entry[72:64] : clear_word_q);
+  assign sram_addr = read ? carrier_word : (head_valid ? head_entry[72:64] : clear_word);
   assign sram_din  = head_valid ? head_entry[63:0] : 64'd0;
-
-  assign clearing   = clearing_q;
-  assign clear_word = clear_word_q;
 
   // -------------------------------------------------------------------------
   // Read data register at the SRAM pins

@@ -43,8 +43,9 @@ module dvc_branch_soft (
   input  logic [63:0] sram_dout,
   output logic [63:0] read_word,
 
-  output logic        clearing,
-  output logic [8:0]  clear_count
+  input  logic        clear_write,
+  input  logic        clear_done,
+  input  logic [8:0]  clear_word
 );
 
   localparam logic [6:0] DATA_FIRST = 7'd2;
@@ -111,7 +112,6 @@ module dvc_branch_soft (
       full_q        <= 2'b00;
       slot_tag_q[0] <= 4'd0;
       slot_tag_q[1] <= 4'd0;
-      store_tag_q   <= 4'd0;
       stored_q      <= 1'b0;
       dropped_q     <= 1'b0;
       slot_q        <= 1'b0;
@@ -134,7 +134,6 @@ module dvc_branch_soft (
       end
 
       if (store) begin
-        store_tag_q      <= next_tag;
         slot_tag_q[slot] <= next_tag;
         tag_q            <= next_tag;
       end
@@ -142,6 +141,17 @@ module dvc_branch_soft (
       if (drop && (stat_dropped != 16'hFFFF)) begin
         stat_dropped <= stat_dropped + 16'd1;
       end
+    end
+  end
+
+  // The store tag keeps counting across a core reset, so words stored before
+  // it carry older tags and read as zero after it. It restarts at zero only
+  // once the clear has passed every word.
+  always_ff @(posedge clk) begin
+    if (clear_done) begin
+      store_tag_q <= 4'd0;
+    end else if (store) begin
+      store_tag_q <= next_tag;
     end
   end
 
@@ -201,33 +211,6 @@ module dvc_branch_soft (
   end
 
   // -------------------------------------------------------------------------
-  // Background clear
-  // -------------------------------------------------------------------------
-
-  // After reset every word is written with zero in the idle cycles of the
-  // port, word w of both slots before word w + 1, so each slot is cleared in
-  // ascending order. The count holds the word in bits 8:1 and the slot in
-  // bit 0. The input stage holds every carrier until the clear has passed
-  // its word in both slots, so no write runs ahead of the clear. A word that
-  // the clear has not reached reads as zero, since the top reads every word
-  // of a slot after its report.
-  logic       clearing_q;
-  logic [8:0] clear_count_q;
-  logic       clear_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clearing_q    <= 1'b1;
-      clear_count_q <= 9'd0;
-    end else if (clear_write) begin
-      clear_count_q <= clear_count_q + 9'd1;
-      if (clear_count_q == 9'd511) begin
-        clearing_q <= 1'b0;
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
   // Write queue and port
   // -------------------------------------------------------------------------
 
@@ -237,6 +220,7 @@ module dvc_branch_soft (
   logic        head_report;
   logic        head_store;
   logic        write;
+  logic        clear;
   logic        pop;
   logic        read;
 
@@ -270,17 +254,14 @@ module dvc_branch_soft (
   // symbol's writes, so no read finds its word still queued.
   assign read        = rd_req & ~bist_active;
   assign write       = head_store & ~rd_req & ~bist_active;
-  assign clear_write = clearing_q & ~head_store & ~rd_req & ~bist_active;
+  assign clear       = clear_write & ~head_store & ~rd_req & ~bist_active;
   assign pop         = head_valid & (~head_write | write);
 
-  assign sram_men  = read | write | clear_write;
-  assign sram_wen  = write | clear_write;
+  assign sram_men  = read | write | clear;
+  assign sram_wen  = write | clear;
   assign sram_ren  = read;
-  assign sram_addr = rd_req ? rd_addr : (head_store ? head_entry[72:64] : {clear_count_q[0], clear_count_q[8:1]});
+  assign sram_addr = rd_req ? rd_addr : (head_store ? head_entry[72:64] : clear_word);
   assign sram_din  = head_store ? head_entry[63:0] : 64'd0;
-
-  assign clearing    = clearing_q;
-  assign clear_count = clear_count_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,7 +284,6 @@ module dvc_branch_soft (
   // -------------------------------------------------------------------------
 
   logic       read_q;
-  logic       unreached_q;
   logic       read_valid_q;
   logic [3:0] expected_tag_q;
   logic       dout_clk;
@@ -312,12 +292,10 @@ module dvc_branch_soft (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q       <= 1'b0;
-      unreached_q  <= 1'b0;
       read_valid_q <= 1'b0;
     end else begin
       read_q       <= read;
-      unreached_q  <= clearing_q & ({rd_addr[7:0], rd_addr[8]} >= clear_count_q);
-      read_valid_q <= read_q & ~unreached_q;
+      read_valid_q <= read_q;
     end
   end
 
