@@ -154,6 +154,7 @@ def hold_far(symbols, carriers):
 #             and then the positions after, if given, so that the symbol closes at the
 #             next car_start unless it reaches position 1,535
 # lead        segment -> symbols sent before the first null symbol of that segment
+# idle_bin    bin of the idle carriers of only, IDLE_BIN if not given
 # values      symbol -> {position: (i, q)}: carriers sent with these values in every branch
 
 RUNS = {
@@ -399,6 +400,31 @@ RUNS = {
     "clear_power_up_ahead": dict(
         seed=133, frames=[3, 3], lead={0: 2}, offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10],
         config=dict(smooth=7), only={0: (range(384, 1536), 0)}, strict=True,
+    ),
+    # Three core resets of 4, 13 and 24 cycles, each in a data symbol. After
+    # each, the first symbol, before any null symbol, sends positions 384 to
+    # 1,535 from the fourth edge after the release at one carrier a cycle,
+    # and two frames follow. The value of a core reset event holds the phase in
+    # bits 3:0 and the cycles of rst_n low above them.
+    "restart_ahead": dict(
+        seed=140, frames=[2] * 9, segments=[3, 2, 2, 2], lead={1: 1, 2: 1, 3: 1},
+        offsets=[0, 1, -1, 2], snr_db=[12, 11, 12, 10],
+        events=[(11, EVENT_CORE_RESET, 0 + 16 * 4), (20, EVENT_CORE_RESET, 1 + 16 * 13),
+                (29, EVENT_CORE_RESET, 2 + 16 * 24)],
+        only={12: (range(384, 1536), 0), 21: (range(384, 1536), 0), 30: (range(384, 1536), 0)}, strict=True,
+    ),
+    # The null symbol after power-up is one carrier at bin 774, outside the
+    # bins of every offset, taken at the fourth edge after the release, and
+    # the phase reference symbol follows with no idle cycle.
+    "restart_power_up": dict(
+        seed=141, frames=[2, 2], offsets=[1, -1, 0, 2], snr_db=[12, 11, 12, 10], idle=0,
+        only={0: ((), 1)}, idle_bin=774, quiet=(0, 1), strict=True,
+    ),
+    # As restart_power_up after a core reset in symbol 7, with the usual
+    # idle cycles after the null symbol
+    "restart_null": dict(
+        seed=142, frames=[2, 2, 2, 2], segments=[2, 2], offsets=[0, 1, -1, 2], snr_db=[12, 11, 12, 10],
+        events=[(7, EVENT_CORE_RESET, 0)], only={8: ((), 1)}, idle_bin=774, quiet=(8, 9), strict=True,
     ),
     # Four full stores before a core reset in a phase reference symbol. The
     # data symbols after it leave out every third u_soft word, which must not
@@ -983,7 +1009,7 @@ def generate(run, spec):
             if only is not None:
                 kept = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in only[0]]
                 tail = [c for c in symbol_transfers[-1] if position_of(c[0] - offset_in_force) in after]
-                symbol_transfers[-1] = kept + [(IDLE_BIN, 0, 0)] * only[1] + tail
+                symbol_transfers[-1] = kept + [(spec.get("idle_bin", IDLE_BIN), 0, 0)] * only[1] + tail
             values = spec.get("values", {}).get(number, {})
             symbol_transfers[-1] = [(r,) + values.get(position_of(r - offset_in_force), (i, q))
                                     for r, i, q in symbol_transfers[-1]]
