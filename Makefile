@@ -116,10 +116,10 @@ test-misses: cases
 	done; \
 	test -z "$$passed" || { echo "listed misses that pass:$$passed"; exit 1; }
 
-# Runs of the faults mended in a release. test-faults-1.4 and
-# test-faults-1.5 run them on the RTL of the release before, with its ID set
-# to the new revision so that only the function differs, and fail if any of
-# them passes there.
+# Runs of the faults mended in a release. test-faults-1.4, test-faults-1.5
+# and test-faults-1.6 run them on the RTL of the release before, with its ID
+# set to the current revision so that only the function differs, and fail if
+# any of them passes there.
 FAULT_RUNS := gain_order gain_wait timeout_disable short_frame stall_frame join_next_frame join_at_null \
               clear_power_up,sram_fill=7 clear_power_up_prev,sram_fill=11 clear_overtaken,sram_fill=13 \
               clear_reset_soft clear_reset_prev forward_queued \
@@ -130,24 +130,29 @@ FAULT_RUNS_1_5 := jtag_core_reset jtag_core_reset_sweep jtag_core_reset_sweep,tc
                   jtag_core_reset_orders \
                   forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17 \
                   empty_frame hold_frame join_stopped_two hold_wrap empty_wrap
+FAULT_RUNS_1_6 := restart_ahead restart_power_up restart_null
 
 FAULTS_1_4_RUNS := $(FAULT_RUNS)
 FAULTS_1_4_ID   := 4302
 FAULTS_1_5_RUNS := $(FAULT_RUNS_1_5)
 FAULTS_1_5_ID   := 4303
+FAULTS_1_6_RUNS := $(FAULT_RUNS_1_6)
+FAULTS_1_6_ID   := 4304
+ID_REVISION     := 4305
 
-.PHONY: test-faults-1.4 test-faults-1.5
+.PHONY: test-faults-1.4 test-faults-1.5 test-faults-1.6
 
 test-faults-1.4: $(BUILD)/rtl_1_4/done
 test-faults-1.5: $(BUILD)/rtl_1_5/done
+test-faults-1.6: $(BUILD)/rtl_1_6/done
 
 $(BUILD)/rtl_%/done: cases FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)/bench
 	test -n "$(FAULTS_$*_RUNS)"
 	git archive $(RELEASE_$*_COMMIT) rtl | tar -x -C $(@D)
-	sed -i "s/32'h4456_$(FAULTS_$*_ID)/32'h4456_4304/" $(@D)/rtl/top/dvc_register_file.sv
-	grep -q "32'h4456_4304" $(@D)/rtl/top/dvc_register_file.sv
+	sed -i "s/32'h4456_$(FAULTS_$*_ID)/32'h4456_$(ID_REVISION)/" $(@D)/rtl/top/dvc_register_file.sv
+	grep -q "32'h4456_$(ID_REVISION)" $(@D)/rtl/top/dvc_register_file.sv
 	sed 's#^rtl/#$(@D)/rtl/#' tb/dvc_tb.f > $(@D)/dvc_tb.f
 	@passed=""; \
 	for run in $(FAULTS_$*_RUNS); do \
