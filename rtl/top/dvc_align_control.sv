@@ -42,12 +42,10 @@ module dvc_align_control #(
   // Tag arithmetic
   // -------------------------------------------------------------------------
 
-  // Tags are kept as {frame, index}. Frame numbers wrap at 32. After the
-  // last combined tag L a window of one frame before L's to 30 frames after
-  // it holds every tag that the two slots and the longest time-out allow.
-  // A tag that falls 16 or more frames behind its branch is marked old and
-  // ranks before every young tag, so a hold or a gap of any length keeps
-  // the order. Tags of one class keep the modular order below.
+  // Tags are kept as {frame, index}, with frame numbers that wrap at 32.
+  // The frame order is exact only between tags a few frames apart, so it is
+  // used when the later of two kept tags is written, and the result is kept
+  // with the pair (see Tag order below).
   localparam int FRAME_BITS = 5;
   localparam int TAG_BITS   = FRAME_BITS + 7;
 
@@ -58,8 +56,8 @@ module dvc_align_control #(
     return tag[TAG_BITS-1:7];
   endfunction
 
-  // Order without a last combined tag: first is older than second when
-  // second's frame is 1 to 15 frames later, or the same with a higher index
+  // First is older than second when second's frame is 1 to 15 frames
+  // later, or the same with a higher index
   function automatic logic is_older(input tag_t first, input tag_t second);
     frame_t distance;
     distance = frame_of(second) - frame_of(first);
@@ -67,45 +65,6 @@ module dvc_align_control #(
       return first[6:0] < second[6:0];
     end
     return !distance[FRAME_BITS-1];
-  endfunction
-
-  // Order after the last combined tag L: the frame before L's, L's frame
-  // and the 30 frames after it, each by index. A tag ranked at or below L is
-  // not newer.
-  function automatic logic [TAG_BITS-1:0] rank(input tag_t last, input tag_t tag);
-    return {frame_t'(frame_of(tag) - frame_of(last) + 1'b1), tag[6:0]};
-  endfunction
-
-  function automatic logic is_newer(input tag_t last, input tag_t tag);
-    return rank(last, tag) > rank(last, last);
-  endfunction
-
-  function automatic logic is_newer_class(input logic last_old, input tag_t last,
-                                          input logic tag_old, input tag_t tag);
-    if (tag_old != last_old) begin
-      return last_old;
-    end
-    return is_newer(last, tag);
-  endfunction
-
-  // L orders only tags of its own class
-  function automatic logic is_before(input logic known, input logic last_old, input tag_t last,
-                                     input logic first_old, input tag_t first,
-                                     input logic second_old, input tag_t second);
-    if (first_old != second_old) begin
-      return first_old;
-    end
-    if (known && last_old == first_old) begin
-      return rank(last, first) < rank(last, second);
-    end
-    return is_older(first, second);
-  endfunction
-
-  // Old from 16 to 23 frames behind, so that a step of two is caught
-  function automatic logic is_behind(input frame_t now, input tag_t tag);
-    frame_t distance;
-    distance = now - frame_of(tag);
-    return distance[4:3] == 2'b10;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -283,8 +242,6 @@ module dvc_align_control #(
   logic [3:0]           timed_out_q;
   logic [3:0][1:0]      full_q;
   logic [3:0][1:0][TAG_BITS-1:0] slot_tag_q;
-  logic [3:0][1:0]      slot_old_q;
-  logic [3:0]           last_old_q;
   logic [3:0][1:0]      hold_q;
   logic [3:0][1:0]      older_q;
   logic [3:0][1:0]      release_request;
@@ -293,7 +250,6 @@ module dvc_align_control #(
   logic [3:0]           release_counted;
   logic [TAG_BITS-1:0]  combined_tag_q;
   logic                 combined_valid_q;
-  logic                 combined_old_q;
   logic [3:0][1:0]      stale;
 
   // A branch joins the set only with its report of symbol 2, the first
@@ -306,6 +262,177 @@ module dvc_align_control #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_set_q        <= '0;
+      timed_out_q     <= '0;
+      full_q          <= '0;
+      slot_tag_q      <= '0;
+      last_tag_q      <= '0;
+    end else begin
+      in_set_q <= in_set_next;
+      for (int b = 0; b < 4; b++) begin
+        if (expire_q[b]) begin
+          timed_out_q[b] <= 1'b1;
+        end else if (!lock_q[b] || (in_set_next[b] && !in_set_q[b])) begin
+          timed_out_q[b] <= 1'b0;
+        end
+        if (report_valid_q[b]) begin
+          last_tag_q[b] <= report_tag[b];
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (release_now[b] && release_slot_now[b] == s[0]) begin
+            full_q[b][s] <= 1'b0;
+          end
+          if (report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0]) begin
+            full_q[b][s]     <= 1'b1;
+            slot_tag_q[b][s] <= report_tag[b];
+          end
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Tag order
+  // -------------------------------------------------------------------------
+
+  // Entries: the eight slot tags (2b + s), the last report of each branch,
+  // L and W, the copy of T taken at each decision for the time-out. The
+  // order of a slot tag against every other entry is kept from the cycle in
+  // which the later of the two was written. A report of branch b is placed
+  // against an entry by the frame order while b has started fewer than two
+  // null symbols since that entry was written. Streams start less than a
+  // symbol apart, so a copy of the same symbol or a later one always comes
+  // before b's second null symbol, and from then on the entry is older.
+  localparam int SLOTS    = 8;
+  localparam int LAST     = 8;
+  localparam int COMBINED = 12;
+  localparam int WAIT     = 13;
+  localparam int ENTRIES  = 14;
+
+  logic [2:0]                         t_entry_q;
+  logic [TAG_BITS-1:0]                wait_tag_q;
+  logic [ENTRIES-1:0][3:0][1:0]       age_q;
+  logic [SLOTS-1:0][ENTRIES-1:0]      pair_older_q;
+  logic [SLOTS-1:0][ENTRIES-1:0]      pair_same_q;
+  logic [SLOTS-1:0][ENTRIES-1:0]      pair_older_next;
+  logic [SLOTS-1:0][ENTRIES-1:0]      pair_same_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    older_than;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    same_symbol;
+  logic [3:0]                         null_start;
+  logic [ENTRIES-1:0]                 reported;
+  logic [ENTRIES-1:0]                 copied;
+  logic [ENTRIES-1:0][1:0]            writer;
+  logic [ENTRIES-1:0][TAG_BITS-1:0]   next_tag;
+  logic [ENTRIES-1:0][3:0][1:0]       next_age;
+  logic                               recent;
+
+  // Full order from the kept pairs
+  always_comb begin
+    older_than  = '0;
+    same_symbol = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      same_symbol[i][i] = 1'b1;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        older_than[i][j]  = pair_older_q[i][j];
+        older_than[j][i]  = !pair_older_q[i][j] && !pair_same_q[i][j];
+        same_symbol[i][j] = pair_same_q[i][j];
+        same_symbol[j][i] = pair_same_q[i][j];
+      end
+    end
+  end
+
+  // Writes of this cycle. L and W are copied from T's slot.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      null_start[b] = symbol_q[b] == 7'd0 && !null_q[b];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      reported[e] = 1'b0;
+      copied[e]   = 1'b0;
+      writer[e]   = 2'd0;
+      next_tag[e] = '0;
+      next_age[e] = age_q[e];
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        reported[2 * b + s] = report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0];
+        writer[2 * b + s]   = 2'(b);
+        next_tag[2 * b + s] = reported[2 * b + s] ? report_tag[b] : slot_tag_q[b][s];
+      end
+      reported[LAST + b] = report_valid_q[b];
+      writer[LAST + b]   = 2'(b);
+      next_tag[LAST + b] = report_valid_q[b] ? report_tag[b] : last_tag_q[b];
+    end
+    copied[COMBINED]   = state_q == FINISH;
+    copied[WAIT]       = state_q == DECIDE;
+    next_tag[COMBINED] = copied[COMBINED] ? slot_tag_q[t_entry_q[2:1]][t_entry_q[0]] : combined_tag_q;
+    next_tag[WAIT]     = copied[WAIT] ? slot_tag_q[t_entry_q[2:1]][t_entry_q[0]] : wait_tag_q;
+    for (int e = COMBINED; e <= WAIT; e++) begin
+      if (copied[e]) begin
+        next_age[e] = age_q[t_entry_q];
+      end
+    end
+  end
+
+  // Order of each pair after this cycle's writes
+  always_comb begin
+    pair_older_next = pair_older_q;
+    pair_same_next  = pair_same_q;
+    recent          = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (reported[i] && reported[j]) begin
+          pair_older_next[i][j] = is_older(next_tag[i], next_tag[j]);
+          pair_same_next[i][j]  = next_tag[i] == next_tag[j];
+        end else if (reported[i]) begin
+          recent                = next_age[j][writer[i]] != 2'd2;
+          pair_older_next[i][j] = recent && is_older(next_tag[i], next_tag[j]);
+          pair_same_next[i][j]  = recent && next_tag[i] == next_tag[j];
+        end else if (reported[j]) begin
+          recent                = next_age[i][writer[j]] != 2'd2;
+          pair_older_next[i][j] = !recent || is_older(next_tag[i], next_tag[j]);
+          pair_same_next[i][j]  = recent && next_tag[i] == next_tag[j];
+        end else if (copied[j]) begin
+          pair_older_next[i][j] = older_than[i][t_entry_q];
+          pair_same_next[i][j]  = same_symbol[i][t_entry_q];
+        end
+      end
+    end
+  end
+
+  // Null symbols started since each write, saturating at 2. A null symbol
+  // in the cycle of the write is not counted, which only keeps the frame
+  // order a cycle longer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_q          <= '0;
+      pair_older_q   <= '0;
+      pair_same_q    <= '0;
+      combined_tag_q <= '0;
+      wait_tag_q     <= '0;
+    end else begin
+      pair_older_q   <= pair_older_next;
+      pair_same_q    <= pair_same_next;
+      combined_tag_q <= next_tag[COMBINED];
+      wait_tag_q     <= next_tag[WAIT];
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (reported[e]) begin
+            age_q[e][b] <= 2'd0;
+          end else if (null_start[b] && next_age[e][b] != 2'd2) begin
+            age_q[e][b] <= next_age[e][b] + 2'd1;
+          end else begin
+            age_q[e][b] <= next_age[e][b];
+          end
+        end
+      end
+    end
+  end
+
   // Slots not newer than the last combined tag are released unread, so that
   // a branch joining the set late never gets a symbol combined twice.
   always_comb begin
@@ -313,8 +440,7 @@ module dvc_align_control #(
       for (int s = 0; s < 2; s++) begin
         stale[b][s] = full_q[b][s]
                       && combined_valid_q
-                      && !is_newer_class(combined_old_q, combined_tag_q,
-                                         slot_old_q[b][s], slot_tag_q[b][s]);
+                      && (older_than[2 * b + s][COMBINED] || same_symbol[2 * b + s][COMBINED]);
       end
     end
   end
@@ -334,46 +460,6 @@ module dvc_align_control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_set_q        <= '0;
-      timed_out_q     <= '0;
-      full_q          <= '0;
-      slot_tag_q      <= '0;
-      slot_old_q      <= '0;
-      last_tag_q      <= '0;
-      last_old_q      <= '0;
-    end else begin
-      in_set_q <= in_set_next;
-      for (int b = 0; b < 4; b++) begin
-        if (expire_q[b]) begin
-          timed_out_q[b] <= 1'b1;
-        end else if (!lock_q[b] || (in_set_next[b] && !in_set_q[b])) begin
-          timed_out_q[b] <= 1'b0;
-        end
-        if (report_valid_q[b]) begin
-          last_tag_q[b] <= report_tag[b];
-          last_old_q[b] <= 1'b0;
-        end else if (is_behind(frame_q[b], last_tag_q[b])) begin
-          last_old_q[b] <= 1'b1;
-        end
-        for (int s = 0; s < 2; s++) begin
-          if (release_now[b] && release_slot_now[b] == s[0]) begin
-            full_q[b][s] <= 1'b0;
-          end
-          if (is_behind(frame_q[b], slot_tag_q[b][s])) begin
-            slot_old_q[b][s] <= 1'b1;
-          end
-          if (report_valid_q[b] && !report_drop_q[b] && report_slot_q[b] == s[0]) begin
-            full_q[b][s]     <= 1'b1;
-            slot_tag_q[b][s] <= report_tag[b];
-            slot_old_q[b][s] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
   // -------------------------------------------------------------------------
   // Oldest tag and combine decision
   // -------------------------------------------------------------------------
@@ -381,11 +467,6 @@ module dvc_align_control #(
   logic [2:0]  scan_index_q;
   logic        t_found_q;
   logic [TAG_BITS-1:0] t_tag_q;
-  logic        t_old_q;
-  logic [1:0]  t_branch_q;
-  logic        candidate_old;
-  logic [TAG_BITS-1:0] aging_tag;
-  logic        last_behind;
   logic [6:0]  t_index_q;
   logic [3:0]  ready_q;
   logic [3:0]  mask_q;
@@ -398,7 +479,6 @@ module dvc_align_control #(
   logic        issue;
   logic        candidate_first;
   logic        wait_active_q;
-  logic [7:0]  wait_tag_q;
   logic [15:0] wait_count_q;
   logic        timeout_due;
 
@@ -407,42 +487,25 @@ module dvc_align_control #(
                               && full_q[scan_index_q[2:1]][scan_index_q[0]]
                               && !stale[scan_index_q[2:1]][scan_index_q[0]];
   assign candidate_tag      = slot_tag_q[scan_index_q[2:1]][scan_index_q[0]];
-  assign candidate_old      = slot_old_q[scan_index_q[2:1]][scan_index_q[0]]
-                              || is_behind(frame_q[scan_index_q[2:1]], candidate_tag);
-  assign candidate_first    = is_before(combined_valid_q, combined_old_q, combined_tag_q,
-                                        slot_old_q[scan_index_q[2:1]][scan_index_q[0]], candidate_tag,
-                                        t_old_q, t_tag_q);
+  assign candidate_first    = older_than[scan_index_q][t_entry_q];
   assign issue              = state_q == READ && !rd_req && credit_q != 4'd0;
   assign timeout_due        = t_found_q
                               && !dirty_q
                               && !state_change
                               && wait_active_q
-                              && wait_tag_q == t_tag_q[7:0]
+                              && same_symbol[t_entry_q][WAIT]
                               && wait_count_q[15:8] >= align_timeout;
   assign timed_out          = timed_out_q;
 
-  // L turns old once any member is 16 frames past it, no later than any
-  // member's tag that is newer than L. T ages with its own slot.
-  always_comb begin
-    aging_tag   = state_q == FINISH ? t_tag_q : combined_tag_q;
-    last_behind = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      last_behind |= in_set_q[b] && is_behind(frame_q[b], aging_tag);
-    end
-  end
-
   // Time-out, counted from the first decision that finds T held and a
-  // member of the set not ready. The wait keeps only the low frame bit and
-  // the index of T, which is all that a change of T within the wait needs.
+  // member of the set not ready, while T stays the symbol of W
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active_q   <= 1'b0;
-      wait_tag_q      <= '0;
       wait_count_q    <= '0;
     end else if (state_q == DECIDE) begin
       wait_active_q <= t_found_q && !(&ready_q);
-      if (!wait_active_q || wait_tag_q != t_tag_q[7:0]) begin
-        wait_tag_q      <= t_tag_q[7:0];
+      if (!wait_active_q || !same_symbol[t_entry_q][WAIT]) begin
         wait_count_q    <= '0;
       end else if (wait_count_q != 16'hFFFF) begin
         wait_count_q <= wait_count_q + 16'd1;
@@ -458,8 +521,7 @@ module dvc_align_control #(
       scan_index_q <= '0;
       t_found_q    <= 1'b0;
       t_tag_q      <= '0;
-      t_old_q      <= 1'b0;
-      t_branch_q   <= '0;
+      t_entry_q    <= '0;
       t_index_q    <= '0;
       ready_q      <= '0;
       hold_q       <= '0;
@@ -468,25 +530,12 @@ module dvc_align_control #(
       expire_q     <= '0;
       dirty_q      <= 1'b0;
       word_q       <= '0;
-      combined_tag_q   <= '0;
       combined_valid_q <= 1'b0;
-      combined_old_q   <= 1'b0;
     end else begin
       expire_q <= '0;
 
-      // Tag classes
-      if (is_behind(frame_q[t_branch_q], t_tag_q)) begin
-        t_old_q <= 1'b1;
-      end
-      if (last_behind) begin
-        combined_old_q <= 1'b1;
-      end
-
-      // With the set empty there is no sequence to continue. An old L is
-      // forgotten only once the slots that it makes stale have left, since
-      // a copy of L kept through a hold would otherwise be combined again.
-      if ((in_set_q == '0 || (combined_old_q && stale == '0))
-          && (state_q == SELECT || state_q == CHECK || state_q == DECIDE)) begin
+      // With the set empty there is no sequence to continue
+      if (in_set_q == '0 && (state_q == SELECT || state_q == CHECK || state_q == DECIDE)) begin
         combined_valid_q <= 1'b0;
       end
 
@@ -495,8 +544,7 @@ module dvc_align_control #(
           if (candidate && (!t_found_q || candidate_first)) begin
             t_found_q  <= 1'b1;
             t_tag_q    <= candidate_tag;
-            t_old_q    <= candidate_old;
-            t_branch_q <= scan_index_q[2:1];
+            t_entry_q  <= scan_index_q;
           end
           scan_index_q <= scan_index_q + 3'd1;
           dirty_q      <= dirty_q || state_change;
@@ -508,17 +556,11 @@ module dvc_align_control #(
         CHECK: begin
           for (int b = 0; b < 4; b++) begin
             ready_q[b] <= !in_set_q[b]
-                          || (last_tag_q[b] == t_tag_q && last_old_q[b] == t_old_q)
-                          || is_before(combined_valid_q, combined_old_q, combined_tag_q,
-                                       t_old_q, t_tag_q, last_old_q[b], last_tag_q[b]);
+                          || same_symbol[LAST + b][t_entry_q]
+                          || older_than[t_entry_q][LAST + b];
             for (int s = 0; s < 2; s++) begin
-              hold_q[b][s]  <= full_q[b][s]
-                               && slot_tag_q[b][s] == t_tag_q
-                               && slot_old_q[b][s] == t_old_q;
-              older_q[b][s] <= in_set_q[b]
-                               && full_q[b][s]
-                               && is_before(combined_valid_q, combined_old_q, combined_tag_q,
-                                            slot_old_q[b][s], slot_tag_q[b][s], t_old_q, t_tag_q);
+              hold_q[b][s]  <= full_q[b][s] && same_symbol[2 * b + s][t_entry_q];
+              older_q[b][s] <= in_set_q[b] && full_q[b][s] && older_than[2 * b + s][t_entry_q];
             end
           end
           t_index_q <= t_tag_q[6:0];
@@ -565,9 +607,7 @@ module dvc_align_control #(
         end
 
         FINISH: begin
-          combined_tag_q   <= t_tag_q;
           combined_valid_q <= 1'b1;
-          combined_old_q   <= t_old_q || last_behind;
           state_q          <= SELECT;
         end
 
