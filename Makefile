@@ -64,7 +64,8 @@ BENCH_RUNS := workload acquire_odd acquire_even missing_bins frames_apart backpr
               forward_tag clear_reset_ahead clear_power_up_ahead,sram_fill=17 \
               empty_frame hold_frame join_stopped_two hold_wrap empty_wrap \
               gain_skip skid_start idle_inside,car_idle_percent=25 hold_wrap_even \
-              forward_alone
+              forward_alone \
+              hold_rejoin
 
 # Listed misses: runs of limits that the design does not meet (design review,
 # section 2). test-misses fails when one of them passes.

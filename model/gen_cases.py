@@ -336,6 +336,24 @@ RUNS = {
         seed=136, frames=[2, 2, 2, 6] + [0] * 63 + [6], offsets=[0, 1, -1, 2], snr_db=[11, 12, 10, 11],
         strict=True,
     ),
+    # Branches 0 and 1 alone. soft_ready is low from the first beat of
+    # symbol 2 of frame 3 (A), which both branches hold, until branch 0 is
+    # 100 carriers into the phase reference of frame 43 (A + 40). Branch 1
+    # is disabled in the null symbol of A + 1, while A's read waits, and
+    # keeps A in slot 0. Branch 0 keeps symbol 3 of A + 1 in slot 1. Branch
+    # 1 is enabled again in the phase reference of A + 18, locks at A + 20,
+    # drops its symbol 2 and keeps its symbol 3. Symbol 3 of A + 1 must
+    # leave before that of A + 20, 19 frames later. SMOOTH_SHIFT is 0,
+    # because the model updates every subband of the null symbol that the
+    # disable abandons.
+    "hold_rejoin": dict(
+        seed=142, frames=[2, 2, 2, 1, 2] + [0] * 17 + [2, 2] + [0] * 19 + [2, 2],
+        offsets=[1, -1, 0, 2], snr_db=[12, 10, 11, 11],
+        events=[(0, EVENT_ENABLE, 0x3), (14, EVENT_HOLD_FAR, hold_far(86, 100)), (15, EVENT_ENABLE, 0x1),
+                (52, EVENT_ENABLE, 0x3)],
+        drops=[(0, 17), (0, 55), (0, 56), (0, 59), (0, 60), (1, 59)],
+        config=dict(smooth=0, irq_enable=0x0F0), strict=True,
+    ),
     # Each triple of thin symbols sends subband L, then subband S, then S
     # again in full from the cycle in which the second one closes, with S odd
     # and S - L running over 2 to 16, modulo 16. The divider is idle when S
@@ -1057,7 +1075,8 @@ def generate(run, spec):
         idle_offsets = [(model.offset or 0) & 0xF for model in branches]
         idle_enabled = list(enabled)
 
-        # A disable in the window abandons the symbol in progress
+        # A disable in the window abandons the symbol in progress, and an
+        # enable takes effect from the next symbol
         for kind, value in here:
             if kind == EVENT_ENABLE:
                 for branch in range(BRANCHES):
@@ -1068,6 +1087,9 @@ def generate(run, spec):
                             late_report[branch] = False
                         else:
                             results[branch].stored = False
+                    elif (value >> branch) & 1 and not enabled[branch]:
+                        enabled[branch] = True
+                        branches[branch].enabled = True
 
         # A symbol cut short closes at the resume and is reported then, when
         # the controller has already timed its branch out.

@@ -65,7 +65,8 @@ plusargs = ["+test=mbist_fault +sram_fault=0:prev:37:5", "+test=mbist_fault +sra
             "+test=forward_tag", "+test=clear_reset_ahead", "+test=clear_power_up_ahead +sram_fill=17",
             "+test=empty_frame", "+test=hold_frame", "+test=join_stopped_two",
             "+test=hold_wrap", "+test=empty_wrap", "+test=gain_skip", "+test=skid_start", "+test=idle_inside +car_idle_percent=25",
-            "+test=hold_wrap_even", "+test=forward_alone"]
+            "+test=hold_wrap_even", "+test=forward_alone",
+            "+test=hold_rejoin"]
 
 # ---------------------------------------------------------------------------
 # Timing
