@@ -111,20 +111,40 @@ module dvc_align_control #(
   // before. A report whose parity disagrees with the count follows two null
   // symbols in a row, which stat_symbol shows as one, so it is a frame on.
   logic [3:0][FRAME_BITS-1:0] frame_q;
+  logic [3:0][FRAME_BITS-1:0] frame_less_q;
+  logic [3:0][FRAME_BITS-1:0] frame_more_q;
+  logic [3:0]      passed_null_q;
   logic [3:0]      correction_q;
   logic [3:0]      null_q;
   logic [3:0]      index_low_q;
-  logic [3:0][FRAME_BITS-1:0] count_frame;
   logic [3:0][FRAME_BITS-1:0] own_frame;
   logic [3:0][FRAME_BITS-1:0] report_frame;
   logic [3:0]      passed_null;
 
+  // The comparison of the report's index with stat_symbol is registered
+  // beside both, and the frame number is kept beside its neighbours, so
+  // that the report's tag needs no adder ahead of the tag order.
+  logic [3:0] frame_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_null_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        passed_null_q[b] <= stat_symbol[b] < sym_index[b];
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      passed_null[b] = symbol_q[b] < report_index_q[b];
-      count_frame[b] = frame_q[b] - FRAME_BITS'(passed_null[b]);
-      own_frame[b]   = count_frame[b]
-                       + FRAME_BITS'(count_frame[b][0] ^ report_parity_q[b] ^ correction_q[b]);
+      passed_null[b] = passed_null_q[b];
+      frame_step[b]  = frame_q[b][0] ^ passed_null[b] ^ report_parity_q[b] ^ correction_q[b];
+      if (passed_null[b]) begin
+        own_frame[b] = frame_step[b] ? frame_q[b] : frame_less_q[b];
+      end else begin
+        own_frame[b] = frame_step[b] ? frame_more_q[b] : frame_q[b];
+      end
     end
   end
 
@@ -216,6 +236,8 @@ module dvc_align_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q      <= '0;
+      frame_less_q <= {4{FRAME_BITS'(-1)}};
+      frame_more_q <= {4{FRAME_BITS'(1)}};
       correction_q <= '0;
       null_q       <= '0;
     end else begin
@@ -223,9 +245,13 @@ module dvc_align_control #(
         null_q[b] <= symbol_q[b] == 7'd0;
         if (report_valid_q[b]) begin
           frame_q[b]      <= report_frame[b] + FRAME_BITS'(passed_null[b]);
+          frame_less_q[b] <= report_frame[b] - FRAME_BITS'(!passed_null[b]);
+          frame_more_q[b] <= report_frame[b] + FRAME_BITS'(passed_null[b]) + 1'b1;
           correction_q[b] <= report_frame[b][0] ^ report_parity_q[b];
         end else if (symbol_q[b] == 7'd0 && !null_q[b]) begin
-          frame_q[b] <= frame_q[b] + 1'b1;
+          frame_q[b]      <= frame_q[b] + 1'b1;
+          frame_less_q[b] <= frame_q[b];
+          frame_more_q[b] <= frame_more_q[b] + 1'b1;
         end
       end
     end
@@ -378,7 +404,40 @@ module dvc_align_control #(
     end
   end
 
-  // Order of each pair after this cycle's writes
+  // Comparisons of each report with every kept tag and with the other
+  // reports, shared by all pairs, so that a pair only selects its result
+  logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag;
+  logic [3:0][ENTRIES-1:0]          report_first;
+  logic [3:0][ENTRIES-1:0]          entry_first;
+  logic [3:0][ENTRIES-1:0]          report_equal;
+  logic [3:0][3:0]                  cross_first;
+  logic [3:0][3:0]                  cross_equal;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        entry_tag[2 * b + s] = slot_tag_q[b][s];
+      end
+      entry_tag[LAST + b] = last_tag_q[b];
+    end
+    entry_tag[COMBINED] = combined_tag_q;
+    entry_tag[WAIT]     = wait_tag_q;
+
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        report_first[b][e] = is_older(report_tag[b], entry_tag[e]);
+        entry_first[b][e]  = is_older(entry_tag[e], report_tag[b]);
+        report_equal[b][e] = report_tag[b] == entry_tag[e];
+      end
+      for (int a = 0; a < 4; a++) begin
+        cross_first[b][a] = is_older(report_tag[b], report_tag[a]);
+        cross_equal[b][a] = report_tag[b] == report_tag[a];
+      end
+    end
+  end
+
+  // Order of each pair after this cycle's writes. A kept tag copied from T
+  // in this cycle is compared as T's slot.
   always_comb begin
     pair_older_next = pair_older_q;
     pair_same_next  = pair_same_q;
@@ -386,16 +445,18 @@ module dvc_align_control #(
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < ENTRIES; j++) begin
         if (reported[i] && reported[j]) begin
-          pair_older_next[i][j] = is_older(next_tag[i], next_tag[j]);
-          pair_same_next[i][j]  = next_tag[i] == next_tag[j];
+          pair_older_next[i][j] = writer[i] != writer[j] && cross_first[writer[i]][writer[j]];
+          pair_same_next[i][j]  = writer[i] == writer[j] || cross_equal[writer[i]][writer[j]];
         end else if (reported[i]) begin
           recent                = next_age[j][writer[i]] != 2'd2;
-          pair_older_next[i][j] = recent && is_older(next_tag[i], next_tag[j]);
-          pair_same_next[i][j]  = recent && next_tag[i] == next_tag[j];
+          pair_older_next[i][j] = recent && (copied[j] ? report_first[writer[i]][t_entry_q]
+                                                       : report_first[writer[i]][j]);
+          pair_same_next[i][j]  = recent && (copied[j] ? report_equal[writer[i]][t_entry_q]
+                                                       : report_equal[writer[i]][j]);
         end else if (reported[j]) begin
           recent                = next_age[i][writer[j]] != 2'd2;
-          pair_older_next[i][j] = !recent || is_older(next_tag[i], next_tag[j]);
-          pair_same_next[i][j]  = recent && next_tag[i] == next_tag[j];
+          pair_older_next[i][j] = !recent || entry_first[writer[j]][i];
+          pair_same_next[i][j]  = recent && report_equal[writer[j]][i];
         end else if (copied[j]) begin
           pair_older_next[i][j] = older_than[i][t_entry_q];
           pair_same_next[i][j]  = same_symbol[i][t_entry_q];
