@@ -27,3 +27,9 @@ set_case_analysis 0 [get_ports test_mode]
 set scan_share 0.10
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# Flat timing of shift adds the top's scan_en tree and the offset of the
+# group clocks to the branch's own tree, which left 0.13 ns too little when
+# the branch's tree took 4.2 ns. The layout repairs scan_en from half the
+# cycle, so that the branch's tree stays near 3 ns.
+set_input_delay [expr {0.5 * $period}] -clock $clock [get_ports scan_en]

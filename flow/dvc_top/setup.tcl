@@ -169,7 +169,11 @@ set cluster_size      7
 set cluster_diameter  60
 set clock_max_skew    0.30
 set hold_margin       0.10
-set setup_margin      0.00
+
+# Flat timing read the alignment controller's pair order 0.28 ns worse than
+# the flow, from the spread of the tree's arrivals inside the controller, so
+# setup is repaired with a margin.
+set setup_margin      0.20
 
 # Scan modes timed beside the flow SDC from the route stage on, so that
 # hold is repaired in capture and shift too

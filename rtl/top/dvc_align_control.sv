@@ -114,6 +114,7 @@ module dvc_align_control #(
   logic [3:0][FRAME_BITS-1:0] frame_less_q;
   logic [3:0][FRAME_BITS-1:0] frame_more_q;
   logic [3:0]      passed_null_q;
+  logic [3:0]      report_two_q;
   logic [3:0]      correction_q;
   logic [3:0]      null_q;
   logic [3:0]      index_low_q;
@@ -121,17 +122,19 @@ module dvc_align_control #(
   logic [3:0][FRAME_BITS-1:0] report_frame;
   logic [3:0]      passed_null;
 
-  // The comparison of the report's index with stat_symbol is registered
-  // beside both, and the frame number is kept beside its neighbours, so
+  // The comparisons of the report's index with stat_symbol and with 2 are
+  // registered beside both, and the frame number is kept beside its neighbours, so
   // that the report's tag needs no adder ahead of the tag order.
   logic [3:0] frame_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       passed_null_q <= '0;
+      report_two_q  <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         passed_null_q[b] <= stat_symbol[b] < sym_index[b];
+        report_two_q[b]  <= sym_index[b] == 7'd2;
       end
     end
   end
@@ -282,7 +285,7 @@ module dvc_align_control #(
   // symbol of a frame that it has followed from the null symbol on.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      joining[b]         = !in_set_q[b] && report_valid_q[b] && report_index_q[b] == 7'd2;
+      joining[b]         = !in_set_q[b] && report_valid_q[b] && report_two_q[b];
       in_set_next[b]     = lock_q[b] && cfg_enable[b] && !expire_q[b] && (in_set_q[b] || joining[b]);
       report_tag[b]      = {report_frame[b], report_index_q[b]};
     end
