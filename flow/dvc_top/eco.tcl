@@ -85,7 +85,35 @@ foreach inst [$block getInsts] {
 }
 puts "Slew repair on the routed database: $resized cells new or resized"
 
-if {$resized == 0 && [llength $split_nets] == 0 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
+# Setup repair may take out a port's buffer, as it did on s_axi_aresetn into
+# the AXI reset synchronizer and the test-mode bypass mux. Sign-off wants a
+# buffer between every port and its logic, so such a port gets one again
+# beside its pin.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [string match {sg13g2_antenna*} [$master getName]]} {
+      continue
+    }
+    lappend loads $iterm
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lappend bare_ports [list $bterm $loads]
+  }
+}
+
+if {$resized == 0 && [llength $split_nets] == 0 && [llength $bare_ports] == 0
+    && $setup_slack >= $setup_margin && $hold_slack >= 0} {
   puts "Nothing to repair"
   save_stage 5_final
   report_stage 5_final
@@ -128,7 +156,18 @@ foreach net $split_nets {
   puts [format "Split net %s: %d loads behind %s" [$net getName] [llength $loads] [$buffer getName]]
 }
 
-repair_timing -setup -setup_margin $setup_margin
+foreach port $bare_ports {
+  lassign $port bterm loads
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_buffer -location $location \
+    -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+    -buffer_name port_${name} -net_name port_${name}
+  puts [format "Port %s: %d loads behind a new %s" [$bterm getName] [llength $loads] $port_buffer]
+}
+
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that were there before stay where they are, so only the new and
