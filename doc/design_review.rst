@@ -34,7 +34,9 @@ of the 135 MHz grade (GR-1 to GR-5). DR-37 to DR-44 came from faults
 reported on release 1.4, each shown by bench runs that failed on it or, for
 DR-44, by the constraints of every mode. DR-45 to DR-48 came from faults
 reported on release 1.5, each shown by bench runs that failed on it, and
-DR-49 from a bound that interface 2.4 did not give.
+DR-49 from a bound that interface 2.4 did not give. DR-50 came from a fault
+reported on release 1.6, and DR-51 from another, each shown by bench runs
+that failed on it.
 
 The severity is high where the output is wrong or stops, medium where a limit
 of the specification is missed, and a note where a figure or a method had to
@@ -167,9 +169,9 @@ run or check that covers each.
        word whose tag does not match reads as zero. A ``u_soft`` word that no
        carrier reaches for eight uses of its slot in a row can read old data
        because the tag wraps. This is accepted, since the FFT sends each
-       bin of the range in operation. After every release of the core reset
-       the branch clears both SRAMs in the background before any write or
-       read of a word (DR-37, DR-47).
+       bin of the range in operation. The branch clears both SRAMs while
+       the core reset is asserted, and the tags keep counting through it
+       (DR-50).
      - runs missing_bins, acquire_odd, acquire_even and the clear runs
    * - DR-13
      - The FFT leaves out bins so that successive words of three positions
@@ -537,6 +539,7 @@ run or check that covers each.
      - Tags carry a 5-bit frame number and an old bit, and a member counts
        for a joiner's record only once it has started a null symbol since
        the joiner's last data symbol (interface specification, section 6.9).
+       The old bit is replaced by DR-51.
      - runs empty_frame, hold_frame, join_stopped_two, hold_wrap and
        empty_wrap, which failed on release 1.5
    * - DR-46
@@ -555,7 +558,8 @@ run or check that covers each.
      - The carrier port holds a carrier that can reach a word that a clear
        has not passed, and every later one until both clears have finished
        (interface specification, section 6.4). The top reads a branch's
-       ``u_soft`` only for the symbols that it holds.
+       ``u_soft`` only for the symbols that it holds (release 1.6, replaced
+       by DR-50).
      - runs clear_reset_ahead, clear_power_up_ahead and clear_overtaken,
        which failed on release 1.5
    * - DR-48
@@ -574,11 +578,34 @@ run or check that covers each.
      - Interface 2.4 gives seven ``tck`` cycles plus six ``clk`` cycles, the
        worst case of the handshake.
      - derivation from the RTL and probe simulations at four clock ratios
+   * - DR-50
+     - The hold of DR-47 stalled the shared FFT after a core reset for up to
+       1,088 cycles, and a lone carrier outside the bins waited unseen in
+       the port.
+     - high
+     - The branch writes zero to every word of both SRAMs while the core
+       reset is asserted, one word of each in every cycle, and the symbol
+       tags keep counting through a core reset. Power-up needs a reset of
+       510 ``clk`` edges (interface specification, sections 4 and 6.4). The
+       carrier port is ready whenever the core is out of reset.
+     - runs restart_ahead, restart_power_up and restart_null, which failed
+       on release 1.6, and the bench's check that every SRAM word is zero
+       after such a reset
+   * - DR-51
+     - Tags 17 to 31 frames apart compared the wrong way round, so a symbol
+       kept through a long hold of ``soft_ready`` left after one that a
+       rejoining branch stored 19 frames later. Young tags 16 frames apart
+       were ordered neither way, and the time-out's wait kept 8 bits of T.
+     - high
+     - The order of every two kept tags is recorded when the later is
+       written (interface specification, section 6.9), and the time-out's
+       wait follows T by that order.
+     - run hold_rejoin, which failed on release 1.6
 
 2 Known limits of the fixes
 ===========================
 
-The fixes of DR-6, DR-17 to DR-22, DR-35 to DR-43 and DR-45 to DR-48 leave the following
+The fixes of DR-6, DR-17 to DR-22, DR-35 to DR-43, DR-45 to DR-48 and DR-50 to DR-51 leave the following
 limits. They were found by reasoning about the rules and by reading
 coverage. Runs timeout_sole and lag_fastest show two of them on the design
 and stand as listed misses (``make test-misses``). No failing run shows the
@@ -607,10 +634,6 @@ others.
   the cases above, which lie outside the stream offset and frame rules of
   the specification. The readiness test uses the order after L of the interface
   specification, section 6.9.
-* After a core reset a carrier port can be held for up to 1,088 cycles while
-  the branch's clear finishes (DR-37), once a carrier can reach a word that
-  the clear has not passed. A symbol sent from its lowest position at up to
-  one bin a cycle is never held.
 
 * When the next ``car_start`` closes a subband, the RTL requests its
   division one cycle earlier than the model, 12 cycles after the start
@@ -646,21 +669,20 @@ others.
   TAP still loads it, so one capture can show bits of two states, and the
   next handshake restores it. Run jtag_status_skew forces nets inside the
   TAP, so it runs on the RTL only.
-* The tags carry 5-bit frame numbers and an old bit (JR-4), so the order
-  holds over frames without data symbols and over holds of ``soft_ready``
-  of any length (runs empty_frame, hold_frame, hold_wrap and empty_wrap).
-  Two old tags that lie 16 or more frames apart still alias. A branch
-  reaches this when it keeps one slot through a long hold, loses lock,
-  rejoins with a stored symbol 2 and the hold then lasts 16 frames more, or
-  when a member's tuner stops during a long hold and resumes more than 16
-  frames later. The two symbols can then leave in the wrong order, or the
-  older one can be released unread. Both inputs meet the stream rules of
-  the interface specification, section 6.2. This is found by reasoning, and
-  no run covers it. Two young tags exactly 16 frames apart, which need a
-  slot kept 15 frames outside a hold while another member is a frame ahead,
-  are ordered neither way while L is unknown or old, and the wait of the
-  time-out keeps 8 bits of T, so two tags two frames apart with one index
-  count as the same T.
+* The order of every two kept tags is recorded when the later of them is
+  written (JR-4, DR-51), so it holds over frames without data symbols and
+  over holds of ``soft_ready`` of any length (runs empty_frame, hold_frame,
+  hold_wrap, empty_wrap and hold_rejoin). Two tags 16 frames apart and two
+  T's two frames apart with one index across a time-out wait are ordered and
+  told apart by the recorded order, which is found by reasoning. No run
+  covers those two cases. A member whose tuner stops during a hold and misses
+  null symbols still gets a wrong frame number (JR-2).
+* In run hold_rejoin the model updates every subband of the null symbol that
+  a disable abandons, while the RTL keeps only the subbands that closed
+  before the disable (interface specification, section 6.3). With the
+  default SMOOTH_SHIFT of 3 the soft bits of the re-enabled branch then
+  differ by one LSB for several symbols, so the run uses SMOOTH_SHIFT 0. The
+  model was not changed in this release.
 * A branch joins on a late report of symbol 2 (JR-5). A tuner that stops
   inside symbol 2 and resumes in a later frame without a null symbol closes
   that symbol at the resume, and the report makes the branch join with the
@@ -871,10 +893,9 @@ L the last combined tag.
      - A frame without data symbols, or a stall that covers a whole frame,
        left L in place.
      - fixed
-     - 5-bit frame numbers and an old bit for each tag (interface
-       specification, section 6.9). Two old tags 16 or more frames apart
-       still alias (section 2).
-     - runs empty_frame, hold_frame, hold_wrap and empty_wrap
+     - 5-bit frame numbers, and the order of every two kept tags recorded at
+       the write of the later one (interface specification, section 6.9).
+     - runs empty_frame, hold_frame, hold_wrap, empty_wrap and hold_rejoin
    * - JR-5
      - A tuner stops inside symbol 2 and resumes in a later frame without a
        null symbol. The report at the resume makes the branch join with the

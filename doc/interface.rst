@@ -33,8 +33,7 @@ number 0 to 3.
 Port                   Dir    Width  Description
 =====================  =====  =====  ================================================
 ``car<b>_valid``       in     1      a carrier is offered
-``car<b>_ready``       out    1      low in core reset, and after a core reset while
-                                     the branch holds a carrier for its clear (6.4)
+``car<b>_ready``       out    1      low only while the core is in reset
 ``car<b>_i``           in     10     in-phase part, two's complement
 ``car<b>_q``           in     10     quadrature part, two's complement
 ``car<b>_index``       in     11     signed FFT bin, -1024 to 1023
@@ -323,12 +322,13 @@ Control              Value     Register
 ``align_timeout``    7         ALIGN_TIMEOUT
 ===================  ========  ===============================
 
-``rst_n`` must stay low for at least four ``clk`` cycles.
+``rst_n`` must stay low for at least four ``clk`` cycles, and at power-up
+for at least 510 rising edges of ``clk`` with ``clk`` running, so that both
+SRAMs of every branch are cleared (6.4).
 The core reset is released through a two-stage synchronizer, so
 ``car<b>_ready`` rises at the third rising edge of ``clk`` after ``rst_n``
-rises, and the first carrier is transferred at the fourth. After release a
-port can go low once more while its branch holds a carrier for the clear of
-6.4.
+rises, and the first carrier is transferred at the fourth. Outside core
+reset every carrier port stays ready.
 The ready outputs ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 rise at the second rising edge of ``aclk`` after ``rst_n`` rises, and at the
 third after ``s_axi_aresetn`` rises. ``aclk`` makes no edge while the core is
@@ -379,7 +379,7 @@ the following table.
 ======  ==================  ====  ============  ========================================
 Offset  Name                Type  Reset         Fields
 ======  ==================  ====  ============  ========================================
-0x000   ID                  RO    0x4456_4304   [31:8] 0x44_5643, [7:0] revision
+0x000   ID                  RO    0x4456_4305   [31:8] 0x44_5643, [7:0] revision
 0x004   ENABLE              RW    0x0000_000F   [3:0] branch enables
 0x008   LOCK_THRESHOLD      RW    0x0000_0040   [7:0] lock threshold, fraction x 256
 0x00C   SMOOTH_SHIFT        RW    0x0000_0003   [2:0] smoothing shift
@@ -555,23 +555,18 @@ the branch is enabled, because ``u_prev`` then holds no symbol. A word whose
 write is still queued when it is read gives the queued entry, whose tag is
 compared as for a word read from the SRAM. The 4-bit
 tag wraps after 16 symbols, so a word that receives no carrier for 16
-symbols in a row can read old data.
+symbols in a row can read old data. The tag keeps counting through a core
+reset, so a word written before the reset reads as zero after it, within
+the same wrap.
 
-After every release of the core reset the branch writes zero to every word
-of ``u_prev`` and ``u_soft`` in ascending order, one word in each cycle in
-which the SRAM's port is otherwise idle. The carrier port holds a carrier
-whose highest possible position (``car<b>_index`` + 768 + R, under any
-offset in force) lies at or beyond a word that either clear has not yet
-passed, in both slots of ``u_soft``, and from then on holds every carrier
-until both clears have finished. Every word is therefore cleared before its
-first write or read, and no write is lost. While the carrier is held the
-port takes one more carrier and then holds ``car<b>_ready`` low. The port is
-held at most once after each release, for at most 1,088 cycles: the clear of
-``u_prev`` needs 512 idle cycles, that of ``u_soft`` 512 cycles without a
-read by the top, which reads at most the branch's two reported slots while
-it is held, and the remaining 64 cycles cover the carriers already past the
-port. A symbol sent from its lowest position at up to one carrier
-a cycle from the fourth edge after the release is never held.
+While the core reset is asserted, each branch writes zero to one word of
+``u_prev`` and one of ``u_soft`` in every cycle, in ascending address order,
+from the third rising edge of ``clk`` after ``rst_n`` falls to the fourth
+after it rises. A reset of at least 510 rising edges of ``clk`` therefore
+clears every word, and the symbol tags of both SRAMs restart at zero with
+the last word. Power-up needs such a reset, because the words and tags are
+unknown until then. No carrier waits for the clear, and every write after
+the release reaches its word.
 
 The product of each carrier is::
 
@@ -726,24 +721,29 @@ the layout of 3.1, and a 4-bit store tag in bits 63:60. The store tag counts
 the symbols written to ``u_soft``. Each slot remembers the tag of the symbol
 it holds, and a word whose tag differs reads as zero. A word that no carrier
 reached for eight uses of its slot in a row can read old data, because the
-tag wraps after 16 stores. The clear of 6.4 takes word w of both slots
-before word w + 1, so each slot is cleared in ascending word order.
+tag wraps after 16 stores. The store tag keeps counting through a core
+reset, and the clear of 6.4 covers both slots.
 
 6.9 Alignment and combination
 -----------------------------
 
 The top keeps, for each branch, the tags of its full slots and of the last
-symbol it reported. A tag holds the symbol index, a 5-bit frame number and
-an old bit. The frame number is the branch's F(b) at the report (below). A
-tag is young when stored, turns old in the first cycle in which (F(b) - its
-frame number) mod 32 is 16 to 23, and stays old while it is kept. An old tag
-is older than every young tag. Between two tags of one class, the order
-after L (below) applies when L is known and of that class, and the order by
-frame number otherwise. After L come the rest of L's frame and the 30 frames
-after it, each by index, and a tag of the frame before L's is older than L.
-In the order by frame number, tag a is older than tag b when (frame(b) -
-frame(a)) mod 32 is 1 to 15, or 0 with b's index above a's. Two tags are
-equal only when index, frame number and class are all equal. A branch joins
+symbol it reported. A tag holds the symbol index and a 5-bit frame number,
+the branch's F(b) at the report (below). For every slot tag and every other
+kept tag (the slot tags, the last reported tags, L and W below) the top also
+keeps which of the two is older, or that both are the same symbol. This
+order is set when the later of the two is written from a report of branch
+b. Against a kept tag written before b had started its second null symbol
+since, the order by frame number decides, and two tags with equal frame
+number and index are the same symbol. Every other kept tag is older. Two
+tags written from reports in one cycle are ordered by frame number. In the
+order by frame number, tag a is older than tag b when (frame(b) - frame(a))
+mod 32 is 1 to 15, or 0 with b's index above a's. The streams start less
+than a symbol transfer apart (specification, section 3.1), so a branch
+reports every copy of a symbol before it has started its second null symbol
+since another member's report of that symbol. The order therefore holds over
+a hold of ``soft_ready`` or a run of frames without data symbols of any
+length. A branch joins A branch joins
 the waiting set with a report of symbol 2 made while it is locked and
 enabled. It leaves the set when it loses lock, is disabled or is timed out.
 The slots of a branch outside the set are released unread, in the cycles of
@@ -789,22 +789,20 @@ one cycle before. The streams start less than 1,541 cycles apart
 (specification, section 3.1), which meets both.
 
 The controller keeps L, the tag it combined last (none after reset, and none
-while the set is empty and no symbol is being read). L takes the old bit of
-T when T is combined, and turns old when (F(a) - its frame number) mod 32 is
-16 to 23 for any member a. A full slot whose tag is not newer than L is
-released unread, so a symbol is never combined twice. A young tag is newer
-than an old L, and an old tag is not newer than a young L. An old L is
-forgotten, in a cycle of the scan or the decision, once no full slot holds a
-tag that is not newer than it. The controller selects T, the oldest tag held
-in a full slot of a branch of the set. T keeps its slot's old bit and turns
-old in the same cycle as its slot. If neither of two held tags is older, T
+while the set is empty and no symbol is being read). When T is combined, L
+takes T's tag and T's order against every slot. A full slot whose tag is not
+newer than L is released unread, so a symbol is never combined twice. The
+controller selects T, the oldest tag held in a full slot of a branch of the
+set. If neither of two held tags is older, T
 is the one found first in the scan, which takes branch 0 to 3 and slot 0
 before slot 1. It combines T once every branch of the set has reported T or
 a later tag.
 
 The controller decides every 10 cycles, after a scan of the eight slots.
 From the first decision that finds T held and a branch of the set that has
-not reported T or a later tag, it counts cycles. At the first decision that
+not reported T or a later tag, it counts cycles. At each decision T is
+copied to W, with its order against every slot, and the count goes on only
+while T is the same symbol as W. At the first decision that
 follows a scan without a report or a change of the set, with the count at
 least 256 * ALIGN_TIMEOUT, every such branch is timed out: it leaves the
 set, its full slots are released unread, and BRANCHb_STATUS shows lock 0 and

@@ -169,27 +169,22 @@ missed words at the close of a symbol would take up to 512 port cycles while
 the next symbol is already arriving, and the branch would have to stall the
 FFT.
 
-The tags restart at reset, while the words keep the tags written before it,
-or random tags after power-up. After every release of the core reset each
-branch therefore writes zero to every word of both SRAMs in ascending order
-in the cycles that leave the port idle, and ``u_soft`` clears word w of both
-slots before word w + 1. No write may run ahead of the clear. The input
-stage holds a carrier in its port register once the highest position that
-it can take under any offset in force lies at or beyond a word that either
-clear has not passed, and from then on until both clears have finished. A
-one-carrier skid register takes the carrier that arrives meanwhile, so
-``car<b>_ready`` stays a register. Every word is therefore cleared before its
-first write or read. The top reads a branch's ``u_soft`` only for the symbols
-that the branch holds, so the clear is not kept waiting by reads of other
-branches, and while a branch is held it reports no new symbol. A word of
-``u_soft`` that the clear has not reached still reads as zero, from a flag
-registered with the read request, because the top reads every word of a
-slot. A symbol without history needs no reads of ``u_prev``, so the first
-symbol after reset leaves two cycles in three to the clear, and a symbol
-sent from its lowest position at up to one bin a cycle is never held. The
-clear holds while the SRAMs are on their BIST ports. A valid bit for each
-word would have spared the hold, but its 1,024 flip-flops would take the
-branch out of its utilization band and the top over its die.
+The words keep their contents through a core reset, and after power-up hold
+random data with random tags. The tag counters of ``u_prev`` and ``u_soft``
+have no reset and keep counting through a core reset, so the words written
+before it carry older tags than any symbol after it and read as zero. While
+the core reset is asserted each branch also writes zero to one word of both
+SRAMs in every cycle, from a 9-bit word counter without reset that runs on
+the reset level, brought into ``clk`` through a two-stage synchronizer
+without reset. Each pass ends with word 511, and the tag counters are then
+set to zero, so a reset of at least 510 rising edges of ``clk`` at the port
+leaves both SRAMs empty and the tags at their start. Power-up needs that
+reset, because the tags and words are random until then. A clear after the
+release could not keep up with a symbol that starts four cycles later and
+leaves out words, without holding the port or losing writes, and a valid
+bit for each word (1,024 flip-flops) would take the branch out of its
+utilization band. The clear does not write while the SRAMs are on their
+BIST ports, and March C- leaves every word at zero.
 
 Reads of ``u_prev`` take priority, because the demodulator cannot wait.
 Writes wait in a queue of four words for the free cycles of the port. A word
@@ -274,10 +269,13 @@ tags the same symbols with the opposite parity. The controller counts a
 5-bit frame number for every branch from its reports and from the null
 symbols seen on its ``stat_symbol`` port, so the branch ports are unchanged,
 and keeps a frame correction for each branch, which it sets when the branch
-joins the set. A tag that falls 16 frames behind its branch is marked old
-and ranks before every young tag, so the order of the tags holds over a
+joins the set. The order of every two kept tags is recorded when the later
+of them is written. It is taken from the frame numbers while the reporting
+branch has started fewer than two null symbols since the earlier one was
+written, and the earlier one is older after that, so the order holds over a
 hold of ``soft_ready`` or a run of frames without data symbols of any
-length. While a branch shows its phase reference symbol, the controller
+length. A 2-bit count of null symbols for each kept tag and branch, and two
+order bits for each slot against every other kept tag, hold this record. While a branch shows its phase reference symbol, the controller
 records the frame number of the lowest-numbered member of the set that
 shows index 2 or less and has started a null symbol since the branch's last
 data symbol, and the branch takes that frame when it joins with its report
@@ -707,16 +705,16 @@ limit. The branch's core is therefore held at 2,446 sites and 267 rows
 added cells, as it does for release 1.5. The following table counts them
 against release 1.3.
 
-==============================  ===============  ===============  ===============  ===============
-Cells of the branch             Release 1.3      Release 1.4      Release 1.5      Release 1.6
-==============================  ===============  ===============  ===============  ===============
-Synthesis                       22,756           23,270           24,130           24,393
-Tie cells                       361              2,549            1,514            1,550
-Clock buffers                   1,349            1,289            1,357            1,358
-Spare cells                     408              300              300              312
-Placed, fill aside              27,892           29,763           29,830           30,239
-Utilization, final              52.8%            54.5%            55.1%            55.8%
-==============================  ===============  ===============  ===============  ===============
+==============================  ===============  ===============  ===============  ===============  ===============
+Cells of the branch             Release 1.3      Release 1.4      Release 1.5      Release 1.6      Release 1.7
+==============================  ===============  ===============  ===============  ===============  ===============
+Synthesis                       22,756           23,270           24,130           24,393           23,965
+Tie cells                       361              2,549            1,514            1,550            1,547
+Clock buffers                   1,349            1,289            1,357            1,358            1,139
+Spare cells                     408              300              300              312              312
+Placed, fill aside              27,892           29,763           29,830           30,239           29,471
+Utilization, final              52.8%            54.5%            55.1%            55.8%            54.8%
+==============================  ===============  ===============  ===============  ===============  ===============
 
 Release 1.4 split the ties one a load. With the 862 cells that release 1.5
 adds, that left the branch at 56.2%, over its band, so release 1.5 merges
@@ -725,10 +723,12 @@ neighbouring ties again, up to four loads within 20 um a tie
 far below the fanout at which the placer would buffer a tie net.
 
 The top's own cells grow from 15,520 to 15,802 placed, with 34 spare islands
-in place of 20. Release 1.6 adds 265 cells to the branch, the hold of the carrier port
-for the clear and the forwarded tag among them, and one spare island for
-the input stage, which keeps the spares above 1% of the placed cells. The
-utilization rises to 55.8%, within the band.
+in place of 20. Release 1.6 adds 265 cells to the branch, the hold of the
+carrier port for the clear and the forwarded tag among them, and one spare
+island for the input stage, which keeps the spares above 1% of the placed
+cells. The utilization rises to 55.8%, within the band. Release 1.7 takes
+the hold and the clear after the release out of the branch and clears the
+SRAMs during the reset, which leaves 23,965 cells and 54.8%.
 
 The top's fences are given in section 6.7.
 
@@ -1210,8 +1210,7 @@ clear_power_up_prev     With random SRAM words (``+sram_fill=11``) every null sy
                         reference symbols must be demodulated against zero there.
 clear_overtaken         With random SRAM words (``+sram_fill=13``) the null symbol after
                         power-up sends two words and the phase reference symbol starts at
-                        word 300, ahead of the clear. The port holds it until the clears
-                        have finished, and every word reads as the symbols wrote it.
+                        word 300. Every word reads as the symbols wrote it.
 clear_reset_soft        Four full stores, a core reset, then data symbols that leave out
                         every third ``u_soft`` word, which must not show the stores of
                         before the reset.
@@ -1254,8 +1253,7 @@ forward_tag             The null symbol carries two positions of one ``u_prev`` 
                         word is still queued. The products there must be zero.
 clear_reset_ahead       A core reset with SMOOTH_SHIFT 7, then a symbol from position 384
                         at the fourth edge after the release, a full symbol and frames
-                        of three data symbols. The port holds the first symbol until the
-                        clears have finished, and every soft bit matches the model.
+                        of three data symbols. Every soft bit matches the model.
 clear_power_up_ahead    The same from power-up with random SRAM words
                         (``+sram_fill=17``).
 empty_frame             A frame of the null and phase reference symbols alone between
@@ -1279,11 +1277,9 @@ gain_skip               Triples of thin symbols: subband L, then an odd subband 
                         symbol's beats show the point at which the new gain of S applies,
                         and every beat matches the model. Two full symbols follow every
                         four triples.
-skid_start              After power-up the null symbol is one carrier beyond the clears
-                        and waits in the port register, and the phase reference symbol
-                        follows with no idle cycle, so that its first carrier, with
-                        ``car_start``, goes into the skid register. Every status and beat
-                        matches the model.
+skid_start              After power-up the null symbol is one carrier at a high position,
+                        and the phase reference symbol follows with no idle cycle. Every
+                        status and beat matches the model.
 idle_inside             Full symbols on multipath channels with about one cycle in four
                         idle between the carriers of a symbol (``+car_idle_percent=25``),
                         random values on the idle port. Every beat matches the model.
@@ -1292,13 +1288,30 @@ forward_alone           Two data symbols end at the second position of a ``u_pre
                         and then starts at that word. Each read finds the word's write as
                         the only queued entry, once at an even and once at an odd queue
                         index, and every soft bit matches the model.
+restart_ahead           Four locked branches, then three core resets of 4, 13 and 24
+                        cycles between symbols. After each release every stream sends a
+                        symbol of positions 384 to 1,535 from the fourth edge at one
+                        carrier a cycle, and frames follow. Every port stays ready, the
+                        first two carriers pass at the fourth and fifth edges, and every
+                        soft bit matches the model.
+restart_power_up        After power-up a lone null carrier outside the bins passes at the
+                        fourth edge and the phase reference symbol's first carrier at the
+                        fifth. Every port stays ready and every beat matches the model.
+restart_null            After a core reset a null symbol of one carrier outside the bins
+                        passes at the fourth edge, and BRANCHb_STATUS read within 64 cycles
+                        shows it.
+hold_rejoin             Branches 0 and 1 alone. ``soft_ready`` is held low over 40 frames
+                        from symbol 2 of frame A. Branch 0 keeps symbol 3 of A + 1, and
+                        branch 1, disabled in A + 1 and enabled again in A + 18, keeps
+                        symbol 3 of A + 20. The symbol of A + 1 leaves first, and every
+                        beat matches the model.
 ======================  =================================================================
 
 Each join run checks every output beat and mask against the model, the
 status and counters of every branch, and the joins that the model's rule
 predicts. The join runs, the runs timeout_reset and timeout_zero and the
 runs from gain_order to jtag_update_slow and from jtag_core_reset to
-forward_alone stand under ``[[extra_bench]]`` of
+hold_rejoin stand under ``[[extra_bench]]`` of
 the sign-off file, so they do not count at a release. Run jtag_status_skew
 forces nets inside the TAP, so it runs on the RTL only. The listed misses fail on the design, which does not meet those
 limits (design review, section 2). ``make test-misses`` runs them and fails

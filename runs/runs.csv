@@ -114,3 +114,12 @@ signoff_branch_10,dvc_branch,synth.v 24393 cells,sign-off 135 MHz,0.357,0.000,0.
 signoff_branch_10_115,dvc_branch,synth.v 24393 cells,sign-off 115 MHz,1.375,0.000,0.066,2,0,494040,,release_1_6.rst
 signoff_top_12,dvc_top,synth.v 10645 cells,sign-off 135 MHz,0.474,0.000,0.110,5,0,256930,,release_1_6.rst
 signoff_top_12_115,dvc_top,synth.v 10645 cells,sign-off 115 MHz,0.837,0.000,0.110,5,0,256930,,release_1_6.rst
+branch_21_rtl,dvc_branch,synth.v 23965 cells,final,0.321,0.000,0.047,,,483322,0.546,release_1_7.rst
+top_60_rtl,dvc_top,synth.v 13768 cells,final,-0.612,-37.734,0.111,,,340586,0.266,release_1_7.rst
+top_61_share,dvc_top,synth.v 13783 cells,final,-0.613,,0.111,,,326688,,release_1_7.rst
+top_62_tag,dvc_top,synth.v 13994 cells,final,0.026,0.000,0.111,,,332830,,release_1_7.rst
+branch_22_scan_en,dvc_branch,synth.v 23965 cells,final,0.298,0.000,0.040,3,0,484546,0.548,release_1_7.rst
+top_63_margin,dvc_top,synth.v 14042 cells,final,0.470,0.000,0.056,5087,0,333342,0.260,release_1_7.rst
+signoff_branch_11,dvc_branch,synth.v 23963 cells,sign-off 135 MHz,0.312,0.000,0.041,3,0,484546,,release_1_7.rst
+signoff_branch_11_115,dvc_branch,synth.v 23963 cells,sign-off 115 MHz,1.508,0.000,0.041,3,0,484546,,release_1_7.rst
+top_64_port,dvc_top,synth.v 14042 cells,final,0.467,0.000,0.061,5087,0,333356,0.260,release_1_7.rst
