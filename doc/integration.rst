@@ -45,7 +45,9 @@ LEF                      ``L.lef``                   abstract with signal pins, 
                                                      (``dvc_top``)
 Liberty                  ``L_slow.lib``,             timing model at the slow (1.08 V, 125 C), typical
                          ``L_typ.lib``,              (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-                         ``L_fast.lib``              each written in a session of its own
+                         ``L_fast.lib``              each written in a session of its own. The top's
+                                                     model keeps only the input checks that timing of
+                                                     the layout finds
 Verilog netlist          ``L.v``                     final netlist with scan, clock tree, hold buffers
                                                      and fill cells
 SPEF                     ``L_slow.spef``,            parasitics of the final layout, one file a corner.
@@ -67,8 +69,10 @@ Checksums                ``SHA256SUMS``              SHA-256 sums of the files a
 =======================  ==========================  =====================================================
 
 The Liberty port arcs of both levels agree with flat timing of the same
-layout within 1.4 ps in the branch and 10.7 ps at the top at every corner
-(checks/handoff, port_timing, on the release 1.4 layouts). The views are
+layout within 1.5 ps in the branch and 12.4 ps at the top at every corner
+(checks/handoff, port_timing, on the release 1.7 layouts). The top's views
+have no hold check of ``trst_n`` against ``clk``, because its release into
+``clk`` passes a reset synchronizer (specification, section 4.3). The views are
 written with the 135 MHz constraints. The output tables count the pin's own
 capacitance, the wire inside the block, in the load, so chip timing adds
 only the load outside the block.
@@ -182,8 +186,10 @@ At power-up the sequence of the following table applies.
 ====  ========================================================================================
 Step  Action
 ====  ========================================================================================
-1     Hold ``rst_n``, ``s_axi_aresetn`` and ``trst_n`` low while ``clk`` runs for at least 8
-      cycles, so that the divider is cleared and ``axi_clk_out`` stops low.
+1     Hold ``rst_n``, ``s_axi_aresetn`` and ``trst_n`` low while ``clk`` runs. ``rst_n`` must
+      stay low for at least 510 rising edges of ``clk``, so that the branches clear
+      their buffers, and the other two for at least 8 cycles, so that the divider is
+      cleared and ``axi_clk_out`` stops low.
 2     Release ``rst_n``. The first carrier transfer can take place four cycles later.
 3     Release ``s_axi_aresetn`` with ``rst_n`` or later. The AXI slave accepts the first
       request at the fourth rising edge of ``axi_clk_out`` after the later of the two
@@ -203,7 +209,9 @@ segments of a branch (group 0 to 3), 1,056 to 1,065 flip-flops in all. The
 chain description ``dvc_top_scan_chains.txt`` of the hand-off gives every
 chain's ports, groups, length and flip-flop order, and ``checks/scan_shift``
 shifts patterns through all 16 chains of the final netlist. Patterns are
-not delivered. The memory BIST runs March C- on all eight SRAMs in
+not delivered. After scan test the core must be reset for at least 510
+cycles, as at power-up, because shift and capture change the symbol tags and
+can write the SRAMs. The memory BIST runs March C- on all eight SRAMs in
 functional mode. It is started over AXI or through the TAP, and it reports
 a fail bit per SRAM. While a run is busy, no enabled branch may receive
 carriers, so the branches must be disabled or their streams stopped for the
@@ -301,9 +309,7 @@ hold time that the Liberty view gives.
 11 FFT side
 ===========
 
-The FFT serves all tuners, and the block stalls it only in core reset and,
-after a core reset, while a branch holds a carrier for the clear of its
-buffers.
+The FFT serves all tuners, and the block stalls it only in core reset.
 In return the FFT must keep the rules of the following table on each carrier
 port. The sections are those of the interface specification.
 
@@ -319,12 +325,8 @@ Section    Obligation
 6.2        Leave out bins only within the rule on left-out bins.
 =========  ===========================================================================
 
-After every release of the core reset the branch clears its buffers in the
-background (specification, section 2.2). A carrier that can reach a word
-that the clear has not yet passed waits at the port, and from then on every
-carrier waits until the clear has finished, so the port is low once, for
-at most 1,088 cycles, after each release (interface specification, 6.4). A
-symbol sent from its lowest position at up to one bin a cycle is never held. The branch accepts one carrier a cycle on each port, and the
+The branches clear their buffers while the core reset is asserted
+(specification, section 2.2), so no carrier waits after the release. The branch accepts one carrier a cycle on each port, and the
 FFT may send at full rate. A disabled branch also accepts and discards its
 carriers.
 
@@ -513,7 +515,34 @@ Power, IR drop             131.1 mW at 135 MHz and 111.7 mW at 115 MHz; 0.38% an
                            at the top
 =========================  ================================================================
 
-19 Not checked
+19 Changes in release 1.7
+=========================
+
+Release 1.7 mends two faults of release 1.6 and the top's timing views, and
+is laid out afresh at both levels with the outlines, pin edges and taps of
+release 1.6. The changes that chip integration sees are listed in the
+following table.
+
+=========================  ================================================================
+View or figure             Change from release 1.6
+=========================  ================================================================
+ID                         0x4456_4305, revision 0x05
+Carrier ports              ``car<b>_ready`` is low only in core reset, as in release 1.5
+Power-up                   ``rst_n`` low for at least 510 rising edges of ``clk`` (section 6),
+                           and the same reset after scan test (section 7)
+Function                   buffers cleared while the core reset is asserted, symbol tags
+                           kept through a core reset, and the order of every two kept tags
+                           recorded when the later is written (interface specification,
+                           sections 6.4 and 6.9)
+Liberty                    the top's views have no hold check of ``trst_n`` against ``clk``
+                           (section 2)
+All views                  rebuilt from the new layouts of both levels
+Scan chains                16 chains of 1,104 to 1,106 flip-flops, in a new order
+Power, IR drop             132.4 mW at 135 MHz and 112.8 mW at 115 MHz; 0.41% and 0.35%
+                           at the top
+=========================  ================================================================
+
+20 Not checked
 ==============
 
 The following was not run or not checked for this release.

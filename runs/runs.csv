@@ -123,3 +123,5 @@ top_63_margin,dvc_top,synth.v 14042 cells,final,0.470,0.000,0.056,5087,0,333342,
 signoff_branch_11,dvc_branch,synth.v 23963 cells,sign-off 135 MHz,0.312,0.000,0.041,3,0,484546,,release_1_7.rst
 signoff_branch_11_115,dvc_branch,synth.v 23963 cells,sign-off 115 MHz,1.508,0.000,0.041,3,0,484546,,release_1_7.rst
 top_64_port,dvc_top,synth.v 14042 cells,final,0.467,0.000,0.061,5087,0,333356,0.260,release_1_7.rst
+signoff_top_13,dvc_top,synth.v 14038 cells,sign-off 135 MHz,0.103,0.000,0.111,5087,0,333356,,release_1_7.rst
+signoff_top_13_115,dvc_top,synth.v 14038 cells,sign-off 115 MHz,1.391,0.000,0.111,5087,0,333356,,release_1_7.rst
