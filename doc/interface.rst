@@ -291,7 +291,9 @@ Reset                 Effect while asserted and after release
                       them after release (4.1). The TAP keeps running. A
                       BIST request from it is kept, so one made during the
                       reset runs after release and one already taken does
-                      not run again.
+                      not run again. The branches' symbol tags keep their
+                      count, and each branch writes zero to its SRAMs while
+                      the reset lasts (6.4).
 ``s_axi_aresetn``     The AXI slave drops every handshake output at once and
                       forgets the accesses under way. The RW registers and
                       IRQ_STATUS go to their reset values at the third rising

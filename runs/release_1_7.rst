@@ -220,7 +220,7 @@ dvc_top, 135 MHz, ``--release``     SIGNOFF PASS, 32 checks; frozen and faults n
                                     applicable
 dvc_top_115, ``--release``          SIGNOFF PASS, 32 checks
 dvc_branch, ``--only drc``          drc with the kit's extra rules passed (1,658 s)
-dvc_top, ``--only drc``             under way on the final GDS (section 6)
+dvc_top, ``--only drc``             drc with the kit's extra rules passed (3,932 s)
 ==================================  ======================================================
 
 A release run of more than 10,000 cells leaves the kit's extra rules out,
@@ -309,8 +309,6 @@ rebuilt the layouts and netlists of release 1.6 and matched its hashes.
 6 Not run
 =========
 
-- The kit's extra DRC rules on the top's final GDS were under way when this
-  record was written (README, section 2).
 - The kit's density rules were not run, as in earlier releases.
 - No run shows two tags 16 frames apart or two T's two frames apart with
   one index across a time-out wait, which the recorded order also mends.
