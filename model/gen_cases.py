@@ -42,6 +42,9 @@ EVENT_QUIET = 15
 EVENT_HOLD = 16
 EVENT_HOLD_FAR = 17
 
+# Byte enables of an IRQ_STATUS clear in value[15:12]; 0 enables all four
+IRQ_BYTE_1 = 0x2 << 12
+
 # Idle cycles between the symbols of one stream
 GAP_CYCLES = 8
 
@@ -162,10 +165,14 @@ RUNS = {
         seed=101, frames=[2, 4, 4], offsets=[1, 1, 1, 1], snr_db=[14, 10, 8, 3],
         config=dict(irq_enable=0x1FF), ready_low_percent=25, strict=True,
     ),
-    # A smoothing shift of 4 or more, which sets the top bit of cfg_smooth
+    # A smoothing shift of 4 or more, which sets the top bit of cfg_smooth.
+    # The clear in symbol 10 writes ones to bits 7:0 with byte 1 alone
+    # enabled, and must leave the lock events of branches 1 to 3 set.
     "acquire_odd": dict(
         seed=102, frames=[2, 3, 2], offsets=[-1, 1, -1, 3], snr_db=[12, 11, 10, 9],
-        config=dict(smooth=5), events=[(8, EVENT_IRQ_CLEAR, 0x001), (12, EVENT_IRQ_CLEAR, 0x00E)],
+        config=dict(smooth=5),
+        events=[(8, EVENT_IRQ_CLEAR, 0x001), (10, EVENT_IRQ_CLEAR, IRQ_BYTE_1 | 0x0FF),
+                (12, EVENT_IRQ_CLEAR, 0x00E)],
     ),
     # Frame 4 has no data symbol, so its null symbol starts before the
     # decision and defers branch 0's pending offset by a frame. The phase
