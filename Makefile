@@ -117,6 +117,37 @@ test-misses: cases
 	done; \
 	test -z "$$passed" || { echo "listed misses that pass:$$passed"; exit 1; }
 
+# Mutants of the RTL, each with the run that must fail on it: NAME:RUN for
+# tests/cases/mutants/NAME.patch. test-mutant-runs fails when a patch does
+# not apply, when a run passes on its mutant, and when a run ends without
+# the testbench's verdict (a mutant that does not compile is no kill).
+MUTANT_RUNS := irq_status_byte1:registers irq_status_byte1_any:registers irq_status_byte0:acquire_odd
+
+.PHONY: test-mutant-runs
+
+test-mutant-runs: cases
+	@bad=""; \
+	for pair in $(MUTANT_RUNS); do \
+	    name=$${pair%%:*}; run=$${pair#*:}; dir=$(BUILD)/mutant_runs/$$name; \
+	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	    patch -s -p1 -d $$dir < tests/cases/mutants/$$name.patch \
+	        || { echo "ERROR $$name: the patch does not apply"; bad="$$bad $$name"; continue; }; \
+	    if diff -rq rtl $$dir/rtl > /dev/null; then \
+	        echo "ERROR $$name: the patch changes nothing"; bad="$$bad $$name"; continue; \
+	    fi; \
+	    sed 's#^rtl/#'$$dir'/rtl/#' tb/dvc_tb.f > $$dir/dvc_tb.f; \
+	    log=$$dir/$$run.log; \
+	    $(call simulate,$$dir/dvc_tb.f,dvc_tb,+test=$$run) > $$log 2>&1 || true; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$run on mutant $$name, which survives (see $$log)"; bad="$$bad $$name"; \
+	    elif grep -q '^BENCH FAIL' $$log; then \
+	        echo "FAIL  $$run on mutant $$name: $$(grep -m1 '^[0-9.]* ns: ERROR' $$log)"; \
+	    else \
+	        echo "ERROR $$name: $$run gave no verdict (see $$log)"; bad="$$bad $$name"; \
+	    fi; \
+	done; \
+	test -z "$$bad" || { echo "mutants not killed:$$bad"; exit 1; }
+
 # Runs of the faults mended in a release. test-faults-1.4, test-faults-1.5
 # and test-faults-1.6 run them on the RTL of the release before, with its ID
 # set to the current revision so that only the function differs, and fail if
@@ -294,6 +325,7 @@ ci:
 	signoff run signoff/dvc_branch.toml --only lock,design,bench --out $(BUILD)/ci/dvc_branch
 	signoff run signoff/dvc_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/dvc_top
 	$(MAKE) test-model
+	$(MAKE) test-mutant-runs
 	$(MAKE) place-branch
 	$(MAKE) equiv-place
 	$(MAKE) synth-top

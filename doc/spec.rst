@@ -1097,7 +1097,8 @@ workload                All four branches receive several frames on multipath ch
                         1,600), and gives the activity for the functional power load.
 acquire_odd             Acquisition at odd carrier offsets. Each symbol completes, no
                         soft bit of the frame of detection is combined, and the output
-                        matches the model.
+                        matches the model. A write of ones to IRQ_STATUS[7:0] with
+                        byte 1 alone enabled leaves the lock events set.
 acquire_even            Acquisition at even carrier offsets, including 0, and an offset
                         that changes between frames. Two branches get phase reference
                         symbols whose lock figure lies exactly on LOCK_THRESHOLD or
@@ -1143,7 +1144,9 @@ lock_loss               A branch misses the phase reference symbol until it lose
                         BRANCH3_STATUS shows the time-out, the cut symbol counts as
                         skipped, and the branch rejoins at the next symbol 2.
 registers               Reset values, read and write of each register, write-1-to-clear,
-                        byte enables, unmapped addresses and the meeting requests of
+                        byte enables (IRQ_STATUS[8] is cleared by byte 1 alone and
+                        kept by every other byte), unmapped addresses and the meeting
+                        requests of
                         the interface specification, section 5.1. The AXI reset alone
                         with every control field changed, before both kinds of ``clk``
                         edge, and three core resets with a read and a write under way,
@@ -1316,6 +1319,15 @@ the sign-off file, so they do not count at a release. Run jtag_status_skew
 forces nets inside the TAP, so it runs on the RTL only. The listed misses fail on the design, which does not meet those
 limits (design review, section 2). ``make test-misses`` runs them and fails
 if one of them passes.
+
+Mutants of the RTL that sign-off's own set does not hold stand in
+``tests/cases/mutants/``, each with the run that must fail on it.
+``make test-mutant-runs`` applies each patch to a copy of the RTL and runs
+its run. It fails if a patch does not apply or changes nothing, if a run
+passes on its mutant, and if a run ends without the testbench's verdict. Its
+three mutants move the byte enable of a clear of IRQ_STATUS: bit 8 cleared
+with byte 0 or with no byte enable (run registers), and bits 7:0 cleared with
+byte 1 (run acquire_odd).
 
 8.3 Skip bits of lagging branches
 ---------------------------------
