@@ -121,7 +121,8 @@ test-misses: cases
 # tests/cases/mutants/NAME.patch. test-mutant-runs fails when a patch does
 # not apply, when a run passes on its mutant, and when a run ends without
 # the testbench's verdict (a mutant that does not compile is no kill).
-MUTANT_RUNS := irq_status_byte1:registers irq_status_byte1_any:registers irq_status_byte0:acquire_odd
+MUTANT_RUNS := irq_status_byte1:registers irq_status_byte1_any:registers irq_status_byte0:acquire_odd \
+               bist_ctrl_any:registers
 
 .PHONY: test-mutant-runs
 

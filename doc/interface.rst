@@ -369,7 +369,11 @@ edge of ``aclk`` after the edge that accepts the later half of the write
 (address or data), and ``s_axi_bvalid`` rises at that edge. Unmapped
 addresses read 0 and ignore writes, with an OKAY response. Every response is
 OKAY, except that an access interrupted by a core reset ends with SLVERR
-(4.1). ``s_axi_wstrb`` enables bytes of RW fields.
+(4.1). ``s_axi_wstrb`` enables bytes of RW fields, of the clear of
+IRQ_STATUS and of the start bit of BIST_CTRL: byte 0 holds bits 7:0 and
+byte 1 bits 15:8, so a write clears IRQ_STATUS[7:0] only with byte 0
+enabled and IRQ_STATUS[8] only with byte 1 enabled, and starts BIST only
+with byte 0 enabled.
 
 The core reset sets every register to its reset value. An AXI reset alone
 resets the RW registers and IRQ_STATUS (section 4). The RO registers show the

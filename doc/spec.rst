@@ -1145,8 +1145,8 @@ lock_loss               A branch misses the phase reference symbol until it lose
                         skipped, and the branch rejoins at the next symbol 2.
 registers               Reset values, read and write of each register, write-1-to-clear,
                         byte enables (IRQ_STATUS[8] is cleared by byte 1 alone and
-                        kept by every other byte), unmapped addresses and the meeting
-                        requests of
+                        kept by every other byte, and BIST_CTRL without byte 0 starts
+                        nothing), unmapped addresses and the meeting requests of
                         the interface specification, section 5.1. The AXI reset alone
                         with every control field changed, before both kinds of ``clk``
                         edge, and three core resets with a read and a write under way,
@@ -1325,9 +1325,10 @@ Mutants of the RTL that sign-off's own set does not hold stand in
 ``make test-mutant-runs`` applies each patch to a copy of the RTL and runs
 its run. It fails if a patch does not apply or changes nothing, if a run
 passes on its mutant, and if a run ends without the testbench's verdict. Its
-three mutants move the byte enable of a clear of IRQ_STATUS: bit 8 cleared
-with byte 0 or with no byte enable (run registers), and bits 7:0 cleared with
-byte 1 (run acquire_odd).
+four mutants move the byte enable of a write that acts: IRQ_STATUS[8]
+cleared with byte 0 or with no byte enable and BIST started with no byte
+enable (run registers), and IRQ_STATUS[7:0] cleared with byte 1 (run
+acquire_odd).
 
 8.3 Skip bits of lagging branches
 ---------------------------------
