@@ -125,3 +125,7 @@ signoff_branch_11_115,dvc_branch,synth.v 23963 cells,sign-off 115 MHz,1.508,0.00
 top_64_port,dvc_top,synth.v 14042 cells,final,0.467,0.000,0.061,5087,0,333356,0.260,release_1_7.rst
 signoff_top_13,dvc_top,synth.v 14038 cells,sign-off 135 MHz,0.103,0.000,0.111,5087,0,333356,,release_1_7.rst
 signoff_top_13_115,dvc_top,synth.v 14038 cells,sign-off 115 MHz,1.391,0.000,0.111,5087,0,333356,,release_1_7.rst
+signoff_branch_12,dvc_branch,synth.v 23963 cells,sign-off 135 MHz,0.312,0.000,0.041,3,0,484546,,bench_byte_enables.rst
+signoff_branch_12_115,dvc_branch,synth.v 23963 cells,sign-off 115 MHz,1.508,0.000,0.041,3,0,484546,,bench_byte_enables.rst
+signoff_top_14,dvc_top,synth.v 14038 cells,sign-off 135 MHz,0.103,0.000,0.111,5087,0,333356,,bench_byte_enables.rst
+signoff_top_14_115,dvc_top,synth.v 14038 cells,sign-off 115 MHz,1.391,0.000,0.111,5087,0,333356,,bench_byte_enables.rst
