@@ -749,7 +749,7 @@ than a symbol transfer apart (specification, section 3.1), so a branch
 reports every copy of a symbol before it has started its second null symbol
 since another member's report of that symbol. The order therefore holds over
 a hold of ``soft_ready`` or a run of frames without data symbols of any
-length. A branch joins A branch joins
+length. A branch joins
 the waiting set with a report of symbol 2 made while it is locked and
 enabled. It leaves the set when it loses lock, is disabled or is timed out.
 The slots of a branch outside the set are released unread, in the cycles of

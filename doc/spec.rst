@@ -1320,15 +1320,20 @@ forces nets inside the TAP, so it runs on the RTL only. The listed misses fail o
 limits (design review, section 2). ``make test-misses`` runs them and fails
 if one of them passes.
 
-Mutants of the RTL that sign-off's own set does not hold stand in
-``tests/cases/mutants/``, each with the run that must fail on it.
-``make test-mutant-runs`` applies each patch to a copy of the RTL and runs
-its run. It fails if a patch does not apply or changes nothing, if a run
-passes on its mutant, and if a run ends without the testbench's verdict. Its
-four mutants move the byte enable of a write that acts: IRQ_STATUS[8]
-cleared with byte 0 or with no byte enable and BIST started with no byte
-enable (run registers), and IRQ_STATUS[7:0] cleared with byte 1 (run
-acquire_odd).
+``tests/cases/mutants/`` holds four mutants of the byte enables, which
+sign-off's own set does not hold, each with the run that must fail on it.
+Beside them stand the patches of sign-off's own mutants 6, 91 and 109
+(branch_6, branch_91 and branch_109) and the SRAM model sram_hold.sv, which
+the equivalence proofs of the design review, section 2, use
+(``tools/prove_mutant.sh`` and ``tests/prove_mutant_miter.sh``); those
+three mutants have no run that must fail on them. ``make test-mutant-runs``
+applies each of the four patches of the byte enables to a copy of the RTL
+and runs its run. It fails if a patch does not apply or changes nothing, if
+a run passes on its mutant, and if a run ends without the testbench's
+verdict. The four mutants move the byte enable of a write that acts:
+IRQ_STATUS[8] cleared with byte 0 or with no byte enable and BIST started
+with no byte enable (run registers), and IRQ_STATUS[7:0] cleared with byte
+1 (run acquire_odd).
 
 8.3 Skip bits of lagging branches
 ---------------------------------
